@@ -59,4 +59,990 @@ module nefta_che (
   input  logic           test_mode
 );
 
+
+  import che_pkg::*;
+
+  // Processing lanes per partition, equal to che_part's default
+  localparam int N_LANES = 2;
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+  logic rst_n_clk;
+  logic rst_n_aclk;
+  logic rst_clk;
+  logic rst_aclk;
+  logic part_rst;
+
+  che_sync u_sync_clk (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_n_clk)
+  );
+
+  che_sync u_sync_aclk (
+    .clk        (aclk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_n_aclk)
+  );
+
+  assign rst_clk  = !rst_n_clk;
+  assign rst_aclk = !rst_n_aclk;
+
+  // Partition reset register
+  always_ff @(posedge clk) begin
+    part_rst <= rst_clk;
+  end
+
+  // ------------------------------------------------------------------
+  // Clock gates and their enable registers
+  // ------------------------------------------------------------------
+  logic       gate_top_next;
+  logic [7:0] gate_part_next;
+  logic       gate_top_enable;
+  logic [7:0] gate_part_enable;
+  logic       gclk_top;
+  logic [7:0] gclk_part;
+
+  always_ff @(posedge clk) begin
+    if (rst_clk) begin
+      gate_top_enable  <= 1'b1;
+      gate_part_enable <= 8'hFF;
+    end else begin
+      gate_top_enable  <= gate_top_next;
+      gate_part_enable <= gate_part_next;
+    end
+  end
+
+  che_clock_gate u_gate_top (
+    .clk         (clk),
+    .enable      (gate_top_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_top)
+  );
+
+  for (genvar p = 0; p < 8; p++) begin : g_gate
+    che_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_part_enable[p]),
+      .test_enable (scan_en),
+      .gated_clk   (gclk_part[p])
+    );
+  end
+
+  // ------------------------------------------------------------------
+  // Registers
+  // ------------------------------------------------------------------
+  logic        cmd_start;
+  logic        cmd_abort;
+  logic        cmd_bist;
+  logic        cmd_irq_clear;
+  logic        apply;
+  logic [9:0]  cfg_slot_pattern;
+  logic [7:0]  cfg_part_enable;
+  logic [1:0]  cfg_units;
+  logic        cfg_pair;
+  logic        cfg_two_iter;
+  logic [3:0]  cfg_symbol0;
+  logic [3:0]  cfg_symbol1;
+  logic [8:0]  cfg_n_prb;
+  logic [10:0] cfg_win_own;
+  logic [10:0] cfg_win_nbr;
+  logic [15:0] cfg_thr_rel;
+  logic [15:0] cfg_noise_mul;
+  logic [23:0] cfg_thr_abs;
+  logic [15:0] cfg_nbr_amp;
+  logic [15:0] cfg_load;
+  logic [15:0] cfg_pivot_min;
+  logic [9:0]  cfg_own_id;
+  logic        cfg_own_scid;
+  logic [9:0]  cfg_nbr_id;
+  logic        cfg_nbr_scid;
+  logic [4:0]  cfg_slot_number;
+  logic        parts_ready;
+  logic        irq_set;
+  logic        status_busy;
+  logic        status_done;
+  logic        status_bist_done;
+  logic        status_overrun;
+  logic [7:0]  status_phase;
+  logic [15:0] clamp_count;
+  logic [7:0]  bist_result;
+  logic [31:0] cycles;
+  logic [31:0] last_floor;
+
+  che_axi_regs u_regs (
+    .aclk               (aclk),
+    .arst               (rst_aclk),
+    .clk                (clk),
+    .rst                (rst_clk),
+    .axi_awvalid        (axi_awvalid),
+    .axi_awready        (axi_awready),
+    .axi_awaddr         (axi_awaddr),
+    .axi_wvalid         (axi_wvalid),
+    .axi_wready         (axi_wready),
+    .axi_wdata          (axi_wdata),
+    .axi_wstrb          (axi_wstrb),
+    .axi_bvalid         (axi_bvalid),
+    .axi_bready         (axi_bready),
+    .axi_bresp          (axi_bresp),
+    .axi_arvalid        (axi_arvalid),
+    .axi_arready        (axi_arready),
+    .axi_araddr         (axi_araddr),
+    .axi_rvalid         (axi_rvalid),
+    .axi_rready         (axi_rready),
+    .axi_rdata          (axi_rdata),
+    .axi_rresp          (axi_rresp),
+    .axi_irq            (axi_irq),
+    .parts_ready        (parts_ready),
+    .cmd_start          (cmd_start),
+    .cmd_abort          (cmd_abort),
+    .cmd_bist           (cmd_bist),
+    .cmd_irq_clear      (cmd_irq_clear),
+    .apply              (apply),
+    .cfg_slot_pattern   (cfg_slot_pattern),
+    .cfg_part_enable    (cfg_part_enable),
+    .cfg_units          (cfg_units),
+    .cfg_pair           (cfg_pair),
+    .cfg_two_iter       (cfg_two_iter),
+    .cfg_symbol0        (cfg_symbol0),
+    .cfg_symbol1        (cfg_symbol1),
+    .cfg_n_prb          (cfg_n_prb),
+    .cfg_win_own        (cfg_win_own),
+    .cfg_win_nbr        (cfg_win_nbr),
+    .cfg_thr_rel        (cfg_thr_rel),
+    .cfg_noise_mul      (cfg_noise_mul),
+    .cfg_thr_abs        (cfg_thr_abs),
+    .cfg_nbr_amp        (cfg_nbr_amp),
+    .cfg_load           (cfg_load),
+    .cfg_pivot_min      (cfg_pivot_min),
+    .cfg_own_id         (cfg_own_id),
+    .cfg_own_scid       (cfg_own_scid),
+    .cfg_nbr_id         (cfg_nbr_id),
+    .cfg_nbr_scid       (cfg_nbr_scid),
+    .cfg_slot_number    (cfg_slot_number),
+    .irq_set            (irq_set),
+    .status_busy        (status_busy),
+    .status_done        (status_done),
+    .status_bist_done   (status_bist_done),
+    .status_overrun     (status_overrun),
+    .status_phase       (status_phase),
+    .status_clamp_count (clamp_count),
+    .bist_result        (bist_result),
+    .cycles             (cycles),
+    .res_floor          (last_floor)
+  );
+
+  // ------------------------------------------------------------------
+  // Partition outputs
+  // ------------------------------------------------------------------
+  logic [7:0]   part_job_done;
+  logic [7:0]   part_pow_valid;
+  logic [23:0]  part_pow_own [8];
+  logic [23:0]  part_pow_nbr [8];
+  logic [7:0]   part_res_valid;
+  logic [255:0] part_res_power;
+  logic [7:0]   part_est_valid;
+  logic [63:0]  part_est_data [8];
+  logic [7:0]   part_est_kind;
+  logic [1:0]   part_est_port [8];
+  logic [10:0]  part_est_index [8];
+  logic [1:0]   part_est_beat [8];
+  logic [7:0]   part_bist_done;
+  logic [10:0]  part_bist_fail [8];
+  logic [7:0]   part_bist_fail_any;
+  logic [7:0]   part_scan_out [8];
+
+  for (genvar p = 0; p < 8; p++) begin : g_bist_fail
+    assign part_bist_fail_any[p] = |part_bist_fail[p];
+  end
+
+  // ------------------------------------------------------------------
+  // Sequencer
+  // ------------------------------------------------------------------
+  logic        job_valid;
+  logic [3:0]  job_phase;
+  logic        job_iter;
+  logic        job_unit;
+  logic        job_cdm;
+  logic        job_ref;
+  logic [2:0]  job_first;
+  logic        beat_accept;
+  logic        beat_sym;
+  logic        gold_prep;
+  logic [2:0]  gold_first;
+  logic [3:0]  gold_symbol0;
+  logic [3:0]  gold_symbol1;
+  logic [4:0]  gold_slot;
+  logic        gold_load;
+  logic        gold_stride8;
+  logic        gold_ready;
+  logic        s_start;
+  logic        s_pass;
+  logic        s_iter;
+  logic [31:0] res_floor;
+  logic        bist_start;
+  logic        slot_begin;
+  logic        unit;
+
+  che_sequencer #(
+    .N_LANES (N_LANES)
+  ) u_sequencer (
+    .clk              (clk),
+    .gclk             (gclk_top),
+    .rst              (rst_clk),
+    .part_rst         (part_rst),
+    .cmd_start        (cmd_start),
+    .cmd_abort        (cmd_abort),
+    .cmd_bist         (cmd_bist),
+    .apply            (apply),
+    .cfg_slot_pattern (cfg_slot_pattern),
+    .cfg_part_enable  (cfg_part_enable),
+    .cfg_units        (cfg_units),
+    .cfg_pair         (cfg_pair),
+    .cfg_two_iter     (cfg_two_iter),
+    .cfg_symbol0      (cfg_symbol0),
+    .cfg_symbol1      (cfg_symbol1),
+    .cfg_n_prb        (cfg_n_prb),
+    .cfg_slot_number  (cfg_slot_number),
+    .top_clock_on     (gate_top_enable),
+    .gate_top_next    (gate_top_next),
+    .gate_part_next   (gate_part_next),
+    .job_valid        (job_valid),
+    .job_phase        (job_phase),
+    .job_iter         (job_iter),
+    .job_unit         (job_unit),
+    .job_cdm          (job_cdm),
+    .job_ref          (job_ref),
+    .job_first        (job_first),
+    .job_done         (part_job_done),
+    .re_req_valid     (re_req_valid),
+    .re_req_ready     (re_req_ready),
+    .re_req_pair      (re_req_pair),
+    .re_req_symbol    (re_req_symbol),
+    .re_req_cdm       (re_req_cdm),
+    .re_req_first     (re_req_first),
+    .re_req_stride    (re_req_stride),
+    .re_req_count     (re_req_count),
+    .re_req_tag       (re_req_tag),
+    .re_valid         (re_valid),
+    .re_tag           (re_tag),
+    .re_ready         (re_ready),
+    .beat_accept      (beat_accept),
+    .beat_sym         (beat_sym),
+    .gold_prep        (gold_prep),
+    .gold_first       (gold_first),
+    .gold_symbol0     (gold_symbol0),
+    .gold_symbol1     (gold_symbol1),
+    .gold_slot        (gold_slot),
+    .gold_load        (gold_load),
+    .gold_stride8     (gold_stride8),
+    .gold_ready       (gold_ready),
+    .s_start          (s_start),
+    .s_pass           (s_pass),
+    .s_iter           (s_iter),
+    .res_valid        (part_res_valid),
+    .res_power        (part_res_power),
+    .res_floor        (res_floor),
+    .last_floor       (last_floor),
+    .bist_start       (bist_start),
+    .bist_done        (part_bist_done),
+    .bist_fail_any    (part_bist_fail_any),
+    .bist_result      (bist_result),
+    .busy             (status_busy),
+    .done             (status_done),
+    .bist_finished    (status_bist_done),
+    .overrun          (status_overrun),
+    .status_phase     (status_phase),
+    .cycles           (cycles),
+    .irq_set          (irq_set),
+    .slot_begin       (slot_begin),
+    .unit             (unit),
+    .parts_ready      (parts_ready)
+  );
+
+  // ------------------------------------------------------------------
+  // Reference generators, own and neighbour for each symbol of a pair
+  // ------------------------------------------------------------------
+  logic [3:0] gold_ready_each;
+  logic       own0_b0;
+  logic       own0_b1;
+  logic       nbr0_b0;
+  logic       nbr0_b1;
+  logic       own1_b0;
+  logic       own1_b1;
+  logic       nbr1_b0;
+  logic       nbr1_b1;
+  logic       step_sym0;
+  logic       step_sym1;
+  logic [3:0] re_ref;
+
+  assign step_sym0 = beat_accept && !beat_sym;
+  assign step_sym1 = beat_accept && beat_sym;
+
+  che_gold u_gold_own0 (
+    .clk        (gclk_top),
+    .rst        (rst_clk),
+    .prep_start (gold_prep),
+    .n_id       (cfg_own_id),
+    .n_scid     (cfg_own_scid),
+    .slot       (gold_slot),
+    .symbol     (gold_symbol0),
+    .first      (gold_first),
+    .prep_ready (gold_ready_each[0]),
+    .load       (gold_load),
+    .step       (step_sym0),
+    .stride8    (gold_stride8),
+    .b0         (own0_b0),
+    .b1         (own0_b1)
+  );
+
+  che_gold u_gold_nbr0 (
+    .clk        (gclk_top),
+    .rst        (rst_clk),
+    .prep_start (gold_prep),
+    .n_id       (cfg_nbr_id),
+    .n_scid     (cfg_nbr_scid),
+    .slot       (gold_slot),
+    .symbol     (gold_symbol0),
+    .first      (gold_first),
+    .prep_ready (gold_ready_each[1]),
+    .load       (gold_load),
+    .step       (step_sym0),
+    .stride8    (gold_stride8),
+    .b0         (nbr0_b0),
+    .b1         (nbr0_b1)
+  );
+
+  che_gold u_gold_own1 (
+    .clk        (gclk_top),
+    .rst        (rst_clk),
+    .prep_start (gold_prep),
+    .n_id       (cfg_own_id),
+    .n_scid     (cfg_own_scid),
+    .slot       (gold_slot),
+    .symbol     (gold_symbol1),
+    .first      (gold_first),
+    .prep_ready (gold_ready_each[2]),
+    .load       (gold_load),
+    .step       (step_sym1),
+    .stride8    (gold_stride8),
+    .b0         (own1_b0),
+    .b1         (own1_b1)
+  );
+
+  che_gold u_gold_nbr1 (
+    .clk        (gclk_top),
+    .rst        (rst_clk),
+    .prep_start (gold_prep),
+    .n_id       (cfg_nbr_id),
+    .n_scid     (cfg_nbr_scid),
+    .slot       (gold_slot),
+    .symbol     (gold_symbol1),
+    .first      (gold_first),
+    .prep_ready (gold_ready_each[3]),
+    .load       (gold_load),
+    .step       (step_sym1),
+    .stride8    (gold_stride8),
+    .b0         (nbr1_b0),
+    .b1         (nbr1_b1)
+  );
+
+  assign gold_ready = &gold_ready_each;
+  assign re_ref     = beat_sym ? {nbr1_b1, nbr1_b0, own1_b1, own1_b0}
+                               : {nbr0_b1, nbr0_b0, own0_b1, own0_b0};
+
+  // ------------------------------------------------------------------
+  // Spine registers per partition, gated with the partition
+  // ------------------------------------------------------------------
+  logic [127:0] re_capture [8];
+  logic [7:0]   link_valid;
+  logic [191:0] link_own;
+  logic [191:0] link_nbr;
+  logic         fan_valid;
+  logic         fan_own;
+  logic         fan_nbr;
+  logic [7:0]   tap_valid_q;
+  logic [7:0]   tap_own_q;
+  logic [7:0]   tap_nbr_q;
+  logic [7:0]   est_valid_q;
+  logic [63:0]  est_data_q [8];
+
+  for (genvar p = 0; p < 8; p++) begin : g_spine
+    logic [127:0] re_word;
+    logic         pow_valid;
+    logic [23:0]  pow_own;
+    logic [23:0]  pow_nbr;
+    logic         tap_valid;
+    logic         tap_own;
+    logic         tap_nbr;
+    logic         out_valid;
+    logic [63:0]  out_data;
+
+    // RE capture
+    // No load enable: re_valid arrives late and would fan out to 1,024 enables.
+    // The partition takes the word in the next cycle, only with beat_accept.
+    always_ff @(posedge gclk_part[p]) begin
+      re_word <= re_data[128*p +: 128];
+    end
+
+    // Combiner link, one cycle of the tap round trip
+    always_ff @(posedge gclk_part[p]) begin
+      if (rst_clk) begin
+        pow_valid <= 1'b0;
+      end else begin
+        pow_valid <= part_pow_valid[p];
+      end
+    end
+
+    always_ff @(posedge gclk_part[p]) begin
+      if (part_pow_valid[p]) begin
+        pow_own <= part_pow_own[p];
+        pow_nbr <= part_pow_nbr[p];
+      end
+    end
+
+    // Tap return, the last cycle of the round trip
+    always_ff @(posedge gclk_part[p]) begin
+      if (rst_clk) begin
+        tap_valid <= 1'b0;
+        tap_own   <= 1'b0;
+        tap_nbr   <= 1'b0;
+      end else begin
+        tap_valid <= fan_valid;
+        tap_own   <= fan_own;
+        tap_nbr   <= fan_nbr;
+      end
+    end
+
+    // Estimate output
+    always_ff @(posedge gclk_part[p]) begin
+      if (rst_clk) begin
+        out_valid <= 1'b0;
+      end else begin
+        out_valid <= part_est_valid[p];
+      end
+    end
+
+    always_ff @(posedge gclk_part[p]) begin
+      if (part_est_valid[p]) begin
+        out_data <= part_est_data[p];
+      end
+    end
+
+    assign re_capture[p]         = re_word;
+    assign link_valid[p]         = pow_valid;
+    assign link_own[24*p +: 24]  = pow_own;
+    assign link_nbr[24*p +: 24]  = pow_nbr;
+    assign tap_valid_q[p]        = tap_valid;
+    assign tap_own_q[p]          = tap_own;
+    assign tap_nbr_q[p]          = tap_nbr;
+    assign est_valid_q[p]        = out_valid;
+    assign est_data_q[p]         = out_data;
+    assign est_data[64*p +: 64]  = out_data;
+  end
+
+  assign est_valid = est_valid_q;
+
+  // ------------------------------------------------------------------
+  // Combiner and tap selector
+  // ------------------------------------------------------------------
+  logic        sum_valid;
+  logic [23:0] sum_own;
+  logic [23:0] sum_nbr;
+  logic        flag_valid;
+  logic        flag_own;
+  logic        flag_nbr;
+
+  che_combiner u_combiner (
+    .clk         (gclk_top),
+    .rst         (rst_clk),
+    .part_enable (cfg_part_enable),
+    .link_valid  (link_valid),
+    .link_own    (link_own),
+    .link_nbr    (link_nbr),
+    .sum_valid   (sum_valid),
+    .sum_own     (sum_own),
+    .sum_nbr     (sum_nbr)
+  );
+
+  che_tap_select u_tap_select (
+    .clk        (gclk_top),
+    .rst        (rst_clk),
+    .s_start    (s_start),
+    .s_pass     (s_pass),
+    .s_iter     (s_iter),
+    .thr_rel    (cfg_thr_rel),
+    .noise_mul  (cfg_noise_mul),
+    .thr_abs    (cfg_thr_abs),
+    .res_floor  (res_floor),
+    .sum_valid  (sum_valid),
+    .sum_own    (sum_own),
+    .sum_nbr    (sum_nbr),
+    .flag_valid (flag_valid),
+    .flag_own   (flag_own),
+    .flag_nbr   (flag_nbr)
+  );
+
+  // Flag fan-out toward both rows
+  always_ff @(posedge gclk_top) begin
+    if (rst_clk) begin
+      fan_valid <= 1'b0;
+      fan_own   <= 1'b0;
+      fan_nbr   <= 1'b0;
+    end else begin
+      fan_valid <= flag_valid;
+      fan_own   <= flag_own;
+      fan_nbr   <= flag_nbr;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Estimate tags, from the lowest enabled partition
+  // ------------------------------------------------------------------
+  logic [2:0] tag_source;
+
+  always_comb begin
+    tag_source = 3'd0;
+    for (int p = 7; p >= 0; p--) begin
+      if (cfg_part_enable[p]) begin
+        tag_source = 3'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_top) begin
+    if (rst_clk) begin
+      est_tag_kind  <= 1'b0;
+      est_tag_port  <= '0;
+      est_tag_index <= '0;
+      est_tag_beat  <= '0;
+    end else if (part_est_valid[tag_source]) begin
+      est_tag_kind  <= part_est_kind[tag_source];
+      est_tag_port  <= {unit, part_est_port[tag_source]};
+      est_tag_index <= part_est_index[tag_source];
+      est_tag_beat  <= part_est_beat[tag_source];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Clamp count from the whitening-factor beats
+  // ------------------------------------------------------------------
+  // The clamp flag is bit 125 of word 2p, which leaves as bit 61 of beat 1.
+  logic [7:0]  clamp_bits;
+  logic [3:0]  clamp_sum;
+  logic [16:0] clamp_next;
+
+  always_ff @(posedge gclk_top) begin
+    if (rst_clk || slot_begin) begin
+      clamp_bits <= '0;
+      clamp_sum  <= '0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        clamp_bits[p] <= est_valid_q[p] && est_tag_kind && (est_tag_beat == 2'd1) && est_data_q[p][61];
+      end
+      clamp_sum <= 4'($countones(clamp_bits));
+    end
+  end
+
+  assign clamp_next = {1'b0, clamp_count} + {13'd0, clamp_sum};
+
+  always_ff @(posedge gclk_top) begin
+    if (rst_clk || slot_begin) begin
+      clamp_count <= '0;
+    end else if (!clamp_next[16]) begin
+      clamp_count <= clamp_next[15:0];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Partitions
+  // ------------------------------------------------------------------
+  che_part u_part0 (
+    .clk           (gclk_part[0]),
+    .rst_sync      (part_rst),
+    .cfg_n_prb     (cfg_n_prb),
+    .cfg_win_own   (cfg_win_own),
+    .cfg_win_nbr   (cfg_win_nbr),
+    .cfg_nbr_amp   (cfg_nbr_amp),
+    .cfg_load      (cfg_load),
+    .cfg_pivot_min (cfg_pivot_min),
+    .cfg_pair      (cfg_pair),
+    .job_valid     (job_valid),
+    .job_phase     (job_phase),
+    .job_iter      (job_iter),
+    .job_unit      (job_unit),
+    .job_cdm       (job_cdm),
+    .job_ref       (job_ref),
+    .job_first     (job_first),
+    .job_done      (part_job_done[0]),
+    .re_valid      (beat_accept),
+    .re_data       (re_capture[0]),
+    .re_ref        (re_ref),
+    .re_sym        (beat_sym),
+    .pow_valid     (part_pow_valid[0]),
+    .pow_own       (part_pow_own[0]),
+    .pow_nbr       (part_pow_nbr[0]),
+    .tap_valid     (tap_valid_q[0]),
+    .tap_own       (tap_own_q[0]),
+    .tap_nbr       (tap_nbr_q[0]),
+    .res_valid     (part_res_valid[0]),
+    .res_power     (part_res_power[31:0]),
+    .res_floor     (res_floor),
+    .est_valid     (part_est_valid[0]),
+    .est_data      (part_est_data[0]),
+    .est_kind      (part_est_kind[0]),
+    .est_port      (part_est_port[0]),
+    .est_index     (part_est_index[0]),
+    .est_beat      (part_est_beat[0]),
+    .bist_start    (bist_start),
+    .bist_done     (part_bist_done[0]),
+    .bist_fail     (part_bist_fail[0]),
+    .scan_in       (scan_in),
+    .scan_out      (part_scan_out[0]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  che_part u_part1 (
+    .clk           (gclk_part[1]),
+    .rst_sync      (part_rst),
+    .cfg_n_prb     (cfg_n_prb),
+    .cfg_win_own   (cfg_win_own),
+    .cfg_win_nbr   (cfg_win_nbr),
+    .cfg_nbr_amp   (cfg_nbr_amp),
+    .cfg_load      (cfg_load),
+    .cfg_pivot_min (cfg_pivot_min),
+    .cfg_pair      (cfg_pair),
+    .job_valid     (job_valid),
+    .job_phase     (job_phase),
+    .job_iter      (job_iter),
+    .job_unit      (job_unit),
+    .job_cdm       (job_cdm),
+    .job_ref       (job_ref),
+    .job_first     (job_first),
+    .job_done      (part_job_done[1]),
+    .re_valid      (beat_accept),
+    .re_data       (re_capture[1]),
+    .re_ref        (re_ref),
+    .re_sym        (beat_sym),
+    .pow_valid     (part_pow_valid[1]),
+    .pow_own       (part_pow_own[1]),
+    .pow_nbr       (part_pow_nbr[1]),
+    .tap_valid     (tap_valid_q[1]),
+    .tap_own       (tap_own_q[1]),
+    .tap_nbr       (tap_nbr_q[1]),
+    .res_valid     (part_res_valid[1]),
+    .res_power     (part_res_power[63:32]),
+    .res_floor     (res_floor),
+    .est_valid     (part_est_valid[1]),
+    .est_data      (part_est_data[1]),
+    .est_kind      (part_est_kind[1]),
+    .est_port      (part_est_port[1]),
+    .est_index     (part_est_index[1]),
+    .est_beat      (part_est_beat[1]),
+    .bist_start    (bist_start),
+    .bist_done     (part_bist_done[1]),
+    .bist_fail     (part_bist_fail[1]),
+    .scan_in       (scan_in),
+    .scan_out      (part_scan_out[1]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  che_part u_part2 (
+    .clk           (gclk_part[2]),
+    .rst_sync      (part_rst),
+    .cfg_n_prb     (cfg_n_prb),
+    .cfg_win_own   (cfg_win_own),
+    .cfg_win_nbr   (cfg_win_nbr),
+    .cfg_nbr_amp   (cfg_nbr_amp),
+    .cfg_load      (cfg_load),
+    .cfg_pivot_min (cfg_pivot_min),
+    .cfg_pair      (cfg_pair),
+    .job_valid     (job_valid),
+    .job_phase     (job_phase),
+    .job_iter      (job_iter),
+    .job_unit      (job_unit),
+    .job_cdm       (job_cdm),
+    .job_ref       (job_ref),
+    .job_first     (job_first),
+    .job_done      (part_job_done[2]),
+    .re_valid      (beat_accept),
+    .re_data       (re_capture[2]),
+    .re_ref        (re_ref),
+    .re_sym        (beat_sym),
+    .pow_valid     (part_pow_valid[2]),
+    .pow_own       (part_pow_own[2]),
+    .pow_nbr       (part_pow_nbr[2]),
+    .tap_valid     (tap_valid_q[2]),
+    .tap_own       (tap_own_q[2]),
+    .tap_nbr       (tap_nbr_q[2]),
+    .res_valid     (part_res_valid[2]),
+    .res_power     (part_res_power[95:64]),
+    .res_floor     (res_floor),
+    .est_valid     (part_est_valid[2]),
+    .est_data      (part_est_data[2]),
+    .est_kind      (part_est_kind[2]),
+    .est_port      (part_est_port[2]),
+    .est_index     (part_est_index[2]),
+    .est_beat      (part_est_beat[2]),
+    .bist_start    (bist_start),
+    .bist_done     (part_bist_done[2]),
+    .bist_fail     (part_bist_fail[2]),
+    .scan_in       (scan_in),
+    .scan_out      (part_scan_out[2]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  che_part u_part3 (
+    .clk           (gclk_part[3]),
+    .rst_sync      (part_rst),
+    .cfg_n_prb     (cfg_n_prb),
+    .cfg_win_own   (cfg_win_own),
+    .cfg_win_nbr   (cfg_win_nbr),
+    .cfg_nbr_amp   (cfg_nbr_amp),
+    .cfg_load      (cfg_load),
+    .cfg_pivot_min (cfg_pivot_min),
+    .cfg_pair      (cfg_pair),
+    .job_valid     (job_valid),
+    .job_phase     (job_phase),
+    .job_iter      (job_iter),
+    .job_unit      (job_unit),
+    .job_cdm       (job_cdm),
+    .job_ref       (job_ref),
+    .job_first     (job_first),
+    .job_done      (part_job_done[3]),
+    .re_valid      (beat_accept),
+    .re_data       (re_capture[3]),
+    .re_ref        (re_ref),
+    .re_sym        (beat_sym),
+    .pow_valid     (part_pow_valid[3]),
+    .pow_own       (part_pow_own[3]),
+    .pow_nbr       (part_pow_nbr[3]),
+    .tap_valid     (tap_valid_q[3]),
+    .tap_own       (tap_own_q[3]),
+    .tap_nbr       (tap_nbr_q[3]),
+    .res_valid     (part_res_valid[3]),
+    .res_power     (part_res_power[127:96]),
+    .res_floor     (res_floor),
+    .est_valid     (part_est_valid[3]),
+    .est_data      (part_est_data[3]),
+    .est_kind      (part_est_kind[3]),
+    .est_port      (part_est_port[3]),
+    .est_index     (part_est_index[3]),
+    .est_beat      (part_est_beat[3]),
+    .bist_start    (bist_start),
+    .bist_done     (part_bist_done[3]),
+    .bist_fail     (part_bist_fail[3]),
+    .scan_in       (scan_in),
+    .scan_out      (part_scan_out[3]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  che_part u_part4 (
+    .clk           (gclk_part[4]),
+    .rst_sync      (part_rst),
+    .cfg_n_prb     (cfg_n_prb),
+    .cfg_win_own   (cfg_win_own),
+    .cfg_win_nbr   (cfg_win_nbr),
+    .cfg_nbr_amp   (cfg_nbr_amp),
+    .cfg_load      (cfg_load),
+    .cfg_pivot_min (cfg_pivot_min),
+    .cfg_pair      (cfg_pair),
+    .job_valid     (job_valid),
+    .job_phase     (job_phase),
+    .job_iter      (job_iter),
+    .job_unit      (job_unit),
+    .job_cdm       (job_cdm),
+    .job_ref       (job_ref),
+    .job_first     (job_first),
+    .job_done      (part_job_done[4]),
+    .re_valid      (beat_accept),
+    .re_data       (re_capture[4]),
+    .re_ref        (re_ref),
+    .re_sym        (beat_sym),
+    .pow_valid     (part_pow_valid[4]),
+    .pow_own       (part_pow_own[4]),
+    .pow_nbr       (part_pow_nbr[4]),
+    .tap_valid     (tap_valid_q[4]),
+    .tap_own       (tap_own_q[4]),
+    .tap_nbr       (tap_nbr_q[4]),
+    .res_valid     (part_res_valid[4]),
+    .res_power     (part_res_power[159:128]),
+    .res_floor     (res_floor),
+    .est_valid     (part_est_valid[4]),
+    .est_data      (part_est_data[4]),
+    .est_kind      (part_est_kind[4]),
+    .est_port      (part_est_port[4]),
+    .est_index     (part_est_index[4]),
+    .est_beat      (part_est_beat[4]),
+    .bist_start    (bist_start),
+    .bist_done     (part_bist_done[4]),
+    .bist_fail     (part_bist_fail[4]),
+    .scan_in       (scan_in),
+    .scan_out      (part_scan_out[4]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  che_part u_part5 (
+    .clk           (gclk_part[5]),
+    .rst_sync      (part_rst),
+    .cfg_n_prb     (cfg_n_prb),
+    .cfg_win_own   (cfg_win_own),
+    .cfg_win_nbr   (cfg_win_nbr),
+    .cfg_nbr_amp   (cfg_nbr_amp),
+    .cfg_load      (cfg_load),
+    .cfg_pivot_min (cfg_pivot_min),
+    .cfg_pair      (cfg_pair),
+    .job_valid     (job_valid),
+    .job_phase     (job_phase),
+    .job_iter      (job_iter),
+    .job_unit      (job_unit),
+    .job_cdm       (job_cdm),
+    .job_ref       (job_ref),
+    .job_first     (job_first),
+    .job_done      (part_job_done[5]),
+    .re_valid      (beat_accept),
+    .re_data       (re_capture[5]),
+    .re_ref        (re_ref),
+    .re_sym        (beat_sym),
+    .pow_valid     (part_pow_valid[5]),
+    .pow_own       (part_pow_own[5]),
+    .pow_nbr       (part_pow_nbr[5]),
+    .tap_valid     (tap_valid_q[5]),
+    .tap_own       (tap_own_q[5]),
+    .tap_nbr       (tap_nbr_q[5]),
+    .res_valid     (part_res_valid[5]),
+    .res_power     (part_res_power[191:160]),
+    .res_floor     (res_floor),
+    .est_valid     (part_est_valid[5]),
+    .est_data      (part_est_data[5]),
+    .est_kind      (part_est_kind[5]),
+    .est_port      (part_est_port[5]),
+    .est_index     (part_est_index[5]),
+    .est_beat      (part_est_beat[5]),
+    .bist_start    (bist_start),
+    .bist_done     (part_bist_done[5]),
+    .bist_fail     (part_bist_fail[5]),
+    .scan_in       (scan_in),
+    .scan_out      (part_scan_out[5]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  che_part u_part6 (
+    .clk           (gclk_part[6]),
+    .rst_sync      (part_rst),
+    .cfg_n_prb     (cfg_n_prb),
+    .cfg_win_own   (cfg_win_own),
+    .cfg_win_nbr   (cfg_win_nbr),
+    .cfg_nbr_amp   (cfg_nbr_amp),
+    .cfg_load      (cfg_load),
+    .cfg_pivot_min (cfg_pivot_min),
+    .cfg_pair      (cfg_pair),
+    .job_valid     (job_valid),
+    .job_phase     (job_phase),
+    .job_iter      (job_iter),
+    .job_unit      (job_unit),
+    .job_cdm       (job_cdm),
+    .job_ref       (job_ref),
+    .job_first     (job_first),
+    .job_done      (part_job_done[6]),
+    .re_valid      (beat_accept),
+    .re_data       (re_capture[6]),
+    .re_ref        (re_ref),
+    .re_sym        (beat_sym),
+    .pow_valid     (part_pow_valid[6]),
+    .pow_own       (part_pow_own[6]),
+    .pow_nbr       (part_pow_nbr[6]),
+    .tap_valid     (tap_valid_q[6]),
+    .tap_own       (tap_own_q[6]),
+    .tap_nbr       (tap_nbr_q[6]),
+    .res_valid     (part_res_valid[6]),
+    .res_power     (part_res_power[223:192]),
+    .res_floor     (res_floor),
+    .est_valid     (part_est_valid[6]),
+    .est_data      (part_est_data[6]),
+    .est_kind      (part_est_kind[6]),
+    .est_port      (part_est_port[6]),
+    .est_index     (part_est_index[6]),
+    .est_beat      (part_est_beat[6]),
+    .bist_start    (bist_start),
+    .bist_done     (part_bist_done[6]),
+    .bist_fail     (part_bist_fail[6]),
+    .scan_in       (scan_in),
+    .scan_out      (part_scan_out[6]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  che_part u_part7 (
+    .clk           (gclk_part[7]),
+    .rst_sync      (part_rst),
+    .cfg_n_prb     (cfg_n_prb),
+    .cfg_win_own   (cfg_win_own),
+    .cfg_win_nbr   (cfg_win_nbr),
+    .cfg_nbr_amp   (cfg_nbr_amp),
+    .cfg_load      (cfg_load),
+    .cfg_pivot_min (cfg_pivot_min),
+    .cfg_pair      (cfg_pair),
+    .job_valid     (job_valid),
+    .job_phase     (job_phase),
+    .job_iter      (job_iter),
+    .job_unit      (job_unit),
+    .job_cdm       (job_cdm),
+    .job_ref       (job_ref),
+    .job_first     (job_first),
+    .job_done      (part_job_done[7]),
+    .re_valid      (beat_accept),
+    .re_data       (re_capture[7]),
+    .re_ref        (re_ref),
+    .re_sym        (beat_sym),
+    .pow_valid     (part_pow_valid[7]),
+    .pow_own       (part_pow_own[7]),
+    .pow_nbr       (part_pow_nbr[7]),
+    .tap_valid     (tap_valid_q[7]),
+    .tap_own       (tap_own_q[7]),
+    .tap_nbr       (tap_nbr_q[7]),
+    .res_valid     (part_res_valid[7]),
+    .res_power     (part_res_power[255:224]),
+    .res_floor     (res_floor),
+    .est_valid     (part_est_valid[7]),
+    .est_data      (part_est_data[7]),
+    .est_kind      (part_est_kind[7]),
+    .est_port      (part_est_port[7]),
+    .est_index     (part_est_index[7]),
+    .est_beat      (part_est_beat[7]),
+    .bist_start    (bist_start),
+    .bist_done     (part_bist_done[7]),
+    .bist_fail     (part_bist_fail[7]),
+    .scan_in       (scan_in),
+    .scan_out      (part_scan_out[7]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  // Scan chains are stitched after placement
+  assign scan_out = '0;
+
+  // ------------------------------------------------------------------
+  // Combiner round trip
+  // ------------------------------------------------------------------
+  // Flags reach the partition exactly TAP_LATENCY cycles after the power beat
+  // of the select pass left the partition; the requirement is at most 8.
+  logic select_pass;
+
+  assign select_pass = (job_phase == PH_S) && job_first[0];
+
+  for (genvar p = 0; p < 8; p++) begin : g_round_trip
+    assert property (@(posedge clk) disable iff (rst_clk)
+      tap_valid_q[p] == $past(part_pow_valid[p] && select_pass && cfg_part_enable[p], TAP_LATENCY));
+  end
+
 endmodule
