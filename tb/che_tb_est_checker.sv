@@ -1,0 +1,360 @@
+// ---------------------------------------------------------------------------
+// che_tb_est_checker.sv
+// Estimate and whitening-factor collector and checker
+// ---------------------------------------------------------------------------
+module che_tb_est_checker
+  import che_tb_pkg::*;
+(
+  input  logic          clk,
+  input  logic [7:0]    est_valid,
+  input  logic [511:0]  est_data,
+  input  logic          est_tag_kind,
+  input  logic [2:0]    est_tag_port,
+  input  logic [10:0]   est_tag_index,
+  input  logic [1:0]    est_tag_beat
+);
+
+  // Record slots: estimates per (unit, cdm, occ, k, beat), factors per (unit, prb, beat)
+  localparam int EST_SLOTS = MAX_UNITS * 2 * 2 * MAX_RE * 2;
+  localparam int W_SLOTS   = MAX_UNITS * MAX_PRB * 4;
+
+  // Detail lines printed per kind of mismatch before only counting
+  localparam int DETAIL_LIMIT = 5;
+
+  logic [127:0] est_mem [0:EST_WORDS-1];
+  logic [255:0] w_mem [0:W_WORDS-1];
+  logic [255:0] w_got [0:W_WORDS-1];
+  logic [7:0]   est_seen [0:EST_SLOTS-1];
+  logic [7:0]   w_seen [0:W_SLOTS-1];
+
+  // Configuration
+  int          n_prb = 1;
+  int          n_re = 6;
+  int          units = 1;
+  bit          pair = 1'b0;
+  logic [7:0]  enable_mask = 8'hFF;
+  bit          check_values = 1'b0;
+  int          est_tol = 0;
+  int          w_tol = 0;
+  int          value_units = 1;
+  bit          active = 1'b0;
+
+  // Counters
+  int est_beats = 0;
+  int w_beats = 0;
+  int est_mismatches = 0;
+  int tag_errors = 0;
+  int duplicates = 0;
+  longint first_cycle = -1;
+  longint last_cycle = -1;
+  longint cycle = 0;
+  longint last_unit_cycle [0:MAX_UNITS-1];
+
+  function automatic void configure(int prb_count, int unit_count, bit is_pair, logic [7:0] mask,
+                                    bit values, int estimate_tolerance, int factor_tolerance);
+    n_prb = prb_count;
+    n_re = 6 * prb_count;
+    units = unit_count;
+    value_units = unit_count;
+    pair = is_pair;
+    enable_mask = mask;
+    check_values = values;
+    est_tol = estimate_tolerance;
+    w_tol = factor_tolerance;
+  endfunction
+
+  function automatic bit load(string est_path, string w_path);
+    int fd;
+    fd = $fopen(est_path, "r");
+    if (fd == 0) begin
+      fail($sformatf("expected estimates %s not found", est_path));
+      return 1'b0;
+    end
+    $fclose(fd);
+    fd = $fopen(w_path, "r");
+    if (fd == 0) begin
+      fail($sformatf("expected whitening factors %s not found", w_path));
+      return 1'b0;
+    end
+    $fclose(fd);
+    for (int i = 0; i < EST_WORDS; i++) begin
+      est_mem[i] = 'x;
+    end
+    for (int i = 0; i < W_WORDS; i++) begin
+      w_mem[i] = 'x;
+    end
+    $readmemh(est_path, est_mem);
+    $readmemh(w_path, w_mem);
+    return 1'b1;
+  endfunction
+
+  // Forget every record, start collecting
+  function automatic void clear();
+    for (int i = 0; i < EST_SLOTS; i++) begin
+      est_seen[i] = 8'h00;
+    end
+    for (int i = 0; i < W_SLOTS; i++) begin
+      w_seen[i] = 8'h00;
+    end
+    est_beats = 0;
+    w_beats = 0;
+    est_mismatches = 0;
+    tag_errors = 0;
+    duplicates = 0;
+    first_cycle = -1;
+    last_cycle = -1;
+    for (int u = 0; u < MAX_UNITS; u++) begin
+      last_unit_cycle[u] = -1;
+    end
+    active = 1'b1;
+  endfunction
+
+  function automatic void stop();
+    active = 1'b0;
+  endfunction
+
+  function automatic int units_with_factors();
+    return pair ? 1 : units;
+  endfunction
+
+  // Component-wise compare of one 64-bit estimate beat
+  function automatic bit beat_within(logic [63:0] got, logic [63:0] expected);
+    int difference;
+    if ($isunknown(expected)) begin
+      return 1'b0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      difference = int'($signed(got[16 * c +: 16])) - int'($signed(expected[16 * c +: 16]));
+      if (difference > est_tol || difference < -est_tol) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Mantissas compared at the expected exponent (value = mantissa * 2^-exponent),
+  // clamp flag and unused bits exact
+  function automatic bit factor_within(logic [255:0] got, logic [255:0] expected);
+    real scale;
+    real difference;
+    int shift;
+    if ($isunknown(expected)) begin
+      return 1'b0;
+    end
+    shift = int'(expected[124:120]) - int'(got[124:120]);
+    scale = 1.0;
+    for (int i = 0; i < shift; i++) begin
+      scale = scale * 2.0;
+    end
+    for (int i = 0; i < -shift; i++) begin
+      scale = scale / 2.0;
+    end
+    for (int half = 0; half < 2; half++) begin
+      for (int i = 0; i < 8; i++) begin
+        difference = real'($signed(got[128 * half + 15 * i +: 15])) * scale -
+                     real'($signed(expected[128 * half + 15 * i +: 15]));
+        if (difference > real'(w_tol) || difference < -real'(w_tol)) begin
+          return 1'b0;
+        end
+      end
+    end
+    return got[127:125] == expected[127:125] && got[255:248] == expected[255:248];
+  endfunction
+
+  function automatic void tag_error(string message);
+    tag_errors++;
+    if (tag_errors <= DETAIL_LIMIT) begin
+      fail(message);
+    end
+  endfunction
+
+  // Estimate beat
+  function automatic void take_estimate(int p);
+    int unit;
+    int cdm;
+    int occ;
+    int k;
+    int beat;
+    int slot;
+    int index;
+    logic [127:0] expected_word;
+    logic [63:0] expected;
+    logic [63:0] got;
+    unit = int'(est_tag_port[2]);
+    cdm = int'(est_tag_port[1]);
+    occ = int'(est_tag_port[0]);
+    k = int'(est_tag_index);
+    beat = int'(est_tag_beat);
+    if (unit >= units || k >= n_re || beat > 1) begin
+      tag_error($sformatf("estimate tag out of range: unit %0d k %0d beat %0d (units %0d, N_RE %0d)",
+                          unit, k, beat, units, n_re));
+      return;
+    end
+    slot = (((unit * 2 + cdm) * 2 + occ) * MAX_RE + k) * 2 + beat;
+    if (est_seen[slot][p]) begin
+      duplicates++;
+      if (duplicates <= DETAIL_LIMIT) begin
+        fail($sformatf("estimate unit %0d cdm %0d occ %0d k %0d beat %0d partition %0d arrived twice",
+                       unit, cdm, occ, k, beat, p));
+      end
+      return;
+    end
+    est_seen[slot][p] = 1'b1;
+    if (!check_values || unit >= value_units) begin
+      return;
+    end
+    index = (((unit * 2 + cdm) * 2 + occ) * n_re + k) * N_PART + p;
+    expected_word = est_mem[index];
+    expected = (beat == 0) ? expected_word[63:0] : expected_word[127:64];
+    got = est_data[64 * p +: 64];
+    if (!beat_within(got, expected)) begin
+      est_mismatches++;
+      if (est_mismatches <= DETAIL_LIMIT) begin
+        fail($sformatf("estimate unit %0d cdm %0d occ %0d k %0d beat %0d partition %0d: got %016h expected %016h (tolerance %0d)",
+                       unit, cdm, occ, k, beat, p, got, expected, est_tol));
+      end
+    end
+  endfunction
+
+  // Whitening-factor beat
+  function automatic void take_factor(int p);
+    int unit;
+    int prb;
+    int beat;
+    int slot;
+    int index;
+    unit = int'(est_tag_port[2]);
+    prb = int'(est_tag_index);
+    beat = int'(est_tag_beat);
+    if (unit >= units_with_factors() || prb >= n_prb) begin
+      tag_error($sformatf("whitening-factor tag out of range: unit %0d PRB %0d (factor units %0d, PRBs %0d)",
+                          unit, prb, units_with_factors(), n_prb));
+      return;
+    end
+    slot = (unit * MAX_PRB + prb) * 4 + beat;
+    if (w_seen[slot][p]) begin
+      duplicates++;
+      if (duplicates <= DETAIL_LIMIT) begin
+        fail($sformatf("whitening factor unit %0d PRB %0d beat %0d partition %0d arrived twice",
+                       unit, prb, beat, p));
+      end
+      return;
+    end
+    w_seen[slot][p] = 1'b1;
+    index = (unit * n_prb + prb) * N_PART + p;
+    w_got[index][64 * beat +: 64] = est_data[64 * p +: 64];
+  endfunction
+
+  // Collector
+  always @(posedge clk) begin
+    cycle++;
+    if (active && est_valid != 8'h00) begin
+      if (first_cycle < 0) begin
+        first_cycle = cycle;
+      end
+      last_cycle = cycle;
+      if (est_tag_port[2] < MAX_UNITS) begin
+        last_unit_cycle[est_tag_port[2]] = cycle;
+      end
+      if (est_valid != enable_mask) begin
+        tag_error($sformatf("est_valid 0x%02h differs from the enabled partitions 0x%02h", est_valid, enable_mask));
+      end
+      for (int p = 0; p < N_PART; p++) begin
+        if (est_valid[p]) begin
+          if (est_tag_kind) begin
+            w_beats++;
+            take_factor(p);
+          end else begin
+            est_beats++;
+            take_estimate(p);
+          end
+        end
+      end
+    end
+  end
+
+  // Completeness and factor values, at the end of a slot
+  function automatic void final_check(string label);
+    int missing;
+    int factor_mismatches;
+    int slot;
+    int index;
+    int expected_est;
+    int expected_w;
+    int enabled;
+    missing = 0;
+    factor_mismatches = 0;
+    enabled = $countones(enable_mask);
+
+    for (int unit = 0; unit < units; unit++) begin
+      for (int cdm = 0; cdm < 2; cdm++) begin
+        for (int occ = 0; occ < 2; occ++) begin
+          for (int k = 0; k < n_re; k++) begin
+            for (int beat = 0; beat < 2; beat++) begin
+              slot = (((unit * 2 + cdm) * 2 + occ) * MAX_RE + k) * 2 + beat;
+              if (est_seen[slot] != enable_mask) begin
+                missing++;
+                if (missing <= DETAIL_LIMIT) begin
+                  fail($sformatf("%s: estimate unit %0d cdm %0d occ %0d k %0d beat %0d missing on partitions 0x%02h",
+                                 label, unit, cdm, occ, k, beat, enable_mask & ~est_seen[slot]));
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+
+    for (int unit = 0; unit < units_with_factors(); unit++) begin
+      for (int prb = 0; prb < n_prb; prb++) begin
+        for (int beat = 0; beat < 4; beat++) begin
+          slot = (unit * MAX_PRB + prb) * 4 + beat;
+          if (w_seen[slot] != enable_mask) begin
+            missing++;
+            if (missing <= DETAIL_LIMIT) begin
+              fail($sformatf("%s: whitening factor unit %0d PRB %0d beat %0d missing on partitions 0x%02h",
+                             label, unit, prb, beat, enable_mask & ~w_seen[slot]));
+            end
+          end
+        end
+        if (check_values && unit < value_units) begin
+          for (int p = 0; p < N_PART; p++) begin
+            if (enable_mask[p]) begin
+              index = (unit * n_prb + prb) * N_PART + p;
+              if (!factor_within(w_got[index], w_mem[index])) begin
+                factor_mismatches++;
+                if (factor_mismatches <= DETAIL_LIMIT) begin
+                  fail($sformatf("%s: whitening factor unit %0d PRB %0d partition %0d: got %064h expected %064h (tolerance %0d)",
+                                 label, unit, prb, p, w_got[index], w_mem[index], w_tol));
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+
+    expected_est = units * 2 * 2 * n_re * 2 * enabled;
+    expected_w = units_with_factors() * n_prb * 4 * enabled;
+    if (missing == 0 && duplicates == 0 && tag_errors == 0) begin
+      pass($sformatf("%s: every record arrived once on partitions 0x%02h (%0d estimate beats, %0d factor beats)",
+                     label, enable_mask, est_beats, w_beats));
+    end else begin
+      fail($sformatf("%s: records: %0d missing, %0d duplicated, %0d tag errors (%0d of %0d estimate beats, %0d of %0d factor beats)",
+                     label, missing, duplicates, tag_errors, est_beats, expected_est, w_beats, expected_w));
+    end
+    if (check_values) begin
+      if (est_mismatches == 0 && factor_mismatches == 0) begin
+        pass($sformatf("%s: estimates within %0d LSB and whitening factors within %0d LSB of the model",
+                       label, est_tol, w_tol));
+      end else begin
+        fail($sformatf("%s: %0d estimate beats and %0d factor words outside tolerance",
+                       label, est_mismatches, factor_mismatches));
+      end
+    end else begin
+      note($sformatf("%s: values not compared (random REs)", label));
+    end
+    active = 1'b0;
+  endfunction
+
+endmodule

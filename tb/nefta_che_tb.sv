@@ -1,0 +1,1007 @@
+// ---------------------------------------------------------------------------
+// nefta_che_tb.sv
+// Self-checking top-level testbench of the channel estimator
+// ---------------------------------------------------------------------------
+module nefta_che_tb;
+  import che_tb_pkg::*;
+
+  // Settings
+  real    period_ns = 0.7407;
+  string  test_name = "";
+  string  case_name = "";
+  string  case_dir = "";
+  int     seed = 1;
+  int     stall = 0;
+  int     n_lanes = 2;
+  int     reset_cycles = 64;
+  int     reset_request = 1;
+  int     idle_cycles = 20000;
+  int     units_override = 0;
+  bit     window_only = 1'b0;
+  longint timeout_cycles = 0;
+
+  // Clocks, reset
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic rst_n = 1'b0;
+  longint cycle = 0;
+
+  // Bench control of the models
+  logic        hold = 1'b0;
+  logic [6:0]  stall_percent = '0;
+  logic [6:0]  request_stall_percent = '0;
+  logic        random_data = 1'b0;
+  logic [3:0]  symbol0 = 4'd2;
+  logic [3:0]  symbol1 = 4'd11;
+  logic [10:0] n_re = 11'd144;
+  logic        expect_idle = 1'b0;
+
+  // Case description
+  int          case_n_prb = 24;
+  int          case_units = 1;
+  bit          case_pair = 1'b0;
+  int          case_iterations = 1;
+  logic [7:0]  case_enable = 8'hFF;
+  int          case_est_tol = 0;
+  int          case_w_tol = 0;
+  logic [15:0] register_address [$];
+  logic [31:0] register_value [$];
+
+  // Port-level timing
+  longint slot_start_cycle = -1;
+  longint done_cycle = -1;
+  real    r1_start_ns = -1.0;
+  bit     watch_r1 = 1'b0;
+  int     irq_rises = 0;
+  logic   irq_q = 1'b0;
+
+  // DUT ports
+  logic           re_valid;
+  logic           re_ready;
+  logic [1023:0]  re_data;
+  logic [3:0]     re_tag;
+  logic           re_req_valid;
+  logic           re_req_ready;
+  logic           re_req_pair;
+  logic [3:0]     re_req_symbol;
+  logic           re_req_cdm;
+  logic [10:0]    re_req_first;
+  logic [3:0]     re_req_stride;
+  logic [10:0]    re_req_count;
+  logic [3:0]     re_req_tag;
+  logic [7:0]     est_valid;
+  logic [511:0]   est_data;
+  logic           est_tag_kind;
+  logic [2:0]     est_tag_port;
+  logic [10:0]    est_tag_index;
+  logic [1:0]     est_tag_beat;
+  logic           axi_awvalid;
+  logic           axi_awready;
+  logic [15:0]    axi_awaddr;
+  logic [2:0]     axi_awprot;
+  logic           axi_wvalid;
+  logic           axi_wready;
+  logic [31:0]    axi_wdata;
+  logic [3:0]     axi_wstrb;
+  logic           axi_bvalid;
+  logic           axi_bready;
+  logic [1:0]     axi_bresp;
+  logic           axi_arvalid;
+  logic           axi_arready;
+  logic [15:0]    axi_araddr;
+  logic [2:0]     axi_arprot;
+  logic           axi_rvalid;
+  logic           axi_rready;
+  logic [31:0]    axi_rdata;
+  logic [1:0]     axi_rresp;
+  logic           axi_irq;
+  logic [7:0]     scan_in = 8'h00;
+  logic [7:0]     scan_out;
+  logic           scan_en = 1'b0;
+  logic           test_mode = 1'b0;
+
+  // Design
+  nefta_che dut (
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .re_valid      (re_valid),
+    .re_ready      (re_ready),
+    .re_data       (re_data),
+    .re_tag        (re_tag),
+    .re_req_valid  (re_req_valid),
+    .re_req_ready  (re_req_ready),
+    .re_req_pair   (re_req_pair),
+    .re_req_symbol (re_req_symbol),
+    .re_req_cdm    (re_req_cdm),
+    .re_req_first  (re_req_first),
+    .re_req_stride (re_req_stride),
+    .re_req_count  (re_req_count),
+    .re_req_tag    (re_req_tag),
+    .est_valid     (est_valid),
+    .est_data      (est_data),
+    .est_tag_kind  (est_tag_kind),
+    .est_tag_port  (est_tag_port),
+    .est_tag_index (est_tag_index),
+    .est_tag_beat  (est_tag_beat),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awprot    (axi_awprot),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_arprot    (axi_arprot),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_irq       (axi_irq),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  // RE buffer
+  che_tb_re_buffer u_re_buffer (
+    .clk                   (clk),
+    .hold                  (hold),
+    .stall_percent         (stall_percent),
+    .request_stall_percent (request_stall_percent),
+    .seed                  (32'(seed)),
+    .random_data           (random_data),
+    .symbol0               (symbol0),
+    .symbol1               (symbol1),
+    .n_re                  (n_re),
+    .re_valid              (re_valid),
+    .re_ready              (re_ready),
+    .re_data               (re_data),
+    .re_tag                (re_tag),
+    .re_req_valid          (re_req_valid),
+    .re_req_ready          (re_req_ready),
+    .re_req_pair           (re_req_pair),
+    .re_req_symbol         (re_req_symbol),
+    .re_req_cdm            (re_req_cdm),
+    .re_req_first          (re_req_first),
+    .re_req_stride         (re_req_stride),
+    .re_req_count          (re_req_count),
+    .re_req_tag            (re_req_tag)
+  );
+
+  // Register master
+  che_tb_axi_master u_axi (
+    .aclk        (aclk),
+    .seed        (32'(seed)),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awprot  (axi_awprot),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp)
+  );
+
+  // Estimate checker
+  che_tb_est_checker u_est_checker (
+    .clk           (clk),
+    .est_valid     (est_valid),
+    .est_data      (est_data),
+    .est_tag_kind  (est_tag_kind),
+    .est_tag_port  (est_tag_port),
+    .est_tag_index (est_tag_index),
+    .est_tag_beat  (est_tag_beat)
+  );
+
+  // Request checker
+  che_tb_request_checker u_request_checker (
+    .clk           (clk),
+    .re_req_valid  (re_req_valid),
+    .re_req_ready  (re_req_ready),
+    .re_req_pair   (re_req_pair),
+    .re_req_symbol (re_req_symbol),
+    .re_req_cdm    (re_req_cdm),
+    .re_req_first  (re_req_first),
+    .re_req_stride (re_req_stride),
+    .re_req_count  (re_req_count),
+    .re_req_tag    (re_req_tag)
+  );
+
+  // Port rules
+  che_tb_port_rules u_port_rules (
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .expect_idle   (expect_idle),
+    .re_valid      (re_valid),
+    .re_ready      (re_ready),
+    .re_data       (re_data),
+    .re_tag        (re_tag),
+    .re_req_valid  (re_req_valid),
+    .re_req_ready  (re_req_ready),
+    .re_req_pair   (re_req_pair),
+    .re_req_symbol (re_req_symbol),
+    .re_req_cdm    (re_req_cdm),
+    .re_req_first  (re_req_first),
+    .re_req_stride (re_req_stride),
+    .re_req_count  (re_req_count),
+    .re_req_tag    (re_req_tag),
+    .est_valid     (est_valid),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_irq       (axi_irq)
+  );
+
+  // ------------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------------
+
+  // aclk toggles in the same step as each clk rise, so both rise together
+  // before any register updates and stay edge-aligned.
+  initial begin
+    real period_ps;
+    real high_ps;
+    real low_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $floor(period_ns * 1000.0 + 0.5);
+    high_ps = $floor(period_ps / 2.0);
+    low_ps = period_ps - high_ps;
+    forever begin
+      #(low_ps * 1ps);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  // ------------------------------------------------------------------------
+  // Monitors
+  // ------------------------------------------------------------------------
+
+  // First stride-8 request of unit 0 marks R1
+  always @(posedge clk) begin
+    if (watch_r1 && re_req_valid && re_req_stride == 4'd8 && re_req_symbol == symbol0) begin
+      r1_start_ns = $realtime / 1ns;
+      watch_r1 = 1'b0;
+    end
+    if (axi_irq === 1'b1 && irq_q !== 1'b1) begin
+      irq_rises++;
+    end
+    irq_q <= axi_irq;
+  end
+
+  // Failure limit and watchdog, polled: a wait on package variables is not
+  // woken reliably in Verilator
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (fail_count >= FAIL_LIMIT) begin
+        note($sformatf("%0d failures, run stopped", fail_count));
+        finish_run();
+      end
+      if (timeout_cycles > 0 && cycle >= timeout_cycles) begin
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, timeout_cycles));
+        finish_run();
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Run control
+  // ------------------------------------------------------------------------
+
+  // $finish takes effect at the end of the time step, so the caller waits here
+  task automatic finish_run();
+    if (!run_finished) begin
+      $display("SUMMARY: test %s case %s: %0d checks passed, %0d failed, %0d cycles",
+               test_name, case_name, pass_count, fail_count, cycle);
+      if (fail_count == 0 && pass_count > 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      run_finished = 1'b1;
+      $finish;
+    end
+    forever begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic clock_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_request(int index);
+    while (u_re_buffer.requests_accepted <= index) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Wait until the middle beat of a request has been taken
+  task automatic wait_middle_beat(int index);
+    int middle;
+    wait_request(index);
+    middle = u_re_buffer.request_start_beat[index % 1024] + u_re_buffer.request_total_beats[index % 1024] / 2;
+    while (u_re_buffer.beats_accepted < middle) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Case files
+  // ------------------------------------------------------------------------
+
+  function automatic int parse_number(string text);
+    if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X")) begin
+      return int'(text.substr(2, text.len() - 1).atohex());
+    end
+    return text.atoi();
+  endfunction
+
+  function automatic bit read_meta(string path);
+    int fd;
+    int fields;
+    string line;
+    string key;
+    string value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case description %s not found", path));
+      return 1'b0;
+    end
+    while ($fgets(line, fd) > 0) begin
+      fields = $sscanf(line, "%s %s", key, value);
+      if (fields == 2) begin
+        case (key)
+          "n_prb":      case_n_prb = parse_number(value);
+          "units":      case_units = parse_number(value);
+          "pair":       case_pair = parse_number(value) != 0;
+          "iterations": case_iterations = parse_number(value);
+          "enable":     case_enable = 8'(parse_number(value));
+          "est_tol":    case_est_tol = parse_number(value);
+          "w_tol":      case_w_tol = parse_number(value);
+          "scenario":   ;
+          default:      note($sformatf("meta.txt: key %s ignored", key));
+        endcase
+      end
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic bit read_registers(string path);
+    int fd;
+    int fields;
+    string line;
+    logic [15:0] address;
+    logic [31:0] value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("register file %s not found", path));
+      return 1'b0;
+    end
+    register_address.delete();
+    register_value.delete();
+    while ($fgets(line, fd) > 0) begin
+      fields = $sscanf(line, "%h %h", address, value);
+      if (fields == 2) begin
+        if (address == REG_CONTROL) begin
+          note("regs.hex: CONTROL write skipped, the bench starts the slot");
+        end else begin
+          register_address.push_back(address);
+          register_value.push_back(value);
+        end
+      end
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] register_of(logic [15:0] address, logic [31:0] reset_value);
+    logic [31:0] value;
+    value = reset_value;
+    foreach (register_address[i]) begin
+      if (register_address[i] == address) begin
+        value = register_value[i];
+      end
+    end
+    return value;
+  endfunction
+
+  // Registers and description must agree
+  function automatic void check_case_registers();
+    logic [31:0] units;
+    logic [31:0] prbs;
+    logic [31:0] enable;
+    units = register_of(REG_UNITS, 32'hxxxx_xxxx);
+    prbs = register_of(REG_N_PRB, 32'd273);
+    enable = register_of(REG_PART_ENABLE, 32'hFF);
+    if ($isunknown(units)) begin
+      fail("regs.hex has no UNITS write");
+      return;
+    end
+    symbol0 = units[12:9];
+    symbol1 = units[16:13];
+    if (int'(units[1:0]) != case_units || units[4] != case_pair || int'(units[8]) + 1 != case_iterations ||
+        int'(prbs[8:0]) != case_n_prb || enable[7:0] != case_enable) begin
+      fail($sformatf("regs.hex (UNITS %08h N_PRB %0d PART_ENABLE %02h) disagrees with meta.txt",
+                     units, prbs[8:0], enable[7:0]));
+    end
+  endfunction
+
+  task automatic load_case();
+    bit ok;
+    case_dir = {"tests/cases/", case_name, "/"};
+    ok = read_meta({case_dir, "meta.txt"});
+    ok = ok && read_registers({case_dir, "regs.hex"});
+    if (!ok) begin
+      finish_run();
+    end
+    check_case_registers();
+    n_re = 11'(6 * case_n_prb);
+    u_re_buffer.load({case_dir, "re.hex"});
+    ok = u_est_checker.load({case_dir, "est.hex"}, {case_dir, "w.hex"});
+    u_est_checker.configure(case_n_prb, case_units, case_pair, case_enable, 1'b1, case_est_tol, case_w_tol);
+
+    // More single-symbol units than the vectors hold: the extra unit reads
+    // the second symbol and is checked for completeness only
+    if (units_override > case_units && !case_pair) begin
+      for (int i = 0; i < register_address.size(); i++) begin
+        if (register_address[i] == REG_UNITS) begin
+          register_value[i][1:0] = 2'(units_override);
+        end
+      end
+      note($sformatf("case %s run with %0d units, values compared for the first %0d",
+                     case_name, units_override, case_units));
+      case_units = units_override;
+      u_est_checker.units = case_units;
+    end
+    note($sformatf("case %s: %0d PRBs, %0d units, pair %0d, %0d iterations, enable 0x%02h, tolerances %0d and %0d LSB",
+                   case_name, case_n_prb, case_units, case_pair, case_iterations, case_enable,
+                   case_est_tol, case_w_tol));
+  endtask
+
+  task automatic apply_registers();
+    foreach (register_address[i]) begin
+      u_axi.write(register_address[i], register_value[i]);
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Slot steps
+  // ------------------------------------------------------------------------
+
+  task automatic start_slot();
+    expect_idle = 1'b0;
+    u_est_checker.clear();
+    u_request_checker.begin_slot(case_units, case_pair, case_iterations, int'(n_re), n_lanes, symbol0, symbol1);
+    u_axi.write(REG_CONTROL, CONTROL_START);
+    slot_start_cycle = cycle;
+  endtask
+
+  task automatic abort_slot();
+    u_axi.write(REG_CONTROL, CONTROL_ABORT);
+    u_request_checker.stop();
+  endtask
+
+  // Wait for the interrupt, check STATUS, clear
+  task automatic wait_done(string label, longint limit, logic [31:0] expected_bits, output bit ok);
+    longint waited;
+    logic [31:0] status;
+    waited = 0;
+    ok = 1'b0;
+    while (axi_irq !== 1'b1 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (axi_irq !== 1'b1) begin
+      fail($sformatf("%s: no interrupt within %0d cycles", label, limit));
+      return;
+    end
+    done_cycle = cycle;
+    u_axi.read(REG_STATUS, status);
+    if ((status & expected_bits) != expected_bits) begin
+      fail($sformatf("%s: STATUS 0x%08h lacks bits 0x%08h", label, status, expected_bits));
+    end else if (status[STATUS_BUSY]) begin
+      fail($sformatf("%s: STATUS 0x%08h still busy with the interrupt up", label, status));
+    end else begin
+      pass($sformatf("%s: interrupt after %0d cycles, STATUS 0x%08h", label, waited, status));
+      ok = 1'b1;
+    end
+    u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+    repeat (8) @(posedge aclk);
+    if (axi_irq !== 1'b0) begin
+      fail($sformatf("%s: axi_irq still high after irq_clear", label));
+      ok = 1'b0;
+    end
+  endtask
+
+  // Trailing beats, then the slot's records and requests
+  task automatic check_slot(string label);
+    clock_cycles(64);
+    u_est_checker.final_check(label);
+    u_request_checker.final_check(label);
+    expect_idle = 1'b1;
+  endtask
+
+  task automatic run_slot(string label, longint limit);
+    bit ok;
+    start_slot();
+    wait_done(label, limit, 32'h1 << STATUS_DONE, ok);
+    check_slot(label);
+  endtask
+
+  task automatic wait_irq(longint limit, output bit seen);
+    longint waited;
+    waited = 0;
+    while (axi_irq !== 1'b1 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    seen = (axi_irq === 1'b1);
+  endtask
+
+  // Abort at the middle beat of a request, the RE buffer holding its leftover beats.
+  // Jobs already started finish, so a design still waiting for beats gets them after 2,000 cycles.
+  task automatic abort_at_middle_beat(string label, int request_index);
+    bit ok;
+    bit seen;
+    int leftover;
+    wait_middle_beat(request_index);
+    hold = 1'b1;
+    abort_slot();
+    wait_irq(2000, seen);
+    if (!seen) begin
+      note($sformatf("%s: no done while the RE buffer holds beats, releasing them", label));
+      hold = 1'b0;
+    end
+    wait_done(label, 200000, 32'h1 << STATUS_DONE, ok);
+    hold = 1'b1;
+    u_est_checker.stop();
+    if (u_est_checker.est_beats == 0 && u_est_checker.w_beats == 0) begin
+      pass($sformatf("%s: aborted slot sent no estimates", label));
+    end else begin
+      fail($sformatf("%s: aborted slot in F1 sent %0d estimate beats", label, u_est_checker.est_beats));
+    end
+    leftover = u_re_buffer.pending_beats();
+    note($sformatf("%s: %0d stale RE beats left in the RE buffer", label, leftover));
+    expect_idle = 1'b1;
+  endtask
+
+  // Restart with the stale beats delivered ahead of the new request's
+  task automatic restart_after_stale(string label, longint limit);
+    bit ok;
+    int requests_before;
+    requests_before = u_re_buffer.requests_accepted;
+    start_slot();
+    wait_request(requests_before);
+    hold = 1'b0;
+    wait_done(label, limit, 32'h1 << STATUS_DONE, ok);
+    check_slot(label);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------------
+
+  task automatic check_id(string label);
+    logic [31:0] value;
+    u_axi.read(REG_ID, value);
+    if (value === ID_VALUE) begin
+      pass($sformatf("%s: ID reads 0x%08h", label, value));
+    end else begin
+      fail($sformatf("%s: ID reads 0x%08h, expected 0x%08h", label, value, ID_VALUE));
+    end
+  endtask
+
+  task automatic check_register(logic [15:0] address, logic [31:0] expected, string label);
+    logic [31:0] value;
+    u_axi.read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register 0x%04h reads 0x%08h, expected 0x%08h", label, address, value, expected));
+    end
+  endtask
+
+  // Full load: two units, two iterations, power window in R1.
+  // With +window_only the slot is aborted once the window has ended.
+  task automatic test_workload();
+    bit ok;
+    logic [31:0] status;
+    real r1_end_ns;
+    load_case();
+    apply_registers();
+    watch_r1 = 1'b1;
+    start_slot();
+    u_axi.read(REG_STATUS, status);
+    if (status[STATUS_BUSY]) begin
+      pass($sformatf("workload: STATUS 0x%08h busy after start", status));
+    end else begin
+      fail($sformatf("workload: STATUS 0x%08h not busy after start", status));
+    end
+
+    if (window_only) begin
+      while (r1_start_ns < 0.0 && cycle - slot_start_cycle < 400000) begin
+        @(posedge clk);
+      end
+      if (r1_start_ns >= 0.0) begin
+        clock_cycles(20000);
+        u_est_checker.stop();
+        abort_slot();
+        wait_done("workload abort after the window", 200000, 32'h1 << STATUS_DONE, ok);
+      end
+    end else begin
+      wait_done("workload", 2000000, 32'h1 << STATUS_DONE, ok);
+      check_slot("workload");
+    end
+
+    if (r1_start_ns < 0.0) begin
+      fail("workload: no stride-8 request of unit 0 seen, R1 not found");
+    end else begin
+      r1_end_ns = r1_start_ns + 20000.0 * period_ns;
+      $display("FIGURE r1_start_ns %0d", longint'($floor(r1_start_ns)));
+      $display("FIGURE r1_end_ns %0d", longint'($floor(r1_end_ns)));
+      if (r1_end_ns <= $realtime / 1ns) begin
+        pass($sformatf("workload: 20,000-cycle R1 window from %0.1f ns ends inside the run", r1_start_ns));
+      end else begin
+        fail("workload: the R1 power window runs past the end of the run");
+      end
+    end
+    if (!window_only) begin
+      $display("FIGURE cycles %0d", done_cycle - slot_start_cycle);
+    end
+  endtask
+
+  // Partial load: four partitions, one iteration
+  task automatic test_partial();
+    load_case();
+    if (case_enable != 8'h33 || case_iterations != 1) begin
+      fail($sformatf("partial: case has enable 0x%02h and %0d iterations, expected 0x33 and 1",
+                     case_enable, case_iterations));
+    end
+    apply_registers();
+    run_slot("partial", 2000000);
+  endtask
+
+  // Idle: no start, only register traffic
+  task automatic test_idle();
+    logic [31:0] status;
+    expect_idle = 1'b1;
+    check_id("idle");
+    u_axi.read(REG_STATUS, status);
+    if (status[STATUS_BUSY] || status[STATUS_DONE]) begin
+      fail($sformatf("idle: STATUS 0x%08h shows busy or done without a start", status));
+    end
+    u_axi.write(REG_THRESHOLD, 32'hCAFE_0123);
+    u_axi.write(REG_SLOT_PATTERN, 32'h0000_0000);
+    clock_cycles(idle_cycles / 2);
+    check_register(REG_THRESHOLD, 32'hCAFE_0123, "idle");
+    check_register(REG_PART_ENABLE, 32'h0000_00FF, "idle reset value");
+    check_register(REG_N_PRB, 32'd273, "idle reset value");
+    check_register(REG_NBR_AMP, 32'd16384, "idle reset value");
+    clock_cycles(idle_cycles / 2);
+    u_axi.read(REG_STATUS, status);
+    if (status[STATUS_BUSY] || status[STATUS_DONE]) begin
+      fail($sformatf("idle: STATUS 0x%08h shows busy or done without a start", status));
+    end
+    if (fail_count == 0) begin
+      pass($sformatf("idle: %0d cycles with no request and no estimate, registers read back", idle_cycles));
+    end
+  endtask
+
+  // One full-size unit with random REs: lane cycles from the ports
+  task automatic test_lane_cycles();
+    bit ok;
+    longint unit_cycles;
+    longint lane_cycles;
+    logic [31:0] cycles_register;
+    case_name = "random";
+    case_n_prb = 273;
+    case_units = 1;
+    case_pair = 1'b0;
+    case_iterations = 2;
+    case_enable = 8'hFF;
+    symbol0 = 4'd2;
+    symbol1 = 4'd11;
+    n_re = 11'(6 * case_n_prb);
+    random_data = 1'b1;
+    register_address = '{REG_N_PRB, REG_UNITS, REG_PART_ENABLE, REG_WINDOW, REG_THRESHOLD,
+                         REG_THRESHOLD_ABS, REG_LOADING, REG_OWN_CELL, REG_NBR_CELL, REG_SLOT_PATTERN};
+    register_value = '{32'd273, 32'h1 | (32'h1 << 8) | (32'(symbol0) << 9) | (32'(symbol1) << 13), 32'hFF,
+                       32'h00CD_0000, 32'h0400_0CCC, 32'h0000_0100, 32'h0010_0100, 32'h0000_0011,
+                       32'h0000_0022, 32'h0000_0001};
+    u_est_checker.configure(case_n_prb, 1, 1'b0, 8'hFF, 1'b0, 0, 0);
+    apply_registers();
+    run_slot("lane_cycles", 1000000);
+    unit_cycles = u_est_checker.last_unit_cycle[0] - slot_start_cycle + 1;
+    if (u_est_checker.last_unit_cycle[0] < 0) begin
+      fail("lane_cycles: no estimate of unit 0");
+      return;
+    end
+    lane_cycles = unit_cycles * n_lanes / (4 * 2);
+    $display("FIGURE lane_cycles %0d", lane_cycles);
+    $display("FIGURE unit_cycles %0d", unit_cycles);
+    if (lane_cycles <= 70000) begin
+      pass($sformatf("lane_cycles: %0d cycles a unit, %0d lane cycles within 70,000", unit_cycles, lane_cycles));
+    end else begin
+      fail($sformatf("lane_cycles: %0d cycles a unit, %0d lane cycles above 70,000", unit_cycles, lane_cycles));
+    end
+    u_axi.read(REG_CYCLES, cycles_register);
+    if (cycles_register > 32'(unit_cycles * 95 / 100) && cycles_register < 32'(unit_cycles * 105 / 100)) begin
+      pass($sformatf("lane_cycles: CYCLES register %0d agrees with the ports within 5%%", cycles_register));
+    end else begin
+      fail($sformatf("lane_cycles: CYCLES register %0d, ports measured %0d", cycles_register, unit_cycles));
+    end
+  endtask
+
+  // Any vector case, one slot
+  task automatic test_vectors();
+    load_case();
+    apply_registers();
+    run_slot(case_name, 2000000);
+  endtask
+
+  // Eight ports as a TD-OCC pair
+  task automatic test_pair();
+    load_case();
+    if (!case_pair || case_units != 2) begin
+      fail($sformatf("pair: case has pair %0d and %0d units, expected a pair of two units", case_pair, case_units));
+    end
+    apply_registers();
+    run_slot("pair", 2000000);
+  endtask
+
+  // Memory BIST, expected result from the fault-injection plusargs
+  task automatic test_bist();
+    bit ok;
+    string stuck_inst;
+    logic [7:0] expected;
+    logic [31:0] result;
+    logic [31:0] status;
+    int part;
+    expected = 8'h00;
+    if ($value$plusargs("stuck_inst=%s", stuck_inst)) begin
+      part = -1;
+      for (int i = 0; i + 6 < stuck_inst.len(); i++) begin
+        if (stuck_inst.substr(i, i + 5) == "u_part") begin
+          part = stuck_inst.substr(i + 6, i + 6).atoi();
+        end
+      end
+      if (part < 0 || part > 7) begin
+        fail($sformatf("bist: +stuck_inst=%s names no partition", stuck_inst));
+        return;
+      end
+      expected[part] = 1'b1;
+    end
+    expect_idle = 1'b1;
+    u_axi.write(REG_CONTROL, CONTROL_BIST);
+    wait_done("bist", 400000, 32'h1 << STATUS_BIST_DONE, ok);
+    u_axi.read(REG_STATUS, status);
+    u_axi.read(REG_BIST_RESULT, result);
+    if (result[7:0] === expected && status[STATUS_BIST_FAIL] === (expected != 8'h00)) begin
+      pass($sformatf("bist: BIST_RESULT 0x%02h and bist_fail_any %0d as expected", result[7:0], status[STATUS_BIST_FAIL]));
+    end else begin
+      fail($sformatf("bist: BIST_RESULT 0x%08h bist_fail_any %0d, expected 0x%02h", result, status[STATUS_BIST_FAIL], expected));
+    end
+  endtask
+
+  // AXI errors, reset mid-traffic, abort mid-request, RE stalls
+  task automatic test_errors();
+    logic [31:0] value;
+    int leftover;
+    int requests;
+    u_axi.write(16'h0048, 32'h0000_0001, RESP_SLVERR);
+    u_axi.read(16'h0048, value, RESP_SLVERR);
+    u_axi.write(16'h1000, 32'hFFFF_FFFF, RESP_SLVERR);
+    u_axi.read(16'hFFFC, value, RESP_SLVERR);
+    check_id("errors after SLVERR");
+    if (fail_count == 0) begin
+      pass("errors: SLVERR on reads and writes of unmapped addresses");
+    end
+
+    load_case();
+    stall_percent = 7'(stall);
+    request_stall_percent = 7'(stall / 2);
+    note($sformatf("errors: RE valid stalls %0d%%, request ready stalls %0d%%", stall, stall / 2));
+    apply_registers();
+
+    // Reset in mid-traffic, then an AXI read in the first aclk cycle after it
+    requests = u_re_buffer.requests_accepted;
+    start_slot();
+    wait_middle_beat(requests + reset_request);
+    u_est_checker.stop();
+    u_request_checker.stop();
+    note($sformatf("errors: reset at the middle beat of request %0d (tag %0d)", reset_request, re_tag));
+    #(0.3ns);
+    rst_n = 1'b0;
+    clock_cycles(reset_cycles);
+    @(negedge aclk);
+    rst_n = 1'b1;
+    expect_idle = 1'b1;
+    u_axi.read(REG_ID, value, RESP_OKAY, 1'b1);
+    if (value === ID_VALUE) begin
+      pass("errors: read in the first aclk cycle after reset returns ID");
+    end else begin
+      fail($sformatf("errors: read in the first aclk cycle after reset returns 0x%08h", value));
+    end
+    leftover = u_re_buffer.pending_beats();
+    note($sformatf("errors: %0d stale RE beats left across the reset", leftover));
+    apply_registers();
+
+    // Abort at a middle beat of the slot after reset, then one whole slot
+    // that receives the stale beats of both ahead of its own
+    requests = u_re_buffer.requests_accepted;
+    start_slot();
+    abort_at_middle_beat("errors abort", requests + 1);
+    restart_after_stale("errors after reset and abort", 2000000);
+  endtask
+
+  // Single-acting abort and start, register writes mid-slot
+  task automatic test_modes();
+    bit ok;
+    logic [15:0] address [$];
+    logic [31:0] value [$];
+    logic [31:0] units;
+    int requests;
+    load_case();
+    apply_registers();
+
+    // One abort pulse, then nothing
+    requests = u_re_buffer.requests_accepted;
+    start_slot();
+    abort_at_middle_beat("modes abort", requests + 1);
+    hold = 1'b0;
+    clock_cycles(4000);
+    if (axi_irq === 1'b0) begin
+      pass("modes: abort acted once, no activity and no interrupt after it");
+    end else begin
+      fail("modes: interrupt again after the abort was cleared");
+    end
+
+    // One start pulse, every configuration register rewritten during F1
+    units = register_of(REG_UNITS, 32'h0);
+    address = '{REG_SLOT_PATTERN, REG_PART_ENABLE, REG_UNITS, REG_N_PRB, REG_WINDOW, REG_THRESHOLD,
+                REG_THRESHOLD_ABS, REG_NBR_AMP, REG_LOADING, REG_OWN_CELL, REG_NBR_CELL, REG_SLOT_NUMBER};
+    value = '{32'h0000_02AA,
+              (case_enable == 8'hFF) ? 32'h0000_000F : {24'h0, ~case_enable},
+              {15'h0, 4'd5, 4'd3, ~units[8], 3'b000, ~units[4], 2'b00, (units[1:0] == 2'd1) ? 2'd2 : 2'd1},
+              (case_n_prb == 273) ? 32'd100 : 32'(case_n_prb + 5),
+              32'h0123_0456,
+              32'h1234_5678,
+              32'h00AB_CDEF,
+              32'h0000_2000,
+              32'h0040_0100,
+              32'h0001_0155,
+              32'h0000_02AA,
+              32'h0000_0013};
+    irq_rises = 0;
+    requests = u_re_buffer.requests_accepted;
+    start_slot();
+    wait_request(requests);
+    hold = 1'b0;
+    wait_request(requests + 2);
+    foreach (address[i]) begin
+      u_axi.write(address[i], value[i]);
+    end
+    foreach (address[i]) begin
+      check_register(address[i], value[i], "modes read-back");
+    end
+    note("modes: every configuration register rewritten during F1");
+    wait_done("modes start once, writes mid-slot", 2000000, 32'h1 << STATUS_DONE, ok);
+    check_slot("modes start once, writes mid-slot");
+    if (irq_rises == 1) begin
+      pass("modes: one start gave one interrupt");
+    end else begin
+      fail($sformatf("modes: one start gave %0d interrupts", irq_rises));
+    end
+  endtask
+
+  // Watchdog limits, about twice the expected length of each run
+  function automatic longint default_timeout(string name);
+    case (name)
+      "idle":        return 100000;
+      "bist":        return 100000;
+      "bist_stuck":  return 100000;
+      "workload":    return window_only ? 300000 : 1000000;
+      "partial":     return 400000;
+      "lane_cycles": return 700000;
+      "pair":        return 800000;
+      "errors":      return 500000;
+      "modes":       return 500000;
+      default:       return 800000;
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = test_name;
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stall=%d", stall));
+    void'($value$plusargs("n_lanes=%d", n_lanes));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    void'($value$plusargs("reset_request=%d", reset_request));
+    void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    void'($value$plusargs("units=%d", units_override));
+    window_only = $test$plusargs("window_only");
+    if ($test$plusargs("reset_flush")) begin
+      reset_flush = 1'b1;
+    end
+    if (test_name == "errors" && stall == 0) begin
+      stall = 25;
+    end
+    if (!$value$plusargs("timeout_cycles=%d", timeout_cycles)) begin
+      timeout_cycles = default_timeout(test_name);
+    end
+    $display("NOTE: test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
+
+    rst_n = 1'b0;
+    clock_cycles(reset_cycles);
+    @(negedge aclk);
+    rst_n = 1'b1;
+    expect_idle = 1'b1;
+    check_id("after reset");
+
+    case (test_name)
+      "workload":    test_workload();
+      "partial":     test_partial();
+      "idle":        test_idle();
+      "lane_cycles": test_lane_cycles();
+      "pair":        test_pair();
+      "bist":        test_bist();
+      "bist_stuck":  test_bist();
+      "errors":      test_errors();
+      "modes":       test_modes();
+      "vectors":     test_vectors();
+      default:       fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
