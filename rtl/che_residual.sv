@@ -1,0 +1,503 @@
+// ---------------------------------------------------------------------------
+// che_residual.sv
+// Residual, floor and covariance accumulation (PH_Q)
+// ---------------------------------------------------------------------------
+module che_residual #(
+  parameter int BEAT_CYCLES = 5
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               start,
+  input  logic [2:0]         start_r,
+  input  logic [10:0]        n_re,
+  input  logic [15:0]        nbr_amp,
+  output logic               done,
+  output logic [31:0]        res_power,
+  // RE beats
+  input  logic               q_valid,
+  input  logic [127:0]       q_x,
+  input  logic [1:0]         q_u,
+  // Lane read
+  output logic               lane_rd_valid,
+  output logic [7:0]         lane_rd_m,
+  input  logic [255:0]       lane_rd_data,
+  // Shared multipliers
+  output logic [7:0][17:0]   mul_a,
+  output logic [7:0][17:0]   mul_b,
+  input  logic [7:0][35:0]   mul_p,
+  // Covariance memory, word address
+  output logic               mem_ce,
+  output logic               mem_we,
+  output logic [9:0]         mem_word,
+  output logic [127:0]       mem_wdata,
+  input  logic [127:0]       mem_rdata
+);
+
+  localparam int LAST = 21;
+
+  // Job state
+  logic        running;
+  logic [2:0]  phase;
+  logic [7:0]  beats_total;
+  logic [7:0]  beats_started;
+  logic [8:0]  next_prb;
+  logic [2:0]  next_rem;
+  logic [7:0]  next_m;
+
+  // Held beat
+  logic         pending;
+  logic [127:0] hold_x;
+  logic [1:0]   hold_u;
+  logic [8:0]   hold_prb;
+  logic [7:0]   hold_m;
+
+  // Pipeline control
+  logic [LAST:1]   stage_valid;
+  logic            beat_start;
+  logic [3:0][8:0] frame_prb;
+
+  // Residual datapath
+  logic [127:0]       x_start;
+  logic [1:0]         u_start;
+  logic [255:0]       lane_q;
+  logic signed [15:0] r_q [8];
+  logic signed [16:0] w_q [8];
+  logic signed [15:0] v_q [8];
+
+  // Floor datapath
+  logic signed [15:0] square_in [2];
+  logic        [31:0] square_out [2];
+  logic        [47:0] floor_acc;
+
+  // Accumulation datapath
+  logic signed [32:0] entry_q [4];
+  logic        [127:0] old_q;
+  logic        [4:0]  exp_old;
+  logic        [4:0]  exp_a;
+  logic        [4:0]  shift_old;
+  logic signed [15:0] lane_sum [4];
+  logic               over_q;
+  logic        [119:0] write_fields;
+  logic        [4:0]  write_exp;
+  logic               write_second;
+
+  // Saturate to 16 bits
+  function automatic logic signed [15:0] sat16(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
+      return 16'sd32767;
+    end
+    if (value < -21'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
+  endfunction
+
+  // Exponent needed to fit 15 bits
+  function automatic logic [4:0] fit_exponent(input logic [32:0] magnitude);
+    logic [4:0] need;
+    need = 5'd0;
+    for (int b = 14; b < 33; b++) begin
+      if (magnitude[b]) begin
+        need = 5'(b - 13);
+      end
+    end
+    return need;
+  endfunction
+
+  // Beat counts
+  logic [11:0] span;
+  assign span = {1'b0, n_re} - {9'd0, start_r};
+
+  // Job control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running       <= 1'b0;
+      phase         <= 3'd0;
+      beats_total   <= 8'd0;
+      beats_started <= 8'd0;
+      next_prb      <= 9'd0;
+      next_rem      <= 3'd0;
+      next_m        <= 8'd0;
+      done          <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (phase == 3'(BEAT_CYCLES - 1)) begin
+        phase <= 3'd0;
+      end else begin
+        phase <= phase + 3'd1;
+      end
+      if (start) begin
+        running       <= 1'b1;
+        phase         <= 3'd0;
+        beats_started <= 8'd0;
+        next_m        <= 8'd0;
+        next_prb      <= (start_r >= 3'd6) ? 9'd1 : 9'd0;
+        next_rem      <= (start_r >= 3'd6) ? start_r - 3'd6 : start_r;
+        if (span[11] || span == 12'd0) begin
+          beats_total <= 8'd0;
+        end else begin
+          beats_total <= 8'((span + 12'd7) >> 3);
+        end
+      end else if (running) begin
+        if (q_valid) begin
+          next_m <= next_m + 8'd1;
+          if (next_rem >= 3'd4) begin
+            next_rem <= next_rem - 3'd4;
+            next_prb <= next_prb + 9'd2;
+          end else begin
+            next_rem <= next_rem + 3'd2;
+            next_prb <= next_prb + 9'd1;
+          end
+        end
+        if (beat_start) begin
+          beats_started <= beats_started + 8'd1;
+        end
+        if (beats_started == beats_total && !pending && stage_valid == '0 && !beat_start) begin
+          running <= 1'b0;
+          done    <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Held beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+    end else begin
+      if (q_valid && running) begin
+        pending <= 1'b1;
+      end else if (beat_start) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_valid) begin
+      hold_x   <= q_x;
+      hold_u   <= q_u;
+      hold_prb <= next_prb;
+      hold_m   <= next_m;
+    end
+  end
+
+  // Beats start on frame boundaries
+  // Every shared resource is used at a fixed offset modulo the frame, so
+  // beats a whole number of frames apart never collide. Successive beats of
+  // a job lie in different PRBs (stride 8 REs, 6 REs a PRB), so a read never
+  // overtakes the write-back of the same PRB.
+  assign beat_start = running && pending && phase == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[LAST-1:1], beat_start};
+    end
+  end
+
+  // PRB of the beats in flight, one entry a frame
+  always_ff @(posedge clk) begin
+    if (phase == 3'd0) begin
+      frame_prb <= {frame_prb[2:0], hold_prb};
+    end
+  end
+
+  // Lane read request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_rd_valid <= 1'b0;
+      lane_rd_m     <= 8'd0;
+    end else begin
+      lane_rd_valid <= beat_start;
+      if (beat_start) begin
+        lane_rd_m <= hold_m;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_start) begin
+      x_start <= hold_x;
+      u_start <= hold_u;
+    end
+  end
+
+  // Lane data, 3 cycles after the request
+  always_ff @(posedge clk) begin
+    if (stage_valid[4]) begin
+      lane_q <= lane_rd_data;
+    end
+  end
+
+  // Neighbour channel times u, residual
+  // Lists hold I at index 2a and Q at 2a+1.
+  logic signed [16:0] w_flat [8];
+  logic signed [15:0] r_flat [8];
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      logic signed [16:0] nbr_i;
+      logic signed [16:0] nbr_q;
+      nbr_i = 17'(signed'(lane_q[128+32*a+16 +: 16]));
+      nbr_q = 17'(signed'(lane_q[128+32*a +: 16]));
+      case (u_start)
+        2'd0: begin
+          w_flat[2*a]   = nbr_i;
+          w_flat[2*a+1] = nbr_q;
+        end
+        2'd1: begin
+          w_flat[2*a]   = -nbr_q;
+          w_flat[2*a+1] = nbr_i;
+        end
+        2'd2: begin
+          w_flat[2*a]   = -nbr_i;
+          w_flat[2*a+1] = -nbr_q;
+        end
+        default: begin
+          w_flat[2*a]   = nbr_q;
+          w_flat[2*a+1] = -nbr_i;
+        end
+      endcase
+    end
+    for (int a = 0; a < 4; a++) begin
+      for (int c = 0; c < 2; c++) begin
+        logic signed [20:0] total;
+        total = 21'(signed'(x_start[32*a+16-16*c +: 16])) - 21'(signed'(lane_q[32*a+16-16*c +: 16])) - 21'(w_flat[2*a+c]);
+        r_flat[2*a+c] = sat16(total);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[5]) begin
+      r_q <= r_flat;
+      w_q <= w_flat;
+    end
+  end
+
+  // Covariance vector, a * w product ready 9 cycles after the start
+  always_ff @(posedge clk) begin
+    if (stage_valid[9]) begin
+      for (int i = 0; i < 8; i++) begin
+        v_q[i] <= sat16(21'(r_q[i]) + 21'($signed(mul_p[i]) >>> 14));
+      end
+    end
+  end
+
+  // Multiplier schedule
+  // Cycle 6: a * w; 10: diagonal; 12, 13, 14: two off-diagonal entries each.
+  // These fall on five different frame phases.
+  localparam int OUTER_I [6] = '{1, 2, 2, 3, 3, 3};
+  localparam int OUTER_J [6] = '{0, 0, 1, 0, 1, 2};
+
+  always_comb begin
+    mul_a = '0;
+    mul_b = '0;
+    if (stage_valid[6]) begin
+      for (int i = 0; i < 8; i++) begin
+        mul_a[i] = {2'b00, nbr_amp};
+        mul_b[i] = 18'(w_q[i]);
+      end
+    end
+    if (stage_valid[10]) begin
+      for (int i = 0; i < 8; i++) begin
+        mul_a[i] = 18'(v_q[i]);
+        mul_b[i] = 18'(v_q[i]);
+      end
+    end
+    for (int g = 0; g < 3; g++) begin
+      if (stage_valid[12+g]) begin
+        for (int h = 0; h < 2; h++) begin
+          // Re = Ii Ij + Qi Qj, Im = Qi Ij - Ii Qj
+          mul_a[4*h]   = 18'(v_q[2*OUTER_I[2*g+h]]);
+          mul_b[4*h]   = 18'(v_q[2*OUTER_J[2*g+h]]);
+          mul_a[4*h+1] = 18'(v_q[2*OUTER_I[2*g+h]+1]);
+          mul_b[4*h+1] = 18'(v_q[2*OUTER_J[2*g+h]+1]);
+          mul_a[4*h+2] = 18'(v_q[2*OUTER_I[2*g+h]+1]);
+          mul_b[4*h+2] = 18'(v_q[2*OUTER_J[2*g+h]]);
+          mul_a[4*h+3] = -18'(v_q[2*OUTER_I[2*g+h]]);
+          mul_b[4*h+3] = 18'(v_q[2*OUTER_J[2*g+h]+1]);
+        end
+      end
+    end
+  end
+
+  // Floor squares, one antenna a cycle at 6..9
+  always_comb begin
+    square_in[0] = r_q[0];
+    square_in[1] = r_q[1];
+    for (int a = 1; a < 4; a++) begin
+      if (stage_valid[6+a]) begin
+        square_in[0] = r_q[2*a];
+        square_in[1] = r_q[2*a+1];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_square
+    che_cov_square u_square (
+      .clk (clk),
+      .a   (square_in[i]),
+      .p   (square_out[i])
+    );
+  end
+
+  // Residual floor, squares ready at 9..12
+  logic floor_add;
+  assign floor_add = stage_valid[9] || stage_valid[10] || stage_valid[11] || stage_valid[12];
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      floor_acc <= 48'd0;
+    end else if (floor_add) begin
+      floor_acc <= floor_acc + 48'(square_out[0]) + 48'(square_out[1]);
+    end
+  end
+
+  // Floor report, sum >> 16
+  // 205 beats of at most 2^33 each fit 48 bits, so the shifted sum needs no saturation.
+  assign res_power = floor_acc[47:16];
+
+  // Entry sums: diagonal at 13, off-diagonal pairs at 15, 16, 17
+  // Products of lanes 2n and 2n+1 form entry n of the group.
+  always_ff @(posedge clk) begin
+    if (stage_valid[13] || stage_valid[15] || stage_valid[16] || stage_valid[17]) begin
+      for (int n = 0; n < 4; n++) begin
+        entry_q[n] <= 33'($signed(mul_p[2*n])) + 33'($signed(mul_p[2*n+1]));
+      end
+    end
+  end
+
+  // Old words, read at 12 (word 0) and 15 (word 1)
+  always_ff @(posedge clk) begin
+    if (stage_valid[13] || stage_valid[16]) begin
+      old_q <= mem_rdata;
+    end
+    if (stage_valid[13]) begin
+      exp_old <= mem_rdata[124:120];
+    end
+  end
+
+  // Trial exponent from the diagonal
+  // No entry of v v^H exceeds the largest diagonal entry, so the diagonal
+  // sets the exponent; their OR has the same leading one as their maximum.
+  always_ff @(posedge clk) begin
+    if (stage_valid[14]) begin
+      logic [32:0] diagonal_or;
+      logic [4:0]  need;
+      diagonal_or = 33'(entry_q[0] | entry_q[1] | entry_q[2] | entry_q[3]);
+      need = fit_exponent(diagonal_or);
+      if (need > exp_old) begin
+        exp_a     <= need;
+        shift_old <= need - exp_old;
+      end else begin
+        exp_a     <= exp_old;
+        shift_old <= 5'd0;
+      end
+    end
+  end
+
+  // Alignment lanes at 15..18: diagonal, then two entries of each group
+  logic lane_step;
+  assign lane_step = stage_valid[15] || stage_valid[16] || stage_valid[17] || stage_valid[18];
+
+  logic [1:0] old_group;
+  assign old_group = stage_valid[16] ? 2'd1 : (stage_valid[18] ? 2'd1 : 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (lane_step) begin
+      for (int n = 0; n < 4; n++) begin
+        logic signed [14:0] old_mantissa;
+        logic signed [14:0] old_aligned;
+        logic signed [14:0] new_aligned;
+        old_mantissa = old_q[15*(4*old_group+n) +: 15];
+        if (shift_old >= 5'd15) begin
+          old_aligned = {15{old_mantissa[14]}};
+        end else begin
+          old_aligned = old_mantissa >>> shift_old;
+        end
+        new_aligned = 15'(entry_q[n] >>> exp_a);
+        lane_sum[n] <= 16'(old_aligned) + 16'(new_aligned);
+      end
+    end
+  end
+
+  // Rescale on overflow of a diagonal entry, saturate the others
+  logic over_now;
+  always_comb begin
+    over_now = over_q;
+    if (stage_valid[16]) begin
+      over_now = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        if (lane_sum[n][15] != lane_sum[n][14]) begin
+          over_now = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[16]) begin
+      over_q    <= over_now;
+      write_exp <= exp_a + 5'(over_now);
+    end
+  end
+
+  logic [1:0] field_group;
+  assign field_group = (stage_valid[17] || stage_valid[19]) ? 2'd1 : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[16] || stage_valid[17] || stage_valid[18] || stage_valid[19]) begin
+      for (int n = 0; n < 4; n++) begin
+        logic signed [15:0] scaled;
+        logic signed [14:0] mantissa;
+        scaled = over_now ? (lane_sum[n] >>> 1) : lane_sum[n];
+        if (scaled > 16'sd16383) begin
+          mantissa = 15'sd16383;
+        end else if (scaled < -16'sd16384) begin
+          mantissa = -15'sd16384;
+        end else begin
+          mantissa = scaled[14:0];
+        end
+        write_fields[15*(4*field_group+n) +: 15] <= mantissa;
+      end
+    end
+  end
+
+  // Memory port: reads at 12, 15; writes at 18 (word 0), 21 (word 1)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_ce       <= 1'b0;
+      mem_we       <= 1'b0;
+      mem_word     <= 10'd0;
+      write_second <= 1'b0;
+    end else begin
+      mem_ce       <= 1'b0;
+      mem_we       <= 1'b0;
+      write_second <= 1'b0;
+      if (stage_valid[11]) begin
+        mem_ce   <= 1'b1;
+        mem_word <= {frame_prb[2], 1'b0};
+      end
+      if (stage_valid[14]) begin
+        mem_ce   <= 1'b1;
+        mem_word <= {frame_prb[2], 1'b1};
+      end
+      if (stage_valid[17]) begin
+        mem_ce   <= 1'b1;
+        mem_we   <= 1'b1;
+        mem_word <= {frame_prb[3], 1'b0};
+      end
+      if (stage_valid[20]) begin
+        mem_ce       <= 1'b1;
+        mem_we       <= 1'b1;
+        mem_word     <= {frame_prb[3], 1'b1};
+        write_second <= 1'b1;
+      end
+    end
+  end
+
+  assign mem_wdata = write_second ? {8'd0, write_fields} : {3'd0, write_exp, write_fields};
+
+endmodule

@@ -1,0 +1,534 @@
+// ---------------------------------------------------------------------------
+// che_lane_tb.sv
+// Self-checking unit bench of the processing lane
+// ---------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module che_lane_tb;
+
+  import che_pkg::*;
+
+  // Tolerances in output LSB, per component
+  localparam int TOLERANCE_PROFILE = 2;
+  // Channels pass 16-bit block floating point through 4 to 6 passes
+  localparam int TOLERANCE_CHANNEL = 16;
+
+  // Profile read latency of the partition
+  localparam int PROF_LATENCY = 3;
+
+  logic clk;
+  logic rst;
+
+  initial begin
+    clk = 1'b0;
+    forever #0.5 clk = ~clk;
+  end
+
+  // Lane ports
+  logic         cmd_valid;
+  logic [3:0]   cmd_phase;
+  logic         cmd_ref;
+  logic         cmd_iter;
+  logic [2:0]   cmd_r;
+  logic [1:0]   cmd_ant;
+  logic [10:0]  cmd_win_own;
+  logic [10:0]  cmd_win_nbr;
+  logic [10:0]  cmd_n_re;
+  logic         busy;
+  logic         done;
+  logic         ld_valid;
+  logic [31:0]  ld_sample;
+  logic [1:0]   ld_rot;
+  logic         prof_rd_valid;
+  logic [2:0]   prof_rd_slot;
+  logic [5:0]   prof_rd_addr;
+  logic [127:0] prof_rd_word;
+  logic         unl_valid;
+  logic [5:0]   unl_addr;
+  logic [127:0] unl_word;
+  logic         rd_valid;
+  logic [7:0]   rd_m;
+  logic [255:0] rd_data;
+  logic [255:0] bist_rdata;
+
+  che_lane #(.LANE(0)) dut (
+    .clk           (clk),
+    .rst           (rst),
+    .cmd_valid     (cmd_valid),
+    .cmd_phase     (cmd_phase),
+    .cmd_ref       (cmd_ref),
+    .cmd_iter      (cmd_iter),
+    .cmd_r         (cmd_r),
+    .cmd_ant       (cmd_ant),
+    .cmd_win_own   (cmd_win_own),
+    .cmd_win_nbr   (cmd_win_nbr),
+    .cmd_n_re      (cmd_n_re),
+    .busy          (busy),
+    .done          (done),
+    .ld_valid      (ld_valid),
+    .ld_sample     (ld_sample),
+    .ld_rot        (ld_rot),
+    .prof_rd_valid (prof_rd_valid),
+    .prof_rd_slot  (prof_rd_slot),
+    .prof_rd_addr  (prof_rd_addr),
+    .prof_rd_word  (prof_rd_word),
+    .unl_valid     (unl_valid),
+    .unl_addr      (unl_addr),
+    .unl_word      (unl_word),
+    .rd_valid      (rd_valid),
+    .rd_m          (rd_m),
+    .rd_data       (rd_data),
+    .bist_sel      (1'b0),
+    .bist_ce       (1'b0),
+    .bist_we       (1'b0),
+    .bist_addr     (8'd0),
+    .bist_wdata    (128'd0),
+    .bist_rdata    (bist_rdata)
+  );
+
+  // Profile SRAM model: slot {antenna, ref}, word b[7:2]
+  logic [127:0] profile_mem [8][64];
+  // Request in cycle X, word in cycle X + PROF_LATENCY
+  logic [9:0] request_pipe [PROF_LATENCY-1];
+
+  always @(posedge clk) begin
+    request_pipe[0] <= {prof_rd_valid, prof_rd_slot, prof_rd_addr};
+    for (int d = 1; d < PROF_LATENCY - 1; d++) begin
+      request_pipe[d] <= request_pipe[d-1];
+    end
+    if (request_pipe[PROF_LATENCY-2][9]) begin
+      prof_rd_word <= profile_mem[request_pipe[PROF_LATENCY-2][8:6]][request_pipe[PROF_LATENCY-2][5:0]];
+    end else begin
+      prof_rd_word <= 128'd0;
+    end
+  end
+
+  // Check counters
+  int passes;
+  int fails;
+  int seed;
+
+  // Unload capture
+  logic [127:0] unload_mem [64];
+  int           unload_count;
+  int           unload_last_cycle;
+  int           cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (unl_valid) begin
+      unload_mem[unl_addr] <= unl_word;
+      unload_count <= unload_count + 1;
+      if (cycle - unload_last_cycle < 2) begin
+        $display("ERROR unload words closer than two cycles");
+        fails = fails + 1;
+      end
+      unload_last_cycle <= cycle;
+    end
+  end
+
+  // Result capture, rd_data three cycles after each request
+  logic [255:0] result_mem [256];
+  logic [8:0]   result_pipe [3];
+
+  always @(posedge clk) begin
+    result_pipe[0] <= {rd_valid, rd_m};
+    result_pipe[1] <= result_pipe[0];
+    result_pipe[2] <= result_pipe[1];
+    if (result_pipe[2][8]) begin
+      result_mem[result_pipe[2][7:0]] <= rd_data;
+    end
+  end
+
+  // Angle tables, W^e = cos_table[e] + j sin_table[e], angle 2 pi e / 2048
+  real cos_table [2048];
+  real sin_table [2048];
+
+  // Test data
+  int  x_re [2048];
+  int  x_im [2048];
+  int  rot [2048];
+  int  hhat_re [2048];
+  int  hhat_im [2048];
+
+  // Linear congruential generator, reproducible
+  function automatic int random_below(int limit);
+    seed = seed * 1103515245 + 12345;
+    return int'((unsigned'(seed) >> 8) % unsigned'(limit));
+  endfunction
+
+  function automatic int round_real(real value);
+    return $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
+  endfunction
+
+  function automatic int saturate(int value, int bits);
+    int high;
+    int low;
+    high = (1 << (bits - 1)) - 1;
+    low = -(1 << (bits - 1));
+    if (value > high) return high;
+    if (value < low) return low;
+    return value;
+  endfunction
+
+  function automatic int field(logic [127:0] word, int lane, int part, int bits);
+    logic [31:0] sample;
+    sample = word[32*lane +: 32];
+    if (bits == 16) begin
+      return part == 0 ? int'($signed(sample[31:16])) : int'($signed(sample[15:0]));
+    end
+    return part == 0 ? int'($signed(sample[29:15])) : int'($signed(sample[14:0]));
+  endfunction
+
+  function automatic int abs_int(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // Bin n of window position b
+  function automatic int window_bin(int start, int b);
+    if (b < 128) return (start + b) % 2048;
+    return (start + 1024 + b - 128) % 2048;
+  endfunction
+
+  // Record one check
+  task automatic check(string name, int worst, int tolerance, int count, int cycles);
+    if (worst <= tolerance) begin
+      passes = passes + 1;
+      $display("PASS %s: %0d values, worst error %0d LSB (tolerance %0d), %0d cycles", name, count, worst,
+               tolerance, cycles);
+    end else begin
+      fails = fails + 1;
+      $display("FAIL %s: %0d values, worst error %0d LSB (tolerance %0d), %0d cycles", name, count, worst,
+               tolerance, cycles);
+    end
+  endtask
+
+  // Command and wait for done
+  task automatic run_job(input logic [3:0] phase, input logic reference, input logic iteration,
+                         input logic [2:0] r, input logic [1:0] antenna, output int cycles);
+    @(posedge clk);
+    cmd_valid <= 1'b1;
+    cmd_phase <= phase;
+    cmd_ref   <= reference;
+    cmd_iter  <= iteration;
+    cmd_r     <= r;
+    cmd_ant   <= antenna;
+    @(posedge clk);
+    cmd_valid <= 1'b0;
+    cycles = 1;
+    while (!done) begin
+      @(posedge clk);
+      cycles = cycles + 1;
+      if (cycles > 20000) begin
+        $display("ERROR job %0d did not finish", phase);
+        $finish;
+      end
+    end
+  endtask
+
+  // PH_F with the samples x, streamed with random gaps
+  task automatic run_profile(input logic reference, input logic iteration, input int n_re, output int cycles);
+    int sent;
+    int count;
+    cmd_n_re = 11'(n_re);
+    @(posedge clk);
+    cmd_valid <= 1'b1;
+    cmd_phase <= PH_F;
+    cmd_ref   <= reference;
+    cmd_iter  <= iteration;
+    cmd_r     <= 3'd0;
+    cmd_ant   <= 2'd0;
+    @(posedge clk);
+    cmd_valid <= 1'b0;
+    count = 1;
+    repeat (8) begin
+      @(posedge clk);
+      count = count + 1;
+    end
+    sent = 0;
+    while (sent < n_re) begin
+      if (random_below(8) != 0) begin
+        ld_valid  <= 1'b1;
+        ld_sample <= {16'(x_re[sent]), 16'(x_im[sent])};
+        ld_rot    <= 2'(rot[sent]);
+        sent = sent + 1;
+      end else begin
+        ld_valid <= 1'b0;
+      end
+      @(posedge clk);
+      count = count + 1;
+    end
+    ld_valid <= 1'b0;
+    while (!done) begin
+      @(posedge clk);
+      count = count + 1;
+    end
+    cycles = count;
+  endtask
+
+  // Reference profile bin n of x (zero beyond n_re), scaled 1/4096
+  task automatic reference_bin(input int n, input int n_re, output int p_re, output int p_im);
+    real sum_re;
+    real sum_im;
+    int  e;
+    sum_re = 0.0;
+    sum_im = 0.0;
+    for (int k = 0; k < n_re; k++) begin
+      e = (n * k) % 2048;
+      sum_re = sum_re + x_re[k] * cos_table[e] - x_im[k] * sin_table[e];
+      sum_im = sum_im + x_re[k] * sin_table[e] + x_im[k] * cos_table[e];
+    end
+    p_re = saturate(round_real(sum_re / 4096.0), 15);
+    p_im = saturate(round_real(sum_im / 4096.0), 15);
+  endtask
+
+  // Reference channel 2 * sum over flagged bins of a slot, windows selected
+  task automatic reference_channel(input int slot, input int start, input int k, input bit use_0,
+                                   input bit use_1, output int h_re, output int h_im);
+    real         sum_re;
+    real         sum_im;
+    int          n;
+    int          e;
+    logic [31:0] bin;
+    sum_re = 0.0;
+    sum_im = 0.0;
+    for (int b = 0; b < 256; b++) begin
+      bin = profile_mem[slot][b/4][32*(b%4) +: 32];
+      if (bin[30] && ((b < 128 && use_0) || (b >= 128 && use_1))) begin
+        n = window_bin(start, b);
+        e = (2048 - (n * k) % 2048) % 2048;
+        sum_re = sum_re + $signed(bin[29:15]) * cos_table[e] - $signed(bin[14:0]) * sin_table[e];
+        sum_im = sum_im + $signed(bin[29:15]) * sin_table[e] + $signed(bin[14:0]) * cos_table[e];
+      end
+    end
+    h_re = saturate(round_real(2.0 * sum_re), 16);
+    h_im = saturate(round_real(2.0 * sum_im), 16);
+  endtask
+
+  // Fill a profile slot: a few flagged bins, unflagged bins hold noise
+  task automatic make_profile(input int slot, input int taps, input int amplitude);
+    int b;
+    for (int w = 0; w < 64; w++) begin
+      for (int j = 0; j < 4; j++) begin
+        profile_mem[slot][w][32*j +: 32] = {2'b00, 15'(random_below(2000) - 1000), 15'(random_below(2000) - 1000)};
+      end
+    end
+    for (int t = 0; t < taps; t++) begin
+      b = random_below(256);
+      profile_mem[slot][b/4][32*(b%4) +: 32] = {2'b01, 15'(random_below(2 * amplitude) - amplitude),
+                                                15'(random_below(2 * amplitude) - amplitude)};
+    end
+  endtask
+
+  // Samples: taps at given delays plus noise
+  task automatic make_samples(input int n_re, input int amplitude, input int noise, input int delay_0,
+                              input int delay_1, input int delay_2);
+    real value_re;
+    real value_im;
+    int  e;
+    for (int k = 0; k < 2048; k++) begin
+      x_re[k] = 0;
+      x_im[k] = 0;
+      rot[k]  = random_below(4);
+    end
+    for (int k = 0; k < n_re; k++) begin
+      value_re = 0.0;
+      value_im = 0.0;
+      e = (2048 - (delay_0 * k) % 2048) % 2048;
+      value_re = value_re + amplitude * cos_table[e];
+      value_im = value_im + amplitude * sin_table[e];
+      e = (2048 - (delay_1 * k) % 2048) % 2048;
+      value_re = value_re + 0.5 * amplitude * sin_table[e];
+      value_im = value_im - 0.5 * amplitude * cos_table[e];
+      e = (2048 - (delay_2 * k) % 2048) % 2048;
+      value_re = value_re - 0.25 * amplitude * cos_table[e];
+      value_im = value_im + 0.25 * amplitude * sin_table[e];
+      x_re[k] = saturate(round_real(value_re) + random_below(2 * noise + 1) - noise, 16);
+      x_im[k] = saturate(round_real(value_im) + random_below(2 * noise + 1) - noise, 16);
+    end
+  endtask
+
+  // Compare the unloaded profile with the reference of x
+  task automatic check_profile(string name, input int start, input int n_re, input int cycles);
+    int worst;
+    int n;
+    int p_re;
+    int p_im;
+    worst = 0;
+    for (int b = 0; b < 256; b++) begin
+      n = window_bin(start, b);
+      reference_bin(n, n_re, p_re, p_im);
+      worst = (abs_int(field(unload_mem[b/4], b%4, 0, 15) - p_re) > worst) ?
+              abs_int(field(unload_mem[b/4], b%4, 0, 15) - p_re) : worst;
+      worst = (abs_int(field(unload_mem[b/4], b%4, 1, 15) - p_im) > worst) ?
+              abs_int(field(unload_mem[b/4], b%4, 1, 15) - p_im) : worst;
+      if (unload_mem[b/4][32*(b%4) + 30 +: 2] != 2'b00) begin
+        worst = 1000;
+      end
+    end
+    check(name, worst, TOLERANCE_PROFILE, 256, cycles);
+  endtask
+
+  // Lane buffer sample at 2,048-point position k (natural order after PH_P)
+  function automatic logic [31:0] buffer_sample(int k);
+    int word;
+    word = k / 4;
+    if ((^word[8:0]) == 1'b0) begin
+      return dut.u_sram_ta.u_ram.mem[word % 256][32*(k%4) +: 32];
+    end
+    return dut.u_sram_tb.u_ram.mem[word % 256][32*(k%4) +: 32];
+  endfunction
+
+  // Result reads through the rd port, compared for all m
+  task automatic check_results(string name, input int r, input bit occ_split, input int cycles);
+    logic [255:0] result [256];
+    int           worst;
+    int           h_re;
+    int           h_im;
+    int           k;
+    int           slot;
+    int           start;
+    for (int m = 0; m < 256; m++) begin
+      rd_valid <= 1'b1;
+      rd_m     <= 8'(m);
+      @(posedge clk);
+    end
+    rd_valid <= 1'b0;
+    repeat (4) @(posedge clk);
+    for (int m = 0; m < 256; m++) begin
+      result[m] = result_mem[m];
+    end
+    worst = 0;
+    for (int m = 0; m < 256; m++) begin
+      k = 8 * m + r;
+      for (int half = 0; half < 2; half++) begin
+        for (int a = 0; a < 4; a++) begin
+          if (occ_split) begin
+            slot = 2 * a;
+            reference_channel(slot, cmd_win_own, k, half == 0, half == 1, h_re, h_im);
+          end else begin
+            slot = 2 * a + half;
+            start = half == 0 ? cmd_win_own : cmd_win_nbr;
+            reference_channel(slot, start, k, 1'b1, 1'b1, h_re, h_im);
+          end
+          worst = (abs_int(int'($signed(result[m][128*half + 32*a + 16 +: 16])) - h_re) > worst) ?
+                  abs_int(int'($signed(result[m][128*half + 32*a + 16 +: 16])) - h_re) : worst;
+          worst = (abs_int(int'($signed(result[m][128*half + 32*a +: 16])) - h_im) > worst) ?
+                  abs_int(int'($signed(result[m][128*half + 32*a +: 16])) - h_im) : worst;
+        end
+      end
+    end
+    check(name, worst, TOLERANCE_CHANNEL, 256 * 8, cycles);
+  endtask
+
+  // Bench
+  initial begin
+    int cycles;
+    int worst;
+    int h_re;
+    int h_im;
+    int other_slot;
+    logic [31:0] sample;
+
+    passes = 0;
+    fails = 0;
+    seed = 1;
+    cycle = 0;
+    unload_count = 0;
+    unload_last_cycle = -10;
+    for (int e = 0; e < 2048; e++) begin
+      cos_table[e] = $cos(2.0 * 3.14159265358979323846 * e / 2048.0);
+      sin_table[e] = $sin(2.0 * 3.14159265358979323846 * e / 2048.0);
+    end
+    rst = 1'b1;
+    cmd_valid = 1'b0;
+    cmd_phase = PH_IDLE;
+    cmd_ref = 1'b0;
+    cmd_iter = 1'b0;
+    cmd_r = 3'd0;
+    cmd_ant = 2'd0;
+    cmd_win_own = 11'd0;
+    cmd_win_nbr = 11'd0;
+    cmd_n_re = 11'd1638;
+    ld_valid = 1'b0;
+    ld_sample = 32'd0;
+    ld_rot = 2'd0;
+    rd_valid = 1'b0;
+    rd_m = 8'd0;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (2) @(posedge clk);
+
+    // F1, full size, taps, window 0 wraps past bin 2047
+    cmd_win_own = 11'd1990;
+    cmd_win_nbr = 11'd205;
+    make_samples(1638, 9000, 300, 2000, 30, 1030);
+    run_profile(1'b0, 1'b0, 1638, cycles);
+    check_profile("F1 taps, 1638 RE, window start 1990", 1990, 1638, cycles);
+
+    // F1, 50 PRBs, full-scale noise, neighbour window
+    make_samples(300, 0, 32767, 0, 0, 0);
+    run_profile(1'b1, 1'b0, 300, cycles);
+    check_profile("F1 noise, 300 RE, window start 205", 205, 300, cycles);
+
+    // PH_P: neighbour profile of antenna 2 to the frequency domain
+    make_profile(5, 5, 3000);
+    run_job(PH_P, 1'b1, 1'b0, 3'd0, 2'd2, cycles);
+    worst = 0;
+    for (int k = 0; k < 2048; k++) begin
+      reference_channel(5, cmd_win_nbr, k, 1'b1, 1'b1, h_re, h_im);
+      hhat_re[k] = h_re;
+      hhat_im[k] = h_im;
+      sample = buffer_sample(k);
+      worst = (abs_int(int'($signed(sample[31:16])) - h_re) > worst) ? abs_int(int'($signed(sample[31:16])) - h_re) : worst;
+      worst = (abs_int(int'($signed(sample[15:0])) - h_im) > worst) ? abs_int(int'($signed(sample[15:0])) - h_im) : worst;
+    end
+    check("P neighbour channel, 2048 points", worst, TOLERANCE_CHANNEL, 2048, cycles);
+
+    // F2: own profile with u * Hhat_nbr subtracted on load
+    make_samples(1638, 7000, 200, 10, 300, 1500);
+    run_profile(1'b0, 1'b1, 1638, cycles);
+    for (int k = 0; k < 1638; k++) begin
+      case (rot[k])
+        0: begin
+          x_re[k] = saturate(x_re[k] - hhat_re[k], 16);
+          x_im[k] = saturate(x_im[k] - hhat_im[k], 16);
+        end
+        1: begin
+          x_re[k] = saturate(x_re[k] + hhat_im[k], 16);
+          x_im[k] = saturate(x_im[k] - hhat_re[k], 16);
+        end
+        2: begin
+          x_re[k] = saturate(x_re[k] + hhat_re[k], 16);
+          x_im[k] = saturate(x_im[k] + hhat_im[k], 16);
+        end
+        default: begin
+          x_re[k] = saturate(x_re[k] - hhat_im[k], 16);
+          x_im[k] = saturate(x_im[k] + hhat_re[k], 16);
+        end
+      endcase
+    end
+    check_profile("F2 subtract-on-load, own window 1990", 1990, 1638, cycles);
+
+    // PH_R, odd phase: all eight profiles
+    cmd_win_own = 11'd2040;
+    cmd_win_nbr = 11'd205;
+    for (int slot = 0; slot < 8; slot++) begin
+      make_profile(slot, 5, 3000);
+    end
+    run_job(PH_R, 1'b0, 1'b0, 3'd5, 2'd0, cycles);
+    check_results("R phase 5, own and neighbour", 5, 1'b0, cycles);
+
+    // PH_R, even phase
+    run_job(PH_R, 1'b0, 1'b0, 3'd2, 2'd0, cycles);
+    check_results("R phase 2, own and neighbour", 2, 1'b0, cycles);
+
+    // PH_O, per FD-OCC port
+    run_job(PH_O, 1'b0, 1'b0, 3'd3, 2'd0, cycles);
+    check_results("O phase 3, ports occ 0 and 1", 3, 1'b1, cycles);
+
+    $display("%0d passed, %0d failed", passes, fails);
+    $finish;
+  end
+
+endmodule
