@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off targets of Nefta-CHE
+# ---------------------------------------------------------------------------
+PYTHON   ?= /usr/bin/python3
+SIGNOFF  ?= signoff
+BUILD    := build
+
+# Tool-specific targets (synthesis, layout, simulation, equivalence)
+-include tools/part.mk
+-include tools/top.mk
+-include tools/sim.mk
+
+.PHONY: ci lock model test-model test-unit bench-own signoff-function signoff-function-part signoff-function-top
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+CI_STEPS ?= lock test-model test-unit bench-own signoff-function-part signoff-function-top
+
+ci:
+	CI_STEPS="$(CI_STEPS)" tests/run_ci.sh
+
+# ---------------------------------------------------------------------------
+# Project checks
+# ---------------------------------------------------------------------------
+lock:
+	$(SIGNOFF) run signoff/nefta_che.toml --only lock --out $(BUILD)/signoff/lock
+
+model:
+	$(PYTHON) model/gen_vectors.py --out tests/cases
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+test-unit:
+	tests/unit/run_all.sh
+
+bench-own:
+	tests/run_bench.sh
+
+# ---------------------------------------------------------------------------
+# Sign-off, function group
+# ---------------------------------------------------------------------------
+signoff-function: signoff-function-part signoff-function-top
+
+signoff-function-part:
+	$(SIGNOFF) run signoff/che_part.toml --only lock,design,bench --out $(BUILD)/signoff/che_part.function
+
+signoff-function-top:
+	$(SIGNOFF) run signoff/nefta_che.toml --only lock,design,bench --out $(BUILD)/signoff/nefta_che.function

@@ -1,0 +1,92 @@
+{
+  "top": "che_part",
+  "files": [
+    "rtl/che_pkg.sv",
+    "rtl/che_sram.sv",
+    "rtl/che_clock_gate.sv",
+    "rtl/che_lane_twiddle.sv",
+    "rtl/che_lane_multiplier.sv",
+    "rtl/che_lane_datapath.sv",
+    "rtl/che_lane.sv",
+    "rtl/che_multiplier.sv",
+    "rtl/che_residual.sv",
+    "rtl/che_cholesky.sv",
+    "rtl/che_emit.sv",
+    "rtl/che_covariance.sv",
+    "rtl/che_descrambler.sv",
+    "rtl/che_profile.sv",
+    "rtl/che_part_ctrl.sv",
+    "rtl/che_bist.sv",
+    "rtl/che_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_sync",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "nefta_che_tb",
+    "files": [
+      "rtl/che_sync.sv",
+      "rtl/che_gold.sv",
+      "rtl/che_combiner.sv",
+      "rtl/che_tap_select.sv",
+      "rtl/che_sequencer.sv",
+      "rtl/che_axi_regs.sv",
+      "rtl/nefta_che.sv",
+      "tb/che_tb_pkg.sv",
+      "tb/che_tb_axi_master.sv",
+      "tb/che_tb_re_buffer.sv",
+      "tb/che_tb_est_checker.sv",
+      "tb/che_tb_request_checker.sv",
+      "tb/che_tb_port_rules.sv",
+      "tb/nefta_che_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload +case=strong_neighbour +units=2 +window_only",
+      "+test=partial +case=partial_load",
+      "+test=idle",
+      "+test=lane_cycles",
+      "+test=pair +case=pair_eight_ports",
+      "+test=bist",
+      "+test=bist_stuck +stuck_inst=u_part3 +stuck_bit=17 +stuck_value=1",
+      "+test=errors +case=partial_load +seed=3",
+      "+test=modes +case=partial_load +seed=5"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/che_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/che_part/config.mk",
+    "sdc": [
+      "constraints/che_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
