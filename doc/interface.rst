@@ -107,7 +107,8 @@ The ports facing the RE buffer are given in the table below. They are on the nor
    * - ``re_req_tag``
      - out
      - 4
-     - Tag, returned with every beat of the request
+     - Tag, returned with every beat of the request; 0 for the flush after reset, 1 to 15 for data
+       requests
    * - ``re_valid``
      - in
      - 1
@@ -155,7 +156,7 @@ receiver. The detector does not back-pressure.
    * - ``est_tag_port``
      - out
      - 3
-     - {unit, cdm, occ}; {unit, 0, 0} for a whitening factor
+     - {unit, cdm, occ}; {unit, 0, 0} for a whitening factor (bit 2 is the unit that sent it)
    * - ``est_tag_index``
      - out
      - 11
@@ -349,7 +350,8 @@ with est. 100 ps of top-level wire. The ports are given in the table below.
    * - ``tap_valid``
      - in
      - 1
-     - Tap flags valid, 7 cycles after the matching ``pow_valid`` (pass 1 only)
+     - Tap flags valid, 7 cycles after the matching ``pow_valid`` (pass 1 only); the partition
+       requires at most 8
    * - ``tap_own``, ``tap_nbr``
      - in
      - 1 each
@@ -381,7 +383,7 @@ with est. 100 ps of top-level wire. The ports are given in the table below.
    * - ``est_port``
      - out
      - 2
-     - {cdm, occ}
+     - {cdm, occ}; 0 on whitening-factor (PH_W) beats
    * - ``est_index``
      - out
      - 11
@@ -453,11 +455,13 @@ phase codes are given in the table below.
      - PH_R
      - none
      - Each lane reconstructs phase r = ``job_first`` + lane of both references and four antennas;
-       with ``job_iter`` it also clears C at the first PH_R of each iteration
+       with ``job_iter`` it also clears C at the first PH_R of each iteration (not issued for unit 1
+       of a pair)
    * - 5
      - PH_Q
      - ceil((N_RE - r)/8), stride 8 from r = ``job_first``
-     - Residual and covariance of phase r, one beat every 4 cycles at most; ``res_valid`` at the end
+     - Residual and covariance of phase r, at most one beat every Q_BEAT_CYCLES cycles (5);
+       ``res_valid`` at the end (not issued for unit 1 of a pair)
    * - 6
      - PH_C
      - none
@@ -473,7 +477,7 @@ phase codes are given in the table below.
    * - 9
      - PH_W
      - none
-     - Emits W, four beats a PRB, PRB 0 upwards
+     - Emits W, four beats a PRB, PRB 0 upwards (not issued for unit 1 of a pair)
    * - 10
      - PH_BIST
      - none
@@ -483,7 +487,12 @@ The first RE beat of a PH_F or PH_Q job reaches the partition at least 8 cycles 
 ``job_valid``. The partition never back-pressures; the top paces the beats as the table says. In a
 pair (``cfg_pair`` = 1) the two symbols of a subcarrier arrive on consecutive beats, ``re_sym`` = 0
 first. In PH_S, ``pow_valid`` is high for 512 consecutive cycles per pass, and in pass 1 ``tap_valid``
-follows each power beat after exactly 7 cycles.
+follows each power beat after exactly 7 cycles (TAP_LATENCY); the partition requires at most 8. After
+the ``job_done`` of each PH_S job the sequencer waits 8 cycles before the next job, so that no power
+beat of the finished pass is still in the combiner.
+
+Unit 1 of a TD-OCC pair receives PH_F, PH_P, PH_S, PH_O and PH_E jobs only. A PH_R would clear C,
+which holds the whitening factor of unit 0.
 
 
 RE request and beat protocol
@@ -501,28 +510,60 @@ each RE returns two beats, symbol ``re_req_symbol`` first and symbol ``re_req_sy
 For a pair, UNITS[16:13] must therefore equal UNITS[12:9] + 1.
 
 The block issues one request per PH_F job (N_RE REs, stride 1, from 0) and one per PH_Q job
-(ceil((N_RE - r)/8) REs, stride 8, from r). At most two requests are outstanding: the next request can
-be issued while the beats of the current one arrive, so that no beat waits.
+(ceil((N_RE - r)/8) REs, stride 8, from r), and one flush request after every reset. A job's request is
+issued after its ``job_valid``, and the next job starts only after the job has taken every beat of its
+request, so the block has at most one data request outstanding.
 
 Beats and tags
 --------------
 
-A beat is transferred when ``re_valid`` and ``re_ready`` are high at a ``clk`` edge. The RE buffer
-returns the beats of each request in index order and finishes one request before it starts the next.
-Every beat carries the request's tag on ``re_tag``.
+A beat is transferred when ``re_valid`` and ``re_ready`` are high at a ``clk`` edge. Every beat
+carries the request's tag on ``re_tag``.
 
-* ``re_req_tag`` is 0 for the first request after reset and increases by one (modulo 16) with every
-  accepted request.
-* A beat whose tag is not that of an expected request is accepted and discarded. After an abort the
-  tags of the aborted requests are no longer expected.
-* ``re_ready`` paces the stream. During a PH_F load it is high on every cycle. During a PH_Q job it is
-  high on at most one cycle in four.
+Integration requirement: the RE buffer serves requests in order. It returns the beats of each request
+in index order and returns every beat of a request before any beat of a later request. The reset flush
+below relies on this rule.
+
+* Tag 0 is reserved for the flush request. Data requests use the tags 1 to 15 in turn (15 is followed
+  by 1).
+* A beat whose tag is not that of the open request is accepted and discarded.
+* ``re_ready`` paces the stream. During a PH_F load and during the flush it is high on every cycle.
+  During a PH_Q job it is high on at most one cycle in every Q_BEAT_CYCLES (5).
 * The block drops ``re_ready`` only as the pacing requires and never to stall on an internal hazard.
 
-Reset clears the tag counter and every record of outstanding requests. The RE buffer must therefore
-drop its outstanding requests and beats when ``rst_n`` is asserted, and ``rst_n`` must be shared with
-it. Beats that arrive from before a reset would otherwise be taken as beats of the first request after
-reset, which also has tag 0.
+Reset flush
+-----------
+
+Reset clears the tag counter and every record of outstanding requests, and the RE buffer need not be
+reset with the block. After every reset the block therefore sends one flush request:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Value
+   * - ``re_req_tag``
+     - 0 (reserved)
+   * - ``re_req_count``
+     - 1
+   * - ``re_req_stride``
+     - 1
+   * - ``re_req_first``
+     - 0
+   * - ``re_req_pair``
+     - 0
+   * - ``re_req_symbol``, ``re_req_cdm``
+     - 0
+
+The block accepts and drops every RE beat until a beat with tag 0 arrives, that beat included. Since
+the RE buffer serves requests in order, every beat of a request from before the reset has then passed.
+The block starts no slot before the flush has ended; a CONTROL.start written during the flush takes
+effect when it ends. If the flush's beat never returns, the block starts no slot.
+
+A second reset during the flush sends a new flush. If the first flush was accepted, its beat ends the
+drop. The second flush's beat, which follows in order, carries tag 0, which no data request uses, and is
+dropped as stale.
 
 
 Estimate beats
@@ -549,8 +590,9 @@ this order:
    beats 0 and 1, then port ``occ`` 1 beats 0 and 1.
 2. Then, unless the unit is unit 1 of a pair, for PRB 0 to N_PRB - 1: whitening-factor beats 0 to 3.
 
-Unit 0 of a slot is complete before unit 1 begins. A TD-OCC pair sends one whitening factor per PRB,
-after the estimates of unit 0, and unit 1's estimates use it.
+Unit 0 of a slot is complete before unit 1 begins. Two single-symbol units each send their own
+whitening factors, tagged with the unit in ``est_tag_port[2]``. A TD-OCC pair sends one whitening factor
+per PRB per slot, after the estimates of unit 0, and unit 1's estimates use it.
 
 
 Registers
@@ -580,13 +622,13 @@ named read as 0 and ignore writes.
      - CONTROL
      - WO
      - 0x00000000
-     - bit 0 start, bit 1 abort, bit 2 bist_start, bit 3 irq_clear; reads as 0
+     - bit 0 start, bit 1 abort, bit 2 bist_start, bit 3 irq_clear; reads as 0 (OKAY)
    * - 0x0008
      - STATUS
      - RO
      - 0x00000000
-     - bit 0 busy, bit 1 done, bit 2 bist_done, bit 3 bist_fail_any, bit 4 overrun, [11:8] phase
-       code, [12] iteration, [13] unit, [31:16] clamp count
+     - bit 0 busy, bit 1 done, bit 2 bist_done, bit 3 bist_fail_any, bit 4 overrun,
+       [15:8] = {2'b0, unit, iteration, phase[3:0]}, [31:16] clamp count
    * - 0x000C
      - SLOT_PATTERN
      - RW
@@ -600,7 +642,7 @@ named read as 0 and ignore writes.
    * - 0x0014
      - UNITS
      - RW
-     - 0x00006501
+     - 0x00000101
      - [1:0] units per slot, [4] pair, [8] iterations - 1, [12:9] DMRS symbol 0, [16:13] DMRS
        symbol 1
    * - 0x0018
@@ -673,14 +715,17 @@ Field rules
 * STATUS.busy is set from CONTROL.start (or the start of an uplink slot) until the slot's processing
   or drain ends, and during BIST.
 * STATUS.done is set at the end of a slot's processing or of a drain. STATUS.bist_done is set at the end
-  of BIST, and STATUS.bist_fail_any is the OR of BIST_RESULT. CONTROL.irq_clear clears done,
-  bist_done and overrun. CONTROL.start clears done and overrun; CONTROL.bist_start clears bist_done.
-* STATUS.overrun is set when a slot boundary arrives while a slot is still being processed.
-* STATUS[13:8] show the running job and read as 0 when idle. STATUS[31:16] counts the pivots raised
-  in the last C phase over all partitions, saturating at 65,535.
+  of BIST, and STATUS.bist_fail_any is the OR of BIST_RESULT. CONTROL.irq_clear clears ``axi_irq``
+  only. CONTROL.start clears done; CONTROL.bist_start clears bist_done.
+* STATUS.overrun (bit 4) is set when a slot boundary arrives while a slot is still being processed. It
+  is cleared by the next accepted CONTROL.start only.
+* STATUS[15:8] = {2'b0, unit, iteration, phase[3:0]} show the running job, and the last job when idle.
+  STATUS[31:16] counts the pivots clamped in the last C phase over all partitions, saturating at
+  65,535.
 
-Configuration registers (SLOT_PATTERN to SLOT_NUMBER) are double-buffered. A written value applies at
-the next slot boundary, or at CONTROL.start when the block is idle. SLOT_NUMBER applies at
+Configuration registers (SLOT_PATTERN to SLOT_NUMBER) are double-buffered. Configuration is applied
+only when the sequencer is idle: a written value applies at CONTROL.start, at the next slot boundary
+that finds the sequencer idle, or at the end of an overrun's drain. SLOT_NUMBER applies at
 CONTROL.start only. Reads return the last written value, not the value in use.
 
 AXI4-Lite behaviour
@@ -720,38 +765,49 @@ Where the order is free, either outcome is correct and a testbench must accept b
    * - AXI write and read to different registers in the same cycle
      - The write is served first.
    * - Configuration write during a slot
-     - The running slot keeps the value in use. The new value applies at the next slot boundary.
+     - The running slot keeps the value in use. The new value applies at the next slot boundary, or
+       after the drain if that boundary overruns the slot.
    * - Configuration write whose response comes within 8 ``clk`` cycles of a slot boundary
      - The order is free: the value applies at that boundary or at the next one.
    * - CONTROL.start and CONTROL.abort in one write
-     - Abort acts and start is ignored. If the block is idle, nothing happens.
+     - Idle: the slot starts and is aborted at its first job boundary, and STATUS.done is set. Busy:
+       the abort acts and the start is ignored.
    * - CONTROL.start while busy
      - Ignored.
    * - CONTROL.abort while idle
-     - Ignored; STATUS.done is not set.
+     - Stops the slot timer, so no later slot starts; STATUS.done is not set.
    * - CONTROL.bist_start with start or abort in one write, or while busy
-     - bist_start is ignored; start or abort act as alone.
+     - bist_start is held and runs once the sequencer is idle; start or abort act as alone.
    * - CONTROL.irq_clear with start in one write
      - Both act: the flags are cleared, then the slot starts.
-   * - CONTROL.irq_clear in the cycle in which done, bist_done or overrun is set
+   * - CONTROL.irq_clear in the cycle in which done or bist_done is set
      - The flag is set; ``axi_irq`` stays high.
    * - CONTROL.start in the cycle of a slot boundary
-     - The start restarts the slot timer. The boundary starts no slot of its own.
+     - Idle: the start restarts the slot timer, and the boundary starts no slot of its own. Busy: the
+       start is ignored, and the boundary overruns the running slot.
    * - Slot boundary while a slot is processed
-     - The running slot is aborted and drained, STATUS.overrun and then STATUS.done are set, and the
-       new configuration applies after the drain.
+     - The running slot stops at the next job boundary and drains, STATUS.overrun and then STATUS.done
+       are set, and the slot timer runs on. The new configuration applies after the drain, and the new
+       slot then starts if it is uplink.
    * - CONTROL.abort and an overrun at the same boundary
-     - One abort and drain; STATUS.overrun is set.
-   * - Abort while a request waits for ``re_req_ready``
-     - The request stays asserted until it is accepted. Its beats, and those of every other aborted
-       request, are accepted and discarded.
+     - One abort and drain; STATUS.overrun is set. The abort stops the slot timer, so the new slot
+       does not start.
+   * - Abort while a PH_F or PH_Q job waits for ``re_req_ready`` or for its beats
+     - The job finishes: its request stays asserted until it is accepted, and the job takes every
+       remaining beat. The sequencer stops after the job's ``job_done``.
    * - Beats with a stale tag between beats of the expected request
      - The stale beats are discarded; the expected beats are loaded in order.
    * - ``rst_n`` during an AXI transaction
      - The transaction ends without a response. The AXI master must be reset with the block.
    * - ``rst_n`` during an RE request or beat stream
-     - The block forgets the request. The RE buffer must drop its outstanding requests and beats (it
-       shares ``rst_n``); the first request after reset has tag 0 again.
+     - The block forgets the request and sends the flush request (tag 0) after reset. The remaining
+       beats of the old request arrive before the flush's beat and are dropped; the first data request
+       after reset has tag 1.
+   * - ``rst_n`` during the flush
+     - A new flush is sent. The first tag-0 beat ends the drop, and a later tag-0 beat is dropped as
+       stale.
+   * - CONTROL.start during the flush
+     - The slot starts when the flush ends.
    * - ``rst_n`` during estimate output
      - ``est_valid`` falls within 4 ``clk`` cycles of the assertion; the records of the slot are
        incomplete.

@@ -13,10 +13,12 @@ PRB's whitening factor. A baseband chip holds four blocks, one per 100 MHz carri
 
 The block is built in ASAP7 for a 1.35 GHz core clock. It consists of eight identical partitions
 (``che_part``, instances ``u_part0`` to ``u_part7``) and a top level (``nefta_che``). Each partition
-serves four antennas. The top holds the Gold-sequence references of both cells, the combiner and tap
-selector, the sequencer with the slot timer, and the AXI4-Lite registers. The port-level behaviour is
-specified in the Nefta-CHE interface specification. Figures marked "est." are planning estimates from
-the Nefta-CHE architecture and are replaced by measured figures as the implementation proceeds.
+serves four antennas with N_LANES processing lanes. N_LANES (1 to 3, default 2) is defined in the
+package ``che_pkg``, and the partition and the top take the same value from it. The top holds the
+Gold-sequence references of both cells, the combiner and tap selector, the sequencer with the slot
+timer, and the AXI4-Lite registers. The port-level behaviour is specified in the Nefta-CHE interface
+specification. Figures marked "est." are planning estimates from the Nefta-CHE architecture and are
+replaced by measured figures as the implementation proceeds.
 
 
 Function
@@ -35,6 +37,7 @@ A processing unit is one DMRS symbol or one TD-OCC code of a double-symbol DMRS.
 A slot carries one or two units (register UNITS). The units run one after another, and every enabled
 partition runs the same job at the same time under the top sequencer. Each unit runs the phases F1, S1,
 R1, F2, S2, R2, C and O, in that order. With one iteration (UNITS bit 8 = 0) F2, S2 and R2 are skipped.
+Unit 1 of a TD-OCC pair runs F1, S1, F2, S2 and O only (see Phase C).
 
 CDM group ``g`` holds subcarriers 2k + g of the allocation, where k = 0 to N_RE - 1 is the RE index
 and N_RE = 6 * N_PRB (1,638 REs at 273 PRBs). RE k belongs to PRB floor(k/6). Port ``occ`` = 1 carries
@@ -122,8 +125,10 @@ every bin.
 
 A fixed peak makes the decision independent of the order of the bins. A running peak would let noise
 bins pass that precede the strongest path. Since T is at least 1, a window whose peak is zero has no
-taps. The flags return to every partition within 8 cycles of the power beat (TAP_LATENCY = 7 cycles at
-the partition ports) and are written into the profile words of all four antennas.
+taps. The flags reach the partition ports TAP_LATENCY = 7 cycles after the power beat (the partition
+requires at most 8) and are written into the profile words of all four antennas. After each PH_S job
+the sequencer waits 8 cycles before it issues the next job, so that no power beat of the finished pass
+is still in the combiner.
 
 Note that one LSB of noise_mul adds 1/256 of res_floor to the threshold. When the residual is noise,
 this is 4,096 times the mean power of a noise-only combined bin, independent of N_PRB. noise_mul = 0
@@ -141,8 +146,9 @@ of the fold y_r(n') = e^{-j 2 pi n' r / 2048} * sum_a p(n' + 256 a) e^{-j 2 pi a
 profiles (four antennas, two references) of one CDM group. Sixteen phase jobs (8 phases x 2 CDM groups)
 are dealt to the lanes.
 
-The residual unit re-reads the REs of each phase (stride 8, four antennas a beat) and works in the own
-reference's descrambled domain. For a pair, x is the unit's TD-OCC combination::
+The residual unit re-reads the REs of each phase (stride 8, four antennas a beat, at most one beat
+every Q_BEAT_CYCLES cycles (5)) and works in the own reference's descrambled domain. For a pair, x is
+the unit's TD-OCC combination::
 
     r = sat16(x - Hhat_own - u * Hhat_nbr)
     v = sat16(r + ((a * (u * Hhat_nbr)) >>> 14))
@@ -155,6 +161,7 @@ the iteration, shifted right by 16 and saturated to 32 bits. The top adds the pa
 floor of R1 sets the S2 threshold and the diagonal loading of C.
 
 C is cleared at the start of R2, so R2 replaces R1. With one iteration, R1's covariance is used.
+Unit 1 of a TD-OCC pair runs no R phase (see Phase C).
 
 Phase F2: joint separation
 --------------------------
@@ -180,22 +187,31 @@ For every PRB of every enabled partition, C computes W = L^-1 with ::
     L L^H = R_p + d I,   d = ((cfg_load * res_floor) >> 16) * 2^16
 
 where cfg_load is LOADING[15:0] (Q0.16) and res_floor is the combined floor of R1. The product is
-formed in the floor's units, whose LSB is 2^16 of R's values, so d is a fraction of the total residual
-energy. A loading of a tenth of one antenna's noise power in one PRB is LOADING[15:0] = 6,554 /
-(antennas x N_PRB), which is 9 for 32 antennas and 24 PRBs and 1 at 273 PRBs.
+formed in the floor's units, whose LSB is 2^16 of R's values; the factor 2^16 gives d in R's units, so
+d is a fraction of the total residual energy. A loading of a tenth of one antenna's noise power in one
+PRB is LOADING[15:0] = 6,554 / (antennas x N_PRB), which is 9 for 32 antennas and 24 PRBs and 1 at 273
+PRBs.
 
 Every pivot (the diagonal of the Schur complement before its square root) is raised to at least a floor
-that is relative to the PRB's scale. Let D be the largest diagonal of R_p + d I and E_a the even integer
-with 2^(E_a + 13) <= D < 2^(E_a + 15). If D = 0, E_a is the PRB's exponent rounded up to even, plus 2.
-The floor is F * 2^(E_a - 2), where F = 4 * LOADING[31:16] for values 1 to 32,767, F = 1 for 0 and
-F = 131,071 for 32,768 and above. A pivot minimum of 16 thus keeps every pivot above 2^-11 to 2^-9 of the
-largest diagonal. A PRB with a raised pivot gets its clamp flag, and STATUS[31:16] counts the raised
-pivots of the last C phase over all partitions, saturating at 65,535. C runs one PRB at a time (est. 64
-cycles a PRB) and writes W over R_p.
+that is relative to the PRB's scale. LOADING[31:16] (``cfg_pivot_min``) is therefore compared in each
+PRB's own scale, not in absolute units. Let D be the largest diagonal of R_p + d I and E_a the even
+integer with 2^(E_a + 13) <= D < 2^(E_a + 15). If D = 0, E_a is the PRB's exponent rounded up to even,
+plus 2. The floor is F * 2^(E_a - 2), where F = 4 * LOADING[31:16] for values 1 to 32,767, F = 1 for 0
+and F = 131,071 for 32,768 and above. A pivot minimum of 16 thus keeps every pivot above 2^-11 to 2^-9
+of the largest diagonal. A PRB with a raised pivot gets its clamp flag. Each partition counts its
+clamped pivots (``clamp_count``), and STATUS[31:16] holds the count of the last C phase over all
+partitions, saturating at 65,535. C runs one PRB at a time (est. 64 cycles a PRB) and writes W over
+R_p. The stored value of a W entry is mantissa * 2^-exponent.
 
-For a TD-OCC pair, W is computed once, in unit 0, and scaled to one symbol. Averaging two symbols halves
-both the noise and the mean neighbour power, so R_p and d are doubled (R_p's exponent + 1,
-d * 2^17 instead of d * 2^16). Unit 1 keeps W and does not rewrite C0 to C2.
+A slot sends one W per PRB and unit, with these rules:
+
+* Two single-symbol units each compute and send their own W. The whitening-factor beats carry the unit
+  in ``est_tag_port[2]``.
+* A TD-OCC pair sends one W per PRB per slot. W is computed once, in unit 0, and scaled to one symbol.
+  Averaging two symbols halves both the noise and the mean neighbour power, so R_p and d are doubled
+  (R_p's exponent + 1, d * 2^17 instead of d * 2^16).
+* Unit 1 of a pair skips PH_R, PH_Q, PH_C and PH_W. Its first PH_R would clear C, which holds unit 0's
+  W. Unit 1 therefore keeps W in C0 to C2, and its S2 threshold uses the residual floor of unit 0's R1.
 
 Phase O: output
 ---------------
@@ -207,12 +223,13 @@ and h is the port's channel::
     h_occ(k) = sat16(round(2 * sum_{flagged b in window occ} p(b + 128 occ) e^{-j 2 pi (ws + b) k / 2048}))
 
 The residual unit's multipliers, idle in O, form e = W h for every RE and port from the four antennas of
-the partition::
+the partition. Each component is rounded at 2^-8 and saturated to 16 bits (Q7.8)::
 
-    e_i = sat16(round((sum_j m_ij h_j) * 2^(8 - E)))
+    e_i = sat16(round((sum_j W_ij h_j) * 2^8)) = sat16(round((sum_j m_ij h_j) * 2^(8 - E)))
 
-where m_ij are the W mantissas and E the W exponent of the RE's PRB. Estimates are Q7.8 values of the
-whitened channel. After the estimates of a unit, each PRB's W is sent (once per slot for a TD-OCC pair).
+where W_ij = m_ij 2^-E, m_ij are the W mantissas and E the W exponent of the RE's PRB. Estimates are
+Q7.8 values of the whitened channel. After the estimates of a unit, each PRB's W is sent (by both
+single-symbol units, once per slot for a TD-OCC pair).
 
 Partial load and idle
 ---------------------
@@ -398,7 +415,8 @@ Covariance and whitening factors
 --------------------------------
 
 C0 to C2 form 768 words, word w in C[w / 256] at address w mod 256. PRB p uses words 2p and 2p + 1
-(546 words at 273 PRBs). Mantissa i (0 to 7) of a word is at bits [15i +: 15]. The layout is given in
+(546 words at 273 PRBs). Mantissa i (0 to 7) of a word is at bits [15i +: 15]. An R entry's value is
+mantissa * 2^exponent, and a W entry's value is mantissa * 2^-exponent. The layout is given in
 the table below. R_ij is the lower triangle (i > j) of R_p, and W uses the same places.
 
 .. list-table::
@@ -480,7 +498,21 @@ command crossing.
 While any part of the block is in reset, no port accepts a transfer. ``axi_awready``, ``axi_wready``
 and ``axi_arready`` stay low until every partition has left reset. ``re_ready``, ``re_req_valid``,
 ``est_valid`` and ``axi_irq`` are low during reset. After reset the registers hold their reset values
-and the block is idle.
+and the block is idle once the RE flush below has ended.
+
+RE flush
+--------
+
+Reset erases the record of the requests in flight, and the RE buffer need not be reset with the block.
+After every reset the sequencer therefore sends one flush request with the reserved tag 0 (count 1,
+stride 1, first RE 0, not a pair). It drops every RE beat until a beat with tag 0 returns, that beat
+included. Data requests use the tags 1 to 15 in turn. The RE buffer serves requests in order, so every
+beat of a request from before the reset has passed when the flush's beat returns.
+
+A second reset during the flush sends a new flush. If the first flush was accepted, its beat ends the
+drop, and the rule still holds: the RE buffer serves in order, no data request was sent between the two resets, and
+the second flush's beat carries tag 0, which no data request uses, so it is dropped as stale. A slot
+started during the flush begins when the flush ends.
 
 Clock gating
 ------------
@@ -518,11 +550,12 @@ The jobs of one unit run in this order at every enabled partition:
 
 1. F1: for CDM group 0 and 1, for reference own and neighbour, for first antenna 0, N_LANES, and so on:
    PH_F (one request of N_RE REs).
-2. S1: PH_S pass 0 (peak), then PH_S pass 1 (select).
+2. S1: PH_S pass 0 (peak), then PH_S pass 1 (select), each followed by 8 cycles of wait.
 3. R1: for CDM group 0 and 1, for r0 = 0, N_LANES, and so on up to 7: PH_R (r0), then PH_Q for
-   r = r0 to r0 + N_LANES - 1 (r < 8), each with one request of ceil((N_RE - r)/8) REs at stride 8.
+   r = r0 to r0 + N_LANES - 1 (r < 8), each with one request of ceil((N_RE - r)/8) REs at stride 8
+   (skipped in unit 1 of a pair).
 4. F2, S2, R2 (two iterations only): as F1, S1 and R1, with PH_P before every PH_F. C is cleared at the
-   first PH_R of R2.
+   first PH_R of R2 (R2 skipped in unit 1 of a pair).
 5. C: PH_C (skipped in unit 1 of a pair).
 6. O: for CDM group 0 and 1, for r0: PH_O, then PH_E for r0 to r0 + N_LANES - 1.
 7. PH_W, PRB 0 upwards (skipped in unit 1 of a pair).
@@ -535,26 +568,34 @@ uplink slot at once. Later slots follow the timer and SLOT_PATTERN (bit i set: s
 pattern is uplink; the pattern index is the slot number modulo 10). The slot number starts at
 SLOT_NUMBER at CONTROL.start and counts modulo 20.
 
-If a slot boundary arrives while a slot is still being processed, the running slot is aborted as by
-CONTROL.abort: it stops at the next job boundary and drains, STATUS.overrun is set, and STATUS.done is
-set when the drain ends. The new slot's configuration is applied after the drain. If the new slot is
-uplink, it starts after the drain, and the time it has lost is not recovered.
+If a slot boundary arrives while a slot is still being processed, the running slot is overrun:
+
+1. The sequencer stops the running slot at the next job boundary and drains it. STATUS.overrun (bit 4)
+   is set, and STATUS.done is set when the drain ends. The slot timer runs on. The estimates of the
+   overrun slot are incomplete.
+2. The sequencer is then idle and applies the new slot's configuration.
+3. If the new slot is uplink, it starts. The time it has lost is not recovered.
+
+Configuration is applied only when the sequencer is idle: at CONTROL.start, at a slot boundary that
+finds it idle, or at the end of an overrun's drain. STATUS.overrun is cleared by the next
+CONTROL.start. CONTROL.start while the block is busy is ignored.
 
 Abort
 -----
 
-CONTROL.abort stops the sequencer at the next job boundary. Jobs already started finish, outstanding RE
-beats are discarded by tag, the estimate output drains, and STATUS.done is set. The estimates of an
-aborted slot are incomplete.
+CONTROL.abort stops the sequencer at the next job boundary. A job already started finishes; a started
+PH_F or PH_Q job takes the remaining beats of its request, so no data request is left outstanding. The
+estimate output drains, and STATUS.done is set. Abort also stops the slot timer, so no later slot
+starts until the next CONTROL.start. The estimates of an aborted slot are incomplete.
 
 
 Cycle budget
 ============
 
 The cycle budget of one unit at 273 PRBs and N_LANES = 2 is given in the table below (est., from the
-Nefta-CHE architecture, section Processing). Transforms run radix-2^2 passes at four points a cycle: a
-2,048-point transform is 6 passes of 512 cycles, 3.1k cycles with overhead, and a 256-point transform 4
-passes of 64 cycles.
+Nefta-CHE architecture, section Processing); measured figures follow it. Transforms run radix-2^2
+passes at four points a cycle: a 2,048-point transform is 6 passes of 512 cycles, 3.1k cycles with
+overhead, and a 256-point transform 4 passes of 64 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -591,12 +632,36 @@ passes of 64 cycles.
      - 222k
      - 248k for a TD-OCC pair, whose loads take two beats a subcarrier
 
-Two units take about 444k to 496k of the slot's 675,000 cycles. The throughput figure of the
-Nefta-CHE block implementation specification, section Function, is
+The throughput figure of the Nefta-CHE block implementation specification, section Function, is
 ``lane_cycles`` = unit cycles x N_LANES / (4 antennas x 2 iterations), est. 55.5k for a single-symbol
-unit and 62k for a pair, against the limit of 70,000. With one lane a unit takes about 423k cycles, so
-one lane supports one DMRS symbol per slot. The residual unit is busy about 13k cycles a phase and does
-not limit a lane. A partial-load unit (F1, S1, R1, C, O) takes about 125k cycles.
+unit and 62k for a pair, against the limit of 70,000. With one lane a unit takes about 423k cycles
+(est.), so one lane supports one DMRS symbol per slot. PH_Q beats are paced at one beat every
+Q_BEAT_CYCLES cycles (5), so the residual unit is busy about 16.4k cycles a phase (3,276 beats). A
+partial-load unit (F1, S1, R1, C, O) takes about 125k cycles (est.).
+
+The measured figures are given in the table below. They replace the estimates above where they differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Figure
+     - Measured
+     - Run
+   * - Single-symbol unit, 273 PRBs, N_LANES = 2
+     - 268,500 cycles
+     - bench run lane_cycles, commit 8bf4cb8
+   * - ``lane_cycles``, single-symbol unit
+     - 67,125
+     - bench run lane_cycles, commit 8bf4cb8 (FIGURE lane_cycles)
+   * - ``lane_cycles``, TD-OCC pair
+     - not measured
+     - none yet
+
+The run precedes the covariance unit's change of the PH_Q pacing to Q_BEAT_CYCLES. One more cycle per
+PH_Q beat adds 3,276 cycles to each R phase, about 6.6k cycles a unit (est.), which gives
+``lane_cycles`` about 68.8k (est.); the figure is measured again after the change. Two single-symbol
+units take about 537,000 of the slot's 675,000 cycles (twice the measured unit).
 
 
 Energy budget
@@ -781,6 +846,11 @@ Two rows of four partitions flank a horizontal spine that holds the top logic. T
 (``u_part0`` to ``u_part3``, west to east) is mirrored about the x axis; the south row (``u_part4`` to
 ``u_part7``) is not. The sizes are given in the table below; all are estimates to be set from the first
 synthesis.
+
+The partition estimate is under revision. Trial synthesis of the first RTL (trial synthesis, not
+placed) gives about 42,700 cells a lane and 80,600 cells for the covariance unit, so the partition is
+well above its planned 38,000 cells. Both units are being reduced, and the partition's planned size in
+the table below is corrected once the reduced units are synthesised.
 
 .. list-table::
    :header-rows: 1

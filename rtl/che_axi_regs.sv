@@ -100,6 +100,8 @@ module che_axi_regs (
   localparam logic [31:0] RESET_UNITS        = 32'h00000101;
   localparam logic [31:0] RESET_N_PRB        = 32'd273;
   localparam logic [31:0] RESET_NBR_AMP      = 32'd16384;
+  localparam logic [31:0] RESET_THRESHOLD    = 32'h0000028F;
+  localparam logic [31:0] RESET_LOADING      = 32'h00010000;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -220,10 +222,10 @@ module che_axi_regs (
       reg_units         <= RESET_UNITS;
       reg_n_prb         <= RESET_N_PRB;
       reg_window        <= '0;
-      reg_threshold     <= '0;
+      reg_threshold     <= RESET_THRESHOLD;
       reg_threshold_abs <= '0;
       reg_nbr_amp       <= RESET_NBR_AMP;
-      reg_loading       <= '0;
+      reg_loading       <= RESET_LOADING;
       reg_own_cell      <= '0;
       reg_nbr_cell      <= '0;
       reg_slot_number   <= '0;
@@ -297,12 +299,12 @@ module che_axi_regs (
       cfg_n_prb        <= RESET_N_PRB[8:0];
       cfg_win_own      <= '0;
       cfg_win_nbr      <= '0;
-      cfg_thr_rel      <= '0;
-      cfg_noise_mul    <= '0;
+      cfg_thr_rel      <= RESET_THRESHOLD[15:0];
+      cfg_noise_mul    <= RESET_THRESHOLD[31:16];
       cfg_thr_abs      <= '0;
       cfg_nbr_amp      <= RESET_NBR_AMP[15:0];
-      cfg_load         <= '0;
-      cfg_pivot_min    <= '0;
+      cfg_load         <= RESET_LOADING[15:0];
+      cfg_pivot_min    <= RESET_LOADING[31:16];
       cfg_own_id       <= '0;
       cfg_own_scid     <= 1'b0;
       cfg_nbr_id       <= '0;
