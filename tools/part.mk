@@ -1,0 +1,77 @@
+# ---------------------------------------------------------------------------
+# part.mk
+# Synthesis and layout targets of the partition
+# ---------------------------------------------------------------------------
+# gatesyn synthesizes; laypnr runs the OpenROAD flow scripts on its netlist.
+
+PART_BUILD   ?= $(BUILD)/che_part
+PART_RTL     ?= rtl/che_pkg.sv $(filter-out rtl/che_pkg.sv,$(wildcard rtl/*.sv))
+PART_NETLIST := $(PART_BUILD)/synth/che_part.v
+PART_RESULTS := $(CURDIR)/$(PART_BUILD)/results/asap7/che_part/base
+PART_CONFIG  := $(CURDIR)/flow/che_part/config.mk
+
+GATESYN      ?= gatesyn
+LAYPNR       ?= /usr/local/bin/laypnr
+OPENROAD     ?= openroad
+FLOW_HOME    ?= /opt/orfs/flow
+
+# Flops without a scan twin stay out, beside the platform's own list, which
+# the platform sets with = and only the command line overrides.
+PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# The flow starts from the netlist: -o keeps make from synthesizing again.
+PART_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PART_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(PART_BUILD) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(PART_NETLIST) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=4 \
+  DONT_USE_CELLS="$(PART_DONT_USE)" \
+  -o $(PART_RESULTS)/1_2_yosys.v \
+  -o $(PART_RESULTS)/1_2_yosys.sdc
+
+.PHONY: part-synth part-floorplan part-place part-timing part-def part-early part-picture part-check
+
+# Synthesis
+part-synth:
+	mkdir -p $(PART_BUILD)/synth $(PART_RESULTS)
+	$(GATESYN) tools/synth.tcl che_part $(PART_NETLIST) constraints/che_part_func.sdc $(PART_RTL) \
+	  > $(PART_BUILD)/synth/synth.log 2>&1
+	cp $(PART_NETLIST) $(PART_RESULTS)/1_2_yosys.v
+	cp flow/che_part/che_part.sdc $(PART_RESULTS)/1_2_yosys.sdc
+	rm -f $(PART_RESULTS)/1_synth.odb $(PART_RESULTS)/1_synth.sdc
+
+# Floorplan: outline, scan flops, SRAMs, taps, power grid
+# Make does not see the hooks change, so every floorplan starts afresh.
+part-floorplan:
+	$(PART_FLOW) clean_floorplan clean_place
+	$(PART_FLOW) floorplan
+
+# Placement: first global placement, chains, pins, placement, repair
+part-place:
+	$(PART_FLOW) clean_place
+	$(PART_FLOW) place
+
+# Placed timing at the slow corner, func and mbist
+part-timing:
+	for mode in func mbist; do \
+	  PART_MODE=$$mode PART_RESULTS=$(PART_RESULTS) $(LAYPNR) -threads 4 -exit flow/che_part/report_timing.tcl \
+	    > $(PART_BUILD)/timing_$$mode.log 2>&1 || exit 1; \
+	done
+
+# Placed DEF for the early sign-off and the checks
+part-def:
+	PART_RESULTS=$(PART_RESULTS) PART_DEF=$(CURDIR)/$(PART_BUILD)/placed.def \
+	  $(LAYPNR) -threads 4 -exit flow/che_part/write_def.tcl > $(PART_BUILD)/write_def.log 2>&1
+
+part-early: part-def
+	signoff run signoff/che_part.toml --early $(PART_BUILD)/placed.def
+
+# Placement picture
+part-picture:
+	PART_DEF=$(CURDIR)/$(PART_BUILD)/placed.def PART_IMAGE=$(CURDIR)/$(PART_BUILD)/placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/che_part/picture.tcl > $(PART_BUILD)/picture.log 2>&1
+
+# Floorplan and scan targets on the placed DEF
+part-check:
+	PART_DEF=$(CURDIR)/$(PART_BUILD)/placed.def $(OPENROAD) -exit flow/check_floorplan.tcl
