@@ -26,6 +26,19 @@ name = "shift"
 sdc  = ["constraints/che_part_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets, derived from the top (constraints/che_part_ports.sdc)
+# ---------------------------------------------------------------------------
+# Every partition port is registered on both sides. The spine register's
+# clock-to-output, about 100 ps of top wire and 40 ps of skew between the
+# levels leave 200 ps outside each input and 170 ps outside each output.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.170]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 [[macro]]

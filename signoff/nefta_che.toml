@@ -27,6 +27,20 @@ name = "shift"
 sdc  = ["constraints/nefta_che_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Ports without a budget in the specification
+# ---------------------------------------------------------------------------
+# Scan ports get 20% of the period each way (the SDC sets it per mode). The
+# clock, reset and test pins take the same driver and load as the data pins.
+# In shift mode the RE, estimate and AXI ports keep their functional budgets,
+# which lie above these bounds.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.148]
+output_ns = [0.0, 0.148]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 [[macro]]

@@ -1,0 +1,19 @@
+# ---------------------------------------------------------------------------
+# nefta_che_func.sdc
+# Top constraints, functional mode
+# ---------------------------------------------------------------------------
+# Read from the repository root.
+
+# Clocks
+# Core clock 1.35 GHz, AXI4-Lite clock 675 MHz.
+set clock_period 740.7
+set axi_clock_period 1481.4
+source constraints/nefta_che_clocks.sdc
+
+# Mode pins
+# Functional mode: scan shifting off, synchroniser bypass off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Ports
+source constraints/nefta_che_ports.sdc

@@ -1,0 +1,21 @@
+# ---------------------------------------------------------------------------
+# nefta_che_mbist.sdc
+# Top constraints, at-speed memory BIST mode
+# ---------------------------------------------------------------------------
+# Read from the repository root.
+
+# Clocks
+# Core clock 1.35 GHz, AXI4-Lite clock 675 MHz.
+set clock_period 740.7
+set axi_clock_period 1481.4
+source constraints/nefta_che_clocks.sdc
+
+# Mode pins
+# Memory BIST runs on the functional clocks: scan shifting and bypass off.
+# The BIST select itself is a register inside each partition and is held
+# there by the partition's own mbist constraints.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Ports
+source constraints/nefta_che_ports.sdc
