@@ -1,0 +1,72 @@
+# ---------------------------------------------------------------------------
+# config.mk
+# Flow settings of the top, nefta_che
+# ---------------------------------------------------------------------------
+NEFTA_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+NEFTA_FLOW_DIR := $(NEFTA_ROOT)/flow/nefta_che
+export NEFTA_FLOW_DIR
+
+export DESIGN_NAME     = nefta_che
+export DESIGN_NICKNAME = nefta_che
+export PLATFORM        = asap7
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+export VERILOG_FILES       = $(NEFTA_ROOT)/rtl/nefta_che.sv
+export SYNTH_NETLIST_FILES ?= $(NEFTA_ROOT)/build/nefta_che/synth/nefta_che.v
+# The mode files source their parts from the repository root.
+export SDC_FILE            = $(NEFTA_ROOT)/constraints/nefta_che_func.sdc
+
+# Slow corner for every step; the netlist mixes all three Vts, RVT first
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Partition views: the floorplan abstract until the partition is placed,
+# then the placed partition's (make top-part-abstract, top-part-views)
+PART_ABSTRACT_DIR ?= $(NEFTA_ROOT)/build/nefta_che/part_views
+export ADDITIONAL_LEFS = $(PART_ABSTRACT_DIR)/che_part.lef
+export ADDITIONAL_LIBS = $(PART_ABSTRACT_DIR)/che_part_ss.lib
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL    = $(NEFTA_FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS       = $(NEFTA_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(NEFTA_FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(NEFTA_FLOW_DIR)/spine.tcl
+
+# Top logic cell patterns for the spine's regions
+export SPINE_CENTRE_CELLS ?= u_sequencer* u_combiner* u_tap_select* u_gold* g_gate* u_gate* gate_*
+export SPINE_WEST_CELLS   ?= u_regs*
+
+# Rows stop one row pair short of each partition edge, where the
+# partition's pins are reached on M5.
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+# The platform's 10 um placement halo would leave the 25 um spine 5 um.
+export MACRO_PLACE_HALO  = 0.54 0.54
+
+# Pins: M7 north and south, M4 and M6 west
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M7
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+export PDN_TCL = $(NEFTA_FLOW_DIR)/pdn.tcl
+# Pitches and widths in um, chosen from the early drop analysis.
+export PDN_M7_PITCH           ?= 2.7
+export PDN_M8_WIDTH           ?= 2.0
+export PDN_M8_PITCH           ?= 7.0
+export PDN_M9_WIDTH           ?= 2.0
+export PDN_M9_PAIRS_PER_BUMP  ?= 6
+
+export PRE_FINAL_REPORT_TCL = $(NEFTA_FLOW_DIR)/layer_rc.tcl
+
+# ---------------------------------------------------------------------------
+# Placement and routing
+# ---------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY     = 0.55

@@ -1,0 +1,100 @@
+.. ---------------------------------------------------------------------------
+.. top_early_ir.rst
+.. Early drop analysis of the top grid (DR-11)
+.. ---------------------------------------------------------------------------
+
+=====================================
+Top power grid: early drop analysis
+=====================================
+
+1. What was run
+===============
+
+The planned top grid was analysed at the floorplan, before any top cell is
+placed, with OpenROAD's ``analyze_power_grid`` (``flow/nefta_che/early_ir.tcl``,
+``make top-early-ir``). The die is 717.984 x 439.830 um: two rows of four
+partitions of 178.416 x 205.2 um around a 25.11 um spine. The partitions are
+the placed partition's abstract (its M6 supply straps at 5.4 um pitch as pins).
+
+The sources are the bumps of a 50 um grid over the whole outline (15 x 9, VDD
+and VSS alternating along both axes, 68 VDD and 67 VSS), each a 16 um landing
+on the M9 straps of its own net. The same landings, as feed points every 2 um
+along the M9 straps under each pad, are written for sign-off as a ``[power]``
+table (``build/nefta_che/early_ir/bumps.toml``, 2,394 points), for the top's
+sign-off configuration to include.
+
+The loads are an estimated current map at full load, SS, 0.63 V:
+
+.. table:: Current map
+
+   ===============  ==========================================  ========
+   Load             Estimate                                    Power
+   ===============  ==========================================  ========
+   SRAMs            11 per partition x 5 mW, all enabled (R1)   55.0 mW
+   Partition cells  0.6 W/mm^2 (2.0 less 1.4 for the SRAMs)     22.0 mW
+   Partition        at its M6 supply pins, 2.1 W/mm^2           77.0 mW
+   Spine            26,000 cells at 0.58 uW, over 1,452 taps    15.0 mW
+   Total            8 partitions and the spine, 1.0 A a rail    631 mW
+   ===============  ==========================================  ========
+
+M8 and M9 carry the extraction rules' 8.4e-3 and 8.9e-3 ohm/um
+(``flow/nefta_che/layer_rc.tcl``). The budget is the top's 2.0% of 0.63 V
+(12.6 mV) from the bumps to the partition pins.
+
+2. Results
+==========
+
+Each grid was built by the flow's floorplan step with the strap settings of
+``flow/nefta_che/config.mk`` and analysed alone. M7 straps are 0.544 um wide
+(the widest of the layer's width table) in VDD/VSS pairs; M8 and M9 pairs have
+1.0 um spacing; M9 pairs are centred on the bump columns, so each landing
+covers exactly one strap of its net.
+
+.. table:: Worst static drop at the partition pins, placed-partition abstract
+
+   =====  ============  ============  ====================  ========  ========
+   Grid   M7 pitch      M8 width,     M9 width, pairs per   VDD       VSS
+                        pitch         bump (pitch)
+   =====  ============  ============  ====================  ========  ========
+   A      10.8 um       1.6, 10.0 um  1.6 um, 4 (12.5 um)   4.48%     4.16%
+   E      5.4 um        2.0, 8.0 um   2.0 um, 5 (10.0 um)   2.21%     2.52%
+   J      5.4 um        2.0, 8.0 um   2.0 um, 6 (8.33 um)   2.17%     2.51%
+   H      2.7 um        2.0, 8.0 um   2.0 um, 5 (10.0 um)   1.96%     1.88%
+   L      2.7 um        2.0, 7.0 um   2.0 um, 6 (8.33 um)   1.81%     1.71%
+   =====  ============  ============  ====================  ========  ========
+
+The M7 pitch sets most of the drop: each halving took 0.5 to 2% off, while
+more M9 straps (E to J) gave less than 0.05%. A pitch of 1.8 um was refused by
+pdngen (PDN-0175: at least 2.176 um for 0.544 um pairs).
+
+Lines from the run of grid L::
+
+   Loads: partitions 77.0 mW each, spine 15.0 mW over 1452 tap cells
+   VDD worst drop at partition pins 11.42 mV (1.81%), budget 2.0%: within
+   VSS worst drop at partition pins 10.80 mV (1.71%), budget 2.0%: within
+
+After the partition flow widened the partition to 181.008 um (die
+728.352 um), grid L read 1.81% on VDD and 1.87% on VSS (2,430 feed points).
+
+3. Decision
+===========
+
+Grid L is taken: M7 0.544 um at 2.7 um, M8 2.0 um at 7.0 um, M9 2.0 um at
+8.33 um (six pairs per bump). It leaves 0.13% to 0.19% of margin. M7 straps then
+take 40% of the layer; the top's 1,605 M7 signal lines need at most 384
+tracks per 178 um column, of the 1,500 left. M8 and M9 carry no signals.
+
+4. Notes and open items
+=======================
+
+- A first set of runs used the partition's floorplan abstract, whose M6 pins
+  then ran to its outline, so that abutted partitions joined their M6 straps
+  across the row. The same grids read about half the drop there (grid A
+  2.11%, E 1.12%). The abstract now keeps its straps 2.16 um inside the
+  outline, as the placed partition does, and gives grid L the same 1.81% and
+  1.71% as the placed partition's abstract.
+- The current map is uniform over each partition. An SRAM-dense corner draws
+  more; the placed partition's power map is not yet used.
+- All figures are estimates: the SRAM power is the specification's figure, not
+  a characterised one, and sign-off uses its own layer resistances.
+- The partition's own drop (0.4% budget) is not in these figures.
