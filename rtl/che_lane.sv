@@ -225,8 +225,9 @@ module che_lane #(
   logic [7:0]   word_rot;
   logic [3:0]   word_lanes;
   logic [8:0]   word_index;
+  logic         word_bank;
   logic [3:0]   word_go;
-  logic [127:0] subtracted;
+  logic [127:0] store_word;
   logic [2:0]   drain_count;
   logic         load_complete;
 
@@ -325,7 +326,8 @@ module che_lane #(
   logic               mode_narrow;
 
   // Group buffers
-  logic [127:0] group_in [4];
+  logic [127:0] group_in [2];
+  logic [127:0] group_late;
   logic [127:0] group_out [4];
   logic [127:0] fold_sum;
   logic [127:0] profile_hold;
@@ -381,13 +383,11 @@ module che_lane #(
   assign issue_time    = pass_cycle - 10'd3;
   assign exponent_time = pass_cycle - 10'd1;
   assign output_time   = pass_cycle - 10'd11;
-  assign write_time    = pass_cycle - 10'd12;
+  assign write_time    = pass_cycle - 10'd13;
   assign read_group    = pass_cycle[8:2];
   assign load_group    = issue_time[8:2] + 7'(pass_cycle[1:0] == 2'd2);
-  assign write_group   = (pass_cycle[1:0] == 2'd2) ? output_time[8:2] : write_time[8:2];
   assign read_parity   = ^read_group;
   assign load_parity   = ^load_group;
-  assign write_parity  = ^write_group;
   assign base_word     = group_word(exponent_time[8:2], mode_position, 2'd0);
   assign position_low  = {base_word[6:0], mode_narrow ? 2'd0 : exponent_time[1:0]};
 
@@ -401,12 +401,27 @@ module che_lane #(
     endcase
   end
 
+  // Write group of the next cycle: writes at 4g+14 and 4g+15 store group g
+  logic pass_write;
+
+  always_ff @(posedge clk) begin
+    write_group  <= write_time[8:2];
+    write_parity <= ^write_time[8:2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_write <= 1'b0;
+    end else begin
+      pass_write <= (state == ST_PASS) && (pass_cycle >= 10'd13) && (pass_cycle[1] ^ pass_cycle[0]);
+    end
+  end
+
   // Fold timing
   // Requests of step (ref, i, antenna) at 4s, 4s+1; window 0 held at 4s+4;
   // sums at 4s+5; issues at 4s+6..4s+9; outputs 8 cycles later.
   logic [7:0]  fold_request_step;
   logic [7:0]  fold_exponent_step;
-  logic [1:0]  fold_exponent_bin;
   logic [10:0] fold_exponent_time;
   logic [10:0] fold_twiddle_time;
   logic [7:0]  fold_twiddle_step;
@@ -425,7 +440,6 @@ module che_lane #(
   assign fold_request_step  = step_count[9:2];
   assign fold_exponent_time = step_count - 11'd5;
   assign fold_exponent_step = fold_exponent_time[9:2];
-  assign fold_exponent_bin  = fold_exponent_time[1:0];
   assign fold_twiddle_time  = step_count - 11'd4;
   assign fold_twiddle_step  = fold_twiddle_time[9:2];
   assign fold_window        = (job == JOB_R && fold_twiddle_step[7]) ? win_nbr : win_own;
@@ -506,13 +520,25 @@ module che_lane #(
     assign fill_enable[b] = (fill_word[b] >= fill_from) && (step_count < 11'd256);
   end
 
+  // Word of a single-word write, given to both banks
+  logic [127:0] staged_word;
+
+  // The fill clears words with zero
+  always_comb begin
+    case (state)
+      ST_LOAD: staged_word = store_word;
+      ST_PREP: staged_word = (job == JOB_P) ? store_word : group_out[fold_write_bin];
+      default: staged_word = 128'd0;
+    endcase
+  end
+
   always_comb begin
     read_issued = 1'b0;
     for (int b = 0; b < 2; b++) begin
       bank_ce[b]    = 1'b0;
       bank_we[b]    = 1'b0;
       bank_addr[b]  = 8'd0;
-      bank_wdata[b] = 128'd0;
+      bank_wdata[b] = staged_word;
     end
     magnitude_add = 16'd0;
     case (state)
@@ -530,16 +556,15 @@ module che_lane #(
         // Read of the prepared channel (iteration 2)
         if (word_go[0] && job_iter) begin
           read_issued = 1'b1;
-          bank_ce[^word_index]   = 1'b1;
-          bank_addr[^word_index] = word_index[7:0];
+          bank_ce[word_bank]   = 1'b1;
+          bank_addr[word_bank] = word_index[7:0];
         end
         // Write of the loaded word
         if (word_go[3]) begin
-          bank_ce[^word_index]    = 1'b1;
-          bank_we[^word_index]    = 1'b1;
-          bank_addr[^word_index]  = word_index[7:0];
-          bank_wdata[^word_index] = subtracted;
-          magnitude_add = word_magnitude(subtracted);
+          bank_ce[word_bank]    = 1'b1;
+          bank_we[word_bank]    = 1'b1;
+          bank_addr[word_bank]  = word_index[7:0];
+          magnitude_add = word_magnitude(store_word);
         end
       end
       ST_FILL: begin
@@ -555,15 +580,13 @@ module che_lane #(
             bank_ce[^prep_word[prep_phase]]    = 1'b1;
             bank_we[^prep_word[prep_phase]]    = 1'b1;
             bank_addr[^prep_word[prep_phase]]  = prep_word[prep_phase][7:0];
-            bank_wdata[^prep_word[prep_phase]] = group_out[prep_phase];
-            magnitude_add = word_magnitude(group_out[prep_phase]);
+            magnitude_add = word_magnitude(staged_word);
           end
         end else begin
           if (fold_write) begin
             bank_ce[fold_write_group[5] ^ (^fold_position)]    = 1'b1;
             bank_we[fold_write_group[5] ^ (^fold_position)]    = 1'b1;
             bank_addr[fold_write_group[5] ^ (^fold_position)]  = fold_position;
-            bank_wdata[fold_write_group[5] ^ (^fold_position)] = group_out[fold_write_bin];
           end
           // Every fold output is written, so its magnitude counts at once
           if (out_valid) begin
@@ -587,7 +610,7 @@ module che_lane #(
           end
         end
         // Group writes, digits 0 and 1 first
-        if (pass_cycle >= 10'd14 && pass_cycle[1] == 1'b1) begin
+        if (pass_write) begin
           for (int b = 0; b < 2; b++) begin
             bank_ce[b] = 1'b1;
             bank_we[b] = 1'b1;
@@ -681,11 +704,13 @@ module che_lane #(
   assign issue_index = (state == ST_PREP) ? 2'(step_count + 11'd2) : issue_time[1:0];
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      input_word[q] = group_in[q];
-    end
-    // Digits 2 and 3 of the first butterfly come straight from the read register
-    if (issue_index == 2'd0) begin
+    input_word[0] = group_in[0];
+    input_word[1] = group_in[1];
+    // Digits 2 and 3 come straight from the read register, but for the last issue
+    if (issue_index == 2'd3) begin
+      input_word[2] = {group_late[31:0], 96'd0};
+      input_word[3] = mode_row ? group_late : {group_late[63:32], 96'd0};
+    end else begin
       input_word[2] = load_parity ? read_word[0] : read_word[1];
       input_word[3] = load_parity ? read_word[1] : read_word[0];
     end
@@ -786,6 +811,7 @@ module che_lane #(
               word_rot[7:6]     <= load_rot;
               word_lanes        <= 4'b1111;
               word_index        <= step_count[10:2];
+              word_bank         <= ^step_count[10:2];
               word_go[0]        <= 1'b1;
             end
             if (step_count == n_re - 11'd1) begin
@@ -808,6 +834,7 @@ module che_lane #(
                 end
               end
               word_index <= step_count[10:2];
+              word_bank  <= ^step_count[10:2];
               word_go[0] <= 1'b1;
             end
             if (drain_count == 3'd7) begin
@@ -935,8 +962,27 @@ module che_lane #(
     end
   end
 
+  // Profile word of P, one bin position a cycle at prep cycles 5 to 8
+  logic [1:0]  prep_slot;
+  logic [10:0] prep_slot_bin;
+  logic [31:0] prep_bin_0;
+  logic [31:0] prep_bin_1;
+  logic [1:0]  prep_lane_0;
+  logic [1:0]  prep_lane_1;
+
+  assign prep_slot     = 2'(prep_cycle - 4'd5);
+  assign prep_slot_bin = prep_bin[prep_slot];
+  assign prep_bin_0    = flagged_bin(profile_hold[32*prep_slot +: 32]);
+  // Window 1 word: at the arrival, then from its hold
+  assign prep_bin_1    = (prep_slot == 2'd0) ? flagged_bin(profile_word_q[31:0])
+                                             : flagged_bin(fold_sum[32*prep_slot +: 32]);
+  assign prep_lane_0   = prep_slot_bin[10:9];
+  assign prep_lane_1   = {~prep_slot_bin[10], prep_slot_bin[9]};
+
   // Subtract on load: x - u * H, zero beyond N_RE
-  always_ff @(posedge clk) begin
+  logic [127:0] subtract_word;
+
+  always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic signed [15:0] x_re;
       logic signed [15:0] x_im;
@@ -946,8 +992,8 @@ module che_lane #(
       logic signed [16:0] u_im;
       x_re = word_data[32*j+16 +: 16];
       x_im = word_data[32*j +: 16];
-      h_re = job_iter ? read_word[^word_index][32*j+16 +: 16] : 16'sd0;
-      h_im = job_iter ? read_word[^word_index][32*j +: 16] : 16'sd0;
+      h_re = job_iter ? read_word[word_bank][32*j+16 +: 16] : 16'sd0;
+      h_im = job_iter ? read_word[word_bank][32*j +: 16] : 16'sd0;
       case (word_rot[2*j +: 2])
         2'd0: begin
           u_re = 17'(h_re);
@@ -967,10 +1013,28 @@ module che_lane #(
         end
       endcase
       if (word_lanes[j]) begin
-        subtracted[32*j+16 +: 16] <= saturate_16(17'(x_re) - u_re);
-        subtracted[32*j +: 16]    <= saturate_16(17'(x_im) - u_im);
+        subtract_word[32*j+16 +: 16] = saturate_16(17'(x_re) - u_re);
+        subtract_word[32*j +: 16]    = saturate_16(17'(x_im) - u_im);
       end else begin
-        subtracted[32*j +: 32] <= 32'd0;
+        subtract_word[32*j +: 32] = 32'd0;
+      end
+    end
+  end
+
+  // Store word: P profile word, else subtract on load
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      // Window 0 at lane n[10:9], window 1 two lanes on
+      if (state == ST_PREP) begin
+        if (j == int'(prep_lane_0)) begin
+          store_word[32*j +: 32] <= {prep_bin_0[31:16] << prep_scale, prep_bin_0[15:0] << prep_scale};
+        end else if (j == int'(prep_lane_1)) begin
+          store_word[32*j +: 32] <= {prep_bin_1[31:16] << prep_scale, prep_bin_1[15:0] << prep_scale};
+        end else begin
+          store_word[32*j +: 32] <= 32'd0;
+        end
+      end else begin
+        store_word[32*j +: 32] <= subtract_word[32*j +: 32];
       end
     end
   end
@@ -999,9 +1063,15 @@ module che_lane #(
         group_in[0] <= load_parity ? read_word[1] : read_word[0];
         group_in[1] <= load_parity ? read_word[0] : read_word[1];
       end
-      if (pass_cycle[1:0] == 2'd3) begin
-        group_in[2] <= load_parity ? read_word[0] : read_word[1];
-        group_in[3] <= load_parity ? read_word[1] : read_word[0];
+      // What the last issue needs of digits 2 and 3, before the next read lands
+      if (pass_cycle[1:0] == 2'd1) begin
+        if (mode_row) begin
+          group_late <= load_parity ? read_word[1] : read_word[0];
+        end else if (load_parity) begin
+          group_late <= {64'd0, read_word[1][127:96], read_word[0][127:96]};
+        end else begin
+          group_late <= {64'd0, read_word[0][127:96], read_word[1][127:96]};
+        end
       end
     end
   end
@@ -1012,27 +1082,32 @@ module che_lane #(
       profile_hold <= profile_word_q;
     end
     if (state == ST_PREP && step_count[1:0] == 2'd1) begin
-      for (int j = 0; j < 4; j++) begin
-        logic [31:0]        bin_0;
-        logic [31:0]        bin_1;
-        logic signed [15:0] sum_re;
-        logic signed [15:0] sum_im;
-        bin_0 = flagged_bin(profile_hold[32*j +: 32]);
-        bin_1 = flagged_bin(profile_word_q[32*j +: 32]);
-        if (job == JOB_O && fold_exponent_step[7]) begin
-          bin_0 = 32'd0;
+      if (job == JOB_P) begin
+        // P: window 1 word, held for the store words
+        fold_sum <= profile_word_q;
+      end else begin
+        for (int j = 0; j < 4; j++) begin
+          logic [31:0]        bin_0;
+          logic [31:0]        bin_1;
+          logic signed [15:0] sum_re;
+          logic signed [15:0] sum_im;
+          bin_0 = flagged_bin(profile_hold[32*j +: 32]);
+          bin_1 = flagged_bin(profile_word_q[32*j +: 32]);
+          if (job == JOB_O && fold_exponent_step[7]) begin
+            bin_0 = 32'd0;
+          end
+          if (job == JOB_O && !fold_exponent_step[7]) begin
+            bin_1 = 32'd0;
+          end
+          if (job_r[0]) begin
+            sum_re = $signed(bin_0[31:16]) - $signed(bin_1[31:16]);
+            sum_im = $signed(bin_0[15:0]) - $signed(bin_1[15:0]);
+          end else begin
+            sum_re = $signed(bin_0[31:16]) + $signed(bin_1[31:16]);
+            sum_im = $signed(bin_0[15:0]) + $signed(bin_1[15:0]);
+          end
+          fold_sum[32*j +: 32] <= {sum_re, sum_im};
         end
-        if (job == JOB_O && !fold_exponent_step[7]) begin
-          bin_1 = 32'd0;
-        end
-        if (job_r[0]) begin
-          sum_re = $signed(bin_0[31:16]) - $signed(bin_1[31:16]);
-          sum_im = $signed(bin_0[15:0]) - $signed(bin_1[15:0]);
-        end else begin
-          sum_re = $signed(bin_0[31:16]) + $signed(bin_1[31:16]);
-          sum_im = $signed(bin_0[15:0]) + $signed(bin_1[15:0]);
-        end
-        fold_sum[32*j +: 32] <= {sum_re, sum_im};
       end
     end
   end
@@ -1051,22 +1126,9 @@ module che_lane #(
     if (state == ST_PREP && job != JOB_P && out_valid) begin
       group_out[fold_out_bin][32*fold_out_antenna +: 32] <= out_data[31:0];
     end
-    // Profile bins at digit-reversed words: window 0 at lane n[10:9], window 1 two lanes on
+    // Word addresses of the profile bins
     if (state == ST_PREP && job == JOB_P && prep_cycle == 4'd5) begin
       for (int j = 0; j < 4; j++) begin
-        logic [31:0] bin_0;
-        logic [31:0] bin_1;
-        bin_0 = flagged_bin(profile_hold[32*j +: 32]);
-        bin_1 = flagged_bin(profile_word_q[32*j +: 32]);
-        for (int lane = 0; lane < 4; lane++) begin
-          if (lane == int'(prep_bin[j][10:9])) begin
-            group_out[j][32*lane +: 32] <= {bin_0[31:16] << prep_scale, bin_0[15:0] << prep_scale};
-          end else if (lane == int'({~prep_bin[j][10], prep_bin[j][9]})) begin
-            group_out[j][32*lane +: 32] <= {bin_1[31:16] << prep_scale, bin_1[15:0] << prep_scale};
-          end else begin
-            group_out[j][32*lane +: 32] <= 32'd0;
-          end
-        end
         prep_word[j] <= profile_word(prep_bin[j]);
       end
     end

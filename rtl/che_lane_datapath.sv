@@ -69,7 +69,7 @@ module che_lane_datapath (
   logic [8:0] index_1 [1:3];
   logic       swap_1 [1:3];
   logic [1:0] rotation_1 [1:3];
-  logic [8:0] table_index [1:3];
+  logic [8:0] table_index_next [1:3];
   logic       table_swap [1:3];
   logic [1:0] table_rotation [1:3];
 
@@ -82,11 +82,9 @@ module che_lane_datapath (
       swap_1[q]     <= swap_0[q];
       rotation_1[q] <= rotation_0[q];
       if (mode_decimation_in_time) begin
-        table_index[q]    <= fold_index[q];
         table_swap[q]     <= fold_swap[q];
         table_rotation[q] <= fold_rotation[q];
       end else begin
-        table_index[q]    <= index_1[q];
         table_swap[q]     <= swap_1[q];
         table_rotation[q] <= rotation_1[q];
       end
@@ -102,10 +100,13 @@ module che_lane_datapath (
   logic [1:0]  rotation_q [1:3];
 
   for (genvar q = 1; q <= 3; q++) begin : g_table
+    assign table_index_next[q] = mode_decimation_in_time ? fold_index[q] : index_1[q];
+
     che_lane_twiddle u_twiddle (
-      .index  (table_index[q]),
-      .cosine (table_cosine[q]),
-      .sine   (table_sine[q])
+      .clk        (clk),
+      .index_next (table_index_next[q]),
+      .cosine     (table_cosine[q]),
+      .sine       (table_sine[q])
     );
   end
 

@@ -41,33 +41,34 @@ module che_lane_multiplier (
   logic               sine_negate_2;
   logic               cosine_negate_3;
   logic               sine_negate_3;
-  logic [15:0]        p;
-  logic signed [17:0] operand_1;
-  logic signed [17:0] operand_2;
-  logic signed [17:0] operand_3;
+  logic [15:0]        factor_1;
+  logic signed [16:0] operand_1;
+  logic signed [16:0] operand_2;
+  logic signed [16:0] operand_3;
 
   assign cosine_negate_3 = ~negate_3;
   assign sine_negate_3   = ~negate_3 ^ ~same_sign;
   assign cosine_negate_2 = negate_2;
   assign sine_negate_2   = negate_2 ^ same_sign;
-  // p is c' for even rotations, s' for odd ones
-  assign p               = (rotation[0] ^ swap) ? sine : cosine;
+  // |C| is c' for even rotations, s' for odd ones
+  assign factor_1        = (rotation[0] ^ swap) ? sine : cosine;
 
-  assign operand_1 = 18'($signed({2'b00, p} ^ {18{negate_1}})) + 18'(negate_1);
-  assign operand_2 = 18'($signed({2'b00, cosine} ^ {18{cosine_negate_2}}))
-                   + 18'($signed({2'b00, sine} ^ {18{sine_negate_2}}))
-                   + 18'({cosine_negate_2 & sine_negate_2, cosine_negate_2 ^ sine_negate_2});
-  assign operand_3 = 18'($signed({2'b00, cosine} ^ {18{cosine_negate_3}}))
-                   + 18'($signed({2'b00, sine} ^ {18{sine_negate_3}}))
-                   + 18'({cosine_negate_3 & sine_negate_3, cosine_negate_3 ^ sine_negate_3});
+  // Magnitudes stay below 2^16: |cos| + |sin| is at most 46,341
+  assign operand_1 = 17'($signed({1'b0, factor_1} ^ {17{negate_1}})) + 17'(negate_1);
+  assign operand_2 = 17'($signed({1'b0, cosine} ^ {17{cosine_negate_2}}))
+                   + 17'($signed({1'b0, sine} ^ {17{sine_negate_2}}))
+                   + 17'({cosine_negate_2 & sine_negate_2, cosine_negate_2 ^ sine_negate_2});
+  assign operand_3 = 17'($signed({1'b0, cosine} ^ {17{cosine_negate_3}}))
+                   + 17'($signed({1'b0, sine} ^ {17{sine_negate_3}}))
+                   + 17'({cosine_negate_3 & sine_negate_3, cosine_negate_3 ^ sine_negate_3});
 
   // Stage 1: pre-addition and signed twiddle operands
   logic signed [17:0] a_1;
   logic signed [17:0] b_1;
   logic signed [18:0] sum_1;
-  logic signed [17:0] operand_1_1;
-  logic signed [17:0] operand_2_1;
-  logic signed [17:0] operand_3_1;
+  logic signed [16:0] operand_1_1;
+  logic signed [16:0] operand_2_1;
+  logic signed [16:0] operand_3_1;
 
   always_ff @(posedge clk) begin
     a_1         <= data_re;
@@ -78,21 +79,21 @@ module che_lane_multiplier (
     operand_3_1 <= operand_3;
   end
 
-  // Stage 2: partial products by the low 9 and high 9 twiddle bits
+  // Stage 2: partial products by the low 9 and high 8 twiddle bits
   logic signed [28:0] k1_low;
-  logic signed [27:0] k1_high;
+  logic signed [26:0] k1_high;
   logic signed [27:0] k2_low;
-  logic signed [26:0] k2_high;
+  logic signed [25:0] k2_high;
   logic signed [27:0] k3_low;
-  logic signed [26:0] k3_high;
+  logic signed [25:0] k3_high;
 
   always_ff @(posedge clk) begin
     k1_low  <= sum_1 * $signed({1'b0, operand_1_1[8:0]});
-    k1_high <= sum_1 * $signed(operand_1_1[17:9]);
+    k1_high <= sum_1 * $signed(operand_1_1[16:9]);
     k2_low  <= a_1 * $signed({1'b0, operand_2_1[8:0]});
-    k2_high <= a_1 * $signed(operand_2_1[17:9]);
+    k2_high <= a_1 * $signed(operand_2_1[16:9]);
     k3_low  <= b_1 * $signed({1'b0, operand_3_1[8:0]});
-    k3_high <= b_1 * $signed(operand_3_1[17:9]);
+    k3_high <= b_1 * $signed(operand_3_1[16:9]);
   end
 
   // Final sums, rounded

@@ -1,14 +1,21 @@
 // ---------------------------------------------------------------------------
 // che_lane_twiddle.sv
-// Octant cosine and sine table for the transform
+// Registered octant cosine and sine table
 // ---------------------------------------------------------------------------
 module che_lane_twiddle (
-  input  logic [8:0]  index,
+  input  logic        clk,
+  input  logic [8:0]  index_next,
   output logic [15:0] cosine,
   output logic [15:0] sine
 );
 
+  // Index register, here so that the table's wide fan-out stays in this module
+  logic [8:0]  index;
   logic [31:0] entry;
+
+  always_ff @(posedge clk) begin
+    index <= index_next;
+  end
 
   // Angle 2*pi*index/2048, index 0..256, scaled by 32768
   always_comb begin
