@@ -13,9 +13,9 @@ module che_cholesky (
   output logic                done,
   output logic [15:0]         clamp_count,
   // Shared multipliers
-  output logic [15:0][17:0]   mul_a,
-  output logic [15:0][17:0]   mul_b,
-  input  logic [15:0][35:0]   mul_p,
+  output logic [7:0][17:0]    mul_a,
+  output logic [7:0][17:0]    mul_b,
+  input  logic [7:0][35:0]    mul_p,
   // Covariance memory, word address
   output logic                mem_ce,
   output logic                mem_we,
@@ -32,9 +32,12 @@ module che_cholesky (
   // Pivot rsqrt: p = pivot << 2j in [2^15, 2^17), x = p / 2^16,
   //   y = 1.5 y0 - 0.5 x y0^3 (one Newton step from a 96-entry table), Y = y * 2^15,
   //   g = 1 / sqrt(pivot / 4) = Y * 2^(j - 22).
-  // l_fx: L * 2^9; lu: L_ij / L_jj * 2^14; t: inverse of the unit factor * 2^14.
-  // w_fx: W * 2^(20 - jmax), jmax the largest j of the PRB.
+  // lw: L * 2^9 in the columns, W * 2^(20 - jmax) in the triangle, jmax the
+  // largest j of the PRB; lu: L_ij / L_jj * 2^14; in the triangle a_fx holds
+  // T, the inverse of the unit factor, * 2^14.
   // Stored W: mantissa * 2^-exponent, exponent = 20 - jmax + e_a / 2 - output shift.
+  // j lies in 0..8, so each variable shift is a fixed shift plus 0..8:
+  // L by 7 + (8 - j), Lu by 9 + (8 - j), W by 16 + (jmax - j).
 
   typedef enum logic [2:0] {
     S_IDLE,
@@ -43,6 +46,9 @@ module che_cholesky (
     S_COLUMN,
     S_TRIANGLE
   } state_e;
+
+  // Row of each off-diagonal entry
+  localparam int ROW [6] = '{1, 2, 2, 3, 3, 3};
 
   state_e      state;
   logic [4:0]  sub;
@@ -56,16 +62,21 @@ module che_cholesky (
   logic        d_zero;
 
   // PRB words and scaling
-  logic [127:0]             raw0;
-  logic [127:0]             raw1;
+  logic [4:0]               raw_exp;
   logic [5:0]               e_common;
   logic [5:0]               shift_r;
   logic [5:0]               shift_d;
-  logic signed [16:0] a_pre [16];
+  logic [2:0]               align_pair;
+  logic signed [14:0] mantissa_q [2];
+  logic               diagonal_q;
+  logic [16:0]        d_add;
+  logic signed [16:0] aligned [2];
+  logic signed [16:0] aligned_q [2];
   logic [16:0]              largest_q;
   logic [4:0]               norm_shift;
   logic signed [6:0]        e_a;
   logic signed [17:0] a_fx [16];
+  logic signed [17:0] lw [16];
 
   // Pivots
   logic [16:0]        pivot;
@@ -78,26 +89,25 @@ module che_cholesky (
   logic [16:0]        table_b_q;
   logic [3:0][16:0]   y;
   logic [3:0][3:0]    jj;
+  logic [3:0]         col_shift;
   logic [3:0]         j_max;
   logic               prb_clamped;
   logic [16:0]        pivot_floor;
 
   // Factors
-  logic signed [17:0] l_fx [16];
   logic signed [17:0] lu [16];
-  logic signed [17:0] t [16];
-  logic signed [17:0] w_fx [16];
-  logic signed [35:0] pair [8];
-  logic signed [35:0]       cross_re;
-  logic signed [35:0]       cross_im;
+  logic signed [17:0] column_l [6];
+  logic [3:0][3:0]    row_shift;
+  logic signed [21:0] pair [8];
+  logic signed [22:0]       cross_re;
+  logic signed [22:0]       cross_im;
 
   // Output scaling
   logic [1:0]         out_shift;
   logic signed [7:0]  out_exp_raw;
   logic [4:0]         out_total;
   logic [4:0]         out_exp;
-  logic [127:0]       word0;
-  logic [127:0]       word1;
+  logic [119:0]       write_fields;
   logic               write_second;
 
   // Saturate to 18 bits
@@ -527,8 +537,8 @@ module che_cholesky (
   end
 
   // Sequencer
-  // Per PRB: read 9 cycles, columns 0..2 16 cycles each, column 3 8 cycles,
-  // triangular inverse and write 21 cycles: 86 cycles.
+  // Per PRB: read and scaling 18 cycles, columns 0, 1 and 2 18, 17 and 16
+  // cycles, column 3 8 cycles, triangular inverse and write 22 cycles: 99 cycles.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= S_IDLE;
@@ -559,14 +569,14 @@ module che_cholesky (
           end
         end
         S_READ: begin
-          if (sub == 5'd8) begin
+          if (sub == 5'd17) begin
             sub   <= 5'd0;
             col   <= 2'd0;
             state <= S_COLUMN;
           end
         end
         S_COLUMN: begin
-          if (col != 2'd3 && sub == 5'd15) begin
+          if ((col == 2'd0 && sub == 5'd17) || (col == 2'd1 && sub == 5'd16) || (col == 2'd2 && sub == 5'd15)) begin
             sub <= 5'd0;
             col <= col + 2'd1;
           end
@@ -576,7 +586,7 @@ module che_cholesky (
           end
         end
         S_TRIANGLE: begin
-          if (sub == 5'd20) begin
+          if (sub == 5'd21) begin
             sub <= 5'd0;
             prb <= prb + 9'd1;
             if (prb + 9'd1 == n_prb) begin
@@ -614,13 +624,80 @@ module che_cholesky (
   end
 
   // Pivot floor: 4 * pivot_min in a_fx units, at least 1
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (pivot_min == 16'd0) begin
-      pivot_floor = 17'd1;
+      pivot_floor <= 17'd1;
     end else if (pivot_min >= 16'd32768) begin
-      pivot_floor = 17'h1FFFF;
+      pivot_floor <= 17'h1FFFF;
     end else begin
-      pivot_floor = {pivot_min[14:0], 2'b00};
+      pivot_floor <= {pivot_min[14:0], 2'b00};
+    end
+  end
+
+  // Entry alignment, two entries a cycle
+  // Diagonal pairs are taken at 5 and 6 for the largest diagonal; all eight
+  // pairs follow at 8..15, are aligned a cycle later and reach a_fx, normalised,
+  // a cycle after that.
+  always_comb begin
+    if (sub == 5'd5) begin
+      align_pair = 3'd0;
+    end else if (sub == 5'd6) begin
+      align_pair = 3'd1;
+    end else begin
+      align_pair = 3'(sub - 5'd8);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      mantissa_q[lane] <= lw[{align_pair, 1'(lane)}][14:0];
+    end
+    diagonal_q <= align_pair < 3'd2;
+    if (!d_zero && shift_d < 6'd15) begin
+      d_add <= 17'(d_mant >> shift_d);
+    end else begin
+      d_add <= 17'd0;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (shift_r >= 6'd15) begin
+        aligned[lane] = {17{mantissa_q[lane][14]}};
+      end else begin
+        aligned[lane] = 17'(mantissa_q[lane] >>> shift_r);
+      end
+      if (diagonal_q) begin
+        aligned[lane] = aligned[lane] + d_add;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aligned_q <= aligned;
+  end
+
+  // Working entries: raw mantissas in READ, W in TRIANGLE
+  // W of the diagonal and of row 3 is scaled at 15 on lanes idle then.
+  always_ff @(posedge clk) begin
+    if (state == S_READ && (sub == 5'd2 || sub == 5'd3)) begin
+      for (int n = 0; n < 8; n++) begin
+        lw[{sub[0], 3'(n)}] <= 18'(signed'(mem_rdata[15*n +: 15]));
+      end
+      if (sub == 5'd2) begin
+        raw_exp <= mem_rdata[124:120];
+      end
+    end
+    if (state == S_TRIANGLE && sub == 5'd14) begin
+      for (int k = 0; k < 8; k++) begin
+        lw[4+k] <= sat18(38'(($signed(mul_p[k]) >>> 16) >>> row_shift[ROW[k/2]]));
+      end
+    end
+    if (state == S_TRIANGLE && sub == 5'd15) begin
+      for (int k = 0; k < 4; k++) begin
+        lw[12+k] <= sat18(38'(($signed(mul_p[k]) >>> 16) >>> row_shift[3]));
+        lw[k]    <= sat18(38'(({y[k], 14'd0} >> 16) >> row_shift[k]));
+      end
     end
   end
 
@@ -628,50 +705,28 @@ module che_cholesky (
   always_ff @(posedge clk) begin
     if (state == S_READ) begin
       case (sub)
-        5'd2: begin
-          raw0 <= mem_rdata;
-        end
-        5'd3: begin
-          raw1 <= mem_rdata;
-        end
         5'd4: begin
           logic [5:0] exponent;
-          exponent = {1'b0, raw0[124:120]};
+          exponent = {1'b0, raw_exp};
           if (!d_zero && d_exp > exponent) begin
             exponent = d_exp;
           end
           exponent = exponent + {5'd0, exponent[0]};
           e_common <= exponent;
-          shift_r  <= exponent - {1'b0, raw0[124:120]};
+          shift_r  <= exponent - {1'b0, raw_exp};
           shift_d  <= exponent - d_exp;
         end
-        5'd5: begin
-          for (int n = 0; n < 16; n++) begin
-            logic signed [14:0] mantissa;
-            logic signed [16:0] aligned;
-            mantissa = (n < 8) ? raw0[15*n +: 15] : raw1[15*(n-8) +: 15];
-            if (shift_r >= 6'd15) begin
-              aligned = {17{mantissa[14]}};
-            end else begin
-              aligned = 17'(mantissa >>> shift_r);
-            end
-            if (n < 4 && !d_zero && shift_d < 6'd15) begin
-              aligned = aligned + 17'(d_mant >> shift_d);
-            end
-            a_pre[n] <= aligned;
-          end
-        end
-        5'd6: begin
+        5'd7, 5'd8: begin
           logic [16:0] largest;
-          largest = 17'd0;
-          for (int i = 0; i < 4; i++) begin
-            if (!a_pre[i][16] && a_pre[i] > $signed(largest)) begin
-              largest = a_pre[i];
+          largest = (sub == 5'd7) ? 17'd0 : largest_q;
+          for (int i = 0; i < 2; i++) begin
+            if (!aligned_q[i][16] && aligned_q[i] > $signed(largest)) begin
+              largest = aligned_q[i];
             end
           end
           largest_q <= largest;
         end
-        5'd7: begin
+        5'd9: begin
           logic [5:0] position;
           position = top_bit({16'd0, largest_q});
           if (largest_q == 17'd0 || position >= 6'd15) begin
@@ -698,7 +753,7 @@ module che_cholesky (
   end
 
   always_ff @(posedge clk) begin
-    if (state == S_READ && sub == 5'd8) begin
+    if (state == S_READ && sub == 5'd17) begin
       prb_clamped <= 1'b0;
     end
     if (state == S_COLUMN) begin
@@ -728,6 +783,7 @@ module che_cholesky (
         5'd6: begin
           y[col]  <= table_a_q - 17'($signed(mul_p[0]) >>> 16);
           jj[col] <= pivot_j;
+          col_shift <= 4'd8 - pivot_j;
         end
         default: begin
         end
@@ -735,87 +791,144 @@ module che_cholesky (
     end
   end
 
-  // Column products: L at 10, Lu and updates at 14 and 15
+  // Column of L below the pivot
+  // Rows a, b, c (the rows below the pivot, in order) sit in lane pairs 0-1,
+  // 2-3, 4-5 whatever the column, so the update products need no column
+  // select; lanes of rows that do not exist hold zero.
   always_ff @(posedge clk) begin
     if (state == S_COLUMN && sub == 5'd10) begin
-      for (int i = 1; i < 4; i++) begin
-        if (i > int'(col)) begin
-          l_fx[off(i, int'(col))]     <= sat18(38'($signed(mul_p[2*(i-int'(col)-1)]) >>> (5'd15 - 5'(jj[col]))));
-          l_fx[off(i, int'(col)) + 1] <= sat18(38'($signed(mul_p[2*(i-int'(col)-1)+1]) >>> (5'd15 - 5'(jj[col]))));
-        end
+      for (int k = 0; k < 6; k++) begin
+        column_l[k] <= sat18(38'(($signed(mul_p[k]) >>> 7) >>> col_shift));
       end
     end
-    if ((state == S_COLUMN && (sub == 5'd14 || sub == 5'd15)) || (state == S_TRIANGLE && (sub == 5'd3 || sub == 5'd8))) begin
-      for (int q = 0; q < 8; q++) begin
-        pair[q] <= $signed(mul_p[2*q]) + $signed(mul_p[2*q+1]);
+  end
+
+  // Pair sums; imaginary parts subtract their second product
+  // Pairs are kept in units of 2^14 of the product, the finest any user takes.
+  logic        [3:0]  pair_minus;
+  logic signed [35:0] pair_sum [4];
+  always_comb begin
+    pair_minus = 4'b0000;
+    if (state == S_COLUMN && sub == 5'd15) begin
+      pair_minus = 4'b0101;
+    end
+    if (state == S_COLUMN && sub == 5'd16) begin
+      pair_minus = 4'b0010;
+    end
+    if (state == S_TRIANGLE) begin
+      pair_minus = 4'b0101;
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (pair_minus[q]) begin
+        pair_sum[q] = $signed(mul_p[2*q]) - $signed(mul_p[2*q+1]);
+      end else begin
+        pair_sum[q] = $signed(mul_p[2*q]) + $signed(mul_p[2*q+1]);
       end
     end
-    if (state == S_COLUMN && sub == 5'd14) begin
+  end
+
+  // Column products: updates at 14, 15 and 16
+  // Pairs 0..3: |a|^2, |b|^2, |c|^2, Re b a*; pairs 4..6: Im b a*, c a*;
+  // pairs 0, 1 again: c b*. Lu of rows a, b, c at 15 and 16.
+  always_ff @(posedge clk) begin
+    if ((state == S_COLUMN && (sub == 5'd14 || sub == 5'd16)) || (state == S_TRIANGLE && (sub == 5'd3 || sub == 5'd8))) begin
+      for (int q = 0; q < 4; q++) begin
+        pair[q] <= 22'(pair_sum[q] >>> 14);
+      end
+    end
+    if (state == S_COLUMN && sub == 5'd15) begin
+      for (int q = 0; q < 3; q++) begin
+        pair[4+q] <= 22'(pair_sum[q] >>> 14);
+      end
+    end
+    if (state == S_COLUMN && sub == 5'd15) begin
       case (col)
         2'd0: begin
-          lu[4] <= unit_scale(mul_p[14]);
-          lu[5] <= unit_scale(mul_p[15]);
+          lu[4] <= unit_scale(mul_p[6]);
+          lu[5] <= unit_scale(mul_p[7]);
         end
         2'd1: begin
-          lu[8]  <= unit_scale(mul_p[8]);
-          lu[9]  <= unit_scale(mul_p[9]);
-          lu[12] <= unit_scale(mul_p[10]);
-          lu[13] <= unit_scale(mul_p[11]);
+          lu[8] <= unit_scale(mul_p[6]);
+          lu[9] <= unit_scale(mul_p[7]);
         end
         2'd2: begin
-          lu[14] <= unit_scale(mul_p[2]);
-          lu[15] <= unit_scale(mul_p[3]);
+          lu[14] <= unit_scale(mul_p[6]);
+          lu[15] <= unit_scale(mul_p[7]);
         end
         default: begin
         end
       endcase
     end
-    if (state == S_COLUMN && sub == 5'd15 && col == 2'd0) begin
+    if (state == S_COLUMN && sub == 5'd16 && col == 2'd0) begin
       lu[6]  <= unit_scale(mul_p[4]);
       lu[7]  <= unit_scale(mul_p[5]);
       lu[10] <= unit_scale(mul_p[6]);
       lu[11] <= unit_scale(mul_p[7]);
     end
+    if (state == S_COLUMN && sub == 5'd16 && col == 2'd1) begin
+      lu[12] <= unit_scale(mul_p[4]);
+      lu[13] <= unit_scale(mul_p[5]);
+    end
   end
 
   // L_ij * g_j in lu units
   function automatic logic signed [17:0] unit_scale(input logic [35:0] product);
-    return sat18(38'($signed(product) >>> (5'd17 - 5'(jj[col]))));
+    return sat18(38'(($signed(product) >>> 9) >>> col_shift));
   endfunction
 
-  // Schur complement update
-  // Column 0 applies its second group at column 1, cycle 0.
+  // Schur complement update, then the inverse unit factor T
+  // T takes the places of A's off-diagonal entries, which are dead once the
+  // last column has its pivot.
+  // Column 0 applies its three product groups at 15, 16 and 17, column 1
+  // its two at 15 and 16.
   always_ff @(posedge clk) begin
-    if (state == S_READ && sub == 5'd8) begin
-      for (int n = 0; n < 16; n++) begin
-        a_fx[n] <= sat18(38'(a_pre[n]) <<< norm_shift);
+    if (state == S_READ && sub >= 5'd10 && sub <= 5'd17) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        a_fx[{3'(sub - 5'd10), 1'(lane)}] <= sat18(38'(aligned_q[lane]) <<< norm_shift);
       end
     end else if (state == S_COLUMN && sub == 5'd15) begin
       case (col)
         2'd0: begin
-          a_fx[1]  <= sat18(38'(a_fx[1]) - 38'(pair[0] >>> 16));
-          a_fx[2]  <= sat18(38'(a_fx[2]) - 38'(pair[1] >>> 16));
-          a_fx[3]  <= sat18(38'(a_fx[3]) - 38'(pair[2] >>> 16));
-          a_fx[8]  <= sat18(38'(a_fx[8]) - 38'(pair[3] >>> 16));
-          a_fx[9]  <= sat18(38'(a_fx[9]) - 38'(pair[4] >>> 16));
-          a_fx[12] <= sat18(38'(a_fx[12]) - 38'(pair[5] >>> 16));
-          a_fx[13] <= sat18(38'(a_fx[13]) - 38'(pair[6] >>> 16));
+          a_fx[1]  <= sat18(38'(a_fx[1]) - 38'(pair[0] >>> 2));
+          a_fx[2]  <= sat18(38'(a_fx[2]) - 38'(pair[1] >>> 2));
+          a_fx[3]  <= sat18(38'(a_fx[3]) - 38'(pair[2] >>> 2));
+          a_fx[8]  <= sat18(38'(a_fx[8]) - 38'(pair[3] >>> 2));
         end
         2'd1: begin
-          a_fx[2]  <= sat18(38'(a_fx[2]) - 38'(pair[0] >>> 16));
-          a_fx[3]  <= sat18(38'(a_fx[3]) - 38'(pair[1] >>> 16));
-          a_fx[14] <= sat18(38'(a_fx[14]) - 38'(pair[2] >>> 16));
-          a_fx[15] <= sat18(38'(a_fx[15]) - 38'(pair[3] >>> 16));
+          a_fx[2]  <= sat18(38'(a_fx[2]) - 38'(pair[0] >>> 2));
+          a_fx[3]  <= sat18(38'(a_fx[3]) - 38'(pair[1] >>> 2));
+          a_fx[14] <= sat18(38'(a_fx[14]) - 38'(pair[3] >>> 2));
         end
         2'd2: begin
-          a_fx[3] <= sat18(38'(a_fx[3]) - 38'(pair[0] >>> 16));
+          a_fx[3] <= sat18(38'(a_fx[3]) - 38'(pair[0] >>> 2));
         end
         default: begin
         end
       endcase
-    end else if (state == S_COLUMN && sub == 5'd0 && col == 2'd1) begin
-      a_fx[14] <= sat18(38'(a_fx[14]) - 38'(pair[0] >>> 16));
-      a_fx[15] <= sat18(38'(a_fx[15]) - 38'(pair[1] >>> 16));
+    end else if (state == S_COLUMN && sub == 5'd16 && col == 2'd1) begin
+      a_fx[15] <= sat18(38'(a_fx[15]) - 38'(pair[4] >>> 2));
+    end else if (state == S_COLUMN && sub == 5'd16 && col == 2'd0) begin
+      a_fx[9]  <= sat18(38'(a_fx[9]) - 38'(pair[4] >>> 2));
+      a_fx[12] <= sat18(38'(a_fx[12]) - 38'(pair[5] >>> 2));
+      a_fx[13] <= sat18(38'(a_fx[13]) - 38'(pair[6] >>> 2));
+    end else if (state == S_COLUMN && sub == 5'd17 && col == 2'd0) begin
+      a_fx[14] <= sat18(38'(a_fx[14]) - 38'(pair[0] >>> 2));
+      a_fx[15] <= sat18(38'(a_fx[15]) - 38'(pair[1] >>> 2));
+    end else if (state == S_TRIANGLE && sub == 5'd0) begin
+      a_fx[4]  <= sat18(-38'(lu[4]));
+      a_fx[5]  <= sat18(-38'(lu[5]));
+      a_fx[8]  <= sat18(-38'(lu[8]));
+      a_fx[9]  <= sat18(-38'(lu[9]));
+      a_fx[14] <= sat18(-38'(lu[14]));
+      a_fx[15] <= sat18(-38'(lu[15]));
+    end else if (state == S_TRIANGLE && sub == 5'd4) begin
+      a_fx[6]  <= sat18(38'(pair[0]) - 38'(lu[6]));
+      a_fx[7]  <= sat18(38'(pair[1]) - 38'(lu[7]));
+      a_fx[12] <= sat18(38'(pair[2]) - 38'(lu[12]));
+      a_fx[13] <= sat18(38'(pair[3]) - 38'(lu[13]));
+    end else if (state == S_TRIANGLE && sub == 5'd10) begin
+      a_fx[10] <= sat18(-38'(lu[10]) - 38'(cross_re));
+      a_fx[11] <= sat18(-38'(lu[11]) - 38'(cross_im));
     end
   end
 
@@ -824,53 +937,33 @@ module che_cholesky (
     if (state == S_TRIANGLE) begin
       case (sub)
         5'd0: begin
-          t[4]  <= sat18(-38'(lu[4]));
-          t[5]  <= sat18(-38'(lu[5]));
-          t[8]  <= sat18(-38'(lu[8]));
-          t[9]  <= sat18(-38'(lu[9]));
-          t[14] <= sat18(-38'(lu[14]));
-          t[15] <= sat18(-38'(lu[15]));
           j_max <= max4(jj[0], jj[1], jj[2], jj[3]);
         end
-        5'd4: begin
-          t[6]  <= sat18(38'(pair[0] >>> 14) - 38'(lu[6]));
-          t[7]  <= sat18(38'(pair[1] >>> 14) - 38'(lu[7]));
-          t[12] <= sat18(38'(pair[2] >>> 14) - 38'(lu[12]));
-          t[13] <= sat18(38'(pair[3] >>> 14) - 38'(lu[13]));
+        5'd1: begin
+          for (int i = 0; i < 4; i++) begin
+            row_shift[i] <= j_max - jj[i];
+          end
         end
         5'd9: begin
-          cross_re <= pair[0] + pair[2];
-          cross_im <= pair[1] + pair[3];
+          cross_re <= 23'(pair[0]) + 23'(pair[2]);
+          cross_im <= 23'(pair[1]) + 23'(pair[3]);
         end
-        5'd10: begin
-          t[10] <= sat18(-38'(lu[10]) - 38'(cross_re >>> 14));
-          t[11] <= sat18(-38'(lu[11]) - 38'(cross_im >>> 14));
-        end
-        5'd14: begin
-          for (int q = 0; q < 6; q++) begin
-            w_fx[4+2*q] <= sat18(38'($signed(mul_p[2*q]) >>> (5'd16 + 5'(j_max) - 5'(jj[ROW[q]]))));
-            w_fx[5+2*q] <= sat18(38'($signed(mul_p[2*q+1]) >>> (5'd16 + 5'(j_max) - 5'(jj[ROW[q]]))));
-          end
-          for (int i = 0; i < 4; i++) begin
-            w_fx[i] <= sat18(38'({y[i], 14'd0}) >>> (5'd16 + 5'(j_max) - 5'(jj[i])));
-          end
-        end
-        5'd15: begin
+        5'd16: begin
           logic [2:0] need;
           need = 3'd0;
           for (int n = 0; n < 16; n++) begin
-            if (w_fx[n][17] != w_fx[n][16]) begin
+            if (lw[n][17] != lw[n][16]) begin
               need = 3'd3;
-            end else if (w_fx[n][16] != w_fx[n][15] && need < 3'd2) begin
+            end else if (lw[n][16] != lw[n][15] && need < 3'd2) begin
               need = 3'd2;
-            end else if (w_fx[n][15] != w_fx[n][14] && need < 3'd1) begin
+            end else if (lw[n][15] != lw[n][14] && need < 3'd1) begin
               need = 3'd1;
             end
           end
           out_shift   <= need[1:0];
           out_exp_raw <= 8'sd20 - 8'(j_max) + 8'(e_a >>> 1);
         end
-        5'd16: begin
+        5'd17: begin
           logic signed [7:0] final_exp;
           final_exp = out_exp_raw - 8'(out_shift);
           if (final_exp > 8'sd31) begin
@@ -884,29 +977,11 @@ module che_cholesky (
             out_exp   <= final_exp[4:0];
           end
         end
-        5'd17: begin
-          word0 <= '0;
-          word1 <= '0;
-          for (int n = 0; n < 8; n++) begin
-            word0[15*n +: 15] <= 15'(w_fx[n] >>> out_total);
-            word1[15*n +: 15] <= 15'(w_fx[n+8] >>> out_total);
-          end
-          word0[124:120] <= out_exp;
-          word0[125]     <= prb_clamped;
-        end
         default: begin
         end
       endcase
     end
   end
-
-  // Negate with saturation
-  function automatic logic signed [17:0] neg18(input logic signed [17:0] value);
-    return (value == -18'sd131072) ? 18'sd131071 : -value;
-  endfunction
-
-  // Row of each off-diagonal entry
-  localparam int ROW [6] = '{1, 2, 2, 3, 3, 3};
 
   // Largest of four
   function automatic logic [3:0] max4(input logic [3:0] a, input logic [3:0] b, input logic [3:0] c, input logic [3:0] d);
@@ -945,101 +1020,50 @@ module che_cholesky (
           end
         end
       end
-      // Update group 1
+      // Updates: |a|^2, |b|^2, |c|^2, Re b a*
       if (sub == 5'd11) begin
-        case (col)
-          2'd0: begin
-            mul_a[0] = l_fx[4];
-            mul_b[0] = l_fx[4];
-            mul_a[1] = l_fx[5];
-            mul_b[1] = l_fx[5];
-            mul_a[2] = l_fx[6];
-            mul_b[2] = l_fx[6];
-            mul_a[3] = l_fx[7];
-            mul_b[3] = l_fx[7];
-            mul_a[4] = l_fx[10];
-            mul_b[4] = l_fx[10];
-            mul_a[5] = l_fx[11];
-            mul_b[5] = l_fx[11];
-            mul_a[6] = l_fx[6];
-            mul_b[6] = l_fx[4];
-            mul_a[7] = l_fx[7];
-            mul_b[7] = l_fx[5];
-            mul_a[8] = l_fx[7];
-            mul_b[8] = l_fx[4];
-            mul_a[9] = neg18(l_fx[6]);
-            mul_b[9] = l_fx[5];
-            mul_a[10] = l_fx[10];
-            mul_b[10] = l_fx[4];
-            mul_a[11] = l_fx[11];
-            mul_b[11] = l_fx[5];
-            mul_a[12] = l_fx[11];
-            mul_b[12] = l_fx[4];
-            mul_a[13] = neg18(l_fx[10]);
-            mul_b[13] = l_fx[5];
-            mul_a[14] = l_fx[4];
-            mul_b[14] = {1'b0, y[0]};
-            mul_a[15] = l_fx[5];
-            mul_b[15] = {1'b0, y[0]};
-          end
-          2'd1: begin
-            mul_a[0] = l_fx[8];
-            mul_b[0] = l_fx[8];
-            mul_a[1] = l_fx[9];
-            mul_b[1] = l_fx[9];
-            mul_a[2] = l_fx[12];
-            mul_b[2] = l_fx[12];
-            mul_a[3] = l_fx[13];
-            mul_b[3] = l_fx[13];
-            mul_a[4] = l_fx[12];
-            mul_b[4] = l_fx[8];
-            mul_a[5] = l_fx[13];
-            mul_b[5] = l_fx[9];
-            mul_a[6] = l_fx[13];
-            mul_b[6] = l_fx[8];
-            mul_a[7] = neg18(l_fx[12]);
-            mul_b[7] = l_fx[9];
-            mul_a[8] = l_fx[8];
-            mul_b[8] = {1'b0, y[1]};
-            mul_a[9] = l_fx[9];
-            mul_b[9] = {1'b0, y[1]};
-            mul_a[10] = l_fx[12];
-            mul_b[10] = {1'b0, y[1]};
-            mul_a[11] = l_fx[13];
-            mul_b[11] = {1'b0, y[1]};
-          end
-          2'd2: begin
-            mul_a[0] = l_fx[14];
-            mul_b[0] = l_fx[14];
-            mul_a[1] = l_fx[15];
-            mul_b[1] = l_fx[15];
-            mul_a[2] = l_fx[14];
-            mul_b[2] = {1'b0, y[2]};
-            mul_a[3] = l_fx[15];
-            mul_b[3] = {1'b0, y[2]};
-          end
-          default: begin
-          end
-        endcase
+        for (int k = 0; k < 6; k++) begin
+          mul_a[k] = column_l[k];
+          mul_b[k] = column_l[k];
+        end
+        mul_a[6] = column_l[2];
+        mul_b[6] = column_l[0];
+        mul_a[7] = column_l[3];
+        mul_b[7] = column_l[1];
       end
-      // Update group 2, column 0 only
-      if (sub == 5'd12 && col == 2'd0) begin
-        mul_a[0] = l_fx[10];
-        mul_b[0] = l_fx[6];
-        mul_a[1] = l_fx[11];
-        mul_b[1] = l_fx[7];
-        mul_a[2] = l_fx[11];
-        mul_b[2] = l_fx[6];
-        mul_a[3] = neg18(l_fx[10]);
-        mul_b[3] = l_fx[7];
-        mul_a[4] = l_fx[6];
-        mul_b[4] = {1'b0, y[0]};
-        mul_a[5] = l_fx[7];
-        mul_b[5] = {1'b0, y[0]};
-        mul_a[6] = l_fx[10];
-        mul_b[6] = {1'b0, y[0]};
-        mul_a[7] = l_fx[11];
-        mul_b[7] = {1'b0, y[0]};
+      // Im b a*, c a*, a y
+      if (sub == 5'd12) begin
+        mul_a[0] = column_l[3];
+        mul_b[0] = column_l[0];
+        mul_a[1] = column_l[2];
+        mul_b[1] = column_l[1];
+        mul_a[2] = column_l[4];
+        mul_b[2] = column_l[0];
+        mul_a[3] = column_l[5];
+        mul_b[3] = column_l[1];
+        mul_a[4] = column_l[5];
+        mul_b[4] = column_l[0];
+        mul_a[5] = column_l[4];
+        mul_b[5] = column_l[1];
+        mul_a[6] = column_l[0];
+        mul_b[6] = {1'b0, y[col]};
+        mul_a[7] = column_l[1];
+        mul_b[7] = {1'b0, y[col]};
+      end
+      // c b*, b y, c y
+      if (sub == 5'd13) begin
+        mul_a[0] = column_l[4];
+        mul_b[0] = column_l[2];
+        mul_a[1] = column_l[5];
+        mul_b[1] = column_l[3];
+        mul_a[2] = column_l[5];
+        mul_b[2] = column_l[2];
+        mul_a[3] = column_l[4];
+        mul_b[3] = column_l[3];
+        for (int k = 2; k < 6; k++) begin
+          mul_a[2+k] = column_l[k];
+          mul_b[2+k] = {1'b0, y[col]};
+        end
       end
     end
     if (state == S_TRIANGLE) begin
@@ -1047,7 +1071,7 @@ module che_cholesky (
       if (sub == 5'd0) begin
         mul_a[0] = lu[8];
         mul_b[0] = lu[4];
-        mul_a[1] = neg18(lu[9]);
+        mul_a[1] = lu[9];
         mul_b[1] = lu[5];
         mul_a[2] = lu[8];
         mul_b[2] = lu[5];
@@ -1055,7 +1079,7 @@ module che_cholesky (
         mul_b[3] = lu[4];
         mul_a[4] = lu[14];
         mul_b[4] = lu[8];
-        mul_a[5] = neg18(lu[15]);
+        mul_a[5] = lu[15];
         mul_b[5] = lu[9];
         mul_a[6] = lu[14];
         mul_b[6] = lu[9];
@@ -1065,35 +1089,43 @@ module che_cholesky (
       // T30 products: Lu31 T10, Lu32 T20
       if (sub == 5'd5) begin
         mul_a[0] = lu[12];
-        mul_b[0] = t[4];
-        mul_a[1] = neg18(lu[13]);
-        mul_b[1] = t[5];
+        mul_b[0] = a_fx[4];
+        mul_a[1] = lu[13];
+        mul_b[1] = a_fx[5];
         mul_a[2] = lu[12];
-        mul_b[2] = t[5];
+        mul_b[2] = a_fx[5];
         mul_a[3] = lu[13];
-        mul_b[3] = t[4];
+        mul_b[3] = a_fx[4];
         mul_a[4] = lu[14];
-        mul_b[4] = t[6];
-        mul_a[5] = neg18(lu[15]);
-        mul_b[5] = t[7];
+        mul_b[4] = a_fx[6];
+        mul_a[5] = lu[15];
+        mul_b[5] = a_fx[7];
         mul_a[6] = lu[14];
-        mul_b[6] = t[7];
+        mul_b[6] = a_fx[7];
         mul_a[7] = lu[15];
-        mul_b[7] = t[6];
+        mul_b[7] = a_fx[6];
       end
-      // Off-diagonal W
+      // Off-diagonal W, rows 1 and 2 then row 3
       if (sub == 5'd11) begin
-        for (int q = 0; q < 6; q++) begin
-          mul_a[2*q]   = t[4+2*q];
+        for (int q = 0; q < 4; q++) begin
+          mul_a[2*q]   = a_fx[4+2*q];
           mul_b[2*q]   = {1'b0, y[ROW[q]]};
-          mul_a[2*q+1] = t[5+2*q];
+          mul_a[2*q+1] = a_fx[5+2*q];
           mul_b[2*q+1] = {1'b0, y[ROW[q]]};
+        end
+      end
+      if (sub == 5'd12) begin
+        for (int q = 0; q < 2; q++) begin
+          mul_a[2*q]   = a_fx[12+2*q];
+          mul_b[2*q]   = {1'b0, y[3]};
+          mul_a[2*q+1] = a_fx[13+2*q];
+          mul_b[2*q+1] = {1'b0, y[3]};
         end
       end
     end
   end
 
-  // Memory port: reads at READ 1 and 2, writes at TRIANGLE 19 and 20
+  // Memory port: reads at READ 1 and 2, writes at TRIANGLE 20 and 21
   always_ff @(posedge clk) begin
     if (rst) begin
       mem_ce       <= 1'b0;
@@ -1112,12 +1144,12 @@ module che_cholesky (
         mem_ce   <= 1'b1;
         mem_word <= {prb, 1'b1};
       end
-      if (state == S_TRIANGLE && sub == 5'd18) begin
+      if (state == S_TRIANGLE && sub == 5'd19) begin
         mem_ce   <= 1'b1;
         mem_we   <= 1'b1;
         mem_word <= {prb, 1'b0};
       end
-      if (state == S_TRIANGLE && sub == 5'd19) begin
+      if (state == S_TRIANGLE && sub == 5'd20) begin
         mem_ce       <= 1'b1;
         mem_we       <= 1'b1;
         mem_word     <= {prb, 1'b1};
@@ -1126,6 +1158,17 @@ module che_cholesky (
     end
   end
 
-  assign mem_wdata = write_second ? word1 : word0;
+  // Write data: word 0 fields at 18, word 1 fields at 20, one word register
+  always_ff @(posedge clk) begin
+    if (state == S_TRIANGLE && (sub == 5'd18 || sub == 5'd20)) begin
+      for (int n = 0; n < 8; n++) begin
+        logic signed [17:0] entry;
+        entry = sub[1] ? lw[n] : lw[n+8];
+        write_fields[15*n +: 15] <= 15'(entry >>> out_total);
+      end
+    end
+  end
+
+  assign mem_wdata = write_second ? {8'd0, write_fields} : {2'd0, prb_clamped, out_exp, write_fields};
 
 endmodule

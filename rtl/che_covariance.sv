@@ -50,6 +50,12 @@ module che_covariance #(
 
   import che_pkg::*;
 
+  // PH_Q beats come at most one every Q_BEAT_CYCLES cycles
+  localparam int Q_BEAT_CYCLES = 5;
+
+  // Shared multipliers
+  localparam int N_MULTIPLIERS = 8;
+
   // Command state
   typedef enum logic [1:0] {
     C_IDLE,
@@ -76,7 +82,11 @@ module che_covariance #(
 
   // Sizes
   assign used_words = {cfg_n_prb, 1'b0};
-  assign n_re       = {cfg_n_prb, 2'b00} + {1'b0, cfg_n_prb, 1'b0};
+
+  // REs per CDM group, registered: the configuration is static during a job
+  always_ff @(posedge clk) begin
+    n_re <= {cfg_n_prb, 2'b00} + {1'b0, cfg_n_prb, 1'b0};
+  end
 
   // Command sequence: clear first when asked, then the phase
   always_ff @(posedge clk) begin
@@ -147,21 +157,21 @@ module che_covariance #(
   end
 
   // Shared multipliers
-  logic [15:0][17:0] residual_a;
-  logic [15:0][17:0] residual_b;
-  logic [15:0][17:0] cholesky_a;
-  logic [15:0][17:0] cholesky_b;
-  logic [15:0][17:0] emit_a;
-  logic [15:0][17:0] emit_b;
-  logic [15:0][17:0] bank_a;
-  logic [15:0][17:0] bank_b;
-  logic [15:0][35:0] bank_p;
+  logic [N_MULTIPLIERS-1:0][17:0] residual_a;
+  logic [N_MULTIPLIERS-1:0][17:0] residual_b;
+  logic [N_MULTIPLIERS-1:0][17:0] cholesky_a;
+  logic [N_MULTIPLIERS-1:0][17:0] cholesky_b;
+  logic [N_MULTIPLIERS-1:0][17:0] emit_a;
+  logic [N_MULTIPLIERS-1:0][17:0] emit_b;
+  logic [N_MULTIPLIERS-1:0][17:0] bank_a;
+  logic [N_MULTIPLIERS-1:0][17:0] bank_b;
+  logic [N_MULTIPLIERS-1:0][35:0] bank_p;
 
   // Idle units drive zero operands, so the operands combine by OR
   assign bank_a = residual_a | cholesky_a | emit_a;
   assign bank_b = residual_b | cholesky_b | emit_b;
 
-  for (genvar i = 0; i < 16; i++) begin : g_bank
+  for (genvar i = 0; i < N_MULTIPLIERS; i++) begin : g_bank
     che_multiplier u_multiplier (
       .clk (clk),
       .a   (bank_a[i]),
@@ -191,7 +201,9 @@ module che_covariance #(
   assign lane_rd_valid = residual_lane_valid || emit_lane_valid;
   assign lane_rd_m     = (phase == PH_Q) ? residual_lane_m : emit_lane_m;
 
-  che_residual u_residual (
+  che_residual #(
+    .BEAT_CYCLES (Q_BEAT_CYCLES)
+  ) u_residual (
     .clk           (clk),
     .rst           (rst),
     .start         (start_residual),

@@ -224,6 +224,20 @@ module che_residual #(
     end
   end
 
+  // Decoded u, one copy per antenna to keep the select load low
+  logic [3:0] swap_q;
+  logic [3:0] negate_i_q;
+  logic [3:0] negate_q_q;
+  always_ff @(posedge clk) begin
+    if (beat_start) begin
+      for (int a = 0; a < 4; a++) begin
+        swap_q[a]     <= hold_u[0];
+        negate_i_q[a] <= hold_u == 2'd0 || hold_u == 2'd3;
+        negate_q_q[a] <= !hold_u[1];
+      end
+    end
+  end
+
   // Lane data, 3 cycles after the request
   always_ff @(posedge clk) begin
     if (stage_valid[4]) begin
@@ -260,10 +274,24 @@ module che_residual #(
         end
       endcase
     end
+    // -w as a component of the neighbour channel, inverted, plus a carry
     for (int a = 0; a < 4; a++) begin
       for (int c = 0; c < 2; c++) begin
+        logic signed [15:0] part;
+        logic               negate;
         logic signed [20:0] total;
-        total = 21'(signed'(x_start[32*a+16-16*c +: 16])) - 21'(signed'(lane_q[32*a+16-16*c +: 16])) - 21'(w_flat[2*a+c]);
+        if (swap_q[a] == c[0]) begin
+          part = signed'(lane_q[128+32*a+16 +: 16]);
+        end else begin
+          part = signed'(lane_q[128+32*a +: 16]);
+        end
+        if (c == 0) begin
+          negate = negate_i_q[a];
+        end else begin
+          negate = negate_q_q[a];
+        end
+        total = 21'(signed'(x_start[32*a+16-16*c +: 16])) - 21'(signed'(lane_q[32*a+16-16*c +: 16]))
+              + (negate ? ~21'(part) : 21'(part)) + 21'(negate);
         r_flat[2*a+c] = sat16(total);
       end
     end
@@ -323,7 +351,7 @@ module che_residual #(
     end
   end
 
-  // Floor squares, one antenna a cycle at 6..9
+  // Floor squares, one antenna a cycle at 6..9, ready at 10..13
   always_comb begin
     square_in[0] = r_q[0];
     square_in[1] = r_q[1];
@@ -335,17 +363,26 @@ module che_residual #(
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_square
-    che_cov_square u_square (
-      .clk (clk),
-      .a   (square_in[i]),
-      .p   (square_out[i])
-    );
+  // Two squarers, four register stages: operand, magnitude, byte squares, sum
+  logic signed [15:0] square_a_q [2];
+  logic        [15:0] square_magnitude_q [2];
+  logic        [15:0] square_high_high_q [2];
+  logic        [15:0] square_high_low_q [2];
+  logic        [15:0] square_low_low_q [2];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      square_a_q[i]         <= square_in[i];
+      square_magnitude_q[i] <= square_a_q[i][15] ? 16'(-square_a_q[i]) : 16'(square_a_q[i]);
+      square_high_high_q[i] <= square_magnitude_q[i][15:8] * square_magnitude_q[i][15:8];
+      square_high_low_q[i]  <= square_magnitude_q[i][15:8] * square_magnitude_q[i][7:0];
+      square_low_low_q[i]   <= square_magnitude_q[i][7:0] * square_magnitude_q[i][7:0];
+      square_out[i]         <= {square_high_high_q[i], 16'd0} + {7'd0, square_high_low_q[i], 9'd0} + {16'd0, square_low_low_q[i]};
+    end
   end
 
-  // Residual floor, squares ready at 9..12
+  // Residual floor, squares ready at 10..13
   logic floor_add;
-  assign floor_add = stage_valid[9] || stage_valid[10] || stage_valid[11] || stage_valid[12];
+  assign floor_add = stage_valid[10] || stage_valid[11] || stage_valid[12] || stage_valid[13];
 
   always_ff @(posedge clk) begin
     if (rst || start) begin

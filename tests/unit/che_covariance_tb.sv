@@ -10,6 +10,8 @@ module che_covariance_tb;
   // Full size: 546 words across all three memories
   localparam int N_PRB = 273;
   localparam int N_RE = 6 * N_PRB;
+  // PH_Q beats come at most one every Q_BEAT_CYCLES cycles
+  localparam int Q_BEAT_CYCLES = 5;
   // Accumulation: each of the 12 beats of a PRB truncates once on alignment and
   // once on a rescale, so an entry may be off by 2 LSB of its final exponent a beat.
   localparam real Q_TOLERANCE_LSB = 24.0;
@@ -236,7 +238,7 @@ module che_covariance_tb;
       end
       @(negedge clk);
       q_valid = 1'b0;
-      gap = random_range(3, 6);
+      gap = random_range(Q_BEAT_CYCLES - 1, Q_BEAT_CYCLES + 2);
       repeat (gap) @(negedge clk);
     end
     cycles = 0;
@@ -626,6 +628,7 @@ module che_covariance_tb;
     repeat (4) @(negedge clk);
     rst = 1'b0;
     repeat (2) @(negedge clk);
+    check(dut.Q_BEAT_CYCLES == Q_BEAT_CYCLES, "PH_Q beat spacing of the unit");
     test_accumulation();
     cfg_pivot_min = 16'd64;
     test_cholesky(0, 0, 1'b1);
