@@ -51,17 +51,13 @@ module che_profile
 
   // Stream schedule
   // Each 4-cycle frame reads the own word (step 0) and the neighbour word
-  // (step 1) of one group of four bins, and writes back the own (step 2) and
-  // neighbour (step 3) words of the group read WRITE_FRAMES frames earlier.
-  // Bin j of frame f's group is squared in step j of frame f + 1; its power
-  // leaves the partition POW_DEPTH cycles later and its tap flags return
-  // TAP_LATENCY cycles after that, plus the partition's input register.
+  // (step 1) of one group of four bins. Bin j of frame f's group is squared
+  // in step j of frame f + 1; its power leaves five cycles later. The stream
+  // runs FLUSH_FRAMES frames past the last read, so the tap flags of the
+  // last bins return before stream_done.
   localparam int GROUPS       = 128;
-  localparam int WRITE_FRAMES = 5;
-  localparam int LAST_FRAME   = GROUPS + WRITE_FRAMES - 1;
-  localparam int POW_DEPTH    = 6;
-  localparam int TAP_DELAY    = 4 * WRITE_FRAMES + 2 - 4 - POW_DEPTH - TAP_LATENCY - 2;
-  localparam int TAP_TAPS     = TAP_DELAY + 2;
+  localparam int FLUSH_FRAMES = 5;
+  localparam int LAST_FRAME   = GROUPS + FLUSH_FRAMES - 1;
 
   // SRAM ports
   logic [3:0]        ram_ce;
@@ -88,60 +84,13 @@ module che_profile
   assign phase_serve_first  = (job_phase == PH_R) || (job_phase == PH_O);
 
   // ------------------------------------------------------------------------
-  // Unload pipeline per lane
+  // Lane unload
   // ------------------------------------------------------------------------
-  // Iteration 2 keeps the stored flags: read at stage 1, write at stage 4.
-  // Unload words come at most every other cycle, so reads fall on one parity
-  // of cycles and writes on the other.
-  logic [N_LANES-1:0]            unl_valid_1;
-  logic [N_LANES-1:0]            unl_valid_2;
-  logic [N_LANES-1:0]            unl_valid_3;
-  logic [N_LANES-1:0]            unl_valid_4;
-  logic [N_LANES-1:0][5:0]       unl_addr_1;
-  logic [N_LANES-1:0][5:0]       unl_addr_2;
-  logic [N_LANES-1:0][5:0]       unl_addr_3;
-  logic [N_LANES-1:0][5:0]       unl_addr_4;
-  logic [N_LANES-1:0][127:0]     unl_word_1;
-  logic [N_LANES-1:0][127:0]     unl_word_2;
-  logic [N_LANES-1:0][127:0]     unl_word_3;
-  logic [N_LANES-1:0][127:0]     unl_word_4;
+  // Unload words are plain writes: the stored flag bits are always 0.
+  logic [N_LANES-1:0] unl_write;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      unl_valid_1 <= '0;
-      unl_valid_2 <= '0;
-      unl_valid_3 <= '0;
-      unl_valid_4 <= '0;
-    end else begin
-      unl_valid_1 <= unl_valid & {N_LANES{phase_unload}};
-      unl_valid_2 <= unl_valid_1;
-      unl_valid_3 <= unl_valid_2;
-      unl_valid_4 <= unl_valid_3;
-    end
-  end
-
-  for (genvar l = 0; l < N_LANES; l++) begin : gen_unload
-    always_ff @(posedge clk) begin
-      if (unl_valid[l]) begin
-        unl_addr_1[l] <= unl_addr[l];
-        unl_word_1[l] <= unl_word[l];
-      end
-      if (unl_valid_1[l]) begin
-        unl_addr_2[l] <= unl_addr_1[l];
-        unl_word_2[l] <= unl_word_1[l];
-      end
-      if (unl_valid_2[l]) begin
-        unl_addr_3[l] <= unl_addr_2[l];
-        unl_word_3[l] <= unl_word_2[l];
-      end
-      if (unl_valid_3[l]) begin
-        unl_addr_4[l] <= unl_addr_3[l];
-        unl_word_4[l] <= unl_word_3[l];
-      end
-    end
-  end
-
-  assign write_busy = (|unl_valid) || (|unl_valid_1) || (|unl_valid_2) || (|unl_valid_3) || (|unl_valid_4);
+  assign unl_write  = unl_valid & {N_LANES{phase_unload}};
+  assign write_busy = |unl_valid;
 
   // ------------------------------------------------------------------------
   // Profile read requests
@@ -166,42 +115,25 @@ module che_profile
     req_addr <= rd_addr;
   end
 
-  // Antenna of the returned word
-  for (genvar l = 0; l < N_LANES; l++) begin : gen_word
-    assign req_antenna[l] = phase_serve_own ? req_slot[l][2:1] : req_slot[0][2:1];
-
-    always_ff @(posedge clk) begin
-      word_antenna_1[l] <= req_antenna[l];
-      word_antenna_2[l] <= word_antenna_1[l];
-    end
-
-    assign rd_word[l] = word_q[word_antenna_2[l]];
-  end
-
   // ------------------------------------------------------------------------
   // Power stream sequencer
   // ------------------------------------------------------------------------
   logic       stream_active;
-  logic       pass_select;
   logic [7:0] frame;
   logic [1:0] step;
-  logic [7:0] write_frame;
   logic       frame_reads;
-  logic       frame_writes;
   logic       squaring;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_active <= 1'b0;
       stream_done   <= 1'b0;
-      pass_select   <= 1'b0;
       frame         <= '0;
       step          <= '0;
     end else begin
       stream_done <= 1'b0;
       if (stream_start) begin
         stream_active <= 1'b1;
-        pass_select   <= stream_pass;
         frame         <= '0;
         step          <= '0;
       end else if (stream_active) begin
@@ -217,86 +149,96 @@ module che_profile
     end
   end
 
-  assign write_frame  = frame - 8'(WRITE_FRAMES);
-  assign frame_reads  = stream_active && (frame < 8'(GROUPS));
-  assign frame_writes = stream_active && pass_select && (frame >= 8'(WRITE_FRAMES));
-  assign squaring     = stream_active && (frame >= 8'd1) && (frame <= 8'(GROUPS));
+  assign frame_reads = stream_active && (frame < 8'(GROUPS));
+  assign squaring    = stream_active && (frame >= 8'd1) && (frame <= 8'(GROUPS));
 
   // ------------------------------------------------------------------------
-  // Hold stages for the flag write-back
+  // Tap flags
   // ------------------------------------------------------------------------
-  // Bins are held without flag bits: 4 antennas x 4 bins x 30 bits per reference.
-  logic [3:0][3:0][29:0] hold_own [1:WRITE_FRAMES];
-  logic [3:0][3:0][29:0] hold_nbr [1:WRITE_FRAMES];
-  logic                  hold_load;
-  logic                  hold_rotate;
-  logic                  hold_shift;
+  // One flag per reference, CDM group and bin, index {ref, cdm, bin}. The
+  // flags are shared by the four antennas, so they live in registers rather
+  // than in each profile word: the profile SRAMs hold flag bit 0, and the
+  // flags are merged into every word served to the lanes. They need no reset:
+  // the unloads of iteration 1 clear them before any read.
+  logic [1:0][1:0][63:0][3:0] tap_flag;
+  logic [8:0]                 tap_count;
+  logic                       tap_window;
+  logic                       tap_write;
+  logic [1:0][1:0][63:0]      flag_clear;
 
-  assign hold_load   = stream_active && (step == 2'd3);
-  assign hold_rotate = stream_active && (step != 2'd3);
-  assign hold_shift  = hold_load && pass_select;
-
-  // The first stage rotates by one bin a cycle, so the squarers always read
-  // position 0 and need no bin multiplexer.
-  always_ff @(posedge clk) begin
-    if (hold_load) begin
-      for (int a = 0; a < 4; a++) begin
-        for (int j = 0; j < 4; j++) begin
-          hold_own[1][a][j] <= word_q[a][32*j +: 30];
-          hold_nbr[1][a][j] <= nbr_q[a][32*j +: 30];
-        end
-      end
-    end else if (hold_rotate) begin
-      for (int a = 0; a < 4; a++) begin
-        for (int j = 0; j < 4; j++) begin
-          hold_own[1][a][j] <= hold_own[1][a][(j + 1) % 4];
-          hold_nbr[1][a][j] <= hold_nbr[1][a][(j + 1) % 4];
-        end
-      end
-    end
-  end
-
-  // Second stage undoes the three rotations of the first
-  always_ff @(posedge clk) begin
-    if (hold_shift) begin
-      for (int a = 0; a < 4; a++) begin
-        for (int j = 0; j < 4; j++) begin
-          hold_own[2][a][j] <= hold_own[1][a][(j + 1) % 4];
-          hold_nbr[2][a][j] <= hold_nbr[1][a][(j + 1) % 4];
-        end
-      end
-    end
-  end
-
-  for (genvar k = 3; k <= WRITE_FRAMES; k++) begin : gen_hold
-    always_ff @(posedge clk) begin
-      if (hold_shift) begin
-        hold_own[k] <= hold_own[k-1];
-        hold_nbr[k] <= hold_nbr[k-1];
-      end
-    end
-  end
-
-  // Tap flag delay line
-  logic [TAP_TAPS-1:0] tap_own_line;
-  logic [TAP_TAPS-1:0] tap_nbr_line;
-  logic [3:0]          flag_own;
-  logic [3:0]          flag_nbr;
+  // Tap return window
+  // Pass 1 returns 512 flags in bin order, bins 0..255 of cdm 0 then cdm 1;
+  // the window closes after the last one, so a late flag is still stored.
+  assign tap_write = tap_valid && tap_window;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tap_own_line <= '0;
-      tap_nbr_line <= '0;
-    end else begin
-      tap_own_line <= {tap_own_line[TAP_TAPS-2:0], tap_valid && tap_own};
-      tap_nbr_line <= {tap_nbr_line[TAP_TAPS-2:0], tap_valid && tap_nbr};
+      tap_window <= 1'b0;
+      tap_count  <= '0;
+    end else if (stream_start) begin
+      tap_window <= stream_pass;
+      tap_count  <= '0;
+    end else if (tap_write) begin
+      tap_window <= (tap_count != 9'd511);
+      tap_count  <= tap_count + 9'd1;
     end
   end
 
-  // Flags of bin j at the own write (step 2) and the neighbour write (step 3)
-  for (genvar j = 0; j < 4; j++) begin : gen_flag
-    assign flag_own[j] = tap_own_line[TAP_DELAY - j];
-    assign flag_nbr[j] = tap_nbr_line[TAP_DELAY + 1 - j];
+  // Iteration 1 unloads clear the flags of their bins; iteration 2 keeps them
+  always_comb begin
+    flag_clear = '0;
+    for (int l = 0; l < N_LANES; l++) begin
+      if (unl_write[l] && !job_iter) begin
+        flag_clear[job_ref][job_cdm][unl_addr[l]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int g = 0; g < 64; g++) begin
+          if (flag_clear[r][c][g]) begin
+            tap_flag[r][c][g] <= 4'd0;
+          end
+        end
+      end
+    end
+    if (tap_write) begin
+      tap_flag[0][tap_count[8]][tap_count[7:2]][tap_count[1:0]] <= tap_own;
+      tap_flag[1][tap_count[8]][tap_count[7:2]][tap_count[1:0]] <= tap_nbr;
+    end
+  end
+
+  // Flags of the served words
+  // The flag index is taken with the request, so the lookup has a whole
+  // cycle beside the SRAM read; the flags then wait with the word's antenna.
+  logic [1:0][63:0][3:0]         job_flag;
+  logic [N_LANES-1:0][6:0]       flag_index;
+  logic [N_LANES-1:0][6:0]       flag_index_q;
+  logic [N_LANES-1:0][3:0]       serve_flag_1;
+  logic [N_LANES-1:0][3:0]       serve_flag_2;
+
+  assign job_flag = job_cdm ? {tap_flag[1][1], tap_flag[0][1]} : {tap_flag[1][0], tap_flag[0][0]};
+
+  for (genvar l = 0; l < N_LANES; l++) begin : gen_word
+    assign req_antenna[l] = phase_serve_own ? req_slot[l][2:1] : req_slot[0][2:1];
+    assign flag_index[l]  = phase_serve_own ? {rd_slot[l][0], rd_addr[l]} : {rd_slot[0][0], rd_addr[0]};
+
+    always_ff @(posedge clk) begin
+      flag_index_q[l]   <= flag_index[l];
+      word_antenna_1[l] <= req_antenna[l];
+      word_antenna_2[l] <= word_antenna_1[l];
+      serve_flag_1[l]   <= job_flag[flag_index_q[l][6]][flag_index_q[l][5:0]];
+      serve_flag_2[l]   <= serve_flag_1[l];
+    end
+
+    // Stored word with the flags merged in
+    for (genvar j = 0; j < 4; j++) begin : gen_merge
+      assign rd_word[l][32*j +: 30] = word_q[word_antenna_2[l]][32*j +: 30];
+      assign rd_word[l][32*j+30]    = serve_flag_2[l][j];
+      assign rd_word[l][32*j+31]    = 1'b0;
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -305,17 +247,13 @@ module che_profile
   for (genvar a = 0; a < 4; a++) begin : gen_access
     logic [2:0]   lane_index;
     logic         lane_in_range;
-    logic         sel_valid_1;
-    logic         sel_valid_4;
-    logic [5:0]   sel_addr_1;
-    logic [5:0]   sel_addr_4;
-    logic [127:0] sel_word_4;
+    logic         sel_write;
+    logic [5:0]   sel_addr;
+    logic [127:0] sel_word;
     logic         sel_req_valid;
     logic [2:0]   sel_req_slot;
     logic [5:0]   sel_req_addr;
     logic [127:0] unload_data;
-    logic [127:0] own_data;
-    logic [127:0] nbr_data;
     logic         serve_own;
     logic         serve_first;
 
@@ -325,21 +263,17 @@ module che_profile
 
     // Selected lane's unload and request
     always_comb begin
-      sel_valid_1   = 1'b0;
-      sel_valid_4   = 1'b0;
-      sel_addr_1    = unl_addr_1[0];
-      sel_addr_4    = unl_addr_4[0];
-      sel_word_4    = unl_word_4[0];
+      sel_write     = 1'b0;
+      sel_addr      = unl_addr[0];
+      sel_word      = unl_word[0];
       sel_req_valid = 1'b0;
       sel_req_slot  = req_slot[0];
       sel_req_addr  = req_addr[0];
       for (int l = 0; l < N_LANES; l++) begin
         if (lane_in_range && (lane_index == 3'(l))) begin
-          sel_valid_1   = unl_valid_1[l];
-          sel_valid_4   = unl_valid_4[l];
-          sel_addr_1    = unl_addr_1[l];
-          sel_addr_4    = unl_addr_4[l];
-          sel_word_4    = unl_word_4[l];
+          sel_write     = unl_write[l];
+          sel_addr      = unl_addr[l];
+          sel_word      = unl_word[l];
           sel_req_valid = req_valid[l];
           sel_req_slot  = req_slot[l];
           sel_req_addr  = req_addr[l];
@@ -347,13 +281,11 @@ module che_profile
       end
     end
 
-    // Unload word with the kept flags
-    for (genvar j = 0; j < 4; j++) begin : gen_merge
-      assign unload_data[32*j +: 30] = sel_word_4[32*j +: 30];
-      assign unload_data[32*j+30]    = job_iter && word_q[a][32*j+30];
+    // Unload word with flag bits 0
+    for (genvar j = 0; j < 4; j++) begin : gen_clear
+      assign unload_data[32*j +: 30] = sel_word[32*j +: 30];
+      assign unload_data[32*j+30]    = 1'b0;
       assign unload_data[32*j+31]    = 1'b0;
-      assign own_data[32*j +: 32]    = {1'b0, flag_own[j], hold_own[WRITE_FRAMES][a][j]};
-      assign nbr_data[32*j +: 32]    = {1'b0, flag_nbr[j], hold_nbr[WRITE_FRAMES][a][j]};
     end
 
     assign serve_own   = phase_serve_own && sel_req_valid;
@@ -374,25 +306,11 @@ module che_profile
           ram_ce[a]   = 1'b1;
           ram_addr[a] = {1'b1, frame[6:0]};
           ram_read[a] = 1'b1;
-        end else if (frame_writes && (step == 2'd2)) begin
-          ram_ce[a]    = 1'b1;
-          ram_we[a]    = 1'b1;
-          ram_addr[a]  = {1'b0, write_frame[6:0]};
-          ram_wdata[a] = own_data;
-        end else if (frame_writes && (step == 2'd3)) begin
-          ram_ce[a]    = 1'b1;
-          ram_we[a]    = 1'b1;
-          ram_addr[a]  = {1'b1, write_frame[6:0]};
-          ram_wdata[a] = nbr_data;
         end
-      end else if (sel_valid_4) begin
+      end else if (sel_write) begin
         ram_ce[a]   = 1'b1;
         ram_we[a]   = 1'b1;
-        ram_addr[a] = {job_ref, job_cdm, sel_addr_4};
-      end else if (sel_valid_1 && job_iter) begin
-        ram_ce[a]   = 1'b1;
-        ram_addr[a] = {job_ref, job_cdm, sel_addr_1};
-        ram_read[a] = 1'b1;
+        ram_addr[a] = {job_ref, job_cdm, sel_addr};
       end else if (serve_own) begin
         ram_ce[a]   = 1'b1;
         ram_addr[a] = {sel_req_slot[0], job_cdm, sel_req_addr};
@@ -492,18 +410,45 @@ module che_profile
   assign bist_rdata = word_q;
 
   // ------------------------------------------------------------------------
+  // Bin registers
+  // ------------------------------------------------------------------------
+  // The own word is held in steps 2, 3, 0, 1 and the neighbour word in steps
+  // 3, 0, 1, 2, so the own bins are taken one step ahead of the neighbour
+  // bins. The own power is delayed one cycle at the end to realign them.
+  logic [3:0][29:0] bin_own;
+  logic [3:0][29:0] bin_nbr;
+  logic [1:0]       bin_own_index;
+  logic [1:0]       bin_nbr_index;
+
+  assign bin_own_index = step + 2'd2;
+  assign bin_nbr_index = step + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (stream_active) begin
+      for (int a = 0; a < 4; a++) begin
+        bin_own[a] <= word_q[a][32*bin_own_index +: 30];
+        bin_nbr[a] <= nbr_q[a][32*bin_nbr_index +: 30];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Per-bin power
   // ------------------------------------------------------------------------
-  // A 15-bit component v = 256 h + l (h signed, l unsigned) squares as
-  // h*h*2^16 + h*l*2^9 + l*l: the partial products take one stage, their sum the next.
-  logic               square_valid_a;
-  logic               square_valid_b;
-  logic               sum_valid_1;
-  logic               sum_valid_2;
+  // A 15-bit component v = 256 h + 16 m + n (h signed, m and n unsigned
+  // 4-bit) squares as h*h*2^16 + h*l*2^9 + m*m*2^8 + m*n*2^5 + n*n, with
+  // l = 16 m + n: the partial products take one stage, their sum the next.
+  // The nibble products keep the low square off the critical path.
+  // The data stages have no enables: they settle while the bin registers hold.
+  logic                         square_valid_a;
+  logic                         square_valid_b;
+  logic                         sum_valid_1;
+  logic                         sum_valid_2;
   logic [1:0][7:0][28:0]        square;
   logic [1:0][3:0][29:0]        sum_1;
   logic [1:0][1:0][30:0]        sum_2;
   logic [1:0][31:0]             sum_3;
+  logic [23:0]                  own_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -527,57 +472,61 @@ module che_profile
       logic signed [14:0] component;
       logic signed [6:0]  high;
       logic [7:0]         low;
+      logic [3:0]         middle;
+      logic [3:0]         nibble;
       logic [13:0]        part_high;
       logic signed [15:0] part_cross;
-      logic [15:0]        part_low;
+      logic [7:0]         part_middle;
+      logic [7:0]         part_mixed;
+      logic [7:0]         part_nibble;
       logic signed [30:0] square_sum;
 
       // Component c: antenna c/2, I for even c, Q for odd c
-      assign bin_word  = (r == 0) ? hold_own[1][c/2][0] : hold_nbr[1][c/2][0];
+      assign bin_word  = (r == 0) ? bin_own[c/2] : bin_nbr[c/2];
       assign component = (c % 2 == 0) ? bin_word[29:15] : bin_word[14:0];
       assign high      = component[14:8];
       assign low       = component[7:0];
+      assign middle    = component[7:4];
+      assign nibble    = component[3:0];
 
       always_ff @(posedge clk) begin
-        if (squaring) begin
-          part_high  <= 14'(high) * 14'(high);
-          part_cross <= 16'(high) * 16'($signed({1'b0, low}));
-          part_low   <= 16'(low) * 16'(low);
-        end
+        part_high   <= 14'(high) * 14'(high);
+        part_cross  <= 16'(high) * 16'($signed({1'b0, low}));
+        part_middle <= 8'(middle) * 8'(middle);
+        part_mixed  <= 8'(middle) * 8'(nibble);
+        part_nibble <= 8'(nibble) * 8'(nibble);
       end
 
       assign square_sum = (31'(part_high) << 16)
                         + (31'(part_cross) << 9)
-                        + 31'(part_low);
+                        + (31'(part_middle) << 8)
+                        + (31'(part_mixed) << 5)
+                        + 31'(part_nibble);
 
       always_ff @(posedge clk) begin
-        if (square_valid_a) begin
-          square[r][c] <= square_sum[28:0];
-        end
+        square[r][c] <= square_sum[28:0];
       end
     end
 
     // Adder tree
     always_ff @(posedge clk) begin
-      if (square_valid_b) begin
-        for (int a = 0; a < 4; a++) begin
-          sum_1[r][a] <= 30'(square[r][2*a]) + 30'(square[r][2*a+1]);
-        end
+      for (int a = 0; a < 4; a++) begin
+        sum_1[r][a] <= 30'(square[r][2*a]) + 30'(square[r][2*a+1]);
       end
-      if (sum_valid_1) begin
-        sum_2[r][0] <= 31'(sum_1[r][0]) + 31'(sum_1[r][1]);
-        sum_2[r][1] <= 31'(sum_1[r][2]) + 31'(sum_1[r][3]);
-      end
-      if (sum_valid_2) begin
-        sum_3[r] <= 32'(sum_2[r][0]) + 32'(sum_2[r][1]);
-      end
+      sum_2[r][0] <= 31'(sum_1[r][0]) + 31'(sum_1[r][1]);
+      sum_2[r][1] <= 31'(sum_1[r][2]) + 31'(sum_1[r][3]);
+      sum_3[r]    <= 32'(sum_2[r][0]) + 32'(sum_2[r][1]);
     end
   end
 
   // Power output
   // The sum of eight squares of 15-bit values is at most 2^31, so the value
   // shifted right by 8 always fits 24 bits and needs no saturation.
-  assign pow_own = sum_3[0][31:8];
+  always_ff @(posedge clk) begin
+    own_delay <= sum_3[0][31:8];
+  end
+
+  assign pow_own = own_delay;
   assign pow_nbr = sum_3[1][31:8];
 
 endmodule

@@ -12,6 +12,12 @@ module che_part_tb #(
   localparam int N_RE    = 6 * N_PRB;
   localparam int TIMEOUT = 200000;
 
+  // Cycles from the PH_S job to the first power beat
+  localparam int POW_START = 13;
+
+  // Profile read latency of the lane interface
+  localparam int PROF_LATENCY = 3;
+
   // ------------------------------------------------------------------------
   // Partition and its ports
   // ------------------------------------------------------------------------
@@ -53,7 +59,7 @@ module che_part_tb #(
   logic [1:0]    est_beat;
   logic          bist_start = 1'b0;
   logic          bist_done;
-  logic [10:0]   bist_fail;
+  logic [12:0]   bist_fail;
   logic [7:0]    scan_out;
 
   che_part #(
@@ -250,6 +256,8 @@ module che_part_tb #(
     end
   end
 
+  int job_cycle = 0;
+
   task automatic wait_cycles(int n);
     repeat (n) @(negedge clk);
   endtask
@@ -257,6 +265,7 @@ module che_part_tb #(
   task automatic send_job(logic [3:0] phase, logic iter, logic unit, logic cdm, logic reference, logic [2:0] first);
     @(negedge clk);
     job_valid = 1'b1;
+    job_cycle = cycle;
     job_phase = phase;
     job_iter  = iter;
     job_unit  = unit;
@@ -519,6 +528,81 @@ module che_part_tb #(
     return reference * 128 + cdm * 64 + group;
   endfunction
 
+  // ------------------------------------------------------------------------
+  // Tap flag model and served profile words
+  // ------------------------------------------------------------------------
+  // Flags per reference, cdm and bin, shared by the four antennas
+  bit flag_model [2][2][256];
+  bit flag_known [2][2];
+
+  function automatic int flag_array_errors();
+    int errors;
+    errors = 0;
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int b = 0; b < 256; b++) begin
+          if (flag_known[r][c] && dut.u_prof.tap_flag[r][c][b/4][b%4] !== flag_model[r][c][b]) begin
+            errors++;
+          end
+        end
+      end
+    end
+    return errors;
+  endfunction
+
+  // Expected word of a request: stored data, model flags, bit 31 zero
+  function automatic logic [127:0] served_word(int a, int reference, int cdm, int group);
+    logic [127:0] word;
+    word = profile_read(a, profile_address(reference, cdm, group));
+    for (int j = 0; j < 4; j++) begin
+      word[32*j+30] = flag_model[reference][cdm][4*group+j];
+      word[32*j+31] = 1'b0;
+    end
+    return word;
+  endfunction
+
+  // Each request is checked PROF_LATENCY cycles later. In PH_R and PH_O the
+  // word of lane 0's request goes to every lane.
+  logic [127:0] serve_expect [3][int];
+  int           serve_count;
+  int           serve_errors;
+
+  always @(negedge clk) begin
+    for (int l = 0; l < N_LANES; l++) begin
+      if (serve_expect[l].exists(cycle)) begin
+        serve_count++;
+        if (dut.lane_prof_rd_word[l] !== serve_expect[l][cycle]) begin
+          serve_errors++;
+          if (serve_errors <= 4) begin
+            $display("lane %0d word at cycle %0d: %h, expected %h", l, cycle,
+                     dut.lane_prof_rd_word[l], serve_expect[l][cycle]);
+          end
+        end
+        serve_expect[l].delete(cycle);
+      end
+    end
+    for (int l = 0; l < N_LANES; l++) begin
+      int source;
+      int a;
+      source = (job_phase == PH_P) ? l : 0;
+      a = int'(dut.lane_prof_rd_slot[source][2:1]);
+      if (dut.lane_prof_rd_valid[l] && (job_phase != PH_P || int'(job_first) + l < 4)) begin
+        serve_expect[l][cycle + PROF_LATENCY] = served_word(a, int'(dut.lane_prof_rd_slot[source][0]), int'(job_cdm),
+                                                           int'(dut.lane_prof_rd_addr[source]));
+      end
+    end
+  end
+
+  task automatic run_served(logic [3:0] phase, logic iter, logic cdm, logic reference, logic [2:0] first, string name);
+    serve_count  = 0;
+    serve_errors = 0;
+    send_job(phase, iter, 1'b0, cdm, reference, first);
+    wait_done(name);
+    check(serve_count > 0, $sformatf("%s: profile words served (%0d)", name, serve_count));
+    check(serve_errors == 0, $sformatf("%s: served words carry the stored data and flags (%0d wrong)",
+                                       name, serve_errors));
+  endtask
+
   task automatic run_stream(int pass);
     string name;
     name = $sformatf("PH_S pass %0d", pass);
@@ -531,42 +615,35 @@ module che_part_tb #(
     tap_return = (pass == 1);
     send_job(PH_S, 1'b0, 1'b0, 1'b0, 1'b0, 3'(pass));
     wait_done(name);
+    check(pow_first_cycle - job_cycle == POW_START,
+          $sformatf("%s: first power beat %0d cycles after the job (expected %0d)",
+                    name, pow_first_cycle - job_cycle, POW_START));
+    check(tap_schedule.size() == 0, $sformatf("%s: every tap flag returned before job_done", name));
     check(pow_beats == 512, $sformatf("%s: 512 power beats (got %0d)", name, pow_beats));
     check(pow_last_cycle - pow_first_cycle == 511, $sformatf("%s: one beat a cycle (span %0d)",
                                                              name, pow_last_cycle - pow_first_cycle));
     tap_return = 1'b0;
 
-    // Stored words: data kept, flags from pass 1 only
+    // Stored words unchanged; flag registers from pass 1 only
+    if (pass == 1) begin
+      for (int b = 0; b < 512; b++) begin
+        flag_model[0][b/256][b%256] = tap_own_flag[b];
+        flag_model[1][b/256][b%256] = tap_nbr_flag[b];
+      end
+      flag_known = '{'{1'b1, 1'b1}, '{1'b1, 1'b1}};
+    end
     begin
-      int data_errors;
-      int flag_errors;
-      data_errors = 0;
-      flag_errors = 0;
+      int word_errors;
+      word_errors = 0;
       for (int a = 0; a < 4; a++) begin
         for (int w = 0; w < 256; w++) begin
-          logic [127:0] word;
-          word = profile_read(a, w);
-          for (int j = 0; j < 4; j++) begin
-            int  reference;
-            int  cdm;
-            int  index;
-            bit  flag;
-            reference = w / 128;
-            cdm       = (w / 64) % 2;
-            index     = cdm * 256 + (w % 64) * 4 + j;
-            flag      = (pass == 1) ? (reference == 0 ? tap_own_flag[index] : tap_nbr_flag[index])
-                                    : image[a][w][32*j+30];
-            if (word[32*j +: 30] != image[a][w][32*j +: 30] || word[32*j+31]) begin
-              data_errors++;
-            end
-            if (word[32*j+30] != flag) begin
-              flag_errors++;
-            end
+          if (profile_read(a, w) !== image[a][w]) begin
+            word_errors++;
           end
         end
       end
-      check(data_errors == 0, $sformatf("%s: profile data unchanged (%0d bins differ)", name, data_errors));
-      check(flag_errors == 0, $sformatf("%s: flags written (%0d bins wrong)", name, flag_errors));
+      check(word_errors == 0, $sformatf("%s: profile words unchanged (%0d differ)", name, word_errors));
+      check(flag_array_errors() == 0, $sformatf("%s: flag registers (%0d wrong)", name, flag_array_errors()));
     end
   endtask
 
@@ -596,7 +673,14 @@ module che_part_tb #(
       check(lane_seen[l] == ((a < 4) ? N_RE : 0), $sformatf("%s: lane %0d loads %0d", name, l, lane_seen[l]));
     end
 
-    // Unloaded words: flags kept in iteration 2, cleared in iteration 1
+    // Unloaded words: stored flag bits 0; flag registers kept in iteration 2,
+    // cleared in iteration 1
+    if (!iter) begin
+      for (int b = 0; b < 256; b++) begin
+        flag_model[reference][cdm][b] = 1'b0;
+      end
+      flag_known[reference][cdm] = 1'b1;
+    end
     begin
       int flag_errors;
       int other_errors;
@@ -612,7 +696,7 @@ module che_part_tb #(
           formed = (a >= int'(first)) && (a < int'(first) + N_LANES);
           for (int j = 0; j < 4; j++) begin
             if (formed) begin
-              if (word[32*j+30] != (iter ? image[a][w][32*j+30] : 1'b0) || word[32*j+31]) begin
+              if (word[32*j+30] || word[32*j+31]) begin
                 flag_errors++;
               end
             end else if (word != image[a][w]) begin
@@ -623,6 +707,7 @@ module che_part_tb #(
       end
       check(flag_errors == 0, $sformatf("%s: flags of the formed profiles (%0d wrong)", name, flag_errors));
       check(other_errors == 0, $sformatf("%s: other antennas untouched (%0d differ)", name, other_errors));
+      check(flag_array_errors() == 0, $sformatf("%s: flag registers (%0d wrong)", name, flag_array_errors()));
     end
   endtask
 
@@ -635,26 +720,26 @@ module che_part_tb #(
       return -1;
     end
     case (instance_name)
-      "u_sram_d0": return 2 * N_LANES + 0;
-      "u_sram_d1": return 2 * N_LANES + 1;
-      "u_sram_d2": return 2 * N_LANES + 2;
-      "u_sram_d3": return 2 * N_LANES + 3;
-      "u_sram_c0": return 2 * N_LANES + 4;
-      "u_sram_c1": return 2 * N_LANES + 5;
-      "u_sram_c2": return 2 * N_LANES + 6;
+      "u_sram_d0": return 6;
+      "u_sram_d1": return 7;
+      "u_sram_d2": return 8;
+      "u_sram_d3": return 9;
+      "u_sram_c0": return 10;
+      "u_sram_c1": return 11;
+      "u_sram_c2": return 12;
       default: return -2;
     endcase
   endfunction
 
   task automatic run_bist(bit as_job);
     int          fail_bit;
-    logic [10:0] expected;
+    logic [12:0] expected;
     int          waited;
     string       name;
     name = as_job ? "PH_BIST job" : "bist_start";
     fail_bit = expected_fail_bit();
     check(fail_bit != -2, "known stuck instance");
-    expected = (fail_bit >= 0) ? (11'd1 << fail_bit) : 11'd0;
+    expected = (fail_bit >= 0) ? (13'd1 << fail_bit) : 13'd0;
     if (as_job) begin
       fork
         send_job(PH_BIST, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0);
@@ -722,27 +807,22 @@ module che_part_tb #(
     run_stream(1);
 
     // Iteration 2: prepare, then subtract-on-load with kept flags
-    send_job(PH_P, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0);
-    wait_done("PH_P");
+    run_served(PH_P, 1'b1, 1'b0, 1'b0, 3'd0, "PH_P");
     run_f(1'b1, 1'b0, 1'b0, 3'd0, 1'b0);
-    send_job(PH_P, 1'b1, 1'b0, 1'b1, 1'b1, 3'd2);
-    wait_done("PH_P ref 1");
+    run_served(PH_P, 1'b1, 1'b1, 1'b1, 3'd2, "PH_P ref 1");
     run_f(1'b1, 1'b1, 1'b1, 3'd2, 1'b0);
 
     // Reconstruction and residual
-    send_job(PH_R, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0);
-    wait_done("PH_R r0 0");
+    run_served(PH_R, 1'b0, 1'b0, 1'b0, 3'd0, "PH_R r0 0");
     for (int r = 0; r < N_LANES; r++) begin
       run_q(3'(r), 1'b0);
     end
-    send_job(PH_R, 1'b0, 1'b0, 1'b1, 1'b0, 3'd6);
-    wait_done("PH_R r0 6");
+    run_served(PH_R, 1'b0, 1'b1, 1'b0, 3'd6, "PH_R r0 6");
 
     // Cholesky, output, estimates, factors
     send_job(PH_C, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0);
     wait_done("PH_C");
-    send_job(PH_O, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0);
-    wait_done("PH_O");
+    run_served(PH_O, 1'b1, 1'b0, 1'b0, 3'd0, "PH_O");
     send_job(PH_E, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1);
     wait_done("PH_E");
     send_job(PH_W, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0);
