@@ -51,7 +51,7 @@ module che_covariance #(
   import che_pkg::*;
 
   // PH_Q beats come at most one every Q_BEAT_CYCLES cycles
-  localparam int Q_BEAT_CYCLES = 5;
+  localparam int Q_BEAT_CYCLES = che_pkg::Q_BEAT_CYCLES;
 
   // Shared multipliers
   localparam int N_MULTIPLIERS = 8;

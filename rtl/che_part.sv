@@ -5,7 +5,7 @@
 module che_part
   import che_pkg::*;
 #(
-  parameter int N_LANES = 2
+  parameter int N_LANES = che_pkg::N_LANES_DEFAULT
 ) (
   input  logic          clk,
   input  logic          rst_sync,
@@ -59,7 +59,7 @@ module che_part
   // Memory BIST
   input  logic          bist_start,
   output logic          bist_done,
-  output logic [10:0]   bist_fail,
+  output logic [12:0]   bist_fail,
 
   // Scan
   input  logic [7:0]    scan_in,
@@ -527,18 +527,17 @@ module che_part
   // ------------------------------------------------------------------------
   // Output registers
   // ------------------------------------------------------------------------
-  // Eleven fail bits cover N_LANES up to 2; with three lanes the last bit
-  // also carries the SRAMs beyond it.
-  logic [10:0] bist_fail_next;
+  // Each SRAM keeps its fail bit for every N_LANES: bits 0..5 TA0, TB0,
+  // TA1, TB1, TA2, TB2 (absent lanes 0), bits 6..9 D0..D3, bits 10..12 C0..C2.
+  logic [12:0] bist_fail_next;
 
   always_comb begin
     bist_fail_next = '0;
-    for (int s = 0; s < N_SRAM; s++) begin
-      if (s < 11) begin
-        bist_fail_next[s] = bist_result[s];
-      end else begin
-        bist_fail_next[10] = bist_fail_next[10] || bist_result[s];
-      end
+    for (int s = 0; s < 2 * N_LANES; s++) begin
+      bist_fail_next[s] = bist_result[s];
+    end
+    for (int s = 0; s < 7; s++) begin
+      bist_fail_next[6+s] = bist_result[2*N_LANES+s];
     end
   end
 

@@ -25,6 +25,12 @@ package che_pkg;
   // Tap flags return this many cycles after the power beat, at the partition ports
   localparam int TAP_LATENCY = 7;
 
+  // Residual beats of PH_Q are paced at one every Q_BEAT_CYCLES cycles
+  localparam int Q_BEAT_CYCLES = 5;
+
+  // Lanes per partition (accepted 1 to 3); the sequencer reads the same value
+  localparam int N_LANES_DEFAULT = 1;
+
   // Phase codes of the job interface
   typedef enum logic [3:0] {
     PH_IDLE = 4'd0,

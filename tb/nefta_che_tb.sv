@@ -12,7 +12,7 @@ module nefta_che_tb;
   string  case_dir = "";
   int     seed = 1;
   int     stall = 0;
-  int     n_lanes = 2;
+  int     n_lanes = che_pkg::N_LANES_DEFAULT;
   int     reset_cycles = 64;
   int     reset_request = 1;
   int     idle_cycles = 20000;

@@ -353,7 +353,7 @@ module che_part_tb #(
     re_valid = 1'b0;
   endtask
 
-  // Q job beats: stride 8 from r, one every 4 cycles
+  // Q job beats: stride 8 from r, one every Q_BEAT_CYCLES cycles
   task automatic stream_q(logic [2:0] r, logic unit);
     logic [127:0] beat0;
     logic [3:0]   ref0;
@@ -384,7 +384,7 @@ module che_part_tb #(
         end
         @(negedge clk);
         re_valid = 1'b0;
-        wait_cycles(2);
+        wait_cycles(Q_BEAT_CYCLES - 2);
       end
     end
   endtask

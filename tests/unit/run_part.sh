@@ -13,8 +13,8 @@ build=${PART_BUILD:-$root/build/part/obj}
 # Two threads: the bench is small and runs beside other jobs
 threads=2
 
-# Lanes per partition (1 to 3)
-lanes=${PART_LANES:-2}
+# Lanes per partition (1 to 3); the design uses the package default, 1
+lanes=${PART_LANES:-1}
 
 # Extra source files, such as stand-ins for units not yet in rtl/
 extra_sources=${PART_EXTRA_SOURCES:-}
