@@ -10,13 +10,17 @@ BUILD    := build
 -include tools/part.mk
 -include tools/top.mk
 -include tools/sim.mk
+-include tools/eqcheck.mk
 
 .PHONY: ci lock model test-model test-unit bench-own signoff-function signoff-function-part signoff-function-top
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-CI_STEPS ?= lock test-model test-unit bench-own signoff-function-part signoff-function-top
+CI_STEPS ?= lock test-model test-unit bench-own signoff-function-part signoff-function-top xcheck \
+            part-synth part-floorplan part-place part-def part-check part-vt part-early part-picture \
+            top-part-views top-synth top-floorplan top-place top-def top-early top-vt top-picture \
+            part-eqcheck top-eqcheck
 
 ci:
 	CI_STEPS="$(CI_STEPS)" tests/run_ci.sh
@@ -49,3 +53,12 @@ signoff-function-part:
 
 signoff-function-top:
 	$(SIGNOFF) run signoff/nefta_che.toml --only lock,design,bench --out $(BUILD)/signoff/nefta_che.function
+
+# ---------------------------------------------------------------------------
+# Threshold-voltage share of the placed cells
+# ---------------------------------------------------------------------------
+part-vt:
+	$(PYTHON) flow/check_vt_share.py $(PART_BUILD)/placed.def
+
+top-vt:
+	$(PYTHON) flow/check_vt_share.py $(TOP_BUILD)/$(TOP_STAGE).def

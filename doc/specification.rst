@@ -13,8 +13,10 @@ PRB's whitening factor. A baseband chip holds four blocks, one per 100 MHz carri
 
 The block is built in ASAP7 for a 1.35 GHz core clock. It consists of eight identical partitions
 (``che_part``, instances ``u_part0`` to ``u_part7``) and a top level (``nefta_che``). Each partition
-serves four antennas with N_LANES processing lanes. N_LANES (1 to 3, default 2) is defined in the
-package ``che_pkg``, and the partition and the top take the same value from it. The top holds the
+serves four antennas with N_LANES processing lanes. N_LANES (1 to 3) is defined in the package
+``che_pkg``, and the partition and the top take the same value from it. It is set to 1, since trial
+synthesis put a partition with two lanes beyond the size that one level can be signed off at (see
+Size). The top holds the
 Gold-sequence references of both cells, the combiner and tap selector, the sequencer with the slot
 timer, and the AXI4-Lite registers. The port-level behaviour is specified in the Nefta-CHE interface
 specification. Figures marked "est." are planning estimates from the Nefta-CHE architecture and are
@@ -361,8 +363,8 @@ Memories
 ========
 
 Every partition holds 2 x N_LANES + 7 single-port SRAMs of 256 words by 128 bits (``fakeram_256x128``),
-each inside the wrapper ``che_sram``. At N_LANES = 2 the block holds 88 macros. The SRAMs are listed in
-the table below.
+each inside the wrapper ``che_sram``. At N_LANES = 1 the block holds 72 macros (9 a partition); two lanes
+would give the 88 of the plan. The SRAMs are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -658,10 +660,11 @@ The measured figures are given in the table below. They replace the estimates ab
      - not measured
      - none yet
 
-The run precedes the covariance unit's change of the PH_Q pacing to Q_BEAT_CYCLES. One more cycle per
-PH_Q beat adds 3,276 cycles to each R phase, about 6.6k cycles a unit (est.), which gives
-``lane_cycles`` about 68.8k (est.); the figure is measured again after the change. Two single-symbol
-units take about 537,000 of the slot's 675,000 cycles (twice the measured unit).
+That run precedes the change of the PH_Q pacing to Q_BEAT_CYCLES and of N_LANES to 1. With one lane, PH_Q
+at one beat in 5 cycles and PH_E at 8 cycles an RE, a unit at 273 PRBs takes 491,597 cycles and
+``lane_cycles`` is 61,449 (bench run lane_cycles, commit LANE_RUN_COMMIT, FIGURE
+lane_cycles). One lane therefore serves one DMRS symbol per slot (491,597 of 675,000 cycles), as the
+Nefta-CHE block implementation specification, section Function, allows.
 
 
 Energy budget
@@ -847,10 +850,17 @@ Two rows of four partitions flank a horizontal spine that holds the top logic. T
 ``u_part7``) is not. The sizes are given in the table below; all are estimates to be set from the first
 synthesis.
 
-The partition estimate is under revision. Trial synthesis of the first RTL (trial synthesis, not
-placed) gives about 42,700 cells a lane and 80,600 cells for the covariance unit, so the partition is
-well above its planned 38,000 cells. Both units are being reduced, and the partition's planned size in
-the table below is corrected once the reduced units are synthesised.
+Size
+----
+
+The planned sizes are corrected from synthesis at the slow corner. The partition at N_LANES = 1
+synthesises to 104,154 cells (16,511 registers, 26,404 um^2 with its SRAMs), against the plan's 38,000.
+A lane is about 33,400 cells, the covariance unit about 40,300 and the profile logic about 20,700 (unit
+synthesis). A second lane would bring the partition to about 137,000 cells, above the 114,000 that
+the sign-off size check allows a level and above what the sign-off tool handles in one level on this
+machine (about 110,000 cells). The top's own logic is 18,485 cells. The block is therefore about
+852,000 cells and 72 SRAMs, against about 330,000 cells and 88 SRAMs in the plan. The placed partition
+is 232.8 x 205.2 um at 62.7% utilisation (cells, taps and macros over the core).
 
 .. list-table::
    :header-rows: 1
@@ -860,8 +870,8 @@ the table below is corrected once the reduced units are synthesised.
      - Size (est.)
      - Notes
    * - Partition
-     - 180 x 205 um
-     - 11 SRAMs (15,450 um^2) and est. 6,500 um^2 of cells, 63% utilisation
+     - 232.8 x 205.2 um (placed)
+     - 9 SRAMs (12,640 um^2) and 15,224 um^2 of cells, 62.7% utilisation
    * - Spine
      - 25 um high
      - Top logic, about 26,000 cells
