@@ -2,7 +2,9 @@
 // che_cholesky.sv
 // Loaded inverse Cholesky per PRB (PH_C)
 // ---------------------------------------------------------------------------
-module che_cholesky (
+module che_cholesky #(
+  parameter int MUL_LATENCY = 4
+) (
   input  logic                clk,
   input  logic                rst,
   input  logic                start,
@@ -49,6 +51,29 @@ module che_cholesky (
 
   // Row of each off-diagonal entry
   localparam int ROW [6] = '{1, 2, 2, 3, 3, 3};
+
+  // Setup steps: load * floor, d, last
+  localparam int D_PRODUCT = MUL_LATENCY;
+  localparam int D_LAST    = D_PRODUCT + 2;
+
+  // Column steps
+  // Pivot, normalisation and table take steps 0..2; each multiply waits
+  // for the one before it, so every step after the Newton issue moves
+  // with the multiplier latency.
+  localparam int C_NEWTON  = 3;
+  localparam int C_Y       = C_NEWTON + MUL_LATENCY;
+  localparam int C_COLUMN  = C_Y + 1;
+  localparam int C_L       = C_COLUMN + MUL_LATENCY;
+  localparam int C_UPDATE  = C_L + 1;
+  localparam int C_PRODUCT = C_UPDATE + MUL_LATENCY;
+
+  // Triangle steps
+  localparam int T_PAIR0  = MUL_LATENCY;
+  localparam int T_ISSUE1 = T_PAIR0 + 2;
+  localparam int T_PAIR1  = T_ISSUE1 + MUL_LATENCY;
+  localparam int T_ISSUE2 = T_PAIR1 + 3;
+  localparam int T_W      = T_ISSUE2 + MUL_LATENCY;
+  localparam int T_LAST   = T_W + 7;
 
   state_e      state;
   logic [4:0]  sub;
@@ -537,8 +562,8 @@ module che_cholesky (
   end
 
   // Sequencer
-  // Per PRB: read and scaling 18 cycles, columns 0, 1 and 2 18, 17 and 16
-  // cycles, column 3 8 cycles, triangular inverse and write 22 cycles: 99 cycles.
+  // Per PRB: read and scaling 18 cycles, columns 0, 1 and 2 21, 20 and 19
+  // cycles, column 3 9 cycles, triangular inverse and write 25 cycles: 112 cycles.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= S_IDLE;
@@ -558,7 +583,7 @@ module che_cholesky (
           end
         end
         S_SETUP: begin
-          if (sub == 5'd5) begin
+          if (sub == 5'(D_LAST)) begin
             sub <= 5'd0;
             if (n_prb == 9'd0) begin
               state <= S_IDLE;
@@ -576,17 +601,17 @@ module che_cholesky (
           end
         end
         S_COLUMN: begin
-          if ((col == 2'd0 && sub == 5'd17) || (col == 2'd1 && sub == 5'd16) || (col == 2'd2 && sub == 5'd15)) begin
+          if ((col == 2'd0 && sub == 5'(C_PRODUCT + 3)) || (col == 2'd1 && sub == 5'(C_PRODUCT + 2)) || (col == 2'd2 && sub == 5'(C_PRODUCT + 1))) begin
             sub <= 5'd0;
             col <= col + 2'd1;
           end
-          if (col == 2'd3 && sub == 5'd7) begin
+          if (col == 2'd3 && sub == 5'(C_Y + 1)) begin
             sub   <= 5'd0;
             state <= S_TRIANGLE;
           end
         end
         S_TRIANGLE: begin
-          if (sub == 5'd21) begin
+          if (sub == 5'(T_LAST)) begin
             sub <= 5'd0;
             prb <= prb + 9'd1;
             if (prb + 9'd1 == n_prb) begin
@@ -606,10 +631,10 @@ module che_cholesky (
 
   // Loading factor d
   always_ff @(posedge clk) begin
-    if (state == S_SETUP && sub == 5'd3) begin
+    if (state == S_SETUP && sub == 5'(D_PRODUCT)) begin
       d_value <= 32'($signed(mul_p[1])) + 32'($signed(mul_p[0]) >>> 16);
     end
-    if (state == S_SETUP && sub == 5'd4) begin
+    if (state == S_SETUP && sub == 5'(D_PRODUCT + 1)) begin
       logic [5:0] position;
       position = top_bit({1'b0, d_value});
       d_zero   <= d_value == 32'd0;
@@ -678,7 +703,7 @@ module che_cholesky (
   end
 
   // Working entries: raw mantissas in READ, W in TRIANGLE
-  // W of the diagonal and of row 3 is scaled at 15 on lanes idle then.
+  // W of the diagonal and of row 3 is scaled a step later on lanes idle then.
   always_ff @(posedge clk) begin
     if (state == S_READ && (sub == 5'd2 || sub == 5'd3)) begin
       for (int n = 0; n < 8; n++) begin
@@ -688,12 +713,12 @@ module che_cholesky (
         raw_exp <= mem_rdata[124:120];
       end
     end
-    if (state == S_TRIANGLE && sub == 5'd14) begin
+    if (state == S_TRIANGLE && sub == 5'(T_W)) begin
       for (int k = 0; k < 8; k++) begin
         lw[4+k] <= sat18(38'(($signed(mul_p[k]) >>> 16) >>> row_shift[ROW[k/2]]));
       end
     end
-    if (state == S_TRIANGLE && sub == 5'd15) begin
+    if (state == S_TRIANGLE && sub == 5'(T_W + 1)) begin
       for (int k = 0; k < 4; k++) begin
         lw[12+k] <= sat18(38'(($signed(mul_p[k]) >>> 16) >>> row_shift[3]));
         lw[k]    <= sat18(38'(({y[k], 14'd0} >> 16) >> row_shift[k]));
@@ -780,7 +805,7 @@ module che_cholesky (
           table_a_q <= table_a;
           table_b_q <= table_b;
         end
-        5'd6: begin
+        5'(C_Y): begin
           y[col]  <= table_a_q - 17'($signed(mul_p[0]) >>> 16);
           jj[col] <= pivot_j;
           col_shift <= 4'd8 - pivot_j;
@@ -796,7 +821,7 @@ module che_cholesky (
   // 2-3, 4-5 whatever the column, so the update products need no column
   // select; lanes of rows that do not exist hold zero.
   always_ff @(posedge clk) begin
-    if (state == S_COLUMN && sub == 5'd10) begin
+    if (state == S_COLUMN && sub == 5'(C_L)) begin
       for (int k = 0; k < 6; k++) begin
         column_l[k] <= sat18(38'(($signed(mul_p[k]) >>> 7) >>> col_shift));
       end
@@ -809,10 +834,10 @@ module che_cholesky (
   logic signed [35:0] pair_sum [4];
   always_comb begin
     pair_minus = 4'b0000;
-    if (state == S_COLUMN && sub == 5'd15) begin
+    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 1)) begin
       pair_minus = 4'b0101;
     end
-    if (state == S_COLUMN && sub == 5'd16) begin
+    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2)) begin
       pair_minus = 4'b0010;
     end
     if (state == S_TRIANGLE) begin
@@ -827,21 +852,21 @@ module che_cholesky (
     end
   end
 
-  // Column products: updates at 14, 15 and 16
+  // Column products: three update groups from C_PRODUCT
   // Pairs 0..3: |a|^2, |b|^2, |c|^2, Re b a*; pairs 4..6: Im b a*, c a*;
-  // pairs 0, 1 again: c b*. Lu of rows a, b, c at 15 and 16.
+  // pairs 0, 1 again: c b*. Lu of rows a, b, c with the second and third groups.
   always_ff @(posedge clk) begin
-    if ((state == S_COLUMN && (sub == 5'd14 || sub == 5'd16)) || (state == S_TRIANGLE && (sub == 5'd3 || sub == 5'd8))) begin
+    if ((state == S_COLUMN && (sub == 5'(C_PRODUCT) || sub == 5'(C_PRODUCT + 2))) || (state == S_TRIANGLE && (sub == 5'(T_PAIR0) || sub == 5'(T_PAIR1)))) begin
       for (int q = 0; q < 4; q++) begin
         pair[q] <= 22'(pair_sum[q] >>> 14);
       end
     end
-    if (state == S_COLUMN && sub == 5'd15) begin
+    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 1)) begin
       for (int q = 0; q < 3; q++) begin
         pair[4+q] <= 22'(pair_sum[q] >>> 14);
       end
     end
-    if (state == S_COLUMN && sub == 5'd15) begin
+    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 1)) begin
       case (col)
         2'd0: begin
           lu[4] <= unit_scale(mul_p[6]);
@@ -859,13 +884,13 @@ module che_cholesky (
         end
       endcase
     end
-    if (state == S_COLUMN && sub == 5'd16 && col == 2'd0) begin
+    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2) && col == 2'd0) begin
       lu[6]  <= unit_scale(mul_p[4]);
       lu[7]  <= unit_scale(mul_p[5]);
       lu[10] <= unit_scale(mul_p[6]);
       lu[11] <= unit_scale(mul_p[7]);
     end
-    if (state == S_COLUMN && sub == 5'd16 && col == 2'd1) begin
+    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2) && col == 2'd1) begin
       lu[12] <= unit_scale(mul_p[4]);
       lu[13] <= unit_scale(mul_p[5]);
     end
@@ -879,14 +904,14 @@ module che_cholesky (
   // Schur complement update, then the inverse unit factor T
   // T takes the places of A's off-diagonal entries, which are dead once the
   // last column has its pivot.
-  // Column 0 applies its three product groups at 15, 16 and 17, column 1
-  // its two at 15 and 16.
+  // Column 0 applies its three product groups in the three steps after
+  // C_PRODUCT, column 1 its two in the first two.
   always_ff @(posedge clk) begin
     if (state == S_READ && sub >= 5'd10 && sub <= 5'd17) begin
       for (int lane = 0; lane < 2; lane++) begin
         a_fx[{3'(sub - 5'd10), 1'(lane)}] <= sat18(38'(aligned_q[lane]) <<< norm_shift);
       end
-    end else if (state == S_COLUMN && sub == 5'd15) begin
+    end else if (state == S_COLUMN && sub == 5'(C_PRODUCT + 1)) begin
       case (col)
         2'd0: begin
           a_fx[1]  <= sat18(38'(a_fx[1]) - 38'(pair[0] >>> 2));
@@ -905,13 +930,13 @@ module che_cholesky (
         default: begin
         end
       endcase
-    end else if (state == S_COLUMN && sub == 5'd16 && col == 2'd1) begin
+    end else if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2) && col == 2'd1) begin
       a_fx[15] <= sat18(38'(a_fx[15]) - 38'(pair[4] >>> 2));
-    end else if (state == S_COLUMN && sub == 5'd16 && col == 2'd0) begin
+    end else if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2) && col == 2'd0) begin
       a_fx[9]  <= sat18(38'(a_fx[9]) - 38'(pair[4] >>> 2));
       a_fx[12] <= sat18(38'(a_fx[12]) - 38'(pair[5] >>> 2));
       a_fx[13] <= sat18(38'(a_fx[13]) - 38'(pair[6] >>> 2));
-    end else if (state == S_COLUMN && sub == 5'd17 && col == 2'd0) begin
+    end else if (state == S_COLUMN && sub == 5'(C_PRODUCT + 3) && col == 2'd0) begin
       a_fx[14] <= sat18(38'(a_fx[14]) - 38'(pair[0] >>> 2));
       a_fx[15] <= sat18(38'(a_fx[15]) - 38'(pair[1] >>> 2));
     end else if (state == S_TRIANGLE && sub == 5'd0) begin
@@ -921,12 +946,12 @@ module che_cholesky (
       a_fx[9]  <= sat18(-38'(lu[9]));
       a_fx[14] <= sat18(-38'(lu[14]));
       a_fx[15] <= sat18(-38'(lu[15]));
-    end else if (state == S_TRIANGLE && sub == 5'd4) begin
+    end else if (state == S_TRIANGLE && sub == 5'(T_PAIR0 + 1)) begin
       a_fx[6]  <= sat18(38'(pair[0]) - 38'(lu[6]));
       a_fx[7]  <= sat18(38'(pair[1]) - 38'(lu[7]));
       a_fx[12] <= sat18(38'(pair[2]) - 38'(lu[12]));
       a_fx[13] <= sat18(38'(pair[3]) - 38'(lu[13]));
-    end else if (state == S_TRIANGLE && sub == 5'd10) begin
+    end else if (state == S_TRIANGLE && sub == 5'(T_PAIR1 + 2)) begin
       a_fx[10] <= sat18(-38'(lu[10]) - 38'(cross_re));
       a_fx[11] <= sat18(-38'(lu[11]) - 38'(cross_im));
     end
@@ -944,11 +969,11 @@ module che_cholesky (
             row_shift[i] <= j_max - jj[i];
           end
         end
-        5'd9: begin
+        5'(T_PAIR1 + 1): begin
           cross_re <= 23'(pair[0]) + 23'(pair[2]);
           cross_im <= 23'(pair[1]) + 23'(pair[3]);
         end
-        5'd16: begin
+        5'(T_W + 2): begin
           logic [2:0] need;
           need = 3'd0;
           for (int n = 0; n < 16; n++) begin
@@ -963,7 +988,7 @@ module che_cholesky (
           out_shift   <= need[1:0];
           out_exp_raw <= 8'sd20 - 8'(j_max) + 8'(e_a >>> 1);
         end
-        5'd17: begin
+        5'(T_W + 3): begin
           logic signed [7:0] final_exp;
           final_exp = out_exp_raw - 8'(out_shift);
           if (final_exp > 8'sd31) begin
@@ -1005,12 +1030,12 @@ module che_cholesky (
     end
     if (state == S_COLUMN) begin
       // Newton step
-      if (sub == 5'd3) begin
+      if (sub == 5'(C_NEWTON)) begin
         mul_a[0] = {1'b0, pivot_norm};
         mul_b[0] = {1'b0, table_b_q};
       end
       // Column of L
-      if (sub == 5'd7) begin
+      if (sub == 5'(C_COLUMN)) begin
         for (int i = 1; i < 4; i++) begin
           if (i > int'(col)) begin
             mul_a[2*(i-int'(col)-1)]   = a_fx[off(i, int'(col))];
@@ -1021,7 +1046,7 @@ module che_cholesky (
         end
       end
       // Updates: |a|^2, |b|^2, |c|^2, Re b a*
-      if (sub == 5'd11) begin
+      if (sub == 5'(C_UPDATE)) begin
         for (int k = 0; k < 6; k++) begin
           mul_a[k] = column_l[k];
           mul_b[k] = column_l[k];
@@ -1032,7 +1057,7 @@ module che_cholesky (
         mul_b[7] = column_l[1];
       end
       // Im b a*, c a*, a y
-      if (sub == 5'd12) begin
+      if (sub == 5'(C_UPDATE + 1)) begin
         mul_a[0] = column_l[3];
         mul_b[0] = column_l[0];
         mul_a[1] = column_l[2];
@@ -1051,7 +1076,7 @@ module che_cholesky (
         mul_b[7] = {1'b0, y[col]};
       end
       // c b*, b y, c y
-      if (sub == 5'd13) begin
+      if (sub == 5'(C_UPDATE + 2)) begin
         mul_a[0] = column_l[4];
         mul_b[0] = column_l[2];
         mul_a[1] = column_l[5];
@@ -1087,7 +1112,7 @@ module che_cholesky (
         mul_b[7] = lu[8];
       end
       // T30 products: Lu31 T10, Lu32 T20
-      if (sub == 5'd5) begin
+      if (sub == 5'(T_ISSUE1)) begin
         mul_a[0] = lu[12];
         mul_b[0] = a_fx[4];
         mul_a[1] = lu[13];
@@ -1106,7 +1131,7 @@ module che_cholesky (
         mul_b[7] = a_fx[6];
       end
       // Off-diagonal W, rows 1 and 2 then row 3
-      if (sub == 5'd11) begin
+      if (sub == 5'(T_ISSUE2)) begin
         for (int q = 0; q < 4; q++) begin
           mul_a[2*q]   = a_fx[4+2*q];
           mul_b[2*q]   = {1'b0, y[ROW[q]]};
@@ -1114,7 +1139,7 @@ module che_cholesky (
           mul_b[2*q+1] = {1'b0, y[ROW[q]]};
         end
       end
-      if (sub == 5'd12) begin
+      if (sub == 5'(T_ISSUE2 + 1)) begin
         for (int q = 0; q < 2; q++) begin
           mul_a[2*q]   = a_fx[12+2*q];
           mul_b[2*q]   = {1'b0, y[3]};
@@ -1125,7 +1150,7 @@ module che_cholesky (
     end
   end
 
-  // Memory port: reads at READ 1 and 2, writes at TRIANGLE 20 and 21
+  // Memory port: reads at READ 1 and 2, writes at the last two TRIANGLE steps
   always_ff @(posedge clk) begin
     if (rst) begin
       mem_ce       <= 1'b0;
@@ -1144,12 +1169,12 @@ module che_cholesky (
         mem_ce   <= 1'b1;
         mem_word <= {prb, 1'b1};
       end
-      if (state == S_TRIANGLE && sub == 5'd19) begin
+      if (state == S_TRIANGLE && sub == 5'(T_W + 5)) begin
         mem_ce   <= 1'b1;
         mem_we   <= 1'b1;
         mem_word <= {prb, 1'b0};
       end
-      if (state == S_TRIANGLE && sub == 5'd20) begin
+      if (state == S_TRIANGLE && sub == 5'(T_W + 6)) begin
         mem_ce       <= 1'b1;
         mem_we       <= 1'b1;
         mem_word     <= {prb, 1'b1};
@@ -1158,12 +1183,12 @@ module che_cholesky (
     end
   end
 
-  // Write data: word 0 fields at 18, word 1 fields at 20, one word register
+  // Write data: word 0 fields, then word 1 fields, one word register
   always_ff @(posedge clk) begin
-    if (state == S_TRIANGLE && (sub == 5'd18 || sub == 5'd20)) begin
+    if (state == S_TRIANGLE && (sub == 5'(T_W + 4) || sub == 5'(T_W + 6))) begin
       for (int n = 0; n < 8; n++) begin
         logic signed [17:0] entry;
-        entry = sub[1] ? lw[n] : lw[n+8];
+        entry = (sub == 5'(T_W + 4)) ? lw[n] : lw[n+8];
         write_fields[15*n +: 15] <= 15'(entry >>> out_total);
       end
     end

@@ -56,6 +56,9 @@ module che_covariance #(
   // Shared multipliers
   localparam int N_MULTIPLIERS = 8;
 
+  // Operand to product, the register stages of che_multiplier
+  localparam int MUL_LATENCY = 4;
+
   // Command state
   typedef enum logic [1:0] {
     C_IDLE,
@@ -202,7 +205,8 @@ module che_covariance #(
   assign lane_rd_m     = (phase == PH_Q) ? residual_lane_m : emit_lane_m;
 
   che_residual #(
-    .BEAT_CYCLES (Q_BEAT_CYCLES)
+    .BEAT_CYCLES (Q_BEAT_CYCLES),
+    .MUL_LATENCY (MUL_LATENCY)
   ) u_residual (
     .clk           (clk),
     .rst           (rst),
@@ -228,7 +232,9 @@ module che_covariance #(
     .mem_rdata     (read_data)
   );
 
-  che_cholesky u_cholesky (
+  che_cholesky #(
+    .MUL_LATENCY (MUL_LATENCY)
+  ) u_cholesky (
     .clk         (clk),
     .rst         (rst),
     .start       (start_cholesky),
@@ -248,7 +254,9 @@ module che_covariance #(
     .mem_rdata   (read_data)
   );
 
-  che_emit u_emit (
+  che_emit #(
+    .MUL_LATENCY (MUL_LATENCY)
+  ) u_emit (
     .clk           (clk),
     .rst           (rst),
     .start         (start_estimates),

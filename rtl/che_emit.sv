@@ -2,7 +2,9 @@
 // che_emit.sv
 // Whitened estimate and whitening-factor output (PH_E, PH_W)
 // ---------------------------------------------------------------------------
-module che_emit (
+module che_emit #(
+  parameter int MUL_LATENCY = 4
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               start,
@@ -33,7 +35,8 @@ module che_emit (
   output logic [1:0]         est_beat
 );
 
-  localparam int DEPTH = 21;
+  // Product cycles 5..12, seven post stages after the product
+  localparam int DEPTH = 12 + MUL_LATENCY + 6;
 
   // Job state
   logic        running;
@@ -291,26 +294,29 @@ module che_emit (
   end
 
   // Exponent of each product cycle
-  logic [5:0][4:0] exp_pipe;
+  localparam int EXP_LAST = MUL_LATENCY + 2;
+  logic [EXP_LAST:0][4:0] exp_pipe;
   always_ff @(posedge clk) begin
-    exp_pipe <= {exp_pipe[4:0], word0[124:120]};
+    exp_pipe <= {exp_pipe[EXP_LAST-1:0], word0[124:120]};
   end
 
-  // Post stage j loads in cycle 7 + j + c for product cycle c
+  // Post stage j loads in cycle 4 + MUL_LATENCY + j + c for product cycle c
+  localparam int POST = 4 + MUL_LATENCY;
+
   function automatic logic post_valid(input logic [DEPTH:1] valid, input int j);
-    return |valid[7+j +: 8];
+    return |valid[POST+j +: 8];
   endfunction
 
   function automatic logic post_group(input logic [DEPTH:1] valid, input int j);
-    return valid[9+j] || valid[10+j] || valid[13+j] || valid[14+j];
+    return valid[POST+2+j] || valid[POST+3+j] || valid[POST+6+j] || valid[POST+7+j];
   endfunction
 
   function automatic logic post_imag(input logic [DEPTH:1] valid, input int j);
-    return valid[8+j] || valid[10+j] || valid[12+j] || valid[14+j];
+    return valid[POST+1+j] || valid[POST+3+j] || valid[POST+5+j] || valid[POST+7+j];
   endfunction
 
   function automatic logic post_port(input logic [DEPTH:1] valid, input int j);
-    return |valid[11+j +: 4];
+    return |valid[POST+4+j +: 4];
   endfunction
 
   // Sum stage 1: pairs
@@ -356,8 +362,8 @@ module che_emit (
       total[0] <= sum_ab + sum_cd;
       total[1] <= sum_df;
       negate_q <= post_port(stage_valid, 3) && odd;
-      if (exp_pipe[4] > 5'd8) begin
-        round_q <= 35'sd1 <<< (exp_pipe[4] - 5'd9);
+      if (exp_pipe[EXP_LAST-1] > 5'd8) begin
+        round_q <= 35'sd1 <<< (exp_pipe[EXP_LAST-1] - 5'd9);
       end else begin
         round_q <= 35'sd0;
       end
@@ -378,9 +384,9 @@ module che_emit (
         logic signed [34:0] operand;
         operand = negate_q ? ~35'(total[i]) : 35'(total[i]);
         rounded[i]     <= operand + round_q + 35'(negate_q);
-        shift_up[i]    <= exp_pipe[5] < 5'd8;
-        shift_left[i]  <= 4'(5'd8 - exp_pipe[5]);
-        shift_right[i] <= exp_pipe[5] - 5'd8;
+        shift_up[i]    <= exp_pipe[EXP_LAST] < 5'd8;
+        shift_left[i]  <= 4'(5'd8 - exp_pipe[EXP_LAST]);
+        shift_right[i] <= exp_pipe[EXP_LAST] - 5'd8;
       end
     end
   end

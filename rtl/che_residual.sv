@@ -3,7 +3,8 @@
 // Residual, floor and covariance accumulation (PH_Q)
 // ---------------------------------------------------------------------------
 module che_residual #(
-  parameter int BEAT_CYCLES = 5
+  parameter int BEAT_CYCLES = 5,
+  parameter int MUL_LATENCY = 4
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -33,7 +34,38 @@ module che_residual #(
   input  logic [127:0]       mem_rdata
 );
 
-  localparam int LAST = 21;
+  // Stage schedule
+  // Five multiplier issues a beat, one on each phase of the five-cycle
+  // frame: a * w, diagonal, then two off-diagonal entries a cycle. The
+  // diagonal waits a cycle after v so that it leaves the a * w phase of
+  // the next beat free.
+  localparam int S_PRODUCT_W = 6;
+  localparam int S_VECTOR    = S_PRODUCT_W + MUL_LATENCY;
+  localparam int S_DIAGONAL  = S_VECTOR + 2;
+  localparam int S_OUTER     = S_DIAGONAL + 1;
+  localparam int S_ENTRY     = S_DIAGONAL + MUL_LATENCY;
+  localparam int S_EXPONENT  = S_ENTRY + 1;
+  localparam int S_LANE      = S_ENTRY + 2;
+  localparam int S_READ      = S_LANE - 4;
+  localparam int S_WRITE     = S_LANE + 2;
+  localparam int LAST        = S_LANE + 6;
+
+  // Frame of the PRB list holding a stage's beat
+  localparam int F_READ0  = (S_READ - 1) / BEAT_CYCLES;
+  localparam int F_READ1  = (S_READ + 3 - 1) / BEAT_CYCLES;
+  localparam int F_WRITE0 = (S_WRITE - 1) / BEAT_CYCLES;
+  localparam int F_WRITE1 = (S_WRITE + 3 - 1) / BEAT_CYCLES;
+  localparam int FRAMES   = F_WRITE1 + 1;
+
+  // Issue and memory phases must differ within a frame
+  localparam int ISSUE_PHASES = (1 << (S_PRODUCT_W % BEAT_CYCLES)) | (1 << (S_DIAGONAL % BEAT_CYCLES))
+                              | (1 << (S_OUTER % BEAT_CYCLES)) | (1 << ((S_OUTER + 1) % BEAT_CYCLES))
+                              | (1 << ((S_OUTER + 2) % BEAT_CYCLES));
+  localparam int PORT_PHASES  = (1 << (S_READ % BEAT_CYCLES)) | (1 << ((S_READ + 3) % BEAT_CYCLES))
+                              | (1 << (S_WRITE % BEAT_CYCLES)) | (1 << ((S_WRITE + 3) % BEAT_CYCLES));
+  if ($countones(ISSUE_PHASES) != 5 || $countones(PORT_PHASES) != 4) begin : g_schedule_check
+    $fatal(1, "che_residual: multiplier or memory schedule collides within the frame");
+  end
 
   // Job state
   logic        running;
@@ -54,7 +86,7 @@ module che_residual #(
   // Pipeline control
   logic [LAST:1]   stage_valid;
   logic            beat_start;
-  logic [3:0][8:0] frame_prb;
+  logic [FRAMES-1:0][8:0] frame_prb;
 
   // Residual datapath
   logic [127:0]       x_start;
@@ -71,6 +103,7 @@ module che_residual #(
 
   // Accumulation datapath
   logic signed [32:0] entry_q [4];
+  logic signed [32:0] entry_d [4];
   logic        [127:0] old_q;
   logic        [4:0]  exp_old;
   logic        [4:0]  exp_a;
@@ -200,7 +233,7 @@ module che_residual #(
   // PRB of the beats in flight, one entry a frame
   always_ff @(posedge clk) begin
     if (phase == 3'd0) begin
-      frame_prb <= {frame_prb[2:0], hold_prb};
+      frame_prb <= {frame_prb[FRAMES-2:0], hold_prb};
     end
   end
 
@@ -304,9 +337,9 @@ module che_residual #(
     end
   end
 
-  // Covariance vector, a * w product ready 9 cycles after the start
+  // Covariance vector
   always_ff @(posedge clk) begin
-    if (stage_valid[9]) begin
+    if (stage_valid[S_VECTOR]) begin
       for (int i = 0; i < 8; i++) begin
         v_q[i] <= sat16(21'(r_q[i]) + 21'($signed(mul_p[i]) >>> 14));
       end
@@ -314,28 +347,26 @@ module che_residual #(
   end
 
   // Multiplier schedule
-  // Cycle 6: a * w; 10: diagonal; 12, 13, 14: two off-diagonal entries each.
-  // These fall on five different frame phases.
   localparam int OUTER_I [6] = '{1, 2, 2, 3, 3, 3};
   localparam int OUTER_J [6] = '{0, 0, 1, 0, 1, 2};
 
   always_comb begin
     mul_a = '0;
     mul_b = '0;
-    if (stage_valid[6]) begin
+    if (stage_valid[S_PRODUCT_W]) begin
       for (int i = 0; i < 8; i++) begin
         mul_a[i] = {2'b00, nbr_amp};
         mul_b[i] = 18'(w_q[i]);
       end
     end
-    if (stage_valid[10]) begin
+    if (stage_valid[S_DIAGONAL]) begin
       for (int i = 0; i < 8; i++) begin
         mul_a[i] = 18'(v_q[i]);
         mul_b[i] = 18'(v_q[i]);
       end
     end
     for (int g = 0; g < 3; g++) begin
-      if (stage_valid[12+g]) begin
+      if (stage_valid[S_OUTER+g]) begin
         for (int h = 0; h < 2; h++) begin
           // Re = Ii Ij + Qi Qj, Im = Qi Ij - Ii Qj
           mul_a[4*h]   = 18'(v_q[2*OUTER_I[2*g+h]]);
@@ -396,22 +427,31 @@ module che_residual #(
   // 205 beats of at most 2^33 each fit 48 bits, so the shifted sum needs no saturation.
   assign res_power = floor_acc[47:16];
 
-  // Entry sums: diagonal at 13, off-diagonal pairs at 15, 16, 17
+  // Entry sums: diagonal, then the off-diagonal pairs
   // Products of lanes 2n and 2n+1 form entry n of the group.
   always_ff @(posedge clk) begin
-    if (stage_valid[13] || stage_valid[15] || stage_valid[16] || stage_valid[17]) begin
+    if (|stage_valid[S_ENTRY +: 4]) begin
       for (int n = 0; n < 4; n++) begin
         entry_q[n] <= 33'($signed(mul_p[2*n])) + 33'($signed(mul_p[2*n+1]));
       end
     end
   end
 
-  // Old words, read at 12 (word 0) and 15 (word 1)
+  // Entry delay
+  // The off-diagonal products follow the diagonal without a gap, so the
+  // entries wait a cycle for the trial exponent.
   always_ff @(posedge clk) begin
-    if (stage_valid[13] || stage_valid[16]) begin
+    if (|stage_valid[S_ENTRY+1 +: 4]) begin
+      entry_d <= entry_q;
+    end
+  end
+
+  // Old words
+  always_ff @(posedge clk) begin
+    if (stage_valid[S_LANE-2] || stage_valid[S_LANE+1]) begin
       old_q <= mem_rdata;
     end
-    if (stage_valid[13]) begin
+    if (stage_valid[S_LANE-2]) begin
       exp_old <= mem_rdata[124:120];
     end
   end
@@ -420,7 +460,7 @@ module che_residual #(
   // No entry of v v^H exceeds the largest diagonal entry, so the diagonal
   // sets the exponent; their OR has the same leading one as their maximum.
   always_ff @(posedge clk) begin
-    if (stage_valid[14]) begin
+    if (stage_valid[S_EXPONENT]) begin
       logic [32:0] diagonal_or;
       logic [4:0]  need;
       diagonal_or = 33'(entry_q[0] | entry_q[1] | entry_q[2] | entry_q[3]);
@@ -435,12 +475,12 @@ module che_residual #(
     end
   end
 
-  // Alignment lanes at 15..18: diagonal, then two entries of each group
+  // Alignment lanes: diagonal, then two entries of each group
   logic lane_step;
-  assign lane_step = stage_valid[15] || stage_valid[16] || stage_valid[17] || stage_valid[18];
+  assign lane_step = |stage_valid[S_LANE +: 4];
 
   logic [1:0] old_group;
-  assign old_group = stage_valid[16] ? 2'd1 : (stage_valid[18] ? 2'd1 : 2'd0);
+  assign old_group = (stage_valid[S_LANE+1] || stage_valid[S_LANE+3]) ? 2'd1 : 2'd0;
 
   always_ff @(posedge clk) begin
     if (lane_step) begin
@@ -454,7 +494,7 @@ module che_residual #(
         end else begin
           old_aligned = old_mantissa >>> shift_old;
         end
-        new_aligned = 15'(entry_q[n] >>> exp_a);
+        new_aligned = 15'(entry_d[n] >>> exp_a);
         lane_sum[n] <= 16'(old_aligned) + 16'(new_aligned);
       end
     end
@@ -464,7 +504,7 @@ module che_residual #(
   logic over_now;
   always_comb begin
     over_now = over_q;
-    if (stage_valid[16]) begin
+    if (stage_valid[S_LANE+1]) begin
       over_now = 1'b0;
       for (int n = 0; n < 4; n++) begin
         if (lane_sum[n][15] != lane_sum[n][14]) begin
@@ -475,17 +515,17 @@ module che_residual #(
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[16]) begin
+    if (stage_valid[S_LANE+1]) begin
       over_q    <= over_now;
       write_exp <= exp_a + 5'(over_now);
     end
   end
 
   logic [1:0] field_group;
-  assign field_group = (stage_valid[17] || stage_valid[19]) ? 2'd1 : 2'd0;
+  assign field_group = (stage_valid[S_LANE+2] || stage_valid[S_LANE+4]) ? 2'd1 : 2'd0;
 
   always_ff @(posedge clk) begin
-    if (stage_valid[16] || stage_valid[17] || stage_valid[18] || stage_valid[19]) begin
+    if (|stage_valid[S_LANE+1 +: 4]) begin
       for (int n = 0; n < 4; n++) begin
         logic signed [15:0] scaled;
         logic signed [14:0] mantissa;
@@ -502,7 +542,7 @@ module che_residual #(
     end
   end
 
-  // Memory port: reads at 12, 15; writes at 18 (word 0), 21 (word 1)
+  // Memory port: reads of words 0 and 1, then their writes
   always_ff @(posedge clk) begin
     if (rst) begin
       mem_ce       <= 1'b0;
@@ -513,23 +553,23 @@ module che_residual #(
       mem_ce       <= 1'b0;
       mem_we       <= 1'b0;
       write_second <= 1'b0;
-      if (stage_valid[11]) begin
+      if (stage_valid[S_READ]) begin
         mem_ce   <= 1'b1;
-        mem_word <= {frame_prb[2], 1'b0};
+        mem_word <= {frame_prb[F_READ0], 1'b0};
       end
-      if (stage_valid[14]) begin
+      if (stage_valid[S_READ+3]) begin
         mem_ce   <= 1'b1;
-        mem_word <= {frame_prb[2], 1'b1};
+        mem_word <= {frame_prb[F_READ1], 1'b1};
       end
-      if (stage_valid[17]) begin
+      if (stage_valid[S_WRITE]) begin
         mem_ce   <= 1'b1;
         mem_we   <= 1'b1;
-        mem_word <= {frame_prb[3], 1'b0};
+        mem_word <= {frame_prb[F_WRITE0], 1'b0};
       end
-      if (stage_valid[20]) begin
+      if (stage_valid[S_WRITE+3]) begin
         mem_ce       <= 1'b1;
         mem_we       <= 1'b1;
-        mem_word     <= {frame_prb[3], 1'b1};
+        mem_word     <= {frame_prb[F_WRITE1], 1'b1};
         write_second <= 1'b1;
       end
     end

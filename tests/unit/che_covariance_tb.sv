@@ -250,6 +250,9 @@ module che_covariance_tb;
         return;
       end
     end
+    if (!cdm && r == 0) begin
+      $display("INFO PH_Q %0d cycles from the last beat to done", cycles);
+    end
     check(res_valid, "res_valid with PH_Q done");
     check(res_power == 32'(floor_job >> 16),
           $sformatf("res_power cdm %0d r %0d: %0d, expected %0d", cdm, r, res_power, floor_job >> 16));
@@ -536,6 +539,7 @@ module che_covariance_tb;
     repeat (4) @(negedge clk);
     count = 0;
     for (int k = r; k < N_RE; k += 8) count++;
+    $display("INFO PH_E %0d REs in %0d cycles", count, cycles);
     check(beat_data.size() == 4 * count, $sformatf("PH_E beats %0d, expected %0d", beat_data.size(), 4 * count));
     position = 0;
     for (int k = r; k < N_RE; k += 8) begin
@@ -589,6 +593,7 @@ module che_covariance_tb;
     beat_data.delete();
     beat_tag.delete();
     run_job(PH_W, 1'b0, 1'b0, 0, cycles);
+    $display("INFO PH_W %0d PRBs in %0d cycles", N_PRB, cycles);
     repeat (4) @(negedge clk);
     check(beat_data.size() == 4 * N_PRB, $sformatf("PH_W beats %0d", beat_data.size()));
     for (int p = 0; p < N_PRB && 4 * p + 3 < beat_data.size(); p++) begin
