@@ -86,12 +86,31 @@ lassign [partition_band re_*] re_left re_right
 lassign [partition_band est_*] est_left est_right
 puts [format "Partition pin bands: re_* %.2f to %.2f um, est_* %.2f to %.2f um" \
   $re_left $re_right $est_left $est_right]
+
+# Band width for a pin group
+# A column's pins take every second M7 track, and the grid's M7 straps
+# block about 45% of the slots, so a narrow partition band is widened about
+# its centre to 2.4 times the bare track need.
+set m7_pitch [[[ord::get_db_tech] findLayer M7] getPitch]
+set m7_pitch [ord::dbu_to_microns $m7_pitch]
+proc pin_region {left right count pitch} {
+  set needed [expr {2.4 * $count * 2.0 * $pitch}]
+  set width [expr {$right - $left}]
+  if {$width >= $needed} {
+    return [list $left $right]
+  }
+  set centre [expr {($left + $right) / 2.0}]
+  return [list [expr {$centre - $needed / 2.0}] [expr {$centre + $needed / 2.0}]]
+}
+
 for {set column 0} {$column < 4} {incr column} {
   set x $::column_left($column)
+  lassign [pin_region $re_left $re_right [llength $re_bits($column)] $m7_pitch] left right
   set_io_pin_constraint -pin_names $re_bits($column) \
-    -region top:[expr {$x + $re_left}]-[expr {$x + $re_right}]
+    -region top:[expr {$x + $left}]-[expr {$x + $right}]
+  lassign [pin_region $est_left $est_right [llength $est_bits($column)] $m7_pitch] left right
   set_io_pin_constraint -pin_names $est_bits($column) \
-    -region bottom:[expr {$x + $est_left}]-[expr {$x + $est_right}]
+    -region bottom:[expr {$x + $left}]-[expr {$x + $right}]
 }
 
 # West edge within the spine
