@@ -38,6 +38,12 @@ module che_gold (
   } prep_state_e;
 
   prep_state_e prep_state;
+  logic        start_q;
+  logic [9:0]  n_id_q;
+  logic        n_scid_q;
+  logic [4:0]  slot_in;
+  logic [3:0]  symbol_in;
+  logic [2:0]  first_in;
   logic [6:0]  prep_count;
   logic [2:0]  prep_first;
   logic [4:0]  slot_q;
@@ -71,6 +77,26 @@ module che_gold (
     return next;
   endfunction
 
+  // Inputs registered beside the generator
+  // The identities come from the register block at the spine's west end and
+  // the start from the sequencer's decode; a start acts one cycle later, which
+  // the sequencer's lead time covers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= prep_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    n_id_q    <= n_id;
+    n_scid_q  <= n_scid;
+    slot_in   <= slot;
+    symbol_in <= symbol;
+    first_in  <= first;
+  end
+
   // Preparation sequence
   // c_init = 2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID + n_SCID mod 2^31:
   // only 14 bits of the product survive, formed by shift and add.
@@ -78,13 +104,13 @@ module che_gold (
     if (rst) begin
       prep_state <= PREP_IDLE;
       prep_count <= '0;
-    end else if (prep_start) begin
+    end else if (start_q) begin
       prep_state <= PREP_TERMS;
-      prep_first <= first;
-      slot_q     <= slot;
-      symbol_q   <= symbol;
-      id_shift   <= {3'b000, n_id, 1'b1};
-      scid_term  <= {n_id, n_scid};
+      prep_first <= first_in;
+      slot_q     <= slot_in;
+      symbol_q   <= symbol_in;
+      id_shift   <= {3'b000, n_id_q, 1'b1};
+      scid_term  <= {n_id_q, n_scid_q};
     end else begin
       case (prep_state)
         PREP_TERMS: begin

@@ -194,7 +194,7 @@ module che_sequencer
   logic        rx_open;
   logic        rx_pacing;
   logic [11:0] rx_left;
-  logic [1:0]  pace;
+  logic [2:0]  pace;
   logic        beat_valid_q;
   logic        beat_match_q;
   logic        marker_q;
@@ -392,8 +392,12 @@ module che_sequencer
       re_ready <= 1'b0;
       pace     <= '0;
     end else begin
-      pace     <= pace + 2'd1;
-      re_ready <= ready_allowed && (!rx_pacing || pace == 2'd3);
+      if (pace == 3'(Q_BEAT_CYCLES - 1)) begin
+        pace <= '0;
+      end else begin
+        pace <= pace + 3'd1;
+      end
+      re_ready <= ready_allowed && (!rx_pacing || pace == 3'(Q_BEAT_CYCLES - 1));
     end
   end
 

@@ -63,7 +63,7 @@ module nefta_che (
   import che_pkg::*;
 
   // Processing lanes per partition, equal to che_part's default
-  localparam int N_LANES = 2;
+  localparam int N_LANES = che_pkg::N_LANES_DEFAULT;
 
   // ------------------------------------------------------------------
   // Resets
@@ -91,9 +91,22 @@ module nefta_che (
   assign rst_clk  = !rst_n_clk;
   assign rst_aclk = !rst_n_aclk;
 
+  // Reset copies for the west end and the centre
+  // The synchroniser's output carries the pin's asynchronous assertion,
+  // timed as one cycle from the pin; a copy per region keeps that path short
+  // and starts each region's tree from a clock edge. The partitions follow
+  // one cycle after the centre, as before.
+  logic spine_rst_west;
+  logic spine_rst_centre;
+
+  always_ff @(posedge clk) begin
+    spine_rst_west   <= rst_clk;
+    spine_rst_centre <= rst_clk;
+  end
+
   // Partition reset register
   always_ff @(posedge clk) begin
-    part_rst <= rst_clk;
+    part_rst <= spine_rst_centre;
   end
 
   // ------------------------------------------------------------------
@@ -107,7 +120,7 @@ module nefta_che (
   logic [7:0] gclk_part;
 
   always_ff @(posedge clk) begin
-    if (rst_clk) begin
+    if (spine_rst_centre) begin
       gate_top_enable  <= 1'b1;
       gate_part_enable <= 8'hFF;
     end else begin
@@ -177,7 +190,7 @@ module nefta_che (
     .aclk               (aclk),
     .arst               (rst_aclk),
     .clk                (clk),
-    .rst                (rst_clk),
+    .rst                (spine_rst_west),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
     .axi_awaddr         (axi_awaddr),
@@ -251,13 +264,21 @@ module nefta_che (
   logic [10:0]  part_est_index [8];
   logic [1:0]   part_est_beat [8];
   logic [7:0]   part_bist_done;
-  logic [10:0]  part_bist_fail [8];
-  logic [7:0]   part_bist_fail_any;
+  logic [12:0]  part_bist_fail [8];
   logic [7:0]   part_scan_out [8];
 
-  for (genvar p = 0; p < 8; p++) begin : g_bist_fail
-    assign part_bist_fail_any[p] = |part_bist_fail[p];
-  end
+  // Partition status after the spine stage beside each partition
+  logic [7:0]   spine_job_done;
+  logic [7:0]   spine_res_valid;
+  logic [255:0] spine_res_power;
+  logic [7:0]   spine_bist_done;
+  logic [7:0]   spine_bist_fail_any;
+  logic [7:0]   spine_est_valid;
+  logic [7:0]   spine_est_kind;
+  logic [1:0]   spine_est_port [8];
+  logic [10:0]  spine_est_index [8];
+  logic [1:0]   spine_est_beat [8];
+  logic [7:0]   spine_clamp;
 
   // ------------------------------------------------------------------
   // Sequencer
@@ -292,7 +313,7 @@ module nefta_che (
   ) u_sequencer (
     .clk              (clk),
     .gclk             (gclk_top),
-    .rst              (rst_clk),
+    .rst              (spine_rst_centre),
     .part_rst         (part_rst),
     .cmd_start        (cmd_start),
     .cmd_abort        (cmd_abort),
@@ -317,7 +338,7 @@ module nefta_che (
     .job_cdm          (job_cdm),
     .job_ref          (job_ref),
     .job_first        (job_first),
-    .job_done         (part_job_done),
+    .job_done         (spine_job_done),
     .re_req_valid     (re_req_valid),
     .re_req_ready     (re_req_ready),
     .re_req_pair      (re_req_pair),
@@ -343,13 +364,13 @@ module nefta_che (
     .s_start          (s_start),
     .s_pass           (s_pass),
     .s_iter           (s_iter),
-    .res_valid        (part_res_valid),
-    .res_power        (part_res_power),
+    .res_valid        (spine_res_valid),
+    .res_power        (spine_res_power),
     .res_floor        (res_floor),
     .last_floor       (last_floor),
     .bist_start       (bist_start),
-    .bist_done        (part_bist_done),
-    .bist_fail_any    (part_bist_fail_any),
+    .bist_done        (spine_bist_done),
+    .bist_fail_any    (spine_bist_fail_any),
     .bist_result      (bist_result),
     .busy             (status_busy),
     .done             (status_done),
@@ -377,14 +398,14 @@ module nefta_che (
   logic       nbr1_b1;
   logic       step_sym0;
   logic       step_sym1;
-  logic [3:0] re_ref;
+  logic [7:0] re_gold;
 
   assign step_sym0 = beat_accept && !beat_sym;
   assign step_sym1 = beat_accept && beat_sym;
 
   che_gold u_gold_own0 (
     .clk        (gclk_top),
-    .rst        (rst_clk),
+    .rst        (spine_rst_centre),
     .prep_start (gold_prep),
     .n_id       (cfg_own_id),
     .n_scid     (cfg_own_scid),
@@ -401,7 +422,7 @@ module nefta_che (
 
   che_gold u_gold_nbr0 (
     .clk        (gclk_top),
-    .rst        (rst_clk),
+    .rst        (spine_rst_centre),
     .prep_start (gold_prep),
     .n_id       (cfg_nbr_id),
     .n_scid     (cfg_nbr_scid),
@@ -418,7 +439,7 @@ module nefta_che (
 
   che_gold u_gold_own1 (
     .clk        (gclk_top),
-    .rst        (rst_clk),
+    .rst        (spine_rst_centre),
     .prep_start (gold_prep),
     .n_id       (cfg_own_id),
     .n_scid     (cfg_own_scid),
@@ -435,7 +456,7 @@ module nefta_che (
 
   che_gold u_gold_nbr1 (
     .clk        (gclk_top),
-    .rst        (rst_clk),
+    .rst        (spine_rst_centre),
     .prep_start (gold_prep),
     .n_id       (cfg_nbr_id),
     .n_scid     (cfg_nbr_scid),
@@ -450,101 +471,714 @@ module nefta_che (
     .b1         (nbr1_b1)
   );
 
+  // Both symbols' bits go to the stages, which select by the beat's symbol,
+  // so the symbol register feeds no multiplexer before the long wires.
   assign gold_ready = &gold_ready_each;
-  assign re_ref     = beat_sym ? {nbr1_b1, nbr1_b0, own1_b1, own1_b0}
-                               : {nbr0_b1, nbr0_b0, own0_b1, own0_b0};
+  assign re_gold    = {nbr1_b1, nbr1_b0, own1_b1, own1_b0, nbr0_b1, nbr0_b0, own0_b1, own0_b0};
 
   // ------------------------------------------------------------------
-  // Spine registers per partition, gated with the partition
+  // Spine stages
   // ------------------------------------------------------------------
-  logic [127:0] re_capture [8];
+  // Every crossing between the spine's centre and a partition has a register
+  // at the centre and one beside the partition (u_spine0 to u_spine7), each
+  // hop at most about 180 um. Job commands, RE beats and the residual floor
+  // take the same one added cycle, so their relative timing is unchanged;
+  // job done and the other status take one added cycle back, which the
+  // sequencer waits for.
+
+  // Configuration at the centre, on its way from the registers at the
+  // west end. It is static during a slot and applied at least six cycles
+  // before the first job, so the two added cycles are never seen.
+  logic [8:0]   spine_cfg_n_prb;
+  logic [10:0]  spine_cfg_win_own;
+  logic [10:0]  spine_cfg_win_nbr;
+  logic [15:0]  spine_cfg_nbr_amp;
+  logic [15:0]  spine_cfg_load;
+  logic [15:0]  spine_cfg_pivot_min;
+  logic         spine_cfg_pair;
+
+  always_ff @(posedge gclk_top) begin
+    spine_cfg_n_prb     <= cfg_n_prb;
+    spine_cfg_win_own   <= cfg_win_own;
+    spine_cfg_win_nbr   <= cfg_win_nbr;
+    spine_cfg_nbr_amp   <= cfg_nbr_amp;
+    spine_cfg_load      <= cfg_load;
+    spine_cfg_pivot_min <= cfg_pivot_min;
+    spine_cfg_pair      <= cfg_pair;
+  end
+
+  // Partition inputs, from the stage beside each partition
+  logic         part_in_job_valid [8];
+  logic [3:0]   part_in_job_phase [8];
+  logic         part_in_job_iter [8];
+  logic         part_in_job_unit [8];
+  logic         part_in_job_cdm [8];
+  logic         part_in_job_ref [8];
+  logic [2:0]   part_in_job_first [8];
+  logic         part_in_bist_start [8];
+  logic [31:0]  part_in_res_floor [8];
+  logic [8:0]   part_in_cfg_n_prb [8];
+  logic [10:0]  part_in_cfg_win_own [8];
+  logic [10:0]  part_in_cfg_win_nbr [8];
+  logic [15:0]  part_in_cfg_nbr_amp [8];
+  logic [15:0]  part_in_cfg_load [8];
+  logic [15:0]  part_in_cfg_pivot_min [8];
+  logic         part_in_cfg_pair [8];
+  logic         part_in_re_valid [8];
+  logic [127:0] part_in_re_data [8];
+  logic [3:0]   part_in_re_ref [8];
+  logic         part_in_re_sym [8];
+  logic         part_in_tap_valid [8];
+  logic         part_in_tap_own [8];
+  logic         part_in_tap_nbr [8];
+
+  // Combiner link and estimate pins, from the same stages
   logic [7:0]   link_valid;
   logic [191:0] link_own;
   logic [191:0] link_nbr;
   logic         fan_valid;
   logic         fan_own;
   logic         fan_nbr;
-  logic [7:0]   tap_valid_q;
-  logic [7:0]   tap_own_q;
-  logic [7:0]   tap_nbr_q;
-  logic [7:0]   est_valid_q;
-  logic [63:0]  est_data_q [8];
 
-  for (genvar p = 0; p < 8; p++) begin : g_spine
-    logic [127:0] re_word;
-    logic         pow_valid;
-    logic [23:0]  pow_own;
-    logic [23:0]  pow_nbr;
-    logic         tap_valid;
-    logic         tap_own;
-    logic         tap_nbr;
-    logic         out_valid;
-    logic [63:0]  out_data;
+  che_spine_stage u_spine0 (
+    .clk              (gclk_part[0]),
+    .rst              (spine_rst_centre),
+    .job_valid_in     (job_valid),
+    .job_phase_in     (job_phase),
+    .job_iter_in      (job_iter),
+    .job_unit_in      (job_unit),
+    .job_cdm_in       (job_cdm),
+    .job_ref_in       (job_ref),
+    .job_first_in     (job_first),
+    .bist_start_in    (bist_start),
+    .res_floor_in     (res_floor),
+    .cfg_n_prb_in     (spine_cfg_n_prb),
+    .cfg_win_own_in   (spine_cfg_win_own),
+    .cfg_win_nbr_in   (spine_cfg_win_nbr),
+    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
+    .cfg_load_in      (spine_cfg_load),
+    .cfg_pivot_min_in (spine_cfg_pivot_min),
+    .cfg_pair_in      (spine_cfg_pair),
+    .beat_valid_in    (beat_accept),
+    .beat_gold_in     (re_gold),
+    .beat_sym_in      (beat_sym),
+    .tap_valid_in     (fan_valid),
+    .tap_own_in       (fan_own),
+    .tap_nbr_in       (fan_nbr),
+    .re_pin_data      (re_data[127:0]),
+    .job_valid        (part_in_job_valid[0]),
+    .job_phase        (part_in_job_phase[0]),
+    .job_iter         (part_in_job_iter[0]),
+    .job_unit         (part_in_job_unit[0]),
+    .job_cdm          (part_in_job_cdm[0]),
+    .job_ref          (part_in_job_ref[0]),
+    .job_first        (part_in_job_first[0]),
+    .bist_start       (part_in_bist_start[0]),
+    .res_floor        (part_in_res_floor[0]),
+    .cfg_n_prb        (part_in_cfg_n_prb[0]),
+    .cfg_win_own      (part_in_cfg_win_own[0]),
+    .cfg_win_nbr      (part_in_cfg_win_nbr[0]),
+    .cfg_nbr_amp      (part_in_cfg_nbr_amp[0]),
+    .cfg_load         (part_in_cfg_load[0]),
+    .cfg_pivot_min    (part_in_cfg_pivot_min[0]),
+    .cfg_pair         (part_in_cfg_pair[0]),
+    .re_valid         (part_in_re_valid[0]),
+    .re_data          (part_in_re_data[0]),
+    .re_ref           (part_in_re_ref[0]),
+    .re_sym           (part_in_re_sym[0]),
+    .tap_valid        (part_in_tap_valid[0]),
+    .tap_own          (part_in_tap_own[0]),
+    .tap_nbr          (part_in_tap_nbr[0]),
+    .part_job_done    (part_job_done[0]),
+    .part_pow_valid   (part_pow_valid[0]),
+    .part_pow_own     (part_pow_own[0]),
+    .part_pow_nbr     (part_pow_nbr[0]),
+    .part_res_valid   (part_res_valid[0]),
+    .part_res_power   (part_res_power[31:0]),
+    .part_est_valid   (part_est_valid[0]),
+    .part_est_data    (part_est_data[0]),
+    .part_est_kind    (part_est_kind[0]),
+    .part_est_port    (part_est_port[0]),
+    .part_est_index   (part_est_index[0]),
+    .part_est_beat    (part_est_beat[0]),
+    .part_bist_done   (part_bist_done[0]),
+    .part_bist_fail   (part_bist_fail[0]),
+    .job_done         (spine_job_done[0]),
+    .link_valid       (link_valid[0]),
+    .link_own         (link_own[23:0]),
+    .link_nbr         (link_nbr[23:0]),
+    .res_valid        (spine_res_valid[0]),
+    .res_power        (spine_res_power[31:0]),
+    .bist_done        (spine_bist_done[0]),
+    .bist_fail_any    (spine_bist_fail_any[0]),
+    .est_valid        (spine_est_valid[0]),
+    .est_kind         (spine_est_kind[0]),
+    .est_port         (spine_est_port[0]),
+    .est_index        (spine_est_index[0]),
+    .est_beat         (spine_est_beat[0]),
+    .clamp            (spine_clamp[0]),
+    .pin_est_data     (est_data[63:0])
+  );
 
-    // RE capture
-    // No load enable: re_valid arrives late and would fan out to 1,024 enables.
-    // The partition takes the word in the next cycle, only with beat_accept.
-    always_ff @(posedge gclk_part[p]) begin
-      re_word <= re_data[128*p +: 128];
-    end
+  che_spine_stage u_spine1 (
+    .clk              (gclk_part[1]),
+    .rst              (spine_rst_centre),
+    .job_valid_in     (job_valid),
+    .job_phase_in     (job_phase),
+    .job_iter_in      (job_iter),
+    .job_unit_in      (job_unit),
+    .job_cdm_in       (job_cdm),
+    .job_ref_in       (job_ref),
+    .job_first_in     (job_first),
+    .bist_start_in    (bist_start),
+    .res_floor_in     (res_floor),
+    .cfg_n_prb_in     (spine_cfg_n_prb),
+    .cfg_win_own_in   (spine_cfg_win_own),
+    .cfg_win_nbr_in   (spine_cfg_win_nbr),
+    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
+    .cfg_load_in      (spine_cfg_load),
+    .cfg_pivot_min_in (spine_cfg_pivot_min),
+    .cfg_pair_in      (spine_cfg_pair),
+    .beat_valid_in    (beat_accept),
+    .beat_gold_in     (re_gold),
+    .beat_sym_in      (beat_sym),
+    .tap_valid_in     (fan_valid),
+    .tap_own_in       (fan_own),
+    .tap_nbr_in       (fan_nbr),
+    .re_pin_data      (re_data[255:128]),
+    .job_valid        (part_in_job_valid[1]),
+    .job_phase        (part_in_job_phase[1]),
+    .job_iter         (part_in_job_iter[1]),
+    .job_unit         (part_in_job_unit[1]),
+    .job_cdm          (part_in_job_cdm[1]),
+    .job_ref          (part_in_job_ref[1]),
+    .job_first        (part_in_job_first[1]),
+    .bist_start       (part_in_bist_start[1]),
+    .res_floor        (part_in_res_floor[1]),
+    .cfg_n_prb        (part_in_cfg_n_prb[1]),
+    .cfg_win_own      (part_in_cfg_win_own[1]),
+    .cfg_win_nbr      (part_in_cfg_win_nbr[1]),
+    .cfg_nbr_amp      (part_in_cfg_nbr_amp[1]),
+    .cfg_load         (part_in_cfg_load[1]),
+    .cfg_pivot_min    (part_in_cfg_pivot_min[1]),
+    .cfg_pair         (part_in_cfg_pair[1]),
+    .re_valid         (part_in_re_valid[1]),
+    .re_data          (part_in_re_data[1]),
+    .re_ref           (part_in_re_ref[1]),
+    .re_sym           (part_in_re_sym[1]),
+    .tap_valid        (part_in_tap_valid[1]),
+    .tap_own          (part_in_tap_own[1]),
+    .tap_nbr          (part_in_tap_nbr[1]),
+    .part_job_done    (part_job_done[1]),
+    .part_pow_valid   (part_pow_valid[1]),
+    .part_pow_own     (part_pow_own[1]),
+    .part_pow_nbr     (part_pow_nbr[1]),
+    .part_res_valid   (part_res_valid[1]),
+    .part_res_power   (part_res_power[63:32]),
+    .part_est_valid   (part_est_valid[1]),
+    .part_est_data    (part_est_data[1]),
+    .part_est_kind    (part_est_kind[1]),
+    .part_est_port    (part_est_port[1]),
+    .part_est_index   (part_est_index[1]),
+    .part_est_beat    (part_est_beat[1]),
+    .part_bist_done   (part_bist_done[1]),
+    .part_bist_fail   (part_bist_fail[1]),
+    .job_done         (spine_job_done[1]),
+    .link_valid       (link_valid[1]),
+    .link_own         (link_own[47:24]),
+    .link_nbr         (link_nbr[47:24]),
+    .res_valid        (spine_res_valid[1]),
+    .res_power        (spine_res_power[63:32]),
+    .bist_done        (spine_bist_done[1]),
+    .bist_fail_any    (spine_bist_fail_any[1]),
+    .est_valid        (spine_est_valid[1]),
+    .est_kind         (spine_est_kind[1]),
+    .est_port         (spine_est_port[1]),
+    .est_index        (spine_est_index[1]),
+    .est_beat         (spine_est_beat[1]),
+    .clamp            (spine_clamp[1]),
+    .pin_est_data     (est_data[127:64])
+  );
 
-    // Combiner link, one cycle of the tap round trip
-    always_ff @(posedge gclk_part[p]) begin
-      if (rst_clk) begin
-        pow_valid <= 1'b0;
-      end else begin
-        pow_valid <= part_pow_valid[p];
-      end
-    end
+  che_spine_stage u_spine2 (
+    .clk              (gclk_part[2]),
+    .rst              (spine_rst_centre),
+    .job_valid_in     (job_valid),
+    .job_phase_in     (job_phase),
+    .job_iter_in      (job_iter),
+    .job_unit_in      (job_unit),
+    .job_cdm_in       (job_cdm),
+    .job_ref_in       (job_ref),
+    .job_first_in     (job_first),
+    .bist_start_in    (bist_start),
+    .res_floor_in     (res_floor),
+    .cfg_n_prb_in     (spine_cfg_n_prb),
+    .cfg_win_own_in   (spine_cfg_win_own),
+    .cfg_win_nbr_in   (spine_cfg_win_nbr),
+    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
+    .cfg_load_in      (spine_cfg_load),
+    .cfg_pivot_min_in (spine_cfg_pivot_min),
+    .cfg_pair_in      (spine_cfg_pair),
+    .beat_valid_in    (beat_accept),
+    .beat_gold_in     (re_gold),
+    .beat_sym_in      (beat_sym),
+    .tap_valid_in     (fan_valid),
+    .tap_own_in       (fan_own),
+    .tap_nbr_in       (fan_nbr),
+    .re_pin_data      (re_data[383:256]),
+    .job_valid        (part_in_job_valid[2]),
+    .job_phase        (part_in_job_phase[2]),
+    .job_iter         (part_in_job_iter[2]),
+    .job_unit         (part_in_job_unit[2]),
+    .job_cdm          (part_in_job_cdm[2]),
+    .job_ref          (part_in_job_ref[2]),
+    .job_first        (part_in_job_first[2]),
+    .bist_start       (part_in_bist_start[2]),
+    .res_floor        (part_in_res_floor[2]),
+    .cfg_n_prb        (part_in_cfg_n_prb[2]),
+    .cfg_win_own      (part_in_cfg_win_own[2]),
+    .cfg_win_nbr      (part_in_cfg_win_nbr[2]),
+    .cfg_nbr_amp      (part_in_cfg_nbr_amp[2]),
+    .cfg_load         (part_in_cfg_load[2]),
+    .cfg_pivot_min    (part_in_cfg_pivot_min[2]),
+    .cfg_pair         (part_in_cfg_pair[2]),
+    .re_valid         (part_in_re_valid[2]),
+    .re_data          (part_in_re_data[2]),
+    .re_ref           (part_in_re_ref[2]),
+    .re_sym           (part_in_re_sym[2]),
+    .tap_valid        (part_in_tap_valid[2]),
+    .tap_own          (part_in_tap_own[2]),
+    .tap_nbr          (part_in_tap_nbr[2]),
+    .part_job_done    (part_job_done[2]),
+    .part_pow_valid   (part_pow_valid[2]),
+    .part_pow_own     (part_pow_own[2]),
+    .part_pow_nbr     (part_pow_nbr[2]),
+    .part_res_valid   (part_res_valid[2]),
+    .part_res_power   (part_res_power[95:64]),
+    .part_est_valid   (part_est_valid[2]),
+    .part_est_data    (part_est_data[2]),
+    .part_est_kind    (part_est_kind[2]),
+    .part_est_port    (part_est_port[2]),
+    .part_est_index   (part_est_index[2]),
+    .part_est_beat    (part_est_beat[2]),
+    .part_bist_done   (part_bist_done[2]),
+    .part_bist_fail   (part_bist_fail[2]),
+    .job_done         (spine_job_done[2]),
+    .link_valid       (link_valid[2]),
+    .link_own         (link_own[71:48]),
+    .link_nbr         (link_nbr[71:48]),
+    .res_valid        (spine_res_valid[2]),
+    .res_power        (spine_res_power[95:64]),
+    .bist_done        (spine_bist_done[2]),
+    .bist_fail_any    (spine_bist_fail_any[2]),
+    .est_valid        (spine_est_valid[2]),
+    .est_kind         (spine_est_kind[2]),
+    .est_port         (spine_est_port[2]),
+    .est_index        (spine_est_index[2]),
+    .est_beat         (spine_est_beat[2]),
+    .clamp            (spine_clamp[2]),
+    .pin_est_data     (est_data[191:128])
+  );
 
-    always_ff @(posedge gclk_part[p]) begin
-      if (part_pow_valid[p]) begin
-        pow_own <= part_pow_own[p];
-        pow_nbr <= part_pow_nbr[p];
-      end
-    end
+  che_spine_stage u_spine3 (
+    .clk              (gclk_part[3]),
+    .rst              (spine_rst_centre),
+    .job_valid_in     (job_valid),
+    .job_phase_in     (job_phase),
+    .job_iter_in      (job_iter),
+    .job_unit_in      (job_unit),
+    .job_cdm_in       (job_cdm),
+    .job_ref_in       (job_ref),
+    .job_first_in     (job_first),
+    .bist_start_in    (bist_start),
+    .res_floor_in     (res_floor),
+    .cfg_n_prb_in     (spine_cfg_n_prb),
+    .cfg_win_own_in   (spine_cfg_win_own),
+    .cfg_win_nbr_in   (spine_cfg_win_nbr),
+    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
+    .cfg_load_in      (spine_cfg_load),
+    .cfg_pivot_min_in (spine_cfg_pivot_min),
+    .cfg_pair_in      (spine_cfg_pair),
+    .beat_valid_in    (beat_accept),
+    .beat_gold_in     (re_gold),
+    .beat_sym_in      (beat_sym),
+    .tap_valid_in     (fan_valid),
+    .tap_own_in       (fan_own),
+    .tap_nbr_in       (fan_nbr),
+    .re_pin_data      (re_data[511:384]),
+    .job_valid        (part_in_job_valid[3]),
+    .job_phase        (part_in_job_phase[3]),
+    .job_iter         (part_in_job_iter[3]),
+    .job_unit         (part_in_job_unit[3]),
+    .job_cdm          (part_in_job_cdm[3]),
+    .job_ref          (part_in_job_ref[3]),
+    .job_first        (part_in_job_first[3]),
+    .bist_start       (part_in_bist_start[3]),
+    .res_floor        (part_in_res_floor[3]),
+    .cfg_n_prb        (part_in_cfg_n_prb[3]),
+    .cfg_win_own      (part_in_cfg_win_own[3]),
+    .cfg_win_nbr      (part_in_cfg_win_nbr[3]),
+    .cfg_nbr_amp      (part_in_cfg_nbr_amp[3]),
+    .cfg_load         (part_in_cfg_load[3]),
+    .cfg_pivot_min    (part_in_cfg_pivot_min[3]),
+    .cfg_pair         (part_in_cfg_pair[3]),
+    .re_valid         (part_in_re_valid[3]),
+    .re_data          (part_in_re_data[3]),
+    .re_ref           (part_in_re_ref[3]),
+    .re_sym           (part_in_re_sym[3]),
+    .tap_valid        (part_in_tap_valid[3]),
+    .tap_own          (part_in_tap_own[3]),
+    .tap_nbr          (part_in_tap_nbr[3]),
+    .part_job_done    (part_job_done[3]),
+    .part_pow_valid   (part_pow_valid[3]),
+    .part_pow_own     (part_pow_own[3]),
+    .part_pow_nbr     (part_pow_nbr[3]),
+    .part_res_valid   (part_res_valid[3]),
+    .part_res_power   (part_res_power[127:96]),
+    .part_est_valid   (part_est_valid[3]),
+    .part_est_data    (part_est_data[3]),
+    .part_est_kind    (part_est_kind[3]),
+    .part_est_port    (part_est_port[3]),
+    .part_est_index   (part_est_index[3]),
+    .part_est_beat    (part_est_beat[3]),
+    .part_bist_done   (part_bist_done[3]),
+    .part_bist_fail   (part_bist_fail[3]),
+    .job_done         (spine_job_done[3]),
+    .link_valid       (link_valid[3]),
+    .link_own         (link_own[95:72]),
+    .link_nbr         (link_nbr[95:72]),
+    .res_valid        (spine_res_valid[3]),
+    .res_power        (spine_res_power[127:96]),
+    .bist_done        (spine_bist_done[3]),
+    .bist_fail_any    (spine_bist_fail_any[3]),
+    .est_valid        (spine_est_valid[3]),
+    .est_kind         (spine_est_kind[3]),
+    .est_port         (spine_est_port[3]),
+    .est_index        (spine_est_index[3]),
+    .est_beat         (spine_est_beat[3]),
+    .clamp            (spine_clamp[3]),
+    .pin_est_data     (est_data[255:192])
+  );
 
-    // Tap return, the last cycle of the round trip
-    always_ff @(posedge gclk_part[p]) begin
-      if (rst_clk) begin
-        tap_valid <= 1'b0;
-        tap_own   <= 1'b0;
-        tap_nbr   <= 1'b0;
-      end else begin
-        tap_valid <= fan_valid;
-        tap_own   <= fan_own;
-        tap_nbr   <= fan_nbr;
-      end
-    end
+  che_spine_stage u_spine4 (
+    .clk              (gclk_part[4]),
+    .rst              (spine_rst_centre),
+    .job_valid_in     (job_valid),
+    .job_phase_in     (job_phase),
+    .job_iter_in      (job_iter),
+    .job_unit_in      (job_unit),
+    .job_cdm_in       (job_cdm),
+    .job_ref_in       (job_ref),
+    .job_first_in     (job_first),
+    .bist_start_in    (bist_start),
+    .res_floor_in     (res_floor),
+    .cfg_n_prb_in     (spine_cfg_n_prb),
+    .cfg_win_own_in   (spine_cfg_win_own),
+    .cfg_win_nbr_in   (spine_cfg_win_nbr),
+    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
+    .cfg_load_in      (spine_cfg_load),
+    .cfg_pivot_min_in (spine_cfg_pivot_min),
+    .cfg_pair_in      (spine_cfg_pair),
+    .beat_valid_in    (beat_accept),
+    .beat_gold_in     (re_gold),
+    .beat_sym_in      (beat_sym),
+    .tap_valid_in     (fan_valid),
+    .tap_own_in       (fan_own),
+    .tap_nbr_in       (fan_nbr),
+    .re_pin_data      (re_data[639:512]),
+    .job_valid        (part_in_job_valid[4]),
+    .job_phase        (part_in_job_phase[4]),
+    .job_iter         (part_in_job_iter[4]),
+    .job_unit         (part_in_job_unit[4]),
+    .job_cdm          (part_in_job_cdm[4]),
+    .job_ref          (part_in_job_ref[4]),
+    .job_first        (part_in_job_first[4]),
+    .bist_start       (part_in_bist_start[4]),
+    .res_floor        (part_in_res_floor[4]),
+    .cfg_n_prb        (part_in_cfg_n_prb[4]),
+    .cfg_win_own      (part_in_cfg_win_own[4]),
+    .cfg_win_nbr      (part_in_cfg_win_nbr[4]),
+    .cfg_nbr_amp      (part_in_cfg_nbr_amp[4]),
+    .cfg_load         (part_in_cfg_load[4]),
+    .cfg_pivot_min    (part_in_cfg_pivot_min[4]),
+    .cfg_pair         (part_in_cfg_pair[4]),
+    .re_valid         (part_in_re_valid[4]),
+    .re_data          (part_in_re_data[4]),
+    .re_ref           (part_in_re_ref[4]),
+    .re_sym           (part_in_re_sym[4]),
+    .tap_valid        (part_in_tap_valid[4]),
+    .tap_own          (part_in_tap_own[4]),
+    .tap_nbr          (part_in_tap_nbr[4]),
+    .part_job_done    (part_job_done[4]),
+    .part_pow_valid   (part_pow_valid[4]),
+    .part_pow_own     (part_pow_own[4]),
+    .part_pow_nbr     (part_pow_nbr[4]),
+    .part_res_valid   (part_res_valid[4]),
+    .part_res_power   (part_res_power[159:128]),
+    .part_est_valid   (part_est_valid[4]),
+    .part_est_data    (part_est_data[4]),
+    .part_est_kind    (part_est_kind[4]),
+    .part_est_port    (part_est_port[4]),
+    .part_est_index   (part_est_index[4]),
+    .part_est_beat    (part_est_beat[4]),
+    .part_bist_done   (part_bist_done[4]),
+    .part_bist_fail   (part_bist_fail[4]),
+    .job_done         (spine_job_done[4]),
+    .link_valid       (link_valid[4]),
+    .link_own         (link_own[119:96]),
+    .link_nbr         (link_nbr[119:96]),
+    .res_valid        (spine_res_valid[4]),
+    .res_power        (spine_res_power[159:128]),
+    .bist_done        (spine_bist_done[4]),
+    .bist_fail_any    (spine_bist_fail_any[4]),
+    .est_valid        (spine_est_valid[4]),
+    .est_kind         (spine_est_kind[4]),
+    .est_port         (spine_est_port[4]),
+    .est_index        (spine_est_index[4]),
+    .est_beat         (spine_est_beat[4]),
+    .clamp            (spine_clamp[4]),
+    .pin_est_data     (est_data[319:256])
+  );
 
-    // Estimate output
-    always_ff @(posedge gclk_part[p]) begin
-      if (rst_clk) begin
-        out_valid <= 1'b0;
-      end else begin
-        out_valid <= part_est_valid[p];
-      end
-    end
+  che_spine_stage u_spine5 (
+    .clk              (gclk_part[5]),
+    .rst              (spine_rst_centre),
+    .job_valid_in     (job_valid),
+    .job_phase_in     (job_phase),
+    .job_iter_in      (job_iter),
+    .job_unit_in      (job_unit),
+    .job_cdm_in       (job_cdm),
+    .job_ref_in       (job_ref),
+    .job_first_in     (job_first),
+    .bist_start_in    (bist_start),
+    .res_floor_in     (res_floor),
+    .cfg_n_prb_in     (spine_cfg_n_prb),
+    .cfg_win_own_in   (spine_cfg_win_own),
+    .cfg_win_nbr_in   (spine_cfg_win_nbr),
+    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
+    .cfg_load_in      (spine_cfg_load),
+    .cfg_pivot_min_in (spine_cfg_pivot_min),
+    .cfg_pair_in      (spine_cfg_pair),
+    .beat_valid_in    (beat_accept),
+    .beat_gold_in     (re_gold),
+    .beat_sym_in      (beat_sym),
+    .tap_valid_in     (fan_valid),
+    .tap_own_in       (fan_own),
+    .tap_nbr_in       (fan_nbr),
+    .re_pin_data      (re_data[767:640]),
+    .job_valid        (part_in_job_valid[5]),
+    .job_phase        (part_in_job_phase[5]),
+    .job_iter         (part_in_job_iter[5]),
+    .job_unit         (part_in_job_unit[5]),
+    .job_cdm          (part_in_job_cdm[5]),
+    .job_ref          (part_in_job_ref[5]),
+    .job_first        (part_in_job_first[5]),
+    .bist_start       (part_in_bist_start[5]),
+    .res_floor        (part_in_res_floor[5]),
+    .cfg_n_prb        (part_in_cfg_n_prb[5]),
+    .cfg_win_own      (part_in_cfg_win_own[5]),
+    .cfg_win_nbr      (part_in_cfg_win_nbr[5]),
+    .cfg_nbr_amp      (part_in_cfg_nbr_amp[5]),
+    .cfg_load         (part_in_cfg_load[5]),
+    .cfg_pivot_min    (part_in_cfg_pivot_min[5]),
+    .cfg_pair         (part_in_cfg_pair[5]),
+    .re_valid         (part_in_re_valid[5]),
+    .re_data          (part_in_re_data[5]),
+    .re_ref           (part_in_re_ref[5]),
+    .re_sym           (part_in_re_sym[5]),
+    .tap_valid        (part_in_tap_valid[5]),
+    .tap_own          (part_in_tap_own[5]),
+    .tap_nbr          (part_in_tap_nbr[5]),
+    .part_job_done    (part_job_done[5]),
+    .part_pow_valid   (part_pow_valid[5]),
+    .part_pow_own     (part_pow_own[5]),
+    .part_pow_nbr     (part_pow_nbr[5]),
+    .part_res_valid   (part_res_valid[5]),
+    .part_res_power   (part_res_power[191:160]),
+    .part_est_valid   (part_est_valid[5]),
+    .part_est_data    (part_est_data[5]),
+    .part_est_kind    (part_est_kind[5]),
+    .part_est_port    (part_est_port[5]),
+    .part_est_index   (part_est_index[5]),
+    .part_est_beat    (part_est_beat[5]),
+    .part_bist_done   (part_bist_done[5]),
+    .part_bist_fail   (part_bist_fail[5]),
+    .job_done         (spine_job_done[5]),
+    .link_valid       (link_valid[5]),
+    .link_own         (link_own[143:120]),
+    .link_nbr         (link_nbr[143:120]),
+    .res_valid        (spine_res_valid[5]),
+    .res_power        (spine_res_power[191:160]),
+    .bist_done        (spine_bist_done[5]),
+    .bist_fail_any    (spine_bist_fail_any[5]),
+    .est_valid        (spine_est_valid[5]),
+    .est_kind         (spine_est_kind[5]),
+    .est_port         (spine_est_port[5]),
+    .est_index        (spine_est_index[5]),
+    .est_beat         (spine_est_beat[5]),
+    .clamp            (spine_clamp[5]),
+    .pin_est_data     (est_data[383:320])
+  );
 
-    always_ff @(posedge gclk_part[p]) begin
-      if (part_est_valid[p]) begin
-        out_data <= part_est_data[p];
-      end
-    end
+  che_spine_stage u_spine6 (
+    .clk              (gclk_part[6]),
+    .rst              (spine_rst_centre),
+    .job_valid_in     (job_valid),
+    .job_phase_in     (job_phase),
+    .job_iter_in      (job_iter),
+    .job_unit_in      (job_unit),
+    .job_cdm_in       (job_cdm),
+    .job_ref_in       (job_ref),
+    .job_first_in     (job_first),
+    .bist_start_in    (bist_start),
+    .res_floor_in     (res_floor),
+    .cfg_n_prb_in     (spine_cfg_n_prb),
+    .cfg_win_own_in   (spine_cfg_win_own),
+    .cfg_win_nbr_in   (spine_cfg_win_nbr),
+    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
+    .cfg_load_in      (spine_cfg_load),
+    .cfg_pivot_min_in (spine_cfg_pivot_min),
+    .cfg_pair_in      (spine_cfg_pair),
+    .beat_valid_in    (beat_accept),
+    .beat_gold_in     (re_gold),
+    .beat_sym_in      (beat_sym),
+    .tap_valid_in     (fan_valid),
+    .tap_own_in       (fan_own),
+    .tap_nbr_in       (fan_nbr),
+    .re_pin_data      (re_data[895:768]),
+    .job_valid        (part_in_job_valid[6]),
+    .job_phase        (part_in_job_phase[6]),
+    .job_iter         (part_in_job_iter[6]),
+    .job_unit         (part_in_job_unit[6]),
+    .job_cdm          (part_in_job_cdm[6]),
+    .job_ref          (part_in_job_ref[6]),
+    .job_first        (part_in_job_first[6]),
+    .bist_start       (part_in_bist_start[6]),
+    .res_floor        (part_in_res_floor[6]),
+    .cfg_n_prb        (part_in_cfg_n_prb[6]),
+    .cfg_win_own      (part_in_cfg_win_own[6]),
+    .cfg_win_nbr      (part_in_cfg_win_nbr[6]),
+    .cfg_nbr_amp      (part_in_cfg_nbr_amp[6]),
+    .cfg_load         (part_in_cfg_load[6]),
+    .cfg_pivot_min    (part_in_cfg_pivot_min[6]),
+    .cfg_pair         (part_in_cfg_pair[6]),
+    .re_valid         (part_in_re_valid[6]),
+    .re_data          (part_in_re_data[6]),
+    .re_ref           (part_in_re_ref[6]),
+    .re_sym           (part_in_re_sym[6]),
+    .tap_valid        (part_in_tap_valid[6]),
+    .tap_own          (part_in_tap_own[6]),
+    .tap_nbr          (part_in_tap_nbr[6]),
+    .part_job_done    (part_job_done[6]),
+    .part_pow_valid   (part_pow_valid[6]),
+    .part_pow_own     (part_pow_own[6]),
+    .part_pow_nbr     (part_pow_nbr[6]),
+    .part_res_valid   (part_res_valid[6]),
+    .part_res_power   (part_res_power[223:192]),
+    .part_est_valid   (part_est_valid[6]),
+    .part_est_data    (part_est_data[6]),
+    .part_est_kind    (part_est_kind[6]),
+    .part_est_port    (part_est_port[6]),
+    .part_est_index   (part_est_index[6]),
+    .part_est_beat    (part_est_beat[6]),
+    .part_bist_done   (part_bist_done[6]),
+    .part_bist_fail   (part_bist_fail[6]),
+    .job_done         (spine_job_done[6]),
+    .link_valid       (link_valid[6]),
+    .link_own         (link_own[167:144]),
+    .link_nbr         (link_nbr[167:144]),
+    .res_valid        (spine_res_valid[6]),
+    .res_power        (spine_res_power[223:192]),
+    .bist_done        (spine_bist_done[6]),
+    .bist_fail_any    (spine_bist_fail_any[6]),
+    .est_valid        (spine_est_valid[6]),
+    .est_kind         (spine_est_kind[6]),
+    .est_port         (spine_est_port[6]),
+    .est_index        (spine_est_index[6]),
+    .est_beat         (spine_est_beat[6]),
+    .clamp            (spine_clamp[6]),
+    .pin_est_data     (est_data[447:384])
+  );
 
-    assign re_capture[p]         = re_word;
-    assign link_valid[p]         = pow_valid;
-    assign link_own[24*p +: 24]  = pow_own;
-    assign link_nbr[24*p +: 24]  = pow_nbr;
-    assign tap_valid_q[p]        = tap_valid;
-    assign tap_own_q[p]          = tap_own;
-    assign tap_nbr_q[p]          = tap_nbr;
-    assign est_valid_q[p]        = out_valid;
-    assign est_data_q[p]         = out_data;
-    assign est_data[64*p +: 64]  = out_data;
-  end
-
-  assign est_valid = est_valid_q;
+  che_spine_stage u_spine7 (
+    .clk              (gclk_part[7]),
+    .rst              (spine_rst_centre),
+    .job_valid_in     (job_valid),
+    .job_phase_in     (job_phase),
+    .job_iter_in      (job_iter),
+    .job_unit_in      (job_unit),
+    .job_cdm_in       (job_cdm),
+    .job_ref_in       (job_ref),
+    .job_first_in     (job_first),
+    .bist_start_in    (bist_start),
+    .res_floor_in     (res_floor),
+    .cfg_n_prb_in     (spine_cfg_n_prb),
+    .cfg_win_own_in   (spine_cfg_win_own),
+    .cfg_win_nbr_in   (spine_cfg_win_nbr),
+    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
+    .cfg_load_in      (spine_cfg_load),
+    .cfg_pivot_min_in (spine_cfg_pivot_min),
+    .cfg_pair_in      (spine_cfg_pair),
+    .beat_valid_in    (beat_accept),
+    .beat_gold_in     (re_gold),
+    .beat_sym_in      (beat_sym),
+    .tap_valid_in     (fan_valid),
+    .tap_own_in       (fan_own),
+    .tap_nbr_in       (fan_nbr),
+    .re_pin_data      (re_data[1023:896]),
+    .job_valid        (part_in_job_valid[7]),
+    .job_phase        (part_in_job_phase[7]),
+    .job_iter         (part_in_job_iter[7]),
+    .job_unit         (part_in_job_unit[7]),
+    .job_cdm          (part_in_job_cdm[7]),
+    .job_ref          (part_in_job_ref[7]),
+    .job_first        (part_in_job_first[7]),
+    .bist_start       (part_in_bist_start[7]),
+    .res_floor        (part_in_res_floor[7]),
+    .cfg_n_prb        (part_in_cfg_n_prb[7]),
+    .cfg_win_own      (part_in_cfg_win_own[7]),
+    .cfg_win_nbr      (part_in_cfg_win_nbr[7]),
+    .cfg_nbr_amp      (part_in_cfg_nbr_amp[7]),
+    .cfg_load         (part_in_cfg_load[7]),
+    .cfg_pivot_min    (part_in_cfg_pivot_min[7]),
+    .cfg_pair         (part_in_cfg_pair[7]),
+    .re_valid         (part_in_re_valid[7]),
+    .re_data          (part_in_re_data[7]),
+    .re_ref           (part_in_re_ref[7]),
+    .re_sym           (part_in_re_sym[7]),
+    .tap_valid        (part_in_tap_valid[7]),
+    .tap_own          (part_in_tap_own[7]),
+    .tap_nbr          (part_in_tap_nbr[7]),
+    .part_job_done    (part_job_done[7]),
+    .part_pow_valid   (part_pow_valid[7]),
+    .part_pow_own     (part_pow_own[7]),
+    .part_pow_nbr     (part_pow_nbr[7]),
+    .part_res_valid   (part_res_valid[7]),
+    .part_res_power   (part_res_power[255:224]),
+    .part_est_valid   (part_est_valid[7]),
+    .part_est_data    (part_est_data[7]),
+    .part_est_kind    (part_est_kind[7]),
+    .part_est_port    (part_est_port[7]),
+    .part_est_index   (part_est_index[7]),
+    .part_est_beat    (part_est_beat[7]),
+    .part_bist_done   (part_bist_done[7]),
+    .part_bist_fail   (part_bist_fail[7]),
+    .job_done         (spine_job_done[7]),
+    .link_valid       (link_valid[7]),
+    .link_own         (link_own[191:168]),
+    .link_nbr         (link_nbr[191:168]),
+    .res_valid        (spine_res_valid[7]),
+    .res_power        (spine_res_power[255:224]),
+    .bist_done        (spine_bist_done[7]),
+    .bist_fail_any    (spine_bist_fail_any[7]),
+    .est_valid        (spine_est_valid[7]),
+    .est_kind         (spine_est_kind[7]),
+    .est_port         (spine_est_port[7]),
+    .est_index        (spine_est_index[7]),
+    .est_beat         (spine_est_beat[7]),
+    .clamp            (spine_clamp[7]),
+    .pin_est_data     (est_data[511:448])
+  );
 
   // ------------------------------------------------------------------
   // Combiner and tap selector
@@ -558,7 +1192,7 @@ module nefta_che (
 
   che_combiner u_combiner (
     .clk         (gclk_top),
-    .rst         (rst_clk),
+    .rst         (spine_rst_centre),
     .part_enable (cfg_part_enable),
     .link_valid  (link_valid),
     .link_own    (link_own),
@@ -570,7 +1204,7 @@ module nefta_che (
 
   che_tap_select u_tap_select (
     .clk        (gclk_top),
-    .rst        (rst_clk),
+    .rst        (spine_rst_centre),
     .s_start    (s_start),
     .s_pass     (s_pass),
     .s_iter     (s_iter),
@@ -588,7 +1222,7 @@ module nefta_che (
 
   // Flag fan-out toward both rows
   always_ff @(posedge gclk_top) begin
-    if (rst_clk) begin
+    if (spine_rst_centre) begin
       fan_valid <= 1'b0;
       fan_own   <= 1'b0;
       fan_nbr   <= 1'b0;
@@ -600,57 +1234,72 @@ module nefta_che (
   end
 
   // ------------------------------------------------------------------
-  // Estimate tags, from the lowest enabled partition
+  // Estimate valids and tags, at the centre of the south edge
   // ------------------------------------------------------------------
+  // Tags come from the lowest enabled partition, one cycle after the stage
+  // beside it, in step with the data registers beside every partition.
+  // The source is registered: the enable comes from the west end.
+  logic [2:0] tag_first;
   logic [2:0] tag_source;
 
   always_comb begin
-    tag_source = 3'd0;
+    tag_first = 3'd0;
     for (int p = 7; p >= 0; p--) begin
       if (cfg_part_enable[p]) begin
-        tag_source = 3'(p);
+        tag_first = 3'(p);
       end
     end
   end
 
   always_ff @(posedge gclk_top) begin
-    if (rst_clk) begin
+    tag_source <= tag_first;
+  end
+
+  always_ff @(posedge gclk_top) begin
+    if (spine_rst_centre) begin
+      est_valid <= '0;
+    end else begin
+      est_valid <= spine_est_valid;
+    end
+  end
+
+  always_ff @(posedge gclk_top) begin
+    if (spine_rst_centre) begin
       est_tag_kind  <= 1'b0;
       est_tag_port  <= '0;
       est_tag_index <= '0;
       est_tag_beat  <= '0;
-    end else if (part_est_valid[tag_source]) begin
-      est_tag_kind  <= part_est_kind[tag_source];
-      est_tag_port  <= {unit, part_est_port[tag_source]};
-      est_tag_index <= part_est_index[tag_source];
-      est_tag_beat  <= part_est_beat[tag_source];
+    end else if (spine_est_valid[tag_source]) begin
+      est_tag_kind  <= spine_est_kind[tag_source];
+      est_tag_port  <= {unit, spine_est_port[tag_source]};
+      est_tag_index <= spine_est_index[tag_source];
+      est_tag_beat  <= spine_est_beat[tag_source];
     end
   end
 
   // ------------------------------------------------------------------
   // Clamp count from the whitening-factor beats
   // ------------------------------------------------------------------
-  // The clamp flag is bit 125 of word 2p, which leaves as bit 61 of beat 1.
+  // The clamp flag is bit 125 of word 2p, which leaves as bit 61 of beat 1;
+  // the stage beside each partition finds it.
   logic [7:0]  clamp_bits;
   logic [3:0]  clamp_sum;
   logic [16:0] clamp_next;
 
   always_ff @(posedge gclk_top) begin
-    if (rst_clk || slot_begin) begin
+    if (spine_rst_centre || slot_begin) begin
       clamp_bits <= '0;
       clamp_sum  <= '0;
     end else begin
-      for (int p = 0; p < 8; p++) begin
-        clamp_bits[p] <= est_valid_q[p] && est_tag_kind && (est_tag_beat == 2'd1) && est_data_q[p][61];
-      end
-      clamp_sum <= 4'($countones(clamp_bits));
+      clamp_bits <= spine_clamp;
+      clamp_sum  <= 4'($countones(clamp_bits));
     end
   end
 
   assign clamp_next = {1'b0, clamp_count} + {13'd0, clamp_sum};
 
   always_ff @(posedge gclk_top) begin
-    if (rst_clk || slot_begin) begin
+    if (spine_rst_centre || slot_begin) begin
       clamp_count <= '0;
     end else if (!clamp_next[16]) begin
       clamp_count <= clamp_next[15:0];
@@ -660,44 +1309,45 @@ module nefta_che (
   // ------------------------------------------------------------------
   // Partitions
   // ------------------------------------------------------------------
+
   che_part u_part0 (
     .clk           (gclk_part[0]),
     .rst_sync      (part_rst),
-    .cfg_n_prb     (cfg_n_prb),
-    .cfg_win_own   (cfg_win_own),
-    .cfg_win_nbr   (cfg_win_nbr),
-    .cfg_nbr_amp   (cfg_nbr_amp),
-    .cfg_load      (cfg_load),
-    .cfg_pivot_min (cfg_pivot_min),
-    .cfg_pair      (cfg_pair),
-    .job_valid     (job_valid),
-    .job_phase     (job_phase),
-    .job_iter      (job_iter),
-    .job_unit      (job_unit),
-    .job_cdm       (job_cdm),
-    .job_ref       (job_ref),
-    .job_first     (job_first),
+    .cfg_n_prb     (part_in_cfg_n_prb[0]),
+    .cfg_win_own   (part_in_cfg_win_own[0]),
+    .cfg_win_nbr   (part_in_cfg_win_nbr[0]),
+    .cfg_nbr_amp   (part_in_cfg_nbr_amp[0]),
+    .cfg_load      (part_in_cfg_load[0]),
+    .cfg_pivot_min (part_in_cfg_pivot_min[0]),
+    .cfg_pair      (part_in_cfg_pair[0]),
+    .job_valid     (part_in_job_valid[0]),
+    .job_phase     (part_in_job_phase[0]),
+    .job_iter      (part_in_job_iter[0]),
+    .job_unit      (part_in_job_unit[0]),
+    .job_cdm       (part_in_job_cdm[0]),
+    .job_ref       (part_in_job_ref[0]),
+    .job_first     (part_in_job_first[0]),
     .job_done      (part_job_done[0]),
-    .re_valid      (beat_accept),
-    .re_data       (re_capture[0]),
-    .re_ref        (re_ref),
-    .re_sym        (beat_sym),
+    .re_valid      (part_in_re_valid[0]),
+    .re_data       (part_in_re_data[0]),
+    .re_ref        (part_in_re_ref[0]),
+    .re_sym        (part_in_re_sym[0]),
     .pow_valid     (part_pow_valid[0]),
     .pow_own       (part_pow_own[0]),
     .pow_nbr       (part_pow_nbr[0]),
-    .tap_valid     (tap_valid_q[0]),
-    .tap_own       (tap_own_q[0]),
-    .tap_nbr       (tap_nbr_q[0]),
+    .tap_valid     (part_in_tap_valid[0]),
+    .tap_own       (part_in_tap_own[0]),
+    .tap_nbr       (part_in_tap_nbr[0]),
     .res_valid     (part_res_valid[0]),
     .res_power     (part_res_power[31:0]),
-    .res_floor     (res_floor),
+    .res_floor     (part_in_res_floor[0]),
     .est_valid     (part_est_valid[0]),
     .est_data      (part_est_data[0]),
     .est_kind      (part_est_kind[0]),
     .est_port      (part_est_port[0]),
     .est_index     (part_est_index[0]),
     .est_beat      (part_est_beat[0]),
-    .bist_start    (bist_start),
+    .bist_start    (part_in_bist_start[0]),
     .bist_done     (part_bist_done[0]),
     .bist_fail     (part_bist_fail[0]),
     .scan_in       (scan_in),
@@ -709,41 +1359,41 @@ module nefta_che (
   che_part u_part1 (
     .clk           (gclk_part[1]),
     .rst_sync      (part_rst),
-    .cfg_n_prb     (cfg_n_prb),
-    .cfg_win_own   (cfg_win_own),
-    .cfg_win_nbr   (cfg_win_nbr),
-    .cfg_nbr_amp   (cfg_nbr_amp),
-    .cfg_load      (cfg_load),
-    .cfg_pivot_min (cfg_pivot_min),
-    .cfg_pair      (cfg_pair),
-    .job_valid     (job_valid),
-    .job_phase     (job_phase),
-    .job_iter      (job_iter),
-    .job_unit      (job_unit),
-    .job_cdm       (job_cdm),
-    .job_ref       (job_ref),
-    .job_first     (job_first),
+    .cfg_n_prb     (part_in_cfg_n_prb[1]),
+    .cfg_win_own   (part_in_cfg_win_own[1]),
+    .cfg_win_nbr   (part_in_cfg_win_nbr[1]),
+    .cfg_nbr_amp   (part_in_cfg_nbr_amp[1]),
+    .cfg_load      (part_in_cfg_load[1]),
+    .cfg_pivot_min (part_in_cfg_pivot_min[1]),
+    .cfg_pair      (part_in_cfg_pair[1]),
+    .job_valid     (part_in_job_valid[1]),
+    .job_phase     (part_in_job_phase[1]),
+    .job_iter      (part_in_job_iter[1]),
+    .job_unit      (part_in_job_unit[1]),
+    .job_cdm       (part_in_job_cdm[1]),
+    .job_ref       (part_in_job_ref[1]),
+    .job_first     (part_in_job_first[1]),
     .job_done      (part_job_done[1]),
-    .re_valid      (beat_accept),
-    .re_data       (re_capture[1]),
-    .re_ref        (re_ref),
-    .re_sym        (beat_sym),
+    .re_valid      (part_in_re_valid[1]),
+    .re_data       (part_in_re_data[1]),
+    .re_ref        (part_in_re_ref[1]),
+    .re_sym        (part_in_re_sym[1]),
     .pow_valid     (part_pow_valid[1]),
     .pow_own       (part_pow_own[1]),
     .pow_nbr       (part_pow_nbr[1]),
-    .tap_valid     (tap_valid_q[1]),
-    .tap_own       (tap_own_q[1]),
-    .tap_nbr       (tap_nbr_q[1]),
+    .tap_valid     (part_in_tap_valid[1]),
+    .tap_own       (part_in_tap_own[1]),
+    .tap_nbr       (part_in_tap_nbr[1]),
     .res_valid     (part_res_valid[1]),
     .res_power     (part_res_power[63:32]),
-    .res_floor     (res_floor),
+    .res_floor     (part_in_res_floor[1]),
     .est_valid     (part_est_valid[1]),
     .est_data      (part_est_data[1]),
     .est_kind      (part_est_kind[1]),
     .est_port      (part_est_port[1]),
     .est_index     (part_est_index[1]),
     .est_beat      (part_est_beat[1]),
-    .bist_start    (bist_start),
+    .bist_start    (part_in_bist_start[1]),
     .bist_done     (part_bist_done[1]),
     .bist_fail     (part_bist_fail[1]),
     .scan_in       (scan_in),
@@ -755,41 +1405,41 @@ module nefta_che (
   che_part u_part2 (
     .clk           (gclk_part[2]),
     .rst_sync      (part_rst),
-    .cfg_n_prb     (cfg_n_prb),
-    .cfg_win_own   (cfg_win_own),
-    .cfg_win_nbr   (cfg_win_nbr),
-    .cfg_nbr_amp   (cfg_nbr_amp),
-    .cfg_load      (cfg_load),
-    .cfg_pivot_min (cfg_pivot_min),
-    .cfg_pair      (cfg_pair),
-    .job_valid     (job_valid),
-    .job_phase     (job_phase),
-    .job_iter      (job_iter),
-    .job_unit      (job_unit),
-    .job_cdm       (job_cdm),
-    .job_ref       (job_ref),
-    .job_first     (job_first),
+    .cfg_n_prb     (part_in_cfg_n_prb[2]),
+    .cfg_win_own   (part_in_cfg_win_own[2]),
+    .cfg_win_nbr   (part_in_cfg_win_nbr[2]),
+    .cfg_nbr_amp   (part_in_cfg_nbr_amp[2]),
+    .cfg_load      (part_in_cfg_load[2]),
+    .cfg_pivot_min (part_in_cfg_pivot_min[2]),
+    .cfg_pair      (part_in_cfg_pair[2]),
+    .job_valid     (part_in_job_valid[2]),
+    .job_phase     (part_in_job_phase[2]),
+    .job_iter      (part_in_job_iter[2]),
+    .job_unit      (part_in_job_unit[2]),
+    .job_cdm       (part_in_job_cdm[2]),
+    .job_ref       (part_in_job_ref[2]),
+    .job_first     (part_in_job_first[2]),
     .job_done      (part_job_done[2]),
-    .re_valid      (beat_accept),
-    .re_data       (re_capture[2]),
-    .re_ref        (re_ref),
-    .re_sym        (beat_sym),
+    .re_valid      (part_in_re_valid[2]),
+    .re_data       (part_in_re_data[2]),
+    .re_ref        (part_in_re_ref[2]),
+    .re_sym        (part_in_re_sym[2]),
     .pow_valid     (part_pow_valid[2]),
     .pow_own       (part_pow_own[2]),
     .pow_nbr       (part_pow_nbr[2]),
-    .tap_valid     (tap_valid_q[2]),
-    .tap_own       (tap_own_q[2]),
-    .tap_nbr       (tap_nbr_q[2]),
+    .tap_valid     (part_in_tap_valid[2]),
+    .tap_own       (part_in_tap_own[2]),
+    .tap_nbr       (part_in_tap_nbr[2]),
     .res_valid     (part_res_valid[2]),
     .res_power     (part_res_power[95:64]),
-    .res_floor     (res_floor),
+    .res_floor     (part_in_res_floor[2]),
     .est_valid     (part_est_valid[2]),
     .est_data      (part_est_data[2]),
     .est_kind      (part_est_kind[2]),
     .est_port      (part_est_port[2]),
     .est_index     (part_est_index[2]),
     .est_beat      (part_est_beat[2]),
-    .bist_start    (bist_start),
+    .bist_start    (part_in_bist_start[2]),
     .bist_done     (part_bist_done[2]),
     .bist_fail     (part_bist_fail[2]),
     .scan_in       (scan_in),
@@ -801,41 +1451,41 @@ module nefta_che (
   che_part u_part3 (
     .clk           (gclk_part[3]),
     .rst_sync      (part_rst),
-    .cfg_n_prb     (cfg_n_prb),
-    .cfg_win_own   (cfg_win_own),
-    .cfg_win_nbr   (cfg_win_nbr),
-    .cfg_nbr_amp   (cfg_nbr_amp),
-    .cfg_load      (cfg_load),
-    .cfg_pivot_min (cfg_pivot_min),
-    .cfg_pair      (cfg_pair),
-    .job_valid     (job_valid),
-    .job_phase     (job_phase),
-    .job_iter      (job_iter),
-    .job_unit      (job_unit),
-    .job_cdm       (job_cdm),
-    .job_ref       (job_ref),
-    .job_first     (job_first),
+    .cfg_n_prb     (part_in_cfg_n_prb[3]),
+    .cfg_win_own   (part_in_cfg_win_own[3]),
+    .cfg_win_nbr   (part_in_cfg_win_nbr[3]),
+    .cfg_nbr_amp   (part_in_cfg_nbr_amp[3]),
+    .cfg_load      (part_in_cfg_load[3]),
+    .cfg_pivot_min (part_in_cfg_pivot_min[3]),
+    .cfg_pair      (part_in_cfg_pair[3]),
+    .job_valid     (part_in_job_valid[3]),
+    .job_phase     (part_in_job_phase[3]),
+    .job_iter      (part_in_job_iter[3]),
+    .job_unit      (part_in_job_unit[3]),
+    .job_cdm       (part_in_job_cdm[3]),
+    .job_ref       (part_in_job_ref[3]),
+    .job_first     (part_in_job_first[3]),
     .job_done      (part_job_done[3]),
-    .re_valid      (beat_accept),
-    .re_data       (re_capture[3]),
-    .re_ref        (re_ref),
-    .re_sym        (beat_sym),
+    .re_valid      (part_in_re_valid[3]),
+    .re_data       (part_in_re_data[3]),
+    .re_ref        (part_in_re_ref[3]),
+    .re_sym        (part_in_re_sym[3]),
     .pow_valid     (part_pow_valid[3]),
     .pow_own       (part_pow_own[3]),
     .pow_nbr       (part_pow_nbr[3]),
-    .tap_valid     (tap_valid_q[3]),
-    .tap_own       (tap_own_q[3]),
-    .tap_nbr       (tap_nbr_q[3]),
+    .tap_valid     (part_in_tap_valid[3]),
+    .tap_own       (part_in_tap_own[3]),
+    .tap_nbr       (part_in_tap_nbr[3]),
     .res_valid     (part_res_valid[3]),
     .res_power     (part_res_power[127:96]),
-    .res_floor     (res_floor),
+    .res_floor     (part_in_res_floor[3]),
     .est_valid     (part_est_valid[3]),
     .est_data      (part_est_data[3]),
     .est_kind      (part_est_kind[3]),
     .est_port      (part_est_port[3]),
     .est_index     (part_est_index[3]),
     .est_beat      (part_est_beat[3]),
-    .bist_start    (bist_start),
+    .bist_start    (part_in_bist_start[3]),
     .bist_done     (part_bist_done[3]),
     .bist_fail     (part_bist_fail[3]),
     .scan_in       (scan_in),
@@ -847,41 +1497,41 @@ module nefta_che (
   che_part u_part4 (
     .clk           (gclk_part[4]),
     .rst_sync      (part_rst),
-    .cfg_n_prb     (cfg_n_prb),
-    .cfg_win_own   (cfg_win_own),
-    .cfg_win_nbr   (cfg_win_nbr),
-    .cfg_nbr_amp   (cfg_nbr_amp),
-    .cfg_load      (cfg_load),
-    .cfg_pivot_min (cfg_pivot_min),
-    .cfg_pair      (cfg_pair),
-    .job_valid     (job_valid),
-    .job_phase     (job_phase),
-    .job_iter      (job_iter),
-    .job_unit      (job_unit),
-    .job_cdm       (job_cdm),
-    .job_ref       (job_ref),
-    .job_first     (job_first),
+    .cfg_n_prb     (part_in_cfg_n_prb[4]),
+    .cfg_win_own   (part_in_cfg_win_own[4]),
+    .cfg_win_nbr   (part_in_cfg_win_nbr[4]),
+    .cfg_nbr_amp   (part_in_cfg_nbr_amp[4]),
+    .cfg_load      (part_in_cfg_load[4]),
+    .cfg_pivot_min (part_in_cfg_pivot_min[4]),
+    .cfg_pair      (part_in_cfg_pair[4]),
+    .job_valid     (part_in_job_valid[4]),
+    .job_phase     (part_in_job_phase[4]),
+    .job_iter      (part_in_job_iter[4]),
+    .job_unit      (part_in_job_unit[4]),
+    .job_cdm       (part_in_job_cdm[4]),
+    .job_ref       (part_in_job_ref[4]),
+    .job_first     (part_in_job_first[4]),
     .job_done      (part_job_done[4]),
-    .re_valid      (beat_accept),
-    .re_data       (re_capture[4]),
-    .re_ref        (re_ref),
-    .re_sym        (beat_sym),
+    .re_valid      (part_in_re_valid[4]),
+    .re_data       (part_in_re_data[4]),
+    .re_ref        (part_in_re_ref[4]),
+    .re_sym        (part_in_re_sym[4]),
     .pow_valid     (part_pow_valid[4]),
     .pow_own       (part_pow_own[4]),
     .pow_nbr       (part_pow_nbr[4]),
-    .tap_valid     (tap_valid_q[4]),
-    .tap_own       (tap_own_q[4]),
-    .tap_nbr       (tap_nbr_q[4]),
+    .tap_valid     (part_in_tap_valid[4]),
+    .tap_own       (part_in_tap_own[4]),
+    .tap_nbr       (part_in_tap_nbr[4]),
     .res_valid     (part_res_valid[4]),
     .res_power     (part_res_power[159:128]),
-    .res_floor     (res_floor),
+    .res_floor     (part_in_res_floor[4]),
     .est_valid     (part_est_valid[4]),
     .est_data      (part_est_data[4]),
     .est_kind      (part_est_kind[4]),
     .est_port      (part_est_port[4]),
     .est_index     (part_est_index[4]),
     .est_beat      (part_est_beat[4]),
-    .bist_start    (bist_start),
+    .bist_start    (part_in_bist_start[4]),
     .bist_done     (part_bist_done[4]),
     .bist_fail     (part_bist_fail[4]),
     .scan_in       (scan_in),
@@ -893,41 +1543,41 @@ module nefta_che (
   che_part u_part5 (
     .clk           (gclk_part[5]),
     .rst_sync      (part_rst),
-    .cfg_n_prb     (cfg_n_prb),
-    .cfg_win_own   (cfg_win_own),
-    .cfg_win_nbr   (cfg_win_nbr),
-    .cfg_nbr_amp   (cfg_nbr_amp),
-    .cfg_load      (cfg_load),
-    .cfg_pivot_min (cfg_pivot_min),
-    .cfg_pair      (cfg_pair),
-    .job_valid     (job_valid),
-    .job_phase     (job_phase),
-    .job_iter      (job_iter),
-    .job_unit      (job_unit),
-    .job_cdm       (job_cdm),
-    .job_ref       (job_ref),
-    .job_first     (job_first),
+    .cfg_n_prb     (part_in_cfg_n_prb[5]),
+    .cfg_win_own   (part_in_cfg_win_own[5]),
+    .cfg_win_nbr   (part_in_cfg_win_nbr[5]),
+    .cfg_nbr_amp   (part_in_cfg_nbr_amp[5]),
+    .cfg_load      (part_in_cfg_load[5]),
+    .cfg_pivot_min (part_in_cfg_pivot_min[5]),
+    .cfg_pair      (part_in_cfg_pair[5]),
+    .job_valid     (part_in_job_valid[5]),
+    .job_phase     (part_in_job_phase[5]),
+    .job_iter      (part_in_job_iter[5]),
+    .job_unit      (part_in_job_unit[5]),
+    .job_cdm       (part_in_job_cdm[5]),
+    .job_ref       (part_in_job_ref[5]),
+    .job_first     (part_in_job_first[5]),
     .job_done      (part_job_done[5]),
-    .re_valid      (beat_accept),
-    .re_data       (re_capture[5]),
-    .re_ref        (re_ref),
-    .re_sym        (beat_sym),
+    .re_valid      (part_in_re_valid[5]),
+    .re_data       (part_in_re_data[5]),
+    .re_ref        (part_in_re_ref[5]),
+    .re_sym        (part_in_re_sym[5]),
     .pow_valid     (part_pow_valid[5]),
     .pow_own       (part_pow_own[5]),
     .pow_nbr       (part_pow_nbr[5]),
-    .tap_valid     (tap_valid_q[5]),
-    .tap_own       (tap_own_q[5]),
-    .tap_nbr       (tap_nbr_q[5]),
+    .tap_valid     (part_in_tap_valid[5]),
+    .tap_own       (part_in_tap_own[5]),
+    .tap_nbr       (part_in_tap_nbr[5]),
     .res_valid     (part_res_valid[5]),
     .res_power     (part_res_power[191:160]),
-    .res_floor     (res_floor),
+    .res_floor     (part_in_res_floor[5]),
     .est_valid     (part_est_valid[5]),
     .est_data      (part_est_data[5]),
     .est_kind      (part_est_kind[5]),
     .est_port      (part_est_port[5]),
     .est_index     (part_est_index[5]),
     .est_beat      (part_est_beat[5]),
-    .bist_start    (bist_start),
+    .bist_start    (part_in_bist_start[5]),
     .bist_done     (part_bist_done[5]),
     .bist_fail     (part_bist_fail[5]),
     .scan_in       (scan_in),
@@ -939,41 +1589,41 @@ module nefta_che (
   che_part u_part6 (
     .clk           (gclk_part[6]),
     .rst_sync      (part_rst),
-    .cfg_n_prb     (cfg_n_prb),
-    .cfg_win_own   (cfg_win_own),
-    .cfg_win_nbr   (cfg_win_nbr),
-    .cfg_nbr_amp   (cfg_nbr_amp),
-    .cfg_load      (cfg_load),
-    .cfg_pivot_min (cfg_pivot_min),
-    .cfg_pair      (cfg_pair),
-    .job_valid     (job_valid),
-    .job_phase     (job_phase),
-    .job_iter      (job_iter),
-    .job_unit      (job_unit),
-    .job_cdm       (job_cdm),
-    .job_ref       (job_ref),
-    .job_first     (job_first),
+    .cfg_n_prb     (part_in_cfg_n_prb[6]),
+    .cfg_win_own   (part_in_cfg_win_own[6]),
+    .cfg_win_nbr   (part_in_cfg_win_nbr[6]),
+    .cfg_nbr_amp   (part_in_cfg_nbr_amp[6]),
+    .cfg_load      (part_in_cfg_load[6]),
+    .cfg_pivot_min (part_in_cfg_pivot_min[6]),
+    .cfg_pair      (part_in_cfg_pair[6]),
+    .job_valid     (part_in_job_valid[6]),
+    .job_phase     (part_in_job_phase[6]),
+    .job_iter      (part_in_job_iter[6]),
+    .job_unit      (part_in_job_unit[6]),
+    .job_cdm       (part_in_job_cdm[6]),
+    .job_ref       (part_in_job_ref[6]),
+    .job_first     (part_in_job_first[6]),
     .job_done      (part_job_done[6]),
-    .re_valid      (beat_accept),
-    .re_data       (re_capture[6]),
-    .re_ref        (re_ref),
-    .re_sym        (beat_sym),
+    .re_valid      (part_in_re_valid[6]),
+    .re_data       (part_in_re_data[6]),
+    .re_ref        (part_in_re_ref[6]),
+    .re_sym        (part_in_re_sym[6]),
     .pow_valid     (part_pow_valid[6]),
     .pow_own       (part_pow_own[6]),
     .pow_nbr       (part_pow_nbr[6]),
-    .tap_valid     (tap_valid_q[6]),
-    .tap_own       (tap_own_q[6]),
-    .tap_nbr       (tap_nbr_q[6]),
+    .tap_valid     (part_in_tap_valid[6]),
+    .tap_own       (part_in_tap_own[6]),
+    .tap_nbr       (part_in_tap_nbr[6]),
     .res_valid     (part_res_valid[6]),
     .res_power     (part_res_power[223:192]),
-    .res_floor     (res_floor),
+    .res_floor     (part_in_res_floor[6]),
     .est_valid     (part_est_valid[6]),
     .est_data      (part_est_data[6]),
     .est_kind      (part_est_kind[6]),
     .est_port      (part_est_port[6]),
     .est_index     (part_est_index[6]),
     .est_beat      (part_est_beat[6]),
-    .bist_start    (bist_start),
+    .bist_start    (part_in_bist_start[6]),
     .bist_done     (part_bist_done[6]),
     .bist_fail     (part_bist_fail[6]),
     .scan_in       (scan_in),
@@ -985,41 +1635,41 @@ module nefta_che (
   che_part u_part7 (
     .clk           (gclk_part[7]),
     .rst_sync      (part_rst),
-    .cfg_n_prb     (cfg_n_prb),
-    .cfg_win_own   (cfg_win_own),
-    .cfg_win_nbr   (cfg_win_nbr),
-    .cfg_nbr_amp   (cfg_nbr_amp),
-    .cfg_load      (cfg_load),
-    .cfg_pivot_min (cfg_pivot_min),
-    .cfg_pair      (cfg_pair),
-    .job_valid     (job_valid),
-    .job_phase     (job_phase),
-    .job_iter      (job_iter),
-    .job_unit      (job_unit),
-    .job_cdm       (job_cdm),
-    .job_ref       (job_ref),
-    .job_first     (job_first),
+    .cfg_n_prb     (part_in_cfg_n_prb[7]),
+    .cfg_win_own   (part_in_cfg_win_own[7]),
+    .cfg_win_nbr   (part_in_cfg_win_nbr[7]),
+    .cfg_nbr_amp   (part_in_cfg_nbr_amp[7]),
+    .cfg_load      (part_in_cfg_load[7]),
+    .cfg_pivot_min (part_in_cfg_pivot_min[7]),
+    .cfg_pair      (part_in_cfg_pair[7]),
+    .job_valid     (part_in_job_valid[7]),
+    .job_phase     (part_in_job_phase[7]),
+    .job_iter      (part_in_job_iter[7]),
+    .job_unit      (part_in_job_unit[7]),
+    .job_cdm       (part_in_job_cdm[7]),
+    .job_ref       (part_in_job_ref[7]),
+    .job_first     (part_in_job_first[7]),
     .job_done      (part_job_done[7]),
-    .re_valid      (beat_accept),
-    .re_data       (re_capture[7]),
-    .re_ref        (re_ref),
-    .re_sym        (beat_sym),
+    .re_valid      (part_in_re_valid[7]),
+    .re_data       (part_in_re_data[7]),
+    .re_ref        (part_in_re_ref[7]),
+    .re_sym        (part_in_re_sym[7]),
     .pow_valid     (part_pow_valid[7]),
     .pow_own       (part_pow_own[7]),
     .pow_nbr       (part_pow_nbr[7]),
-    .tap_valid     (tap_valid_q[7]),
-    .tap_own       (tap_own_q[7]),
-    .tap_nbr       (tap_nbr_q[7]),
+    .tap_valid     (part_in_tap_valid[7]),
+    .tap_own       (part_in_tap_own[7]),
+    .tap_nbr       (part_in_tap_nbr[7]),
     .res_valid     (part_res_valid[7]),
     .res_power     (part_res_power[255:224]),
-    .res_floor     (res_floor),
+    .res_floor     (part_in_res_floor[7]),
     .est_valid     (part_est_valid[7]),
     .est_data      (part_est_data[7]),
     .est_kind      (part_est_kind[7]),
     .est_port      (part_est_port[7]),
     .est_index     (part_est_index[7]),
     .est_beat      (part_est_beat[7]),
-    .bist_start    (bist_start),
+    .bist_start    (part_in_bist_start[7]),
     .bist_done     (part_bist_done[7]),
     .bist_fail     (part_bist_fail[7]),
     .scan_in       (scan_in),
@@ -1041,8 +1691,8 @@ module nefta_che (
   assign select_pass = (job_phase == PH_S) && job_first[0];
 
   for (genvar p = 0; p < 8; p++) begin : g_round_trip
-    assert property (@(posedge clk) disable iff (rst_clk)
-      tap_valid_q[p] == $past(part_pow_valid[p] && select_pass && cfg_part_enable[p], TAP_LATENCY));
+    assert property (@(posedge clk) disable iff (spine_rst_centre)
+      part_in_tap_valid[p] == $past(part_pow_valid[p] && select_pass && cfg_part_enable[p], TAP_LATENCY));
   end
 
 endmodule

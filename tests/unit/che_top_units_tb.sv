@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // che_top_units_tb.sv
-// Unit bench: Gold generator, tap selection, AXI registers
+// Unit bench: Gold, tap selection, AXI registers, spine stage
 // ---------------------------------------------------------------------------
 module che_top_units_tb;
 
@@ -681,6 +681,243 @@ module che_top_units_tb;
     check(!axi_irq, "axi irq cleared");
   endtask
 
+
+  // ------------------------------------------------------------------
+  // Spine stage beside a partition
+  // ------------------------------------------------------------------
+  // Inputs are random every cycle. Each output must equal its input one
+  // cycle earlier (RE data and estimate pins: two cycles), with the valid
+  // loads of the link and estimate registers taken into account; the
+  // reference bits are those of the beat's symbol.
+  logic [107:0] sp_cmd_in;
+  logic [107:0] sp_cmd_out;
+  logic [127:0] sp_re_in;
+  logic [127:0] sp_re_out;
+  logic [9:0]   sp_beat_in;
+  logic [5:0]   sp_beat_out;
+  logic [2:0]   sp_tap_in;
+  logic [2:0]   sp_tap_out;
+  logic         sp_job_done;
+  logic         sp_pow_valid;
+  logic [23:0]  sp_pow_own;
+  logic [23:0]  sp_pow_nbr;
+  logic         sp_res_valid;
+  logic [31:0]  sp_res_power;
+  logic         sp_est_valid;
+  logic [63:0]  sp_est_data;
+  logic         sp_est_kind;
+  logic [1:0]   sp_est_port;
+  logic [10:0]  sp_est_index;
+  logic [1:0]   sp_est_beat;
+  logic         sp_bist_done;
+  logic [12:0]  sp_bist_fail;
+  logic         sp_out_done;
+  logic         sp_out_link_valid;
+  logic [23:0]  sp_out_link_own;
+  logic [23:0]  sp_out_link_nbr;
+  logic         sp_out_res_valid;
+  logic [31:0]  sp_out_res_power;
+  logic         sp_out_bist_done;
+  logic         sp_out_bist_fail;
+  logic         sp_out_est_valid;
+  logic         sp_out_est_kind;
+  logic [1:0]   sp_out_est_port;
+  logic [10:0]  sp_out_est_index;
+  logic [1:0]   sp_out_est_beat;
+  logic         sp_out_clamp;
+  logic [63:0]  sp_out_pin;
+
+  che_spine_stage u_spine (
+    .clk              (clk),
+    .rst              (rst),
+    .job_valid_in     (sp_cmd_in[0]),
+    .job_phase_in     (sp_cmd_in[4:1]),
+    .job_iter_in      (sp_cmd_in[5]),
+    .job_unit_in      (sp_cmd_in[6]),
+    .job_cdm_in       (sp_cmd_in[7]),
+    .job_ref_in       (sp_cmd_in[8]),
+    .job_first_in     (sp_cmd_in[11:9]),
+    .bist_start_in    (sp_cmd_in[12]),
+    .res_floor_in     (sp_cmd_in[44:13]),
+    .cfg_n_prb_in     (sp_cmd_in[53:45]),
+    .cfg_win_own_in   (sp_cmd_in[64:54]),
+    .cfg_win_nbr_in   (sp_cmd_in[75:65]),
+    .cfg_nbr_amp_in   (sp_cmd_in[91:76]),
+    .cfg_load_in      (sp_cmd_in[107:92]),
+    .cfg_pivot_min_in (16'd0),
+    .cfg_pair_in      (1'b0),
+    .beat_valid_in    (sp_beat_in[0]),
+    .beat_gold_in     (sp_beat_in[8:1]),
+    .beat_sym_in      (sp_beat_in[9]),
+    .tap_valid_in     (sp_tap_in[0]),
+    .tap_own_in       (sp_tap_in[1]),
+    .tap_nbr_in       (sp_tap_in[2]),
+    .re_pin_data      (sp_re_in),
+    .job_valid        (sp_cmd_out[0]),
+    .job_phase        (sp_cmd_out[4:1]),
+    .job_iter         (sp_cmd_out[5]),
+    .job_unit         (sp_cmd_out[6]),
+    .job_cdm          (sp_cmd_out[7]),
+    .job_ref          (sp_cmd_out[8]),
+    .job_first        (sp_cmd_out[11:9]),
+    .bist_start       (sp_cmd_out[12]),
+    .res_floor        (sp_cmd_out[44:13]),
+    .cfg_n_prb        (sp_cmd_out[53:45]),
+    .cfg_win_own      (sp_cmd_out[64:54]),
+    .cfg_win_nbr      (sp_cmd_out[75:65]),
+    .cfg_nbr_amp      (sp_cmd_out[91:76]),
+    .cfg_load         (sp_cmd_out[107:92]),
+    .cfg_pivot_min    (),
+    .cfg_pair         (),
+    .re_valid         (sp_beat_out[0]),
+    .re_data          (sp_re_out),
+    .re_ref           (sp_beat_out[4:1]),
+    .re_sym           (sp_beat_out[5]),
+    .tap_valid        (sp_tap_out[0]),
+    .tap_own          (sp_tap_out[1]),
+    .tap_nbr          (sp_tap_out[2]),
+    .part_job_done    (sp_job_done),
+    .part_pow_valid   (sp_pow_valid),
+    .part_pow_own     (sp_pow_own),
+    .part_pow_nbr     (sp_pow_nbr),
+    .part_res_valid   (sp_res_valid),
+    .part_res_power   (sp_res_power),
+    .part_est_valid   (sp_est_valid),
+    .part_est_data    (sp_est_data),
+    .part_est_kind    (sp_est_kind),
+    .part_est_port    (sp_est_port),
+    .part_est_index   (sp_est_index),
+    .part_est_beat    (sp_est_beat),
+    .part_bist_done   (sp_bist_done),
+    .part_bist_fail   (sp_bist_fail),
+    .job_done         (sp_out_done),
+    .link_valid       (sp_out_link_valid),
+    .link_own         (sp_out_link_own),
+    .link_nbr         (sp_out_link_nbr),
+    .res_valid        (sp_out_res_valid),
+    .res_power        (sp_out_res_power),
+    .bist_done        (sp_out_bist_done),
+    .bist_fail_any    (sp_out_bist_fail),
+    .est_valid        (sp_out_est_valid),
+    .est_kind         (sp_out_est_kind),
+    .est_port         (sp_out_est_port),
+    .est_index        (sp_out_est_index),
+    .est_beat         (sp_out_est_beat),
+    .clamp            (sp_out_clamp),
+    .pin_est_data     (sp_out_pin)
+  );
+
+  task automatic test_spine();
+    logic [107:0] cmd_1;
+    logic [127:0] re_1;
+    logic [127:0] re_2;
+    logic [5:0]   beat_1;
+    logic [2:0]   tap_1;
+    logic         done_1;
+    logic         link_valid_1;
+    logic [47:0]  link_held;
+    logic         res_valid_1;
+    logic [31:0]  res_held;
+    logic [1:0]   bist_1;
+    logic         est_valid_1;
+    logic [15:0]  tag_held;
+    logic [63:0]  est_held;
+    logic [63:0]  pin_held;
+    logic         clamp_1;
+    int           errors_cmd;
+    int           errors_re;
+    int           errors_status;
+    int           errors_est;
+    int           clamps;
+    errors_cmd    = 0;
+    errors_re     = 0;
+    errors_status = 0;
+    errors_est    = 0;
+    clamps        = 0;
+    link_held     = '0;
+    res_held      = '0;
+    tag_held      = '0;
+    est_held      = '0;
+    pin_held      = '0;
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(negedge clk);
+      // Outputs against the inputs of earlier cycles
+      if (cycle >= 2) begin
+        if (sp_cmd_out !== cmd_1 || sp_beat_out !== beat_1 || sp_tap_out !== tap_1) begin
+          errors_cmd++;
+        end
+        if (sp_re_out !== re_2) begin
+          errors_re++;
+        end
+        if (sp_out_done !== done_1 || sp_out_link_valid !== link_valid_1
+            || {sp_out_link_own, sp_out_link_nbr} !== link_held
+            || sp_out_res_valid !== res_valid_1 || sp_out_res_power !== res_held
+            || {sp_out_bist_done, sp_out_bist_fail} !== bist_1) begin
+          errors_status++;
+        end
+        if (sp_out_est_valid !== est_valid_1
+            || {sp_out_est_kind, sp_out_est_port, sp_out_est_index, sp_out_est_beat} !== tag_held
+            || sp_out_pin !== pin_held || sp_out_clamp !== clamp_1) begin
+          errors_est++;
+        end
+      end
+      // New random inputs
+      sp_cmd_in    = 108'({$urandom(), $urandom(), $urandom(), $urandom()});
+      sp_re_in     = {$urandom(), $urandom(), $urandom(), $urandom()};
+      sp_beat_in   = 10'($urandom());
+      sp_tap_in    = 3'($urandom());
+      sp_job_done  = 1'($urandom());
+      sp_pow_valid = 1'($urandom());
+      sp_pow_own   = 24'($urandom());
+      sp_pow_nbr   = 24'($urandom());
+      sp_res_valid = 1'($urandom());
+      sp_res_power = $urandom();
+      sp_est_valid = 1'($urandom());
+      sp_est_data  = {$urandom(), $urandom()};
+      sp_est_kind  = 1'($urandom());
+      sp_est_port  = 2'($urandom());
+      sp_est_index = 11'($urandom());
+      sp_est_beat  = 2'($urandom());
+      sp_bist_done = 1'($urandom());
+      sp_bist_fail = (($urandom() % 4) == 0) ? 13'(1 << ($urandom() % 13)) : 13'd0;
+      // Registers after the next clock edge
+      if (est_valid_1) begin
+        pin_held = est_held;
+      end
+      cmd_1        = sp_cmd_in;
+      re_2         = re_1;
+      re_1         = sp_re_in;
+      beat_1[0]    = sp_beat_in[0];
+      beat_1[4:1]  = sp_beat_in[9] ? sp_beat_in[8:5] : sp_beat_in[4:1];
+      beat_1[5]    = sp_beat_in[9];
+      tap_1        = sp_tap_in;
+      done_1       = sp_job_done;
+      link_valid_1 = sp_pow_valid;
+      if (sp_pow_valid) begin
+        link_held = {sp_pow_own, sp_pow_nbr};
+      end
+      res_valid_1 = sp_res_valid;
+      if (sp_res_valid) begin
+        res_held = sp_res_power;
+      end
+      bist_1      = {sp_bist_done, |sp_bist_fail};
+      est_valid_1 = sp_est_valid;
+      if (sp_est_valid) begin
+        tag_held = {sp_est_kind, sp_est_port, sp_est_index, sp_est_beat};
+        est_held = sp_est_data;
+      end
+      clamp_1 = sp_est_valid && sp_est_kind && (sp_est_beat == 2'd1) && sp_est_data[61];
+      if (clamp_1) begin
+        clamps++;
+      end
+    end
+    check(errors_cmd == 0, "spine job, configuration, beat and tap stages one cycle");
+    check(errors_re == 0, "spine RE data two cycles");
+    check(errors_status == 0, "spine status stages one cycle");
+    check(errors_est == 0, "spine estimate tags one cycle, pins two");
+    check(clamps > 10, "spine clamp flags seen");
+  endtask
+
   // ------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------
@@ -694,6 +931,16 @@ module che_top_units_tb;
     gold_slot       = '0;
     gold_symbol     = '0;
     gold_first      = '0;
+    sp_cmd_in       = '0;
+    sp_re_in        = '0;
+    sp_beat_in      = '0;
+    sp_tap_in       = '0;
+    sp_job_done     = 1'b0;
+    sp_pow_valid    = 1'b0;
+    sp_res_valid    = 1'b0;
+    sp_est_valid    = 1'b0;
+    sp_bist_done    = 1'b0;
+    sp_bist_fail    = '0;
     repeat (4) @(negedge clk);
     rst  = 1'b0;
     arst = 1'b0;
@@ -701,6 +948,7 @@ module che_top_units_tb;
     test_gold();
     test_tap_select();
     test_axi();
+    test_spine();
 
     $finish(0);
   end

@@ -25,6 +25,7 @@ verilator --binary --timing -j "$JOBS" \
   "$ROOT/rtl/che_combiner.sv" \
   "$ROOT/rtl/che_tap_select.sv" \
   "$ROOT/rtl/che_axi_regs.sv" \
+  "$ROOT/rtl/che_spine_stage.sv" \
   "$ROOT/tests/unit/che_top_units_tb.sv" > "$BUILD_DIR/build.log" 2>&1
 
 # Run
