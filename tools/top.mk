@@ -69,7 +69,9 @@ top-synth:
 	cp constraints/nefta_che_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Floorplan: die, pins, partitions, spine regions, taps, power grid
+# Make does not see a new netlist behind -o, so every floorplan starts afresh.
 top-floorplan:
+	$(TOP_FLOW) clean_floorplan clean_place
 	$(TOP_FLOW) floorplan
 
 # Placement of the spine logic
