@@ -67,6 +67,7 @@ top-synth:
 	  > $(TOP_BUILD)/synth/synth.log 2>&1
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/nefta_che_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 
 # Floorplan: die, pins, partitions, spine regions, taps, power grid
 # Make does not see a new netlist behind -o, so every floorplan starts afresh.
