@@ -18,8 +18,8 @@ BUILD    := build
 # Continuous integration
 # ---------------------------------------------------------------------------
 CI_STEPS ?= lock test-model test-unit bench-own signoff-function-part signoff-function-top xcheck \
-            part-synth part-floorplan part-place part-def part-check part-vt part-early part-picture \
-            top-part-views top-synth top-floorplan top-place top-def top-early top-vt top-picture \
+            part-synth part-floorplan part-place part-slack part-def part-check part-vt part-early part-picture \
+            top-part-views top-synth top-floorplan top-place top-slack top-def top-early top-vt top-picture \
             part-eqcheck top-eqcheck
 
 ci:
@@ -62,3 +62,12 @@ part-vt:
 
 top-vt:
 	$(PYTHON) flow/check_vt_share.py $(TOP_BUILD)/$(TOP_STAGE).def
+
+# ---------------------------------------------------------------------------
+# Placed slack at the slow corner
+# ---------------------------------------------------------------------------
+part-slack: part-timing
+	$(PYTHON) flow/check_slack.py $(PART_BUILD)/timing_func.log $(PART_BUILD)/timing_mbist.log
+
+top-slack: top-timing
+	$(PYTHON) flow/check_slack.py $(TOP_BUILD)/timing.log
