@@ -10,7 +10,7 @@ BUILD    := build
 -include tools/part.mk
 -include tools/top.mk
 -include tools/sim.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 
 .PHONY: ci lock model test-model test-unit bench-own signoff-function signoff-function-part signoff-function-top
 
@@ -20,7 +20,7 @@ BUILD    := build
 CI_STEPS ?= lock test-model test-unit bench-own signoff-function-part signoff-function-top xcheck \
             part-synth part-floorplan part-place part-slack part-def part-check part-vt part-early part-picture \
             top-part-views top-synth top-floorplan top-place top-slack top-def top-early top-vt top-picture \
-            part-eqcheck top-eqcheck
+            part-equiv top-equiv
 
 ci:
 	CI_STEPS="$(CI_STEPS)" tests/run_ci.sh

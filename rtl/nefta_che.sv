@@ -1686,12 +1686,14 @@ module nefta_che (
   // ------------------------------------------------------------------
   // Flags reach the partition exactly TAP_LATENCY cycles after the power beat
   // of the select pass left the partition; the requirement is at most 8.
+  // The check is off until the reset copy is known, so a four-state start
+  // does not fire it.
   logic select_pass;
 
   assign select_pass = (job_phase == PH_S) && job_first[0];
 
   for (genvar p = 0; p < 8; p++) begin : g_round_trip
-    assert property (@(posedge clk) disable iff (spine_rst_centre)
+    assert property (@(posedge clk) disable iff (spine_rst_centre !== 1'b0)
       part_in_tap_valid[p] == $past(part_pow_valid[p] && select_pass && cfg_part_enable[p], TAP_LATENCY));
   end
 

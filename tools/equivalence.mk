@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eqcheck.mk
+# equivalence.mk
 # Equivalence of the placed netlists to the RTL
 # ---------------------------------------------------------------------------
 # Only exit 0 passes: a real fault can also end as 2, no answer.
@@ -42,38 +42,38 @@ EQ_THREADS := 4
 # Partition: placed, scan flops swapped in and chains stitched
 # The chains drive scan_out, which the RTL ties low: these ports leave the
 # reference and the netlist copy.
-part-eqcheck: EQ_LEVEL      := che_part
-part-eqcheck: EQ_WORK       := $(EQ_ROOT)/che_part
-part-eqcheck: EQ_SYNTH      := $(PART_NETLIST)
-part-eqcheck: EQ_SDC        := constraints/che_part_func.sdc
-part-eqcheck: EQ_RTL        := $(PART_RTL)
-part-eqcheck: EQ_ODB        := $(PART_RESULTS)/$(EQ_STAGE).odb
-part-eqcheck: EQ_SCAN_PORTS := scan_out
-part-eqcheck: EQ_BOXES      :=
-part-eqcheck: EQ_CLOCKS     := 'clk'
-part-eqcheck: EQ_EXTRA      :=
+part-equiv: EQ_LEVEL      := che_part
+part-equiv: EQ_WORK       := $(EQ_ROOT)/che_part
+part-equiv: EQ_SYNTH      := $(PART_NETLIST)
+part-equiv: EQ_SDC        := constraints/che_part_func.sdc
+part-equiv: EQ_RTL        := $(PART_RTL)
+part-equiv: EQ_ODB        := $(PART_RESULTS)/$(EQ_STAGE).odb
+part-equiv: EQ_SCAN_PORTS := scan_out
+part-equiv: EQ_BOXES      :=
+part-equiv: EQ_CLOCKS     := 'clk'
+part-equiv: EQ_EXTRA      :=
 
 # Top: placed, the partition a black box on both sides
 # The top ties scan_out low in RTL and netlist alike, so it stays compared.
 # Two clocks need control_rule off, which leaves glitches and crossings unchecked.
-top-eqcheck: EQ_LEVEL      := nefta_che
-top-eqcheck: EQ_WORK       := $(EQ_ROOT)/nefta_che
-top-eqcheck: EQ_SYNTH      := $(TOP_NETLIST)
-top-eqcheck: EQ_SDC        := constraints/nefta_che_func.sdc
-top-eqcheck: EQ_RTL        := $(TOP_RTL)
-top-eqcheck: EQ_ODB        := $(TOP_RESULTS)/$(EQ_STAGE).odb
-top-eqcheck: EQ_SCAN_PORTS :=
-top-eqcheck: EQ_BOXES      := --blackbox che_part
-top-eqcheck: EQ_CLOCKS     := 'clk', 'aclk'
-top-eqcheck: EQ_EXTRA      := "control_rule: off"
+top-equiv: EQ_LEVEL      := nefta_che
+top-equiv: EQ_WORK       := $(EQ_ROOT)/nefta_che
+top-equiv: EQ_SYNTH      := $(TOP_NETLIST)
+top-equiv: EQ_SDC        := constraints/nefta_che_func.sdc
+top-equiv: EQ_RTL        := $(TOP_RTL)
+top-equiv: EQ_ODB        := $(TOP_RESULTS)/$(EQ_STAGE).odb
+top-equiv: EQ_SCAN_PORTS :=
+top-equiv: EQ_BOXES      := --blackbox che_part
+top-equiv: EQ_CLOCKS     := 'clk', 'aclk'
+top-equiv: EQ_EXTRA      := "control_rule: off"
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: part-eqcheck top-eqcheck
+.PHONY: part-equiv top-equiv
 
-part-eqcheck top-eqcheck:
+part-equiv top-equiv:
 	rm -rf $(EQ_WORK)/in
 	mkdir -p $(EQ_WORK)/in
 
