@@ -126,16 +126,18 @@ The table lists every finding with its status at the commit named in the README.
      - medium
      - Split changed to 0.4% partition and 2.0% top; top strap widths from an early drop analysis of
        the planned grid with bump landings and an estimated current map.
-     - Early drop analysis of the top grid at the floorplan (run record under ``runs/``) in progress;
-       then sign-off IR at both levels.
+     - Early drop analysis of the planned top grid (``runs/top_early_ir.rst``): 1.81% on VDD and
+       1.87% on VSS against 2.0%, with an estimated current map. Sign-off IR at both levels not run.
      - open
    * - DR-12
      - The cell ceilings with the size check's factor 1.5 allow three times each level's estimate.
      - low
      - None to the ceilings (twice the estimate, since synthesis settings alone move the count by
        half); the size is held against the estimates (38,000, 26,000, about 330,000) in this table.
-     - Cells per level at each synthesis. Trial synthesis, not placed: about 42,700 cells a lane and
-       80,600 for the covariance unit, well above 38,000 a partition; both units are being reduced.
+     - Cells per level at synthesis: the partition is 104,154 cells at N_LANES = 1 and the top
+       18,485 (25,372 with the spine stages), so the block is about 850,000 cells against 330,000.
+       N_LANES is set to 1, the nearest to the estimate; two lanes exceed the size check. The
+       specification's planned sizes are corrected (section Size).
      - open
    * - DR-13
      - ``clk`` rooted at the spine centre, ``aclk`` at the west end: hold on ``aclk``-to-``clk``
@@ -160,8 +162,9 @@ The table lists every finding with its status at the commit named in the README.
        ``lane_cycles`` about 75k against 70,000.
      - medium
      - Radix-2^2 passes: 6 of 512 cycles a 2,048-point transform.
-     - Bench run lane_cycles: 67,125 against 70,000 (commit 8bf4cb8, before the PH_Q pacing change),
-       so single units pass; pair ``lane_cycles`` not measured yet.
+     - Bench run lane_cycles: 61,449 against 70,000 with N_LANES = 1 and PH_Q at one beat in 5
+       cycles (67,125 with two lanes before that change), so single units pass; pair
+       ``lane_cycles`` not measured yet.
      - open
    * - R2-1
      - Pair whose neighbour sends TD-OCC code 0 only: in unit 1's difference the neighbour cancels

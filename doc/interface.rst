@@ -402,9 +402,9 @@ with est. 100 ps of top-level wire. The ports are given in the table below.
      - Level, from the end of the test until the next start
    * - ``bist_fail``
      - out
-     - 11
-     - One bit per SRAM: TA0, TB0, TA1, TB1, (TA2, TB2), D0 to D3, C0 to C2 from bit 0 up; bits of
-       absent lanes are 0
+     - 13
+     - One bit per SRAM at a fixed place: bits 0 to 5 TA0, TB0, TA1, TB1, TA2, TB2 (0 for absent
+       lanes), bits 6 to 9 D0 to D3, bits 10 to 12 C0 to C2
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8 each

@@ -128,7 +128,9 @@ every bin.
 A fixed peak makes the decision independent of the order of the bins. A running peak would let noise
 bins pass that precede the strongest path. Since T is at least 1, a window whose peak is zero has no
 taps. The flags reach the partition ports TAP_LATENCY = 7 cycles after the power beat (the partition
-requires at most 8) and are written into the profile words of all four antennas. After each PH_S job
+requires at most 8) and are kept in a register array of 1,024 flags (reference, CDM group and bin).
+The flags are the same for all four antennas, so they are held once and merged into the flag bit of
+every profile word that a lane reads; the profile SRAMs store the flag bit as 0. After each PH_S job
 the sequencer waits 8 cycles before it issues the next job, so that no power beat of the finished pass
 is still in the combiner.
 
@@ -407,7 +409,7 @@ The word layout of D0 to D3 is given in the table below. D{a} holds antenna a. W
    * - [32j + 31]
      - 0
    * - [32j + 30]
-     - tap flag
+     - tap flag (stored as 0; merged from the flag registers on a lane's read)
    * - [32j + 29 : 32j + 15]
      - I, 15 bits
    * - [32j + 14 : 32j]
@@ -661,9 +663,9 @@ The measured figures are given in the table below. They replace the estimates ab
      - none yet
 
 That run precedes the change of the PH_Q pacing to Q_BEAT_CYCLES and of N_LANES to 1. With one lane, PH_Q
-at one beat in 5 cycles and PH_E at 8 cycles an RE, a unit at 273 PRBs takes 491,597 cycles and
-``lane_cycles`` is 61,449 (bench run lane_cycles, commit LANE_RUN_COMMIT, FIGURE
-lane_cycles). One lane therefore serves one DMRS symbol per slot (491,597 of 675,000 cycles), as the
+at one beat in 5 cycles and PH_E at 8 cycles an RE, a unit at 273 PRBs takes 495,525 cycles and
+``lane_cycles`` is 61,940 (bench run lane_cycles in the sign-off bench check, CI run of commit
+47621ce). One lane therefore serves one DMRS symbol per slot (495,525 of 675,000 cycles), as the
 Nefta-CHE block implementation specification, section Function, allows.
 
 
@@ -854,13 +856,15 @@ Size
 ----
 
 The planned sizes are corrected from synthesis at the slow corner. The partition at N_LANES = 1
-synthesises to 104,154 cells (16,511 registers, 26,404 um^2 with its SRAMs), against the plan's 38,000.
+synthesises to 106,482 cells (17,405 registers, 26,822 um^2 with its SRAMs; CI run of commit 47621ce),
+against the plan's 38,000.
 A lane is about 33,400 cells, the covariance unit about 40,300 and the profile logic about 20,700 (unit
 synthesis). A second lane would bring the partition to about 137,000 cells, above the 114,000 that
 the sign-off size check allows a level and above what the sign-off tool handles in one level on this
-machine (about 110,000 cells). The top's own logic is 18,485 cells. The block is therefore about
-852,000 cells and 72 SRAMs, against about 330,000 cells and 88 SRAMs in the plan. The placed partition
-is 232.8 x 205.2 um at 62.7% utilisation (cells, taps and macros over the core).
+machine (about 110,000 cells). The top's own logic is 25,419 cells with its partition stages. The
+block is therefore about 877,000 cells and 72 SRAMs, against about 330,000 cells and 88 SRAMs in the
+plan. The placed partition is 236.7 x 205.2 um at 62.5% utilisation (cells, taps and macros over the
+core), and the die 951.3 x 439.8 um.
 
 .. list-table::
    :header-rows: 1
@@ -870,8 +874,8 @@ is 232.8 x 205.2 um at 62.7% utilisation (cells, taps and macros over the core).
      - Size (est.)
      - Notes
    * - Partition
-     - 232.8 x 205.2 um (placed)
-     - 9 SRAMs (12,640 um^2) and 15,224 um^2 of cells, 62.7% utilisation
+     - 236.7 x 205.2 um (placed)
+     - 9 SRAMs (12,640 um^2) and 15,707 um^2 of cells, 62.5% utilisation
    * - Spine
      - 25 um high
      - Top logic, about 26,000 cells
