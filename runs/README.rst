@@ -52,3 +52,39 @@ has reached detailed routing, so no DRC count exists yet.
      - not run
      - 232.8 x 205.2 um, 104,154 cells
      - RTL of commit de62f18 (N_LANES = 1)
+   * - ci-47621ce part
+     - che_part
+     - placement
+     - -56.1
+     - see log
+     - +16.7
+     - not run
+     - 236.7 x 205.2 um, 106,482 cells
+     - CI run of commit 47621ce (``make ci``)
+   * - ci-47621ce top
+     - nefta_che
+     - placement
+     - -462.7
+     - see log
+     - +28.3
+     - not run
+     - 951.3 x 439.8 um, 25,419 cells
+     - CI run of commit 47621ce (``make ci``)
+
+The partition runs show the cost of the first RTL: part-rtl-1 (two lanes, the first lane and
+covariance unit) needed a 326 um wide partition with 66 um channels and overflowed global routing at
+the C0 and C1 channel mouth. The lane's Gauss multiplier, the covariance unit's shared multiplier bank,
+the profile flags in registers and N_LANES = 1 brought the partition to 104,154 cells and -55.2 ps
+(part-rtl-2), with the worst paths then in the shared multipliers. A fourth multiplier stage moved
+the worst path to the lane's fold (ci-47621ce part, -56.1 ps).
+
+The top's first placement (top-place-1) missed by 529 ps on one-cycle paths from the spine's centre
+to the outer partitions. A register stage beside each partition, placed by region, removed those
+paths; the remaining misses (ci-47621ce top) are the scan inputs, which reach every partition from
+the west edge with no register, the north handshake inputs into the sequencer, AXI read data and the
+estimate tags.
+
+The four-state reset check was seen to fail on a copy of the RTL with the reset of ``axi_bvalid``
+removed (run idle: AXI writes got no response, BENCH FAIL). In the CI run of commit 47621ce it failed
+on the design: the combiner round-trip assertion fired at time zero, before the reset copy was known;
+commit 8783084 holds the assertion off until then.
