@@ -66,7 +66,7 @@ module che_lane #(
 
   // Cycle of the last write of a pass, and of the fold preparation
   localparam logic [9:0]  PASS_LAST = 10'd523;
-  localparam logic [10:0] FOLD_LAST = 11'd1039;
+  localparam logic [10:0] FOLD_LAST = 11'd1040;
 
   // Word of a position in the profile-order layout (digit-reversed bin)
   function automatic logic [8:0] profile_word(input logic [10:0] bin);
@@ -418,11 +418,11 @@ module che_lane #(
   end
 
   // Fold timing
-  // Requests of step (ref, i, antenna) at 4s, 4s+1; window 0 held at 4s+4;
-  // sums at 4s+5; issues at 4s+6..4s+9; outputs 8 cycles later.
+  // Requests of step (ref, i, antenna) at 4s, 4s+1; windows held at 4s+4,
+  // 4s+5; sums at 4s+6; issues at 4s+7..4s+10; outputs 8 cycles later.
   logic [7:0]  fold_request_step;
-  logic [7:0]  fold_exponent_step;
-  logic [10:0] fold_exponent_time;
+  logic [7:0]  fold_hold_step;
+  logic [10:0] fold_hold_time;
   logic [10:0] fold_twiddle_time;
   logic [7:0]  fold_twiddle_step;
   logic [10:0] fold_window;
@@ -438,9 +438,9 @@ module che_lane #(
   logic [10:0] fold_write_window;
 
   assign fold_request_step  = step_count[9:2];
-  assign fold_exponent_time = step_count - 11'd5;
-  assign fold_exponent_step = fold_exponent_time[9:2];
-  assign fold_twiddle_time  = step_count - 11'd4;
+  assign fold_hold_time     = step_count - 11'd4;
+  assign fold_hold_step     = fold_hold_time[9:2];
+  assign fold_twiddle_time  = step_count - 11'd5;
   assign fold_twiddle_step  = fold_twiddle_time[9:2];
   assign fold_window        = (job == JOB_R && fold_twiddle_step[7]) ? win_nbr : win_own;
   assign fold_bin           = fold_window + {4'd0, fold_twiddle_step[6:2], fold_twiddle_time[1:0]};
@@ -701,7 +701,7 @@ module che_lane #(
   logic [1:0]   issue_index;
   logic [127:0] input_word [4];
 
-  assign issue_index = (state == ST_PREP) ? 2'(step_count + 11'd2) : issue_time[1:0];
+  assign issue_index = (state == ST_PREP) ? 2'(step_count + 11'd1) : issue_time[1:0];
 
   always_comb begin
     input_word[0] = group_in[0];
@@ -726,7 +726,7 @@ module che_lane #(
         end
       end
     end else if (state == ST_PREP && job != JOB_P) begin
-      issue_valid = (step_count >= 11'd6) && (step_count < 11'd1030);
+      issue_valid = (step_count >= 11'd7) && (step_count < 11'd1031);
       issue_data[63:32] = fold_sum[32*issue_index +: 32];
     end
   end
@@ -972,7 +972,7 @@ module che_lane #(
 
   assign prep_slot     = 2'(prep_cycle - 4'd5);
   assign prep_slot_bin = prep_bin[prep_slot];
-  assign prep_bin_0    = flagged_bin(profile_hold[32*prep_slot +: 32]);
+  assign prep_bin_0    = profile_hold[32*prep_slot +: 32];
   // Window 1 word: at the arrival, then from its hold
   assign prep_bin_1    = (prep_slot == 2'd0) ? flagged_bin(profile_word_q[31:0])
                                              : flagged_bin(fold_sum[32*prep_slot +: 32]);
@@ -1076,38 +1076,51 @@ module che_lane #(
     end
   end
 
-  // Fold sums: window 0 plus (-1)^r times window 1, per bin
+  // Fold windows: flagged bins, O taking one window a half
+  logic [127:0] fold_window_1;
+  logic [127:0] fold_bins;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      fold_bins[32*j +: 32] = flagged_bin(profile_word_q[32*j +: 32]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == ST_PREP && step_count[1:0] == 2'd0) begin
-      profile_hold <= profile_word_q;
+      if (job == JOB_O && fold_hold_step[7]) begin
+        profile_hold <= 128'd0;
+      end else begin
+        profile_hold <= fold_bins;
+      end
     end
     if (state == ST_PREP && step_count[1:0] == 2'd1) begin
-      if (job == JOB_P) begin
-        // P: window 1 word, held for the store words
-        fold_sum <= profile_word_q;
+      if (job == JOB_O && !fold_hold_step[7]) begin
+        fold_window_1 <= 128'd0;
       end else begin
-        for (int j = 0; j < 4; j++) begin
-          logic [31:0]        bin_0;
-          logic [31:0]        bin_1;
-          logic signed [15:0] sum_re;
-          logic signed [15:0] sum_im;
-          bin_0 = flagged_bin(profile_hold[32*j +: 32]);
-          bin_1 = flagged_bin(profile_word_q[32*j +: 32]);
-          if (job == JOB_O && fold_exponent_step[7]) begin
-            bin_0 = 32'd0;
-          end
-          if (job == JOB_O && !fold_exponent_step[7]) begin
-            bin_1 = 32'd0;
-          end
-          if (job_r[0]) begin
-            sum_re = $signed(bin_0[31:16]) - $signed(bin_1[31:16]);
-            sum_im = $signed(bin_0[15:0]) - $signed(bin_1[15:0]);
-          end else begin
-            sum_re = $signed(bin_0[31:16]) + $signed(bin_1[31:16]);
-            sum_im = $signed(bin_0[15:0]) + $signed(bin_1[15:0]);
-          end
-          fold_sum[32*j +: 32] <= {sum_re, sum_im};
+        fold_window_1 <= fold_bins;
+      end
+    end
+  end
+
+  // Fold sums: window 0 plus (-1)^r times window 1, per bin
+  always_ff @(posedge clk) begin
+    if (state == ST_PREP && job == JOB_P && step_count[1:0] == 2'd1) begin
+      // P: window 1 word, held for the store words
+      fold_sum <= profile_word_q;
+    end
+    if (state == ST_PREP && job != JOB_P && step_count[1:0] == 2'd2) begin
+      for (int j = 0; j < 4; j++) begin
+        logic signed [15:0] sum_re;
+        logic signed [15:0] sum_im;
+        if (job_r[0]) begin
+          sum_re = $signed(profile_hold[32*j+16 +: 16]) - $signed(fold_window_1[32*j+16 +: 16]);
+          sum_im = $signed(profile_hold[32*j +: 16]) - $signed(fold_window_1[32*j +: 16]);
+        end else begin
+          sum_re = $signed(profile_hold[32*j+16 +: 16]) + $signed(fold_window_1[32*j+16 +: 16]);
+          sum_im = $signed(profile_hold[32*j +: 16]) + $signed(fold_window_1[32*j +: 16]);
         end
+        fold_sum[32*j +: 32] <= {sum_re, sum_im};
       end
     end
   end
