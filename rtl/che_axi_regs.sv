@@ -146,6 +146,10 @@ module che_axi_regs (
   logic [3:0]  toggle_last;
   logic        irq_level;
   logic [8:0]  n_prb_limited;
+  logic [31:0] status_word;
+  logic [7:0]  bist_result_q;
+  logic [31:0] cycles_q;
+  logic [31:0] res_floor_q;
 
   // Ready after partition reset
   always_ff @(posedge aclk) begin
@@ -354,14 +358,32 @@ module che_axi_regs (
     end
   end
 
+  // Status snapshot
+  // The status comes from across the spine. It is registered here in clk,
+  // so the aclk read multiplexer starts at registers beside it; a read sees
+  // the status of one clk cycle earlier.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_word   <= '0;
+      bist_result_q <= '0;
+      cycles_q      <= '0;
+      res_floor_q   <= '0;
+    end else begin
+      status_word   <= {status_clamp_count, status_phase, 3'b000, status_overrun,
+                        |bist_result, status_bist_done, status_done, status_busy};
+      bist_result_q <= bist_result;
+      cycles_q      <= cycles;
+      res_floor_q   <= res_floor;
+    end
+  end
+
   // Read decode
   always_comb begin
     read_error = 1'b0;
     case (ar_addr)
       ADDR_ID:            read_value = ID_VALUE;
       ADDR_CONTROL:       read_value = '0;
-      ADDR_STATUS:        read_value = {status_clamp_count, status_phase, 3'b000, status_overrun,
-                                        |bist_result, status_bist_done, status_done, status_busy};
+      ADDR_STATUS:        read_value = status_word;
       ADDR_SLOT_PATTERN:  read_value = reg_slot_pattern;
       ADDR_PART_ENABLE:   read_value = reg_part_enable;
       ADDR_UNITS:         read_value = reg_units;
@@ -374,9 +396,9 @@ module che_axi_regs (
       ADDR_OWN_CELL:      read_value = reg_own_cell;
       ADDR_NBR_CELL:      read_value = reg_nbr_cell;
       ADDR_SLOT_NUMBER:   read_value = reg_slot_number;
-      ADDR_BIST_RESULT:   read_value = {24'd0, bist_result};
-      ADDR_CYCLES:        read_value = cycles;
-      ADDR_RES_FLOOR:     read_value = res_floor;
+      ADDR_BIST_RESULT:   read_value = {24'd0, bist_result_q};
+      ADDR_CYCLES:        read_value = cycles_q;
+      ADDR_RES_FLOOR:     read_value = res_floor_q;
       default: begin
         read_value = '0;
         read_error = 1'b1;

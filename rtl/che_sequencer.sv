@@ -195,6 +195,17 @@ module che_sequencer
   logic        rx_pacing;
   logic [11:0] rx_left;
   logic [2:0]  pace;
+  logic        re_valid_pin;
+  logic [3:0]  re_tag_pin;
+  logic        re_ready_pin;
+  logic        req_raise;
+  logic        req_pair;
+  logic [3:0]  req_symbol;
+  logic        req_cdm;
+  logic [10:0] req_first;
+  logic [3:0]  req_stride;
+  logic [10:0] req_count;
+  logic [3:0]  req_tag;
   logic        beat_valid_q;
   logic        beat_match_q;
   logic        marker_q;
@@ -367,22 +378,43 @@ module che_sequencer
   // ------------------------------------------------------------------
   // RE beats
   // ------------------------------------------------------------------
+  // Pin registers
+  // The beat inputs are captured at the pins before any logic, together with
+  // the re_ready that the same edge saw, so a beat is transferred exactly
+  // when both captured values are high.
+  // They have no reset, which would put a gate after the pin; the captured
+  // ready is low throughout reset, so no beat is decoded from them then.
+  always_ff @(posedge gclk) begin
+    re_valid_pin <= re_valid;
+    re_tag_pin   <= re_tag;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      re_ready_pin <= 1'b0;
+    end else begin
+      re_ready_pin <= re_ready;
+    end
+  end
+
+  // Beat decode
   always_ff @(posedge gclk) begin
     if (rst) begin
       beat_valid_q <= 1'b0;
       beat_match_q <= 1'b0;
       marker_q     <= 1'b0;
     end else begin
-      beat_valid_q <= re_valid && re_ready;
-      beat_match_q <= (re_tag == tag);
-      marker_q     <= (re_tag == FLUSH_TAG);
+      beat_valid_q <= re_valid_pin && re_ready_pin;
+      beat_match_q <= (re_tag_pin == tag);
+      marker_q     <= (re_tag_pin == FLUSH_TAG);
     end
   end
 
   // Beats of a stale tag are dropped and not counted
-  // The tag is compared as the beat is captured. A beat captured at the edge
-  // that changes the tag was compared with the old tag, so the request opens
-  // one cycle later (rx_arm) and that beat falls in no open request.
+  // The tag is compared one cycle after the beat's pin edge. A beat at the
+  // edge that changes the tag is compared with the new tag and is dropped as
+  // stale; a beat one edge earlier matches the old tag but arrives while the
+  // request is still closed, since it opens one cycle later (rx_arm).
   assign beat_accept = beat_valid_q && beat_match_q && rx_open;
 
   assign ready_allowed = (state != S_DRAIN) && (state != S_SLEEP) && (state != S_FINISH_DRAIN);
@@ -398,6 +430,46 @@ module che_sequencer
         pace <= pace + 3'd1;
       end
       re_ready <= ready_allowed && (!rx_pacing || pace == 3'(Q_BEAT_CYCLES - 1));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // RE request valid
+  // ------------------------------------------------------------------
+  // The valid register sits at the pins. It must drop at the edge that takes
+  // the request, so re_req_ready passes one gate into it; the sequencer sees
+  // the handshake only through this register. The fields are set with
+  // req_raise, one cycle before the valid rises.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      re_req_valid <= 1'b0;
+    end else if (req_raise) begin
+      re_req_valid <= 1'b1;
+    end else if (re_req_ready) begin
+      re_req_valid <= 1'b0;
+    end
+  end
+
+  // Request field pin registers
+  // They copy the fields set with req_raise and so change at the edge at
+  // which the valid rises; they drive the pins and nothing else.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      re_req_pair   <= 1'b0;
+      re_req_symbol <= '0;
+      re_req_cdm    <= 1'b0;
+      re_req_first  <= '0;
+      re_req_stride <= 4'd1;
+      re_req_count  <= 11'd1;
+      re_req_tag    <= FLUSH_TAG;
+    end else begin
+      re_req_pair   <= req_pair;
+      re_req_symbol <= req_symbol;
+      re_req_cdm    <= req_cdm;
+      re_req_first  <= req_first;
+      re_req_stride <= req_stride;
+      re_req_count  <= req_count;
+      re_req_tag    <= req_tag;
     end
   end
 
@@ -446,14 +518,15 @@ module che_sequencer
       job_cdm       <= 1'b0;
       job_ref       <= 1'b0;
       job_first     <= '0;
-      re_req_valid  <= 1'b0;
-      re_req_pair   <= 1'b0;
-      re_req_symbol <= '0;
-      re_req_cdm    <= 1'b0;
-      re_req_first  <= '0;
-      re_req_stride <= 4'd1;
-      re_req_count  <= 11'd1;
-      re_req_tag    <= FLUSH_TAG;
+      status_phase  <= '0;
+      req_raise     <= 1'b0;
+      req_pair      <= 1'b0;
+      req_symbol    <= '0;
+      req_cdm       <= 1'b0;
+      req_first     <= '0;
+      req_stride    <= 4'd1;
+      req_count     <= 11'd1;
+      req_tag       <= FLUSH_TAG;
       gold_prep     <= 1'b0;
       gold_first    <= '0;
       gold_load     <= 1'b0;
@@ -474,6 +547,7 @@ module che_sequencer
       last_floor    <= '0;
     end else begin
       job_valid   <= 1'b0;
+      req_raise   <= 1'b0;
       gold_prep   <= 1'b0;
       gold_load   <= 1'b0;
       s_start     <= 1'b0;
@@ -502,9 +576,9 @@ module che_sequencer
       case (state)
         // Flush after reset
         S_FLUSH_REQ: begin
-          re_req_valid <= 1'b1;
-          flushing     <= 1'b1;
-          state        <= S_REQ;
+          req_raise <= 1'b1;
+          flushing  <= 1'b1;
+          state     <= S_REQ;
         end
         S_FLUSH_WAIT: begin
           flushing <= 1'b0;
@@ -593,6 +667,8 @@ module che_sequencer
           job_cdm    <= cdm;
           job_ref    <= ref_sel;
           job_first  <= first_now;
+          // Status copy, away from the job fan-out
+          status_phase <= {2'b00, unit, iter, phase_now};
           done_seen  <= '0;
           wait_count <= '0;
           q_count_q  <= q_count;
@@ -612,32 +688,31 @@ module che_sequencer
             gold_first    <= (stage == ST_R && r != 3'd7) ? r + 3'd1 : 3'd0;
             gold_stride8  <= (stage == ST_R);
             tag           <= next_tag;
-            re_req_tag    <= next_tag;
-            re_req_valid  <= 1'b1;
-            re_req_pair   <= pair;
-            re_req_symbol <= (unit && !pair) ? cfg_symbol1 : cfg_symbol0;
-            re_req_cdm    <= cdm;
-            re_req_first  <= (stage == ST_R) ? {8'd0, r} : 11'd0;
-            re_req_stride <= (stage == ST_R) ? 4'd8 : 4'd1;
-            re_req_count  <= (stage == ST_R) ? q_count_q : n_re;
+            req_tag       <= next_tag;
+            req_raise     <= 1'b1;
+            req_pair      <= pair;
+            req_symbol    <= (unit && !pair) ? cfg_symbol1 : cfg_symbol0;
+            req_cdm       <= cdm;
+            req_first     <= (stage == ST_R) ? {8'd0, r} : 11'd0;
+            req_stride    <= (stage == ST_R) ? 4'd8 : 4'd1;
+            req_count     <= (stage == ST_R) ? q_count_q : n_re;
             rx_arm        <= 1'b1;
             rx_pacing     <= (stage == ST_R);
             rx_left       <= (stage == ST_R) ? {1'b0, q_count_q} << pair : {1'b0, n_re} << pair;
             state         <= S_REQ;
             // A phase past the last RE has no beats and sends no request
             if (stage == ST_R && q_count_q == 11'd0) begin
-              re_req_valid <= 1'b0;
+              req_raise    <= 1'b0;
               rx_arm       <= 1'b0;
               rx_pacing    <= 1'b0;
               state        <= S_WAIT;
             end
           end
         end
-        // Valid drops at the handshake edge; the state follows a cycle later,
-        // which keeps the late re_req_ready input off the state decode
+        // Valid rises a cycle after req_raise and drops at the handshake
+        // edge; the state follows a cycle later
         S_REQ: begin
-          re_req_valid <= re_req_valid && !re_req_ready;
-          if (!re_req_valid) begin
+          if (!req_raise && !re_req_valid) begin
             state <= flushing ? S_FLUSH_WAIT : S_WAIT;
           end
         end
@@ -855,9 +930,6 @@ module che_sequencer
   // Tap selection controls
   assign s_pass = job_first[0];
   assign s_iter = job_iter;
-
-  // Status phase {unit, iteration, phase}
-  assign status_phase = {2'b00, job_unit, job_iter, job_phase};
 
   // ------------------------------------------------------------------
   // Residual floor: sum of the enabled partitions, saturating

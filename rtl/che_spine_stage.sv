@@ -115,6 +115,7 @@ module che_spine_stage (
   logic [7:0]     spine_beat_gold;
   logic           spine_beat_sym;
   logic [127:0]   spine_re_word;
+  logic [127:0]   spine_re_word_delay;
   logic [127:0]   spine_re_data;
   logic           spine_tap_valid;
   logic           spine_tap_own;
@@ -134,6 +135,8 @@ module che_spine_stage (
   logic [10:0]    spine_est_index;
   logic [1:0]     spine_est_beat;
   logic           spine_clamp;
+  logic           spine_est_data_valid;
+  logic [63:0]    spine_est_data_delay;
   logic [63:0]    spine_out_data;
 
   // Reset copy beside the partition
@@ -191,11 +194,15 @@ module che_spine_stage (
     spine_beat_sym  <= beat_sym_in;
   end
 
-  // RE data, two stages to match the beat control
+  // RE data, three stages to match the beat control
+  // The beat valid and tag are captured at their pins and decoded a cycle
+  // later, so the data takes the pin register and two more. The names keep
+  // all three in the placement region beside the RE pin band.
   // No load enable: the beat valid arrives late and would fan out to 128 enables.
   always_ff @(posedge clk) begin
-    spine_re_word <= re_pin_data;
-    spine_re_data <= spine_re_word;
+    spine_re_word       <= re_pin_data;
+    spine_re_word_delay <= spine_re_word;
+    spine_re_data       <= spine_re_word_delay;
   end
 
   // Tap return, the last cycle of the round trip
@@ -269,11 +276,26 @@ module che_spine_stage (
     end
   end
 
-  // Estimate output register, at the south side of the spine
-  // It drives the pin and nothing else, so placement keeps it by the pins.
+  // Estimate output registers, at the south side of the spine
+  // A plain delay, then the output register, which drives the pin and
+  // nothing else and matches the pin registers of the estimate valids and
+  // tags. The load enable stays on the output register: its feedback keeps
+  // the output inverter in the placement group beside it.
   always_ff @(posedge clk) begin
-    if (spine_est_valid) begin
-      spine_out_data <= spine_est_data;
+    if (spine_rst) begin
+      spine_est_data_valid <= 1'b0;
+    end else begin
+      spine_est_data_valid <= spine_est_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_est_data_delay <= spine_est_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (spine_est_data_valid) begin
+      spine_out_data <= spine_est_data_delay;
     end
   end
 

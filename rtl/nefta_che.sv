@@ -91,17 +91,26 @@ module nefta_che (
   assign rst_clk  = !rst_n_clk;
   assign rst_aclk = !rst_n_aclk;
 
+  // Reset register beside the synchroniser
+  // The synchroniser's output carries the pin's asynchronous assertion and,
+  // in test mode, the pin itself, timed as one cycle from the pin. Only this
+  // register, placed by the synchroniser, sees that path; the regional copies
+  // take the synchronised reset from it on an ordinary clock cycle.
+  logic rst_clk_q;
+
+  always_ff @(posedge clk) begin
+    rst_clk_q <= rst_clk;
+  end
+
   // Reset copies for the west end and the centre
-  // The synchroniser's output carries the pin's asynchronous assertion,
-  // timed as one cycle from the pin; a copy per region keeps that path short
-  // and starts each region's tree from a clock edge. The partitions follow
-  // one cycle after the centre, as before.
+  // A copy per region starts each region's tree from a clock edge. The
+  // partitions follow one cycle after the centre, as before.
   logic spine_rst_west;
   logic spine_rst_centre;
 
   always_ff @(posedge clk) begin
-    spine_rst_west   <= rst_clk;
-    spine_rst_centre <= rst_clk;
+    spine_rst_west   <= rst_clk_q;
+    spine_rst_centre <= rst_clk_q;
   end
 
   // Partition reset register
@@ -185,6 +194,15 @@ module nefta_che (
   logic [7:0]  bist_result;
   logic [31:0] cycles;
   logic [31:0] last_floor;
+  logic        relay_busy;
+  logic        relay_done;
+  logic        relay_bist_done;
+  logic        relay_overrun;
+  logic [7:0]  relay_phase;
+  logic [15:0] relay_clamp_count;
+  logic [7:0]  relay_bist_result;
+  logic [31:0] relay_cycles;
+  logic [31:0] relay_floor;
 
   che_axi_regs u_regs (
     .aclk               (aclk),
@@ -237,15 +255,15 @@ module nefta_che (
     .cfg_nbr_scid       (cfg_nbr_scid),
     .cfg_slot_number    (cfg_slot_number),
     .irq_set            (irq_set),
-    .status_busy        (status_busy),
-    .status_done        (status_done),
-    .status_bist_done   (status_bist_done),
-    .status_overrun     (status_overrun),
-    .status_phase       (status_phase),
-    .status_clamp_count (clamp_count),
-    .bist_result        (bist_result),
-    .cycles             (cycles),
-    .res_floor          (last_floor)
+    .status_busy        (relay_busy),
+    .status_done        (relay_done),
+    .status_bist_done   (relay_bist_done),
+    .status_overrun     (relay_overrun),
+    .status_phase       (relay_phase),
+    .status_clamp_count (relay_clamp_count),
+    .bist_result        (relay_bist_result),
+    .cycles             (relay_cycles),
+    .res_floor          (relay_floor)
   );
 
   // ------------------------------------------------------------------
@@ -383,6 +401,36 @@ module nefta_che (
     .unit             (unit),
     .parts_ready      (parts_ready)
   );
+
+  // ------------------------------------------------------------------
+  // Status relay
+  // ------------------------------------------------------------------
+  // The status for the AXI reads crosses from the centre to the west end in
+  // two clk cycles. This register is in neither placement region, so it sits
+  // between the sequencer and the snapshot in the AXI registers.
+  always_ff @(posedge clk) begin
+    if (spine_rst_west) begin
+      relay_busy        <= 1'b0;
+      relay_done        <= 1'b0;
+      relay_bist_done   <= 1'b0;
+      relay_overrun     <= 1'b0;
+      relay_phase       <= '0;
+      relay_clamp_count <= '0;
+      relay_bist_result <= '0;
+      relay_cycles      <= '0;
+      relay_floor       <= '0;
+    end else begin
+      relay_busy        <= status_busy;
+      relay_done        <= status_done;
+      relay_bist_done   <= status_bist_done;
+      relay_overrun     <= status_overrun;
+      relay_phase       <= status_phase;
+      relay_clamp_count <= clamp_count;
+      relay_bist_result <= bist_result;
+      relay_cycles      <= cycles;
+      relay_floor       <= last_floor;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Reference generators, own and neighbour for each symbol of a pair
@@ -1237,10 +1285,16 @@ module nefta_che (
   // Estimate valids and tags, at the centre of the south edge
   // ------------------------------------------------------------------
   // Tags come from the lowest enabled partition, one cycle after the stage
-  // beside it, in step with the data registers beside every partition.
-  // The source is registered: the enable comes from the west end.
-  logic [2:0] tag_first;
-  logic [2:0] tag_source;
+  // beside it, and reach the pin registers a cycle later, in step with the
+  // data registers beside every partition. The source is registered: the
+  // enable comes from the west end.
+  logic [2:0]  tag_first;
+  logic [2:0]  tag_source;
+  logic [7:0]  est_valid_q;
+  logic        est_kind_q;
+  logic [2:0]  est_port_q;
+  logic [10:0] est_index_q;
+  logic [1:0]  est_beat_q;
 
   always_comb begin
     tag_first = 3'd0;
@@ -1255,25 +1309,44 @@ module nefta_che (
     tag_source <= tag_first;
   end
 
+  // Tag selection
   always_ff @(posedge gclk_top) begin
     if (spine_rst_centre) begin
-      est_valid <= '0;
+      est_valid_q <= '0;
     end else begin
-      est_valid <= spine_est_valid;
+      est_valid_q <= spine_est_valid;
     end
   end
 
   always_ff @(posedge gclk_top) begin
     if (spine_rst_centre) begin
+      est_kind_q  <= 1'b0;
+      est_port_q  <= '0;
+      est_index_q <= '0;
+      est_beat_q  <= '0;
+    end else if (spine_est_valid[tag_source]) begin
+      est_kind_q  <= spine_est_kind[tag_source];
+      est_port_q  <= {unit, spine_est_port[tag_source]};
+      est_index_q <= spine_est_index[tag_source];
+      est_beat_q  <= spine_est_beat[tag_source];
+    end
+  end
+
+  // Pin registers
+  // They drive the pins and nothing else, so placement keeps them by the pins.
+  always_ff @(posedge gclk_top) begin
+    if (spine_rst_centre) begin
+      est_valid     <= '0;
       est_tag_kind  <= 1'b0;
       est_tag_port  <= '0;
       est_tag_index <= '0;
       est_tag_beat  <= '0;
-    end else if (spine_est_valid[tag_source]) begin
-      est_tag_kind  <= spine_est_kind[tag_source];
-      est_tag_port  <= {unit, spine_est_port[tag_source]};
-      est_tag_index <= spine_est_index[tag_source];
-      est_tag_beat  <= spine_est_beat[tag_source];
+    end else begin
+      est_valid     <= est_valid_q;
+      est_tag_kind  <= est_kind_q;
+      est_tag_port  <= est_port_q;
+      est_tag_index <= est_index_q;
+      est_tag_beat  <= est_beat_q;
     end
   end
 

@@ -686,7 +686,7 @@ module che_top_units_tb;
   // Spine stage beside a partition
   // ------------------------------------------------------------------
   // Inputs are random every cycle. Each output must equal its input one
-  // cycle earlier (RE data and estimate pins: two cycles), with the valid
+  // cycle earlier (RE data and estimate pins: three cycles), with the valid
   // loads of the link and estimate registers taken into account; the
   // reference bits are those of the beat's symbol.
   logic [107:0] sp_cmd_in;
@@ -811,6 +811,7 @@ module che_top_units_tb;
     logic [107:0] cmd_1;
     logic [127:0] re_1;
     logic [127:0] re_2;
+    logic [127:0] re_3;
     logic [5:0]   beat_1;
     logic [2:0]   tap_1;
     logic         done_1;
@@ -823,6 +824,7 @@ module che_top_units_tb;
     logic [15:0]  tag_held;
     logic [63:0]  est_held;
     logic [63:0]  pin_held;
+    logic [63:0]  pin_out;
     logic         clamp_1;
     int           errors_cmd;
     int           errors_re;
@@ -839,14 +841,15 @@ module che_top_units_tb;
     tag_held      = '0;
     est_held      = '0;
     pin_held      = '0;
+    pin_out       = '0;
     for (int cycle = 0; cycle < 400; cycle++) begin
       @(negedge clk);
       // Outputs against the inputs of earlier cycles
-      if (cycle >= 2) begin
+      if (cycle >= 3) begin
         if (sp_cmd_out !== cmd_1 || sp_beat_out !== beat_1 || sp_tap_out !== tap_1) begin
           errors_cmd++;
         end
-        if (sp_re_out !== re_2) begin
+        if (sp_re_out !== re_3) begin
           errors_re++;
         end
         if (sp_out_done !== done_1 || sp_out_link_valid !== link_valid_1
@@ -857,7 +860,7 @@ module che_top_units_tb;
         end
         if (sp_out_est_valid !== est_valid_1
             || {sp_out_est_kind, sp_out_est_port, sp_out_est_index, sp_out_est_beat} !== tag_held
-            || sp_out_pin !== pin_held || sp_out_clamp !== clamp_1) begin
+            || sp_out_pin !== pin_out || sp_out_clamp !== clamp_1) begin
           errors_est++;
         end
       end
@@ -881,10 +884,12 @@ module che_top_units_tb;
       sp_bist_done = 1'($urandom());
       sp_bist_fail = (($urandom() % 4) == 0) ? 13'(1 << ($urandom() % 13)) : 13'd0;
       // Registers after the next clock edge
+      pin_out = pin_held;
       if (est_valid_1) begin
         pin_held = est_held;
       end
       cmd_1        = sp_cmd_in;
+      re_3         = re_2;
       re_2         = re_1;
       re_1         = sp_re_in;
       beat_1[0]    = sp_beat_in[0];
@@ -912,9 +917,9 @@ module che_top_units_tb;
       end
     end
     check(errors_cmd == 0, "spine job, configuration, beat and tap stages one cycle");
-    check(errors_re == 0, "spine RE data two cycles");
+    check(errors_re == 0, "spine RE data three cycles");
     check(errors_status == 0, "spine status stages one cycle");
-    check(errors_est == 0, "spine estimate tags one cycle, pins two");
+    check(errors_est == 0, "spine estimate tags one cycle, pins three");
     check(clamps > 10, "spine clamp flags seen");
   endtask
 
