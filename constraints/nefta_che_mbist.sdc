@@ -19,3 +19,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Ports
 source constraints/nefta_che_ports.sdc
+
+# Scan inputs outside shift
+# scan_en is held at 0 here, so every scan flop takes its D input and no
+# register captures data from scan_in; the path to each partition's scan_in
+# pin is timed in shift mode only.
+set_false_path -from [get_ports scan_in*]

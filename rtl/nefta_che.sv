@@ -544,6 +544,9 @@ module nefta_che (
   logic [15:0]  spine_cfg_load;
   logic [15:0]  spine_cfg_pivot_min;
   logic         spine_cfg_pair;
+  logic [15:0]  spine_cfg_thr_rel;
+  logic [15:0]  spine_cfg_noise_mul;
+  logic [23:0]  spine_cfg_thr_abs;
 
   always_ff @(posedge gclk_top) begin
     spine_cfg_n_prb     <= cfg_n_prb;
@@ -553,6 +556,9 @@ module nefta_che (
     spine_cfg_load      <= cfg_load;
     spine_cfg_pivot_min <= cfg_pivot_min;
     spine_cfg_pair      <= cfg_pair;
+    spine_cfg_thr_rel   <= cfg_thr_rel;
+    spine_cfg_noise_mul <= cfg_noise_mul;
+    spine_cfg_thr_abs   <= cfg_thr_abs;
   end
 
   // Partition inputs, from the stage beside each partition
@@ -1256,9 +1262,9 @@ module nefta_che (
     .s_start    (s_start),
     .s_pass     (s_pass),
     .s_iter     (s_iter),
-    .thr_rel    (cfg_thr_rel),
-    .noise_mul  (cfg_noise_mul),
-    .thr_abs    (cfg_thr_abs),
+    .thr_rel    (spine_cfg_thr_rel),
+    .noise_mul  (spine_cfg_noise_mul),
+    .thr_abs    (spine_cfg_thr_abs),
     .res_floor  (res_floor),
     .sum_valid  (sum_valid),
     .sum_own    (sum_own),
