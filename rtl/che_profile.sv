@@ -52,7 +52,7 @@ module che_profile
   // Stream schedule
   // Each 4-cycle frame reads the own word (step 0) and the neighbour word
   // (step 1) of one group of four bins. Bin j of frame f's group is squared
-  // in step j of frame f + 1; its power leaves five cycles later. The stream
+  // in step j of frame f + 1; its power leaves six cycles later. The stream
   // runs FLUSH_FRAMES frames past the last read, so the tap flags of the
   // last bins return before stream_done.
   localparam int GROUPS       = 128;
@@ -440,14 +440,19 @@ module che_profile
   // l = 16 m + n: the partial products take one stage, their sum the next.
   // The nibble products keep the low square off the critical path.
   // The data stages have no enables: they settle while the bin registers hold.
+  // The last sum of the adder tree is split at bit 14 over two stages: one
+  // 32-bit addition does not fit the cycle at the slow corner.
   logic                         square_valid_a;
   logic                         square_valid_b;
   logic                         sum_valid_1;
   logic                         sum_valid_2;
+  logic                         sum_valid_3;
   logic [1:0][7:0][28:0]        square;
   logic [1:0][3:0][29:0]        sum_1;
   logic [1:0][1:0][30:0]        sum_2;
-  logic [1:0][31:0]             sum_3;
+  logic [1:0][14:0]             sum_3_low;
+  logic [1:0][1:0][16:0]        sum_3_high;
+  logic [1:0][31:0]             sum_4;
   logic [23:0]                  own_delay;
 
   always_ff @(posedge clk) begin
@@ -456,13 +461,15 @@ module che_profile
       square_valid_b <= 1'b0;
       sum_valid_1    <= 1'b0;
       sum_valid_2    <= 1'b0;
+      sum_valid_3    <= 1'b0;
       pow_valid      <= 1'b0;
     end else begin
       square_valid_a <= squaring;
       square_valid_b <= square_valid_a;
       sum_valid_1    <= square_valid_b;
       sum_valid_2    <= sum_valid_1;
-      pow_valid      <= sum_valid_2;
+      sum_valid_3    <= sum_valid_2;
+      pow_valid      <= sum_valid_3;
     end
   end
 
@@ -515,7 +522,19 @@ module che_profile
       end
       sum_2[r][0] <= 31'(sum_1[r][0]) + 31'(sum_1[r][1]);
       sum_2[r][1] <= 31'(sum_1[r][2]) + 31'(sum_1[r][3]);
-      sum_3[r]    <= 32'(sum_2[r][0]) + 32'(sum_2[r][1]);
+    end
+
+    // Last sum, low half with carry
+    always_ff @(posedge clk) begin
+      sum_3_low[r]     <= 15'(sum_2[r][0][13:0]) + 15'(sum_2[r][1][13:0]);
+      sum_3_high[r][0] <= sum_2[r][0][30:14];
+      sum_3_high[r][1] <= sum_2[r][1][30:14];
+    end
+
+    // Last sum, high half
+    always_ff @(posedge clk) begin
+      sum_4[r][13:0]  <= sum_3_low[r][13:0];
+      sum_4[r][31:14] <= 18'(sum_3_high[r][0]) + 18'(sum_3_high[r][1]) + 18'(sum_3_low[r][14]);
     end
   end
 
@@ -523,10 +542,10 @@ module che_profile
   // The sum of eight squares of 15-bit values is at most 2^31, so the value
   // shifted right by 8 always fits 24 bits and needs no saturation.
   always_ff @(posedge clk) begin
-    own_delay <= sum_3[0][31:8];
+    own_delay <= sum_4[0][31:8];
   end
 
   assign pow_own = own_delay;
-  assign pow_nbr = sum_3[1][31:8];
+  assign pow_nbr = sum_4[1][31:8];
 
 endmodule

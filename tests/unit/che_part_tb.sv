@@ -13,7 +13,7 @@ module che_part_tb #(
   localparam int TIMEOUT = 200000;
 
   // Cycles from the PH_S job to the first power beat
-  localparam int POW_START = 13;
+  localparam int POW_START = 14;
 
   // Profile read latency of the lane interface
   localparam int PROF_LATENCY = 3;
