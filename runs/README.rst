@@ -61,6 +61,24 @@ has reached detailed routing, so no DRC count exists yet.
      - not run
      - 236.7 x 205.2 um, 106,482 cells
      - CI run of commit 47621ce (``make ci``)
+   * - part-lanefix
+     - che_part
+     - placement
+     - -47.7
+     - -0.20
+     - +26.9
+     - not run
+     - 236.7 x 207.4 um, 105,850 cells
+     - commit 302620e: lane fold in two stages
+   * - part-proffix
+     - che_part
+     - placement
+     - +4.8
+     - 0.00
+     - +21.2
+     - not run
+     - 236.7 x 207.4 um, 105,817 cells
+     - commit fbe6cb8: power adder split in the profile logic
    * - ci-47621ce top
      - nefta_che
      - placement
@@ -76,7 +94,11 @@ covariance unit) needed a 326 um wide partition with 66 um channels and overflow
 the C0 and C1 channel mouth. The lane's Gauss multiplier, the covariance unit's shared multiplier bank,
 the profile flags in registers and N_LANES = 1 brought the partition to 104,154 cells and -55.2 ps
 (part-rtl-2), with the worst paths then in the shared multipliers. A fourth multiplier stage moved
-the worst path to the lane's fold (ci-47621ce part, -56.1 ps).
+the worst path to the lane's fold (ci-47621ce part, -56.1 ps). Splitting the fold over two stages
+gave -47.7 ps with the worst path in the profile logic's power adder (part-lanefix), and splitting
+that adder gave +4.8 ps (part-proffix), with the lane's multipliers next at +4.8 to +12.5 ps. A first
+split of the adder at bit 16 instead of bit 14 placed differently and left lane and covariance
+multiplier paths at -62.5 and -51.8 ps, so the result is sensitive to placement.
 
 The top's first placement (top-place-1) missed by 529 ps on one-cycle paths from the spine's centre
 to the outer partitions. A register stage beside each partition, placed by region, removed those
@@ -88,3 +110,41 @@ The four-state reset check was seen to fail on a copy of the RTL with the reset 
 removed (run idle: AXI writes got no response, BENCH FAIL). In the CI run of commit 47621ce it failed
 on the design: the combiner round-trip assertion fired at time zero, before the reset copy was known;
 commit 8783084 holds the assertion off until then.
+
+.. list-table:: CI run of commit fbe6cb8
+   :header-rows: 1
+   :widths: 14 10 12 9 9 8 12 10 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - Area
+     - Source
+   * - ci-fbe6cb8 part
+     - che_part
+     - placement
+     - +4.8
+     - 0.00
+     - +21.1
+     - not run
+     - 236.7 x 207.4 um, 105,817 cells
+     - CI run of commit fbe6cb8 (``make ci``)
+   * - ci-fbe6cb8 top
+     - nefta_che
+     - placement
+     - -501.2
+     - see log
+     - +26.7
+     - not run
+     - 951.3 x 444.2 um, 29,468 cells
+     - CI run of commit fbe6cb8 (``make ci``)
+
+At the top, the pin registers and the clock-domain status snapshot (commit fa3f1df) took the AXI read
+and reset-copy paths from -258 and -142 ps to positive slack, and the false path on the scan inputs
+outside shift mode removed the scan fan-out. The worst paths now move between runs: configuration
+registers at the west end whose enable loops are pulled toward the centre, the estimate outputs of the
+south stages, and the north pin registers, whose input buffers are placed outside the spine regions.

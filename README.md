@@ -11,13 +11,13 @@ behaviour `doc/interface.rst`, and the review findings `doc/design_review.rst`.
 
 ![Placed partition che_part](doc/pictures/che_part_placed.png)
 
-The picture shows the placed partition `che_part` (one lane, nine SRAMs, pins on the north edge), from the CI run of commit 47621ce.
+The picture shows the placed partition `che_part` (one lane, nine SRAMs, pins on the north edge), from the CI run of commit 47621ce; `doc/pictures/` also holds the placed top.
 
 ## Status
 
 **The design is not signed off.** It stands at the trial-netlist stage: full-size RTL, testbench,
 constraints, and placement of both levels at 1.35 GHz. Clock trees, routing, GDS, hand-off views and
-a whole sign-off run are not done. The figures below come from the CI run of commit 47621ce (`make ci`
+a whole sign-off run are not done. The figures below come from the CI run of commit fbe6cb8 (`make ci`
 on a clean checkout) unless a row names another run. Placed timing is at SS on placement
 parasitics with ideal clocks.
 
@@ -25,18 +25,18 @@ The table compares the specification's targets with what has been measured.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS | partition: setup slack -56.1 ps, hold +16.7 ps (placed); top: setup -462.7 ps, hold +28.3 ps (placed) | CI, `part-slack`, `top-slack` |
-| AXI4-Lite clock | 675 MHz, divided from the core clock | constrained as a synchronous divided clock; worst AXI path -133 ps (top, placed) | top placement |
-| throughput | at most 70,000 lane cycles | `lane_cycles` 61,940 (N_LANES = 1, 273 PRBs, one unit 495,525 cycles) | CI, `signoff-function-top`, bench run `lane_cycles` |
-| partition utilisation | 63% | 62.53% | CI, `part-check` |
+| core clock | 1.35 GHz (740.7 ps) at SS | partition: setup slack +4.8 ps, hold +21.1 ps (placed, func and mbist); top: setup -501.2 ps, hold +26.7 ps (placed) | CI, `part-slack`, `top-slack` |
+| AXI4-Lite clock | 675 MHz, divided from the core clock | constrained as a synchronous divided clock; AXI read data meets placed timing | CI, `top-slack` |
+| throughput | at most 70,000 lane cycles | `lane_cycles` 61,967 (N_LANES = 1, 273 PRBs, one unit 495,738 cycles) | CI, `signoff-function-top`, bench run `lane_cycles` |
+| partition utilisation | 63% | 61.95% | CI, `part-check` |
 | plain channels | at most 12 um | widest 10.82 um | CI, `part-check` |
 | SLVT share | at most 28% of cells | partition 9.5% | CI, `part-vt` |
 | idle power | at most 15% of full load | not measured | none |
 | partial-load power | at most 40% of full load | not measured | none |
 | static IR drop | 3% at 1.25 x full load (partition 0.4%, top 2.0% at full load) | top grid 1.81% VDD, 1.87% VSS with an estimated current map (est.) | `runs/top_early_ir.rst` |
-| size | about 330,000 cells and 88 SRAMs | partition 106,482 cells, top 25,419, block about 877,000 cells and 72 SRAMs (N_LANES = 1) | CI, synthesis |
-| partition outline | est. 180 x 205 um | 236.7 x 205.2 um | CI, `part-floorplan` |
-| die | est. 720 x 435 um | 951.3 x 439.8 um | CI, `top-floorplan` |
+| size | about 330,000 cells and 88 SRAMs | partition 105,817 cells, top 29,468, block about 876,000 cells and 72 SRAMs (N_LANES = 1) | CI, synthesis |
+| partition outline | est. 180 x 205 um | 236.7 x 207.4 um | CI, `part-floorplan` |
+| die | est. 720 x 435 um | 951.3 x 444.2 um | CI, `top-floorplan` |
 | testbench | every run passes | 8 of 9 runs pass; the TD-OCC pair run fails | CI, `signoff-function-top` |
 | sign-off | SIGNOFF PASS at every level | lock, design and bench (with the pair run open) and early sign-off only | CI |
 
@@ -44,19 +44,20 @@ N_LANES is 1, not the planned 2: a partition with two lanes synthesises to about
 the 114,000 that the sign-off size check allows a level. One lane serves one DMRS symbol per slot,
 which the specification accepts.
 
-Open items, each with its figure, are listed in `signoff/pending`. The main ones:
+The open items that CI runs stand in `signoff/pending` with their figures; the design review table
+(`doc/design_review.rst`) holds every finding's status. The main open items:
 
 - The TD-OCC pair: unit 0's estimates miss the model, because the subtraction of the neighbour's
   channel needs the rotation codes of both symbols in the lane and the residual unit.
-- Placed timing: the partition misses by 56 ps (lane fold, then the shared multipliers); the top by
-  463 ps (scan inputs fan out unregistered to every partition, north handshake inputs, AXI read
-  data, estimate tags).
+- Placed timing of the top: -501 ps on paths between the spine's west end, centre and pins
+  (configuration enable loops, estimate outputs, north pin registers). The partition meets placed
+  timing by 4.8 ps, which placement can move by tens of picoseconds.
 - Size: the partition is 2.8 times its planned 38,000 cells.
 - The algorithm falls short of the true channel in the model's scenarios: a neighbour 30 dB above is
   whitened to 36 dB above the noise, not to the noise (DR-1); the neighbour's other TD-OCC code is
   never cancelled (second review, case 1); the band-edge PRBs lose about 7 dB (case 2).
-- The testbench runs take 54 s together in sign-off (88 s in the project's own runner under CI load)
-  against 40 s, which slows the gate and mutant runs; coverage and mutants are not run yet.
+- The testbench runs take 54 to 73 s together in sign-off against 40 s, which slows the gate and
+  mutant runs; coverage and mutants are not run yet.
 - No clock tree, routing, GDS, hand-off views, power-ratio runs, scan flush test, flat timing, or
   whole sign-off run yet; the top has no floorplan check script of its own.
 
@@ -78,7 +79,7 @@ one make target with its log under `build/ci/`:
 | `part-equiv`, `top-equiv` | equivalence of the placed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
-not fail the run. The last line is `N passed, N failed`. The CI run of commit 47621ce took 25 minutes on 15 cores.
+not fail the run. The last line is `N passed, N failed`. The CI run of commit fbe6cb8 took about 27 minutes on 15 cores.
 
 Other targets: `make model` regenerates the test vectors in `tests/cases/` from the reference model;
 `make top-early-ir` runs the early drop analysis of the top grid. `build/` should be a link to a
