@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
 # check_floorplan.tcl
-# Placed partition against floorplan and scan targets
+# Partition layout against floorplan and scan targets
 # ---------------------------------------------------------------------------
-# openroad -exit flow/check_floorplan.tcl, with PART_DEF the placed DEF and
+# openroad -exit flow/check_floorplan.tcl, with PART_DEF the placed or routed DEF and
 # PART_CONFIG the flow settings (default flow/che_part/config.mk).
 # Exits 1 when any target is missed.
 
@@ -64,9 +64,13 @@ proc layer_level {name} {
 set top_level [layer_level $top_layer]
 
 # Instances by kind
+# Fill and decap cells (CORE_SPACER) of a routed layout count in neither.
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   } else {
@@ -212,6 +216,7 @@ foreach name {MAX_ROUTING_LAYER IO_PLACER_V IO_PLACER_H} {
     lappend too_high "$name [dict get $settings $name]"
   }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -226,9 +231,12 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach layer_name [lsort -unique [lmap shape [$wire getShapes] {[[$shape getTechLayer] getName]}]] {
-      if {[layer_level $layer_name] > $top_level} {
-        lappend too_high "[$net getName] $layer_name"
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {[$layer getRoutingLevel] > $top_level} {
+        lappend too_high "[$net getName] [$layer getName]"
+        break
       }
     }
   }

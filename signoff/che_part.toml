@@ -5,10 +5,14 @@
 include = "signoff/che_part.limits.toml"
 design  = "designs/che_part.json"
 
+# The partition's build folder; -D part_build=FOLDER reads another build.
+[vars]
+part_build = "build/che_part"
+
 [files]
-synth = "build/che_part/synth/che_part.v"
-def   = "build/che_part/final/che_part.def"
-gds   = "build/che_part/final/che_part.gds"
+synth = "$part_build/synth/che_part.v"
+def   = "$part_build/final/che_part.def"
+gds   = "$part_build/final/che_part.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

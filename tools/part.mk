@@ -30,7 +30,11 @@ PART_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(PART_RESULTS)/1_2_yosys.v \
   -o $(PART_RESULTS)/1_2_yosys.sdc
 
-.PHONY: part-synth part-floorplan part-place part-timing part-def part-early part-picture part-check
+.PHONY: part-synth part-floorplan part-place part-timing part-def part-early part-picture part-check \
+        part-cts part-route part-final part-views part-clocks
+
+# From the tree on, repair and reports see the slow and the fast corner.
+PART_LATE_FLOW = $(PART_FLOW) CORNERS="slow fast"
 
 # Synthesis
 part-synth:
@@ -72,6 +76,53 @@ part-picture:
 	PART_DEF=$(CURDIR)/$(PART_BUILD)/placed.def PART_IMAGE=$(CURDIR)/$(PART_BUILD)/placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/che_part/picture.tcl > $(PART_BUILD)/picture.log 2>&1
 
-# Floorplan and scan targets on the placed DEF
+# Floorplan and scan targets on the placed DEF, or on the routed one with
+# PART_CHECK_DEF=$(PART_BUILD)/final/che_part.def
+PART_CHECK_DEF ?= $(PART_BUILD)/placed.def
 part-check:
-	PART_DEF=$(CURDIR)/$(PART_BUILD)/placed.def $(OPENROAD) -exit flow/check_floorplan.tcl
+	PART_DEF=$(CURDIR)/$(PART_CHECK_DEF) $(OPENROAD) -exit flow/check_floorplan.tcl
+
+# Clock tree, timing repair at both corners
+part-cts:
+	$(PART_LATE_FLOW) clean_cts
+	$(PART_LATE_FLOW) do-cts
+
+# Global and detailed routing
+part-route:
+	$(PART_LATE_FLOW) clean_route
+	$(PART_LATE_FLOW) do-route
+
+# Finish: fill, final report and GDS, then the hand-off files
+PART_FINAL := $(PART_BUILD)/final
+part-final:
+	$(PART_LATE_FLOW) clean_finish
+	$(PART_LATE_FLOW) do-finish
+	$(PART_LATE_FLOW) do-gds
+	mkdir -p $(PART_FINAL)
+	cp $(PART_RESULTS)/6_final.def $(PART_FINAL)/che_part.def
+	cp $(PART_RESULTS)/6_final.gds $(PART_FINAL)/che_part.gds
+	cp $(PART_RESULTS)/6_final.v $(PART_FINAL)/che_part.v
+
+# Views for the top from the final layout: LEF, and Liberty at each corner
+# in a session of its own
+PART_VIEWS   := $(PART_BUILD)/views
+PART_CORNERS ?= SS TT FF
+part-views:
+	mkdir -p $(PART_VIEWS)
+	for corner in $(PART_CORNERS); do \
+	  PART_ODB=$(PART_RESULTS)/6_final.odb PART_SDC=constraints/che_part_func.sdc \
+	    PART_CORNER=$$corner PART_VIEWS=$(CURDIR)/$(PART_VIEWS) \
+	    $(LAYPNR) -threads 4 -exit flow/che_part/write_views.tcl \
+	    > $(PART_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# Clock insertion delay and skew at SS and FF, from a stage's database
+PART_CLOCK_STAGE ?= 6_final
+part-clocks:
+	for corner in SS FF; do \
+	  CLOCK_DB=$(PART_RESULTS)/$(PART_CLOCK_STAGE).odb CLOCK_SDC=constraints/che_part_func.sdc \
+	    CLOCK_CORNER=$$corner CLOCK_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+	    CLOCK_REPORT=$(CURDIR)/$(PART_BUILD)/clocks_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYPNR) -threads 4 -exit flow/report_clocks.tcl > $(PART_BUILD)/clocks_$$corner.log 2>&1 || exit 1; \
+	  cat $(PART_BUILD)/clocks_$$corner.rpt; \
+	done

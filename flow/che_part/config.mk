@@ -84,3 +84,43 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Reports are read from the project's own timing script
 export SKIP_REPORT_METRICS    = 1
+
+# ---------------------------------------------------------------------------
+# Corners from the clock tree on
+# ---------------------------------------------------------------------------
+# Repair sees setup at the slow corner and hold at the fast one. The lists
+# are the platform's, expanded when the flow reads them. The make include
+# gives CORNERS = slow fast to the stages after placement.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Clock wires on M5, SRAM clock pins off the tree while it is built
+export PRE_CTS_TCL  = $(CHE_FLOW_DIR)/clock_prepare.tcl
+
+# SRAM clock pins on the register tree, constraints again, repair
+export POST_CTS_TCL = $(CHE_FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The flow unsets SDC_FILE before the tree step; the repair reads this one.
+export CHE_FLOW_SDC = $(SDC_FILE)
+
+# Skew bound in ps. Registers on port paths must lie within 37 ps (5% of
+# the period) of the mean arrival; without a bound the builder spends skew
+# on timing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+# Repair margins in ps
+# Setup keeps some slack for the routed wires. Hold keeps a reserve for
+# extracted parasitics and for flat timing at the top, which read hold
+# inside a block 4 to 6 ps worse than alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 12
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Layer reserve for global routing
+export PRE_GLOBAL_ROUTE_TCL = $(CHE_FLOW_DIR)/global_route.tcl
