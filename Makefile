@@ -11,6 +11,9 @@ BUILD    := build
 -include tools/top.mk
 -include tools/sim.mk
 -include tools/equivalence.mk
+-include tools/gate.mk
+-include tools/flat.mk
+-include tools/top_backend.mk
 
 .PHONY: ci lock model test-model test-unit bench-own signoff-function signoff-function-part signoff-function-top
 
