@@ -6,6 +6,7 @@ module che_tb_axi_master
   import che_tb_pkg::*;
 (
   input  logic         aclk,
+  input  logic         rst_n,
   input  logic [31:0]  seed,
 
   output logic         axi_awvalid,
@@ -36,6 +37,12 @@ module che_tb_axi_master
   int          write_count = 0;
   int          read_count = 0;
 
+  // Bench control: hold bready and rready low, and count transactions that
+  // a reset ended without a response
+  bit          hold_response = 1'b0;
+  int          ended_by_reset = 0;
+  bit          last_ended_by_reset = 1'b0;
+
   function automatic int random_delay();
     if (random_state == 32'h0) begin
       random_state = xorshift32(seed ^ 32'hA0A0_0001);
@@ -50,7 +57,7 @@ module che_tb_axi_master
 
   // Write with response check
   task automatic write(input logic [15:0] address, input logic [31:0] data,
-                       input logic [1:0] expected = RESP_OKAY);
+                       input logic [1:0] expected = RESP_OKAY, input bit at_once = 1'b0);
     int address_delay;
     int data_delay;
     int ready_delay;
@@ -66,9 +73,10 @@ module che_tb_axi_master
     bit response_done;
     logic [1:0] response;
 
-    address_delay = random_delay();
-    data_delay = random_delay();
-    ready_delay = random_delay();
+    address_delay = at_once ? 0 : random_delay();
+    data_delay = at_once ? 0 : random_delay();
+    ready_delay = at_once ? 0 : random_delay();
+    last_ended_by_reset = 1'b0;
     address_on = 1'b0;
     data_on = 1'b0;
     ready_on = 1'b0;
@@ -82,7 +90,19 @@ module che_tb_axi_master
     response = 2'bxx;
 
     while (!response_done && cycles < TIMEOUT_CYCLES) begin
-      @(negedge aclk);
+      if (!at_once || cycles > 0) begin
+        @(negedge aclk);
+      end
+
+      // A reset ends the transaction without a response
+      if (rst_n !== 1'b1 && cycles > 0) begin
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        axi_bready <= 1'b0;
+        ended_by_reset++;
+        last_ended_by_reset = 1'b1;
+        return;
+      end
 
       // Transfers made at the last rising edge
       if (address_taken) begin
@@ -106,7 +126,7 @@ module che_tb_axi_master
         data_on = 1'b1;
       end
       if (!response_done && cycles >= ready_delay) begin
-        ready_on = 1'b1;
+        ready_on = !hold_response;
       end
       axi_awvalid <= address_on;
       axi_awaddr <= address;
@@ -161,10 +181,20 @@ module che_tb_axi_master
     cycles = 0;
     response = 2'bxx;
     data = 'x;
+    last_ended_by_reset = 1'b0;
 
     while (!response_done && cycles < TIMEOUT_CYCLES) begin
       if (!at_once || cycles > 0) begin
         @(negedge aclk);
+      end
+
+      // A reset ends the transaction without a response
+      if (rst_n !== 1'b1 && cycles > 0) begin
+        axi_arvalid <= 1'b0;
+        axi_rready <= 1'b0;
+        ended_by_reset++;
+        last_ended_by_reset = 1'b1;
+        return;
       end
 
       // Transfers made at the last rising edge
@@ -182,7 +212,7 @@ module che_tb_axi_master
         address_on = 1'b1;
       end
       if (!response_done && cycles >= ready_delay) begin
-        ready_on = 1'b1;
+        ready_on = !hold_response;
       end
       axi_arvalid <= address_on;
       axi_araddr <= address;

@@ -273,6 +273,44 @@ module che_tb_est_checker
     end
   end
 
+  // A slot that was stopped early: every record that arrived is tagged
+  // within the slot's configuration, arrived once and matches the model;
+  // factors are compared where all four beats arrived
+  function automatic void partial_check(string label);
+    int factor_mismatches;
+    int factors_complete;
+    int slot;
+    int index;
+    factor_mismatches = 0;
+    factors_complete = 0;
+    for (int unit = 0; unit < units_with_factors(); unit++) begin
+      for (int prb = 0; prb < n_prb; prb++) begin
+        for (int p = 0; p < N_PART; p++) begin
+          slot = (unit * MAX_PRB + prb) * 4;
+          if (w_seen[slot][p] && w_seen[slot + 1][p] && w_seen[slot + 2][p] && w_seen[slot + 3][p]) begin
+            factors_complete++;
+            index = (unit * n_prb + prb) * N_PART + p;
+            if (check_values && unit < value_units && !factor_within(w_got[index], w_mem[index])) begin
+              factor_mismatches++;
+              if (factor_mismatches <= DETAIL_LIMIT) begin
+                fail($sformatf("%s: whitening factor unit %0d PRB %0d partition %0d: got %064h expected %064h (tolerance %0d)",
+                               label, unit, prb, p, w_got[index], w_mem[index], w_tol));
+              end
+            end
+          end
+        end
+      end
+    end
+    if (duplicates == 0 && tag_errors == 0 && est_mismatches == 0 && factor_mismatches == 0) begin
+      pass($sformatf("%s: %0d estimate beats and %0d complete factors, each once, tagged within the slot%s",
+                     label, est_beats, factors_complete, check_values ? " and matching the model" : ""));
+    end else begin
+      fail($sformatf("%s: %0d duplicated, %0d tag errors, %0d estimate beats and %0d factors off the model",
+                     label, duplicates, tag_errors, est_mismatches, factor_mismatches));
+    end
+    active = 1'b0;
+  endfunction
+
   // Completeness and factor values, at the end of a slot
   function automatic void final_check(string label);
     int missing;

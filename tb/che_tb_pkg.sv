@@ -37,6 +37,19 @@ package che_tb_pkg;
   localparam int STATUS_DONE      = 1;
   localparam int STATUS_BIST_DONE = 2;
   localparam int STATUS_BIST_FAIL = 3;
+  localparam int STATUS_OVERRUN   = 4;
+
+  // Slot length in clk cycles
+  localparam int SLOT_CYCLES = 675000;
+
+  // Phase codes of the job interface, as STATUS[11:8] shows them
+  localparam logic [3:0] PH_F = 4'd2;
+  localparam logic [3:0] PH_S = 4'd3;
+  localparam logic [3:0] PH_Q = 4'd5;
+  localparam logic [3:0] PH_C = 4'd6;
+  localparam logic [3:0] PH_O = 4'd7;
+  localparam logic [3:0] PH_E = 4'd8;
+  localparam logic [3:0] PH_W = 4'd9;
 
   // AXI responses
   localparam logic [1:0] RESP_OKAY   = 2'b00;

@@ -62,6 +62,9 @@ module che_tb_re_buffer
   int beats_accepted = 0;
   int request_start_beat [0:1023];
   int request_total_beats [0:1023];
+  longint request_cycle [0:1023];
+  logic [3:0] request_tag [0:1023];
+  longint cycle = 0;
 
   logic [31:0] random_state = 32'h0;
 
@@ -122,6 +125,7 @@ module che_tb_re_buffer
   function automatic void accept_request(request_t request);
     int last;
     int beats;
+    bit flush;
     last = request.first + request.stride * (request.count - 1);
     beats = request.pair ? 2 * request.count : request.count;
     if (reset_flush && request.tag == 4'd0) begin
@@ -147,19 +151,23 @@ module che_tb_re_buffer
       end
     end
 
-    // Tags still owed in the buffer must differ from the new one
-    if (current_active && current_beat < current_total && current.tag == request.tag) begin
+    // Tags still owed in the buffer must differ from the new one; a second
+    // flush after a second reset reuses tag 0 as specified
+    flush = reset_flush && request.tag == 4'd0;
+    if (!flush && current_active && current_beat < current_total && current.tag == request.tag) begin
       fail($sformatf("RE request reuses tag %0d while %0d beats of that tag are still due",
                      request.tag, current_total - current_beat));
     end
     foreach (queue[i]) begin
-      if (queue[i].tag == request.tag) begin
+      if (!flush && queue[i].tag == request.tag) begin
         fail($sformatf("RE request reuses tag %0d of a request still queued", request.tag));
       end
     end
 
     request_start_beat[requests_accepted % 1024] = beats_queued;
     request_total_beats[requests_accepted % 1024] = beats;
+    request_cycle[requests_accepted % 1024] = cycle;
+    request_tag[requests_accepted % 1024] = request.tag;
     requests_accepted++;
     beats_queued += beats;
     queue.push_back(request);
@@ -168,6 +176,7 @@ module che_tb_re_buffer
   // Request port
   always @(posedge clk) begin
     request_t request;
+    cycle++;
     if (random_state == 32'h0) begin
       random_state = xorshift32(seed ^ 32'h5EED_0001);
     end

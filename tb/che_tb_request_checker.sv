@@ -125,6 +125,18 @@ module che_tb_request_checker
     end
   end
 
+  // A slot that was stopped early: the requests it sent follow its table
+  function automatic void prefix_check(string label);
+    if (seen > 0 && mismatches == 0 && extra == 0) begin
+      pass($sformatf("%s: %0d re-read requests in job-table order, %0d not issued after the stop",
+                     label, seen, expected.size()));
+    end else begin
+      fail($sformatf("%s: re-read requests: %0d seen, %0d out of order, %0d extra",
+                     label, seen, mismatches, extra));
+    end
+    active = 1'b0;
+  endfunction
+
   function automatic void final_check(string label);
     if (expected.size() == 0 && mismatches == 0 && extra == 0) begin
       pass($sformatf("%s: %0d re-read requests in job-table order", label, seen));

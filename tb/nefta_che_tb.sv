@@ -179,6 +179,7 @@ module nefta_che_tb;
   // Register master
   che_tb_axi_master u_axi (
     .aclk        (aclk),
+    .rst_n       (rst_n),
     .seed        (32'(seed)),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
@@ -727,28 +728,34 @@ module nefta_che_tb;
     end
   endtask
 
-  // One full-size unit with random REs: lane cycles from the ports
+  // One full-size unit with random REs: lane cycles from the ports.
+  // Partitions run in lockstep, so +enable=MASK changes the simulation time
+  // and the partitions whose records are checked, not the cycle count.
   task automatic test_lane_cycles();
     bit ok;
     longint unit_cycles;
     longint lane_cycles;
     logic [31:0] cycles_register;
+    string enable_text;
     case_name = "random";
     case_n_prb = 273;
     case_units = 1;
     case_pair = 1'b0;
     case_iterations = 2;
     case_enable = 8'hFF;
+    if ($value$plusargs("enable=%s", enable_text)) begin
+      case_enable = 8'(parse_number(enable_text));
+    end
     symbol0 = 4'd2;
     symbol1 = 4'd11;
     n_re = 11'(6 * case_n_prb);
     random_data = 1'b1;
     register_address = '{REG_N_PRB, REG_UNITS, REG_PART_ENABLE, REG_WINDOW, REG_THRESHOLD,
                          REG_THRESHOLD_ABS, REG_LOADING, REG_OWN_CELL, REG_NBR_CELL, REG_SLOT_PATTERN};
-    register_value = '{32'd273, 32'h1 | (32'h1 << 8) | (32'(symbol0) << 9) | (32'(symbol1) << 13), 32'hFF,
+    register_value = '{32'd273, 32'h1 | (32'h1 << 8) | (32'(symbol0) << 9) | (32'(symbol1) << 13), 32'(case_enable),
                        32'h00CD_0000, 32'h0400_0CCC, 32'h0000_0100, 32'h0010_0100, 32'h0000_0011,
                        32'h0000_0022, 32'h0000_0001};
-    u_est_checker.configure(case_n_prb, 1, 1'b0, 8'hFF, 1'b0, 0, 0);
+    u_est_checker.configure(case_n_prb, 1, 1'b0, case_enable, 1'b0, 0, 0);
     apply_registers();
     run_slot("lane_cycles", 1000000);
     unit_cycles = u_est_checker.last_unit_cycle[0] - slot_start_cycle + 1;
@@ -934,6 +941,705 @@ module nefta_che_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------------
+  // Slot overrun
+  // ------------------------------------------------------------------------
+
+  // Configuration of one slot, derived from the case's registers
+  typedef struct {
+    int         iterations;
+    bit         alternate;
+    logic [7:0] enable;
+    int         n_prb;
+    logic [9:0] pattern;
+  } slot_setup_t;
+
+  // Symbols of the alternate configuration, distinct from the case's
+  localparam int ALTERNATE_SYMBOL_STEP = 4;
+
+  // Cycles of STATUS polling before the expected boundary
+  localparam int BOUNDARY_POLL_LEAD = 400;
+
+  // With +next_downlink the configuration written during the slot makes the
+  // next slot downlink, so no slot follows the drain
+  bit next_downlink = 1'b0;
+
+  // Phase timeline of the probe slot, by STATUS[12:8] = {iteration, phase}
+  longint phase_first [32];
+  longint phase_last [32];
+  longint probe_anchor_cycle [3];
+  int     probe_base = 0;
+
+  function automatic int f_jobs();
+    return 2 * 2 * ((4 + n_lanes - 1) / n_lanes);
+  endfunction
+
+  function automatic int requests_per_iteration();
+    return f_jobs() + 16;
+  endfunction
+
+  function automatic bit is_case_setup(slot_setup_t setup);
+    return setup.iterations == case_iterations && !setup.alternate && setup.enable == case_enable &&
+           setup.n_prb == case_n_prb;
+  endfunction
+
+  function automatic logic [3:0] setup_symbol(slot_setup_t setup, int index);
+    logic [31:0] units;
+    logic [3:0] symbol;
+    units = register_of(REG_UNITS, 32'h0);
+    symbol = (index == 0) ? units[12:9] : units[16:13];
+    return setup.alternate ? symbol + 4'(ALTERNATE_SYMBOL_STEP) : symbol;
+  endfunction
+
+  // Registers of a configuration
+  task automatic write_slot_setup(slot_setup_t setup);
+    logic [31:0] value;
+    foreach (register_address[i]) begin
+      value = register_value[i];
+      case (register_address[i])
+        REG_UNITS: begin
+          value[8] = (setup.iterations == 2);
+          value[12:9] = setup_symbol(setup, 0);
+          value[16:13] = setup_symbol(setup, 1);
+        end
+        REG_PART_ENABLE:  value = {24'h0, setup.enable};
+        REG_N_PRB:        value = 32'(setup.n_prb);
+        REG_SLOT_PATTERN: value = {22'h0, setup.pattern};
+        default: ;
+      endcase
+      u_axi.write(register_address[i], value);
+    end
+  endtask
+
+  // Checkers and RE buffer follow a slot of this configuration
+  function automatic void arm_slot(slot_setup_t setup);
+    symbol0 = setup_symbol(setup, 0);
+    symbol1 = setup_symbol(setup, 1);
+    n_re = 11'(6 * setup.n_prb);
+    u_est_checker.clear();
+    u_est_checker.configure(setup.n_prb, 1, 1'b0, setup.enable, is_case_setup(setup), case_est_tol, case_w_tol);
+    u_request_checker.begin_slot(1, 1'b0, setup.iterations, int'(n_re), n_lanes, symbol0, symbol1);
+  endfunction
+
+  function automatic int phase_key(int iteration, logic [3:0] phase);
+    return iteration * 16 + int'(phase);
+  endfunction
+
+  // Target cycle of a phase in the probe: middle of its STATUS window
+  function automatic longint probe_target(string phase);
+    longint first;
+    longint last;
+    case (phase)
+      "S1": begin first = phase_first[phase_key(0, PH_S)]; last = phase_last[phase_key(0, PH_S)]; end
+      "S2": begin first = phase_first[phase_key(1, PH_S)]; last = phase_last[phase_key(1, PH_S)]; end
+      "C":  begin first = phase_first[phase_key(1, PH_C)]; last = phase_last[phase_key(1, PH_C)]; end
+      "O":  begin first = phase_first[phase_key(1, PH_O)]; last = phase_last[phase_key(1, PH_E)]; end
+      default: begin first = phase_first[phase_key(1, PH_W)]; last = phase_last[phase_key(1, PH_W)]; end
+    endcase
+    if (first < 0 || last < first) begin
+      return -1;
+    end
+    note($sformatf("overrun probe: phase %s seen from cycle %0d to %0d", phase, first, last));
+    return (first + last) / 2;
+  endfunction
+
+  // Probe slot: two iterations, STATUS polled for the phase timeline
+  task automatic overrun_probe(slot_setup_t setup);
+    bit ok;
+    logic [31:0] status;
+    int key;
+    for (int i = 0; i < 32; i++) begin
+      phase_first[i] = -1;
+      phase_last[i] = -1;
+    end
+    write_slot_setup(setup);
+    probe_base = u_re_buffer.requests_accepted;
+    arm_slot(setup);
+    expect_idle = 1'b0;
+    u_axi.write(REG_CONTROL, CONTROL_START);
+    slot_start_cycle = cycle;
+    while (axi_irq !== 1'b1 && cycle - slot_start_cycle < 2000000) begin
+      u_axi.read(REG_STATUS, status);
+      if (status[STATUS_BUSY]) begin
+        key = int'(status[12:8]);
+        if (phase_first[key] < 0) begin
+          phase_first[key] = cycle;
+        end
+        phase_last[key] = cycle;
+      end
+    end
+    wait_done("overrun probe", 1000, 32'h1 << STATUS_DONE, ok);
+    check_slot("overrun probe");
+    probe_anchor_cycle[0] = u_re_buffer.request_cycle[(probe_base + f_jobs() - 1) % 1024];
+    probe_anchor_cycle[1] = u_re_buffer.request_cycle[(probe_base + requests_per_iteration() + f_jobs() - 1) % 1024];
+    probe_anchor_cycle[2] = u_re_buffer.request_cycle[(probe_base + 2 * requests_per_iteration() - 1) % 1024];
+
+    // Abort while idle stops the slot timer and raises no interrupt
+    u_axi.write(REG_CONTROL, CONTROL_ABORT);
+    clock_cycles(2000);
+    u_axi.read(REG_STATUS, status);
+    if (axi_irq === 1'b0 && !status[STATUS_BUSY]) begin
+      pass($sformatf("overrun probe: abort while idle gave no interrupt, STATUS 0x%08h", status));
+    end else begin
+      fail($sformatf("overrun probe: abort while idle gave STATUS 0x%08h, irq %b", status, axi_irq));
+    end
+  endtask
+
+  // STATUS shows a job of the named phase; C, O and W end every setup
+  function automatic bit status_in_phase(logic [31:0] status, string phase);
+    logic [3:0] code;
+    bit         second;
+    code = status[11:8];
+    second = status[12];
+    case (phase)
+      "F1":    return code == PH_F && !second;
+      "F2":    return code == PH_F && second;
+      "S1":    return code == PH_S && !second;
+      "S2":    return code == PH_S && second;
+      "R1":    return code == PH_Q && !second;
+      "R2":    return code == PH_Q && second;
+      "C":     return code == PH_C;
+      "O":     return code == PH_O || code == PH_E;
+      default: return code == PH_W;
+    endcase
+  endfunction
+
+  // One slot overrun in the named phase, then the next slot's start
+  task automatic overrun_episode(string phase);
+    slot_setup_t setup;
+    slot_setup_t next_setup;
+    bit re_phase;
+    bit seen;
+    bit ok;
+    int iteration;
+    int index;
+    int base;
+    int next_base;
+    longint boundary;
+    longint delay;
+    longint release_cycle;
+    longint seen_cycle;
+    longint drain_cycle;
+    logic [31:0] status;
+    logic [31:0] overrun_status;
+    string label;
+    label = {"overrun in ", phase};
+
+    // Settings of the phase: RE phases hold a middle beat across the boundary,
+    // the others hold the last request before them and release it so that the
+    // boundary falls in the middle of the phase
+    iteration = (phase == "F2" || phase == "S2" || phase == "R2") ? 1 : 0;
+    re_phase = (phase == "F1" || phase == "R1" || phase == "F2" || phase == "R2");
+    setup.iterations = iteration + 1;
+    setup.alternate = 1'b0;
+    setup.enable = 8'h01;
+    setup.n_prb = case_n_prb;
+    setup.pattern = 10'h3FF;
+    if (phase == "O" || phase == "W") begin
+      setup.iterations = case_iterations;
+      setup.enable = case_enable;
+    end
+    next_setup.iterations = 1;
+    next_setup.alternate = 1'b1;
+    next_setup.enable = 8'h01;
+    next_setup.n_prb = case_n_prb / 2;
+    next_setup.pattern = next_downlink ? 10'h000 : 10'h3FF;
+    case (phase)
+      "F1", "F2": index = iteration * requests_per_iteration() + f_jobs() / 2;
+      "R1", "R2": index = iteration * requests_per_iteration() + f_jobs() + 8;
+      "S1", "S2": index = iteration * requests_per_iteration() + f_jobs() - 1;
+      default:    index = setup.iterations * requests_per_iteration() - 1;
+    endcase
+    // Cycles from the held request to the middle of the phase, from the probe
+    delay = 0;
+    if (!re_phase) begin
+      delay = probe_target(phase);
+      if (delay < 0) begin
+        fail($sformatf("%s: phase not seen in the probe slot", label));
+        return;
+      end
+      delay = delay - ((phase == "S1") ? probe_anchor_cycle[0] :
+                       (phase == "S2") ? probe_anchor_cycle[1] : probe_anchor_cycle[2]);
+    end
+
+    // Start with the phase's configuration; the start clears overrun
+    write_slot_setup(setup);
+    base = u_re_buffer.requests_accepted;
+    arm_slot(setup);
+    expect_idle = 1'b0;
+    u_axi.write(REG_CONTROL, CONTROL_START);
+    slot_start_cycle = cycle;
+    boundary = slot_start_cycle + SLOT_CYCLES;
+    u_axi.read(REG_STATUS, status);
+    if (status[STATUS_OVERRUN]) begin
+      fail($sformatf("%s: STATUS 0x%08h keeps overrun after CONTROL.start", label, status));
+    end
+
+    // The next slot's configuration, written while this one runs
+    wait_request(base);
+    write_slot_setup(next_setup);
+
+    // Stall the RE stream
+    if (re_phase) begin
+      wait_middle_beat(base + index);
+      hold = 1'b1;
+    end else begin
+      wait_request(base + index);
+      hold = 1'b1;
+      release_cycle = boundary - delay;
+      if (release_cycle <= cycle) begin
+        fail($sformatf("%s: release cycle %0d already passed", label, release_cycle));
+      end
+      while (cycle < release_cycle) begin
+        @(posedge clk);
+      end
+      hold = 1'b0;
+    end
+
+    // Boundary: STATUS polled until overrun shows, with the running job
+    while (cycle < boundary - BOUNDARY_POLL_LEAD) begin
+      @(posedge clk);
+    end
+    seen = 1'b0;
+    overrun_status = '0;
+    while (!seen && cycle < boundary + 4000) begin
+      u_axi.read(REG_STATUS, status);
+      if (status[STATUS_OVERRUN]) begin
+        seen = 1'b1;
+        overrun_status = status;
+        seen_cycle = cycle;
+      end
+    end
+    hold = 1'b0;
+    if (!seen) begin
+      fail($sformatf("%s: STATUS shows no overrun by %0d cycles after the boundary", label, 4000));
+      return;
+    end
+    note($sformatf("%s: overrun seen at cycle %0d, %0d after the expected boundary, STATUS 0x%08h",
+                   label, seen_cycle, seen_cycle - boundary, overrun_status));
+    if (overrun_status[STATUS_BUSY] && status_in_phase(overrun_status, phase)) begin
+      pass($sformatf("%s: boundary met the slot busy in phase %0d, iteration %0d", label,
+                     overrun_status[11:8], overrun_status[12]));
+    end else begin
+      fail($sformatf("%s: boundary met STATUS 0x%08h, not phase %s", label, overrun_status, phase));
+    end
+
+    // Drain: done, then the next slot on the new configuration at once
+    wait_irq(400000, ok);
+    drain_cycle = cycle;
+    next_base = u_re_buffer.requests_accepted;
+    if (!ok) begin
+      fail($sformatf("%s: no interrupt after the overrun", label));
+      return;
+    end
+    u_request_checker.prefix_check(label);
+    u_est_checker.partial_check(label);
+    if ((phase != "O" && phase != "W") && (u_est_checker.est_beats != 0 || u_est_checker.w_beats != 0)) begin
+      fail($sformatf("%s: slot stopped before O sent %0d estimate beats", label, u_est_checker.est_beats));
+    end
+    arm_slot(next_setup);
+    u_axi.read(REG_STATUS, status);
+    if (status[STATUS_OVERRUN]) begin
+      pass($sformatf("%s: STATUS 0x%08h keeps overrun after the drain", label, status));
+    end else begin
+      fail($sformatf("%s: STATUS 0x%08h after the drain lacks overrun", label, status));
+    end
+    u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+
+    // Next slot downlink by the new pattern: nothing starts after the drain
+    if (next_downlink) begin
+      clock_cycles(2000);
+      u_axi.read(REG_STATUS, status);
+      if (u_re_buffer.requests_accepted == next_base && !status[STATUS_BUSY] && status[STATUS_DONE]) begin
+        pass($sformatf("%s: STATUS 0x%08h, no slot after the drain, the new pattern's slot being downlink",
+                       label, status));
+      end else begin
+        fail($sformatf("%s: %0d requests and STATUS 0x%08h after the drain, the new pattern's slot being downlink",
+                       label, u_re_buffer.requests_accepted - next_base, status));
+      end
+      u_request_checker.stop();
+      u_est_checker.stop();
+      expect_idle = 1'b1;
+      return;
+    end
+
+    // Next slot: starts after the drain and runs on the configuration written during the old one.
+    // Only CONTROL.start clears done, so done stays set while it runs.
+    wait_request(next_base + 1);
+    u_axi.read(REG_STATUS, status);
+    if (status[STATUS_BUSY] && status[STATUS_DONE] && status[STATUS_OVERRUN]) begin
+      pass($sformatf("%s: STATUS 0x%08h keeps done and overrun while the next slot runs", label, status));
+    end else begin
+      fail($sformatf("%s: STATUS 0x%08h while the next slot runs, expected busy, done and overrun", label, status));
+    end
+    if (u_re_buffer.request_cycle[next_base % 1024] - drain_cycle < 1000) begin
+      pass($sformatf("%s: next slot's first request %0d cycles after the drain", label,
+                     u_re_buffer.request_cycle[next_base % 1024] - drain_cycle));
+    end else begin
+      fail($sformatf("%s: next slot's first request %0d cycles after the drain", label,
+                     u_re_buffer.request_cycle[next_base % 1024] - drain_cycle));
+    end
+    abort_slot();
+    u_request_checker.prefix_check({label, ", next slot"});
+    wait_done({label, ", next slot aborted"}, 200000, 32'h1 << STATUS_DONE, ok);
+    u_est_checker.stop();
+    expect_idle = 1'b1;
+  endtask
+
+  task automatic test_overrun();
+    string list;
+    string phases [$];
+    string item;
+    slot_setup_t probe_setup;
+    bit probed;
+    probed = 1'b0;
+    next_downlink = $test$plusargs("next_downlink");
+    load_case();
+    if (case_units != 1 || case_pair) begin
+      fail("overrun: the case must have one single-symbol unit");
+      return;
+    end
+    if (!$value$plusargs("phases=%s", list)) begin
+      list = "F1,S1,R1,F2,S2,R2,C,O,W";
+    end
+    item = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        phases.push_back(item);
+        item = "";
+      end else begin
+        item = {item, list.substr(i, i)};
+      end
+    end
+
+    // The probe gives the timeline that places a boundary in S, C, O or W
+    probe_setup.iterations = 2;
+    probe_setup.alternate = 1'b0;
+    probe_setup.enable = 8'h01;
+    probe_setup.n_prb = case_n_prb;
+    probe_setup.pattern = 10'h3FF;
+    foreach (phases[i]) begin
+      if (!probed && phases[i] != "F1" && phases[i] != "R1" && phases[i] != "F2" && phases[i] != "R2") begin
+        overrun_probe(probe_setup);
+        probed = 1'b1;
+      end
+    end
+    foreach (phases[i]) begin
+      overrun_episode(phases[i]);
+    end
+
+    // With +recovery, a whole slot of the case after the overruns, against the model
+    if ($test$plusargs("recovery")) begin
+      probe_setup.iterations = case_iterations;
+      probe_setup.enable = case_enable;
+      arm_slot(probe_setup);
+      apply_registers();
+      expect_idle = 1'b0;
+      run_slot("overrun recovery", 2000000);
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------------
+
+  // Register reset values of the interface specification
+  localparam logic [31:0] RESET_UNITS     = 32'h0000_0101;
+  localparam logic [31:0] RESET_N_PRB     = 32'h0000_0111;
+  localparam logic [31:0] RESET_THRESHOLD = 32'h0000_028F;
+
+  // Clock cycles swept around a command crossing from aclk to clk
+  localparam int CROSSING_SWEEP = 16;
+
+  // rst_n low for exactly reset_cycles periods of the simulated clock,
+  // asserted away from the clock edges since the pin is asynchronous
+  task automatic reset_pulse();
+    real period_ps;
+    period_ps = $floor(period_ns * 1000.0 + 0.5);
+    #(0.3ns);
+    rst_n = 1'b0;
+    #(real'(reset_cycles) * period_ps * 1ps);
+    rst_n = 1'b1;
+  endtask
+
+  // Registers hold their reset values and STATUS is clear
+  task automatic check_reset_state(string label);
+    logic [31:0] status;
+    u_axi.read(REG_STATUS, status);
+    check_register(REG_PART_ENABLE, 32'h0000_00FF, label);
+    check_register(REG_UNITS, RESET_UNITS, label);
+    check_register(REG_N_PRB, RESET_N_PRB, label);
+    check_register(REG_WINDOW, 32'h0, label);
+    check_register(REG_BIST_RESULT, 32'h0, label);
+    if (status === 32'h0 && axi_irq === 1'b0) begin
+      pass($sformatf("%s: STATUS 0 and registers at their reset values", label));
+    end else begin
+      fail($sformatf("%s: STATUS 0x%08h, irq %b after reset", label, status, axi_irq));
+    end
+  endtask
+
+  // A read in the first aclk cycle after reset returns ID
+  task automatic first_cycle_read(string label);
+    logic [31:0] value;
+    u_axi.read(REG_ID, value, RESP_OKAY, 1'b1);
+    if (value === ID_VALUE) begin
+      pass($sformatf("%s: read in the first aclk cycle after reset returns ID", label));
+    end else begin
+      fail($sformatf("%s: read in the first aclk cycle after reset returns 0x%08h", label, value));
+    end
+  endtask
+
+  // A write in the first aclk cycle after reset takes effect
+  task automatic first_cycle_write(string label, logic [15:0] address, logic [31:0] value);
+    u_axi.write(address, value, RESP_OKAY, 1'b1);
+    check_register(address, value, {label, ", write in the first aclk cycle after reset"});
+  endtask
+
+  // Stop the slot's checkers and the bench's idle rule at a reset
+  task automatic reset_in_traffic(string label);
+    u_est_checker.stop();
+    u_request_checker.stop();
+    note($sformatf("%s: rst_n asserted for %0d cycles", label, reset_cycles));
+    reset_pulse();
+    expect_idle = 1'b1;
+  endtask
+
+  // The first request after a reset is the flush, the next data request has tag 1
+  task automatic check_first_tags(string label, int base);
+    if (u_re_buffer.request_tag[base % 1024] == 4'd0 && u_re_buffer.request_tag[(base + 1) % 1024] == 4'd1) begin
+      pass($sformatf("%s: flush with tag 0, first data request with tag 1", label));
+    end else begin
+      fail($sformatf("%s: first requests after reset have tags %0d and %0d, expected 0 and 1", label,
+                     u_re_buffer.request_tag[base % 1024], u_re_buffer.request_tag[(base + 1) % 1024]));
+    end
+  endtask
+
+  // Resets at the minimum length in each kind of traffic, each followed by
+  // an access in the first cycle after it
+  task automatic test_reset_traffic();
+    bit ok;
+    int base;
+    int flushes;
+    logic [31:0] value;
+    logic [31:0] status;
+    load_case();
+
+    // Idle, with the gates closed
+    apply_registers();
+    clock_cycles(200);
+    reset_in_traffic("reset in idle");
+    first_cycle_write("reset in idle", REG_THRESHOLD, 32'h0123_4567);
+    check_register(REG_N_PRB, RESET_N_PRB, "reset in idle");
+    check_register(REG_PART_ENABLE, 32'h0000_00FF, "reset in idle");
+
+    // AXI write with its response pending
+    u_axi.hold_response = 1'b1;
+    fork
+      u_axi.write(REG_WINDOW, 32'h0155_0155);
+    join_none
+    while (axi_bvalid !== 1'b1) begin
+      @(posedge clk);
+    end
+    clock_cycles(3);
+    reset_in_traffic("reset during an AXI write");
+    u_axi.hold_response = 1'b0;
+    first_cycle_read("reset during an AXI write");
+    if (u_axi.ended_by_reset == 1) begin
+      pass("reset during an AXI write: the write ended without a response");
+    end else begin
+      fail($sformatf("reset during an AXI write: %0d transactions ended by reset, expected 1", u_axi.ended_by_reset));
+    end
+    check_reset_state("reset during an AXI write");
+
+    // AXI read with its response pending
+    u_axi.hold_response = 1'b1;
+    fork
+      u_axi.read(REG_ID, value);
+    join_none
+    while (axi_rvalid !== 1'b1) begin
+      @(posedge clk);
+    end
+    clock_cycles(3);
+    reset_in_traffic("reset during an AXI read");
+    u_axi.hold_response = 1'b0;
+    first_cycle_write("reset during an AXI read", REG_NBR_AMP, 32'h0000_1234);
+    if (u_axi.ended_by_reset == 2) begin
+      pass("reset during an AXI read: the read ended without a response");
+    end else begin
+      fail($sformatf("reset during an AXI read: %0d transactions ended by reset, expected 2", u_axi.ended_by_reset));
+    end
+
+    // BIST: one whole, then one stopped by reset
+    u_axi.write(REG_CONTROL, CONTROL_BIST);
+    wait_done("BIST before the reset", 100000, 32'h1 << STATUS_BIST_DONE, ok);
+    u_axi.write(REG_CONTROL, CONTROL_BIST);
+    clock_cycles(1000);
+    reset_in_traffic("reset during BIST");
+    u_axi.read(REG_STATUS, status, RESP_OKAY, 1'b1);
+    if (status === 32'h0) begin
+      pass("reset during BIST: STATUS read in the first aclk cycle after reset is 0");
+    end else begin
+      fail($sformatf("reset during BIST: STATUS 0x%08h in the first aclk cycle after reset", status));
+    end
+    clock_cycles(5000);
+    check_reset_state("reset during BIST");
+
+    // Residual beats (R1) in flight; start written while the flush waits
+    apply_registers();
+    base = u_re_buffer.requests_accepted;
+    start_slot();
+    wait_middle_beat(base + f_jobs() + 3);
+    hold = 1'b1;
+    reset_in_traffic("reset during residual beats");
+    base = u_re_buffer.requests_accepted;
+    u_axi.write(register_address[0], register_value[0], RESP_OKAY, 1'b1);
+    apply_registers();
+    start_slot();
+    clock_cycles(500);
+    if (u_re_buffer.requests_accepted == base + 1) begin
+      pass($sformatf("reset during residual beats: no data request while the flush waits behind %0d stale beats",
+                     u_re_buffer.pending_beats()));
+    end else begin
+      fail($sformatf("reset during residual beats: %0d requests while the flush waits, expected 1",
+                     u_re_buffer.requests_accepted - base));
+    end
+    hold = 1'b0;
+    wait_done("slot started during the flush", 2000000, 32'h1 << STATUS_DONE, ok);
+    check_slot("slot started during the flush");
+    check_first_tags("reset during residual beats", base);
+
+    // Estimate output, then a second reset while the flush waits
+    start_slot();
+    while (est_valid === 8'h00) begin
+      @(posedge clk);
+    end
+    clock_cycles(20);
+    hold = 1'b1;
+    base = u_re_buffer.requests_accepted;
+    reset_in_traffic("reset during estimate output");
+    u_axi.read(REG_STATUS, status, RESP_OKAY, 1'b1);
+    if (status === 32'h0) begin
+      pass("reset during estimate output: STATUS read in the first aclk cycle after reset is 0");
+    end else begin
+      fail($sformatf("reset during estimate output: STATUS 0x%08h in the first aclk cycle after reset", status));
+    end
+    wait_request(base);
+    reset_in_traffic("second reset during the flush");
+    first_cycle_read("second reset during the flush");
+    wait_request(base + 1);
+    flushes = (u_re_buffer.request_tag[base % 1024] == 4'd0) + (u_re_buffer.request_tag[(base + 1) % 1024] == 4'd0);
+    if (flushes == 2) begin
+      pass("second reset during the flush: a second flush request, both beats held back");
+    end else begin
+      fail($sformatf("second reset during the flush: %0d of the two requests after the resets are flushes", flushes));
+    end
+    hold = 1'b0;
+
+    // Whitening-factor output; the slot's estimates before it match the model
+    apply_registers();
+    start_slot();
+    while (!(est_valid !== 8'h00 && est_tag_kind === 1'b1)) begin
+      @(posedge clk);
+    end
+    clock_cycles(8);
+    u_est_checker.partial_check("slot after two resets during the flush");
+    reset_in_traffic("reset during whitening-factor output");
+    first_cycle_write("reset during whitening-factor output", register_address[0], register_value[0]);
+
+    // A whole slot after the last reset
+    apply_registers();
+    run_slot("slot after the resets", 2000000);
+  endtask
+
+  // Resets at each cycle of a command crossing from aclk to clk and of a
+  // STATUS read crossing back; afterwards no command acts, and one start acts once
+  task automatic test_reset_crossing();
+    bit ok;
+    int base;
+    int transfer;
+    longint handshake_cycle;
+    logic [31:0] status;
+    logic [31:0] value;
+
+    // Length of a CONTROL write's transfer, from the handshake to bvalid
+    u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+    transfer = 0;
+    fork
+      u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+    join_none
+    while (!(axi_awvalid === 1'b1 && axi_awready === 1'b1)) begin
+      @(posedge clk);
+    end
+    while (axi_bvalid !== 1'b1) begin
+      @(posedge clk);
+      transfer++;
+    end
+    clock_cycles(20);
+    note($sformatf("reset crossing: a CONTROL write takes %0d clk cycles from its handshake to bvalid", transfer));
+
+    for (int offset = 0; offset < CROSSING_SWEEP; offset++) begin
+      // Cheapest slot: one PRB, one partition, one iteration
+      u_axi.write(REG_N_PRB, 32'd1);
+      u_axi.write(REG_PART_ENABLE, 32'h01);
+      u_axi.write(REG_UNITS, 32'h1 | (32'(symbol0) << 9) | (32'(symbol1) << 13));
+      base = u_re_buffer.requests_accepted;
+      expect_idle = 1'b0;
+
+      // Start in flight, reset offset clk cycles after the write handshake
+      fork
+        u_axi.write(REG_CONTROL, CONTROL_START);
+      join_none
+      while (!(axi_awvalid === 1'b1 && axi_awready === 1'b1)) begin
+        @(posedge clk);
+      end
+      handshake_cycle = cycle;
+      clock_cycles(offset);
+      reset_in_traffic($sformatf("reset %0d cycles into a start command", offset));
+      u_axi.read(REG_STATUS, status, RESP_OKAY, 1'b1);
+      clock_cycles(2000);
+      u_axi.read(REG_STATUS, value);
+      if (status === 32'h0 && value === 32'h0 && u_re_buffer.pending_beats() == 0 &&
+          u_re_buffer.request_tag[(u_re_buffer.requests_accepted - 1) % 1024] == 4'd0) begin
+        pass($sformatf("reset %0d cycles into a start command: idle after reset, last request the flush", offset));
+      end else begin
+        fail($sformatf("reset %0d cycles into a start command: STATUS 0x%08h then 0x%08h, last request tag %0d",
+                       offset, status, value, u_re_buffer.request_tag[(u_re_buffer.requests_accepted - 1) % 1024]));
+      end
+
+      // A STATUS read in flight, reset offset clk cycles after its handshake
+      fork
+        u_axi.read(REG_STATUS, value);
+      join_none
+      while (!(axi_arvalid === 1'b1 && axi_arready === 1'b1)) begin
+        @(posedge clk);
+      end
+      clock_cycles(offset / 2);
+      reset_in_traffic($sformatf("reset %0d cycles into a STATUS read", offset / 2));
+      u_axi.read(REG_STATUS, status, RESP_OKAY, 1'b1);
+      if (status !== 32'h0) begin
+        fail($sformatf("reset %0d cycles into a STATUS read: STATUS 0x%08h after reset", offset / 2, status));
+      end
+
+      // One start and abort after reset: one job, then done
+      u_axi.write(REG_N_PRB, 32'd1);
+      u_axi.write(REG_PART_ENABLE, 32'h01);
+      u_axi.write(REG_UNITS, 32'h1 | (32'(symbol0) << 9) | (32'(symbol1) << 13));
+      base = u_re_buffer.requests_accepted;
+      expect_idle = 1'b0;
+      u_axi.write(REG_CONTROL, CONTROL_START | CONTROL_ABORT);
+      wait_done($sformatf("start and abort after a reset at offset %0d", offset), 100000, 32'h1 << STATUS_DONE, ok);
+      expect_idle = 1'b1;
+      if (u_re_buffer.requests_accepted - base == 1 && u_re_buffer.pending_beats() == 0) begin
+        pass($sformatf("offset %0d: one start after reset issued one request", offset));
+      end else begin
+        fail($sformatf("offset %0d: one start after reset issued %0d requests", offset, u_re_buffer.requests_accepted - base));
+      end
+    end
+    if (u_axi.ended_by_reset > 0) begin
+      note($sformatf("reset crossing: %0d transactions ended by reset without a response", u_axi.ended_by_reset));
+    end
+  endtask
+
   // Watchdog limits, about twice the expected length of each run
   function automatic longint default_timeout(string name);
     case (name)
@@ -946,6 +1652,9 @@ module nefta_che_tb;
       "pair":        return 800000;
       "errors":      return 500000;
       "modes":       return 500000;
+      "overrun":     return 12000000;
+      "reset_traffic":  return 2000000;
+      "reset_crossing": return 1000000;
       default:       return 800000;
     endcase
   endfunction
@@ -997,6 +1706,9 @@ module nefta_che_tb;
       "bist_stuck":  test_bist();
       "errors":      test_errors();
       "modes":       test_modes();
+      "overrun":     test_overrun();
+      "reset_traffic":  test_reset_traffic();
+      "reset_crossing": test_reset_crossing();
       "vectors":     test_vectors();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase

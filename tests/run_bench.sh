@@ -3,15 +3,19 @@
 # run_bench.sh
 # Build the top-level testbench, run each plusarg set
 # ---------------------------------------------------------------------------
+# With no option the sign-off runs of design.json and the project's own runs
+# are run; --signoff runs the sign-off set alone, --all adds the vector cases.
 set -u
 
 ROOT="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$ROOT"
 
 # Settings
-BUILD_DIR=build/bench/verilator
-LOG_DIR=build/bench/logs
-THREADS=2                 # simulation and compile threads, pinned
+BUILD_DIR="${BENCH_BUILD_DIR:-build/bench/verilator}"
+LOG_DIR="${BENCH_LOG_DIR:-build/bench/logs}"
+BUILD_JOBS=3              # compile jobs, pinned
+# The simulation runs on one thread: with --threads 2 the full-size unit
+# took eight times as long as on one.
 PERIOD_NS=0.7407          # core clock, 1.35 GHz
 TOP=nefta_che_tb
 EXTRA_PLUSARGS="${BENCH_PLUSARGS:-}"   # added to every run, for trials
@@ -19,25 +23,35 @@ EXTRA_PLUSARGS="${BENCH_PLUSARGS:-}"   # added to every run, for trials
 # Kit cells instantiated in the RTL (clock gates), read as a library
 CELL_MODELS="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
-# Runs, one plusarg set a line
-RUNS=(
-  "+test=workload +case=strong_neighbour +units=2 +window_only"
-  "+test=partial +case=partial_load"
-  "+test=idle"
-  "+test=lane_cycles"
+# Sign-off runs, one plusarg set a line, as design.json lists them
+mapfile -t RUNS < <(python3 -c '
+import json
+for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
+    print(plusargs)
+')
+
+# Own runs: cases too long for the sign-off set. +verilator+rand+reset+2
+# starts a run from random register and memory contents.
+OWN_RUNS=(
+  "+test=lane_cycles +enable=0xFF"
   "+test=pair +case=pair_eight_ports"
-  "+test=bist"
-  "+test=bist_stuck +stuck_inst=u_part3 +stuck_bit=17 +stuck_value=1"
-  "+test=errors +case=partial_load +seed=3"
-  "+test=modes +case=partial_load +seed=5"
+  "+test=overrun +case=partial_load +phases=S1,R1,C,O,W +recovery"
+  "+test=overrun +case=partial_load +phases=F2,S2,R2 +seed=2"
+  "+test=reset_traffic +case=partial_load +reset_cycles=32"
+  "+test=reset_traffic +case=partial_load +reset_cycles=32 +verilator+rand+reset+2 +verilator+seed+2"
+  "+test=partial +case=partial_load +reset_cycles=32 +verilator+rand+reset+2 +verilator+seed+1"
 )
 
-# Remaining vector cases, with --all
-if [ "${1:-}" = "--all" ]; then
-  for scenario in own_only late_neighbour zero_input no_taps saturating noise_threshold; do
-    RUNS+=("+test=vectors +case=$scenario")
-  done
-fi
+case "${1:-}" in
+  --signoff) ;;
+  --all)
+    RUNS+=("${OWN_RUNS[@]}")
+    for scenario in own_only late_neighbour zero_input no_taps saturating noise_threshold; do
+      RUNS+=("+test=vectors +case=$scenario")
+    done
+    ;;
+  *) RUNS+=("${OWN_RUNS[@]}") ;;
+esac
 
 # Sources: packages first
 SOURCES=(rtl/che_pkg.sv tb/che_tb_pkg.sv)
@@ -49,11 +63,12 @@ for file in rtl/*.sv tb/*.sv; do
 done
 
 # Build
+# --x-initial unique lets +verilator+rand+reset+2 draw the start state
 mkdir -p "$BUILD_DIR" "$LOG_DIR"
 echo "build: ${#SOURCES[@]} files into $BUILD_DIR"
 if ! verilator --binary --timing --assert --timescale 1ns/1ps \
-    -Wno-fatal -Wno-lint -Wno-style \
-    --threads "$THREADS" -j "$THREADS" \
+    -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+    -j "$BUILD_JOBS" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --Mdir "$BUILD_DIR" --top-module "$TOP" -o "$TOP" \
     -v "$CELL_MODELS" "${SOURCES[@]}" > "$LOG_DIR/build.log" 2>&1; then
   grep -m 10 "%Error" "$LOG_DIR/build.log"
@@ -87,7 +102,7 @@ for plusargs in "${RUNS[@]}"; do
   fi
 done
 total_end=$(date +%s.%N)
-printf "total %.2f s for %d runs (limit 40 s)\n" "$(echo "$total_end - $total_start" | bc)" "${#RUNS[@]}"
+printf "total %.2f s for %d runs\n" "$(echo "$total_end - $total_start" | bc)" "${#RUNS[@]}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
