@@ -18,8 +18,12 @@ set_case_analysis 0 [get_ports test_mode]
 # Ports
 source constraints/nefta_che_ports.sdc
 
-# Scan inputs outside shift
+# Scan chains outside shift
 # scan_en is held at 0 here, so every scan flop takes its D input and no
-# register captures data from scan_in; the path to each partition's scan_in
-# pin is timed in shift mode only.
-set_false_path -from [get_ports scan_in*]
+# register captures data from a scan input. The chains run from scan_in
+# through each partition's scan_in and scan_out pins in turn, so the paths
+# into the partitions' scan_in pins are timed in shift mode only.
+set_false_path -to [get_pins {u_part*/scan_in*}]
+# scan_out carries the last flop of each chain, which the tester reads in
+# shift mode only.
+set_false_path -to [get_ports scan_out*]

@@ -43,11 +43,12 @@ The clock, reset and test ports are given in the table below. All are on the wes
    * - ``scan_in``
      - in
      - 8
-     - Scan chain inputs
+     - Scan chain inputs; chain i enters ``u_part0`` at its ``scan_in[i]``
    * - ``scan_out``
      - out
      - 8
-     - Scan chain outputs
+     - Scan chain outputs; chain i runs through ``u_part0`` to ``u_part7`` in turn, each partition's
+       ``scan_out[i]`` feeding the next one's ``scan_in[i]``, and leaves from ``u_part7``
    * - ``scan_en``
      - in
      - 1
@@ -726,7 +727,10 @@ Field rules
 Configuration registers (SLOT_PATTERN to SLOT_NUMBER) are double-buffered. Configuration is applied
 only when the sequencer is idle: a written value applies at CONTROL.start, at the next slot boundary
 that finds the sequencer idle, or at the end of an overrun's drain. SLOT_NUMBER applies at
-CONTROL.start only. Reads return the last written value, not the value in use.
+CONTROL.start only. Reads return the last written value, not the value in use. A written value
+reaches the sequencer through one ``clk`` register, so it is applied only if it was written at least
+one ``clk`` cycle before the cycle in which the configuration is applied. A configuration write
+followed by a CONTROL.start write is always applied at that start.
 
 AXI4-Lite behaviour
 -------------------

@@ -146,6 +146,28 @@ module che_axi_regs (
   logic [3:0]  toggle_last;
   logic        irq_level;
   logic [8:0]  n_prb_limited;
+  logic        cfg_rst;
+  logic [9:0]  next_slot_pattern;
+  logic [7:0]  next_part_enable;
+  logic [1:0]  next_units;
+  logic        next_pair;
+  logic        next_two_iter;
+  logic [3:0]  next_symbol0;
+  logic [3:0]  next_symbol1;
+  logic [8:0]  next_n_prb;
+  logic [10:0] next_win_own;
+  logic [10:0] next_win_nbr;
+  logic [15:0] next_thr_rel;
+  logic [15:0] next_noise_mul;
+  logic [23:0] next_thr_abs;
+  logic [15:0] next_nbr_amp;
+  logic [15:0] next_load;
+  logic [15:0] next_pivot_min;
+  logic [9:0]  next_own_id;
+  logic        next_own_scid;
+  logic [9:0]  next_nbr_id;
+  logic        next_nbr_scid;
+  logic [4:0]  next_slot_number;
   logic [31:0] status_word;
   logic [7:0]  bist_result_q;
   logic [31:0] cycles_q;
@@ -290,9 +312,49 @@ module che_axi_regs (
   assign n_prb_limited = (reg_n_prb[8:0] == 9'd0) ? 9'd1
                        : (reg_n_prb[8:0] > 9'd273) ? 9'd273 : reg_n_prb[8:0];
 
+  // Configuration relay
+  // The shadow registers sit by the AXI4-Lite pins and the active
+  // configuration by its users at the spine's centre; one clk register
+  // between them, placed part-way, keeps each hop short. A write reaches
+  // apply one clk cycle later than without it: it is taken at a boundary if
+  // its shadow register changed at least one clk edge before the cycle in
+  // which apply is high. A configuration write followed by CONTROL.start is
+  // always taken, since the start toggle needs more than two clk cycles to
+  // reach apply.
+  always_ff @(posedge clk) begin
+    next_slot_pattern <= reg_slot_pattern[9:0];
+    next_part_enable  <= reg_part_enable[7:0];
+    next_units        <= reg_units[1:0];
+    next_pair         <= reg_units[4];
+    next_two_iter     <= reg_units[8];
+    next_symbol0      <= reg_units[12:9];
+    next_symbol1      <= reg_units[16:13];
+    next_n_prb        <= n_prb_limited;
+    next_win_own      <= reg_window[10:0];
+    next_win_nbr      <= reg_window[26:16];
+    next_thr_rel      <= reg_threshold[15:0];
+    next_noise_mul    <= reg_threshold[31:16];
+    next_thr_abs      <= reg_threshold_abs[23:0];
+    next_nbr_amp      <= reg_nbr_amp[15:0];
+    next_load         <= reg_loading[15:0];
+    next_pivot_min    <= reg_loading[31:16];
+    next_own_id       <= reg_own_cell[9:0];
+    next_own_scid     <= reg_own_cell[16];
+    next_nbr_id       <= reg_nbr_cell[9:0];
+    next_nbr_scid     <= reg_nbr_cell[16];
+    next_slot_number  <= reg_slot_number[4:0];
+  end
+
+  // Reset copy of the active configuration
+  // The active registers sit at the spine's centre, so their reset comes
+  // through a register beside them, one cycle after the rest of this block.
+  always_ff @(posedge clk) begin
+    cfg_rst <= rst;
+  end
+
   // Active configuration
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cfg_rst) begin
       cfg_slot_pattern <= '0;
       cfg_part_enable  <= RESET_PART_ENABLE[7:0];
       cfg_units        <= RESET_UNITS[1:0];
@@ -315,27 +377,27 @@ module che_axi_regs (
       cfg_nbr_scid     <= 1'b0;
       cfg_slot_number  <= '0;
     end else if (apply) begin
-      cfg_slot_pattern <= reg_slot_pattern[9:0];
-      cfg_part_enable  <= reg_part_enable[7:0];
-      cfg_units        <= reg_units[1:0];
-      cfg_pair         <= reg_units[4];
-      cfg_two_iter     <= reg_units[8];
-      cfg_symbol0      <= reg_units[12:9];
-      cfg_symbol1      <= reg_units[16:13];
-      cfg_n_prb        <= n_prb_limited;
-      cfg_win_own      <= reg_window[10:0];
-      cfg_win_nbr      <= reg_window[26:16];
-      cfg_thr_rel      <= reg_threshold[15:0];
-      cfg_noise_mul    <= reg_threshold[31:16];
-      cfg_thr_abs      <= reg_threshold_abs[23:0];
-      cfg_nbr_amp      <= reg_nbr_amp[15:0];
-      cfg_load         <= reg_loading[15:0];
-      cfg_pivot_min    <= reg_loading[31:16];
-      cfg_own_id       <= reg_own_cell[9:0];
-      cfg_own_scid     <= reg_own_cell[16];
-      cfg_nbr_id       <= reg_nbr_cell[9:0];
-      cfg_nbr_scid     <= reg_nbr_cell[16];
-      cfg_slot_number  <= reg_slot_number[4:0];
+      cfg_slot_pattern <= next_slot_pattern;
+      cfg_part_enable  <= next_part_enable;
+      cfg_units        <= next_units;
+      cfg_pair         <= next_pair;
+      cfg_two_iter     <= next_two_iter;
+      cfg_symbol0      <= next_symbol0;
+      cfg_symbol1      <= next_symbol1;
+      cfg_n_prb        <= next_n_prb;
+      cfg_win_own      <= next_win_own;
+      cfg_win_nbr      <= next_win_nbr;
+      cfg_thr_rel      <= next_thr_rel;
+      cfg_noise_mul    <= next_noise_mul;
+      cfg_thr_abs      <= next_thr_abs;
+      cfg_nbr_amp      <= next_nbr_amp;
+      cfg_load         <= next_load;
+      cfg_pivot_min    <= next_pivot_min;
+      cfg_own_id       <= next_own_id;
+      cfg_own_scid     <= next_own_scid;
+      cfg_nbr_id       <= next_nbr_id;
+      cfg_nbr_scid     <= next_nbr_scid;
+      cfg_slot_number  <= next_slot_number;
     end
   end
 

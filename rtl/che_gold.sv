@@ -20,7 +20,8 @@ module che_gold (
   input  logic        step,
   input  logic        stride8,
   output logic        b0,
-  output logic        b1
+  output logic        b1,
+  output logic [1:0]  bits_copy
 );
 
   // Sequence constants
@@ -56,6 +57,8 @@ module che_gold (
   logic [30:0] prep_x2;
   logic [30:0] run_x1;
   logic [30:0] run_x2;
+  logic [30:0] next_x1;
+  logic [30:0] next_x2;
 
   // One step of x1: x1(n+31) = x1(n+3) + x1(n)
   function automatic logic [30:0] advance_x1(input logic [30:0] state, input int steps);
@@ -177,21 +180,34 @@ module che_gold (
 
   // Running state, two bits per RE
   // No reset: the state is loaded before any beat uses it
-  always_ff @(posedge clk) begin
+  always_comb begin
+    next_x1 = run_x1;
+    next_x2 = run_x2;
     if (load) begin
-      run_x1 <= prep_x1;
-      run_x2 <= prep_x2;
+      next_x1 = prep_x1;
+      next_x2 = prep_x2;
     end else if (step && stride8) begin
-      run_x1 <= advance_x1(run_x1, 16);
-      run_x2 <= advance_x2(run_x2, 16);
+      next_x1 = advance_x1(run_x1, 16);
+      next_x2 = advance_x2(run_x2, 16);
     end else if (step) begin
-      run_x1 <= advance_x1(run_x1, 2);
-      run_x2 <= advance_x2(run_x2, 2);
+      next_x1 = advance_x1(run_x1, 2);
+      next_x2 = advance_x2(run_x2, 2);
     end
   end
 
+  always_ff @(posedge clk) begin
+    run_x1 <= next_x1;
+    run_x2 <= next_x2;
+  end
+
   // Reference bits c(2k), c(2k+1)
-  assign b0 = run_x1[0] ^ run_x2[0];
-  assign b1 = run_x1[1] ^ run_x2[1];
+  // Registered from the next state, so that they equal the bits of the
+  // running state and the wires to the spine stages start at a register.
+  // bits_copy, {b1, b0} again, serves the other half of the spine.
+  always_ff @(posedge clk) begin
+    b0        <= next_x1[0] ^ next_x2[0];
+    b1        <= next_x1[1] ^ next_x2[1];
+    bits_copy <= {next_x1[1] ^ next_x2[1], next_x1[0] ^ next_x2[0]};
+  end
 
 endmodule

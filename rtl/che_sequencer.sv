@@ -61,6 +61,8 @@ module che_sequencer
   output logic         re_ready,
   output logic         beat_accept,
   output logic         beat_sym,
+  output logic         stage_beat_valid,
+  output logic         stage_beat_sym,
 
   // Reference generators
   output logic         gold_prep,
@@ -108,7 +110,9 @@ module che_sequencer
   localparam int DRAIN_CYCLES      = 4;
   localparam int JOB_LEAD_CYCLES   = 8;
   localparam int FLOOR_CYCLES      = 8;
-  localparam int BIST_SETTLE       = 8;
+  // BIST start takes two cycles to the partition pins and BIST done two
+  // cycles back, so the old done level is gone after about nine cycles.
+  localparam int BIST_SETTLE       = 12;
   localparam int SELECT_SETTLE     = 8;
 
   // Reserved tag of the flush request after reset
@@ -171,6 +175,8 @@ module che_sequencer
   logic        from_start;
   logic [7:0]  part_run;
   logic [7:0]  enabled;
+  logic [7:0]  enabled_spine;
+  logic [7:0]  floor_enable [2];
   logic        iter;
   logic        cdm;
   logic        ref_sel;
@@ -192,6 +198,8 @@ module che_sequencer
   logic [3:0]  tag;
   logic [3:0]  next_tag;
   logic        rx_open;
+  logic        open_next;
+  logic        stage_accept_q;
   logic        rx_pacing;
   logic [11:0] rx_left;
   logic [2:0]  pace;
@@ -207,6 +215,9 @@ module che_sequencer
   logic [10:0] req_count;
   logic [3:0]  req_tag;
   logic        beat_valid_q;
+  logic        job_issued;
+  logic        select_first;
+  logic        select_iter;
   logic        beat_match_q;
   logic        marker_q;
   logic        rx_arm;
@@ -227,7 +238,7 @@ module che_sequencer
   logic        floor_valid_3;
   logic [32:0] floor_1 [4];
   logic [33:0] floor_2 [2];
-  logic [34:0] floor_3;
+  logic [33:0] floor_3 [2];
   logic [35:0] floor_sum;
   logic [31:0] floor_acc;
   logic        floor_clear;
@@ -245,15 +256,24 @@ module che_sequencer
     end
   end
 
-  assign reset_hold  = (hold_count != 4'(RESET_HOLD_CYCLES));
-  assign parts_ready = !reset_hold;
+  assign reset_hold = (hold_count != 4'(RESET_HOLD_CYCLES));
+
+  // Ready for the AXI registers at the west end, from a register of its own
+  // so that the long wire does not load the gate decisions.
+  always_ff @(posedge clk) begin
+    if (rst || part_rst) begin
+      parts_ready <= 1'b0;
+    end else begin
+      parts_ready <= !reset_hold;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Slot timer and wake logic (never gated)
   // ------------------------------------------------------------------
   assign take_slot  = top_clock_on && (state == S_IDLE) && !bist_pend && (start_pend || slot_pend);
   assign take_abort = top_clock_on && (((state == S_IDLE) && !bist_pend && !start_pend && !slot_pend)
-                                       || (state == S_WAIT && all_done && !job_valid));
+                                       || (state == S_WAIT && all_done && !job_issued));
   assign take_bist  = top_clock_on && (state == S_IDLE) && bist_pend;
   assign apply      = take_slot;
   assign slot_load  = top_clock_on && (state == S_SLOT_CHECK) && from_start;
@@ -410,12 +430,28 @@ module che_sequencer
     end
   end
 
+  // Beat valid for the spine stages
+  // The beat control reaches all eight stages along the spine. This register
+  // holds beat_accept of the next cycle, from the same pin registers and the
+  // next state of rx_open, and drives those wires alone, so that the
+  // reference generators' step enables beside the sequencer stay short.
+  assign open_next = (beat_accept && rx_left == 12'd1) ? 1'b0 : (rx_arm || rx_open);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      stage_accept_q <= 1'b0;
+    end else begin
+      stage_accept_q <= re_valid_pin && re_ready_pin && (re_tag_pin == tag) && open_next;
+    end
+  end
+
   // Beats of a stale tag are dropped and not counted
   // The tag is compared one cycle after the beat's pin edge. A beat at the
   // edge that changes the tag is compared with the new tag and is dropped as
   // stale; a beat one edge earlier matches the old tag but arrives while the
   // request is still closed, since it opens one cycle later (rx_arm).
-  assign beat_accept = beat_valid_q && beat_match_q && rx_open;
+  assign beat_accept      = beat_valid_q && beat_match_q && rx_open;
+  assign stage_beat_valid = stage_accept_q;
 
   assign ready_allowed = (state != S_DRAIN) && (state != S_SLEEP) && (state != S_FINISH_DRAIN);
 
@@ -512,6 +548,9 @@ module che_sequencer
       rx_pacing     <= 1'b0;
       rx_left       <= '0;
       job_valid     <= 1'b0;
+      job_issued    <= 1'b0;
+      select_first  <= 1'b0;
+      select_iter   <= 1'b0;
       job_phase     <= PH_IDLE;
       job_iter      <= 1'b0;
       job_unit      <= 1'b0;
@@ -547,6 +586,7 @@ module che_sequencer
       last_floor    <= '0;
     end else begin
       job_valid   <= 1'b0;
+      job_issued  <= 1'b0;
       req_raise   <= 1'b0;
       gold_prep   <= 1'b0;
       gold_load   <= 1'b0;
@@ -661,6 +701,11 @@ module che_sequencer
         // Job issue
         S_JOB: begin
           job_valid  <= 1'b1;
+          job_issued <= 1'b1;
+          // Copies for the tap selector and the sequencer itself, so that
+          // the job registers drive only the wires to the spine
+          select_first <= first_now[0];
+          select_iter  <= iter;
           job_phase  <= phase_now;
           job_iter   <= iter;
           job_unit   <= unit;
@@ -720,7 +765,7 @@ module che_sequencer
         // Job completion and advance
         S_WAIT: begin
           wait_count <= '0;
-          if (all_done && !job_valid) begin
+          if (all_done && !job_issued) begin
             state <= S_JOB;
             case (stage)
               ST_F: begin
@@ -919,20 +964,33 @@ module che_sequencer
   // Beat symbol within a pair
   always_ff @(posedge gclk) begin
     if (rst) begin
-      beat_sym <= 1'b0;
+      beat_sym       <= 1'b0;
+      stage_beat_sym <= 1'b0;
     end else if (state == S_LEAD) begin
-      beat_sym <= 1'b0;
+      beat_sym       <= 1'b0;
+      stage_beat_sym <= 1'b0;
     end else if (beat_accept && pair) begin
-      beat_sym <= !beat_sym;
+      beat_sym       <= !beat_sym;
+      stage_beat_sym <= !beat_sym;
     end
   end
 
   // Tap selection controls
-  assign s_pass = job_first[0];
-  assign s_iter = job_iter;
+  assign s_pass = select_first;
+  assign s_iter = select_iter;
 
   // ------------------------------------------------------------------
   // Residual floor: sum of the enabled partitions, saturating
+  // The first adders sit by the relays of each half along the spine;
+  // floor_enable holds a copy of enabled beside each half's adders, through
+  // a copy beside the sequencer that keeps enabled's own loads short. It
+  // follows enabled two cycles later, long before the first residual beat,
+  // and needs no reset: no residual is valid while enabled is unknown.
+  always_ff @(posedge gclk) begin
+    enabled_spine   <= enabled;
+    floor_enable[0] <= enabled_spine;
+    floor_enable[1] <= enabled_spine;
+  end
   // ------------------------------------------------------------------
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -940,7 +998,7 @@ module che_sequencer
       floor_valid_2 <= 1'b0;
       floor_valid_3 <= 1'b0;
     end else begin
-      floor_valid_1 <= |(res_valid & enabled);
+      floor_valid_1 <= |(res_valid & floor_enable[0]);
       floor_valid_2 <= floor_valid_1;
       floor_valid_3 <= floor_valid_2;
     end
@@ -948,15 +1006,19 @@ module che_sequencer
 
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 4; i++) begin
-      floor_1[i] <= ((res_valid[2*i] && enabled[2*i]) ? {1'b0, res_power[64*i +: 32]} : 33'd0)
-                  + ((res_valid[2*i+1] && enabled[2*i+1]) ? {1'b0, res_power[64*i+32 +: 32]} : 33'd0);
+      floor_1[i] <= ((res_valid[2*i] && floor_enable[i % 2][2*i]) ? {1'b0, res_power[64*i +: 32]} : 33'd0)
+                  + ((res_valid[2*i+1] && floor_enable[i % 2][2*i+1]) ? {1'b0, res_power[64*i+32 +: 32]} : 33'd0);
     end
-    floor_2[0] <= {1'b0, floor_1[0]} + {1'b0, floor_1[1]};
-    floor_2[1] <= {1'b0, floor_1[2]} + {1'b0, floor_1[3]};
-    floor_3    <= {1'b0, floor_2[0]} + {1'b0, floor_2[1]};
+    // Pairs 0 and 2 are the west half's partitions, 1 and 3 the east half's
+    floor_2[0] <= {1'b0, floor_1[0]} + {1'b0, floor_1[2]};
+    floor_2[1] <= {1'b0, floor_1[1]} + {1'b0, floor_1[3]};
+    floor_3[0] <= floor_2[0];
+    floor_3[1] <= floor_2[1];
   end
 
-  assign floor_sum = {1'b0, floor_3} + {4'd0, floor_acc};
+  // The halves arrive from along the spine and are added into the
+  // accumulator beside it, so no adder follows the long wires.
+  assign floor_sum = {2'd0, floor_3[0]} + {2'd0, floor_3[1]} + {4'd0, floor_acc};
 
   always_ff @(posedge gclk) begin
     if (rst || floor_clear) begin

@@ -135,6 +135,7 @@ module che_spine_stage (
   logic [10:0]    spine_est_index;
   logic [1:0]     spine_est_beat;
   logic           spine_clamp;
+  logic           spine_est_pin_valid;
   logic           spine_est_data_valid;
   logic [63:0]    spine_est_data_delay;
   logic [63:0]    spine_out_data;
@@ -281,11 +282,16 @@ module che_spine_stage (
   // nothing else and matches the pin registers of the estimate valids and
   // tags. The load enable stays on the output register: its feedback keeps
   // the output inverter in the placement group beside it.
+  // The load enable has its own copy of the estimate valid. The first-stage
+  // valid runs to the spine's centre, and a shared net put this short path
+  // on the end of that long one.
   always_ff @(posedge clk) begin
     if (spine_rst) begin
+      spine_est_pin_valid  <= 1'b0;
       spine_est_data_valid <= 1'b0;
     end else begin
-      spine_est_data_valid <= spine_est_valid;
+      spine_est_pin_valid  <= part_est_valid;
+      spine_est_data_valid <= spine_est_pin_valid;
     end
   end
 

@@ -118,6 +118,22 @@ module nefta_che (
     part_rst <= spine_rst_centre;
   end
 
+  // Reset copies for the spine
+  // Beside the relays of each half, one for the relays and the stages of
+  // that half and one for its partitions, in step with the partition reset
+  // register that the sequencer sees; and one for the combiner. They leave
+  // reset a cycle after the centre, and the stages a cycle later still,
+  // well before the partitions are first used.
+  logic [1:0] spine_rst_relay;
+  logic [1:0] part_rst_half;
+  logic       combiner_rst;
+
+  always_ff @(posedge clk) begin
+    spine_rst_relay <= {2{spine_rst_centre}};
+    part_rst_half   <= {2{spine_rst_centre}};
+    combiner_rst    <= spine_rst_centre;
+  end
+
   // ------------------------------------------------------------------
   // Clock gates and their enable registers
   // ------------------------------------------------------------------
@@ -203,6 +219,11 @@ module nefta_che (
   logic [7:0]  relay_bist_result;
   logic [31:0] relay_cycles;
   logic [31:0] relay_floor;
+  logic        relay_start;
+  logic        relay_abort;
+  logic        relay_bist;
+  logic        relay_irq;
+  logic        relay_ready;
 
   che_axi_regs u_regs (
     .aclk               (aclk),
@@ -227,7 +248,7 @@ module nefta_che (
     .axi_rdata          (axi_rdata),
     .axi_rresp          (axi_rresp),
     .axi_irq            (axi_irq),
-    .parts_ready        (parts_ready),
+    .parts_ready        (relay_ready),
     .cmd_start          (cmd_start),
     .cmd_abort          (cmd_abort),
     .cmd_bist           (cmd_bist),
@@ -254,7 +275,7 @@ module nefta_che (
     .cfg_nbr_id         (cfg_nbr_id),
     .cfg_nbr_scid       (cfg_nbr_scid),
     .cfg_slot_number    (cfg_slot_number),
-    .irq_set            (irq_set),
+    .irq_set            (relay_irq),
     .status_busy        (relay_busy),
     .status_done        (relay_done),
     .status_bist_done   (relay_bist_done),
@@ -298,6 +319,14 @@ module nefta_che (
   logic [1:0]   spine_est_beat [8];
   logic [7:0]   spine_clamp;
 
+  // Partition status after the relay of each half
+  logic [7:0]   done_relay;
+  logic [7:0]   res_relay_valid;
+  logic [31:0]  res_relay_power [8];
+  logic [255:0] res_relay_flat;
+  logic [7:0]   bist_relay_done;
+  logic [7:0]   bist_relay_fail;
+
   // ------------------------------------------------------------------
   // Sequencer
   // ------------------------------------------------------------------
@@ -310,6 +339,8 @@ module nefta_che (
   logic [2:0]  job_first;
   logic        beat_accept;
   logic        beat_sym;
+  logic        stage_beat_valid;
+  logic        stage_beat_sym;
   logic        gold_prep;
   logic [2:0]  gold_first;
   logic [3:0]  gold_symbol0;
@@ -333,9 +364,9 @@ module nefta_che (
     .gclk             (gclk_top),
     .rst              (spine_rst_centre),
     .part_rst         (part_rst),
-    .cmd_start        (cmd_start),
-    .cmd_abort        (cmd_abort),
-    .cmd_bist         (cmd_bist),
+    .cmd_start        (relay_start),
+    .cmd_abort        (relay_abort),
+    .cmd_bist         (relay_bist),
     .apply            (apply),
     .cfg_slot_pattern (cfg_slot_pattern),
     .cfg_part_enable  (cfg_part_enable),
@@ -356,7 +387,7 @@ module nefta_che (
     .job_cdm          (job_cdm),
     .job_ref          (job_ref),
     .job_first        (job_first),
-    .job_done         (spine_job_done),
+    .job_done         (done_relay),
     .re_req_valid     (re_req_valid),
     .re_req_ready     (re_req_ready),
     .re_req_pair      (re_req_pair),
@@ -371,6 +402,8 @@ module nefta_che (
     .re_ready         (re_ready),
     .beat_accept      (beat_accept),
     .beat_sym         (beat_sym),
+    .stage_beat_valid (stage_beat_valid),
+    .stage_beat_sym   (stage_beat_sym),
     .gold_prep        (gold_prep),
     .gold_first       (gold_first),
     .gold_symbol0     (gold_symbol0),
@@ -382,13 +415,13 @@ module nefta_che (
     .s_start          (s_start),
     .s_pass           (s_pass),
     .s_iter           (s_iter),
-    .res_valid        (spine_res_valid),
-    .res_power        (spine_res_power),
+    .res_valid        (res_relay_valid),
+    .res_power        (res_relay_flat),
     .res_floor        (res_floor),
     .last_floor       (last_floor),
     .bist_start       (bist_start),
-    .bist_done        (spine_bist_done),
-    .bist_fail_any    (spine_bist_fail_any),
+    .bist_done        (bist_relay_done),
+    .bist_fail_any    (bist_relay_fail),
     .bist_result      (bist_result),
     .busy             (status_busy),
     .done             (status_done),
@@ -403,11 +436,28 @@ module nefta_che (
   );
 
   // ------------------------------------------------------------------
-  // Status relay
+  // Relay between the west end and the centre
   // ------------------------------------------------------------------
-  // The status for the AXI reads crosses from the centre to the west end in
-  // two clk cycles. This register is in neither placement region, so it sits
-  // between the sequencer and the snapshot in the AXI registers.
+  // Commands, the interrupt request, the partitions' ready and the status
+  // for the AXI reads cross the 400 um between the AXI registers and the
+  // sequencer through one register placed part-way. Each arrives one clk
+  // cycle later; the status for a read is two clk cycles old.
+  always_ff @(posedge clk) begin
+    if (spine_rst_west) begin
+      relay_start <= 1'b0;
+      relay_abort <= 1'b0;
+      relay_bist  <= 1'b0;
+      relay_irq   <= 1'b0;
+      relay_ready <= 1'b0;
+    end else begin
+      relay_start <= cmd_start;
+      relay_abort <= cmd_abort;
+      relay_bist  <= cmd_bist;
+      relay_irq   <= irq_set;
+      relay_ready <= parts_ready;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (spine_rst_west) begin
       relay_busy        <= 1'b0;
@@ -447,6 +497,11 @@ module nefta_che (
   logic       step_sym0;
   logic       step_sym1;
   logic [7:0] re_gold;
+  logic [1:0] own0_copy;
+  logic [1:0] nbr0_copy;
+  logic [1:0] own1_copy;
+  logic [1:0] nbr1_copy;
+  logic [7:0] re_gold_east;
 
   assign step_sym0 = beat_accept && !beat_sym;
   assign step_sym1 = beat_accept && beat_sym;
@@ -465,7 +520,8 @@ module nefta_che (
     .step       (step_sym0),
     .stride8    (gold_stride8),
     .b0         (own0_b0),
-    .b1         (own0_b1)
+    .b1         (own0_b1),
+    .bits_copy  (own0_copy)
   );
 
   che_gold u_gold_nbr0 (
@@ -482,7 +538,8 @@ module nefta_che (
     .step       (step_sym0),
     .stride8    (gold_stride8),
     .b0         (nbr0_b0),
-    .b1         (nbr0_b1)
+    .b1         (nbr0_b1),
+    .bits_copy  (nbr0_copy)
   );
 
   che_gold u_gold_own1 (
@@ -499,7 +556,8 @@ module nefta_che (
     .step       (step_sym1),
     .stride8    (gold_stride8),
     .b0         (own1_b0),
-    .b1         (own1_b1)
+    .b1         (own1_b1),
+    .bits_copy  (own1_copy)
   );
 
   che_gold u_gold_nbr1 (
@@ -516,7 +574,8 @@ module nefta_che (
     .step       (step_sym1),
     .stride8    (gold_stride8),
     .b0         (nbr1_b0),
-    .b1         (nbr1_b1)
+    .b1         (nbr1_b1),
+    .bits_copy  (nbr1_copy)
   );
 
   // Both symbols' bits go to the stages, which select by the beat's symbol,
@@ -524,41 +583,128 @@ module nefta_che (
   assign gold_ready = &gold_ready_each;
   assign re_gold    = {nbr1_b1, nbr1_b0, own1_b1, own1_b0, nbr0_b1, nbr0_b0, own0_b1, own0_b0};
 
+  // The east half of the spine takes the generators' second copy of the bits
+  assign re_gold_east = {nbr1_copy, own1_copy, nbr0_copy, own0_copy};
+
   // ------------------------------------------------------------------
   // Spine stages
   // ------------------------------------------------------------------
-  // Every crossing between the spine's centre and a partition has a register
-  // at the centre and one beside the partition (u_spine0 to u_spine7), each
-  // hop at most about 180 um. Job commands, RE beats and the residual floor
-  // take the same one added cycle, so their relative timing is unchanged;
-  // job done and the other status take one added cycle back, which the
-  // sequencer waits for.
-
-  // Configuration at the centre, on its way from the registers at the
-  // west end. It is static during a slot and applied at least six cycles
-  // before the first job, so the two added cycles are never seen.
-  logic [8:0]   spine_cfg_n_prb;
-  logic [10:0]  spine_cfg_win_own;
-  logic [10:0]  spine_cfg_win_nbr;
-  logic [15:0]  spine_cfg_nbr_amp;
-  logic [15:0]  spine_cfg_load;
-  logic [15:0]  spine_cfg_pivot_min;
-  logic         spine_cfg_pair;
+  // Every crossing between the spine's centre and a partition has a stage
+  // beside the partition (u_spine0 to u_spine7) and, for each half of the
+  // spine, a register between its two columns, so that no hop runs much
+  // over 220 um. Half h = 0 (west) serves partitions 0, 1, 4 and 5, h = 1
+  // (east) partitions 2, 3, 6 and 7.
+  //
+  // Job commands and the residual floor take two cycles to the partition
+  // pins, the RE beat control one cycle as before. The partition still gets
+  // its first RE beat at least 11 cycles after its job (the job table asks
+  // for 8). Job done and the other status take two cycles back, which the
+  // sequencer waits for. The configuration takes three cycles from the
+  // active registers to the stage: it is static during a slot, and reaches
+  // the partitions at least five cycles before the first job of a slot.
   logic [15:0]  spine_cfg_thr_rel;
   logic [15:0]  spine_cfg_noise_mul;
   logic [23:0]  spine_cfg_thr_abs;
+  logic [8:0]   spine_cfg_n_prb [2];
+  logic [10:0]  spine_cfg_win_own [2];
+  logic [10:0]  spine_cfg_win_nbr [2];
+  logic [15:0]  spine_cfg_nbr_amp [2];
+  logic [15:0]  spine_cfg_load [2];
+  logic [15:0]  spine_cfg_pivot_min [2];
+  logic [1:0]   spine_cfg_pair;
+  logic [7:0]   spine_cfg_enable [2];
+  logic [8:0]   cfg_copy_n_prb [2];
+  logic [10:0]  cfg_copy_win_own [2];
+  logic [10:0]  cfg_copy_win_nbr [2];
+  logic [15:0]  cfg_copy_nbr_amp [2];
+  logic [15:0]  cfg_copy_load [2];
+  logic [15:0]  cfg_copy_pivot_min [2];
+  logic [1:0]   cfg_copy_pair;
+  logic [7:0]   cfg_copy_enable [2];
+  logic [7:0]   combiner_enable;
+  logic [1:0]   job_copy_valid;
+  logic [3:0]   job_copy_phase [2];
+  logic [1:0]   job_copy_iter;
+  logic [1:0]   job_copy_unit;
+  logic [1:0]   job_copy_cdm;
+  logic [1:0]   job_copy_ref;
+  logic [2:0]   job_copy_first [2];
+  logic [1:0]   bist_copy;
+  logic [31:0]  floor_copy [2];
+  logic [31:0]  spine_floor [2];
+  logic         spine_unit;
 
+  // Partition mask for the combiner's column adders, from the copy of the
+  // column's half
+  assign combiner_enable = {cfg_copy_enable[1][7:6], cfg_copy_enable[0][5:4],
+                            cfg_copy_enable[1][3:2], cfg_copy_enable[0][1:0]};
+
+  // Tap-selector thresholds, at the centre
   always_ff @(posedge gclk_top) begin
-    spine_cfg_n_prb     <= cfg_n_prb;
-    spine_cfg_win_own   <= cfg_win_own;
-    spine_cfg_win_nbr   <= cfg_win_nbr;
-    spine_cfg_nbr_amp   <= cfg_nbr_amp;
-    spine_cfg_load      <= cfg_load;
-    spine_cfg_pivot_min <= cfg_pivot_min;
-    spine_cfg_pair      <= cfg_pair;
     spine_cfg_thr_rel   <= cfg_thr_rel;
     spine_cfg_noise_mul <= cfg_noise_mul;
     spine_cfg_thr_abs   <= cfg_thr_abs;
+  end
+
+  // Residual floor and unit for the spine
+  // Copies beside the sequencer, whose own registers keep short loads.
+  // The floor reaches the partitions long before the inverse Cholesky
+  // phase uses it, and the unit changes only after the last estimate beat
+  // of a unit has been tagged.
+  always_ff @(posedge gclk_top) begin
+    spine_floor[0] <= res_floor;
+    spine_floor[1] <= res_floor;
+    spine_unit     <= unit;
+  end
+
+  // Configuration for each half
+  // A copy at the centre for each half, beside the active registers, then
+  // one between the columns of the half. The active registers keep only
+  // short loads, and each long wire runs one way.
+  always_ff @(posedge gclk_top) begin
+    for (int h = 0; h < 2; h++) begin
+      spine_cfg_n_prb[h]     <= cfg_n_prb;
+      spine_cfg_win_own[h]   <= cfg_win_own;
+      spine_cfg_win_nbr[h]   <= cfg_win_nbr;
+      spine_cfg_nbr_amp[h]   <= cfg_nbr_amp;
+      spine_cfg_load[h]      <= cfg_load;
+      spine_cfg_pivot_min[h] <= cfg_pivot_min;
+      spine_cfg_pair[h]      <= cfg_pair;
+      spine_cfg_enable[h]    <= cfg_part_enable;
+    end
+  end
+
+  // Copies for each half
+  always_ff @(posedge gclk_top) begin
+    for (int h = 0; h < 2; h++) begin
+      cfg_copy_n_prb[h]     <= spine_cfg_n_prb[h];
+      cfg_copy_win_own[h]   <= spine_cfg_win_own[h];
+      cfg_copy_win_nbr[h]   <= spine_cfg_win_nbr[h];
+      cfg_copy_nbr_amp[h]   <= spine_cfg_nbr_amp[h];
+      cfg_copy_load[h]      <= spine_cfg_load[h];
+      cfg_copy_pivot_min[h] <= spine_cfg_pivot_min[h];
+      cfg_copy_pair[h]      <= spine_cfg_pair[h];
+      cfg_copy_enable[h]    <= spine_cfg_enable[h];
+      job_copy_phase[h]     <= job_phase;
+      job_copy_iter[h]      <= job_iter;
+      job_copy_unit[h]      <= job_unit;
+      job_copy_cdm[h]       <= job_cdm;
+      job_copy_ref[h]       <= job_ref;
+      job_copy_first[h]     <= job_first;
+      floor_copy[h]         <= spine_floor[h];
+    end
+  end
+
+  always_ff @(posedge gclk_top) begin
+    for (int h = 0; h < 2; h++) begin
+      if (spine_rst_relay[h]) begin
+        job_copy_valid[h] <= 1'b0;
+        bist_copy[h]      <= 1'b0;
+      end else begin
+        job_copy_valid[h] <= job_valid;
+        bist_copy[h]      <= bist_start;
+      end
+    end
   end
 
   // Partition inputs, from the stage beside each partition
@@ -590,35 +736,35 @@ module nefta_che (
   logic [7:0]   link_valid;
   logic [191:0] link_own;
   logic [191:0] link_nbr;
-  logic         fan_valid;
-  logic         fan_own;
-  logic         fan_nbr;
+  logic [1:0]   fan_valid;
+  logic [1:0]   fan_own;
+  logic [1:0]   fan_nbr;
 
   che_spine_stage u_spine0 (
     .clk              (gclk_part[0]),
-    .rst              (spine_rst_centre),
-    .job_valid_in     (job_valid),
-    .job_phase_in     (job_phase),
-    .job_iter_in      (job_iter),
-    .job_unit_in      (job_unit),
-    .job_cdm_in       (job_cdm),
-    .job_ref_in       (job_ref),
-    .job_first_in     (job_first),
-    .bist_start_in    (bist_start),
-    .res_floor_in     (res_floor),
-    .cfg_n_prb_in     (spine_cfg_n_prb),
-    .cfg_win_own_in   (spine_cfg_win_own),
-    .cfg_win_nbr_in   (spine_cfg_win_nbr),
-    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
-    .cfg_load_in      (spine_cfg_load),
-    .cfg_pivot_min_in (spine_cfg_pivot_min),
-    .cfg_pair_in      (spine_cfg_pair),
-    .beat_valid_in    (beat_accept),
+    .rst              (spine_rst_relay[0]),
+    .job_valid_in     (job_copy_valid[0]),
+    .job_phase_in     (job_copy_phase[0]),
+    .job_iter_in      (job_copy_iter[0]),
+    .job_unit_in      (job_copy_unit[0]),
+    .job_cdm_in       (job_copy_cdm[0]),
+    .job_ref_in       (job_copy_ref[0]),
+    .job_first_in     (job_copy_first[0]),
+    .bist_start_in    (bist_copy[0]),
+    .res_floor_in     (floor_copy[0]),
+    .cfg_n_prb_in     (cfg_copy_n_prb[0]),
+    .cfg_win_own_in   (cfg_copy_win_own[0]),
+    .cfg_win_nbr_in   (cfg_copy_win_nbr[0]),
+    .cfg_nbr_amp_in   (cfg_copy_nbr_amp[0]),
+    .cfg_load_in      (cfg_copy_load[0]),
+    .cfg_pivot_min_in (cfg_copy_pivot_min[0]),
+    .cfg_pair_in      (cfg_copy_pair[0]),
+    .beat_valid_in    (stage_beat_valid),
     .beat_gold_in     (re_gold),
-    .beat_sym_in      (beat_sym),
-    .tap_valid_in     (fan_valid),
-    .tap_own_in       (fan_own),
-    .tap_nbr_in       (fan_nbr),
+    .beat_sym_in      (stage_beat_sym),
+    .tap_valid_in     (fan_valid[0]),
+    .tap_own_in       (fan_own[0]),
+    .tap_nbr_in       (fan_nbr[0]),
     .re_pin_data      (re_data[127:0]),
     .job_valid        (part_in_job_valid[0]),
     .job_phase        (part_in_job_phase[0]),
@@ -676,29 +822,29 @@ module nefta_che (
 
   che_spine_stage u_spine1 (
     .clk              (gclk_part[1]),
-    .rst              (spine_rst_centre),
-    .job_valid_in     (job_valid),
-    .job_phase_in     (job_phase),
-    .job_iter_in      (job_iter),
-    .job_unit_in      (job_unit),
-    .job_cdm_in       (job_cdm),
-    .job_ref_in       (job_ref),
-    .job_first_in     (job_first),
-    .bist_start_in    (bist_start),
-    .res_floor_in     (res_floor),
-    .cfg_n_prb_in     (spine_cfg_n_prb),
-    .cfg_win_own_in   (spine_cfg_win_own),
-    .cfg_win_nbr_in   (spine_cfg_win_nbr),
-    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
-    .cfg_load_in      (spine_cfg_load),
-    .cfg_pivot_min_in (spine_cfg_pivot_min),
-    .cfg_pair_in      (spine_cfg_pair),
-    .beat_valid_in    (beat_accept),
+    .rst              (spine_rst_relay[0]),
+    .job_valid_in     (job_copy_valid[0]),
+    .job_phase_in     (job_copy_phase[0]),
+    .job_iter_in      (job_copy_iter[0]),
+    .job_unit_in      (job_copy_unit[0]),
+    .job_cdm_in       (job_copy_cdm[0]),
+    .job_ref_in       (job_copy_ref[0]),
+    .job_first_in     (job_copy_first[0]),
+    .bist_start_in    (bist_copy[0]),
+    .res_floor_in     (floor_copy[0]),
+    .cfg_n_prb_in     (cfg_copy_n_prb[0]),
+    .cfg_win_own_in   (cfg_copy_win_own[0]),
+    .cfg_win_nbr_in   (cfg_copy_win_nbr[0]),
+    .cfg_nbr_amp_in   (cfg_copy_nbr_amp[0]),
+    .cfg_load_in      (cfg_copy_load[0]),
+    .cfg_pivot_min_in (cfg_copy_pivot_min[0]),
+    .cfg_pair_in      (cfg_copy_pair[0]),
+    .beat_valid_in    (stage_beat_valid),
     .beat_gold_in     (re_gold),
-    .beat_sym_in      (beat_sym),
-    .tap_valid_in     (fan_valid),
-    .tap_own_in       (fan_own),
-    .tap_nbr_in       (fan_nbr),
+    .beat_sym_in      (stage_beat_sym),
+    .tap_valid_in     (fan_valid[0]),
+    .tap_own_in       (fan_own[0]),
+    .tap_nbr_in       (fan_nbr[0]),
     .re_pin_data      (re_data[255:128]),
     .job_valid        (part_in_job_valid[1]),
     .job_phase        (part_in_job_phase[1]),
@@ -756,29 +902,29 @@ module nefta_che (
 
   che_spine_stage u_spine2 (
     .clk              (gclk_part[2]),
-    .rst              (spine_rst_centre),
-    .job_valid_in     (job_valid),
-    .job_phase_in     (job_phase),
-    .job_iter_in      (job_iter),
-    .job_unit_in      (job_unit),
-    .job_cdm_in       (job_cdm),
-    .job_ref_in       (job_ref),
-    .job_first_in     (job_first),
-    .bist_start_in    (bist_start),
-    .res_floor_in     (res_floor),
-    .cfg_n_prb_in     (spine_cfg_n_prb),
-    .cfg_win_own_in   (spine_cfg_win_own),
-    .cfg_win_nbr_in   (spine_cfg_win_nbr),
-    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
-    .cfg_load_in      (spine_cfg_load),
-    .cfg_pivot_min_in (spine_cfg_pivot_min),
-    .cfg_pair_in      (spine_cfg_pair),
-    .beat_valid_in    (beat_accept),
-    .beat_gold_in     (re_gold),
-    .beat_sym_in      (beat_sym),
-    .tap_valid_in     (fan_valid),
-    .tap_own_in       (fan_own),
-    .tap_nbr_in       (fan_nbr),
+    .rst              (spine_rst_relay[1]),
+    .job_valid_in     (job_copy_valid[1]),
+    .job_phase_in     (job_copy_phase[1]),
+    .job_iter_in      (job_copy_iter[1]),
+    .job_unit_in      (job_copy_unit[1]),
+    .job_cdm_in       (job_copy_cdm[1]),
+    .job_ref_in       (job_copy_ref[1]),
+    .job_first_in     (job_copy_first[1]),
+    .bist_start_in    (bist_copy[1]),
+    .res_floor_in     (floor_copy[1]),
+    .cfg_n_prb_in     (cfg_copy_n_prb[1]),
+    .cfg_win_own_in   (cfg_copy_win_own[1]),
+    .cfg_win_nbr_in   (cfg_copy_win_nbr[1]),
+    .cfg_nbr_amp_in   (cfg_copy_nbr_amp[1]),
+    .cfg_load_in      (cfg_copy_load[1]),
+    .cfg_pivot_min_in (cfg_copy_pivot_min[1]),
+    .cfg_pair_in      (cfg_copy_pair[1]),
+    .beat_valid_in    (stage_beat_valid),
+    .beat_gold_in     (re_gold_east),
+    .beat_sym_in      (stage_beat_sym),
+    .tap_valid_in     (fan_valid[1]),
+    .tap_own_in       (fan_own[1]),
+    .tap_nbr_in       (fan_nbr[1]),
     .re_pin_data      (re_data[383:256]),
     .job_valid        (part_in_job_valid[2]),
     .job_phase        (part_in_job_phase[2]),
@@ -836,29 +982,29 @@ module nefta_che (
 
   che_spine_stage u_spine3 (
     .clk              (gclk_part[3]),
-    .rst              (spine_rst_centre),
-    .job_valid_in     (job_valid),
-    .job_phase_in     (job_phase),
-    .job_iter_in      (job_iter),
-    .job_unit_in      (job_unit),
-    .job_cdm_in       (job_cdm),
-    .job_ref_in       (job_ref),
-    .job_first_in     (job_first),
-    .bist_start_in    (bist_start),
-    .res_floor_in     (res_floor),
-    .cfg_n_prb_in     (spine_cfg_n_prb),
-    .cfg_win_own_in   (spine_cfg_win_own),
-    .cfg_win_nbr_in   (spine_cfg_win_nbr),
-    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
-    .cfg_load_in      (spine_cfg_load),
-    .cfg_pivot_min_in (spine_cfg_pivot_min),
-    .cfg_pair_in      (spine_cfg_pair),
-    .beat_valid_in    (beat_accept),
-    .beat_gold_in     (re_gold),
-    .beat_sym_in      (beat_sym),
-    .tap_valid_in     (fan_valid),
-    .tap_own_in       (fan_own),
-    .tap_nbr_in       (fan_nbr),
+    .rst              (spine_rst_relay[1]),
+    .job_valid_in     (job_copy_valid[1]),
+    .job_phase_in     (job_copy_phase[1]),
+    .job_iter_in      (job_copy_iter[1]),
+    .job_unit_in      (job_copy_unit[1]),
+    .job_cdm_in       (job_copy_cdm[1]),
+    .job_ref_in       (job_copy_ref[1]),
+    .job_first_in     (job_copy_first[1]),
+    .bist_start_in    (bist_copy[1]),
+    .res_floor_in     (floor_copy[1]),
+    .cfg_n_prb_in     (cfg_copy_n_prb[1]),
+    .cfg_win_own_in   (cfg_copy_win_own[1]),
+    .cfg_win_nbr_in   (cfg_copy_win_nbr[1]),
+    .cfg_nbr_amp_in   (cfg_copy_nbr_amp[1]),
+    .cfg_load_in      (cfg_copy_load[1]),
+    .cfg_pivot_min_in (cfg_copy_pivot_min[1]),
+    .cfg_pair_in      (cfg_copy_pair[1]),
+    .beat_valid_in    (stage_beat_valid),
+    .beat_gold_in     (re_gold_east),
+    .beat_sym_in      (stage_beat_sym),
+    .tap_valid_in     (fan_valid[1]),
+    .tap_own_in       (fan_own[1]),
+    .tap_nbr_in       (fan_nbr[1]),
     .re_pin_data      (re_data[511:384]),
     .job_valid        (part_in_job_valid[3]),
     .job_phase        (part_in_job_phase[3]),
@@ -916,29 +1062,29 @@ module nefta_che (
 
   che_spine_stage u_spine4 (
     .clk              (gclk_part[4]),
-    .rst              (spine_rst_centre),
-    .job_valid_in     (job_valid),
-    .job_phase_in     (job_phase),
-    .job_iter_in      (job_iter),
-    .job_unit_in      (job_unit),
-    .job_cdm_in       (job_cdm),
-    .job_ref_in       (job_ref),
-    .job_first_in     (job_first),
-    .bist_start_in    (bist_start),
-    .res_floor_in     (res_floor),
-    .cfg_n_prb_in     (spine_cfg_n_prb),
-    .cfg_win_own_in   (spine_cfg_win_own),
-    .cfg_win_nbr_in   (spine_cfg_win_nbr),
-    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
-    .cfg_load_in      (spine_cfg_load),
-    .cfg_pivot_min_in (spine_cfg_pivot_min),
-    .cfg_pair_in      (spine_cfg_pair),
-    .beat_valid_in    (beat_accept),
+    .rst              (spine_rst_relay[0]),
+    .job_valid_in     (job_copy_valid[0]),
+    .job_phase_in     (job_copy_phase[0]),
+    .job_iter_in      (job_copy_iter[0]),
+    .job_unit_in      (job_copy_unit[0]),
+    .job_cdm_in       (job_copy_cdm[0]),
+    .job_ref_in       (job_copy_ref[0]),
+    .job_first_in     (job_copy_first[0]),
+    .bist_start_in    (bist_copy[0]),
+    .res_floor_in     (floor_copy[0]),
+    .cfg_n_prb_in     (cfg_copy_n_prb[0]),
+    .cfg_win_own_in   (cfg_copy_win_own[0]),
+    .cfg_win_nbr_in   (cfg_copy_win_nbr[0]),
+    .cfg_nbr_amp_in   (cfg_copy_nbr_amp[0]),
+    .cfg_load_in      (cfg_copy_load[0]),
+    .cfg_pivot_min_in (cfg_copy_pivot_min[0]),
+    .cfg_pair_in      (cfg_copy_pair[0]),
+    .beat_valid_in    (stage_beat_valid),
     .beat_gold_in     (re_gold),
-    .beat_sym_in      (beat_sym),
-    .tap_valid_in     (fan_valid),
-    .tap_own_in       (fan_own),
-    .tap_nbr_in       (fan_nbr),
+    .beat_sym_in      (stage_beat_sym),
+    .tap_valid_in     (fan_valid[0]),
+    .tap_own_in       (fan_own[0]),
+    .tap_nbr_in       (fan_nbr[0]),
     .re_pin_data      (re_data[639:512]),
     .job_valid        (part_in_job_valid[4]),
     .job_phase        (part_in_job_phase[4]),
@@ -996,29 +1142,29 @@ module nefta_che (
 
   che_spine_stage u_spine5 (
     .clk              (gclk_part[5]),
-    .rst              (spine_rst_centre),
-    .job_valid_in     (job_valid),
-    .job_phase_in     (job_phase),
-    .job_iter_in      (job_iter),
-    .job_unit_in      (job_unit),
-    .job_cdm_in       (job_cdm),
-    .job_ref_in       (job_ref),
-    .job_first_in     (job_first),
-    .bist_start_in    (bist_start),
-    .res_floor_in     (res_floor),
-    .cfg_n_prb_in     (spine_cfg_n_prb),
-    .cfg_win_own_in   (spine_cfg_win_own),
-    .cfg_win_nbr_in   (spine_cfg_win_nbr),
-    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
-    .cfg_load_in      (spine_cfg_load),
-    .cfg_pivot_min_in (spine_cfg_pivot_min),
-    .cfg_pair_in      (spine_cfg_pair),
-    .beat_valid_in    (beat_accept),
+    .rst              (spine_rst_relay[0]),
+    .job_valid_in     (job_copy_valid[0]),
+    .job_phase_in     (job_copy_phase[0]),
+    .job_iter_in      (job_copy_iter[0]),
+    .job_unit_in      (job_copy_unit[0]),
+    .job_cdm_in       (job_copy_cdm[0]),
+    .job_ref_in       (job_copy_ref[0]),
+    .job_first_in     (job_copy_first[0]),
+    .bist_start_in    (bist_copy[0]),
+    .res_floor_in     (floor_copy[0]),
+    .cfg_n_prb_in     (cfg_copy_n_prb[0]),
+    .cfg_win_own_in   (cfg_copy_win_own[0]),
+    .cfg_win_nbr_in   (cfg_copy_win_nbr[0]),
+    .cfg_nbr_amp_in   (cfg_copy_nbr_amp[0]),
+    .cfg_load_in      (cfg_copy_load[0]),
+    .cfg_pivot_min_in (cfg_copy_pivot_min[0]),
+    .cfg_pair_in      (cfg_copy_pair[0]),
+    .beat_valid_in    (stage_beat_valid),
     .beat_gold_in     (re_gold),
-    .beat_sym_in      (beat_sym),
-    .tap_valid_in     (fan_valid),
-    .tap_own_in       (fan_own),
-    .tap_nbr_in       (fan_nbr),
+    .beat_sym_in      (stage_beat_sym),
+    .tap_valid_in     (fan_valid[0]),
+    .tap_own_in       (fan_own[0]),
+    .tap_nbr_in       (fan_nbr[0]),
     .re_pin_data      (re_data[767:640]),
     .job_valid        (part_in_job_valid[5]),
     .job_phase        (part_in_job_phase[5]),
@@ -1076,29 +1222,29 @@ module nefta_che (
 
   che_spine_stage u_spine6 (
     .clk              (gclk_part[6]),
-    .rst              (spine_rst_centre),
-    .job_valid_in     (job_valid),
-    .job_phase_in     (job_phase),
-    .job_iter_in      (job_iter),
-    .job_unit_in      (job_unit),
-    .job_cdm_in       (job_cdm),
-    .job_ref_in       (job_ref),
-    .job_first_in     (job_first),
-    .bist_start_in    (bist_start),
-    .res_floor_in     (res_floor),
-    .cfg_n_prb_in     (spine_cfg_n_prb),
-    .cfg_win_own_in   (spine_cfg_win_own),
-    .cfg_win_nbr_in   (spine_cfg_win_nbr),
-    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
-    .cfg_load_in      (spine_cfg_load),
-    .cfg_pivot_min_in (spine_cfg_pivot_min),
-    .cfg_pair_in      (spine_cfg_pair),
-    .beat_valid_in    (beat_accept),
-    .beat_gold_in     (re_gold),
-    .beat_sym_in      (beat_sym),
-    .tap_valid_in     (fan_valid),
-    .tap_own_in       (fan_own),
-    .tap_nbr_in       (fan_nbr),
+    .rst              (spine_rst_relay[1]),
+    .job_valid_in     (job_copy_valid[1]),
+    .job_phase_in     (job_copy_phase[1]),
+    .job_iter_in      (job_copy_iter[1]),
+    .job_unit_in      (job_copy_unit[1]),
+    .job_cdm_in       (job_copy_cdm[1]),
+    .job_ref_in       (job_copy_ref[1]),
+    .job_first_in     (job_copy_first[1]),
+    .bist_start_in    (bist_copy[1]),
+    .res_floor_in     (floor_copy[1]),
+    .cfg_n_prb_in     (cfg_copy_n_prb[1]),
+    .cfg_win_own_in   (cfg_copy_win_own[1]),
+    .cfg_win_nbr_in   (cfg_copy_win_nbr[1]),
+    .cfg_nbr_amp_in   (cfg_copy_nbr_amp[1]),
+    .cfg_load_in      (cfg_copy_load[1]),
+    .cfg_pivot_min_in (cfg_copy_pivot_min[1]),
+    .cfg_pair_in      (cfg_copy_pair[1]),
+    .beat_valid_in    (stage_beat_valid),
+    .beat_gold_in     (re_gold_east),
+    .beat_sym_in      (stage_beat_sym),
+    .tap_valid_in     (fan_valid[1]),
+    .tap_own_in       (fan_own[1]),
+    .tap_nbr_in       (fan_nbr[1]),
     .re_pin_data      (re_data[895:768]),
     .job_valid        (part_in_job_valid[6]),
     .job_phase        (part_in_job_phase[6]),
@@ -1156,29 +1302,29 @@ module nefta_che (
 
   che_spine_stage u_spine7 (
     .clk              (gclk_part[7]),
-    .rst              (spine_rst_centre),
-    .job_valid_in     (job_valid),
-    .job_phase_in     (job_phase),
-    .job_iter_in      (job_iter),
-    .job_unit_in      (job_unit),
-    .job_cdm_in       (job_cdm),
-    .job_ref_in       (job_ref),
-    .job_first_in     (job_first),
-    .bist_start_in    (bist_start),
-    .res_floor_in     (res_floor),
-    .cfg_n_prb_in     (spine_cfg_n_prb),
-    .cfg_win_own_in   (spine_cfg_win_own),
-    .cfg_win_nbr_in   (spine_cfg_win_nbr),
-    .cfg_nbr_amp_in   (spine_cfg_nbr_amp),
-    .cfg_load_in      (spine_cfg_load),
-    .cfg_pivot_min_in (spine_cfg_pivot_min),
-    .cfg_pair_in      (spine_cfg_pair),
-    .beat_valid_in    (beat_accept),
-    .beat_gold_in     (re_gold),
-    .beat_sym_in      (beat_sym),
-    .tap_valid_in     (fan_valid),
-    .tap_own_in       (fan_own),
-    .tap_nbr_in       (fan_nbr),
+    .rst              (spine_rst_relay[1]),
+    .job_valid_in     (job_copy_valid[1]),
+    .job_phase_in     (job_copy_phase[1]),
+    .job_iter_in      (job_copy_iter[1]),
+    .job_unit_in      (job_copy_unit[1]),
+    .job_cdm_in       (job_copy_cdm[1]),
+    .job_ref_in       (job_copy_ref[1]),
+    .job_first_in     (job_copy_first[1]),
+    .bist_start_in    (bist_copy[1]),
+    .res_floor_in     (floor_copy[1]),
+    .cfg_n_prb_in     (cfg_copy_n_prb[1]),
+    .cfg_win_own_in   (cfg_copy_win_own[1]),
+    .cfg_win_nbr_in   (cfg_copy_win_nbr[1]),
+    .cfg_nbr_amp_in   (cfg_copy_nbr_amp[1]),
+    .cfg_load_in      (cfg_copy_load[1]),
+    .cfg_pivot_min_in (cfg_copy_pivot_min[1]),
+    .cfg_pair_in      (cfg_copy_pair[1]),
+    .beat_valid_in    (stage_beat_valid),
+    .beat_gold_in     (re_gold_east),
+    .beat_sym_in      (stage_beat_sym),
+    .tap_valid_in     (fan_valid[1]),
+    .tap_own_in       (fan_own[1]),
+    .tap_nbr_in       (fan_nbr[1]),
     .re_pin_data      (re_data[1023:896]),
     .job_valid        (part_in_job_valid[7]),
     .job_phase        (part_in_job_phase[7]),
@@ -1246,8 +1392,8 @@ module nefta_che (
 
   che_combiner u_combiner (
     .clk         (gclk_top),
-    .rst         (spine_rst_centre),
-    .part_enable (cfg_part_enable),
+    .rst         (combiner_rst),
+    .part_enable (combiner_enable),
     .link_valid  (link_valid),
     .link_own    (link_own),
     .link_nbr    (link_nbr),
@@ -1274,67 +1420,128 @@ module nefta_che (
     .flag_nbr   (flag_nbr)
   );
 
-  // Flag fan-out toward both rows
+  // Flag fan-out, one copy for each half of the spine
+  // Each copy sits between its two columns, so that neither hop of the
+  // return path runs much over 200 um.
   always_ff @(posedge gclk_top) begin
-    if (spine_rst_centre) begin
-      fan_valid <= 1'b0;
-      fan_own   <= 1'b0;
-      fan_nbr   <= 1'b0;
-    end else begin
-      fan_valid <= flag_valid;
-      fan_own   <= flag_own;
-      fan_nbr   <= flag_nbr;
+    for (int h = 0; h < 2; h++) begin
+      if (spine_rst_relay[h]) begin
+        fan_valid[h] <= 1'b0;
+        fan_own[h]   <= 1'b0;
+        fan_nbr[h]   <= 1'b0;
+      end else begin
+        fan_valid[h] <= flag_valid;
+        fan_own[h]   <= flag_own;
+        fan_nbr[h]   <= flag_nbr;
+      end
     end
   end
 
   // ------------------------------------------------------------------
-  // Estimate valids and tags, at the centre of the south edge
+  // Partition status relays, between the columns of each half
   // ------------------------------------------------------------------
-  // Tags come from the lowest enabled partition, one cycle after the stage
-  // beside it, and reach the pin registers a cycle later, in step with the
-  // data registers beside every partition. The source is registered: the
-  // enable comes from the west end.
-  logic [2:0]  tag_first;
-  logic [2:0]  tag_source;
-  logic [7:0]  est_valid_q;
-  logic        est_kind_q;
-  logic [2:0]  est_port_q;
-  logic [10:0] est_index_q;
-  logic [1:0]  est_beat_q;
-
-  always_comb begin
-    tag_first = 3'd0;
-    for (int p = 7; p >= 0; p--) begin
-      if (cfg_part_enable[p]) begin
-        tag_first = 3'(p);
+  // Partition p lies in the east half when bit 1 of p is set
+  always_ff @(posedge gclk_top) begin
+    for (int p = 0; p < 8; p++) begin
+      if (spine_rst_relay[(p / 2) % 2]) begin
+        done_relay[p]      <= 1'b0;
+        res_relay_valid[p] <= 1'b0;
+        bist_relay_done[p] <= 1'b0;
+        bist_relay_fail[p] <= 1'b0;
+        est_valid_q[p]     <= 1'b0;
+      end else begin
+        done_relay[p]      <= spine_job_done[p];
+        res_relay_valid[p] <= spine_res_valid[p];
+        bist_relay_done[p] <= spine_bist_done[p];
+        bist_relay_fail[p] <= spine_bist_fail_any[p];
+        est_valid_q[p]     <= spine_est_valid[p];
       end
     end
   end
 
   always_ff @(posedge gclk_top) begin
-    tag_source <= tag_first;
+    for (int p = 0; p < 8; p++) begin
+      res_relay_power[p] <= spine_res_power[32*p +: 32];
+    end
   end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      res_relay_flat[32*p +: 32] = res_relay_power[p];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Estimate valids and tags, toward the centre of the south edge
+  // ------------------------------------------------------------------
+  // Tags come from the lowest enabled partition, one cycle after the stage
+  // beside it, and reach the pin registers a cycle later, in step with the
+  // data registers beside every partition. Each half selects among its own
+  // four stages, between its two columns, and the pin registers take the
+  // half of the source. The source is registered from the copy of the
+  // partition enable in each half.
+  logic [2:0]  tag_first [2];
+  logic [2:0]  tag_source [2];
+  logic        tag_east;
+  logic [7:0]  est_valid_q;
+  logic [2:0]  west_stage;
+  logic [2:0]  east_stage;
+  logic        west_kind_q;
+  logic [2:0]  west_port_q;
+  logic [10:0] west_index_q;
+  logic [1:0]  west_beat_q;
+  logic        east_kind_q;
+  logic [2:0]  east_port_q;
+  logic [10:0] east_index_q;
+  logic [1:0]  east_beat_q;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      tag_first[h] = 3'd0;
+      for (int p = 7; p >= 0; p--) begin
+        if (cfg_copy_enable[h][p]) begin
+          tag_first[h] = 3'(p);
+        end
+      end
+    end
+  end
+
+  // Partition p lies in the east half when bit 1 of p is set
+  always_ff @(posedge gclk_top) begin
+    tag_source[0] <= tag_first[0];
+    tag_source[1] <= tag_first[1];
+    tag_east      <= tag_first[0][1];
+  end
+
+  assign west_stage = {tag_source[0][2], 1'b0, tag_source[0][0]};
+  assign east_stage = {tag_source[1][2], 1'b1, tag_source[1][0]};
 
   // Tag selection
   always_ff @(posedge gclk_top) begin
-    if (spine_rst_centre) begin
-      est_valid_q <= '0;
-    end else begin
-      est_valid_q <= spine_est_valid;
+    if (spine_rst_relay[0]) begin
+      west_kind_q  <= 1'b0;
+      west_port_q  <= '0;
+      west_index_q <= '0;
+      west_beat_q  <= '0;
+    end else if (spine_est_valid[west_stage] && !tag_source[0][1]) begin
+      west_kind_q  <= spine_est_kind[west_stage];
+      west_port_q  <= {spine_unit, spine_est_port[west_stage]};
+      west_index_q <= spine_est_index[west_stage];
+      west_beat_q  <= spine_est_beat[west_stage];
     end
   end
 
   always_ff @(posedge gclk_top) begin
-    if (spine_rst_centre) begin
-      est_kind_q  <= 1'b0;
-      est_port_q  <= '0;
-      est_index_q <= '0;
-      est_beat_q  <= '0;
-    end else if (spine_est_valid[tag_source]) begin
-      est_kind_q  <= spine_est_kind[tag_source];
-      est_port_q  <= {unit, spine_est_port[tag_source]};
-      est_index_q <= spine_est_index[tag_source];
-      est_beat_q  <= spine_est_beat[tag_source];
+    if (spine_rst_relay[1]) begin
+      east_kind_q  <= 1'b0;
+      east_port_q  <= '0;
+      east_index_q <= '0;
+      east_beat_q  <= '0;
+    end else if (spine_est_valid[east_stage] && tag_source[1][1]) begin
+      east_kind_q  <= spine_est_kind[east_stage];
+      east_port_q  <= {spine_unit, spine_est_port[east_stage]};
+      east_index_q <= spine_est_index[east_stage];
+      east_beat_q  <= spine_est_beat[east_stage];
     end
   end
 
@@ -1349,10 +1556,10 @@ module nefta_che (
       est_tag_beat  <= '0;
     end else begin
       est_valid     <= est_valid_q;
-      est_tag_kind  <= est_kind_q;
-      est_tag_port  <= est_port_q;
-      est_tag_index <= est_index_q;
-      est_tag_beat  <= est_beat_q;
+      est_tag_kind  <= tag_east ? east_kind_q : west_kind_q;
+      est_tag_port  <= tag_east ? east_port_q : west_port_q;
+      est_tag_index <= tag_east ? east_index_q : west_index_q;
+      est_tag_beat  <= tag_east ? east_beat_q : west_beat_q;
     end
   end
 
@@ -1366,12 +1573,20 @@ module nefta_che (
   logic [16:0] clamp_next;
 
   always_ff @(posedge gclk_top) begin
+    for (int p = 0; p < 8; p++) begin
+      if (spine_rst_relay[(p / 2) % 2] || slot_begin) begin
+        clamp_bits[p] <= 1'b0;
+      end else begin
+        clamp_bits[p] <= spine_clamp[p];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_top) begin
     if (spine_rst_centre || slot_begin) begin
-      clamp_bits <= '0;
-      clamp_sum  <= '0;
+      clamp_sum <= '0;
     end else begin
-      clamp_bits <= spine_clamp;
-      clamp_sum  <= 4'($countones(clamp_bits));
+      clamp_sum <= 4'($countones(clamp_bits));
     end
   end
 
@@ -1391,7 +1606,7 @@ module nefta_che (
 
   che_part u_part0 (
     .clk           (gclk_part[0]),
-    .rst_sync      (part_rst),
+    .rst_sync      (part_rst_half[0]),
     .cfg_n_prb     (part_in_cfg_n_prb[0]),
     .cfg_win_own   (part_in_cfg_win_own[0]),
     .cfg_win_nbr   (part_in_cfg_win_nbr[0]),
@@ -1437,7 +1652,7 @@ module nefta_che (
 
   che_part u_part1 (
     .clk           (gclk_part[1]),
-    .rst_sync      (part_rst),
+    .rst_sync      (part_rst_half[0]),
     .cfg_n_prb     (part_in_cfg_n_prb[1]),
     .cfg_win_own   (part_in_cfg_win_own[1]),
     .cfg_win_nbr   (part_in_cfg_win_nbr[1]),
@@ -1475,7 +1690,7 @@ module nefta_che (
     .bist_start    (part_in_bist_start[1]),
     .bist_done     (part_bist_done[1]),
     .bist_fail     (part_bist_fail[1]),
-    .scan_in       (scan_in),
+    .scan_in       (part_scan_out[0]),
     .scan_out      (part_scan_out[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
@@ -1483,7 +1698,7 @@ module nefta_che (
 
   che_part u_part2 (
     .clk           (gclk_part[2]),
-    .rst_sync      (part_rst),
+    .rst_sync      (part_rst_half[1]),
     .cfg_n_prb     (part_in_cfg_n_prb[2]),
     .cfg_win_own   (part_in_cfg_win_own[2]),
     .cfg_win_nbr   (part_in_cfg_win_nbr[2]),
@@ -1521,7 +1736,7 @@ module nefta_che (
     .bist_start    (part_in_bist_start[2]),
     .bist_done     (part_bist_done[2]),
     .bist_fail     (part_bist_fail[2]),
-    .scan_in       (scan_in),
+    .scan_in       (part_scan_out[1]),
     .scan_out      (part_scan_out[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
@@ -1529,7 +1744,7 @@ module nefta_che (
 
   che_part u_part3 (
     .clk           (gclk_part[3]),
-    .rst_sync      (part_rst),
+    .rst_sync      (part_rst_half[1]),
     .cfg_n_prb     (part_in_cfg_n_prb[3]),
     .cfg_win_own   (part_in_cfg_win_own[3]),
     .cfg_win_nbr   (part_in_cfg_win_nbr[3]),
@@ -1567,7 +1782,7 @@ module nefta_che (
     .bist_start    (part_in_bist_start[3]),
     .bist_done     (part_bist_done[3]),
     .bist_fail     (part_bist_fail[3]),
-    .scan_in       (scan_in),
+    .scan_in       (part_scan_out[2]),
     .scan_out      (part_scan_out[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
@@ -1575,7 +1790,7 @@ module nefta_che (
 
   che_part u_part4 (
     .clk           (gclk_part[4]),
-    .rst_sync      (part_rst),
+    .rst_sync      (part_rst_half[0]),
     .cfg_n_prb     (part_in_cfg_n_prb[4]),
     .cfg_win_own   (part_in_cfg_win_own[4]),
     .cfg_win_nbr   (part_in_cfg_win_nbr[4]),
@@ -1613,7 +1828,7 @@ module nefta_che (
     .bist_start    (part_in_bist_start[4]),
     .bist_done     (part_bist_done[4]),
     .bist_fail     (part_bist_fail[4]),
-    .scan_in       (scan_in),
+    .scan_in       (part_scan_out[3]),
     .scan_out      (part_scan_out[4]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
@@ -1621,7 +1836,7 @@ module nefta_che (
 
   che_part u_part5 (
     .clk           (gclk_part[5]),
-    .rst_sync      (part_rst),
+    .rst_sync      (part_rst_half[0]),
     .cfg_n_prb     (part_in_cfg_n_prb[5]),
     .cfg_win_own   (part_in_cfg_win_own[5]),
     .cfg_win_nbr   (part_in_cfg_win_nbr[5]),
@@ -1659,7 +1874,7 @@ module nefta_che (
     .bist_start    (part_in_bist_start[5]),
     .bist_done     (part_bist_done[5]),
     .bist_fail     (part_bist_fail[5]),
-    .scan_in       (scan_in),
+    .scan_in       (part_scan_out[4]),
     .scan_out      (part_scan_out[5]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
@@ -1667,7 +1882,7 @@ module nefta_che (
 
   che_part u_part6 (
     .clk           (gclk_part[6]),
-    .rst_sync      (part_rst),
+    .rst_sync      (part_rst_half[1]),
     .cfg_n_prb     (part_in_cfg_n_prb[6]),
     .cfg_win_own   (part_in_cfg_win_own[6]),
     .cfg_win_nbr   (part_in_cfg_win_nbr[6]),
@@ -1705,7 +1920,7 @@ module nefta_che (
     .bist_start    (part_in_bist_start[6]),
     .bist_done     (part_bist_done[6]),
     .bist_fail     (part_bist_fail[6]),
-    .scan_in       (scan_in),
+    .scan_in       (part_scan_out[5]),
     .scan_out      (part_scan_out[6]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
@@ -1713,7 +1928,7 @@ module nefta_che (
 
   che_part u_part7 (
     .clk           (gclk_part[7]),
-    .rst_sync      (part_rst),
+    .rst_sync      (part_rst_half[1]),
     .cfg_n_prb     (part_in_cfg_n_prb[7]),
     .cfg_win_own   (part_in_cfg_win_own[7]),
     .cfg_win_nbr   (part_in_cfg_win_nbr[7]),
@@ -1751,29 +1966,53 @@ module nefta_che (
     .bist_start    (part_in_bist_start[7]),
     .bist_done     (part_bist_done[7]),
     .bist_fail     (part_bist_fail[7]),
-    .scan_in       (scan_in),
+    .scan_in       (part_scan_out[6]),
     .scan_out      (part_scan_out[7]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
   );
 
-  // Scan chains are stitched after placement
-  assign scan_out = '0;
+  // Scan chains
+  // Top chain i runs through scan_in[i] of u_part0 to u_part7 in turn and
+  // leaves at scan_out[i].
+  assign scan_out = part_scan_out[7];
 
   // ------------------------------------------------------------------
   // Combiner round trip
   // ------------------------------------------------------------------
   // Flags reach the partition exactly TAP_LATENCY cycles after the power beat
   // of the select pass left the partition; the requirement is at most 8.
-  // The check is off until the reset copy is known, so a four-state start
-  // does not fire it.
+  // The check is off until the reset copy is known and has been high for
+  // eight cycles in a row, which only a reset from the pin gives. Neither a
+  // four-state start nor drawn start contents, whose short pulses can reach
+  // the reset copy before the first reset, fire it.
+`ifndef SYNTHESIS
   logic select_pass;
+  logic round_trip_armed;
+  int   reset_cycles;
+
+  initial begin
+    round_trip_armed = 1'b0;
+    reset_cycles     = 0;
+  end
+
+  always @(posedge clk) begin
+    if (spine_rst_centre === 1'b1) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 7) begin
+        round_trip_armed <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
 
   assign select_pass = (job_phase == PH_S) && job_first[0];
 
   for (genvar p = 0; p < 8; p++) begin : g_round_trip
-    assert property (@(posedge clk) disable iff (spine_rst_centre !== 1'b0)
+    assert property (@(posedge clk) disable iff (spine_rst_centre !== 1'b0 || !round_trip_armed)
       part_in_tap_valid[p] == $past(part_pow_valid[p] && select_pass && cfg_part_enable[p], TAP_LATENCY));
   end
+`endif
 
 endmodule

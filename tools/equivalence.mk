@@ -54,12 +54,13 @@ part-equiv: EQ_CLOCKS     := 'clk'
 part-equiv: EQ_EXTRA      :=
 
 # Top: placed, the partition a black box on both sides
-# The top ties scan_out low in RTL and netlist alike, so it stays compared.
+# scan_out comes from the last partition, a black box in RTL and netlist
+# alike, so it stays compared.
 # Two clocks need control_rule off, which leaves glitches and crossings unchecked.
 top-equiv: EQ_LEVEL      := nefta_che
 top-equiv: EQ_WORK       := $(EQ_ROOT)/nefta_che
 top-equiv: EQ_SYNTH      := $(TOP_NETLIST)
-top-equiv: EQ_SDC        := constraints/nefta_che_func.sdc
+top-equiv: EQ_SDC        := $(TOP_SYNTH_SDC)
 top-equiv: EQ_RTL        := $(TOP_RTL)
 top-equiv: EQ_ODB        := $(TOP_RESULTS)/$(EQ_STAGE).odb
 top-equiv: EQ_SCAN_PORTS :=

@@ -36,10 +36,6 @@ export IO_CONSTRAINTS       = $(NEFTA_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(NEFTA_FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(NEFTA_FLOW_DIR)/spine.tcl
 
-# Top logic cell patterns for the spine's regions
-export SPINE_CENTRE_CELLS ?= u_sequencer* u_combiner* u_tap_select* u_gold* g_gate* u_gate* gate_*
-export SPINE_WEST_CELLS   ?= u_regs*
-
 # Rows stop one row pair short of each partition edge, where the
 # partition's pins are reached on M5.
 export MACRO_ROWS_HALO_X = 0.54
@@ -70,3 +66,8 @@ export PRE_FINAL_REPORT_TCL = $(NEFTA_FLOW_DIR)/layer_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.55
+# Every RE and estimate port wire crosses a partition, about 207 um with
+# no room for a repeater, so each port gets a strong buffer: the smallest
+# one left the estimate outputs 50 ps short at the placement estimate.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx12f_ASAP7_75t_R
+-include $(NEFTA_FLOW_DIR)/backend.mk

@@ -2,10 +2,13 @@
 # spine.tcl
 # Spine placement regions for the top logic
 # ---------------------------------------------------------------------------
-# The root clock gates, sequencer, combiner, tap selector and reference
-# generators sit at the spine's centre, where the clock tree step then puts
-# the clock root; the AXI4-Lite registers at its west end, next to their
-# pins. Cells are found by the name patterns of the flow settings.
+# Every register that faces a pin sits beside it: the partition stages by
+# the partition pins of their column, the RE handshake and request
+# registers under their north pins, the estimate valid and tag registers
+# over their south pins. The sequencer, reference generators, tap selector,
+# root clock gates and active configuration sit at the centre, the AXI4-Lite
+# registers at the west end, and the relays and half sums between the
+# columns of each half.
 
 source $::env(NEFTA_FLOW_DIR)/geometry.tcl
 
@@ -21,67 +24,170 @@ proc um {value} {
 create_blockage -region [list 0 $::spine_top $::die_width $::die_height]
 create_blockage -region [list 0 0 $::die_width $::spine_bottom]
 
-# Regions
-# Width of each region in um along the spine. The global placer keeps
-# other cells out even of an inclusive region, so each is sized for its
-# own cells: about 11,000 at the centre and 2,500 at the west end.
-set centre_width 120.0
-set west_width   80.0
-set centre_cells [concat $::env(SPINE_CENTRE_CELLS) {spine_cfg* fan_* est_valid* est_tag* tag_source* clamp_*}]
-set regions [list \
-  spine_centre [expr {$::spine_centre - $centre_width / 2}] [expr {$::spine_centre + $centre_width / 2}] \
-    $centre_cells \
-  spine_west $::edge_margin [expr {$::edge_margin + $west_width}] \
-    $::env(SPINE_WEST_CELLS)]
+# Heights across the spine
+# The stage and relay regions take a band along each edge of the spine. The
+# rows between the bands belong to no region, so that the repeaters of the
+# long wires along the spine, which join no group, can stand anywhere
+# along it. Pin registers at the centre take a strip along each edge.
+set band_height  9.18
+set strip_height 3.24
+# Six rows along each edge stay free too, for the buffers of the top's
+# ports, straight under or over their pins: a column's 256 RE pins or 128
+# estimate pins need about three rows of port buffers over their band, and
+# the repeaters of placement come on top.
+set edge_rows 1.62
+set north_band [list [expr {$::spine_top - $edge_rows - $band_height}] [expr {$::spine_top - $edge_rows}]]
+set south_band [list [expr {$::spine_bottom + $edge_rows}] [expr {$::spine_bottom + $edge_rows + $band_height}]]
+set north_strip [list [expr {$::spine_top - $edge_rows - $strip_height}] [expr {$::spine_top - $edge_rows}]]
+set south_strip [list [expr {$::spine_bottom + $edge_rows}] [expr {$::spine_bottom + $edge_rows + $strip_height}]]
+set centre_rows [list [expr {$::spine_bottom + $edge_rows + $strip_height}] [expr {$::spine_top - $edge_rows - $strip_height}]]
+set full_rows [list $::spine_bottom $::spine_top]
 
-# Partition stages
-# Each stage instance (u_spine<p>) keeps its RE and estimate registers
-# beside the partition's RE pin band, where those lines cross the spine.
-# Its control registers sit there too for the two inner columns; for the
-# outer columns, about 380 um from the centre, they sit 40% of the way in,
-# clear of the inner column's region, so that no cycle runs much further
-# than about 230 um.
-set ::stage_width 60.0
-set far_column  200.0
+# Partition pin band
+# The x range of all signal pins of the partition, the same in both rows
+# since the north row is mirrored about the x axis only.
 set master [[ord::get_db] findMaster che_part]
-set band_left 1e9
-set band_right -1e9
+set pins_left 1e9
+set pins_right -1e9
 foreach mterm [$master getMTerms] {
-  if {![string match re_* [$mterm getName]]} {
+  if {[$mterm getSigType] ne "SIGNAL"} {
     continue
   }
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
-      set band_left  [expr {min($band_left, [ord::dbu_to_microns [$box xMin]])}]
-      set band_right [expr {max($band_right, [ord::dbu_to_microns [$box xMax]])}]
+      set pins_left  [expr {min($pins_left, [ord::dbu_to_microns [$box xMin]])}]
+      set pins_right [expr {max($pins_right, [ord::dbu_to_microns [$box xMax]])}]
     }
   }
 }
 
-proc stage_region {middle} {
-  set left [expr {$middle - $::stage_width / 2}]
-  return [list $left [expr {$left + $::stage_width}]]
-}
-
-set data_kinds {spine_re_word* spine_re_data* spine_est_data* spine_out_data*}
+# Stage columns
+# A column's stages take the x range of its partitions' pins, with a
+# margin of 6 um for the registers at the ends of the pin band.
+set stage_margin 6.0
 for {set column 0} {$column < 4} {incr column} {
-  set parts [list $column [expr {$column + 4}]]
-  set band_middle [expr {$::column_left($column) + ($band_left + $band_right) / 2.0}]
-  set data_cells {}
-  set control_cells {}
-  foreach part $parts {
-    foreach kind $data_kinds {
-      lappend data_cells u_spine$part.$kind
-    }
-    lappend control_cells u_spine$part.*
+  set stage_left($column)  [expr {$::column_left($column) + $pins_left - $stage_margin}]
+  set stage_right($column) [expr {$::column_left($column) + $pins_right + $stage_margin}]
+}
+
+# Region boxes: name, x from, x to, y from, y to
+# The relays of each half sit in the gap between its two columns, on the
+# side of the inner column, which is nearer the centre; the centre
+# takes the gap between the inner columns; the pin registers take 40 um
+# around their pins (pins.tcl: north from 20 um west of the centre to the
+# centre, south 20 um either side of it).
+set gap 4.0
+set relay_width 70.0
+set boxes [list \
+  spine_north_pins  [expr {$::spine_centre - 30.0}] [expr {$::spine_centre + 10.0}] {*}$north_strip \
+  spine_south_pins  [expr {$::spine_centre - 30.0}] [expr {$::spine_centre + 30.0}] {*}$south_strip]
+for {set column 0} {$column < 4} {incr column} {
+  lappend boxes spine_column${column}_north $stage_left($column) $stage_right($column) {*}$north_band
+  lappend boxes spine_column${column}_south $stage_left($column) $stage_right($column) {*}$south_band
+}
+lappend boxes \
+  spine_relay_west  [expr {$stage_left(1) - $gap - $relay_width}] [expr {$stage_left(1) - $gap}] {*}$north_band \
+  spine_relay_east  [expr {$stage_right(2) + $gap}] [expr {$stage_right(2) + $gap + $relay_width}] {*}$north_band \
+  spine_west        $::edge_margin [expr {$stage_left(0) - $gap}] {*}$full_rows \
+  spine_centre      [expr {$stage_right(1) + 0.5}] [expr {$stage_left(2) - 0.5}] {*}$centre_rows
+
+# Cell rules: pattern and region, the first match wins
+# Synthesis keeps the register names of the RTL (instance.register[bit]).
+# Stage u_spine<c> serves north partition c and u_spine<c+4> south
+# partition c + 4. The RE words of both arrive from the north pins, and the
+# estimate outputs of both leave at the south pins.
+set rules {
+  u_sequencer.re_*           spine_north_pins
+  {est_valid\[*}             spine_south_pins
+  est_tag_*                  spine_south_pins
+}
+# The outer columns' beat registers sit at the relay of their half, about
+# halfway between the centre and the partition pins, where the beat control
+# from the centre and the reference bits to the partition pins each take
+# one half of the 400 um.
+foreach {column half} {0 0 3 1} {
+  foreach part [list $column [expr {$column + 4}]] {
+    lappend rules u_spine${part}.spine_beat_* [lindex {spine_relay_west spine_relay_east} $half]
   }
-  lassign [stage_region $band_middle] left right
-  if {abs($band_middle - $::spine_centre) > $far_column} {
-    lappend regions spine_data$column $left $right $data_cells
-    lassign [stage_region [expr {$band_middle + 0.4 * ($::spine_centre - $band_middle)}]] left right
-    lappend regions spine_control$column $left $right $control_cells
-  } else {
-    lappend regions spine_column$column $left $right [concat $data_cells $control_cells]
+}
+for {set column 0} {$column < 4} {incr column} {
+  set south [expr {$column + 4}]
+  foreach kind {spine_est_data_delay spine_out_data spine_est_pin_valid spine_est_data_valid} {
+    lappend rules u_spine${column}.${kind}* spine_column${column}_south
+  }
+  lappend rules u_spine${south}.spine_re_word* spine_column${column}_north
+  lappend rules u_spine${column}.* spine_column${column}_north
+  lappend rules u_spine${south}.* spine_column${column}_south
+  foreach name {column_valid column_own column_nbr} {
+    lappend rules "u_combiner.${name}\\\[$column\\\]*" spine_column${column}_north
+  }
+  lappend rules "u_combiner.enable_q\\\[$column\\\]*" spine_column${column}_north
+  lappend rules "u_combiner.enable_q\\\[$south\\\]*" spine_column${column}_north
+}
+
+# Relays and copies of each half: h = 0 west (partitions 0, 1, 4 and 5)
+# and h = 1 east (partitions 2, 3, 6 and 7)
+set half_region {spine_relay_west spine_relay_east}
+set half_copies {
+  spine_rst_relay part_rst_half u_sequencer.floor_enable cfg_copy_n_prb cfg_copy_win_own cfg_copy_win_nbr cfg_copy_nbr_amp cfg_copy_load
+  cfg_copy_pivot_min cfg_copy_pair job_copy_valid job_copy_phase job_copy_iter
+  job_copy_unit job_copy_cdm job_copy_ref job_copy_first bist_copy floor_copy
+  tag_source fan_valid fan_own fan_nbr
+  u_combiner.half_own u_combiner.half_nbr u_combiner.half_valid
+}
+set partition_relays {
+  done_relay res_relay_valid res_relay_power bist_relay_done bist_relay_fail
+  est_valid_q clamp_bits
+}
+for {set half 0} {$half < 2} {incr half} {
+  foreach name $half_copies {
+    lappend rules "${name}\\\[$half\\\]*" [lindex $half_region $half]
+  }
+}
+for {set part 0} {$part < 8} {incr part} {
+  set half [expr {($part % 4) / 2}]
+  foreach name $partition_relays {
+    lappend rules "${name}\\\[$part\\\]*" [lindex $half_region $half]
+  }
+}
+foreach {name half} {floor_1\\[0\\] 0 floor_1\\[2\\] 0 floor_2\\[0\\] 0 floor_1\\[1\\] 1 floor_1\\[3\\] 1 floor_2\\[1\\] 1} {
+  lappend rules "u_sequencer.${name}*" [lindex $half_region $half]
+}
+lappend rules tag_east      spine_south_pins
+lappend rules west_*        spine_relay_west
+lappend rules east_*        spine_relay_east
+lappend rules u_regs.next_* spine_relay_west
+lappend rules relay_*       spine_relay_west
+lappend rules u_regs.cfg_*  spine_centre
+lappend rules u_regs*       spine_west
+foreach pattern {u_sequencer* u_combiner* u_tap_select* u_gold* g_gate* u_gate* gate_* spine_cfg* spine_floor*
+                 spine_unit* combiner_rst clamp_*} {
+  lappend rules $pattern spine_centre
+}
+
+# Regions and groups
+foreach {name left right bottom top} $boxes {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [um $left] [um $bottom] [um $right] [um $top]
+  set group($name) [odb::dbGroup_create $region $name]
+  set named($name) 0
+}
+
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  # Escaped names keep a backslash before each bracket
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {pattern region} $rules {
+    if {[string match $pattern $name]} {
+      if {$region ne "free"} {
+        $group($region) addInst $inst
+        incr named($region)
+      }
+      break
+    }
   }
 }
 
@@ -125,25 +231,9 @@ proc add_fan_in {group} {
   }
 }
 
-foreach {name left right patterns} $regions {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [um $left] [um $::spine_bottom] [um $right] [um $::spine_top]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock] || [$inst getGroup] ne "NULL"} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  add_fan_in $group
-  puts [format "Region %-12s x %7.2f to %7.2f um: %d named cells, %d with their logic" \
-    $name $left $right $count [llength [$group getInsts]]]
+# Groups take their logic in the order of the boxes: pins first, the centre last
+foreach {name left right bottom top} $boxes {
+  add_fan_in $group($name)
+  puts [format "Region %-20s x %7.2f to %7.2f, y %7.2f to %7.2f um: %5d named cells, %5d with their logic" \
+    $name $left $right $bottom $top $named($name) [llength [$group($name) getInsts]]]
 }
