@@ -10,6 +10,7 @@ module che_cholesky #(
   input  logic                start,
   input  logic [8:0]          n_prb,
   input  logic [15:0]         load,
+  input  logic                symbol_pair,
   input  logic [15:0]         pivot_min,
   input  logic [31:0]         res_floor,
   output logic                done,
@@ -30,14 +31,17 @@ module che_cholesky #(
   // Storage index n: 0..3 diagonal, 4 + 2q and 5 + 2q real and imaginary of
   // off-diagonal q in the order (1,0) (2,0) (2,1) (3,0) (3,1) (3,2).
   // d: (load * floor) >> 16 in floor units; in R units d * 2^16 = d_mant * 2^d_exp.
+  // A TD-OCC pair scales R and d to one symbol: entry exponent + 1 (at most
+  // 31) and d * 2^17.
   // a_fx: 18-bit signed, R + dI = (a_fx / 4) * 2^e_a, largest diagonal in [2^15, 2^17).
   // Pivot rsqrt: p = pivot << 2j in [2^15, 2^17), x = p / 2^16,
   //   y = 1.5 y0 - 0.5 x y0^3 (one Newton step from a 96-entry table), Y = y * 2^15,
   //   g = 1 / sqrt(pivot / 4) = Y * 2^(j - 22).
-  // lw: L * 2^9 in the columns, W * 2^(20 - jmax) in the triangle, jmax the
+  // lw: L * 2^9 in the columns, W * 2^(22 - jmax) in the triangle, jmax the
   // largest j of the PRB; lu: L_ij / L_jj * 2^14; in the triangle a_fx holds
   // T, the inverse of the unit factor, * 2^14.
-  // Stored W: mantissa * 2^-exponent, exponent = 20 - jmax + e_a / 2 - output shift.
+  // Stored W: mantissa * 2^-exponent, exponent = 22 - jmax + e_a / 2 - output shift,
+  // the output shift (1 to 5) the smallest that fits every rounded mantissa.
   // j lies in 0..8, so each variable shift is a fixed shift plus 0..8:
   // L by 7 + (8 - j), Lu by 9 + (8 - j), W by 16 + (jmax - j).
 
@@ -88,6 +92,7 @@ module che_cholesky #(
 
   // PRB words and scaling
   logic [4:0]               raw_exp;
+  logic [4:0]               entry_exp;
   logic [5:0]               e_common;
   logic [5:0]               shift_r;
   logic [5:0]               shift_d;
@@ -101,7 +106,8 @@ module che_cholesky #(
   logic [4:0]               norm_shift;
   logic signed [6:0]        e_a;
   logic signed [17:0] a_fx [16];
-  logic signed [17:0] lw [16];
+  logic signed [19:0] lw [16];
+  logic signed [19:0] halved [8];
 
   // Pivots
   logic [16:0]        pivot;
@@ -128,7 +134,7 @@ module che_cholesky #(
   logic signed [22:0]       cross_im;
 
   // Output scaling
-  logic [1:0]         out_shift;
+  logic [2:0]         out_shift;
   logic signed [7:0]  out_exp_raw;
   logic [4:0]         out_total;
   logic [4:0]         out_exp;
@@ -144,6 +150,17 @@ module che_cholesky #(
       return -18'sd131072;
     end
     return value[17:0];
+  endfunction
+
+  // Saturate to 20 bits
+  function automatic logic signed [19:0] sat20(input logic signed [37:0] value);
+    if (value > 38'sd524287) begin
+      return 20'sd524287;
+    end
+    if (value < -38'sd524288) begin
+      return -20'sd524288;
+    end
+    return value[19:0];
   endfunction
 
   // Index of the highest set bit, 0 for zero
@@ -640,10 +657,10 @@ module che_cholesky #(
       d_zero   <= d_value == 32'd0;
       if (position <= 6'd14) begin
         d_mant <= d_value[14:0];
-        d_exp  <= 6'd16;
+        d_exp  <= 6'd16 + 6'(symbol_pair);
       end else begin
         d_mant <= 15'(d_value >> (position - 6'd14));
-        d_exp  <= 6'd2 + position;
+        d_exp  <= 6'd2 + 6'(symbol_pair) + position;
       end
     end
   end
@@ -707,7 +724,7 @@ module che_cholesky #(
   always_ff @(posedge clk) begin
     if (state == S_READ && (sub == 5'd2 || sub == 5'd3)) begin
       for (int n = 0; n < 8; n++) begin
-        lw[{sub[0], 3'(n)}] <= 18'(signed'(mem_rdata[15*n +: 15]));
+        lw[{sub[0], 3'(n)}] <= 20'(signed'(mem_rdata[15*n +: 15]));
       end
       if (sub == 5'd2) begin
         raw_exp <= mem_rdata[124:120];
@@ -715,13 +732,37 @@ module che_cholesky #(
     end
     if (state == S_TRIANGLE && sub == 5'(T_W)) begin
       for (int k = 0; k < 8; k++) begin
-        lw[4+k] <= sat18(38'(($signed(mul_p[k]) >>> 16) >>> row_shift[ROW[k/2]]));
+        lw[4+k] <= sat20(38'(($signed(mul_p[k]) >>> 14) >>> row_shift[ROW[k/2]]));
       end
     end
     if (state == S_TRIANGLE && sub == 5'(T_W + 1)) begin
       for (int k = 0; k < 4; k++) begin
-        lw[12+k] <= sat18(38'(($signed(mul_p[k]) >>> 16) >>> row_shift[3]));
-        lw[k]    <= sat18(38'(({y[k], 14'd0} >> 16) >> row_shift[k]));
+        lw[12+k] <= sat20(38'(($signed(mul_p[k]) >>> 14) >>> row_shift[3]));
+        lw[k]    <= 20'(y[k] >> row_shift[k]);
+      end
+    end
+    // Output fields halved to one bit above the mantissa, word 0 then word 1
+    if (state == S_TRIANGLE && sub == 5'(T_W + 4)) begin
+      for (int n = 0; n < 8; n++) begin
+        lw[n] <= halved[n];
+      end
+    end
+    if (state == S_TRIANGLE && sub == 5'(T_W + 5)) begin
+      for (int n = 0; n < 8; n++) begin
+        lw[n+8] <= halved[n];
+      end
+    end
+  end
+
+  // Halving shifters, shared by both words
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      logic signed [19:0] source;
+      source = (sub == 5'(T_W + 4)) ? lw[n] : lw[n+8];
+      if (out_total == 5'd0) begin
+        halved[n] = source <<< 1;
+      end else begin
+        halved[n] = source >>> (out_total - 5'd1);
       end
     end
   end
@@ -730,15 +771,22 @@ module che_cholesky #(
   always_ff @(posedge clk) begin
     if (state == S_READ) begin
       case (sub)
+        5'd3: begin
+          if (symbol_pair && raw_exp != 5'd31) begin
+            entry_exp <= raw_exp + 5'd1;
+          end else begin
+            entry_exp <= raw_exp;
+          end
+        end
         5'd4: begin
           logic [5:0] exponent;
-          exponent = {1'b0, raw_exp};
+          exponent = {1'b0, entry_exp};
           if (!d_zero && d_exp > exponent) begin
             exponent = d_exp;
           end
           exponent = exponent + {5'd0, exponent[0]};
           e_common <= exponent;
-          shift_r  <= exponent - {1'b0, raw_exp};
+          shift_r  <= exponent - {1'b0, entry_exp};
           shift_d  <= exponent - d_exp;
         end
         5'd7, 5'd8: begin
@@ -974,19 +1022,22 @@ module che_cholesky #(
           cross_im <= 23'(pair[1]) + 23'(pair[3]);
         end
         5'(T_W + 2): begin
+          logic [4:0] differ;
           logic [2:0] need;
-          need = 3'd0;
+          differ = 5'd0;
           for (int n = 0; n < 16; n++) begin
-            if (lw[n][17] != lw[n][16]) begin
-              need = 3'd3;
-            end else if (lw[n][16] != lw[n][15] && need < 3'd2) begin
-              need = 3'd2;
-            end else if (lw[n][15] != lw[n][14] && need < 3'd1) begin
-              need = 3'd1;
+            for (int b = 0; b < 5; b++) begin
+              differ[b] = differ[b] | (lw[n][b+15] != lw[n][b+14]);
             end
           end
-          out_shift   <= need[1:0];
-          out_exp_raw <= 8'sd20 - 8'(j_max) + 8'(e_a >>> 1);
+          need = 3'd0;
+          for (int b = 0; b < 5; b++) begin
+            if (differ[b]) begin
+              need = 3'(b + 1);
+            end
+          end
+          out_shift   <= need;
+          out_exp_raw <= 8'sd22 - 8'(j_max) + 8'(e_a >>> 1);
         end
         5'(T_W + 3): begin
           logic signed [7:0] final_exp;
@@ -1185,11 +1236,18 @@ module che_cholesky #(
 
   // Write data: word 0 fields, then word 1 fields, one word register
   always_ff @(posedge clk) begin
-    if (state == S_TRIANGLE && (sub == 5'(T_W + 4) || sub == 5'(T_W + 6))) begin
+    // Round half up from the halved field: (half >>> 1) + half[0]
+    if (state == S_TRIANGLE && (sub == 5'(T_W + 5) || sub == 5'(T_W + 6))) begin
       for (int n = 0; n < 8; n++) begin
-        logic signed [17:0] entry;
-        entry = (sub == 5'(T_W + 4)) ? lw[n] : lw[n+8];
-        write_fields[15*n +: 15] <= 15'(entry >>> out_total);
+        logic signed [19:0] half;
+        logic signed [16:0] rounded;
+        half = (sub == 5'(T_W + 5)) ? lw[n] : lw[n+8];
+        rounded = 17'(half >>> 1) + 17'(half[0]);
+        if (rounded > 17'sd16383) begin
+          write_fields[15*n +: 15] <= 15'sd16383;
+        end else begin
+          write_fields[15*n +: 15] <= rounded[14:0];
+        end
       end
     end
   end

@@ -17,13 +17,14 @@ module che_covariance #(
   input  logic [8:0]    cfg_n_prb,
   input  logic [15:0]   cfg_nbr_amp,
   input  logic [15:0]   cfg_load,
+  input  logic          cfg_pair,
   input  logic [15:0]   cfg_pivot_min,
   input  logic [31:0]   res_floor,
   output logic          done,
   // RE beats of PH_Q
   input  logic          q_valid,
   input  logic [127:0]  q_x,
-  input  logic [1:0]    q_u,
+  input  logic [3:0]    q_u,
   // Lane read
   output logic          lane_rd_valid,
   output logic [7:0]    lane_rd_m,
@@ -75,6 +76,7 @@ module che_covariance #(
   logic [10:0] n_re;
   logic        unit_start;
   logic        start_residual;
+  logic        floor_clear;
   logic        start_cholesky;
   logic        start_estimates;
   logic        start_factors;
@@ -137,6 +139,15 @@ module che_covariance #(
   end
 
   assign start_residual  = unit_start && phase == PH_Q;
+
+  // Floor fraction cleared with C, at the first R job of an iteration
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      floor_clear <= 1'b0;
+    end else begin
+      floor_clear <= control == C_IDLE && cmd_valid && cmd_clear;
+    end
+  end
   assign start_cholesky  = unit_start && phase == PH_C;
   assign start_estimates = unit_start && phase == PH_E;
   assign start_factors   = unit_start && phase == PH_W;
@@ -211,6 +222,7 @@ module che_covariance #(
     .clk           (clk),
     .rst           (rst),
     .start         (start_residual),
+    .floor_clear   (floor_clear),
     .start_r       (job_r),
     .n_re          (n_re),
     .nbr_amp       (cfg_nbr_amp),
@@ -240,6 +252,7 @@ module che_covariance #(
     .start       (start_cholesky),
     .n_prb       (cfg_n_prb),
     .load        (cfg_load),
+    .symbol_pair (cfg_pair),
     .pivot_min   (cfg_pivot_min),
     .res_floor   (res_floor),
     .done        (cholesky_done),

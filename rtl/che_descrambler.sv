@@ -20,7 +20,7 @@ module che_descrambler (
   // Descrambled samples
   output logic         out_valid,
   output logic [127:0] out_data,
-  output logic [1:0]   out_rot
+  output logic [3:0]   out_rot
 );
 
   logic         this_b0;
@@ -38,6 +38,7 @@ module che_descrambler (
 
   logic [127:0] first_data;
   logic [1:0]   first_rot;
+  logic [1:0]   second_rot;
   logic [127:0] combined;
 
   // Reference bits of the selected cell
@@ -77,8 +78,10 @@ module che_descrambler (
     assign sum_i = term_ii + term_iq + 18'(this_b0) + 18'(this_b1);
     assign sum_q = term_qq + term_qi + 18'(this_b0) + 18'(this_not_b1);
 
-    assign product[32*a+16 +: 16] = sum_i[16:1];
-    assign product[32*a +: 16]    = sum_q[16:1];
+    // Two full-scale negative components give +65536, one beyond the 17-bit
+    // intermediate, so that single value saturates to +32767 instead of wrapping.
+    assign product[32*a+16 +: 16] = (!sum_i[17] && sum_i[16]) ? 16'h7FFF : sum_i[16:1];
+    assign product[32*a +: 16]    = (!sum_q[17] && sum_q[16]) ? 16'h7FFF : sum_q[16:1];
   end
 
   // Descrambled stage
@@ -118,6 +121,12 @@ module che_descrambler (
     assign combined[16*h +: 16] = pair_sum[16:1];
   end
 
+  // Rotation codes of both symbols
+  // The combined rotation is (u0 H + u1 H) >>> 1 in unit 0 and
+  // (u0 H - u1 H) >>> 1 in unit 1, so unit 1 sends the second code turned by
+  // a half turn. A single symbol sends its code twice, which gives u H exactly.
+  assign second_rot = unit ? (stage_rot + 2'd2) : stage_rot;
+
   // Output register
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,7 +139,7 @@ module che_descrambler (
   always_ff @(posedge clk) begin
     if (stage_valid) begin
       out_data <= pair ? combined : stage_data;
-      out_rot  <= pair ? first_rot : stage_rot;
+      out_rot  <= pair ? {second_rot, first_rot} : {stage_rot, stage_rot};
     end
   end
 

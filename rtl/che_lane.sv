@@ -20,7 +20,7 @@ module che_lane #(
   output logic         done,
   input  logic         ld_valid,
   input  logic [31:0]  ld_sample,
-  input  logic [1:0]   ld_rot,
+  input  logic [3:0]   ld_rot,
   output logic         prof_rd_valid,
   output logic [2:0]   prof_rd_slot,
   output logic [5:0]   prof_rd_addr,
@@ -87,12 +87,12 @@ module che_lane #(
     return word;
   endfunction
 
-  // Saturate a 17-bit value to 16 bits
-  function automatic logic [15:0] saturate_16(input logic signed [16:0] value);
+  // Saturate an 18-bit value to 16 bits
+  function automatic logic [15:0] saturate_18(input logic signed [17:0] value);
     logic [15:0] result;
-    if (value > 17'sd32767) begin
+    if (value > 18'sd32767) begin
       result = 16'h7fff;
-    end else if (value < -17'sd32768) begin
+    end else if (value < -18'sd32768) begin
       result = 16'h8000;
     end else begin
       result = value[15:0];
@@ -218,11 +218,11 @@ module che_lane #(
   // Load registers
   logic         load_valid;
   logic [31:0]  load_sample;
-  logic [1:0]   load_rot;
+  logic [3:0]   load_rot;
   logic [31:0]  gather [4];
-  logic [1:0]   gather_rot [4];
+  logic [3:0]   gather_rot [4];
   logic [127:0] word_data;
-  logic [7:0]   word_rot;
+  logic [15:0]  word_rot;
   logic [3:0]   word_lanes;
   logic [8:0]   word_index;
   logic         word_bank;
@@ -805,10 +805,10 @@ module che_lane #(
             if (step_count[1:0] == 2'd3) begin
               for (int j = 0; j < 3; j++) begin
                 word_data[32*j +: 32] <= gather[j];
-                word_rot[2*j +: 2]    <= gather_rot[j];
+                word_rot[4*j +: 4]    <= gather_rot[j];
               end
               word_data[127:96] <= load_sample;
-              word_rot[7:6]     <= load_rot;
+              word_rot[15:12]   <= load_rot;
               word_lanes        <= 4'b1111;
               word_index        <= step_count[10:2];
               word_bank         <= ^step_count[10:2];
@@ -825,11 +825,11 @@ module che_lane #(
               for (int j = 0; j < 4; j++) begin
                 if (j < int'(n_re[1:0])) begin
                   word_data[32*j +: 32] <= gather[j];
-                  word_rot[2*j +: 2]    <= gather_rot[j];
+                  word_rot[4*j +: 4]    <= gather_rot[j];
                   word_lanes[j]         <= 1'b1;
                 end else begin
                   word_data[32*j +: 32] <= 32'd0;
-                  word_rot[2*j +: 2]    <= 2'd0;
+                  word_rot[4*j +: 4]    <= 4'd0;
                   word_lanes[j]         <= 1'b0;
                 end
               end
@@ -979,7 +979,11 @@ module che_lane #(
   assign prep_lane_0   = prep_slot_bin[10:9];
   assign prep_lane_1   = {~prep_slot_bin[10], prep_slot_bin[9]};
 
-  // Subtract on load: x - u * H, zero beyond N_RE
+  // Subtract on load: x - ((u0 H + u1 H) >>> 1), zero beyond N_RE
+  // u0 and u1 are the two codes of the sample (equal for a single symbol).
+  // x - ((u0 H + u1 H) >>> 1) = (2x + 1 - u0 H - u1 H) >>> 1, so the
+  // subtraction is one three-input sum. Each term is a component of H,
+  // negated by inversion and a carry.
   logic [127:0] subtract_word;
 
   always_comb begin
@@ -988,33 +992,32 @@ module che_lane #(
       logic signed [15:0] x_im;
       logic signed [15:0] h_re;
       logic signed [15:0] h_im;
-      logic signed [16:0] u_re;
-      logic signed [16:0] u_im;
+      logic signed [18:0] total_re;
+      logic signed [18:0] total_im;
       x_re = word_data[32*j+16 +: 16];
       x_im = word_data[32*j +: 16];
       h_re = job_iter ? read_word[word_bank][32*j+16 +: 16] : 16'sd0;
       h_im = job_iter ? read_word[word_bank][32*j +: 16] : 16'sd0;
-      case (word_rot[2*j +: 2])
-        2'd0: begin
-          u_re = 17'(h_re);
-          u_im = 17'(h_im);
-        end
-        2'd1: begin
-          u_re = -17'(h_im);
-          u_im = 17'(h_re);
-        end
-        2'd2: begin
-          u_re = -17'(h_re);
-          u_im = -17'(h_im);
-        end
-        default: begin
-          u_re = 17'(h_im);
-          u_im = -17'(h_re);
-        end
-      endcase
+      total_re = {{2{x_re[15]}}, x_re, 1'b1};
+      total_im = {{2{x_im[15]}}, x_im, 1'b1};
+      for (int s = 0; s < 2; s++) begin
+        logic [1:0]         code;
+        logic signed [18:0] part_re;
+        logic signed [18:0] part_im;
+        logic               invert_re;
+        logic               invert_im;
+        code = word_rot[4*j+2*s +: 2];
+        // u H is (H_re, H_im), (-H_im, H_re), (-H_re, -H_im) or (H_im, -H_re)
+        part_re   = code[0] ? 19'(h_im) : 19'(h_re);
+        part_im   = code[0] ? 19'(h_re) : 19'(h_im);
+        invert_re = !(code[1] ^ code[0]);
+        invert_im = !code[1];
+        total_re  = total_re + (invert_re ? ~part_re : part_re) + 19'(invert_re);
+        total_im  = total_im + (invert_im ? ~part_im : part_im) + 19'(invert_im);
+      end
       if (word_lanes[j]) begin
-        subtract_word[32*j+16 +: 16] = saturate_16(17'(x_re) - u_re);
-        subtract_word[32*j +: 16]    = saturate_16(17'(x_im) - u_im);
+        subtract_word[32*j+16 +: 16] = saturate_18(total_re[18:1]);
+        subtract_word[32*j +: 16]    = saturate_18(total_im[18:1]);
       end else begin
         subtract_word[32*j +: 32] = 32'd0;
       end

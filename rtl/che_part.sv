@@ -157,7 +157,7 @@ module che_part
   logic                        desc_sel_ref;
   logic                        x_valid;
   logic [127:0]                x_data;
-  logic [1:0]                  x_rot;
+  logic [3:0]                  x_rot;
 
   logic [N_LANES-1:0]          lane_clk;
   logic [N_LANES-1:0]          lane_cmd_valid;
@@ -172,7 +172,7 @@ module che_part
   logic [N_LANES-1:0]          lane_activity;
   logic [N_LANES-1:0]          lane_ld_valid;
   logic [N_LANES-1:0][31:0]    lane_ld_sample;
-  logic [1:0]                  lane_ld_rot;
+  logic [3:0]                  lane_ld_rot;
   logic [N_LANES-1:0]          lane_prof_rd_valid;
   logic [N_LANES-1:0][2:0]     lane_prof_rd_slot;
   logic [N_LANES-1:0][5:0]     lane_prof_rd_addr;
@@ -195,7 +195,7 @@ module che_part
   logic                        cov_activity;
   logic                        q_valid;
   logic [127:0]                q_x;
-  logic [1:0]                  q_u;
+  logic [3:0]                  q_u;
   logic                        cov_rd_valid;
   logic [7:0]                  cov_rd_m;
   logic [255:0]                cov_rd_data;
@@ -469,6 +469,7 @@ module che_part
     .cmd_iter      (cov_cmd_iter),
     .cfg_n_prb     (cfg_n_prb_q),
     .cfg_nbr_amp   (cfg_nbr_amp_q),
+    .cfg_pair      (cfg_pair_q),
     .cfg_load      (cfg_load_q),
     .cfg_pivot_min (cfg_pivot_min_q),
     .res_floor     (res_floor_q),

@@ -35,7 +35,7 @@ module che_part_ctrl
   // Descrambled samples
   input  logic                          x_valid,
   input  logic [127:0]                  x_data,
-  input  logic [1:0]                    x_rot,
+  input  logic [3:0]                    x_rot,
 
   // Lane commands and status
   output logic [N_LANES-1:0]            lane_cmd_valid,
@@ -52,7 +52,7 @@ module che_part_ctrl
   // Lane sample load
   output logic [N_LANES-1:0]            lane_ld_valid,
   output logic [N_LANES-1:0][31:0]      lane_ld_sample,
-  output logic [1:0]                    lane_ld_rot,
+  output logic [3:0]                    lane_ld_rot,
 
   // Lane result reads for the covariance unit
   output logic [N_LANES-1:0]            lane_rd_valid,
@@ -71,7 +71,7 @@ module che_part_ctrl
   input  logic                          cov_activity,
   output logic                          q_valid,
   output logic [127:0]                  q_x,
-  output logic [1:0]                    q_u,
+  output logic [3:0]                    q_u,
 
   // Profile logic
   output logic                          prof_start,

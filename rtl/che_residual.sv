@@ -9,6 +9,7 @@ module che_residual #(
   input  logic               clk,
   input  logic               rst,
   input  logic               start,
+  input  logic               floor_clear,
   input  logic [2:0]         start_r,
   input  logic [10:0]        n_re,
   input  logic [15:0]        nbr_amp,
@@ -17,7 +18,7 @@ module che_residual #(
   // RE beats
   input  logic               q_valid,
   input  logic [127:0]       q_x,
-  input  logic [1:0]         q_u,
+  input  logic [3:0]         q_u,
   // Lane read
   output logic               lane_rd_valid,
   output logic [7:0]         lane_rd_m,
@@ -79,7 +80,7 @@ module che_residual #(
   // Held beat
   logic         pending;
   logic [127:0] hold_x;
-  logic [1:0]   hold_u;
+  logic [3:0]   hold_u;
   logic [8:0]   hold_prb;
   logic [7:0]   hold_m;
 
@@ -90,10 +91,11 @@ module che_residual #(
 
   // Residual datapath
   logic [127:0]       x_start;
-  logic [1:0]         u_start;
   logic [255:0]       lane_q;
+  logic signed [16:0] own_q [8];
+  logic signed [17:0] nbr_sum_q [8];
   logic signed [15:0] r_q [8];
-  logic signed [16:0] w_q [8];
+  logic signed [16:0] nbr_rotated [8];
   logic signed [15:0] v_q [8];
 
   // Floor datapath
@@ -109,6 +111,7 @@ module che_residual #(
   logic        [4:0]  exp_a;
   logic        [4:0]  shift_old;
   logic signed [15:0] lane_sum [4];
+  logic signed [15:0] lane_sum_up [4];
   logic               over_q;
   logic        [119:0] write_fields;
   logic        [4:0]  write_exp;
@@ -253,20 +256,22 @@ module che_residual #(
   always_ff @(posedge clk) begin
     if (beat_start) begin
       x_start <= hold_x;
-      u_start <= hold_u;
     end
   end
 
-  // Decoded u, one copy per antenna to keep the select load low
-  logic [3:0] swap_q;
-  logic [3:0] negate_i_q;
-  logic [3:0] negate_q_q;
+  // Decoded codes of both symbols, one copy per antenna to keep the select load low
+  // Code c gives u H = (H_re, H_im), (-H_im, H_re), (-H_re, -H_im) or (H_im, -H_re).
+  logic [1:0][3:0] swap_q;
+  logic [1:0][3:0] negate_i_q;
+  logic [1:0][3:0] negate_q_q;
   always_ff @(posedge clk) begin
     if (beat_start) begin
-      for (int a = 0; a < 4; a++) begin
-        swap_q[a]     <= hold_u[0];
-        negate_i_q[a] <= hold_u == 2'd0 || hold_u == 2'd3;
-        negate_q_q[a] <= !hold_u[1];
+      for (int s = 0; s < 2; s++) begin
+        for (int a = 0; a < 4; a++) begin
+          swap_q[s][a]     <= hold_u[2*s];
+          negate_i_q[s][a] <= hold_u[2*s+1] ^ hold_u[2*s];
+          negate_q_q[s][a] <= hold_u[2*s+1];
+        end
       end
     end
   end
@@ -278,62 +283,57 @@ module che_residual #(
     end
   end
 
-  // Neighbour channel times u, residual
-  // Lists hold I at index 2a and Q at 2a+1.
-  logic signed [16:0] w_flat [8];
-  logic signed [15:0] r_flat [8];
+  // Own difference and rotated neighbour sum
+  // Lists hold I at index 2a and Q at 2a+1. The rotated neighbour channel is
+  // w = (u0 H + u1 H) >>> 1 with the two symbols' codes (equal for a single
+  // symbol, so w = u H). The sum is registered whole; w is its upper bits.
+  logic signed [16:0] own_flat [8];
+  logic signed [17:0] nbr_sum_flat [8];
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      logic signed [16:0] nbr_i;
-      logic signed [16:0] nbr_q;
-      nbr_i = 17'(signed'(lane_q[128+32*a+16 +: 16]));
-      nbr_q = 17'(signed'(lane_q[128+32*a +: 16]));
-      case (u_start)
-        2'd0: begin
-          w_flat[2*a]   = nbr_i;
-          w_flat[2*a+1] = nbr_q;
-        end
-        2'd1: begin
-          w_flat[2*a]   = -nbr_q;
-          w_flat[2*a+1] = nbr_i;
-        end
-        2'd2: begin
-          w_flat[2*a]   = -nbr_i;
-          w_flat[2*a+1] = -nbr_q;
-        end
-        default: begin
-          w_flat[2*a]   = nbr_q;
-          w_flat[2*a+1] = -nbr_i;
-        end
-      endcase
-    end
-    // -w as a component of the neighbour channel, inverted, plus a carry
-    for (int a = 0; a < 4; a++) begin
       for (int c = 0; c < 2; c++) begin
-        logic signed [15:0] part;
-        logic               negate;
-        logic signed [20:0] total;
-        if (swap_q[a] == c[0]) begin
-          part = signed'(lane_q[128+32*a+16 +: 16]);
-        end else begin
-          part = signed'(lane_q[128+32*a +: 16]);
+        logic signed [17:0] total;
+        own_flat[2*a+c] = 17'(signed'(x_start[32*a+16-16*c +: 16])) - 17'(signed'(lane_q[32*a+16-16*c +: 16]));
+        total = 18'd0;
+        for (int s = 0; s < 2; s++) begin
+          logic signed [15:0] part;
+          logic               negate;
+          if (swap_q[s][a] == c[0]) begin
+            part = signed'(lane_q[128+32*a+16 +: 16]);
+          end else begin
+            part = signed'(lane_q[128+32*a +: 16]);
+          end
+          if (c == 0) begin
+            negate = negate_i_q[s][a];
+          end else begin
+            negate = negate_q_q[s][a];
+          end
+          total = total + (negate ? ~18'(part) : 18'(part)) + 18'(negate);
         end
-        if (c == 0) begin
-          negate = negate_i_q[a];
-        end else begin
-          negate = negate_q_q[a];
-        end
-        total = 21'(signed'(x_start[32*a+16-16*c +: 16])) - 21'(signed'(lane_q[32*a+16-16*c +: 16]))
-              + (negate ? ~21'(part) : 21'(part)) + 21'(negate);
-        r_flat[2*a+c] = sat16(total);
+        nbr_sum_flat[2*a+c] = total;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin
-      r_q <= r_flat;
-      w_q <= w_flat;
+      own_q     <= own_flat;
+      nbr_sum_q <= nbr_sum_flat;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      nbr_rotated[i] = nbr_sum_q[i][17:1];
+    end
+  end
+
+  // Residual
+  always_ff @(posedge clk) begin
+    if (stage_valid[6]) begin
+      for (int i = 0; i < 8; i++) begin
+        r_q[i] <= sat16(21'(own_q[i]) - 21'(nbr_rotated[i]));
+      end
     end
   end
 
@@ -356,7 +356,7 @@ module che_residual #(
     if (stage_valid[S_PRODUCT_W]) begin
       for (int i = 0; i < 8; i++) begin
         mul_a[i] = {2'b00, nbr_amp};
-        mul_b[i] = 18'(w_q[i]);
+        mul_b[i] = 18'(nbr_rotated[i]);
       end
     end
     if (stage_valid[S_DIAGONAL]) begin
@@ -382,12 +382,12 @@ module che_residual #(
     end
   end
 
-  // Floor squares, one antenna a cycle at 6..9, ready at 10..13
+  // Floor squares, one antenna a cycle at 7..10, ready at 11..14
   always_comb begin
     square_in[0] = r_q[0];
     square_in[1] = r_q[1];
     for (int a = 1; a < 4; a++) begin
-      if (stage_valid[6+a]) begin
+      if (stage_valid[7+a]) begin
         square_in[0] = r_q[2*a];
         square_in[1] = r_q[2*a+1];
       end
@@ -411,13 +411,17 @@ module che_residual #(
     end
   end
 
-  // Residual floor, squares ready at 10..13
+  // Residual floor, squares ready at 11..14
   logic floor_add;
-  assign floor_add = stage_valid[10] || stage_valid[11] || stage_valid[12] || stage_valid[13];
+  assign floor_add = stage_valid[11] || stage_valid[12] || stage_valid[13] || stage_valid[14];
 
+  // Each job reports the whole part of its sum and keeps the fraction for
+  // the next, so the job reports of an iteration add up to its total >> 16.
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (rst || floor_clear) begin
       floor_acc <= 48'd0;
+    end else if (start) begin
+      floor_acc[47:16] <= 32'd0;
     end else if (floor_add) begin
       floor_acc <= floor_acc + 48'(square_out[0]) + 48'(square_out[1]);
     end
@@ -482,20 +486,27 @@ module che_residual #(
   logic [1:0] old_group;
   assign old_group = (stage_valid[S_LANE+1] || stage_valid[S_LANE+3]) ? 2'd1 : 2'd0;
 
+  // The new term is rounded half up at the exponent: with half = floor(term /
+  // 2^(exp_a - 1)), round(term / 2^exp_a) = (half >>> 1) + half[0]. The sum
+  // one exponent up, for a diagonal overflow, is formed beside it from the
+  // same half, since halving the rounded sum would round twice.
   always_ff @(posedge clk) begin
     if (lane_step) begin
       for (int n = 0; n < 4; n++) begin
         logic signed [14:0] old_mantissa;
         logic signed [14:0] old_aligned;
-        logic signed [14:0] new_aligned;
+        logic signed [33:0] doubled;
+        logic signed [16:0] half;
         old_mantissa = old_q[15*(4*old_group+n) +: 15];
         if (shift_old >= 5'd15) begin
           old_aligned = {15{old_mantissa[14]}};
         end else begin
           old_aligned = old_mantissa >>> shift_old;
         end
-        new_aligned = 15'(entry_d[n] >>> exp_a);
-        lane_sum[n] <= 16'(old_aligned) + 16'(new_aligned);
+        doubled = $signed({entry_d[n], 1'b0}) >>> exp_a;
+        half    = 17'(doubled);
+        lane_sum[n]    <= 16'(old_aligned) + 16'(half >>> 1) + 16'(half[0]);
+        lane_sum_up[n] <= 16'(old_aligned >>> 1) + 16'(half >>> 2) + 16'(half[1]);
       end
     end
   end
@@ -529,7 +540,7 @@ module che_residual #(
       for (int n = 0; n < 4; n++) begin
         logic signed [15:0] scaled;
         logic signed [14:0] mantissa;
-        scaled = over_now ? (lane_sum[n] >>> 1) : lane_sum[n];
+        scaled = over_now ? lane_sum_up[n] : lane_sum[n];
         if (scaled > 16'sd16383) begin
           mantissa = 15'sd16383;
         end else if (scaled < -16'sd16384) begin

@@ -32,12 +32,13 @@ module che_covariance_tb;
   logic [8:0]    cfg_n_prb = 9'(N_PRB);
   logic [15:0]   cfg_nbr_amp = 16'd16384;
   logic [15:0]   cfg_load = 16'd0;
+  logic          cfg_pair = 1'b0;
   logic [15:0]   cfg_pivot_min = 16'd64;
   logic [31:0]   res_floor = 32'd0;
   logic          done;
   logic          q_valid = 1'b0;
   logic [127:0]  q_x = '0;
-  logic [1:0]    q_u = 2'd0;
+  logic [3:0]    q_u = 4'd0;
   logic          lane_rd_valid;
   logic [7:0]    lane_rd_m;
   logic [255:0]  lane_rd_data;
@@ -167,12 +168,63 @@ module che_covariance_tb;
   real r_ref [N_PRB][4][4][2];
   longint floor_job;
 
+  // Bit-exact accumulation of the reference model: per PRB, 16 mantissas and
+  // an exponent; each term is rounded half up at the lowest exponent at which
+  // every sum fits 15 bits
+  longint acc_mantissa [N_PRB][16];
+  int     acc_exponent [N_PRB];
+
+  function automatic longint round_shift(input longint value, input int bits);
+    if (bits <= 0) begin
+      return value <<< (-bits);
+    end
+    return (value + (longint'(1) <<< (bits - 1))) >>> bits;
+  endfunction
+
+  function automatic void accumulate_exact(input int p, input longint terms [16]);
+    longint summed [16];
+    bit     fits;
+    for (int e = acc_exponent[p]; e <= 31; e++) begin
+      fits = 1'b1;
+      for (int n = 0; n < 16; n++) begin
+        summed[n] = (acc_mantissa[p][n] >>> (e - acc_exponent[p])) + round_shift(terms[n], e);
+        if (summed[n] > 16383 || summed[n] < -16384) begin
+          fits = 1'b0;
+        end
+      end
+      if (fits) begin
+        acc_mantissa[p] = summed;
+        acc_exponent[p] = e;
+        return;
+      end
+    end
+    check(1'b0, $sformatf("exact accumulation of PRB %0d overflows", p));
+  endfunction
+
+  // Terms of v v^H in storage order: diagonal, then (1,0) (2,0) (2,1) (3,0) (3,1) (3,2)
+  function automatic void accumulate_vector(input int p, input int v [4][2]);
+    longint terms [16];
+    for (int i = 0; i < 4; i++) begin
+      terms[i] = longint'(v[i][0]) * v[i][0] + longint'(v[i][1]) * v[i][1];
+    end
+    for (int q = 0; q < 6; q++) begin
+      int i;
+      int j;
+      i = (q == 0) ? 1 : (q < 3) ? 2 : 3;
+      j = (q == 0 || q == 1 || q == 3) ? 0 : (q == 2 || q == 4) ? 1 : 2;
+      terms[4 + 2 * q] = longint'(v[i][0]) * v[j][0] + longint'(v[i][1]) * v[j][1];
+      terms[5 + 2 * q] = longint'(v[i][1]) * v[j][0] - longint'(v[i][0]) * v[j][1];
+    end
+    accumulate_exact(p, terms);
+  endfunction
+
   task automatic q_job(input bit cdm, input int r);
     int cycles;
     int k;
     int gap;
     lane_r = r;
-    floor_job = 0;
+    // The fraction below the report's LSB carries into the next job
+    floor_job = floor_job & 64'hFFFF;
     @(negedge clk);
     cmd_valid = 1'b1;
     cmd_phase = PH_Q;
@@ -183,12 +235,16 @@ module che_covariance_tb;
     repeat (8) @(negedge clk);
     for (k = r; k < N_RE; k += 8) begin
       int x [4][2];
-      int u;
+      int u [2];
       int v [4][2];
-      u = random_range(0, 3);
+      // Codes of the two symbols of a pair; half the beats carry one code
+      // twice, as a single symbol does
+      u[0] = random_range(0, 3);
+      u[1] = (random_range(0, 1) == 0) ? u[0] : random_range(0, 3);
       for (int a = 0; a < 4; a++) begin
         int w [2];
         int rr [2];
+        int turned [2][2];
         for (int c = 0; c < 2; c++) begin
           chan_a[k][a][c] = random_range(-12000, 12000);
           chan_b[k][a][c] = random_range(-12000, 12000);
@@ -198,24 +254,30 @@ module che_covariance_tb;
           chan_b[k][a][0] = 32767;
           chan_b[k][a][1] = -32768;
         end
-        case (u)
-          0: begin
-            w[0] = chan_b[k][a][0];
-            w[1] = chan_b[k][a][1];
-          end
-          1: begin
-            w[0] = -chan_b[k][a][1];
-            w[1] = chan_b[k][a][0];
-          end
-          2: begin
-            w[0] = -chan_b[k][a][0];
-            w[1] = -chan_b[k][a][1];
-          end
-          default: begin
-            w[0] = chan_b[k][a][1];
-            w[1] = -chan_b[k][a][0];
-          end
-        endcase
+        for (int s = 0; s < 2; s++) begin
+          case (u[s])
+            0: begin
+              turned[s][0] = chan_b[k][a][0];
+              turned[s][1] = chan_b[k][a][1];
+            end
+            1: begin
+              turned[s][0] = -chan_b[k][a][1];
+              turned[s][1] = chan_b[k][a][0];
+            end
+            2: begin
+              turned[s][0] = -chan_b[k][a][0];
+              turned[s][1] = -chan_b[k][a][1];
+            end
+            default: begin
+              turned[s][0] = chan_b[k][a][1];
+              turned[s][1] = -chan_b[k][a][0];
+            end
+          endcase
+        end
+        // w = (u0 H + u1 H) >>> 1
+        for (int c = 0; c < 2; c++) begin
+          w[c] = (turned[0][c] + turned[1][c]) >>> 1;
+        end
         for (int c = 0; c < 2; c++) begin
           longint scaled;
           x[a][c] = sat16(longint'(chan_a[k][a][c]) + longint'(w[c]) + random_range(-3000, 3000));
@@ -225,6 +287,7 @@ module che_covariance_tb;
           floor_job += longint'(rr[c]) * longint'(rr[c]);
         end
       end
+      accumulate_vector(k / 6, v);
       for (int i = 0; i < 4; i++) begin
         for (int j = 0; j <= i; j++) begin
           r_ref[k / 6][i][j][0] += real'(v[i][0]) * v[j][0] + real'(v[i][1]) * v[j][1];
@@ -232,7 +295,7 @@ module che_covariance_tb;
         end
       end
       q_valid = 1'b1;
-      q_u = 2'(u);
+      q_u = {2'(u[1]), 2'(u[0])};
       for (int a = 0; a < 4; a++) begin
         q_x[32*a +: 32] = {16'(x[a][0]), 16'(x[a][1])};
       end
@@ -254,6 +317,9 @@ module che_covariance_tb;
       $display("INFO PH_Q %0d cycles from the last beat to done", cycles);
     end
     check(res_valid, "res_valid with PH_Q done");
+    // The full sum shows a residual that is off by one LSB, which the shift hides
+    check(dut.u_residual.floor_acc == 48'(floor_job),
+          $sformatf("floor sum cdm %0d r %0d: %0d, expected %0d", cdm, r, dut.u_residual.floor_acc, floor_job));
     check(res_power == 32'(floor_job >> 16),
           $sformatf("res_power cdm %0d r %0d: %0d, expected %0d", cdm, r, res_power, floor_job >> 16));
   endtask
@@ -269,6 +335,10 @@ module che_covariance_tb;
     end
     poke(2 * N_PRB, sentinel);
     for (int p = 0; p < N_PRB; p++) begin
+      acc_exponent[p] = 0;
+      for (int n = 0; n < 16; n++) begin
+        acc_mantissa[p][n] = 0;
+      end
       for (int i = 0; i < 4; i++) begin
         for (int j = 0; j < 4; j++) begin
           r_ref[p][i][j][0] = 0.0;
@@ -277,6 +347,8 @@ module che_covariance_tb;
       end
     end
     run_job(PH_R, 1'b1, 1'b0, 0, cycles);
+    floor_job = 0;
+    check(dut.u_residual.floor_acc == 48'd0, "clear empties the floor");
     for (int w = 0; w < 2 * N_PRB; w++) begin
       check(peek(w) == '0, $sformatf("clear word %0d", w));
     end
@@ -294,6 +366,13 @@ module che_covariance_tb;
       word0 = peek(2 * p);
       word1 = peek(2 * p + 1);
       exponent = int'(word0[124:120]);
+      check(exponent == acc_exponent[p], $sformatf("R PRB %0d exponent %0d, model %0d", p, exponent, acc_exponent[p]));
+      for (int n = 0; n < 16; n++) begin
+        int stored;
+        stored = (n < 8) ? field15(word0, n) : field15(word1, n - 8);
+        check(longint'(stored) == acc_mantissa[p][n],
+              $sformatf("R PRB %0d mantissa %0d: %0d, model %0d", p, n, stored, acc_mantissa[p][n]));
+      end
       for (int n = 0; n < 16; n++) begin
         real got;
         real want;
@@ -435,15 +514,17 @@ module che_covariance_tb;
   endfunction
 
   // PH_C: well-conditioned PRBs, one zero PRB, with and without loading
-  task automatic test_cholesky(input int load, input int floor_value, input bit zero_last);
+  // A TD-OCC pair whitens 2 (R + d I): R and d scaled to one symbol.
+  task automatic test_cholesky(input int load, input int floor_value, input bit zero_last, input bit pair);
     matrix_t stored [N_PRB];
     int cycles;
     int zero_count;
     real d_r;
     real worst;
     cfg_load = 16'(load);
+    cfg_pair = pair;
     res_floor = 32'(floor_value);
-    d_r = real'((longint'(load) * longint'(floor_value)) >>> 16) * 65536.0;
+    d_r = real'((longint'(load) * longint'(floor_value)) >>> 16) * (pair ? 131072.0 : 65536.0);
     zero_count = 0;
     for (int p = 0; p < N_PRB; p++) begin
       if (zero_last && p == N_PRB - 1) begin
@@ -454,6 +535,14 @@ module che_covariance_tb;
         write_matrix(p, random_covariance(6 + 5 * (p % 5)));
       end
       stored[p] = read_matrix(p, 1'b0);
+      if (pair) begin
+        for (int i = 0; i < 4; i++) begin
+          for (int j = 0; j < 4; j++) begin
+            stored[p][i][j][0] *= 2.0;
+            stored[p][i][j][1] *= 2.0;
+          end
+        end
+      end
     end
     run_job(PH_C, 1'b0, 1'b0, 0, cycles);
     $display("INFO PH_C %0d PRBs in %0d cycles", N_PRB, cycles);
@@ -486,7 +575,8 @@ module che_covariance_tb;
       end
     end
     check(clamp_count == 16'(4 * zero_count), $sformatf("clamp_count %0d, expected %0d", clamp_count, 4 * zero_count));
-    $display("INFO PH_C load %0d: largest |W A W^H - I| %g (limit %g)", load, worst, C_TOLERANCE);
+    $display("INFO PH_C load %0d pair %0d: largest |W A W^H - I| %g (limit %g)", load, pair, worst, C_TOLERANCE);
+    cfg_pair = 1'b0;
   endtask
 
   // Estimate capture
@@ -636,8 +726,9 @@ module che_covariance_tb;
     check(dut.Q_BEAT_CYCLES == Q_BEAT_CYCLES, "PH_Q beat spacing of the unit");
     test_accumulation();
     cfg_pivot_min = 16'd64;
-    test_cholesky(0, 0, 1'b1);
-    test_cholesky(16384, 1 << 14, 1'b0);
+    test_cholesky(0, 0, 1'b1, 1'b0);
+    test_cholesky(16384, 1 << 14, 1'b0, 1'b0);
+    test_cholesky(16384, 1 << 14, 1'b0, 1'b1);
     test_estimates(1'b0, 3);
     test_estimates(1'b1, 6);
     test_factors();

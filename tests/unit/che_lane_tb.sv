@@ -38,7 +38,7 @@ module che_lane_tb;
   logic         done;
   logic         ld_valid;
   logic [31:0]  ld_sample;
-  logic [1:0]   ld_rot;
+  logic [3:0]   ld_rot;
   logic         prof_rd_valid;
   logic [2:0]   prof_rd_slot;
   logic [5:0]   prof_rd_addr;
@@ -127,6 +127,15 @@ module che_lane_tb;
     end
   end
 
+  // Loaded words of a PH_F job, captured at their write
+  logic [127:0] load_mem [512];
+
+  always @(posedge clk) begin
+    if (dut.word_go[3]) begin
+      load_mem[dut.word_index] <= dut.store_word;
+    end
+  end
+
   // Result capture, rd_data three cycles after each request
   logic [255:0] result_mem [256];
   logic [8:0]   result_pipe [3];
@@ -148,6 +157,9 @@ module che_lane_tb;
   int  x_re [2048];
   int  x_im [2048];
   int  rot [2048];
+  int  rot_second [2048];
+  int  buffer_re [2048];
+  int  buffer_im [2048];
   int  hhat_re [2048];
   int  hhat_im [2048];
 
@@ -250,7 +262,7 @@ module che_lane_tb;
       if (random_below(8) != 0) begin
         ld_valid  <= 1'b1;
         ld_sample <= {16'(x_re[sent]), 16'(x_im[sent])};
-        ld_rot    <= 2'(rot[sent]);
+        ld_rot    <= {2'(rot_second[sent]), 2'(rot[sent])};
         sent = sent + 1;
       end else begin
         ld_valid <= 1'b0;
@@ -330,6 +342,7 @@ module che_lane_tb;
       x_re[k] = 0;
       x_im[k] = 0;
       rot[k]  = random_below(4);
+      rot_second[k] = rot[k];
     end
     for (int k = 0; k < n_re; k++) begin
       value_re = 0.0;
@@ -378,6 +391,79 @@ module che_lane_tb;
     end
     return dut.u_sram_tb.u_ram.mem[word % 256][32*(k%4) +: 32];
   endfunction
+
+  // Channel in the buffer before a subtract-on-load job
+  task automatic capture_buffer();
+    logic [31:0] sample;
+    for (int k = 0; k < 2048; k++) begin
+      sample = buffer_sample(k);
+      buffer_re[k] = int'($signed(sample[31:16]));
+      buffer_im[k] = int'($signed(sample[15:0]));
+    end
+  endtask
+
+  // u H for code 0..3 (+1, +j, -1, -j)
+  task automatic turn(input int code, input int h_re, input int h_im, output int t_re, output int t_im);
+    case (code)
+      0: begin
+        t_re = h_re;
+        t_im = h_im;
+      end
+      1: begin
+        t_re = -h_im;
+        t_im = h_re;
+      end
+      2: begin
+        t_re = -h_re;
+        t_im = -h_im;
+      end
+      default: begin
+        t_re = h_im;
+        t_im = -h_re;
+      end
+    endcase
+  endtask
+
+  // Subtract on load: sat16(x - ((u0 H + u1 H) >>> 1)) with the buffer's channel, exact
+  // Afterwards x holds the loaded samples, for the profile check.
+  task automatic check_load(string name, input int n_re, input int cycles);
+    int errors;
+    int worst;
+    int got_re;
+    int got_im;
+    int a_re;
+    int a_im;
+    int b_re;
+    int b_im;
+    int want_re;
+    int want_im;
+    errors = 0;
+    worst = 0;
+    for (int k = 0; k < 4 * ((n_re + 3) / 4); k++) begin
+      if (k < n_re) begin
+        turn(rot[k], buffer_re[k], buffer_im[k], a_re, a_im);
+        turn(rot_second[k], buffer_re[k], buffer_im[k], b_re, b_im);
+        want_re = saturate(x_re[k] - ((a_re + b_re) >>> 1), 16);
+        want_im = saturate(x_im[k] - ((a_im + b_im) >>> 1), 16);
+        x_re[k] = want_re;
+        x_im[k] = want_im;
+      end else begin
+        want_re = 0;
+        want_im = 0;
+      end
+      got_re = field(load_mem[k / 4], k % 4, 0, 16);
+      got_im = field(load_mem[k / 4], k % 4, 1, 16);
+      worst = (abs_int(got_re - want_re) > worst) ? abs_int(got_re - want_re) : worst;
+      worst = (abs_int(got_im - want_im) > worst) ? abs_int(got_im - want_im) : worst;
+      if (got_re != want_re || got_im != want_im) begin
+        if (errors < 4) begin
+          $display("ERROR %s: sample %0d loaded %0d %0d, expected %0d %0d", name, k, got_re, got_im, want_re, want_im);
+        end
+        errors = errors + 1;
+      end
+    end
+    check(name, worst, 0, n_re, cycles);
+  endtask
 
   // Result reads through the rd port, compared for all m
   task automatic check_results(string name, input int r, input bit occ_split, input int cycles);
@@ -452,7 +538,7 @@ module che_lane_tb;
     cmd_n_re = 11'd1638;
     ld_valid = 1'b0;
     ld_sample = 32'd0;
-    ld_rot = 2'd0;
+    ld_rot = 4'd0;
     rd_valid = 1'b0;
     rd_m = 8'd0;
     repeat (4) @(posedge clk);
@@ -487,28 +573,21 @@ module che_lane_tb;
 
     // F2: own profile with u * Hhat_nbr subtracted on load
     make_samples(1638, 7000, 200, 10, 300, 1500);
+    capture_buffer();
     run_profile(1'b0, 1'b1, 1638, cycles);
-    for (int k = 0; k < 1638; k++) begin
-      case (rot[k])
-        0: begin
-          x_re[k] = saturate(x_re[k] - hhat_re[k], 16);
-          x_im[k] = saturate(x_im[k] - hhat_im[k], 16);
-        end
-        1: begin
-          x_re[k] = saturate(x_re[k] + hhat_im[k], 16);
-          x_im[k] = saturate(x_im[k] - hhat_re[k], 16);
-        end
-        2: begin
-          x_re[k] = saturate(x_re[k] + hhat_re[k], 16);
-          x_im[k] = saturate(x_im[k] + hhat_im[k], 16);
-        end
-        default: begin
-          x_re[k] = saturate(x_re[k] - hhat_im[k], 16);
-          x_im[k] = saturate(x_im[k] + hhat_re[k], 16);
-        end
-      endcase
-    end
+    check_load("F2 loaded samples, one code a sample", 1638, cycles);
     check_profile("F2 subtract-on-load, own window 1990", 1990, 1638, cycles);
+
+    // F2 of a TD-OCC pair: (u0 H + u1 H) >>> 1 subtracted, codes of two symbols
+    run_job(PH_P, 1'b1, 1'b0, 3'd0, 2'd2, cycles);
+    make_samples(1638, 7000, 200, 10, 300, 1500);
+    for (int k = 0; k < 1638; k++) begin
+      rot_second[k] = random_below(4);
+    end
+    capture_buffer();
+    run_profile(1'b0, 1'b1, 1638, cycles);
+    check_load("F2 pair loaded samples, two codes a sample", 1638, cycles);
+    check_profile("F2 pair subtract-on-load, own window 1990", 1990, 1638, cycles);
 
     // PH_R, odd phase: all eight profiles
     cmd_win_own = 11'd2040;

@@ -148,6 +148,9 @@ module che_part_tb #(
     // y * conj(c), c = cr + j ci
     re = yi * cr + yq * ci;
     im = yq * cr - yi * ci;
+    // Two full-scale negative components give +32768, saturated
+    re = (re >>> 1 > 32767) ? 65534 : re;
+    im = (im >>> 1 > 32767) ? 65534 : im;
     return {16'(re >>> 1), 16'(im >>> 1)};
   endfunction
 
@@ -186,23 +189,33 @@ module che_part_tb #(
     return 2'd3;
   endfunction
 
+  // Codes of both symbols: {second, first}, the second turned by a half turn
+  // in unit 1 of a pair (difference of the symbols), the code twice for a
+  // single symbol
+  function automatic logic [3:0] rotation_pair(logic [1:0] first, logic [1:0] second, logic unit);
+    if (!cfg_pair) begin
+      return {second, second};
+    end
+    return {unit ? second + 2'd2 : second, first};
+  endfunction
+
   // ------------------------------------------------------------------------
   // Expected descrambled samples and their monitor
   // ------------------------------------------------------------------------
   // Per-lane FIFOs as one store with head and tail counts; Verilator 5.046
   // mis-indexes an array of queues inside a task.
-  logic [33:0]  expect_store [int];
+  logic [35:0]  expect_store [int];
   int           expect_head [3];
   int           expect_tail [3];
-  logic [129:0] expect_q [$];
+  logic [131:0] expect_q [$];
 
-  function automatic void expect_push(int lane, logic [33:0] value);
+  function automatic void expect_push(int lane, logic [35:0] value);
     expect_store[lane * 1000000 + expect_tail[lane]] = value;
     expect_tail[lane]++;
   endfunction
 
-  function automatic logic [33:0] expect_pop(int lane);
-    logic [33:0] value;
+  function automatic logic [35:0] expect_pop(int lane);
+    logic [35:0] value;
     value = expect_store[lane * 1000000 + expect_head[lane]];
     expect_store.delete(lane * 1000000 + expect_head[lane]);
     expect_head[lane]++;
@@ -216,8 +229,8 @@ module che_part_tb #(
   int           lane_seen [3];
   int           q_seen;
 
-  logic [33:0]  lane_entry;
-  logic [129:0] q_entry;
+  logic [35:0]  lane_entry;
+  logic [131:0] q_entry;
 
   always @(negedge clk) begin
     for (int l = 0; l < N_LANES; l++) begin
@@ -228,8 +241,8 @@ module che_part_tb #(
         end else begin
           lane_entry = expect_pop(l);
           check({dut.lane_ld_sample[l], dut.lane_ld_rot} == lane_entry,
-                $sformatf("lane %0d sample %h rot %0d, expected %h rot %0d", l,
-                          dut.lane_ld_sample[l], dut.lane_ld_rot, lane_entry[33:2], lane_entry[1:0]));
+                $sformatf("lane %0d sample %h rot %h, expected %h rot %h", l,
+                          dut.lane_ld_sample[l], dut.lane_ld_rot, lane_entry[35:4], lane_entry[3:0]));
         end
       end
     end
@@ -240,7 +253,7 @@ module che_part_tb #(
       end else begin
         q_entry = expect_q.pop_front();
         check({dut.q_x, dut.q_u} == q_entry,
-              $sformatf("residual beat %h u %0d, expected %h u %0d", dut.q_x, dut.q_u, q_entry[129:2], q_entry[1:0]));
+              $sformatf("residual beat %h u %h, expected %h u %h", dut.q_x, dut.q_u, q_entry[131:4], q_entry[3:0]));
       end
     end
   end
@@ -315,9 +328,11 @@ module che_part_tb #(
     logic [127:0] beat;
     logic [3:0]   bits;
     logic [31:0]  x;
-    logic [1:0]   u;
+    logic [3:0]   u;
     logic [1:0]   this0;
     logic [1:0]   other0;
+    logic [1:0]   this1;
+    logic [1:0]   other1;
     int           a;
     for (int k = 0; k < N_RE; k++) begin
       for (int s = 0; s <= int'(cfg_pair); s++) begin
@@ -334,7 +349,9 @@ module che_part_tb #(
         end
         this0  = reference ? ref0[3:2] : ref0[1:0];
         other0 = reference ? ref0[1:0] : ref0[3:2];
-        u = rotation(other0, this0);
+        this1  = reference ? bits[3:2] : bits[1:0];
+        other1 = reference ? bits[1:0] : bits[3:2];
+        u = rotation_pair(rotation(other0, this0), rotation(other1, this1), unit);
         if (!cfg_pair || s == 1) begin
           for (int l = 0; l < N_LANES; l++) begin
             a = int'(first) + l;
@@ -380,7 +397,7 @@ module che_part_tb #(
               x[32*a +: 32] = combine(descramble(beat0[32*a +: 32], ref0[0], ref0[1]), x[32*a +: 32], unit);
             end
           end
-          expect_q.push_back({x, rotation(ref0[3:2], ref0[1:0])});
+          expect_q.push_back({x, rotation_pair(rotation(ref0[3:2], ref0[1:0]), rotation(bits[3:2], bits[1:0]), unit)});
         end
         @(negedge clk);
         re_valid = 1'b0;
@@ -833,6 +850,7 @@ module che_part_tb #(
     wait_cycles(4);
     run_f(1'b0, 1'b0, 1'b0, 3'd0, 1'b0);
     run_f(1'b0, 1'b1, 1'b0, 3'd2, 1'b1);
+    run_q(3'd2, 1'b0);
     run_q(3'd3, 1'b1);
     send_job(PH_C, 1'b1, 1'b1, 1'b0, 1'b0, 3'd0);
     wait_done("PH_C pair unit 1");
