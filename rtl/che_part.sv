@@ -331,25 +331,30 @@ module che_part
   // Unit clock gates
   // ------------------------------------------------------------------------
   // Scan enable reaches the gates unregistered: a register on it would sit
-  // on a scan chain and change during shift.
+  // on a scan chain and change during shift. Test mode holds every gate open,
+  // so that scan capture clocks each unit.
+  logic gate_test_enable;
+
+  assign gate_test_enable = scan_en | test_mode;
+
   che_clock_gate u_gate_prof (
     .clk         (clk),
     .enable      (enable_prof),
-    .test_enable (scan_en),
+    .test_enable (gate_test_enable),
     .gated_clk   (prof_clk)
   );
 
   che_clock_gate u_gate_cov (
     .clk         (clk),
     .enable      (enable_cov),
-    .test_enable (scan_en),
+    .test_enable (gate_test_enable),
     .gated_clk   (cov_clk)
   );
 
   che_clock_gate u_gate_bist (
     .clk         (clk),
     .enable      (enable_bist),
-    .test_enable (scan_en),
+    .test_enable (gate_test_enable),
     .gated_clk   (bist_clk)
   );
 
@@ -360,7 +365,7 @@ module che_part
     che_clock_gate u_gate (
       .clk         (clk),
       .enable      (enable_lane[l]),
-      .test_enable (scan_en),
+      .test_enable (gate_test_enable),
       .gated_clk   (lane_clk[l])
     );
 
