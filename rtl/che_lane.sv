@@ -1135,12 +1135,22 @@ module che_lane #(
         if (mode_row) begin
           group_out[output_time[1:0]][32*q +: 32] <= out_data[32*q +: 32];
         end else begin
-          group_out[q][32*output_time[1:0] +: 32] <= out_data[32*q +: 32];
+          // Constant part-selects: a variable base on the left is simulated
+          // wrongly in Verilator once Yosys has read it (negative +: base)
+          for (int t = 0; t < 4; t++) begin
+            if (output_time[1:0] == 2'(t)) begin
+              group_out[q][32*t +: 32] <= out_data[32*q +: 32];
+            end
+          end
         end
       end
     end
     if (state == ST_PREP && job != JOB_P && out_valid) begin
-      group_out[fold_out_bin][32*fold_out_antenna +: 32] <= out_data[31:0];
+      for (int a = 0; a < 4; a++) begin
+        if (fold_out_antenna == 2'(a)) begin
+          group_out[fold_out_bin][32*a +: 32] <= out_data[31:0];
+        end
+      end
     end
     // Word addresses of the profile bins
     if (state == ST_PREP && job == JOB_P && prep_cycle == 4'd5) begin

@@ -548,7 +548,13 @@ module che_residual #(
         end else begin
           mantissa = scaled[14:0];
         end
-        write_fields[15*(4*field_group+n) +: 15] <= mantissa;
+        // Constant part-selects: a variable base on the left is simulated
+        // wrongly in Verilator once Yosys has read it (negative +: base)
+        if (field_group == 2'd1) begin
+          write_fields[15*(4+n) +: 15] <= mantissa;
+        end else begin
+          write_fields[15*n +: 15] <= mantissa;
+        end
       end
     end
   end
