@@ -65,13 +65,13 @@
       "+test=workload +case=strong_neighbour +units=2 +window_only",
       "+test=partial +case=partial_load",
       "+test=idle",
+      "+test=lane_cycles +pair +enable=0x01",
       "+test=lane_cycles +enable=0x01",
       "+test=bist",
       "+test=bist_stuck +stuck_inst=u_part3 +stuck_bit=17 +stuck_value=1",
       "+test=errors +case=partial_load +seed=3",
       "+test=modes +case=partial_load +seed=5",
-      "+test=reset_crossing +reset_cycles=32",
-      "+test=overrun +case=partial_load +phases=F1 +next_downlink"
+      "+test=reset_crossing +reset_cycles=32"
     ],
     "timescale": "1ns/1ps"
   },

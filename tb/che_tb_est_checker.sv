@@ -45,6 +45,9 @@ module che_tb_est_checker
   int est_mismatches = 0;
   int tag_errors = 0;
   int duplicates = 0;
+  int pair_unit1_factors = 0;
+  int unit_compared [0:MAX_UNITS-1];
+  int unit_mismatches [0:MAX_UNITS-1];
   longint first_cycle = -1;
   longint last_cycle = -1;
   longint cycle = 0;
@@ -101,10 +104,13 @@ module che_tb_est_checker
     est_mismatches = 0;
     tag_errors = 0;
     duplicates = 0;
+    pair_unit1_factors = 0;
     first_cycle = -1;
     last_cycle = -1;
     for (int u = 0; u < MAX_UNITS; u++) begin
       last_unit_cycle[u] = -1;
+      unit_compared[u] = 0;
+      unit_mismatches[u] = 0;
     end
     active = 1'b1;
   endfunction
@@ -207,8 +213,10 @@ module che_tb_est_checker
     expected_word = est_mem[index];
     expected = (beat == 0) ? expected_word[63:0] : expected_word[127:64];
     got = est_data[64 * p +: 64];
+    unit_compared[unit]++;
     if (!beat_within(got, expected)) begin
       est_mismatches++;
+      unit_mismatches[unit]++;
       if (est_mismatches <= DETAIL_LIMIT) begin
         fail($sformatf("estimate unit %0d cdm %0d occ %0d k %0d beat %0d partition %0d: got %016h expected %016h (tolerance %0d)",
                        unit, cdm, occ, k, beat, p, got, expected, est_tol));
@@ -226,6 +234,16 @@ module che_tb_est_checker
     unit = int'(est_tag_port[2]);
     prb = int'(est_tag_index);
     beat = int'(est_tag_beat);
+
+    // Unit 1 of a pair keeps unit 0's W and sends none
+    if (pair && unit == 1) begin
+      pair_unit1_factors++;
+      if (pair_unit1_factors <= DETAIL_LIMIT) begin
+        fail($sformatf("pair: whitening factor from unit 1, PRB %0d beat %0d partition %0d", prb, beat, p));
+      end
+      return;
+    end
+
     if (unit >= units_with_factors() || prb >= n_prb) begin
       tag_error($sformatf("whitening-factor tag out of range: unit %0d PRB %0d (factor units %0d, PRBs %0d)",
                           unit, prb, units_with_factors(), n_prb));
@@ -311,6 +329,44 @@ module che_tb_est_checker
     active = 1'b0;
   endfunction
 
+  // The factor beats of unit 0 are counted by PRB, so a PRB sent twice or
+  // not at all shows even where the tags are in range
+  function automatic void check_pair_factors(string label);
+    int factor_prbs;
+    int slot;
+    int unit_beats;
+    factor_prbs = 0;
+    unit_beats = 2 * 2 * n_re * 2 * $countones(enable_mask);
+    for (int prb = 0; prb < n_prb; prb++) begin
+      slot = prb * 4;
+      if (w_seen[slot] == enable_mask && w_seen[slot + 1] == enable_mask &&
+          w_seen[slot + 2] == enable_mask && w_seen[slot + 3] == enable_mask) begin
+        factor_prbs++;
+      end
+    end
+    if (factor_prbs == n_prb && pair_unit1_factors == 0 && w_beats == n_prb * 4 * $countones(enable_mask)) begin
+      pass($sformatf("%s: pair sent one whitening factor per PRB (%0d PRBs, %0d beats, unit 0 only)",
+                     label, n_prb, w_beats));
+    end else begin
+      fail($sformatf("%s: pair sent %0d factor beats for %0d PRBs (%0d PRBs complete, %0d beats from unit 1)",
+                     label, w_beats, n_prb, factor_prbs, pair_unit1_factors));
+    end
+    if (!check_values) begin
+      return;
+    end
+
+    // The model whitens both units with unit 0's W
+    if (unit_compared[0] == unit_beats && unit_compared[1] == unit_beats &&
+        unit_mismatches[0] == 0 && unit_mismatches[1] == 0) begin
+      pass($sformatf("%s: %0d estimate beats of each unit match the model, which whitens both with unit 0's W",
+                     label, unit_beats));
+    end else begin
+      fail($sformatf("%s: pair estimates against the model: unit 0 %0d of %0d beats compared, %0d off; unit 1 %0d of %0d, %0d off",
+                     label, unit_compared[0], unit_beats, unit_mismatches[0],
+                     unit_compared[1], unit_beats, unit_mismatches[1]));
+    end
+  endfunction
+
   // Completeness and factor values, at the end of a slot
   function automatic void final_check(string label);
     int missing;
@@ -381,6 +437,12 @@ module che_tb_est_checker
       fail($sformatf("%s: records: %0d missing, %0d duplicated, %0d tag errors (%0d of %0d estimate beats, %0d of %0d factor beats)",
                      label, missing, duplicates, tag_errors, est_beats, expected_est, w_beats, expected_w));
     end
+
+    // One W per PRB in a pair, used by the estimates of both units
+    if (pair) begin
+      check_pair_factors(label);
+    end
+
     if (check_values) begin
       if (est_mismatches == 0 && factor_mismatches == 0) begin
         pass($sformatf("%s: estimates within %0d LSB and whitening factors within %0d LSB of the model",

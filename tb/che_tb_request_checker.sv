@@ -61,6 +61,12 @@ module che_tb_request_checker
             end
           end
         end
+
+        // Unit 1 of a pair runs no R phase, so it sends no Q requests
+        if (pair && unit == 1) begin
+          continue;
+        end
+
         for (int cdm = 0; cdm < 2; cdm++) begin
           for (int r = 0; r < 8; r++) begin
             item.pair = pair;

@@ -17,8 +17,10 @@ module nefta_che_tb;
   int     reset_request = 1;
   int     idle_cycles = 20000;
   int     units_override = 0;
+  bit     lane_pair = 1'b0;
   bit     window_only = 1'b0;
   longint timeout_cycles = 0;
+  longint slot_cycles = 0;
 
   // Clocks, reset
   logic clk = 1'b0;
@@ -713,6 +715,10 @@ module nefta_che_tb;
     end
     u_axi.write(REG_THRESHOLD, 32'hCAFE_0123);
     u_axi.write(REG_SLOT_PATTERN, 32'h0000_0000);
+
+    // An idle slot starts after its register writes, where a loaded slot
+    // starts its first unit.
+    slot_start_cycle = cycle;
     clock_cycles(idle_cycles / 2);
     check_register(REG_THRESHOLD, 32'hCAFE_0123, "idle");
     check_register(REG_PART_ENABLE, 32'h0000_00FF, "idle reset value");
@@ -731,16 +737,19 @@ module nefta_che_tb;
   // One full-size unit with random REs: lane cycles from the ports.
   // Partitions run in lockstep, so +enable=MASK changes the simulation time
   // and the partitions whose records are checked, not the cycle count.
+  // With +pair the slot is a TD-OCC pair and the figure is unit 0's.
   task automatic test_lane_cycles();
     bit ok;
     longint unit_cycles;
     longint lane_cycles;
     logic [31:0] cycles_register;
+    logic [31:0] units_value;
     string enable_text;
+    string label;
     case_name = "random";
     case_n_prb = 273;
-    case_units = 1;
-    case_pair = 1'b0;
+    case_units = lane_pair ? 2 : 1;
+    case_pair = lane_pair;
     case_iterations = 2;
     case_enable = 8'hFF;
     if ($value$plusargs("enable=%s", enable_text)) begin
@@ -748,35 +757,74 @@ module nefta_che_tb;
     end
     symbol0 = 4'd2;
     symbol1 = 4'd11;
+    units_value = 32'h1 | (32'h1 << 8);
+
+    // A pair reads two consecutive symbols
+    if (lane_pair) begin
+      symbol1 = symbol0 + 4'd1;
+      units_value = 32'h2 | (32'h1 << 4) | (32'h1 << 8);
+    end
+
+    label = lane_pair ? "lane_cycles pair" : "lane_cycles";
     n_re = 11'(6 * case_n_prb);
     random_data = 1'b1;
     register_address = '{REG_N_PRB, REG_UNITS, REG_PART_ENABLE, REG_WINDOW, REG_THRESHOLD,
                          REG_THRESHOLD_ABS, REG_LOADING, REG_OWN_CELL, REG_NBR_CELL, REG_SLOT_PATTERN};
-    register_value = '{32'd273, 32'h1 | (32'h1 << 8) | (32'(symbol0) << 9) | (32'(symbol1) << 13), 32'(case_enable),
+    register_value = '{32'd273, units_value | (32'(symbol0) << 9) | (32'(symbol1) << 13), 32'(case_enable),
                        32'h00CD_0000, 32'h0400_0CCC, 32'h0000_0100, 32'h0010_0100, 32'h0000_0011,
                        32'h0000_0022, 32'h0000_0001};
-    u_est_checker.configure(case_n_prb, 1, 1'b0, case_enable, 1'b0, 0, 0);
+    u_est_checker.configure(case_n_prb, case_units, case_pair, case_enable, 1'b0, 0, 0);
     apply_registers();
-    run_slot("lane_cycles", 1000000);
+    if (lane_pair) begin
+      run_pair_unit0(label, cycles_register);
+    end else begin
+      run_slot(label, 1000000);
+      u_axi.read(REG_CYCLES, cycles_register);
+    end
     unit_cycles = u_est_checker.last_unit_cycle[0] - slot_start_cycle + 1;
     if (u_est_checker.last_unit_cycle[0] < 0) begin
-      fail("lane_cycles: no estimate of unit 0");
+      fail($sformatf("%s: no estimate of unit 0", label));
       return;
     end
     lane_cycles = unit_cycles * n_lanes / (4 * 2);
     $display("FIGURE lane_cycles %0d", lane_cycles);
     $display("FIGURE unit_cycles %0d", unit_cycles);
     if (lane_cycles <= 70000) begin
-      pass($sformatf("lane_cycles: %0d cycles a unit, %0d lane cycles within 70,000", unit_cycles, lane_cycles));
+      pass($sformatf("%s: %0d cycles a unit, %0d lane cycles within 70,000", label, unit_cycles, lane_cycles));
     end else begin
-      fail($sformatf("lane_cycles: %0d cycles a unit, %0d lane cycles above 70,000", unit_cycles, lane_cycles));
+      fail($sformatf("%s: %0d cycles a unit, %0d lane cycles above 70,000", label, unit_cycles, lane_cycles));
+    end
+    if (cycles_register > 32'(unit_cycles * 95 / 100) && cycles_register < 32'(unit_cycles * 105 / 100)) begin
+      pass($sformatf("%s: CYCLES register %0d agrees with the ports within 5%%", label, cycles_register));
+    end else begin
+      fail($sformatf("%s: CYCLES register %0d, ports measured %0d", label, cycles_register, unit_cycles));
+    end
+  endtask
+
+  // Unit 0 of a full-size pair, then an abort in unit 1. With one lane the
+  // pair does not fit the slot, and unit 0 alone gives the figure.
+  task automatic run_pair_unit0(string label, output logic [31:0] cycles_register);
+    bit ok;
+    int unit0_requests;
+    int factor_beats;
+    unit0_requests = u_re_buffer.requests_accepted + case_iterations * requests_per_iteration();
+    factor_beats = case_n_prb * 4 * $countones(case_enable);
+    start_slot();
+
+    // Unit 0 has ended once unit 1 has sent its first request
+    while (u_est_checker.w_beats < factor_beats || u_re_buffer.requests_accepted <= unit0_requests) begin
+      @(posedge clk);
     end
     u_axi.read(REG_CYCLES, cycles_register);
-    if (cycles_register > 32'(unit_cycles * 95 / 100) && cycles_register < 32'(unit_cycles * 105 / 100)) begin
-      pass($sformatf("lane_cycles: CYCLES register %0d agrees with the ports within 5%%", cycles_register));
-    end else begin
-      fail($sformatf("lane_cycles: CYCLES register %0d, ports measured %0d", cycles_register, unit_cycles));
-    end
+    abort_slot();
+    wait_done({label, " abort in unit 1"}, 200000, 32'h1 << STATUS_DONE, ok);
+    clock_cycles(64);
+
+    // Unit 1 stopped before its O phase: only unit 0's records are complete
+    u_est_checker.units = 1;
+    u_est_checker.final_check(label);
+    u_request_checker.prefix_check(label);
+    expect_idle = 1'b1;
   endtask
 
   // Any vector case, one slot
@@ -1640,6 +1688,18 @@ module nefta_che_tb;
     end
   endtask
 
+  // With +slot_cycles=N the run goes on to N cycles after the slot start,
+  // so that idle and loaded runs cover the same part of a slot.
+  task automatic hold_to_slot_end();
+    if (slot_cycles <= 0 || slot_start_cycle < 0) begin
+      return;
+    end
+    while (cycle < slot_start_cycle + slot_cycles) begin
+      @(posedge clk);
+    end
+    note($sformatf("slot held to cycle %0d, %0d cycles after its start", cycle, slot_cycles));
+  endtask
+
   // Watchdog limits, about twice the expected length of each run
   function automatic longint default_timeout(string name);
     case (name)
@@ -1648,7 +1708,7 @@ module nefta_che_tb;
       "bist_stuck":  return 100000;
       "workload":    return window_only ? 300000 : 1000000;
       "partial":     return 400000;
-      "lane_cycles": return 700000;
+      "lane_cycles": return lane_pair ? 1300000 : 700000;
       "pair":        return 800000;
       "errors":      return 500000;
       "modes":       return 500000;
@@ -1677,7 +1737,9 @@ module nefta_che_tb;
     void'($value$plusargs("reset_request=%d", reset_request));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     void'($value$plusargs("units=%d", units_override));
+    void'($value$plusargs("slot_cycles=%d", slot_cycles));
     window_only = $test$plusargs("window_only");
+    lane_pair = $test$plusargs("pair");
     if ($test$plusargs("reset_flush")) begin
       reset_flush = 1'b1;
     end
@@ -1713,6 +1775,7 @@ module nefta_che_tb;
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 
+    hold_to_slot_end();
     finish_run();
   end
 

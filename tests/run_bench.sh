@@ -35,6 +35,7 @@ for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
 OWN_RUNS=(
   "+test=lane_cycles +enable=0xFF"
   "+test=pair +case=pair_eight_ports"
+  "+test=overrun +case=partial_load +phases=F1 +next_downlink"
   "+test=overrun +case=partial_load +phases=S1,R1,C,O,W +recovery"
   "+test=overrun +case=partial_load +phases=F2,S2,R2 +seed=2"
   "+test=reset_traffic +case=partial_load +reset_cycles=32"
