@@ -35,7 +35,7 @@ lock:
 	$(SIGNOFF) run signoff/nefta_che.toml --only lock --out $(BUILD)/signoff/lock
 
 model:
-	$(PYTHON) model/gen_vectors.py --out tests/cases
+	$(PYTHON) model/gen_vectors.py
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -44,7 +44,7 @@ test-unit:
 	tests/unit/run_all.sh
 
 bench-own:
-	tests/run_bench.sh
+	tests/run_bench.sh --all
 
 # ---------------------------------------------------------------------------
 # Sign-off, function group

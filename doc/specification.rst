@@ -67,9 +67,10 @@ Descrambling
 
 Each RE sample y(k) is descrambled against a reference c(k) per component as ::
 
-    x(k) = (y(k) * conj(c(k))) >>> 1
+    x(k) = sat16((y(k) * conj(c(k))) >>> 1)
 
-with a 17-bit intermediate and an arithmetic shift to 16 bits. The channel of a cell then appears in its
+with a 17-bit intermediate and an arithmetic shift to 16 bits. The one result that does not fit,
++32768 (for example y = -32768 - j32768 against c = 1 + j), saturates to +32767. The channel of a cell then appears in its
 own descrambled domain at unit gain, since y = H c and abs(c)^2 = 2. For a TD-OCC pair, with x0 and x1
 descrambled against the references of their own symbols, unit 0 uses x = (x0 + x1) >>> 1 and unit 1
 uses x = (x0 - x1) >>> 1.

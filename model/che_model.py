@@ -212,8 +212,8 @@ def reconstruct(profile, flags, bins, n_re):
 # Descrambler
 # ---------------------------------------------------------------------------
 def descramble(y, reference):
-    """x = (y * conj(c)) >>> 1 per component; y (n_re, antennas), c (n_re)."""
-    return shift_right(y * np.conj(reference)[:, None], 1)
+    """x = sat16((y * conj(c)) >>> 1) per component; y (n_re, antennas), c (n_re)."""
+    return saturate(shift_right(y * np.conj(reference)[:, None], 1), 16)
 
 
 # ---------------------------------------------------------------------------
