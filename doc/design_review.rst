@@ -51,17 +51,18 @@ The table lists every finding with its status at the commit named in the README.
      - high
      - Pair requests return both symbols of a subcarrier on consecutive beats; the descrambler holds
        the first; one generator pair per symbol.
-     - Bench run pair (scenario pair_eight_ports) fails: unit 0 estimates are off, since the pair's
-       neighbour rotation needs the codes of both symbols.
-     - open
+     - Bench run pair (scenario pair_eight_ports) passes: both units' estimates and W match the model.
+       The lane and the residual unit subtract both symbols' rotated channels (4-bit rotation codes).
+     - closed
    * - DR-3
      - Both units of a pair computed and sent W from different residuals; the detector applies one W
        per PRB.
      - high
      - W computed once, in unit 0, scaled to one symbol; unit 1 skips PH_R, PH_Q, PH_C and PH_W and
        keeps W; one W per PRB per slot.
-     - Bench run pair checks one W per PRB and both units' estimates; it fails (see DR-2).
-     - open
+     - Bench run pair checks that only unit 0 sends W, four beats per PRB, and that both units'
+       estimates match the model, which whitens unit 1 with unit 0's W. It passes.
+     - closed
    * - DR-4
      - Neighbour 30 dB above a cell-edge UE: its leakage stands about 4 dB above each own tap, and
        iteration 2 reused the same profiles.
@@ -93,17 +94,19 @@ The table lists every finding with its status at the commit named in the README.
      - Gate enables reset open through the reset pipeline; synchroniser, partition reset register and
        wake logic never gated; a drain cycle before each gate closes; AXI ready low until the
        partitions leave reset.
-     - Bench runs idle and bist (BIST started in idle) show part of the fix; reset during idle is not
-       run yet.
-     - open
+     - Bench runs idle and bist (BIST started in idle); run reset_traffic resets during idle with the
+       gates closed, during BIST, AXI transfers, R1 beats, estimate output and the flush, from a
+       random start state too. All pass.
+     - closed
    * - DR-8
      - All-zero REs (R = 0); no taps selected; a neighbour saturating loud PRBs while quiet PRBs round
        to zero.
      - medium
      - Per-PRB exponent with rescaling; diagonal loading from the residual floor; pivot floor relative
        to the PRB with clamp flag and count; threshold at least 1, so a zero peak gives no taps.
-     - Scenarios zero_input, no_taps and saturating: zero_input passes on the RTL; no_taps and
-       saturating are out of tolerance.
+     - Scenarios zero_input, no_taps and saturating: zero_input and saturating pass on the RTL (the
+       descrambler saturates +32768, as the specification now states); no_taps misses the model's W
+       by up to 14 LSB against 4, since the inverse Cholesky keeps 18-bit intermediates.
      - open
    * - DR-9
      - Abort after 100 of 205 beats: the next request loads the 105 old beats and every RE shifts.
@@ -162,10 +165,12 @@ The table lists every finding with its status at the commit named in the README.
        ``lane_cycles`` about 75k against 70,000.
      - medium
      - Radix-2^2 passes: 6 of 512 cycles a 2,048-point transform.
-     - Bench run lane_cycles: 61,449 against 70,000 with N_LANES = 1 and PH_Q at one beat in 5
-       cycles (67,125 with two lanes before that change), so single units pass; pair
-       ``lane_cycles`` not measured yet.
-     - open
+     - Bench runs lane_cycles (single unit 61,988) and lane_cycles with pair (unit 0 of a full-size
+       pair 68,560, with a pair's two Q beats of a subcarrier back to back in each 5-cycle slot)
+       against 70,000, N_LANES = 1; the sign-off goal holds both. With one lane a pair's two units
+       (about 1.1 million cycles) do not fit a 675,000-cycle slot, as the requirements state for
+       one lane.
+     - closed
    * - R2-1
      - Pair whose neighbour sends TD-OCC code 0 only: in unit 1's difference the neighbour cancels
        against its own reference, so no neighbour taps are found, but it stays against the own
@@ -191,8 +196,8 @@ The table lists every finding with its status at the commit named in the README.
      - medium
      - Reset flush: after every reset one request with the reserved tag 0; every beat dropped until a
        tag-0 beat returns; data tags 1 to 15; the RE buffer serves requests in order.
-     - Bench run errors (reset at a middle beat of a request) passes. A second reset during the
-       flush is not run on the top-level bench.
+     - Bench run errors (reset at a middle beat of a request) and run reset_traffic (a second reset
+       during the flush) pass.
      - closed
    * - R2-4
      - Tap selection against a running peak: noise bins before the path pass, and a peak carried into
@@ -209,5 +214,7 @@ The table lists every finding with its status at the commit named in the README.
      - medium
      - Overrun rule: the old slot stops at the next job boundary and drains, STATUS.overrun is set,
        the configuration is applied when the sequencer is idle, and the new slot starts if uplink.
-     - Rule specified and implemented; no bench stall crosses a slot boundary yet (test missing).
-     - open
+     - Runs overrun: RE stalls carry the slot past its boundary in F1, S1, R1, C, O, W, F2, S2 and
+       R2; STATUS.overrun and done are set after the drain, no estimate leaves with a wrong tag, and
+       the new configuration applies only when idle. All pass.
+     - closed

@@ -241,7 +241,8 @@ Inputs arrive 600 ps after the ``aclk`` edge, and outputs must be valid 600 ps b
    * - ``axi_irq``
      - out
      - 1
-     - Interrupt, level, high while STATUS.done or STATUS.bist_done is set
+     - Interrupt, level; set at the end of each slot's processing or drain and at the end of BIST,
+       cleared by CONTROL.irq_clear
 
 
 Partition ports
@@ -413,7 +414,7 @@ with est. 100 ps of top-level wire. The ports are given in the table below.
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
-     - Scan shift enable, test mode
+     - Scan shift enable; test mode, which holds the unit clock gates open for scan capture
 
 
 Job interface
@@ -461,7 +462,7 @@ phase codes are given in the table below.
    * - 5
      - PH_Q
      - ceil((N_RE - r)/8), stride 8 from r = ``job_first``
-     - Residual and covariance of phase r, at most one beat every Q_BEAT_CYCLES cycles (5);
+     - Residual and covariance of phase r, at most one subcarrier every Q_BEAT_CYCLES cycles (5);
        ``res_valid`` at the end (not issued for unit 1 of a pair)
    * - 6
      - PH_C
@@ -487,10 +488,12 @@ phase codes are given in the table below.
 The first RE beat of a PH_F or PH_Q job reaches the partition at least 8 cycles after its
 ``job_valid``. The partition never back-pressures; the top paces the beats as the table says. In a
 pair (``cfg_pair`` = 1) the two symbols of a subcarrier arrive on consecutive beats, ``re_sym`` = 0
-first. In PH_S, ``pow_valid`` is high for 512 consecutive cycles per pass, and in pass 1 ``tap_valid``
-follows each power beat after exactly 7 cycles (TAP_LATENCY); the partition requires at most 8. After
-the ``job_done`` of each PH_S job the sequencer waits 8 cycles before the next job, so that no power
-beat of the finished pass is still in the combiner.
+first. In PH_Q the two beats of a pair's subcarrier may arrive on consecutive cycles: the descrambler
+holds the first beat and passes one combined subcarrier to the residual unit. In PH_S, ``pow_valid``
+is high for 512 consecutive cycles per pass, and in pass 1 ``tap_valid`` follows each power beat after
+exactly 7 cycles (TAP_LATENCY); the partition requires at most 8. After the ``job_done`` of each PH_S
+job the sequencer waits 8 cycles before the next job, so that no power beat of the finished pass is
+still in the combiner.
 
 Unit 1 of a TD-OCC pair receives PH_F, PH_P, PH_S, PH_O and PH_E jobs only. A PH_R would clear C,
 which holds the whitening factor of unit 0.
@@ -529,7 +532,10 @@ below relies on this rule.
   by 1).
 * A beat whose tag is not that of the open request is accepted and discarded.
 * ``re_ready`` paces the stream. During a PH_F load and during the flush it is high on every cycle.
-  During a PH_Q job it is high on at most one cycle in every Q_BEAT_CYCLES (5).
+  During a PH_Q job it is high on one cycle in every Q_BEAT_CYCLES (5) for a single symbol, and on
+  two consecutive cycles in every Q_BEAT_CYCLES for a pair (``re_req_pair`` = 1), one subcarrier's
+  two beats. A pair's subcarrier therefore reaches the residual unit at most once every
+  Q_BEAT_CYCLES cycles, also when the RE buffer delivers only one beat in a window.
 * The block drops ``re_ready`` only as the pacing requires and never to stall on an internal hazard.
 
 Reset flush
@@ -718,6 +724,9 @@ Field rules
 * STATUS.done is set at the end of a slot's processing or of a drain. STATUS.bist_done is set at the end
   of BIST, and STATUS.bist_fail_any is the OR of BIST_RESULT. CONTROL.irq_clear clears ``axi_irq``
   only. CONTROL.start clears done; CONTROL.bist_start clears bist_done.
+* A slot started by the slot timer leaves STATUS.done as it is. After an overrun, done therefore
+  stays set from the end of the drain while the next slot runs, so software sees that the aborted
+  slot drained. The interrupt marks the end of each slot.
 * STATUS.overrun (bit 4) is set when a slot boundary arrives while a slot is still being processed. It
   is cleared by the next accepted CONTROL.start only.
 * STATUS[15:8] = {2'b0, unit, iteration, phase[3:0]} show the running job, and the last job when idle.

@@ -152,7 +152,8 @@ profiles (four antennas, two references) of one CDM group. Sixteen phase jobs (8
 are dealt to the lanes.
 
 The residual unit re-reads the REs of each phase (stride 8, four antennas a beat, at most one beat
-every Q_BEAT_CYCLES cycles (5)) and works in the own reference's descrambled domain. For a pair, x is
+every Q_BEAT_CYCLES cycles (5); for a pair, the two beats of a subcarrier back to back in each such
+slot) and works in the own reference's descrambled domain. For a pair, x is
 the unit's TD-OCC combination::
 
     r = sat16(x - Hhat_own - u * Hhat_nbr)
@@ -653,21 +654,22 @@ The measured figures are given in the table below. They replace the estimates ab
    * - Figure
      - Measured
      - Run
-   * - Single-symbol unit, 273 PRBs, N_LANES = 2
-     - 268,500 cycles
-     - bench run lane_cycles, commit 8bf4cb8
+   * - Single-symbol unit, 273 PRBs, N_LANES = 1
+     - 495,906 cycles
+     - bench run lane_cycles, working tree of commit 6eeee4e with the pair pacing
    * - ``lane_cycles``, single-symbol unit
-     - 67,125
-     - bench run lane_cycles, commit 8bf4cb8 (FIGURE lane_cycles)
+     - 61,988
+     - same run (FIGURE lane_cycles)
+   * - Unit 0 of a TD-OCC pair, 273 PRBs, N_LANES = 1
+     - 548,482 cycles
+     - bench run lane_cycles with pair, same tree
    * - ``lane_cycles``, TD-OCC pair
-     - not measured
-     - none yet
+     - 68,560
+     - same run (FIGURE lane_cycles)
 
-That run precedes the change of the PH_Q pacing to Q_BEAT_CYCLES and of N_LANES to 1. With one lane, PH_Q
-at one beat in 5 cycles and PH_E at 8 cycles an RE, a unit at 273 PRBs takes 495,525 cycles and
-``lane_cycles`` is 61,940 (bench run lane_cycles in the sign-off bench check, CI run of commit
-47621ce). One lane therefore serves one DMRS symbol per slot (495,525 of 675,000 cycles), as the
-Nefta-CHE block implementation specification, section Function, allows.
+One lane serves one DMRS symbol per slot (495,906 of 675,000 cycles), as the Nefta-CHE block
+implementation specification, section Function, allows. A pair's two units take about 1.1 million
+cycles and do not fit one slot with one lane; the slot then ends by the overrun rule.
 
 
 Energy budget

@@ -161,6 +161,7 @@ module che_sequencer
   logic        abort_pend;
   logic        bist_pend;
   logic        overrun_flag;
+  logic        done_flag;
   logic        slot_boundary;
   logic        timer_last;
   logic        take_slot;
@@ -203,6 +204,7 @@ module che_sequencer
   logic        rx_pacing;
   logic [11:0] rx_left;
   logic [2:0]  pace;
+  logic        pace_open;
   logic        re_valid_pin;
   logic [3:0]  re_tag_pin;
   logic        re_ready_pin;
@@ -291,6 +293,7 @@ module che_sequencer
       abort_pend   <= 1'b0;
       bist_pend    <= 1'b0;
       overrun_flag <= 1'b0;
+      done_flag    <= 1'b0;
     end else begin
       // Start restarts the timer; it is ignored while a slot runs
       if (cmd_start && !busy) begin
@@ -338,6 +341,15 @@ module che_sequencer
         overrun_flag <= 1'b1;
       end
 
+      // Done marks the end of a slot's processing or drain. Only an
+      // accepted CONTROL.start clears it: a slot started by the timer
+      // leaves it set, so that done stays visible after an overrun's drain.
+      if (cmd_start && !busy) begin
+        done_flag <= 1'b0;
+      end else if (top_clock_on && state == S_END) begin
+        done_flag <= 1'b1;
+      end
+
       if (cmd_bist) begin
         bist_pend <= 1'b1;
       end else if (take_bist) begin
@@ -347,6 +359,7 @@ module che_sequencer
   end
 
   assign overrun   = overrun_flag;
+  assign done      = done_flag;
   assign gold_slot = slot_count;
 
   // Gate decisions, one cycle ahead of the enable registers
@@ -455,6 +468,13 @@ module che_sequencer
 
   assign ready_allowed = (state != S_DRAIN) && (state != S_SLEEP) && (state != S_FINISH_DRAIN);
 
+  // Ready cycles of a paced job
+  // A pair takes the two beats of a subcarrier on consecutive cycles, and
+  // the descrambler joins them, so the residual unit still receives at most
+  // one subcarrier every Q_BEAT_CYCLES cycles.
+  assign pace_open = (pace == 3'(Q_BEAT_CYCLES - 1))
+                  || (pair && pace == 3'(Q_BEAT_CYCLES - 2));
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       re_ready <= 1'b0;
@@ -465,7 +485,7 @@ module che_sequencer
       end else begin
         pace <= pace + 3'd1;
       end
-      re_ready <= ready_allowed && (!rx_pacing || pace == 3'(Q_BEAT_CYCLES - 1));
+      re_ready <= ready_allowed && (!rx_pacing || pace_open);
     end
   end
 
@@ -574,7 +594,6 @@ module che_sequencer
       bist_start    <= 1'b0;
       bist_result   <= '0;
       busy          <= 1'b0;
-      done          <= 1'b0;
       bist_finished <= 1'b0;
       irq_set       <= 1'b0;
       slot_begin    <= 1'b0;
@@ -665,7 +684,6 @@ module che_sequencer
             two_iter   <= cfg_two_iter;
             unit       <= 1'b0;
             busy       <= 1'b1;
-            done       <= 1'b0;
             slot_begin <= 1'b1;
             state      <= S_WAKE;
           end else begin
@@ -891,7 +909,6 @@ module che_sequencer
         end
         S_END: begin
           busy       <= 1'b0;
-          done       <= 1'b1;
           irq_set    <= 1'b1;
           wait_count <= '0;
           state      <= S_FINISH_DRAIN;
