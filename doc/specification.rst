@@ -656,7 +656,7 @@ The measured figures are given in the table below. They replace the estimates ab
      - Run
    * - Single-symbol unit, 273 PRBs, N_LANES = 1
      - 495,906 cycles
-     - bench run lane_cycles, working tree of commit 6eeee4e with the pair pacing
+     - bench run lane_cycles, RTL of commit 023229e
    * - ``lane_cycles``, single-symbol unit
      - 61,988
      - same run (FIGURE lane_cycles)
