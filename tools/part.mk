@@ -31,7 +31,7 @@ PART_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(PART_RESULTS)/1_2_yosys.sdc
 
 .PHONY: part-synth part-floorplan part-place part-timing part-def part-early part-picture part-check \
-        part-cts part-route part-final part-views part-clocks
+        part-cts part-route part-final part-views part-clocks part-final-timing
 
 # From the tree on, repair and reports see the slow and the fast corner.
 PART_LATE_FLOW = $(PART_FLOW) CORNERS="slow fast"
@@ -126,3 +126,19 @@ part-clocks:
 	    $(LAYPNR) -threads 4 -exit flow/report_clocks.tcl > $(PART_BUILD)/clocks_$$corner.log 2>&1 || exit 1; \
 	  cat $(PART_BUILD)/clocks_$$corner.rpt; \
 	done
+
+# Routed timing at SS and FF in every mode, from the final database and its
+# extracted parasitics; the slack check reads every report.
+PART_FINAL_MODES   ?= func mbist shift
+PART_FINAL_CORNERS ?= SS FF
+part-final-timing:
+	for mode in $(PART_FINAL_MODES); do \
+	  for corner in $(PART_FINAL_CORNERS); do \
+	    FINAL_ODB=$(PART_RESULTS)/6_final.odb FINAL_SPEF=$(PART_RESULTS)/6_final.spef \
+	      FINAL_SDC=constraints/che_part_$$mode.sdc FINAL_CORNER=$$corner \
+	      FINAL_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib FLOW_HOME=$(FLOW_HOME) \
+	      $(LAYPNR) -threads 4 -exit flow/report_final_timing.tcl \
+	      > $(PART_BUILD)/final_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	$(PYTHON) flow/check_slack.py $(foreach mode,$(PART_FINAL_MODES),$(foreach corner,$(PART_FINAL_CORNERS),$(PART_BUILD)/final_timing_$(mode)_$(corner).log))
