@@ -1,11 +1,11 @@
 # ---------------------------------------------------------------------------
 # eqcheck_netlist.tcl
-# Netlist of a placed database for eqcheck
+# Netlist of a placed or routed database for eqcheck
 # ---------------------------------------------------------------------------
 
 read_db $::env(EQCHECK_ODB)
 
-# Netlist as placed
+# Netlist as laid out
 write_verilog $::env(EQCHECK_NETLIST)
 
 # Copy without the scan outputs
@@ -14,6 +14,11 @@ set block [ord::get_db_block]
 foreach pattern $::env(EQCHECK_REMOVE_PORTS) {
   foreach port [$block getBTerms] {
     if {[string match $pattern [$port getName]]} {
+      # The flow marks port nets dont_touch, which blocks the disconnect.
+      set net [$port getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+      }
       $port disconnect
       odb::dbBTerm_destroy $port
     }

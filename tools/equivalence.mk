@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # equivalence.mk
-# Equivalence of the placed netlists to the RTL
+# Equivalence of the routed netlists to the RTL
 # ---------------------------------------------------------------------------
 # Only exit 0 passes: a real fault can also end as 2, no answer.
 
@@ -30,16 +30,16 @@ EQ_CONSTANTS := {scan_en: 0, test_mode: 0}
 # any value pass, and the pass line says so.
 EQ_GOLDEN_X := free
 
-# Flow stage whose database is checked
-EQ_STAGE ?= 3_place
+# Flow stage whose database is checked: the last one
+EQ_STAGE ?= 6_final
 
 # Budgets: wall time in seconds, threads
-# The placed partition of about 100,000 cells proves whole in about a
-# minute; the budget leaves room for a larger RTL.
+# The partition of about 120,000 cells proves whole in about a minute and
+# a half; the budget leaves room for a larger RTL.
 EQ_WALL    := 1200
 EQ_THREADS := 4
 
-# Partition: placed, scan flops swapped in and chains stitched
+# Partition: routed, scan flops swapped in and chains stitched
 # The chains drive scan_out, which the RTL ties low: these ports leave the
 # reference and the netlist copy.
 part-equiv: EQ_LEVEL      := che_part
@@ -53,9 +53,9 @@ part-equiv: EQ_BOXES      :=
 part-equiv: EQ_CLOCKS     := 'clk'
 part-equiv: EQ_EXTRA      :=
 
-# Top: placed, the partition a black box on both sides
-# scan_out comes from the last partition, a black box in RTL and netlist
-# alike, so it stays compared.
+# Top: routed, the partition a black box on both sides
+# The top's own flops join the chains after the last partition, so scan_out
+# leaves the reference and the netlist copy, as at the partition.
 # Two clocks need control_rule off, which leaves glitches and crossings unchecked.
 top-equiv: EQ_LEVEL      := nefta_che
 top-equiv: EQ_WORK       := $(EQ_ROOT)/nefta_che
@@ -63,7 +63,7 @@ top-equiv: EQ_SYNTH      := $(TOP_NETLIST)
 top-equiv: EQ_SDC        := $(TOP_SYNTH_SDC)
 top-equiv: EQ_RTL        := $(TOP_RTL)
 top-equiv: EQ_ODB        := $(TOP_RESULTS)/$(EQ_STAGE).odb
-top-equiv: EQ_SCAN_PORTS :=
+top-equiv: EQ_SCAN_PORTS := scan_out
 top-equiv: EQ_BOXES      := --blackbox che_part
 top-equiv: EQ_CLOCKS     := 'clk', 'aclk'
 top-equiv: EQ_EXTRA      := "control_rule: off"
@@ -88,7 +88,7 @@ part-equiv top-equiv:
 	  $(addprefix --remove-port ,$(EQ_SCAN_PORTS)) --threads $(EQ_THREADS) \
 	  -o $(EQ_WORK)/in/ref.v --findings $(EQ_WORK)/findings.txt $(EQ_RTL) > $(EQ_WORK)/ref.log 2>&1
 
-# Placed netlist, and the copy without scan outputs or physical cells
+# Laid-out netlist, and the copy without scan outputs or physical cells
 	EQCHECK_ODB=$(EQ_ODB) EQCHECK_NETLIST=$(EQ_WORK)/placed.v EQCHECK_COPY=$(EQ_WORK)/in/net.v \
 	  EQCHECK_REMOVE_PORTS="$(addsuffix *,$(EQ_SCAN_PORTS))" EQCHECK_PHYSICAL="$(EQ_PHYSICAL_CELLS)" \
 	  $(LAYPNR) -threads $(EQ_THREADS) -exit tools/eqcheck_netlist.tcl > $(EQ_WORK)/netlist.log 2>&1
