@@ -24,8 +24,10 @@ source constraints/nefta_che_ports.sdc
 # scan_en is held at 0 here, so every scan flop takes its D input and no
 # register captures data from a scan input. The chains run from scan_in
 # through each partition's scan_in and scan_out pins in turn, so the paths
-# into the partitions' scan_in pins are timed in shift mode only.
-set_false_path -to [get_pins {u_part*/scan_in*}]
+# into the partitions' scan_in pins are timed in shift mode only. The
+# exception goes through the pins: at the top they are the block's input
+# pins, in flat timing hierarchical pins, which -to does not take.
+set_false_path -through [get_pins {u_part*/scan_in*}]
 # scan_out carries the last flop of each chain, which the tester reads in
 # shift mode only.
 set_false_path -to [get_ports scan_out*]

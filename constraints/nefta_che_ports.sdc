@@ -44,9 +44,13 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
 
 # West edge: reset
 # rst_n is asynchronous at the pin and enters the two reset synchronisers,
-# which assert at once and release on their own clock. Its wire is bounded to
-# one core clock period, so that both domains see the assertion within one
-# cycle of each other; a hold check has no meaning for an asynchronous input.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
-# Same reason as above: no hold relation to any clock.
-set_false_path -hold -from [get_ports rst_n]
+# which assert at once and release on their own clock. Its wire to them is
+# bounded to one core clock period, so that both domains see the assertion
+# within one cycle of each other. The bound ends at the synchronisers: in
+# shift mode the test_mode bypass carries rst_n on to the registers, and
+# the shift constraints time that path from the tester.
+set reset_synchronisers [get_cells {u_sync_*}]
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n] -to $reset_synchronisers
+# Same reason as above: no hold relation between rst_n and either clock
+# at the synchronisers.
+set_false_path -hold -from [get_ports rst_n] -to $reset_synchronisers

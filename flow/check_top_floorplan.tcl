@@ -3,7 +3,7 @@
 # Placed top against its floorplan targets
 # ---------------------------------------------------------------------------
 # openroad -exit flow/check_top_floorplan.tcl, with TOP_DEF the placed DEF,
-# PART_ABSTRACT_DIR the partition views and TOP_CONFIG the flow settings
+# PART_VIEWS_DIR the partition views and TOP_CONFIG the flow settings
 # (default flow/nefta_che/config.mk). Exits 1 when any target is missed.
 
 # Targets
@@ -33,7 +33,7 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
-read_lef $::env(PART_ABSTRACT_DIR)/che_part.lef
+read_lef $::env(PART_VIEWS_DIR)/che_part.lef
 read_def $::env(TOP_DEF)
 
 set block [ord::get_db_block]
@@ -66,11 +66,13 @@ close $config
 
 # Die
 set die [$block getDieArea]
-set die_width  [um [$die dx]]
-set die_height [um [$die dy]]
-verdict die [expr {abs($die_width - $::die_width) < 0.01 && abs($die_height - $::die_height) < 0.01}] \
+# The layout's own size under names of its own: this script runs at global
+# scope, where die_width is the target from geometry.tcl.
+set layout_width  [um [$die dx]]
+set layout_height [um [$die dy]]
+verdict die [expr {abs($layout_width - $::die_width) < 0.01 && abs($layout_height - $::die_height) < 0.01}] \
   [format "%.3f x %.3f um (from the partition outline %.3f x %.3f um)" \
-    $die_width $die_height $::die_width $::die_height]
+    $layout_width $layout_height $::die_width $::die_height]
 
 # Partition placement and orientation
 # u_part0..3 west to east in the north row, mirrored about the x axis;
@@ -270,6 +272,56 @@ foreach inst [$block getInsts] {
 }
 verdict cells_in_spine [expr {$outside == 0}] \
   [format "%d standard cells outside the spine (y %.2f to %.2f um) %s" $outside $::spine_bottom $::spine_top $example]
+
+# Nets along the spine
+# Count the nets that cross vertical cuts of the spine every 10 um and
+# hold the largest count to the share of the horizontal tracks that
+# geometry.tcl sized the spine for.
+set crossing_share 0.55
+set tracks_per_um  46.2
+set cut_step       10.0
+set cuts {}
+for {set x $cut_step} {$x < $::die_width} {set x [expr {$x + $cut_step}]} {
+  lappend cuts $x
+  set crossing($x) 0
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set xs {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set xs [lsort -real $xs]
+  set low [lindex $xs 0]
+  set high [lindex $xs end]
+  foreach x $cuts {
+    if {$low < $x && $x < $high} {
+      incr crossing($x)
+    }
+  }
+}
+set worst_cut [lindex $cuts 0]
+foreach x $cuts {
+  if {$crossing($x) > $crossing($worst_cut)} {
+    set worst_cut $x
+  }
+}
+set spine_tracks [expr {$tracks_per_um * $::spine_height}]
+set crossing_limit [expr {int($crossing_share * $spine_tracks)}]
+verdict spine_crossings [expr {$crossing($worst_cut) <= $crossing_limit}] \
+  [format "%d nets cross x = %.0f um, %.0f%% of %.0f horizontal tracks (at most %d)" \
+    $crossing($worst_cut) $worst_cut [expr {100.0 * $crossing($worst_cut) / $spine_tracks}] \
+    $spine_tracks $crossing_limit]
 
 if {$failures > 0} {
   puts "check_top_floorplan: $failures targets missed"

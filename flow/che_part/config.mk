@@ -77,6 +77,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CHE_FLOW_DIR)/scan_stitch.tcl
 # Clock wire values before the tree
 export PRE_GLOBAL_PLACE_TCL = $(CHE_FLOW_DIR)/placement.tcl
 
+# Port buffers
+# The outputs drive the top's wires to the spine. The default smallest
+# buffer gave 420 ps of slew at the top on pins such as pow_own and scan_out.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_R
+
 # Logic lies in the channels and bands only, about 40% of the free rows
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1

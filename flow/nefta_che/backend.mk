@@ -21,8 +21,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NEFTA_FLOW_DIR)/scan_stitch.tcl
 BACKEND_STAGES = do-4_1_cts do-5_1_grt do-5_2_route do-5_3_fillcell do-6_1_fill do-6_report
 ifneq ($(filter $(BACKEND_STAGES),$(MAKECMDGOALS)),)
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PART_ABSTRACT_DIR)/che_part_ss.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PART_ABSTRACT_DIR)/che_part_ff.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PART_VIEWS_DIR)/che_part_SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PART_VIEWS_DIR)/che_part_FF.lib
 endif
 
 # ---------------------------------------------------------------------------
@@ -43,17 +43,22 @@ export NEFTA_TRUNK_STEP       ?= 90
 export NEFTA_TRUNK_CELL       ?= BUFx12f_ASAP7_75t_R
 export NEFTA_TREE_MAX_SKEW    ?= 20
 
-# Hold margin in ps at the fast corner, for the routed wires to come
-export HOLD_SLACK_MARGIN      ?= 5
+# Hold margin in ps at both corners, for the routed wires to come. At 5 ps
+# the RE inputs missed hold at sign-off by 46 ps (FF) and 66 ps (SS).
+export HOLD_SLACK_MARGIN      ?= 20
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 # Layer limits stay those of config.mk (M2 to M7; M7 alone above the
 # partitions). route.tcl turns off crosstalk buffering, which no limit
-# asks for and which floods a top with buffers, and widens the port lines
-# that cross the partitions on M7 with no repeater.
+# asks for and which floods a top with buffers, and sets the width of the
+# port lines that cross the partitions on M7 with no repeater.
 export PRE_GLOBAL_ROUTE_TCL = $(NEFTA_FLOW_DIR)/route.tcl
+# Width of the M7 port lines in um, 0 for the plain width. The kit's M7
+# takes 0.032 or 0.16 um and up; at 0.16 um the first detailed route
+# pass left 111,579 violations, at the plain width 3,373 to 22,205.
+export NEFTA_PORT_LINE_WIDTH ?= 0
 # Repair on extracted wires once the detailed route stands. The route
 # stage erases the flow's own settings that it does not use, so the hook
 # gets its margin (ps) and extraction rules under names of its own.

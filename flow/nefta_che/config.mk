@@ -22,11 +22,13 @@ export SDC_FILE            = $(NEFTA_ROOT)/constraints/nefta_che_func.sdc
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
-# Partition views: the floorplan abstract until the partition is placed,
-# then the placed partition's (make top-part-abstract, top-part-views)
-PART_ABSTRACT_DIR ?= $(NEFTA_ROOT)/build/nefta_che/part_views
-export ADDITIONAL_LEFS = $(PART_ABSTRACT_DIR)/che_part.lef
-export ADDITIONAL_LIBS = $(PART_ABSTRACT_DIR)/che_part_ss.lib
+# Partition views: LEF and Liberty per corner from the routed partition
+# (make part-views). Before the partition is routed, the floorplan
+# abstract of make top-part-abstract serves up to placement, with
+# PART_VIEWS_DIR pointed at it.
+PART_VIEWS_DIR ?= $(NEFTA_ROOT)/build/che_part/views
+export ADDITIONAL_LEFS = $(PART_VIEWS_DIR)/che_part.lef
+export ADDITIONAL_LIBS = $(PART_VIEWS_DIR)/che_part_SS.lib
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -40,12 +42,16 @@ export POST_MACRO_PLACE_TCL = $(NEFTA_FLOW_DIR)/spine.tcl
 # partition's pins are reached on M5.
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
-# The platform's 10 um placement halo would leave the 25 um spine 5 um.
+# The platform's 10 um placement halo would take 20 um of the 55 um spine.
 export MACRO_PLACE_HALO  = 0.54 0.54
 
 # Pins: M7 north and south, M4 and M6 west
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
+# Every third track: neighbouring M7 port lines run about 210 um side by
+# side over the partitions, and a free track between them lowers their
+# coupling. A wider rule for these lines needs every fourth (route.tcl).
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -70,4 +76,7 @@ export PLACE_DENSITY     = 0.55
 # no room for a repeater, so each port gets a strong buffer: the smallest
 # one left the estimate outputs 50 ps short at the placement estimate.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx12f_ASAP7_75t_R
+# Ports that buffer_ports leaves bare get the same buffer, and every port
+# keeps its buffer through repair.
+export POST_GLOBAL_PLACE_TCL = $(NEFTA_FLOW_DIR)/port_buffers.tcl
 -include $(NEFTA_FLOW_DIR)/backend.mk

@@ -35,11 +35,11 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $::env(PART_ABSTRACT_DIR)/che_part.lef
+read_lef $::env(PART_VIEWS_DIR)/che_part.lef
 foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*] {
   read_liberty $lib
 }
-read_liberty $::env(PART_ABSTRACT_DIR)/che_part_ss.lib
+read_liberty $::env(PART_VIEWS_DIR)/che_part_SS.lib
 read_def $::env(TOP_DEF)
 source $platform/setRC.tcl
 source $::env(NEFTA_FLOW_DIR)/layer_rc.tcl

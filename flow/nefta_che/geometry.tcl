@@ -11,12 +11,22 @@
 #   width       4 partitions abutted + 2 edge margins
 #               = 4 x 181.008 + 2 x 2.16 = 728.352 um
 #   height      2 partitions + spine + 2 edge margins
-#               = 2 x 205.2 + 25.11 + 2 x 2.16 = 439.830 um
-#   spine       26,000 cells x 0.22 um^2 = 5,700 um^2 of cells; with the
-#               clock root, root gates and the repeaters of 1,536 RE and
-#               estimate lines at 40% density over 720 um this needs 20 um,
-#               plus two rows of halo at each partition edge: 25.11 um
-#               (93 rows)
+#               = 2 x 205.2 + 55.08 + 2 x 2.16 = 469.800 um
+#   spine       set by the nets that run along it, not by its cells.
+#               Up to 1,400 nets cross one vertical cut of the spine
+#               (x = 350 um, counted from the placed top). Horizontal
+#               tracks per um of spine height, at the flow's 25% routing
+#               reserve, with the M6 straps' 16% taken off:
+#                 M2 27.8 x 0.75            = 20.8
+#                 M4 20.8 x 0.75            = 15.6
+#                 M6 15.6 x 0.75 x 0.84     =  9.8
+#                 total                       46.2 tracks per um
+#               The crossing nets may take 55% of them; the rest serves
+#               the local nets and the cells' pin access on M2:
+#               1,400 / 0.55 / 46.2 = 55.1 um, rounded to 204 rows,
+#               55.08 um. At 25.11 um the crossings asked for 121% of the
+#               tracks and global routing did not converge; at 48.6 um
+#               (62%) it left 4 tracks over.
 #   margin      2.16 um (8 rows) keeps the partitions off the die edge,
 #               where the M7 pins and the ends of the grid lie
 # Every figure is a whole number of rows (0.27 um) and sites (0.054 um).
@@ -27,7 +37,7 @@ set ::part_height [ord::dbu_to_microns [$part_master getHeight]]
 
 # Fixed sizes
 set ::edge_margin  2.16
-set ::spine_height 25.11
+set ::spine_height 55.08
 set ::row_height   0.27
 
 # Die and spine

@@ -18,7 +18,7 @@ file mkdir $out_dir
 # At 63% utilisation the partition flow makes a core of 174.1 x 200.9 um
 # (two SRAM tiers of 84 um, the port band and the logic band set the
 # height); with its 2.16 um margins the outline is 178.416 x 205.2 um.
-# The placed partition's own views (part_views.tcl) replace these.
+# The routed partition's own views (make part-views) replace these.
 set part_width  178.416
 set part_height 205.200
 set core_margin 2.16
@@ -150,4 +150,4 @@ read_sdc $::env(PART_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name che_part -cell_name che_part $out_dir/che_part_ss.lib
+write_timing_model -library_name che_part -cell_name che_part $out_dir/che_part_SS.lib

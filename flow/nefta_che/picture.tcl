@@ -7,7 +7,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $::env(PART_ABSTRACT_DIR)/che_part.lef
+read_lef $::env(PART_VIEWS_DIR)/che_part.lef
 read_def $::env(TOP_DEF)
 
 # Partition outlines, spine cells and M7 only

@@ -88,13 +88,13 @@ puts [format "Partition pin bands: re_* %.2f to %.2f um, est_* %.2f to %.2f um" 
   $re_left $re_right $est_left $est_right]
 
 # Band width for a pin group
-# A column's pins take every second M7 track, and the grid's M7 straps
-# block about 45% of the slots, so a narrow partition band is widened about
-# its centre to 2.4 times the bare track need.
+# A column's pins take every third M7 track (PLACE_PINS_ARGS), and the
+# grid's M7 straps block about 45% of the slots, so a narrow partition band
+# is widened about its centre to 2.4 times the bare track need.
 set m7_pitch [[[ord::get_db_tech] findLayer M7] getPitch]
 set m7_pitch [ord::dbu_to_microns $m7_pitch]
 proc pin_region {left right count pitch} {
-  set needed [expr {2.4 * $count * 2.0 * $pitch}]
+  set needed [expr {2.4 * $count * 3.0 * $pitch}]
   set width [expr {$right - $left}]
   if {$width >= $needed} {
     return [list $left $right]

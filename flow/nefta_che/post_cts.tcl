@@ -33,6 +33,15 @@ report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -format
 report_checks -path_delay min -group_path_count 8 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -digits 1
 
+# Repair settings
+# With the default settings the repair stopped at the worst end and left
+# 1,449 ends missing, with the spine's rows 85% free. Near misses are
+# closed as well, and area is cheap here. Kept in the database for the
+# repairs after routing.
+set reachable_ends  1
+set area_per_period 20
+set_opt_config -close_reachable $reachable_ends -area_per_period $area_per_period
+
 # Repair
 # New cells join the spine region they stand in before legalisation.
 set existing [nefta_instance_names]

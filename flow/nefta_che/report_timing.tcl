@@ -11,7 +11,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib
   }
 }
-read_liberty $::env(PART_ABSTRACT_DIR)/che_part_ss.lib
+read_liberty $::env(PART_VIEWS_DIR)/che_part_SS.lib
 read_db $::env(TOP_ODB)
 read_sdc constraints/nefta_che_func.sdc
 source $platform/setRC.tcl
