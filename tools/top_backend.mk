@@ -7,7 +7,7 @@
 
 TOP_FINAL ?= $(TOP_BUILD)/final
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-final top-final-timing
 
 # Scan chains are stitched at placement; the tree and repair come here.
 top-cts:
@@ -29,3 +29,19 @@ top-final:
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/nefta_che.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/nefta_che.v
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/nefta_che.sdc
+
+# Routed timing at SS and FF in every mode, with the partition's Liberty
+# view of each corner; the slack check reads every report.
+TOP_FINAL_MODES   ?= func mbist shift
+TOP_FINAL_CORNERS ?= SS FF
+top-final-timing:
+	for mode in $(TOP_FINAL_MODES); do \
+	  for corner in $(TOP_FINAL_CORNERS); do \
+	    FINAL_ODB=$(TOP_RESULTS)/6_final.odb FINAL_SPEF=$(TOP_RESULTS)/6_final.spef \
+	      FINAL_SDC=constraints/nefta_che_$$mode.sdc FINAL_CORNER=$$corner \
+	      FINAL_LIBS=$(CURDIR)/$(TOP_PART_VIEWS)/che_part_$$corner.lib FLOW_HOME=$(FLOW_HOME) \
+	      $(LAYPNR) -threads 4 -exit flow/report_final_timing.tcl \
+	      > $(TOP_BUILD)/final_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	$(PYTHON) flow/check_slack.py $(foreach mode,$(TOP_FINAL_MODES),$(foreach corner,$(TOP_FINAL_CORNERS),$(TOP_BUILD)/final_timing_$(mode)_$(corner).log))
