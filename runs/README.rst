@@ -148,3 +148,65 @@ and reset-copy paths from -258 and -142 ps to positive slack, and the false path
 outside shift mode removed the scan fan-out. The worst paths now move between runs: configuration
 registers at the west end whose enable loops are pulled toward the centre, the estimate outputs of the
 south stages, and the north pin registers, whose input buffers are placed outside the spine regions.
+
+The first routed runs follow. Timing is from sign-off's ``--only slack,electrical`` where the row
+says so, else from the project's routed timing check (``make part-final-timing`` or
+``top-final-timing``: final database, extracted parasitics, propagated clocks). DRC is the detailed
+router's count.
+
+.. list-table:: Routed runs
+   :header-rows: 1
+   :widths: 14 10 12 9 9 8 12 10 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - Area
+     - Source
+   * - part-route-1
+     - che_part
+     - GDS, views
+     - +16.2 (SS)
+     - 0.00
+     - +9.9 (FF)
+     - 0, DRC 0
+     - 236.7 x 205.2 um, 121,855 cells
+     - RTL of commit fbe6cb8, flow of commit 09025aa; sign-off slack, electrical, clocks, routing pass
+   * - part-route-2
+     - che_part
+     - GDS, views
+     - -12.5 (SS)
+     - see log
+     - +7.5 (FF)
+     - 0, DRC 0
+     - 239.3 x 207.4 um
+     - commit 0c9cad8 (pair fix, 108,071 synthesised cells); own check; lane multiplier
+   * - top-route-1
+     - nefta_che
+     - GDS
+     - -161 (SS)
+     - see log
+     - -66 (SS)
+     - 4 tracks, DRC 0
+     - 951.3 x 463.3 um
+     - 48.6 um spine trial (``top_spine_route.rst``), sign-off slack, electrical
+   * - top-route-2
+     - nefta_che
+     - GDS
+     - -108.0 (SS)
+     - see log
+     - -14.9 (SS)
+     - 9 tracks, DRC 0
+     - 961.6 x 474.1 um
+     - 55.08 um spine, commit de311d0 flow (``top_spine_route.rst``), sign-off slack, electrical
+
+The partition routed clean on its first run once the global router's track reserve was lowered to 8%
+on M2 to M5 (the platform's 25% overflowed at the SRAM pin columns and the logic band). The SRAM
+clock pins leave the tree while it is built and then hang on a copy of the nearest leaf buffer, so the
+SRAMs are clocked 0 to 30 ps after the registers' mean. The pair and precision fixes added 2,250
+cells and moved the partition from +16.2 to -12.5 ps, on one lane multiplier path of 22 levels whose
+capture clock arrives 62 ps before its launch clock.

@@ -31,7 +31,7 @@ PART_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(PART_RESULTS)/1_2_yosys.sdc
 
 .PHONY: part-synth part-floorplan part-place part-timing part-def part-early part-picture part-check \
-        part-cts part-route part-final part-views part-clocks part-final-timing
+        part-cts part-route part-final part-eco part-views part-clocks part-final-timing
 
 # From the tree on, repair and reports see the slow and the fast corner.
 PART_LATE_FLOW = $(PART_FLOW) CORNERS="slow fast"
@@ -93,6 +93,7 @@ part-route:
 	$(PART_LATE_FLOW) do-route
 
 # Finish: fill, final report and GDS, then the hand-off files
+# part-eco replaces the hand-off files with those of its own variant.
 PART_FINAL := $(PART_BUILD)/final
 part-final:
 	$(PART_LATE_FLOW) clean_finish
@@ -103,6 +104,35 @@ part-final:
 	cp $(PART_RESULTS)/6_final.gds $(PART_FINAL)/che_part.gds
 	cp $(PART_RESULTS)/6_final.v $(PART_FINAL)/che_part.v
 
+# Setup repair on the routed layout, in a flow variant of its own
+# eco.tcl repairs and routes again; the flow's finish stages then write
+# 6_final.* and the GDS of that variant. A run that stops early writes
+# no database, which test -f catches.
+PART_ECO_RESULTS := $(CURDIR)/$(PART_BUILD)/results/asap7/che_part/eco
+PART_ECO_FLOW = $(PART_LATE_FLOW) FLOW_VARIANT=eco
+
+$(PART_ECO_RESULTS)/5_route.odb: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef flow/che_part/eco.tcl
+	mkdir -p $(PART_ECO_RESULTS)
+	rm -f $@
+	ECO_INPUT=$(PART_RESULTS) $(PART_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/che_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	cp $(PART_RESULTS)/6_final.sdc $(PART_ECO_RESULTS)/5_route.sdc
+
+$(PART_ECO_RESULTS)/6_final.gds: $(PART_ECO_RESULTS)/5_route.odb
+	$(PART_ECO_FLOW) do-finish
+	$(PART_ECO_FLOW) do-gds
+
+part-eco: $(PART_ECO_RESULTS)/6_final.gds
+	mkdir -p $(PART_FINAL)
+	cp $(PART_ECO_RESULTS)/6_final.def $(PART_FINAL)/che_part.def
+	cp $(PART_ECO_RESULTS)/6_final.gds $(PART_FINAL)/che_part.gds
+	cp $(PART_ECO_RESULTS)/6_final.v $(PART_FINAL)/che_part.v
+
+# Results that the views, clocks and timing reports read: the ECO's
+# PART_LAST_RESULTS=$(PART_RESULTS) reads the flow's own, and earlier
+# stages for part-clocks.
+PART_LAST_RESULTS ?= $(PART_ECO_RESULTS)
+
 # Views for the top from the final layout: LEF, and Liberty at each corner
 # in a session of its own
 PART_VIEWS   := $(PART_BUILD)/views
@@ -110,7 +140,7 @@ PART_CORNERS ?= SS TT FF
 part-views:
 	mkdir -p $(PART_VIEWS)
 	for corner in $(PART_CORNERS); do \
-	  PART_ODB=$(PART_RESULTS)/6_final.odb PART_SDC=constraints/che_part_func.sdc \
+	  PART_ODB=$(PART_LAST_RESULTS)/6_final.odb PART_SDC=constraints/che_part_func.sdc \
 	    PART_CORNER=$$corner PART_VIEWS=$(CURDIR)/$(PART_VIEWS) \
 	    $(LAYPNR) -threads 4 -exit flow/che_part/write_views.tcl \
 	    > $(PART_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
@@ -120,7 +150,7 @@ part-views:
 PART_CLOCK_STAGE ?= 6_final
 part-clocks:
 	for corner in SS FF; do \
-	  CLOCK_DB=$(PART_RESULTS)/$(PART_CLOCK_STAGE).odb CLOCK_SDC=constraints/che_part_func.sdc \
+	  CLOCK_DB=$(PART_LAST_RESULTS)/$(PART_CLOCK_STAGE).odb CLOCK_SDC=constraints/che_part_func.sdc \
 	    CLOCK_CORNER=$$corner CLOCK_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 	    CLOCK_REPORT=$(CURDIR)/$(PART_BUILD)/clocks_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYPNR) -threads 4 -exit flow/report_clocks.tcl > $(PART_BUILD)/clocks_$$corner.log 2>&1 || exit 1; \
@@ -134,7 +164,7 @@ PART_FINAL_CORNERS ?= SS FF
 part-final-timing:
 	for mode in $(PART_FINAL_MODES); do \
 	  for corner in $(PART_FINAL_CORNERS); do \
-	    FINAL_ODB=$(PART_RESULTS)/6_final.odb FINAL_SPEF=$(PART_RESULTS)/6_final.spef \
+	    FINAL_ODB=$(PART_LAST_RESULTS)/6_final.odb FINAL_SPEF=$(PART_LAST_RESULTS)/6_final.spef \
 	      FINAL_SDC=constraints/che_part_$$mode.sdc FINAL_CORNER=$$corner \
 	      FINAL_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib FLOW_HOME=$(FLOW_HOME) \
 	      $(LAYPNR) -threads 4 -exit flow/report_final_timing.tcl \
@@ -142,3 +172,7 @@ part-final-timing:
 	  done; \
 	done
 	$(PYTHON) flow/check_slack.py $(foreach mode,$(PART_FINAL_MODES),$(foreach corner,$(PART_FINAL_CORNERS),$(PART_BUILD)/final_timing_$(mode)_$(corner).log))
+
+# Floorplan and scan targets on the routed DEF
+part-check-final:
+	$(MAKE) --no-print-directory part-check PART_CHECK_DEF=$(PART_FINAL)/che_part.def
