@@ -103,6 +103,7 @@ part-final:
 	cp $(PART_RESULTS)/6_final.def $(PART_FINAL)/che_part.def
 	cp $(PART_RESULTS)/6_final.gds $(PART_FINAL)/che_part.gds
 	cp $(PART_RESULTS)/6_final.v $(PART_FINAL)/che_part.v
+	cp $(PART_RESULTS)/6_final.spef $(PART_FINAL)/che_part.spef
 
 # Setup repair on the routed layout, in a flow variant of its own
 # eco.tcl repairs and routes again; the flow's finish stages then write
@@ -127,6 +128,7 @@ part-eco: $(PART_ECO_RESULTS)/6_final.gds
 	cp $(PART_ECO_RESULTS)/6_final.def $(PART_FINAL)/che_part.def
 	cp $(PART_ECO_RESULTS)/6_final.gds $(PART_FINAL)/che_part.gds
 	cp $(PART_ECO_RESULTS)/6_final.v $(PART_FINAL)/che_part.v
+	cp $(PART_ECO_RESULTS)/6_final.spef $(PART_FINAL)/che_part.spef
 
 # Results that the views, clocks and timing reports read: the ECO's
 # PART_LAST_RESULTS=$(PART_RESULTS) reads the flow's own, and earlier

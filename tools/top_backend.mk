@@ -28,6 +28,7 @@ top-final:
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/nefta_che.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/nefta_che.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/nefta_che.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/nefta_che.spef
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/nefta_che.sdc
 
 # Routed timing at SS and FF in every mode, with the partition's Liberty
