@@ -61,3 +61,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between the clk and aclk segments of each top scan chain, added by the scan stitch"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_arprot", "axi_awprot"]
+reason = "AXI4-Lite protection attributes: the register map has one access class, so every attribute is served alike"
