@@ -69,7 +69,7 @@ switch $scope {
     set design nefta_che
   }
   top {
-    set ::env(FLAT_PART_LIB) $::env(FLAT_PART_VIEWS)/che_part_[string tolower $corner].lib
+    set ::env(FLAT_PART_LIB) $::env(FLAT_PART_VIEWS)/che_part_${corner}.lib
     read_liberty [input_file FLAT_PART_LIB]
     read_verilog [input_file FLAT_TOP_NETLIST]
     set design nefta_che

@@ -210,6 +210,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect
+    # The old net keeps the port's name; a netlist written with both would
+    # join them again when read back, with two drivers on the port.
+    if {[$old_net getName] eq [$scan_out getName]} {
+      $old_net rename "scan_chain_${chain}_head"
+    }
     nefta_remove_dead_drivers $old_net
   }
   $scan_out connect $previous
