@@ -6,6 +6,10 @@ include = "signoff/nefta_che.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The AXI4-Lite clock is divided from the core clock on a common trunk, so
+# the two have a fixed phase and paths between them are timed as synchronous.
+related_clocks = [["clk", "aclk"]]
+
 [files]
 synth = "build/nefta_che/synth/nefta_che.v"
 def   = "build/nefta_che/final/nefta_che.def"
@@ -74,3 +78,19 @@ reason = "lockup latches between the clk and aclk segments of each top scan chai
 what   = "unread_input"
 names  = ["axi_arprot", "axi_awprot"]
 reason = "AXI4-Lite protection attributes: the register map has one access class, so every attribute is served alike"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_sync_aclk.stage1", "u_sync_aclk.stage2", "u_sync_clk.stage1", "u_sync_clk.stage2"]
+modes  = ["func", "mbist"]
+reason = "the asynchronous reset pin reaches only the two synchronisers, one per clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the synchronisers, so rst_n reaches the registers directly; the tester holds it steady while the chains shift"
