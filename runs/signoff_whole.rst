@@ -1,0 +1,63 @@
+.. ---------------------------------------------------------------------------
+.. signoff_whole.rst
+.. First whole sign-off runs of both levels
+.. ---------------------------------------------------------------------------
+
+=============================
+First whole sign-off runs
+=============================
+
+1. What was run
+===============
+
+``signoff run signoff/che_part.toml -j 3`` ran on commit 0c9cad8, with the partition built from
+that commit through ``part-final`` and ``part-views`` (before the ECO stage of commit 8153240).
+``signoff run signoff/nefta_che.toml -j 2`` ran on commit 176a461, with the top built by that
+commit's flow on the views of the same partition. Two earlier attempts at the partition stopped when
+the machine ran out of memory while other runs shared it; they gave no verdict. The lines below are
+the runs' own, shortened. Checks that had not ended when this record was written are listed as
+such.
+
+2. Partition che_part
+=====================
+
+::
+
+   PASS  lock         2 of 2        PASS  lvs          7 of 7
+   PASS  placement    4 of 4        PASS  crossings    4 of 4
+   PASS  size         2 of 2        PASS  macros       7 of 7
+   PASS  structure    6 of 6        PASS  electrical   19 of 19
+   PASS  grid         7 of 7        PASS  parasitics   3 of 3
+   PASS  design       14 of 14      PASS  corners      14 of 14
+   PASS  equiv        6 of 6        PASS  power        3 of 3
+   PASS  coverage     3 of 3        PASS  routing      6 of 6
+   FAIL  slack        52 of 54      setup/mbist/SS and func/SS: -0.00172 ns, lane multiplier
+                                    sum_1[18] -> k1_high[23]; 2 of 36,958 endpoints
+   FAIL  bench        13 of 14      pending/run/test=pair: nothing fails under the pending row
+                                    (the pair run passes; the row was removed after this commit)
+   FAIL  ir           0 of 2        drop/VDD 0.9419 % (at most 0.4), drop/VSS 0.79413 %, at
+                                    clkbuf_3_8__f__019047_ (20.898, 83.43)
+
+The slack miss is the one the ECO stage removes (+8.0 ps in the project's routed check, +10.8 ps in
+sign-off's slack check on the ECO database). The IR drop is open: the partition's grid needs more
+M5/M6 straps or more M6 pins towards the top's grid.
+
+3. Top nefta_che
+================
+
+::
+
+   PASS  lock         2 of 2        PASS  grid         7 of 7
+   PASS  size         2 of 2        PASS  placement    4 of 4
+   PASS  design       14 of 14      PASS  macros       7 of 7
+   PASS  equiv        6 of 6        PASS  power        4 of 4
+   PASS  lvs          7 of 7
+   FAIL  structure    3 of 6        8 lockup latches and the AXI protection inputs not listed;
+                                    scan_out[0..7] with two drivers
+   FAIL  crossings    2 of 4        386 crossings unlisted: clk and aclk not related, rst_n to
+                                    the synchronisers
+
+The structure and crossing faults were mended after this run: the lockup latches and the ignored
+protection inputs are listed with reasons, clk and aclk are related, the reset has its crossing
+entries, and the scan stitch renames the partition's old scan_out nets, which the written netlist had
+joined to the ports (commits 8f7ae39 to e08cd98). None of these has been run again.
