@@ -23,9 +23,9 @@ BUILD    := build
 CI_STEPS ?= lock test-model test-unit bench-own signoff-function-part signoff-function-top xcheck \
             part-synth part-floorplan part-place part-slack part-def part-check part-vt part-early part-picture \
             part-cts part-route part-final part-eco part-views part-final-timing part-check-final part-clocks \
-            part-flush part-bist-gate \
+            part-flush \
             top-synth top-floorplan top-place top-slack top-check top-def top-early top-vt top-picture \
-            top-cts top-route top-final top-final-timing top-flush \
+            top-cts top-route top-final top-final-timing top-flush part-bist-gate \
             part-equiv top-equiv
 
 ci:

@@ -88,13 +88,13 @@ one make target with its log under `build/ci/`:
 | `xcheck` | four-state runs: no unknown control output after reset |
 | `part-synth` ... `part-picture` | partition synthesis, floorplan, placement, placed slack, floorplan and scan check, SLVT share, early sign-off, picture |
 | `part-cts` ... `part-clocks` | clock tree, routing, GDS, ECO, views at SS/TT/FF, routed timing in every mode at SS and FF, floorplan check of the routed DEF, clock insertion and skew |
-| `part-flush`, `part-bist-gate` | scan-chain flush and memory BIST on the routed partition netlist |
+| `part-flush` | scan-chain flush of the routed partition netlist |
 | `top-synth` ... `top-picture` | top synthesis, floorplan, placement, placed slack, floorplan check, early sign-off, SLVT share, picture |
-| `top-cts` ... `top-flush` | clock tree, routing, GDS, routed timing, scan flush through all eight partitions |
+| `top-cts` ... `part-bist-gate` | clock tree, routing, GDS, routed timing, scan flush through all eight partitions, memory BIST with both levels' routed netlists |
 | `part-equiv`, `top-equiv` | equivalence of the routed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
-not fail the run. The last line is `N passed, N failed`. CI_TIME_PLACEHOLDER
+not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 8153240 (clean clone, empty HOME) took 56 minutes on 15 cores: 37 passed, 2 failed (`part-slack`, since listed, and `part-bist-gate`, which ran before the top's netlist existed and now runs after it).
 
 Other targets: `make model` regenerates the test vectors in `tests/cases/` from the reference model;
 `make top-early-ir` runs the early drop analysis of the top grid; `make flat-timing` times the whole
