@@ -38,7 +38,7 @@ The table compares the specification's targets with what has been measured.
 | size | about 330,000 cells and 88 SRAMs | partition 108,071 cells synthesised (N_LANES = 1), top about 29,500; block about 894,000 cells and 72 SRAMs | synthesis, RTL of commit 0c9cad8 |
 | partition outline | est. 180 x 205 um | 239.3 x 207.4 um | part-route-2 |
 | die | est. 720 x 435 um | 961.6 x 474.1 um (spine 55.08 um, sized from 1,309 crossing nets) | top-route-2 |
-| testbench | every run passes | sign-off set 11 of 11; own runs pass except 3 vector cases (whitening-factor precision) | `make bench-own` |
+| testbench | every run passes | sign-off set 10 of 10; own runs pass except 3 vector cases (whitening-factor precision) | CI dry run of commit 8153240, `bench-own` and `signoff-function-top` |
 | coverage | 90% of lines and branches | 97.1% lines, 95.7% branches at the top (before the last RTL changes) | sign-off `--only coverage` |
 | sign-off | SIGNOFF PASS at every level | not reached; see below | whole runs on commits 0c9cad8 and 176a461 |
 
