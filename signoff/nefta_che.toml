@@ -10,10 +10,14 @@ patience = 4
 # the two have a fixed phase and paths between them are timed as synchronous.
 related_clocks = [["clk", "aclk"]]
 
+# Build folder of the top; another layout by -D top_build=FOLDER
+[vars]
+top_build = "build/nefta_che"
+
 [files]
-synth = "build/nefta_che/synth/nefta_che.v"
-def   = "build/nefta_che/final/nefta_che.def"
-gds   = "build/nefta_che/final/nefta_che.gds"
+synth = "$top_build/synth/nefta_che.v"
+def   = "$top_build/final/nefta_che.def"
+gds   = "$top_build/final/nefta_che.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -38,9 +38,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export NEFTA_FLOW_SDC         = $(NEFTA_FLOW_DIR)/nefta_che.sdc
 
 # Trunk and tree settings (ps, um)
-# One repeater every 90 um keeps the trunk's slew under 40 ps on M5.
+# One repeater every 90 um keeps the trunk's slew under 40 ps on M5. SLVT
+# repeaters, as in the tree (cts.tcl).
 export NEFTA_TRUNK_STEP       ?= 90
-export NEFTA_TRUNK_CELL       ?= BUFx12f_ASAP7_75t_R
+export NEFTA_TRUNK_CELL       ?= BUFx12f_ASAP7_75t_SL
 export NEFTA_TREE_MAX_SKEW    ?= 20
 
 # Hold margin in ps at both corners, for the routed wires to come. At 5 ps

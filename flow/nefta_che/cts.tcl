@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 # Runs ahead of the flow's tree step, which then only keeps these trees
 # (-keep_tree). The partitions' insertion from their views puts the top's
-# registers about 1.15 ns into the tree at SS, so the gates' enable
+# registers about 0.75 ns into the tree at SS, so the gates' enable
 # registers and the aclk tree are moved by hand once the trees stand.
 
 source $::env(NEFTA_FLOW_DIR)/geometry.tcl
@@ -18,11 +18,17 @@ set trunk_step   $::env(NEFTA_TRUNK_STEP)
 set trunk_master_name $::env(NEFTA_TRUNK_CELL)
 set trunk_master [$db findMaster $trunk_master_name]
 set max_skew     $::env(NEFTA_TREE_MAX_SKEW)
-set tree_cells   {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Tree cells in SLVT: the partitions' pins set the whole tree's insertion,
+# and with RVT cells they were reached 650 ps into it at SS.
+set tree_cells   {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set root_cell    BUFx12f_ASAP7_75t_SL
 # Delay cell of the enable chains, and the most cells of a chain or of the
 # aclk root; hooks run inside a procedure, so procedures read them as globals
 set ::nefta_delay_cell  BUFx4_ASAP7_75t_R
 set ::nefta_delay_limit 24
+# The aclk root's limit: with SLVT repeaters aclk took all 24 and stayed
+# 33 ps short of clk's mean.
+set ::nefta_aclk_limit 40
 # The two trunks lie four rows apart, about the spine's middle.
 set trunk_rows   {clk -2 aclk 2}
 
@@ -72,6 +78,25 @@ proc nefta_loads {net} {
   return $loads
 }
 
+# Trunk kept as placed
+# Left free, the tree builder moved every repeater of the trunk to the
+# spine's centre, 1 um apart, and buffered the port's 480 um wire again with
+# three cells of its own: 433 ps at the trunk's end at SS, against about
+# 200 for the trunk as placed. The repeaters and the nets between them are
+# kept; the trunk's last net is the root on which the tree is built.
+proc nefta_keep_trunk {clock port_net segments} {
+  set nets [list [$port_net getName]]
+  set cells {}
+  for {set index 0} {$index <= $segments} {incr index} {
+    lappend cells ${clock}_trunk_$index
+    if {$index < $segments} {
+      lappend nets ${clock}_trunk_${index}_net
+    }
+  }
+  set_dont_touch [get_cells $cells]
+  set_dont_touch [get_nets $nets]
+}
+
 # Trunk
 # Repeaters from the pin to the centre at most trunk_step apart, both clocks
 # on the same x positions and the same cell, so that their insertion matches.
@@ -84,17 +109,21 @@ foreach {clock row_offset} $trunk_rows {
   set pin_x [ord::dbu_to_microns [$box xMax]]
   set y [expr {$centre_y + $row_offset * $::row_height}]
   set loads [nefta_loads $port_net]
-  set span [expr {$::spine_centre - $pin_x - 1.0}]
+  # The first repeater stands in the west spine region: placed in the die
+  # margin, the legaliser moved it 80 um east beside the second.
+  set start_x [expr {max($pin_x, $::edge_margin) + 1.0}]
+  set span [expr {$::spine_centre - $start_x}]
   set segments [expr {int(ceil($span / $trunk_step))}]
   set net $port_net
   for {set index 0} {$index <= $segments} {incr index} {
-    set x [expr {$pin_x + 1.0 + $index * $span / $segments}]
+    set x [expr {$start_x + $index * $span / $segments}]
     set net [nefta_buffer $trunk_master ${clock}_trunk_$index $net {} $x $y]
   }
   foreach load $loads {
     $load disconnect
     $load connect $net
   }
+  nefta_keep_trunk $clock $port_net $segments
   dict set root $clock [$net getName]
   puts [format "cts: %s trunk of %d repeaters from x = %.1f to %.1f um, %d loads at the root" \
     $clock [expr {$segments + 1}] $pin_x $::spine_centre [llength $loads]]
@@ -141,7 +170,7 @@ foreach inst [$block getInsts] {
 
 # Trees, one per clock from its root, through the gates
 set existing [nefta_instance_names]
-clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx12f_ASAP7_75t_R \
+clock_tree_synthesis -buf_list $tree_cells -root_buf $root_cell \
   -max_skew $max_skew -no_gate_clones
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -221,7 +250,7 @@ foreach pin [$aclk_root getITerms] {
 }
 set added 0
 set step 30.0
-while {$added < $::nefta_delay_limit && [nefta_mean_arrival aclk] < $clk_mean - $step / 2.0} {
+while {$added < $::nefta_aclk_limit && [nefta_mean_arrival aclk] < $clk_mean - $step / 2.0} {
   set before [nefta_mean_arrival aclk]
   insert_buffer -buffer_cell $trunk_master_name -load_pins [get_pins $aclk_loads] \
     -buffer_name aclk_match_$added -net_name aclk_match_net_$added

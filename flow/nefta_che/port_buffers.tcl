@@ -81,3 +81,55 @@ foreach port [$block getBTerms] {
   incr kept
 }
 puts "port_buffers: $kept port nets kept"
+
+# Buffers under the north and south pins
+# The RE and estimate lines cross a partition on M7 to the spine. Global
+# placement left some RE input buffers 10 to 41 um along the spine from
+# their pin, and those lines reached 350 to 480 ps of slew at sign-off
+# against 320 (41 fF under the pin, 47 to 51 fF with the run along the
+# spine). Over the west region (x below 80 um) a buffer outside its group
+# is pushed east by the legaliser, so it joins the region's group there.
+source $::env(NEFTA_FLOW_DIR)/geometry.tcl
+source $::env(NEFTA_FLOW_DIR)/regions.tcl
+set edge_row_offset 0.81
+
+proc port_buffer_of {port net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+set moved 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {![port_switches $port $net]} {
+    continue
+  }
+  set box [$port getBBox]
+  set pin_y [ord::dbu_to_microns [$box yMin]]
+  if {$pin_y > $::spine_top} {
+    set y [expr {$::spine_top - $edge_row_offset}]
+  } elseif {$pin_y < $::spine_bottom} {
+    set y [expr {$::spine_bottom + $edge_row_offset}]
+  } else {
+    continue
+  }
+  set buffer [port_buffer_of $port $net]
+  if {$buffer eq "NULL"} {
+    continue
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [ord::microns_to_dbu $y]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set group [nefta_region_group $x $y]
+  if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+    $group addInst $buffer
+  }
+  incr moved
+}
+puts "port_buffers: $moved buffers moved under their north or south pins"

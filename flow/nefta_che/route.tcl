@@ -9,6 +9,26 @@
 # thousands of buffers and overflows. The setting is kept in the database.
 set_signoff_parts -noise_cures 0
 
+# Hold margin of the repair after global routing
+# That repair times the RE inputs on estimates, against the reference
+# register of the tree step, and padded some 50 ps past what extracted
+# wires need, which later cost them setup. It only meets hold here; the
+# repair after detailed routing adds the margin on extracted wires.
+set ::env(HOLD_SLACK_MARGIN) 0
+
+# Clock trunks on M6
+# The trunks from the west pins to the spine's centre (cts.tcl) run about
+# 480 um along x. M6 has 12 ohm/um against 19 on M5 and 20 on M4.
+set trunk_layers M6-M7
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^(a?clk)_trunk_[0-9]+_net$} [$net getName]] || [$net getName] in {clk aclk}} {
+    lappend trunk_nets [$net getName]
+  }
+}
+set_net_routing -layers $trunk_layers $trunk_nets
+puts "route: [llength $trunk_nets] clock trunk nets on $trunk_layers"
+
 # Wide port lines over the partitions
 # The north and south ports reach the spine over about 210 um of M7 with
 # no cell between (no rows over the partitions). At the M7 width the
