@@ -77,3 +77,31 @@ part-slack: part-timing
 
 top-slack: top-timing
 	$(PYTHON) flow/check_slack.py $(TOP_BUILD)/timing.log
+
+# ---------------------------------------------------------------------------
+# Whole sign-off runs, recorded in runs/signoff.csv
+# ---------------------------------------------------------------------------
+# The partition's run needs most of the machine's memory: run one level at
+# a time, with nothing else beside it.
+SIGNOFF_JOBS ?= 4
+
+signoff-part:
+	$(SIGNOFF) run signoff/che_part.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/che_part.whole
+
+signoff-top:
+	$(SIGNOFF) run signoff/nefta_che.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/nefta_che.whole
+
+# ---------------------------------------------------------------------------
+# Every result from the committed files
+# ---------------------------------------------------------------------------
+# The CI steps build both levels to their routed views; flat timing, the
+# power ratios and the whole sign-off runs follow. Each step runs even when
+# an earlier one fails, and the run fails at the end if any did.
+RESULT_STEPS ?= flat-timing power-ratio signoff-part signoff-top
+
+.PHONY: results signoff-part signoff-top
+results:
+	status=0; \
+	  $(MAKE) ci || status=1; \
+	  CI_STEPS="$(RESULT_STEPS)" tests/run_ci.sh || status=1; \
+	  exit $$status

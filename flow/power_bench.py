@@ -94,18 +94,21 @@ def main():
         if every_instance and path.name == "che_part.sv":
             continue
         sources.append(path)
+    # The top netlist takes the place of the top's RTL, and the renamed
+    # partition instance is then one of its cells.
+    top_name = "nefta_che.sv"
+    if args.top_netlist:
+        top = Path(args.top_netlist).read_text()
+        top_name = "nefta_che_gate.v"
     if args.part_netlist:
         netlist = Path(args.part_netlist).read_text()
         if not every_instance:
             netlist = patch(netlist, "module che_part (", "module che_part_gate (", "module che_part")
-            top = patch(top, f"  che_part {args.instance} (", f"  che_part_gate {args.instance} (", args.instance)
+            top = patch(top, f" che_part {args.instance} (", f" che_part_gate {args.instance} (", args.instance)
         (out / "che_part_gate.v").write_text(netlist)
         sources.append(out / "che_part_gate.v")
-    if args.top_netlist:
-        sources.append(Path(args.top_netlist))
-    else:
-        (out / "nefta_che.sv").write_text(top)
-        sources.append(out / "nefta_che.sv")
+    (out / top_name).write_text(top)
+    sources.append(out / top_name)
 
     # Wrapper and cell models
     sources.append(Path("flow/power_window.sv"))
@@ -116,12 +119,15 @@ def main():
     # every cell's pins took more than 6 GB to compile; pins get their nets'
     # activity afterwards. The rules go by scope: a rule by file also holds
     # for the netlist placed under that file's modules.
-    module = "che_part" if every_instance else "che_part_gate"
-    instances = "u_part*" if every_instance else args.instance
-    rules = ["`verilator_config",
-             'tracing_off -scope "*"',
-             f'tracing_on -scope "power_window.tb.dut.{instances}" -levels 1',
-             f'no_inline -module "{module}"']
+    rules = ["`verilator_config", 'tracing_off -scope "*"']
+    if args.part_netlist:
+        module = "che_part" if every_instance else "che_part_gate"
+        instances = "u_part*" if every_instance else args.instance
+        rules.append(f'tracing_on -scope "power_window.tb.dut.{instances}" -levels 1')
+        rules.append(f'no_inline -module "{module}"')
+    if args.top_netlist:
+        rules.append('tracing_on -scope "power_window.tb.dut" -levels 1')
+        rules.append('no_inline -module "nefta_che"')
     (out / "trace.vlt").write_text("\n".join(rules) + "\n")
     files = [str(out / "trace.vlt")] + [str(path) for path in sources] + ["-v", str(out / "cells.v")]
     (out / "files.f").write_text("\n".join(files) + "\n")

@@ -3,7 +3,9 @@
 # Standard-cell power of each window at SS
 # ---------------------------------------------------------------------------
 # Read from the repository root. POWER_DESIGN is che_part or nefta_che, and
-# POWER_SAIF_PREFIX_N.saif holds window N.
+# POWER_SAIF_PREFIX_N.saif holds window N. For the top, POWER_PART_VIEW is
+# the partition's Liberty view: a macro, so its instances fall outside the
+# standard-cell sum.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set design   $::env(POWER_DESIGN)
@@ -43,6 +45,12 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+if {[info exists ::env(POWER_PART_VIEW)] && $::env(POWER_PART_VIEW) ne ""} {
+  if {![file readable $::env(POWER_PART_VIEW)]} {
+    fail "POWER_PART_VIEW: cannot read $::env(POWER_PART_VIEW)"
+  }
+  read_liberty $::env(POWER_PART_VIEW)
+}
 
 # Design, clocks, parasitics
 read_verilog $::env(POWER_NETLIST)
