@@ -19,13 +19,16 @@ FLOW_HOME    ?= /opt/orfs/flow
 # the platform sets with = and only the command line overrides.
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
+# Threads of the flow; fewer where it runs beside a sign-off
+PART_CORES ?= 4
+
 # The flow starts from the netlist: -o keeps make from synthesizing again.
 PART_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PART_CONFIG) \
   WORK_HOME=$(CURDIR)/$(PART_BUILD) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(PART_NETLIST) \
   OPENROAD_EXE=$(LAYPNR) \
-  NUM_CORES=4 \
+  NUM_CORES=$(PART_CORES) \
   DONT_USE_CELLS="$(PART_DONT_USE)" \
   -o $(PART_RESULTS)/1_2_yosys.v \
   -o $(PART_RESULTS)/1_2_yosys.sdc
@@ -59,14 +62,14 @@ part-place:
 # Placed timing at the slow corner, func and mbist
 part-timing:
 	for mode in func mbist; do \
-	  PART_MODE=$$mode PART_RESULTS=$(PART_RESULTS) $(LAYPNR) -threads 4 -exit flow/che_part/report_timing.tcl \
+	  PART_MODE=$$mode PART_RESULTS=$(PART_RESULTS) $(LAYPNR) -threads $(PART_CORES) -exit flow/che_part/report_timing.tcl \
 	    > $(PART_BUILD)/timing_$$mode.log 2>&1 || exit 1; \
 	done
 
 # Placed DEF for the early sign-off and the checks
 part-def:
 	PART_RESULTS=$(PART_RESULTS) PART_DEF=$(CURDIR)/$(PART_BUILD)/placed.def \
-	  $(LAYPNR) -threads 4 -exit flow/che_part/write_def.tcl > $(PART_BUILD)/write_def.log 2>&1
+	  $(LAYPNR) -threads $(PART_CORES) -exit flow/che_part/write_def.tcl > $(PART_BUILD)/write_def.log 2>&1
 
 part-early: part-def
 	signoff run signoff/che_part.toml --early $(PART_BUILD)/placed.def
@@ -144,7 +147,7 @@ part-views:
 	for corner in $(PART_CORNERS); do \
 	  PART_ODB=$(PART_LAST_RESULTS)/6_final.odb PART_SDC=constraints/che_part_func.sdc \
 	    PART_CORNER=$$corner PART_VIEWS=$(CURDIR)/$(PART_VIEWS) \
-	    $(LAYPNR) -threads 4 -exit flow/che_part/write_views.tcl \
+	    $(LAYPNR) -threads $(PART_CORES) -exit flow/che_part/write_views.tcl \
 	    > $(PART_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -155,7 +158,7 @@ part-clocks:
 	  CLOCK_DB=$(PART_LAST_RESULTS)/$(PART_CLOCK_STAGE).odb CLOCK_SDC=constraints/che_part_func.sdc \
 	    CLOCK_CORNER=$$corner CLOCK_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 	    CLOCK_REPORT=$(CURDIR)/$(PART_BUILD)/clocks_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
-	    $(LAYPNR) -threads 4 -exit flow/report_clocks.tcl > $(PART_BUILD)/clocks_$$corner.log 2>&1 || exit 1; \
+	    $(LAYPNR) -threads $(PART_CORES) -exit flow/report_clocks.tcl > $(PART_BUILD)/clocks_$$corner.log 2>&1 || exit 1; \
 	  cat $(PART_BUILD)/clocks_$$corner.rpt; \
 	done
 
@@ -169,7 +172,7 @@ part-final-timing:
 	    FINAL_ODB=$(PART_LAST_RESULTS)/6_final.odb FINAL_SPEF=$(PART_LAST_RESULTS)/6_final.spef \
 	      FINAL_SDC=constraints/che_part_$$mode.sdc FINAL_CORNER=$$corner \
 	      FINAL_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib FLOW_HOME=$(FLOW_HOME) \
-	      $(LAYPNR) -threads 4 -exit flow/report_final_timing.tcl \
+	      $(LAYPNR) -threads $(PART_CORES) -exit flow/report_final_timing.tcl \
 	      > $(PART_BUILD)/final_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done

@@ -82,6 +82,9 @@ export PRE_GLOBAL_PLACE_TCL = $(CHE_FLOW_DIR)/placement.tcl
 # buffer gave 420 ps of slew at the top on pins such as pow_own and scan_out.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_R
 
+# Output buffers at their pins after global placement, held in size
+export POST_GLOBAL_PLACE_TCL = $(CHE_FLOW_DIR)/port_buffers.tcl
+
 # Logic lies in the channels and bands only, about 40% of the free rows
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
@@ -115,7 +118,15 @@ export CHE_FLOW_SDC = $(SDC_FILE)
 # Skew bound in ps. Registers on port paths must lie within 37 ps (5% of
 # the period) of the mean arrival; without a bound the builder spends skew
 # on timing.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+#
+# Tree cells
+# The builder picks RVT buffers: 420 to 427 ps of estimated insertion at SS.
+# SLVT buffers of the same sizes gave 253 to 269 ps on the same placed
+# layout, 9 levels in place of 14, and registers 53 ps apart by the timer
+# against 76. Stronger RVT cells alone, buffer distances and gate copies
+# moved it by 20 ps at most.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+  -buf_list {BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL INVx11_ASAP7_75t_SL}
 
 # Repair margins in ps
 # Setup keeps some slack for the routed wires. Hold keeps a reserve for

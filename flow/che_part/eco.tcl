@@ -16,8 +16,9 @@ set reports $::env(REPORTS_DIR)
 
 # Setup slack to reach at the slow corner, in ps
 # Sizing changes wires only where cells grow; the margin covers the
-# rerouted nets and the new extraction.
-set setup_margin 8
+# rerouted nets and the new extraction. With 8 ps, one run reached 7.9 ps
+# after sizing and -4.2 ps once routed and extracted.
+set setup_margin 20
 
 # Hold slack below which the fast corner gets hold repair, in ps
 # The routed layout holds 7.5 ps; repair only what the sizing breaks.

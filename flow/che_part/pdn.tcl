@@ -20,9 +20,15 @@ add_pdn_stripe -grid partition -layer M2 -width 0.018 -pitch 0.54 -offset 0 -fol
 
 # Straps
 # M5 crosses the SRAMs, whose supply pins are horizontal M4 bars, and feeds
-# them through the macro grid below. A 5.4 um pitch puts three M5 pairs over
-# each SRAM column and keeps the partition's own drop small.
-add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# them through the macro grid below. Most of the drop lies in the via stacks
+# from the M2 rails up to M5, and in the rails between them: the worst cells
+# are clock buffers and clock gates. A 2.7 um pitch halves the rail between
+# stacks, and wider straps take more cuts in each stack. By the flow's own
+# drop analysis on one placed layout, the worst drop was 7.0 mV with
+# 0.12 um straps at 5.4 um, 3.5 mV at 2.7 um, 2.3 mV with 0.216 um straps
+# and 1.7 mV with 0.312 um. The 0.312 um straps left global routing with
+# overflow on 23 M3 edges, under the stacks; 0.216 um left one.
+add_pdn_stripe -grid partition -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Vias
