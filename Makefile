@@ -86,10 +86,10 @@ top-slack: top-timing
 SIGNOFF_JOBS ?= 4
 
 signoff-part:
-	$(SIGNOFF) run signoff/che_part.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/che_part.whole
+	$(SIGNOFF) run signoff/che_part.toml --record -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/nefta_che.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/nefta_che.whole
+	$(SIGNOFF) run signoff/nefta_che.toml --record -j $(SIGNOFF_JOBS)
 
 # ---------------------------------------------------------------------------
 # Every result from the committed files
@@ -97,7 +97,7 @@ signoff-top:
 # The CI steps build both levels to their routed views; flat timing, the
 # power ratios and the whole sign-off runs follow. Each step runs even when
 # an earlier one fails, and the run fails at the end if any did.
-RESULT_STEPS ?= flat-timing power-ratio signoff-part signoff-top
+RESULT_STEPS ?= flat-timing power-ratio power-ratio-top signoff-part signoff-top
 
 .PHONY: results signoff-part signoff-top
 results:

@@ -69,8 +69,8 @@
       "+test=lane_cycles +enable=0x01",
       "+test=bist",
       "+test=bist_stuck +stuck_inst=u_part3 +stuck_bit=17 +stuck_value=1",
-      "+test=errors +case=partial_load +seed=3",
-      "+test=modes +case=partial_load +seed=5",
+      "+test=errors +case=partial_load +seed=3 +rotate=1 +stray",
+      "+test=modes +case=partial_load +seed=5 +rotate=3",
       "+test=reset_crossing +reset_cycles=32"
     ],
     "timescale": "1ns/1ps"

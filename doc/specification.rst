@@ -206,8 +206,25 @@ plus 2. The floor is F * 2^(E_a - 2), where F = 4 * LOADING[31:16] for values 1 
 and F = 131,071 for 32,768 and above. A pivot minimum of 16 thus keeps every pivot above 2^-11 to 2^-9
 of the largest diagonal. A PRB with a raised pivot gets its clamp flag. Each partition counts its
 clamped pivots (``clamp_count``), and STATUS[31:16] holds the count of the last C phase over all
-partitions, saturating at 65,535. C runs one PRB at a time (est. 64 cycles a PRB) and writes W over
+partitions, saturating at 65,535. C runs one PRB at a time (112 cycles a PRB) and writes W over
 R_p. The stored value of a W entry is mantissa * 2^-exponent.
+
+The unit works in fixed point on the 18 x 18-bit multipliers of the residual unit, in these internal
+formats:
+
+* d is normalised to a 15-bit mantissa, so that a small d does not coarsen the alignment of R_p. The
+  alignment keeps 5 fraction bits ahead of the normalising shift.
+* The working matrix (R_p + d I and its Schur complements) has 21 bits, 3 of them below the LSB
+  2^(E_a - 2). Column operands are shifted up by the pivot's normalisation. The multipliers take their
+  upper 18 bits and the upper 17 bits of y; a correction added to each product covers the 3 low
+  operand bits and the 2 low bits of y, with an error below 0.005 LSB of L.
+* 1/sqrt(x) of the normalised pivot, x in [0.5, 2), comes from a 64-segment quadratic table with 19
+  bits (error at most 0.71 LSB of 2^-18). The column of L uses all 19 bits; the unit factor and W use
+  it rounded to 17 bits.
+* L, the unit factor and its inverse are rounded to nearest, ties up. The Schur updates and W truncate.
+
+On the covariance entries of the vector cases own_only, no_taps and noise_threshold, the stored W
+differs from the exactly computed W by at most 2, 2 and 3 LSB of the mantissa.
 
 A slot sends one W per PRB and unit, with these rules:
 

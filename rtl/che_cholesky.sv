@@ -30,20 +30,35 @@ module che_cholesky #(
   // Fixed-point formats
   // Storage index n: 0..3 diagonal, 4 + 2q and 5 + 2q real and imaginary of
   // off-diagonal q in the order (1,0) (2,0) (2,1) (3,0) (3,1) (3,2).
-  // d: (load * floor) >> 16 in floor units; in R units d * 2^16 = d_mant * 2^d_exp.
+  // d: (load * floor) >> 16 in floor units; in R units d * 2^16 = d_mant * 2^d_exp,
+  // d_mant normalised to 15 bits, so that a small d does not coarsen the
+  // alignment of R.
   // A TD-OCC pair scales R and d to one symbol: entry exponent + 1 (at most
   // 31) and d * 2^17.
-  // a_fx: 18-bit signed, R + dI = (a_fx / 4) * 2^e_a, largest diagonal in [2^15, 2^17).
+  // Alignment keeps GUARD fraction bits ahead of the normalising shift.
+  // a_fx: 21-bit signed with FRACTION = 3 fraction bits,
+  //   R + dI = (a_fx / 4) * 2^e_a, largest diagonal in [2^15, 2^17).
   // Pivot rsqrt: p = pivot << 2j in [2^15, 2^17), x = p / 2^16,
-  //   y = 1.5 y0 - 0.5 x y0^3 (one Newton step from a 96-entry table), Y = y * 2^15,
-  //   g = 1 / sqrt(pivot / 4) = Y * 2^(j - 22).
-  // lw: L * 2^9 in the columns, W * 2^(22 - jmax) in the triangle, jmax the
+  //   y = A - B d + C d^2 from a 64-segment table (d the bits below the
+  //   segment), y_fine = y * 2^18 (19 bits), Y = y * 2^16 rounded (17 bits),
+  //   g = 1 / sqrt(pivot / 4) = Y * 2^(j - 23).
+  // Column operand: a_fx << j, 18 bits above 3 low bits. The column of L
+  // multiplies the upper bits by the upper 17 bits of y_fine; a correction
+  // added to the product covers the low operand bits and the lowest 2 bits
+  // of y_fine.
+  // lw: L * 2^9 in the columns, W * 2^(23 - jmax) in the triangle, jmax the
   // largest j of the PRB; lu: L_ij / L_jj * 2^14; in the triangle a_fx holds
-  // T, the inverse of the unit factor, * 2^14.
-  // Stored W: mantissa * 2^-exponent, exponent = 22 - jmax + e_a / 2 - output shift,
-  // the output shift (1 to 5) the smallest that fits every rounded mantissa.
+  // T, the inverse of the unit factor, * 2^14, in its upper 18 bits.
+  // Products that form L, the unit factor and T are rounded to nearest, ties
+  // up; the Schur updates and W truncate, as rounding them gains nothing.
+  // Stored W: mantissa * 2^-exponent, exponent = 23 - jmax + e_a / 2 - output shift,
+  // the output shift (1 to 6) the smallest that fits every rounded mantissa.
   // j lies in 0..8, so each variable shift is a fixed shift plus 0..8:
-  // L by 7 + (8 - j), Lu by 9 + (8 - j), W by 16 + (jmax - j).
+  // Lu by 10 + (8 - j), W by 14 + (jmax - j).
+
+  localparam int FRACTION = 3;
+  localparam int GUARD = FRACTION + 2;
+  localparam int AW = 18 + FRACTION;
 
   typedef enum logic [2:0] {
     S_IDLE,
@@ -77,6 +92,7 @@ module che_cholesky #(
   localparam int T_PAIR1  = T_ISSUE1 + MUL_LATENCY;
   localparam int T_ISSUE2 = T_PAIR1 + 3;
   localparam int T_W      = T_ISSUE2 + MUL_LATENCY;
+  localparam int T_W_ROWS = T_ISSUE1 + 1 + MUL_LATENCY;
   localparam int T_LAST   = T_W + 7;
 
   state_e      state;
@@ -99,25 +115,33 @@ module che_cholesky #(
   logic [2:0]               align_pair;
   logic signed [14:0] mantissa_q [2];
   logic               diagonal_q;
-  logic [16:0]        d_add;
-  logic signed [16:0] aligned [2];
-  logic signed [16:0] aligned_q [2];
+  logic [15+GUARD:0]        d_add;
+  logic signed [16+GUARD:0] aligned [2];
+  logic signed [16+GUARD:0] aligned_q [2];
   logic [16:0]              largest_q;
-  logic [4:0]               norm_shift;
+  logic [3:0]               norm_pairs;
   logic signed [6:0]        e_a;
-  logic signed [17:0] a_fx [16];
-  logic signed [19:0] lw [16];
-  logic signed [19:0] halved [8];
+  logic signed [AW-1:0] a_fx [16];
+  logic signed [20:0] lw [16];
+  logic signed [20:0] halved [8];
 
   // Pivots
-  logic [16:0]        pivot;
+  logic [16+FRACTION:0] pivot;
   logic               pivot_clamped;
   logic [16:0]        pivot_norm;
   logic [3:0]         pivot_j;
-  logic [16:0]        table_a;
+  logic [5:0]         table_index;
+  logic [10:0]        table_low;
+  logic [9:0]         table_square;
+  logic [22:0]        table_a;
   logic [16:0]        table_b;
-  logic [16:0]        table_a_q;
+  logic [11:0]        table_c;
+  logic [22:0]        table_a_q;
   logic [16:0]        table_b_q;
+  logic [11:0]        table_c_q;
+  logic [10:0]        table_low_q;
+  logic [9:0]         table_square_q;
+  logic [18:0]        y_fine;
   logic [3:0][16:0]   y;
   logic [3:0][3:0]    jj;
   logic [3:0]         col_shift;
@@ -129,9 +153,7 @@ module che_cholesky #(
   logic signed [17:0] lu [16];
   logic signed [17:0] column_l [6];
   logic [3:0][3:0]    row_shift;
-  logic signed [21:0] pair [8];
-  logic signed [22:0]       cross_re;
-  logic signed [22:0]       cross_im;
+  logic signed [20+FRACTION:0] pair [8];
 
   // Output scaling
   logic [2:0]         out_shift;
@@ -152,15 +174,31 @@ module che_cholesky #(
     return value[17:0];
   endfunction
 
-  // Saturate to 20 bits
-  function automatic logic signed [19:0] sat20(input logic signed [37:0] value);
-    if (value > 38'sd524287) begin
-      return 20'sd524287;
+  // Saturate to 21 bits
+  function automatic logic signed [20:0] sat21(input logic signed [37:0] value);
+    if (value > 38'sd1048575) begin
+      return 21'sd1048575;
     end
-    if (value < -38'sd524288) begin
-      return -20'sd524288;
+    if (value < -38'sd1048576) begin
+      return -21'sd1048576;
     end
-    return value[19:0];
+    return value[20:0];
+  endfunction
+
+  // Saturate to the working width
+  function automatic logic signed [AW-1:0] sat_work(input logic signed [47:0] value);
+    if (value > 48'((1 <<< (AW - 1)) - 1)) begin
+      return AW'((1 <<< (AW - 1)) - 1);
+    end
+    if (value < -48'(1 <<< (AW - 1))) begin
+      return AW'(-(1 <<< (AW - 1)));
+    end
+    return value[AW-1:0];
+  endfunction
+
+  // Round to nearest, ties up, then shift right
+  function automatic logic signed [47:0] round_shift(input logic signed [47:0] value, input int bits);
+    return (value + (48'sd1 <<< (bits - 1))) >>> bits;
   endfunction
 
   // Index of the highest set bit, 0 for zero
@@ -183,400 +221,359 @@ module che_cholesky #(
   endfunction
 
   // Reciprocal square root table
+  // Segment index, the bits below it and their square
   always_comb begin
-    table_a = 17'd0;
+    logic [21:0] square;
+    if (pivot_norm[16]) begin
+      table_index  = {1'b1, pivot_norm[15:11]};
+      table_low    = pivot_norm[10:0];
+      square       = 22'(table_low) * 22'(table_low);
+      table_square = square[21:12];
+    end else begin
+      table_index  = {1'b0, pivot_norm[14:10]};
+      table_low    = {1'b0, pivot_norm[9:0]};
+      square       = 22'(table_low) * 22'(table_low);
+      table_square = square[19:10];
+    end
+  end
+
+  // Generated by python3 model/gen_rsqrt_table.py; do not edit.
+  localparam int SLOPE_SHIFT = 10;
+  localparam int CURVE_SHIFT = 10;
+  localparam int TABLE_FRACTION = 4;
+  always_comb begin
+    table_a = 23'd0;
     table_b = 17'd0;
-    case (pivot_norm[16:10])
-      7'd32: begin
-        table_a = 17'd68975;
-        table_b = 17'd45276;
-      end
-      7'd33: begin
-        table_a = 17'd67937;
-        table_b = 17'd43264;
-      end
-      7'd34: begin
-        table_a = 17'd66946;
-        table_b = 17'd41396;
-      end
-      7'd35: begin
-        table_a = 17'd65996;
-        table_b = 17'd39660;
-      end
-      7'd36: begin
-        table_a = 17'd65086;
-        table_b = 17'd38041;
-      end
-      7'd37: begin
-        table_a = 17'd64212;
-        table_b = 17'd36529;
-      end
-      7'd38: begin
-        table_a = 17'd63372;
-        table_b = 17'd35115;
-      end
-      7'd39: begin
-        table_a = 17'd62565;
-        table_b = 17'd33790;
-      end
-      7'd40: begin
-        table_a = 17'd61788;
-        table_b = 17'd32547;
-      end
-      7'd41: begin
-        table_a = 17'd61039;
-        table_b = 17'd31377;
-      end
-      7'd42: begin
-        table_a = 17'd60317;
-        table_b = 17'd30277;
-      end
-      7'd43: begin
-        table_a = 17'd59619;
-        table_b = 17'd29239;
-      end
-      7'd44: begin
-        table_a = 17'd58946;
-        table_b = 17'd28259;
-      end
-      7'd45: begin
-        table_a = 17'd58294;
-        table_b = 17'd27332;
-      end
-      7'd46: begin
-        table_a = 17'd57664;
-        table_b = 17'd26455;
-      end
-      7'd47: begin
-        table_a = 17'd57054;
-        table_b = 17'd25624;
-      end
-      7'd48: begin
-        table_a = 17'd56463;
-        table_b = 17'd24836;
-      end
-      7'd49: begin
-        table_a = 17'd55889;
-        table_b = 17'd24087;
-      end
-      7'd50: begin
-        table_a = 17'd55333;
-        table_b = 17'd23375;
-      end
-      7'd51: begin
-        table_a = 17'd54793;
-        table_b = 17'd22698;
-      end
-      7'd52: begin
-        table_a = 17'd54269;
-        table_b = 17'd22052;
-      end
-      7'd53: begin
-        table_a = 17'd53759;
-        table_b = 17'd21437;
-      end
-      7'd54: begin
-        table_a = 17'd53264;
-        table_b = 17'd20849;
-      end
-      7'd55: begin
-        table_a = 17'd52782;
-        table_b = 17'd20289;
-      end
-      7'd56: begin
-        table_a = 17'd52313;
-        table_b = 17'd19752;
-      end
-      7'd57: begin
-        table_a = 17'd51856;
-        table_b = 17'd19239;
-      end
-      7'd58: begin
-        table_a = 17'd51411;
-        table_b = 17'd18748;
-      end
-      7'd59: begin
-        table_a = 17'd50977;
-        table_b = 17'd18277;
-      end
-      7'd60: begin
-        table_a = 17'd50554;
-        table_b = 17'd17826;
-      end
-      7'd61: begin
-        table_a = 17'd50141;
-        table_b = 17'd17393;
-      end
-      7'd62: begin
-        table_a = 17'd49738;
-        table_b = 17'd16977;
-      end
-      7'd63: begin
-        table_a = 17'd49345;
-        table_b = 17'd16578;
-      end
-      7'd64: begin
-        table_a = 17'd48961;
-        table_b = 17'd16194;
-      end
-      7'd65: begin
-        table_a = 17'd48586;
-        table_b = 17'd15824;
-      end
-      7'd66: begin
-        table_a = 17'd48219;
-        table_b = 17'd15469;
-      end
-      7'd67: begin
-        table_a = 17'd47861;
-        table_b = 17'd15126;
-      end
-      7'd68: begin
-        table_a = 17'd47510;
-        table_b = 17'd14796;
-      end
-      7'd69: begin
-        table_a = 17'd47167;
-        table_b = 17'd14478;
-      end
-      7'd70: begin
-        table_a = 17'd46831;
-        table_b = 17'd14171;
-      end
-      7'd71: begin
-        table_a = 17'd46503;
-        table_b = 17'd13875;
-      end
-      7'd72: begin
-        table_a = 17'd46181;
-        table_b = 17'd13589;
-      end
-      7'd73: begin
-        table_a = 17'd45866;
-        table_b = 17'd13312;
-      end
-      7'd74: begin
-        table_a = 17'd45557;
-        table_b = 17'd13045;
-      end
-      7'd75: begin
-        table_a = 17'd45254;
-        table_b = 17'd12787;
-      end
-      7'd76: begin
-        table_a = 17'd44957;
-        table_b = 17'd12537;
-      end
-      7'd77: begin
-        table_a = 17'd44666;
-        table_b = 17'd12295;
-      end
-      7'd78: begin
-        table_a = 17'd44381;
-        table_b = 17'd12061;
-      end
-      7'd79: begin
-        table_a = 17'd44101;
-        table_b = 17'd11834;
-      end
-      7'd80: begin
-        table_a = 17'd43826;
-        table_b = 17'd11614;
-      end
-      7'd81: begin
-        table_a = 17'd43556;
-        table_b = 17'd11401;
-      end
-      7'd82: begin
-        table_a = 17'd43292;
-        table_b = 17'd11195;
-      end
-      7'd83: begin
-        table_a = 17'd43032;
-        table_b = 17'd10994;
-      end
-      7'd84: begin
-        table_a = 17'd42776;
-        table_b = 17'd10800;
-      end
-      7'd85: begin
-        table_a = 17'd42525;
-        table_b = 17'd10611;
-      end
-      7'd86: begin
-        table_a = 17'd42279;
-        table_b = 17'd10427;
-      end
-      7'd87: begin
-        table_a = 17'd42037;
-        table_b = 17'd10249;
-      end
-      7'd88: begin
-        table_a = 17'd41798;
-        table_b = 17'd10076;
-      end
-      7'd89: begin
-        table_a = 17'd41564;
-        table_b = 17'd9907;
-      end
-      7'd90: begin
-        table_a = 17'd41334;
-        table_b = 17'd9744;
-      end
-      7'd91: begin
-        table_a = 17'd41107;
-        table_b = 17'd9584;
-      end
-      7'd92: begin
-        table_a = 17'd40885;
-        table_b = 17'd9429;
-      end
-      7'd93: begin
-        table_a = 17'd40665;
-        table_b = 17'd9278;
-      end
-      7'd94: begin
-        table_a = 17'd40450;
-        table_b = 17'd9132;
-      end
-      7'd95: begin
-        table_a = 17'd40237;
-        table_b = 17'd8988;
-      end
-      7'd96: begin
-        table_a = 17'd40028;
-        table_b = 17'd8849;
-      end
-      7'd97: begin
-        table_a = 17'd39823;
-        table_b = 17'd8713;
-      end
-      7'd98: begin
-        table_a = 17'd39620;
-        table_b = 17'd8581;
-      end
-      7'd99: begin
-        table_a = 17'd39420;
-        table_b = 17'd8452;
-      end
-      7'd100: begin
-        table_a = 17'd39224;
-        table_b = 17'd8326;
-      end
-      7'd101: begin
-        table_a = 17'd39030;
-        table_b = 17'd8203;
-      end
-      7'd102: begin
-        table_a = 17'd38839;
-        table_b = 17'd8084;
-      end
-      7'd103: begin
-        table_a = 17'd38651;
-        table_b = 17'd7967;
-      end
-      7'd104: begin
-        table_a = 17'd38466;
-        table_b = 17'd7853;
-      end
-      7'd105: begin
-        table_a = 17'd38283;
-        table_b = 17'd7741;
-      end
-      7'd106: begin
-        table_a = 17'd38103;
-        table_b = 17'd7632;
-      end
-      7'd107: begin
-        table_a = 17'd37925;
-        table_b = 17'd7526;
-      end
-      7'd108: begin
-        table_a = 17'd37750;
-        table_b = 17'd7422;
-      end
-      7'd109: begin
-        table_a = 17'd37577;
-        table_b = 17'd7321;
-      end
-      7'd110: begin
-        table_a = 17'd37407;
-        table_b = 17'd7222;
-      end
-      7'd111: begin
-        table_a = 17'd37239;
-        table_b = 17'd7125;
-      end
-      7'd112: begin
-        table_a = 17'd37073;
-        table_b = 17'd7030;
-      end
-      7'd113: begin
-        table_a = 17'd36909;
-        table_b = 17'd6937;
-      end
-      7'd114: begin
-        table_a = 17'd36748;
-        table_b = 17'd6847;
-      end
-      7'd115: begin
-        table_a = 17'd36588;
-        table_b = 17'd6758;
-      end
-      7'd116: begin
-        table_a = 17'd36431;
-        table_b = 17'd6671;
-      end
-      7'd117: begin
-        table_a = 17'd36275;
-        table_b = 17'd6586;
-      end
-      7'd118: begin
-        table_a = 17'd36122;
-        table_b = 17'd6503;
-      end
-      7'd119: begin
-        table_a = 17'd35971;
-        table_b = 17'd6422;
-      end
-      7'd120: begin
-        table_a = 17'd35821;
-        table_b = 17'd6342;
-      end
-      7'd121: begin
-        table_a = 17'd35673;
-        table_b = 17'd6264;
-      end
-      7'd122: begin
-        table_a = 17'd35527;
-        table_b = 17'd6187;
-      end
-      7'd123: begin
-        table_a = 17'd35383;
-        table_b = 17'd6112;
-      end
-      7'd124: begin
-        table_a = 17'd35241;
-        table_b = 17'd6039;
-      end
-      7'd125: begin
-        table_a = 17'd35100;
-        table_b = 17'd5967;
-      end
-      7'd126: begin
-        table_a = 17'd34961;
-        table_b = 17'd5896;
-      end
-      7'd127: begin
-        table_a = 17'd34824;
-        table_b = 17'd5827;
+    table_c = 12'd0;
+    case (table_index)
+      6'd0: begin
+        table_a = 23'd5931640;
+        table_b = 17'd92651;
+        table_c = 12'd2090;
+      end
+      6'd1: begin
+        table_a = 23'd5841075;
+        table_b = 17'd88474;
+        table_c = 12'd1937;
+      end
+      6'd2: begin
+        table_a = 23'd5754536;
+        table_b = 17'd84601;
+        table_c = 12'd1800;
+      end
+      6'd3: begin
+        table_a = 23'd5671733;
+        table_b = 17'd81002;
+        table_c = 12'd1676;
+      end
+      6'd4: begin
+        table_a = 23'd5592404;
+        table_b = 17'd77652;
+        table_c = 12'd1564;
+      end
+      6'd5: begin
+        table_a = 23'd5516314;
+        table_b = 17'd74526;
+        table_c = 12'd1461;
+      end
+      6'd6: begin
+        table_a = 23'd5443247;
+        table_b = 17'd71605;
+        table_c = 12'd1368;
+      end
+      6'd7: begin
+        table_a = 23'd5373008;
+        table_b = 17'd68869;
+        table_c = 12'd1283;
+      end
+      6'd8: begin
+        table_a = 23'd5305421;
+        table_b = 17'd66304;
+        table_c = 12'd1206;
+      end
+      6'd9: begin
+        table_a = 23'd5240321;
+        table_b = 17'd63893;
+        table_c = 12'd1134;
+      end
+      6'd10: begin
+        table_a = 23'd5177561;
+        table_b = 17'd61626;
+        table_c = 12'd1069;
+      end
+      6'd11: begin
+        table_a = 23'd5117002;
+        table_b = 17'd59489;
+        table_c = 12'd1008;
+      end
+      6'd12: begin
+        table_a = 23'd5058520;
+        table_b = 17'd57473;
+        table_c = 12'd953;
+      end
+      6'd13: begin
+        table_a = 23'd5001999;
+        table_b = 17'd55568;
+        table_c = 12'd901;
+      end
+      6'd14: begin
+        table_a = 23'd4947331;
+        table_b = 17'd53767;
+        table_c = 12'd853;
+      end
+      6'd15: begin
+        table_a = 23'd4894416;
+        table_b = 17'd52060;
+        table_c = 12'd809;
+      end
+      6'd16: begin
+        table_a = 23'd4843165;
+        table_b = 17'd50442;
+        table_c = 12'd768;
+      end
+      6'd17: begin
+        table_a = 23'd4793490;
+        table_b = 17'd48906;
+        table_c = 12'd730;
+      end
+      6'd18: begin
+        table_a = 23'd4745313;
+        table_b = 17'd47447;
+        table_c = 12'd694;
+      end
+      6'd19: begin
+        table_a = 23'd4698560;
+        table_b = 17'd46058;
+        table_c = 12'd661;
+      end
+      6'd20: begin
+        table_a = 23'd4653162;
+        table_b = 17'd44736;
+        table_c = 12'd630;
+      end
+      6'd21: begin
+        table_a = 23'd4609055;
+        table_b = 17'd43476;
+        table_c = 12'd601;
+      end
+      6'd22: begin
+        table_a = 23'd4566180;
+        table_b = 17'd42274;
+        table_c = 12'd574;
+      end
+      6'd23: begin
+        table_a = 23'd4524478;
+        table_b = 17'd41127;
+        table_c = 12'd548;
+      end
+      6'd24: begin
+        table_a = 23'd4483899;
+        table_b = 17'd40030;
+        table_c = 12'd524;
+      end
+      6'd25: begin
+        table_a = 23'd4444393;
+        table_b = 17'd38982;
+        table_c = 12'd502;
+      end
+      6'd26: begin
+        table_a = 23'd4405913;
+        table_b = 17'd37978;
+        table_c = 12'd481;
+      end
+      6'd27: begin
+        table_a = 23'd4368415;
+        table_b = 17'd37017;
+        table_c = 12'd461;
+      end
+      6'd28: begin
+        table_a = 23'd4331858;
+        table_b = 17'd36095;
+        table_c = 12'd442;
+      end
+      6'd29: begin
+        table_a = 23'd4296205;
+        table_b = 17'd35212;
+        table_c = 12'd424;
+      end
+      6'd30: begin
+        table_a = 23'd4261417;
+        table_b = 17'd34363;
+        table_c = 12'd407;
+      end
+      6'd31: begin
+        table_a = 23'd4227461;
+        table_b = 17'd33548;
+        table_c = 12'd392;
+      end
+      6'd32: begin
+        table_a = 23'd4194303;
+        table_b = 17'd32757;
+        table_c = 12'd1478;
+      end
+      6'd33: begin
+        table_a = 23'd4130264;
+        table_b = 17'd31280;
+        table_c = 12'd1370;
+      end
+      6'd34: begin
+        table_a = 23'd4069072;
+        table_b = 17'd29911;
+        table_c = 12'd1273;
+      end
+      6'd35: begin
+        table_a = 23'd4010521;
+        table_b = 17'd28639;
+        table_c = 12'd1185;
+      end
+      6'd36: begin
+        table_a = 23'd3954427;
+        table_b = 17'd27454;
+        table_c = 12'd1106;
+      end
+      6'd37: begin
+        table_a = 23'd3900623;
+        table_b = 17'd26349;
+        table_c = 12'd1033;
+      end
+      6'd38: begin
+        table_a = 23'd3848957;
+        table_b = 17'd25316;
+        table_c = 12'd968;
+      end
+      6'd39: begin
+        table_a = 23'd3799291;
+        table_b = 17'd24349;
+        table_c = 12'd907;
+      end
+      6'd40: begin
+        table_a = 23'd3751499;
+        table_b = 17'd23442;
+        table_c = 12'd852;
+      end
+      6'd41: begin
+        table_a = 23'd3705467;
+        table_b = 17'd22590;
+        table_c = 12'd802;
+      end
+      6'd42: begin
+        table_a = 23'd3661088;
+        table_b = 17'd21788;
+        table_c = 12'd756;
+      end
+      6'd43: begin
+        table_a = 23'd3618267;
+        table_b = 17'd21033;
+        table_c = 12'd713;
+      end
+      6'd44: begin
+        table_a = 23'd3576914;
+        table_b = 17'd20320;
+        table_c = 12'd674;
+      end
+      6'd45: begin
+        table_a = 23'd3536947;
+        table_b = 17'd19646;
+        table_c = 12'd637;
+      end
+      6'd46: begin
+        table_a = 23'd3498291;
+        table_b = 17'd19009;
+        table_c = 12'd603;
+      end
+      6'd47: begin
+        table_a = 23'd3460875;
+        table_b = 17'd18406;
+        table_c = 12'd572;
+      end
+      6'd48: begin
+        table_a = 23'd3424635;
+        table_b = 17'd17834;
+        table_c = 12'd543;
+      end
+      6'd49: begin
+        table_a = 23'd3389509;
+        table_b = 17'd17291;
+        table_c = 12'd516;
+      end
+      6'd50: begin
+        table_a = 23'd3355443;
+        table_b = 17'd16775;
+        table_c = 12'd491;
+      end
+      6'd51: begin
+        table_a = 23'd3322384;
+        table_b = 17'd16284;
+        table_c = 12'd467;
+      end
+      6'd52: begin
+        table_a = 23'd3290283;
+        table_b = 17'd15817;
+        table_c = 12'd446;
+      end
+      6'd53: begin
+        table_a = 23'd3259094;
+        table_b = 17'd15371;
+        table_c = 12'd425;
+      end
+      6'd54: begin
+        table_a = 23'd3228777;
+        table_b = 17'd14946;
+        table_c = 12'd406;
+      end
+      6'd55: begin
+        table_a = 23'd3199289;
+        table_b = 17'd14541;
+        table_c = 12'd388;
+      end
+      6'd56: begin
+        table_a = 23'd3170596;
+        table_b = 17'd14153;
+        table_c = 12'd371;
+      end
+      6'd57: begin
+        table_a = 23'd3142660;
+        table_b = 17'd13782;
+        table_c = 12'd355;
+      end
+      6'd58: begin
+        table_a = 23'd3115451;
+        table_b = 17'd13427;
+        table_c = 12'd340;
+      end
+      6'd59: begin
+        table_a = 23'd3088936;
+        table_b = 17'd13087;
+        table_c = 12'd326;
+      end
+      6'd60: begin
+        table_a = 23'd3063086;
+        table_b = 17'd12762;
+        table_c = 12'd313;
+      end
+      6'd61: begin
+        table_a = 23'd3037875;
+        table_b = 17'd12449;
+        table_c = 12'd300;
+      end
+      6'd62: begin
+        table_a = 23'd3013277;
+        table_b = 17'd12149;
+        table_c = 12'd288;
+      end
+      6'd63: begin
+        table_a = 23'd2989266;
+        table_b = 17'd11861;
+        table_c = 12'd277;
       end
       default: begin
-        table_a = 17'd0;
+        table_a = 23'd0;
         table_b = 17'd0;
+        table_c = 12'd0;
       end
     endcase
   end
+  // End of generated table
 
   // Sequencer
   // Per PRB: read and scaling 18 cycles, columns 0, 1 and 2 21, 20 and 19
@@ -655,12 +652,11 @@ module che_cholesky #(
       logic [5:0] position;
       position = top_bit({1'b0, d_value});
       d_zero   <= d_value == 32'd0;
+      d_exp    <= 6'd2 + 6'(symbol_pair) + position;
       if (position <= 6'd14) begin
-        d_mant <= d_value[14:0];
-        d_exp  <= 6'd16 + 6'(symbol_pair);
+        d_mant <= 15'(d_value << (6'd14 - position));
       end else begin
         d_mant <= 15'(d_value >> (position - 6'd14));
-        d_exp  <= 6'd2 + 6'(symbol_pair) + position;
       end
     end
   end
@@ -695,19 +691,19 @@ module che_cholesky #(
       mantissa_q[lane] <= lw[{align_pair, 1'(lane)}][14:0];
     end
     diagonal_q <= align_pair < 3'd2;
-    if (!d_zero && shift_d < 6'd15) begin
-      d_add <= 17'(d_mant >> shift_d);
+    if (!d_zero && shift_d < 6'(15 + GUARD)) begin
+      d_add <= (16+GUARD)'({d_mant, GUARD'(0)} >> shift_d);
     end else begin
-      d_add <= 17'd0;
+      d_add <= '0;
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      if (shift_r >= 6'd15) begin
-        aligned[lane] = {17{mantissa_q[lane][14]}};
+      if (shift_r >= 6'(15 + GUARD)) begin
+        aligned[lane] = {(17+GUARD){mantissa_q[lane][14]}};
       end else begin
-        aligned[lane] = 17'(mantissa_q[lane] >>> shift_r);
+        aligned[lane] = (17+GUARD)'($signed({mantissa_q[lane], GUARD'(0)}) >>> shift_r);
       end
       if (diagonal_q) begin
         aligned[lane] = aligned[lane] + d_add;
@@ -720,25 +716,44 @@ module che_cholesky #(
   end
 
   // Working entries: raw mantissas in READ, W in TRIANGLE
-  // W of the diagonal and of row 3 is scaled a step later on lanes idle then.
+  // Off-diagonal W arrives on lanes 0 to 3 in four steps, so four shifters
+  // scale it; the diagonal is scaled with the last step.
   always_ff @(posedge clk) begin
+    logic signed [20:0] w_lane [4];
     if (state == S_READ && (sub == 5'd2 || sub == 5'd3)) begin
       for (int n = 0; n < 8; n++) begin
-        lw[{sub[0], 3'(n)}] <= 20'(signed'(mem_rdata[15*n +: 15]));
+        lw[{sub[0], 3'(n)}] <= 21'(signed'(mem_rdata[15*n +: 15]));
       end
       if (sub == 5'd2) begin
         raw_exp <= mem_rdata[124:120];
       end
     end
+    // W of lanes 0 to 3, only in the triangle
+    if (state == S_TRIANGLE) begin
+      for (int k = 0; k < 4; k++) begin
+        w_lane[k] = sat21(38'(($signed(mul_p[k]) >>> 14) >>> w_shift[k]));
+      end
+    end
+    if (state == S_TRIANGLE && sub == 5'(T_W_ROWS)) begin
+      lw[4] <= w_lane[0];
+      lw[5] <= w_lane[1];
+      lw[6] <= w_lane[2];
+      lw[7] <= w_lane[3];
+    end
+    if (state == S_TRIANGLE && sub == 5'(T_W_ROWS + 1)) begin
+      lw[8] <= w_lane[0];
+      lw[9] <= w_lane[1];
+    end
     if (state == S_TRIANGLE && sub == 5'(T_W)) begin
-      for (int k = 0; k < 8; k++) begin
-        lw[4+k] <= sat20(38'(($signed(mul_p[k]) >>> 14) >>> row_shift[ROW[k/2]]));
+      for (int k = 0; k < 4; k++) begin
+        lw[10+k] <= w_lane[k];
       end
     end
     if (state == S_TRIANGLE && sub == 5'(T_W + 1)) begin
+      lw[14] <= w_lane[0];
+      lw[15] <= w_lane[1];
       for (int k = 0; k < 4; k++) begin
-        lw[12+k] <= sat20(38'(($signed(mul_p[k]) >>> 14) >>> row_shift[3]));
-        lw[k]    <= 20'(y[k] >> row_shift[k]);
+        lw[k] <= 21'(y[k] >> row_shift[k]);
       end
     end
     // Output fields halved to one bit above the mantissa, word 0 then word 1
@@ -754,10 +769,22 @@ module che_cholesky #(
     end
   end
 
+  // W scaling on lanes 0 to 3: rows 1 and 2, then row 2, then row 3
+  logic        [3:0][3:0]   w_shift;
+  always_comb begin
+    if (sub == 5'(T_W_ROWS)) begin
+      w_shift = {row_shift[2], row_shift[2], row_shift[1], row_shift[1]};
+    end else if (sub == 5'(T_W_ROWS + 1)) begin
+      w_shift = {row_shift[2], row_shift[2], row_shift[2], row_shift[2]};
+    end else begin
+      w_shift = {row_shift[3], row_shift[3], row_shift[3], row_shift[3]};
+    end
+  end
+
   // Halving shifters, shared by both words
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      logic signed [19:0] source;
+      logic signed [20:0] source;
       source = (sub == 5'(T_W + 4)) ? lw[n] : lw[n+8];
       if (out_total == 5'd0) begin
         halved[n] = source <<< 1;
@@ -793,8 +820,8 @@ module che_cholesky #(
           logic [16:0] largest;
           largest = (sub == 5'd7) ? 17'd0 : largest_q;
           for (int i = 0; i < 2; i++) begin
-            if (!aligned_q[i][16] && aligned_q[i] > $signed(largest)) begin
-              largest = aligned_q[i];
+            if (!aligned_q[i][16+GUARD] && (aligned_q[i] >>> GUARD) > $signed({1'b0, largest})) begin
+              largest = 17'(aligned_q[i] >>> GUARD);
             end
           end
           largest_q <= largest;
@@ -803,10 +830,10 @@ module che_cholesky #(
           logic [5:0] position;
           position = top_bit({16'd0, largest_q});
           if (largest_q == 17'd0 || position >= 6'd15) begin
-            norm_shift <= 5'd0;
+            norm_pairs <= 4'd0;
             e_a        <= 7'(e_common) + 7'sd2;
           end else begin
-            norm_shift <= 5'((6'd16 - position) & 6'h3E);
+            norm_pairs <= 4'((6'd16 - position) >> 1);
             e_a        <= 7'(e_common) + 7'sd2 - 7'((6'd16 - position) & 6'h3E);
           end
         end
@@ -832,31 +859,37 @@ module che_cholesky #(
     if (state == S_COLUMN) begin
       case (sub)
         5'd0: begin
-          if (a_fx[{2'b00, col}] < $signed({1'b0, pivot_floor})) begin
-            pivot         <= pivot_floor;
+          if (a_fx[{2'b00, col}] < $signed({1'b0, pivot_floor, FRACTION'(0)})) begin
+            pivot         <= {pivot_floor, FRACTION'(0)};
             pivot_clamped <= 1'b1;
           end else begin
-            pivot         <= a_fx[{2'b00, col}][16:0];
+            pivot         <= a_fx[{2'b00, col}][16+FRACTION:0];
             pivot_clamped <= 1'b0;
           end
         end
         5'd1: begin
           logic [5:0] position;
           logic [3:0] pairs;
-          position = top_bit({16'd0, pivot});
+          position = top_bit({16'd0, pivot[16+FRACTION:FRACTION]});
           pairs    = 4'((6'd16 - position) >> 1);
-          pivot_norm  <= pivot << (2 * pairs);
+          pivot_norm  <= 17'(({16'd0, pivot} << (2 * pairs)) >> FRACTION);
           pivot_j     <= pairs;
           prb_clamped <= prb_clamped | pivot_clamped;
         end
         5'd2: begin
-          table_a_q <= table_a;
-          table_b_q <= table_b;
+          table_a_q      <= table_a;
+          table_b_q      <= table_b;
+          table_c_q      <= table_c;
+          table_low_q    <= table_low;
+          table_square_q <= table_square;
         end
         5'(C_Y): begin
-          y[col]  <= table_a_q - 17'($signed(mul_p[0]) >>> 16);
+          y_fine <= 19'(($signed({1'b0, table_a_q}) - ($signed(mul_p[0]) >>> SLOPE_SHIFT) + ($signed(mul_p[1]) >>> CURVE_SHIFT) + (36'sd1 <<< (TABLE_FRACTION - 1))) >>> TABLE_FRACTION);
           jj[col] <= pivot_j;
           col_shift <= 4'd8 - pivot_j;
+        end
+        5'(C_COLUMN): begin
+          y[col] <= 17'((20'(y_fine) + 20'd2) >> 2);
         end
         default: begin
         end
@@ -868,85 +901,157 @@ module che_cholesky #(
   // Rows a, b, c (the rows below the pivot, in order) sit in lane pairs 0-1,
   // 2-3, 4-5 whatever the column, so the update products need no column
   // select; lanes of rows that do not exist hold zero.
+  // The operand's low bits and the 2 low bits of y_fine add a correction,
+  // formed here from the registered operands: low bits times the upper 9 bits
+  // of y_fine, and the upper operand bits times the 2 low bits of y_fine,
+  // both truncated to 2^-12 of an L LSB. Their error stays below 0.005 LSB of L.
   always_ff @(posedge clk) begin
     if (state == S_COLUMN && sub == 5'(C_L)) begin
       for (int k = 0; k < 6; k++) begin
-        column_l[k] <= sat18(38'(($signed(mul_p[k]) >>> 7) >>> col_shift));
+        logic signed [15:0] correction;
+        logic signed [47:0] fine;
+        correction = 16'(column_high_q[k] >>> 6) & {16{y_fine[0]}};
+        correction = correction + (16'(column_high_q[k] >>> 5) & {16{y_fine[1]}});
+        correction = correction + 16'(column_low_q[k] * y_fine[18:FRACTION+6]);
+        fine = 48'($signed(mul_p[k])) + (48'(correction) <<< 4);
+        column_l[k] <= sat18(38'(round_shift(fine, 16)));
+      end
+    end
+  end
+
+  // Column operands: a_fx << j, the upper 18 bits and the low bits
+  // One row a step in steps 3 to 5, while the Newton step multiplies, so
+  // that two shifters serve the three rows.
+  logic        [1:0]          column_row;
+  logic signed [17:0]         column_high [2];
+  logic        [FRACTION-1:0] column_low [2];
+  logic signed [17:0]         column_high_q [6];
+  logic        [FRACTION-1:0] column_low_q [6];
+  always_comb begin
+    column_row = 2'(sub - 5'd3);
+    for (int part = 0; part < 2; part++) begin
+      logic signed [AW-1:0] entry;
+      logic signed [AW+8:0] shifted;
+      case ({col, column_row})
+        4'b00_00: entry = a_fx[4 + part];
+        4'b00_01: entry = a_fx[6 + part];
+        4'b00_10: entry = a_fx[10 + part];
+        4'b01_00: entry = a_fx[8 + part];
+        4'b01_01: entry = a_fx[12 + part];
+        4'b10_00: entry = a_fx[14 + part];
+        default:  entry = '0;
+      endcase
+      shifted = (AW+9)'(entry) <<< pivot_j;
+      column_high[part] = sat18(38'(shifted >>> FRACTION));
+      column_low[part]  = shifted[FRACTION-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_COLUMN && sub >= 5'd3 && sub <= 5'd5) begin
+      for (int part = 0; part < 2; part++) begin
+        column_high_q[2*column_row+part] <= column_high[part];
+        column_low_q[2*column_row+part]  <= column_low[part];
       end
     end
   end
 
   // Pair sums; imaginary parts subtract their second product
-  // Pairs are kept in units of 2^14 of the product, the finest any user takes.
+  // Column pairs are kept in a_fx units (2^(16 - FRACTION) of the product),
+  // triangle pairs in T units (2^14 of the product).
+  // The signs are registered a cycle ahead, for timing.
   logic        [3:0]  pair_minus;
-  logic signed [35:0] pair_sum [4];
-  always_comb begin
-    pair_minus = 4'b0000;
-    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 1)) begin
-      pair_minus = 4'b0101;
+  always_ff @(posedge clk) begin
+    pair_minus <= 4'b0000;
+    if (state == S_COLUMN && sub == 5'(C_PRODUCT)) begin
+      pair_minus <= 4'b0101;
     end
-    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2)) begin
-      pair_minus = 4'b0010;
+    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 1)) begin
+      pair_minus <= 4'b0010;
     end
     if (state == S_TRIANGLE) begin
-      pair_minus = 4'b0101;
-    end
-    for (int q = 0; q < 4; q++) begin
-      if (pair_minus[q]) begin
-        pair_sum[q] = $signed(mul_p[2*q]) - $signed(mul_p[2*q+1]);
-      end else begin
-        pair_sum[q] = $signed(mul_p[2*q]) + $signed(mul_p[2*q+1]);
-      end
+      pair_minus <= 4'b0101;
     end
   end
 
   // Column products: three update groups from C_PRODUCT
   // Pairs 0..3: |a|^2, |b|^2, |c|^2, Re b a*; pairs 4..6: Im b a*, c a*;
-  // pairs 0, 1 again: c b*. Lu of rows a, b, c with the second and third groups.
+  // pairs 0, 1 again: c b*. Lu of rows a, b, c on lanes 6 and 7 with the
+  // second, third and fourth groups, so that two lanes carry the unit scaling.
   always_ff @(posedge clk) begin
-    if ((state == S_COLUMN && (sub == 5'(C_PRODUCT) || sub == 5'(C_PRODUCT + 2))) || (state == S_TRIANGLE && (sub == 5'(T_PAIR0) || sub == 5'(T_PAIR1)))) begin
+    // Pair sums and unit factor, only in the columns and the triangle, as
+    // the multipliers serve other phases the rest of the time
+    if (state == S_COLUMN || state == S_TRIANGLE) begin
+      logic signed [35:0] pair_sum [4];
+      logic signed [17:0] unit_lane [2];
       for (int q = 0; q < 4; q++) begin
-        pair[q] <= 22'(pair_sum[q] >>> 14);
+        if (pair_minus[q]) begin
+          pair_sum[q] = $signed(mul_p[2*q]) - $signed(mul_p[2*q+1]);
+        end else begin
+          pair_sum[q] = $signed(mul_p[2*q]) + $signed(mul_p[2*q+1]);
+        end
       end
-    end
-    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 1)) begin
-      for (int q = 0; q < 3; q++) begin
-        pair[4+q] <= 22'(pair_sum[q] >>> 14);
+      unit_lane[0] = unit_scale(mul_p[6]);
+      unit_lane[1] = unit_scale(mul_p[7]);
+
+      if (state == S_COLUMN && (sub == 5'(C_PRODUCT) || sub == 5'(C_PRODUCT + 2))) begin
+        for (int q = 0; q < 4; q++) begin
+          pair[q] <= (21+FRACTION)'(pair_sum[q] >>> (16 - FRACTION));
+        end
       end
-    end
-    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 1)) begin
-      case (col)
-        2'd0: begin
-          lu[4] <= unit_scale(mul_p[6]);
-          lu[5] <= unit_scale(mul_p[7]);
+      if (state == S_TRIANGLE && (sub == 5'(T_PAIR0) || sub == 5'(T_PAIR1))) begin
+        for (int q = 0; q < 4; q++) begin
+          pair[q] <= (21+FRACTION)'(round_shift(48'(pair_sum[q]), 14));
         end
-        2'd1: begin
-          lu[8] <= unit_scale(mul_p[6]);
-          lu[9] <= unit_scale(mul_p[7]);
+      end
+      if (state == S_COLUMN && sub == 5'(C_PRODUCT + 1)) begin
+        for (int q = 0; q < 3; q++) begin
+          pair[4+q] <= (21+FRACTION)'(pair_sum[q] >>> (16 - FRACTION));
         end
-        2'd2: begin
-          lu[14] <= unit_scale(mul_p[6]);
-          lu[15] <= unit_scale(mul_p[7]);
-        end
-        default: begin
-        end
-      endcase
-    end
-    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2) && col == 2'd0) begin
-      lu[6]  <= unit_scale(mul_p[4]);
-      lu[7]  <= unit_scale(mul_p[5]);
-      lu[10] <= unit_scale(mul_p[6]);
-      lu[11] <= unit_scale(mul_p[7]);
-    end
-    if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2) && col == 2'd1) begin
-      lu[12] <= unit_scale(mul_p[4]);
-      lu[13] <= unit_scale(mul_p[5]);
+      end
+      if (state == S_COLUMN && sub == 5'(C_PRODUCT + 1)) begin
+        case (col)
+          2'd0: begin
+            lu[4] <= unit_lane[0];
+            lu[5] <= unit_lane[1];
+          end
+          2'd1: begin
+            lu[8] <= unit_lane[0];
+            lu[9] <= unit_lane[1];
+          end
+          2'd2: begin
+            lu[14] <= unit_lane[0];
+            lu[15] <= unit_lane[1];
+          end
+          default: begin
+          end
+        endcase
+      end
+      if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2) && col == 2'd0) begin
+        lu[6]  <= unit_lane[0];
+        lu[7]  <= unit_lane[1];
+      end
+      if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2) && col == 2'd1) begin
+        lu[12] <= unit_lane[0];
+        lu[13] <= unit_lane[1];
+      end
+      if (state == S_COLUMN && sub == 5'(C_PRODUCT + 3) && col == 2'd0) begin
+        lu[10] <= unit_lane[0];
+        lu[11] <= unit_lane[1];
+      end
     end
   end
 
-  // L_ij * g_j in lu units
+  // L_ij * g_j in lu units, rounded at 2^(18 - j)
   function automatic logic signed [17:0] unit_scale(input logic [35:0] product);
-    return sat18(38'(($signed(product) >>> 9) >>> col_shift));
+    logic signed [35:0] coarse;
+    coarse = ($signed(product) >>> 9) >>> col_shift;
+    return sat18(38'((37'(coarse) + 37'sd1) >>> 1));
+  endfunction
+
+  // T in the upper 18 bits of a working entry
+  function automatic logic signed [AW-1:0] t_word(input logic signed [17:0] value);
+    return {value, FRACTION'(0)};
   endfunction
 
   // Schur complement update, then the inverse unit factor T
@@ -957,51 +1062,51 @@ module che_cholesky #(
   always_ff @(posedge clk) begin
     if (state == S_READ && sub >= 5'd10 && sub <= 5'd17) begin
       for (int lane = 0; lane < 2; lane++) begin
-        a_fx[{3'(sub - 5'd10), 1'(lane)}] <= sat18(38'(aligned_q[lane]) <<< norm_shift);
+        a_fx[{3'(sub - 5'd10), 1'(lane)}] <= sat_work((48'(aligned_q[lane]) <<< {norm_pairs, 1'b0}) >>> (GUARD - FRACTION));
       end
     end else if (state == S_COLUMN && sub == 5'(C_PRODUCT + 1)) begin
       case (col)
         2'd0: begin
-          a_fx[1]  <= sat18(38'(a_fx[1]) - 38'(pair[0] >>> 2));
-          a_fx[2]  <= sat18(38'(a_fx[2]) - 38'(pair[1] >>> 2));
-          a_fx[3]  <= sat18(38'(a_fx[3]) - 38'(pair[2] >>> 2));
-          a_fx[8]  <= sat18(38'(a_fx[8]) - 38'(pair[3] >>> 2));
+          a_fx[1]  <= sat_work(48'(a_fx[1]) - 48'(pair[0]));
+          a_fx[2]  <= sat_work(48'(a_fx[2]) - 48'(pair[1]));
+          a_fx[3]  <= sat_work(48'(a_fx[3]) - 48'(pair[2]));
+          a_fx[8]  <= sat_work(48'(a_fx[8]) - 48'(pair[3]));
         end
         2'd1: begin
-          a_fx[2]  <= sat18(38'(a_fx[2]) - 38'(pair[0] >>> 2));
-          a_fx[3]  <= sat18(38'(a_fx[3]) - 38'(pair[1] >>> 2));
-          a_fx[14] <= sat18(38'(a_fx[14]) - 38'(pair[3] >>> 2));
+          a_fx[2]  <= sat_work(48'(a_fx[2]) - 48'(pair[0]));
+          a_fx[3]  <= sat_work(48'(a_fx[3]) - 48'(pair[1]));
+          a_fx[14] <= sat_work(48'(a_fx[14]) - 48'(pair[3]));
         end
         2'd2: begin
-          a_fx[3] <= sat18(38'(a_fx[3]) - 38'(pair[0] >>> 2));
+          a_fx[3] <= sat_work(48'(a_fx[3]) - 48'(pair[0]));
         end
         default: begin
         end
       endcase
     end else if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2) && col == 2'd1) begin
-      a_fx[15] <= sat18(38'(a_fx[15]) - 38'(pair[4] >>> 2));
+      a_fx[15] <= sat_work(48'(a_fx[15]) - 48'(pair[4]));
     end else if (state == S_COLUMN && sub == 5'(C_PRODUCT + 2) && col == 2'd0) begin
-      a_fx[9]  <= sat18(38'(a_fx[9]) - 38'(pair[4] >>> 2));
-      a_fx[12] <= sat18(38'(a_fx[12]) - 38'(pair[5] >>> 2));
-      a_fx[13] <= sat18(38'(a_fx[13]) - 38'(pair[6] >>> 2));
+      a_fx[9]  <= sat_work(48'(a_fx[9]) - 48'(pair[4]));
+      a_fx[12] <= sat_work(48'(a_fx[12]) - 48'(pair[5]));
+      a_fx[13] <= sat_work(48'(a_fx[13]) - 48'(pair[6]));
     end else if (state == S_COLUMN && sub == 5'(C_PRODUCT + 3) && col == 2'd0) begin
-      a_fx[14] <= sat18(38'(a_fx[14]) - 38'(pair[0] >>> 2));
-      a_fx[15] <= sat18(38'(a_fx[15]) - 38'(pair[1] >>> 2));
+      a_fx[14] <= sat_work(48'(a_fx[14]) - 48'(pair[0]));
+      a_fx[15] <= sat_work(48'(a_fx[15]) - 48'(pair[1]));
     end else if (state == S_TRIANGLE && sub == 5'd0) begin
-      a_fx[4]  <= sat18(-38'(lu[4]));
-      a_fx[5]  <= sat18(-38'(lu[5]));
-      a_fx[8]  <= sat18(-38'(lu[8]));
-      a_fx[9]  <= sat18(-38'(lu[9]));
-      a_fx[14] <= sat18(-38'(lu[14]));
-      a_fx[15] <= sat18(-38'(lu[15]));
+      a_fx[4]  <= t_word(sat18(-38'(lu[4])));
+      a_fx[5]  <= t_word(sat18(-38'(lu[5])));
+      a_fx[8]  <= t_word(sat18(-38'(lu[8])));
+      a_fx[9]  <= t_word(sat18(-38'(lu[9])));
+      a_fx[14] <= t_word(sat18(-38'(lu[14])));
+      a_fx[15] <= t_word(sat18(-38'(lu[15])));
     end else if (state == S_TRIANGLE && sub == 5'(T_PAIR0 + 1)) begin
-      a_fx[6]  <= sat18(38'(pair[0]) - 38'(lu[6]));
-      a_fx[7]  <= sat18(38'(pair[1]) - 38'(lu[7]));
-      a_fx[12] <= sat18(38'(pair[2]) - 38'(lu[12]));
-      a_fx[13] <= sat18(38'(pair[3]) - 38'(lu[13]));
-    end else if (state == S_TRIANGLE && sub == 5'(T_PAIR1 + 2)) begin
-      a_fx[10] <= sat18(-38'(lu[10]) - 38'(cross_re));
-      a_fx[11] <= sat18(-38'(lu[11]) - 38'(cross_im));
+      a_fx[6]  <= t_word(sat18(38'(pair[0]) - 38'(lu[6])));
+      a_fx[7]  <= t_word(sat18(38'(pair[1]) - 38'(lu[7])));
+      a_fx[12] <= t_word(sat18(38'(pair[2]) - 38'(lu[12])));
+      a_fx[13] <= t_word(sat18(38'(pair[3]) - 38'(lu[13])));
+    end else if (state == S_TRIANGLE && sub == 5'(T_PAIR1 + 1)) begin
+      a_fx[10] <= t_word(sat18(-38'(lu[10]) - 38'(pair[0]) - 38'(pair[2])));
+      a_fx[11] <= t_word(sat18(-38'(lu[11]) - 38'(pair[1]) - 38'(pair[3])));
     end
   end
 
@@ -1017,27 +1122,23 @@ module che_cholesky #(
             row_shift[i] <= j_max - jj[i];
           end
         end
-        5'(T_PAIR1 + 1): begin
-          cross_re <= 23'(pair[0]) + 23'(pair[2]);
-          cross_im <= 23'(pair[1]) + 23'(pair[3]);
-        end
         5'(T_W + 2): begin
-          logic [4:0] differ;
+          logic [5:0] differ;
           logic [2:0] need;
-          differ = 5'd0;
+          differ = 6'd0;
           for (int n = 0; n < 16; n++) begin
-            for (int b = 0; b < 5; b++) begin
+            for (int b = 0; b < 6; b++) begin
               differ[b] = differ[b] | (lw[n][b+15] != lw[n][b+14]);
             end
           end
           need = 3'd0;
-          for (int b = 0; b < 5; b++) begin
+          for (int b = 0; b < 6; b++) begin
             if (differ[b]) begin
               need = 3'(b + 1);
             end
           end
           out_shift   <= need;
-          out_exp_raw <= 8'sd22 - 8'(j_max) + 8'(e_a >>> 1);
+          out_exp_raw <= 8'sd23 - 8'(j_max) + 8'(e_a >>> 1);
         end
         5'(T_W + 3): begin
           logic signed [7:0] final_exp;
@@ -1068,36 +1169,71 @@ module che_cholesky #(
     return (ab > cd) ? ab : cd;
   endfunction
 
+  // Multiplier steps, decoded a cycle ahead for timing
+  logic issue_load;
+  logic issue_newton;
+  logic issue_column;
+  logic [3:0] issue_update;
+  logic issue_triangle;
+  logic issue_t30;
+  logic [1:0] issue_rows;
+  logic [1:0] issue_row3;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_load     <= 1'b0;
+      issue_newton   <= 1'b0;
+      issue_column   <= 1'b0;
+      issue_update   <= 4'd0;
+      issue_triangle <= 1'b0;
+      issue_t30      <= 1'b0;
+      issue_rows     <= 2'd0;
+      issue_row3     <= 2'd0;
+    end else begin
+      issue_load     <= state == S_IDLE && start;
+      issue_newton   <= state == S_COLUMN && sub == 5'(C_NEWTON - 1);
+      issue_column   <= state == S_COLUMN && sub == 5'(C_COLUMN - 1);
+      for (int step = 0; step < 4; step++) begin
+        issue_update[step] <= state == S_COLUMN && sub == 5'(C_UPDATE - 1 + step);
+      end
+      issue_triangle <= state == S_COLUMN && col == 2'd3 && sub == 5'(C_Y + 1);
+      issue_t30      <= state == S_TRIANGLE && sub == 5'(T_ISSUE1 - 1);
+      for (int step = 0; step < 2; step++) begin
+        issue_rows[step] <= state == S_TRIANGLE && sub == 5'(T_ISSUE1 + step);
+        issue_row3[step] <= state == S_TRIANGLE && sub == 5'(T_ISSUE2 - 1 + step);
+      end
+    end
+  end
+
   // Multiplier schedule
   always_comb begin
     mul_a = '0;
     mul_b = '0;
     // Loading: load * floor, low and high halves
-    if (state == S_SETUP && sub == 5'd0) begin
+    if (issue_load) begin
       mul_a[0] = {2'b00, load};
       mul_b[0] = {2'b00, res_floor[15:0]};
       mul_a[1] = {2'b00, load};
       mul_b[1] = {2'b00, res_floor[31:16]};
     end
-    if (state == S_COLUMN) begin
+    begin
       // Newton step
-      if (sub == 5'(C_NEWTON)) begin
-        mul_a[0] = {1'b0, pivot_norm};
+      if (issue_newton) begin
+        mul_a[0] = {7'd0, table_low_q};
         mul_b[0] = {1'b0, table_b_q};
+        mul_a[1] = {8'd0, table_square_q};
+        mul_b[1] = {6'd0, table_c_q};
       end
-      // Column of L
-      if (sub == 5'(C_COLUMN)) begin
-        for (int i = 1; i < 4; i++) begin
-          if (i > int'(col)) begin
-            mul_a[2*(i-int'(col)-1)]   = a_fx[off(i, int'(col))];
-            mul_b[2*(i-int'(col)-1)]   = {1'b0, y[col]};
-            mul_a[2*(i-int'(col)-1)+1] = a_fx[off(i, int'(col)) + 1];
-            mul_b[2*(i-int'(col)-1)+1] = {1'b0, y[col]};
+      // Column of L: upper operand bits
+      if (issue_column) begin
+        for (int k = 0; k < 6; k++) begin
+          if (k < 2 * (3 - int'(col))) begin
+            mul_a[k] = column_high_q[k];
+            mul_b[k] = {1'b0, y_fine[18:2]};
           end
         end
       end
       // Updates: |a|^2, |b|^2, |c|^2, Re b a*
-      if (sub == 5'(C_UPDATE)) begin
+      if (issue_update[0]) begin
         for (int k = 0; k < 6; k++) begin
           mul_a[k] = column_l[k];
           mul_b[k] = column_l[k];
@@ -1108,7 +1244,7 @@ module che_cholesky #(
         mul_b[7] = column_l[1];
       end
       // Im b a*, c a*, a y
-      if (sub == 5'(C_UPDATE + 1)) begin
+      if (issue_update[1]) begin
         mul_a[0] = column_l[3];
         mul_b[0] = column_l[0];
         mul_a[1] = column_l[2];
@@ -1126,8 +1262,8 @@ module che_cholesky #(
         mul_a[7] = column_l[1];
         mul_b[7] = {1'b0, y[col]};
       end
-      // c b*, b y, c y
-      if (sub == 5'(C_UPDATE + 2)) begin
+      // c b*, b y
+      if (issue_update[2]) begin
         mul_a[0] = column_l[4];
         mul_b[0] = column_l[2];
         mul_a[1] = column_l[5];
@@ -1136,15 +1272,22 @@ module che_cholesky #(
         mul_b[2] = column_l[2];
         mul_a[3] = column_l[4];
         mul_b[3] = column_l[3];
-        for (int k = 2; k < 6; k++) begin
-          mul_a[2+k] = column_l[k];
-          mul_b[2+k] = {1'b0, y[col]};
-        end
+        mul_a[6] = column_l[2];
+        mul_b[6] = {1'b0, y[col]};
+        mul_a[7] = column_l[3];
+        mul_b[7] = {1'b0, y[col]};
+      end
+      // c y
+      if (issue_update[3]) begin
+        mul_a[6] = column_l[4];
+        mul_b[6] = {1'b0, y[col]};
+        mul_a[7] = column_l[5];
+        mul_b[7] = {1'b0, y[col]};
       end
     end
-    if (state == S_TRIANGLE) begin
+    begin
       // T20 and T31 products: Lu21 Lu10, Lu32 Lu21
-      if (sub == 5'd0) begin
+      if (issue_triangle) begin
         mul_a[0] = lu[8];
         mul_b[0] = lu[4];
         mul_a[1] = lu[9];
@@ -1163,40 +1306,51 @@ module che_cholesky #(
         mul_b[7] = lu[8];
       end
       // T30 products: Lu31 T10, Lu32 T20
-      if (sub == 5'(T_ISSUE1)) begin
+      if (issue_t30) begin
         mul_a[0] = lu[12];
-        mul_b[0] = a_fx[4];
+        mul_b[0] = a_fx[4][AW-1:FRACTION];
         mul_a[1] = lu[13];
-        mul_b[1] = a_fx[5];
+        mul_b[1] = a_fx[5][AW-1:FRACTION];
         mul_a[2] = lu[12];
-        mul_b[2] = a_fx[5];
+        mul_b[2] = a_fx[5][AW-1:FRACTION];
         mul_a[3] = lu[13];
-        mul_b[3] = a_fx[4];
+        mul_b[3] = a_fx[4][AW-1:FRACTION];
         mul_a[4] = lu[14];
-        mul_b[4] = a_fx[6];
+        mul_b[4] = a_fx[6][AW-1:FRACTION];
         mul_a[5] = lu[15];
-        mul_b[5] = a_fx[7];
+        mul_b[5] = a_fx[7][AW-1:FRACTION];
         mul_a[6] = lu[14];
-        mul_b[6] = a_fx[7];
+        mul_b[6] = a_fx[7][AW-1:FRACTION];
         mul_a[7] = lu[15];
-        mul_b[7] = a_fx[6];
+        mul_b[7] = a_fx[6][AW-1:FRACTION];
       end
-      // Off-diagonal W, rows 1 and 2 then row 3
-      if (sub == 5'(T_ISSUE2)) begin
-        for (int q = 0; q < 4; q++) begin
-          mul_a[2*q]   = a_fx[4+2*q];
+      // Off-diagonal W on lanes 0 to 3: rows 1 and 2 once their T is
+      // final, then row 3
+      if (issue_rows[0]) begin
+        for (int q = 0; q < 2; q++) begin
+          mul_a[2*q]   = a_fx[4+2*q][AW-1:FRACTION];
           mul_b[2*q]   = {1'b0, y[ROW[q]]};
-          mul_a[2*q+1] = a_fx[5+2*q];
+          mul_a[2*q+1] = a_fx[5+2*q][AW-1:FRACTION];
           mul_b[2*q+1] = {1'b0, y[ROW[q]]};
         end
       end
-      if (sub == 5'(T_ISSUE2 + 1)) begin
-        for (int q = 0; q < 2; q++) begin
-          mul_a[2*q]   = a_fx[12+2*q];
-          mul_b[2*q]   = {1'b0, y[3]};
-          mul_a[2*q+1] = a_fx[13+2*q];
-          mul_b[2*q+1] = {1'b0, y[3]};
+      if (issue_rows[1]) begin
+        mul_a[0] = a_fx[8][AW-1:FRACTION];
+        mul_b[0] = {1'b0, y[2]};
+        mul_a[1] = a_fx[9][AW-1:FRACTION];
+        mul_b[1] = {1'b0, y[2]};
+      end
+      if (issue_row3[0]) begin
+        for (int k = 0; k < 4; k++) begin
+          mul_a[k] = a_fx[10+k][AW-1:FRACTION];
+          mul_b[k] = {1'b0, y[3]};
         end
+      end
+      if (issue_row3[1]) begin
+        mul_a[0] = a_fx[14][AW-1:FRACTION];
+        mul_b[0] = {1'b0, y[3]};
+        mul_a[1] = a_fx[15][AW-1:FRACTION];
+        mul_b[1] = {1'b0, y[3]};
       end
     end
   end
@@ -1239,7 +1393,7 @@ module che_cholesky #(
     // Round half up from the halved field: (half >>> 1) + half[0]
     if (state == S_TRIANGLE && (sub == 5'(T_W + 5) || sub == 5'(T_W + 6))) begin
       for (int n = 0; n < 8; n++) begin
-        logic signed [19:0] half;
+        logic signed [20:0] half;
         logic signed [16:0] rounded;
         half = (sub == 5'(T_W + 5)) ? lw[n] : lw[n+8];
         rounded = 17'(half >>> 1) + 17'(half[0]);

@@ -39,6 +39,14 @@ module che_tb_est_checker
   int          value_units = 1;
   bit          active = 1'b0;
 
+  // Partition p is compared with the model's partition p - rotate, the
+  // RE buffer having moved the vectors by as many partitions
+  int          rotate = 0;
+
+  // Every partition received the same REs: its records must equal those of
+  // the lowest valid partition, beat by beat
+  bit          mirror = 1'b0;
+
   // Counters
   int est_beats = 0;
   int w_beats = 0;
@@ -46,6 +54,8 @@ module che_tb_est_checker
   int tag_errors = 0;
   int duplicates = 0;
   int pair_unit1_factors = 0;
+  int mirror_mismatches = 0;
+  int nonzero_estimates = 0;
   int unit_compared [0:MAX_UNITS-1];
   int unit_mismatches [0:MAX_UNITS-1];
   longint first_cycle = -1;
@@ -105,6 +115,8 @@ module che_tb_est_checker
     tag_errors = 0;
     duplicates = 0;
     pair_unit1_factors = 0;
+    mirror_mismatches = 0;
+    nonzero_estimates = 0;
     first_cycle = -1;
     last_cycle = -1;
     for (int u = 0; u < MAX_UNITS; u++) begin
@@ -167,6 +179,10 @@ module che_tb_est_checker
     return got[127:125] == expected[127:125] && got[255:248] == expected[255:248];
   endfunction
 
+  function automatic int model_partition(int p);
+    return (p - rotate + N_PART) % N_PART;
+  endfunction
+
   function automatic void tag_error(string message);
     tag_errors++;
     if (tag_errors <= DETAIL_LIMIT) begin
@@ -209,7 +225,7 @@ module che_tb_est_checker
     if (!check_values || unit >= value_units) begin
       return;
     end
-    index = (((unit * 2 + cdm) * 2 + occ) * n_re + k) * N_PART + p;
+    index = (((unit * 2 + cdm) * 2 + occ) * n_re + k) * N_PART + model_partition(p);
     expected_word = est_mem[index];
     expected = (beat == 0) ? expected_word[63:0] : expected_word[127:64];
     got = est_data[64 * p +: 64];
@@ -263,6 +279,27 @@ module che_tb_est_checker
     w_got[index][64 * beat +: 64] = est_data[64 * p +: 64];
   endfunction
 
+  // Mirrored REs: each valid partition's beat against the lowest one's
+  function automatic void compare_partitions();
+    int first;
+    first = -1;
+    if (est_valid[0] && !est_tag_kind && est_data[63:0] != 64'h0) begin
+      nonzero_estimates++;
+    end
+    for (int p = 0; p < N_PART; p++) begin
+      if (est_valid[p] && first < 0) begin
+        first = p;
+      end else if (est_valid[p] && est_data[64 * p +: 64] !== est_data[64 * first +: 64]) begin
+        mirror_mismatches++;
+        if (mirror_mismatches <= DETAIL_LIMIT) begin
+          fail($sformatf("mirrored REs: %s tag port %0d index %0d beat %0d, partition %0d sent %016h, partition %0d %016h",
+                         est_tag_kind ? "whitening factor" : "estimate", est_tag_port, est_tag_index, est_tag_beat,
+                         p, est_data[64 * p +: 64], first, est_data[64 * first +: 64]));
+        end
+      end
+    end
+  endfunction
+
   // Collector
   always @(posedge clk) begin
     cycle++;
@@ -276,6 +313,9 @@ module che_tb_est_checker
       end
       if (est_valid != enable_mask) begin
         tag_error($sformatf("est_valid 0x%02h differs from the enabled partitions 0x%02h", est_valid, enable_mask));
+      end
+      if (mirror) begin
+        compare_partitions();
       end
       for (int p = 0; p < N_PART; p++) begin
         if (est_valid[p]) begin
@@ -299,6 +339,7 @@ module che_tb_est_checker
     int factors_complete;
     int slot;
     int index;
+    int model_index;
     factor_mismatches = 0;
     factors_complete = 0;
     for (int unit = 0; unit < units_with_factors(); unit++) begin
@@ -308,11 +349,12 @@ module che_tb_est_checker
           if (w_seen[slot][p] && w_seen[slot + 1][p] && w_seen[slot + 2][p] && w_seen[slot + 3][p]) begin
             factors_complete++;
             index = (unit * n_prb + prb) * N_PART + p;
-            if (check_values && unit < value_units && !factor_within(w_got[index], w_mem[index])) begin
+            model_index = (unit * n_prb + prb) * N_PART + model_partition(p);
+            if (check_values && unit < value_units && !factor_within(w_got[index], w_mem[model_index])) begin
               factor_mismatches++;
               if (factor_mismatches <= DETAIL_LIMIT) begin
                 fail($sformatf("%s: whitening factor unit %0d PRB %0d partition %0d: got %064h expected %064h (tolerance %0d)",
-                               label, unit, prb, p, w_got[index], w_mem[index], w_tol));
+                               label, unit, prb, p, w_got[index], w_mem[model_index], w_tol));
               end
             end
           end
@@ -373,6 +415,7 @@ module che_tb_est_checker
     int factor_mismatches;
     int slot;
     int index;
+    int model_index;
     int expected_est;
     int expected_w;
     int enabled;
@@ -415,11 +458,12 @@ module che_tb_est_checker
           for (int p = 0; p < N_PART; p++) begin
             if (enable_mask[p]) begin
               index = (unit * n_prb + prb) * N_PART + p;
-              if (!factor_within(w_got[index], w_mem[index])) begin
+              model_index = (unit * n_prb + prb) * N_PART + model_partition(p);
+              if (!factor_within(w_got[index], w_mem[model_index])) begin
                 factor_mismatches++;
                 if (factor_mismatches <= DETAIL_LIMIT) begin
                   fail($sformatf("%s: whitening factor unit %0d PRB %0d partition %0d: got %064h expected %064h (tolerance %0d)",
-                                 label, unit, prb, p, w_got[index], w_mem[index], w_tol));
+                                 label, unit, prb, p, w_got[index], w_mem[model_index], w_tol));
                 end
               end
             end
@@ -441,6 +485,16 @@ module che_tb_est_checker
     // One W per PRB in a pair, used by the estimates of both units
     if (pair) begin
       check_pair_factors(label);
+    end
+
+    if (mirror) begin
+      if (mirror_mismatches == 0 && nonzero_estimates > 0 && w_beats > 0) begin
+        pass($sformatf("%s: partitions 0x%02h sent equal records for equal REs (%0d estimate beats, %0d of partition 0 nonzero, %0d factor beats)",
+                       label, enable_mask, est_beats, nonzero_estimates, w_beats));
+      end else begin
+        fail($sformatf("%s: %0d beats differ between partitions that received equal REs, %0d nonzero estimate beats of partition 0",
+                       label, mirror_mismatches, nonzero_estimates));
+      end
     end
 
     if (check_values) begin

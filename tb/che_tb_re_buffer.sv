@@ -68,6 +68,22 @@ module che_tb_re_buffer
 
   logic [31:0] random_state = 32'h0;
 
+  // Partition p takes the vectors of partition p - rotate, so that the
+  // enabled set of a case can move onto other partitions
+  int rotate = 0;
+
+  // Every partition takes partition 0's vectors, for runs that compare
+  // the partitions with each other
+  bit mirror = 1'b0;
+
+  // With stray set, the buffer sends beats with the last request's tag
+  // while it serves no request; the block must discard them
+  bit         stray = 1'b0;
+  bit         stray_out = 1'b0;
+  bit         served = 1'b0;
+  logic [3:0] last_tag = 4'd0;
+  int         stray_beats = 0;
+
   // Vector file
   function automatic void load(string path);
     int fd;
@@ -98,6 +114,7 @@ module che_tb_re_buffer
   // One beat of all eight partitions
   function automatic logic [1023:0] beat_word(request_t request, int beat);
     logic [1023:0] word;
+    int source;
     int subcarrier;
     int beat_symbol;
     int k;
@@ -109,7 +126,8 @@ module che_tb_re_buffer
     s = file_symbol(request, beat_symbol);
     word = '0;
     for (int p = 0; p < N_PART; p++) begin
-      index = ((s * 2 + int'(request.cdm)) * int'(n_re) + k) * N_PART + p;
+      source = mirror ? 0 : (p - rotate + N_PART) % N_PART;
+      index = ((s * 2 + int'(request.cdm)) * int'(n_re) + k) * N_PART + source;
       if (random_data) begin
         for (int a = 0; a < 4; a++) begin
           word[128 * p + 32 * a +: 32] = mix32(index * 4 + a);
@@ -198,7 +216,11 @@ module che_tb_re_buffer
   always @(posedge clk) begin
     logic [31:0] draw;
     if (re_valid && re_ready) begin
-      beats_accepted++;
+      if (stray_out) begin
+        stray_beats++;
+      end else begin
+        beats_accepted++;
+      end
     end
     if (!re_valid || re_ready) begin
       if (!current_active || current_beat >= current_total) begin
@@ -216,7 +238,15 @@ module che_tb_re_buffer
         re_valid <= 1'b1;
         re_data <= beat_word(current, current_beat);
         re_tag <= current.tag;
+        stray_out <= 1'b0;
         current_beat++;
+        last_tag = current.tag;
+        served = 1'b1;
+      end else if (stray && served && !current_active && queue.size() == 0 && !hold) begin
+        re_valid <= 1'b1;
+        re_data <= {32{mix32(32'(stray_beats))}};
+        re_tag <= last_tag;
+        stray_out <= 1'b1;
       end else begin
         re_valid <= 1'b0;
       end

@@ -19,6 +19,7 @@ module nefta_che_tb;
   int     units_override = 0;
   bit     lane_pair = 1'b0;
   bit     window_only = 1'b0;
+  int     rotate = 0;
   longint timeout_cycles = 0;
   longint slot_cycles = 0;
 
@@ -471,6 +472,31 @@ module nefta_che_tb;
     end
   endfunction
 
+  // Enable mask moved by +rotate=N partitions
+  function automatic logic [7:0] rotate_mask(logic [7:0] mask);
+    logic [15:0] doubled;
+    doubled = {mask, mask} << rotate;
+    return doubled[15:8];
+  endfunction
+
+  // With +rotate=N the case runs on the partitions N above its own: the RE
+  // buffer, the checker and PART_ENABLE move together, so that every
+  // partition can be compared with the model
+  function automatic void rotate_case();
+    if (rotate == 0) begin
+      return;
+    end
+    case_enable = rotate_mask(case_enable);
+    foreach (register_address[i]) begin
+      if (register_address[i] == REG_PART_ENABLE) begin
+        register_value[i] = {24'h0, case_enable};
+      end
+    end
+    u_re_buffer.rotate = rotate;
+    u_est_checker.rotate = rotate;
+    note($sformatf("case %s moved by %0d partitions, enable 0x%02h", case_name, rotate, case_enable));
+  endfunction
+
   task automatic load_case();
     bit ok;
     case_dir = {"tests/cases/", case_name, "/"};
@@ -480,6 +506,7 @@ module nefta_che_tb;
       finish_run();
     end
     check_case_registers();
+    rotate_case();
     n_re = 11'(6 * case_n_prb);
     u_re_buffer.load({case_dir, "re.hex"});
     ok = u_est_checker.load({case_dir, "est.hex"}, {case_dir, "w.hex"});
@@ -696,9 +723,9 @@ module nefta_che_tb;
   // Partial load: four partitions, one iteration
   task automatic test_partial();
     load_case();
-    if (case_enable != 8'h33 || case_iterations != 1) begin
-      fail($sformatf("partial: case has enable 0x%02h and %0d iterations, expected 0x33 and 1",
-                     case_enable, case_iterations));
+    if (case_enable != rotate_mask(8'h33) || case_iterations != 1) begin
+      fail($sformatf("partial: case has enable 0x%02h and %0d iterations, expected 0x%02h and 1",
+                     case_enable, case_iterations, rotate_mask(8'h33)));
     end
     apply_registers();
     run_slot("partial", 2000000);
@@ -799,6 +826,27 @@ module nefta_che_tb;
     end else begin
       fail($sformatf("%s: CYCLES register %0d, ports measured %0d", label, cycles_register, unit_cycles));
     end
+  endtask
+
+  // Partition 0's vectors of a case on all eight partitions: the partitions
+  // must send equal records. The model's values do not apply, since the
+  // combined tap powers count every partition.
+  task automatic test_mirror();
+    load_case();
+    case_enable = 8'hFF;
+    foreach (register_address[i]) begin
+      if (register_address[i] == REG_PART_ENABLE) begin
+        register_value[i] = 32'h0000_00FF;
+      end
+    end
+    u_re_buffer.mirror = 1'b1;
+    u_est_checker.mirror = 1'b1;
+    u_est_checker.configure(case_n_prb, case_units, case_pair, case_enable, 1'b0, 0, 0);
+    apply_registers();
+    if (register_of(REG_PART_ENABLE, 32'h0) != 32'h0000_00FF) begin
+      u_axi.write(REG_PART_ENABLE, 32'h0000_00FF);
+    end
+    run_slot("mirror", 2000000);
   endtask
 
   // Unit 0 of a full-size pair, then an abort in unit 1. With one lane the
@@ -927,6 +975,15 @@ module nefta_che_tb;
     start_slot();
     abort_at_middle_beat("errors abort", requests + 1);
     restart_after_stale("errors after reset and abort", 2000000);
+
+    // With +stray the slots above met beats of the last tag between requests
+    if (u_re_buffer.stray) begin
+      if (u_re_buffer.stray_beats > 0) begin
+        pass($sformatf("errors: %0d stray beats of the last tag between requests discarded", u_re_buffer.stray_beats));
+      end else begin
+        fail("errors: +stray given, but the block took no stray beat");
+      end
+    end
   endtask
 
   // Single-acting abort and start, register writes mid-slot
@@ -1686,6 +1743,13 @@ module nefta_che_tb;
     if (u_axi.ended_by_reset > 0) begin
       note($sformatf("reset crossing: %0d transactions ended by reset without a response", u_axi.ended_by_reset));
     end
+
+    // Test mode: the reset pin drives both domains past their synchronisers
+    test_mode = 1'b1;
+    reset_in_traffic("reset in test mode");
+    first_cycle_read("reset in test mode");
+    check_reset_state("reset in test mode");
+    test_mode = 1'b0;
   endtask
 
   // With +slot_cycles=N the run goes on to N cycles after the slot start,
@@ -1715,6 +1779,7 @@ module nefta_che_tb;
       "overrun":     return 12000000;
       "reset_traffic":  return 2000000;
       "reset_crossing": return 1000000;
+      "mirror":      return 800000;
       default:       return 800000;
     endcase
   endfunction
@@ -1738,7 +1803,10 @@ module nefta_che_tb;
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     void'($value$plusargs("units=%d", units_override));
     void'($value$plusargs("slot_cycles=%d", slot_cycles));
+    void'($value$plusargs("rotate=%d", rotate));
+    rotate = rotate % N_PART;
     window_only = $test$plusargs("window_only");
+    u_re_buffer.stray = $test$plusargs("stray");
     lane_pair = $test$plusargs("pair");
     if ($test$plusargs("reset_flush")) begin
       reset_flush = 1'b1;
@@ -1772,6 +1840,7 @@ module nefta_che_tb;
       "reset_traffic":  test_reset_traffic();
       "reset_crossing": test_reset_crossing();
       "vectors":     test_vectors();
+      "mirror":      test_mirror();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 

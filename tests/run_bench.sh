@@ -41,6 +41,8 @@ OWN_RUNS=(
   "+test=reset_traffic +case=partial_load +reset_cycles=32"
   "+test=reset_traffic +case=partial_load +reset_cycles=32 +verilator+rand+reset+2 +verilator+seed+2"
   "+test=partial +case=partial_load +reset_cycles=32 +verilator+rand+reset+2 +verilator+seed+1"
+  "+test=mirror +case=partial_load"
+  "+test=mirror +case=strong_neighbour"
 )
 
 case "${1:-}" in

@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 status=0
-for runner in tests/unit/run_lane.sh tests/unit/run_covariance.sh tests/unit/run_part.sh tests/unit/run_top_units.sh; do
+for runner in tests/unit/run_lane.sh tests/unit/run_covariance.sh tests/unit/run_cholesky.sh tests/unit/run_part.sh tests/unit/run_top_units.sh; do
   echo "=== $runner"
   if [ ! -x "$runner" ]; then
     echo "missing runner: $runner"
