@@ -153,6 +153,8 @@ module che_cholesky #(
   logic signed [17:0] lu [16];
   logic signed [17:0] column_l [6];
   logic [3:0][3:0]    row_shift;
+  logic [3:0][3:0]    w_shift;
+  logic signed [17:0] column_high_q [6];
   logic signed [20+FRACTION:0] pair [8];
 
   // Output scaling
@@ -770,7 +772,6 @@ module che_cholesky #(
   end
 
   // W scaling on lanes 0 to 3: rows 1 and 2, then row 2, then row 3
-  logic        [3:0][3:0]   w_shift;
   always_comb begin
     if (sub == 5'(T_W_ROWS)) begin
       w_shift = {row_shift[2], row_shift[2], row_shift[1], row_shift[1]};
@@ -925,7 +926,6 @@ module che_cholesky #(
   logic        [1:0]          column_row;
   logic signed [17:0]         column_high [2];
   logic        [FRACTION-1:0] column_low [2];
-  logic signed [17:0]         column_high_q [6];
   logic        [FRACTION-1:0] column_low_q [6];
   always_comb begin
     column_row = 2'(sub - 5'd3);
