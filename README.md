@@ -12,66 +12,72 @@ behaviour `doc/interface.rst`, and the review findings `doc/design_review.rst`.
 ![Routed partition che_part](doc/pictures/che_part_routed.png)
 
 The picture shows the routed partition `che_part` (one lane, nine SRAMs in two tiers, pins on the
-north edge) after its ECO stage, from the run on commit 8153240; `doc/pictures/` also holds the
-routed top and both placed levels.
+north edge) after its ECO stage, from the flow of commit 64e6728 (RTL frozen at that commit);
+`doc/pictures/` also holds the routed top and both placed levels.
 
 ## Status
 
-**The design is not signed off.** Both levels are routed to GDS with 0 router DRC violations. The
-partition meets routed timing in every mode at SS and FF after its ECO stage; the top does not. A
-whole sign-off run was made at each level on an intermediate commit (see below). The figures come
-from the runs the table names; `runs/README.rst` lists every layout run.
-
-The table compares the specification's targets with what has been measured.
+**The design is not signed off.** The RTL is frozen at commit 64e6728: later RTL changes need a
+reason from a report, a review or a failing test. Both levels are routed to GDS with 0 router DRC
+violations. The partition meets routed timing in every mode at SS and FF and passes every sign-off
+check that has reported so far; the top misses setup by 40 ps at SS. The figures below come from
+the flow of commit 64e6728 in the main build (the CI dry run of commit 739eb38 gave the same
+layout figures) unless the table names another run; `runs/README.rst` lists the layout runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS | partition routed: setup +8.0 ps, hold +7.5 ps (FF), every mode; sign-off slack and electrical pass (+10.8 ps / +10.8 ps). Top routed: setup -70.8 ps, hold -31.2 ps at SS (own check; sign-off reads -108 ps on an earlier layout) | partition ECO run on commit 8153240 (RTL 0c9cad8); top flow of commit 176a461 |
-| AXI4-Lite clock | 675 MHz, divided from the core clock | on the common trunk with `clk`; aclk register skew 9.9 ps, mean arrival 36 ps from clk's at SS | top-route-1, `flow/report_clocks.tcl` |
-| throughput | at most 70,000 lane cycles | single unit 61,988; unit 0 of a TD-OCC pair 68,560 (N_LANES = 1, 273 PRBs) | bench runs `lane_cycles`, RTL of commit 023229e |
-| partition utilisation | 63% | 64.0% (routed, fill and decap cells not counted) | part-route-1 |
-| plain channels | at most 12 um | widest 10.82 um | `part-check` |
-| SLVT share | at most 28% of cells | partition 12.8% (routed), top 4.7% (placed) | part-route-1, `top-vt` |
-| idle power | at most 15% of full load | 11.7% for one routed partition's standard cells; the top's cells not priced | `runs/partition_power_ratios.rst` |
-| partial-load power | at most 40% of full load | 63.1% for an enabled partition; 37.4% over the eight partitions (four disabled), the top not priced | `runs/partition_power_ratios.rst` |
-| static IR drop | 3% at 1.25 x full load (partition 0.4%, top 2.0% at full load) | top grid 1.81% VDD, 1.87% VSS with an estimated current map (est.); sign-off IR see below | `runs/top_early_ir.rst` |
-| size | about 330,000 cells and 88 SRAMs | partition 108,071 cells synthesised (N_LANES = 1), top about 29,500; block about 894,000 cells and 72 SRAMs | synthesis, RTL of commit 0c9cad8 |
-| partition outline | est. 180 x 205 um | 239.3 x 207.4 um | part-route-2 |
-| die | est. 720 x 435 um | 961.6 x 474.1 um (spine 55.08 um, sized from 1,309 crossing nets) | top-route-2 |
-| testbench | every run passes | sign-off set 10 of 10; own runs pass except 3 vector cases (whitening-factor precision) | CI dry run of commit 8153240, `bench-own` and `signoff-function-top` |
-| coverage | 90% of lines and branches | 97.1% lines, 95.7% branches at the top (before the last RTL changes) | sign-off `--only coverage` |
-| sign-off | SIGNOFF PASS at every level | not reached; see below | whole runs on commits 0c9cad8 and 176a461 |
+| core clock | 1.35 GHz (740.7 ps) at SS | partition routed after ECO: setup +24.4 ps (SS), hold +10.7 ps (FF), every mode; sign-off slack and electrical pass. Top routed, sign-off: setup -40.3 ps on 16 RE inputs, output setup -28.6 ps on 18 est outputs, hold +13.4 ps | `part-final-timing`; sign-off `--only slack,electrical` of the top |
+| clock insertion | (clock plan) | partition 280 ps mean at SS, skew 31 ps; top registers 750 ps mean at SS (was 1,041 ps) | `part-clocks`; top sign-off timing reports |
+| placed timing | within 5% (-37 ps) at SS | partition -44.5 ps (inverse Cholesky Schur update); top -86.1 ps (job copies across the spine) | `part-slack`, `top-slack` |
+| throughput | at most 70,000 lane cycles | single unit 61,988; unit 0 of a TD-OCC pair 68,560 (N_LANES = 1, 273 PRBs) | bench runs `lane_cycles` |
+| partition utilisation | 63% | 64% (placed) | `part-check` |
+| SLVT share | at most 28% of cells | partition 10.1% (placed) | `part-vt` |
+| idle power | at most 15% of full load | partition 14.4%; block 12.8% with the top's cells on the earlier partition | `make power-ratio`, `runs/block_power_ratios.rst` |
+| partial-load power | at most 40% of full load | enabled partition 63.7%; block 38.8% (four partitions disabled, top priced) on the earlier partition | as above |
+| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.26% / 0.22% (VDD / VSS) on a trial layout with 0.312 um M5 straps; the committed grid (0.216 um) estimated at 0.31% / 0.28%; sign-off IR of the committed layout is in the running whole run | sign-off `--only power,ir` |
+| size | about 330,000 cells and 88 SRAMs | partition 111,020 cells synthesised (N_LANES = 1), 72 SRAMs in the block | `part-synth` |
+| testbench | every run passes | sign-off set 10 of 10; own runs 26 of 26 | CI dry run of commit 739eb38 |
+| coverage | 90% of lines and branches | top 97.4% / 95.8%, partition 97.6% / 96.7% | sign-off `--only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | top 21 of 30 and 15 of 20; partition 16 of 30 (bench before commit 18465ee) | sign-off `--only mutants` |
+| sign-off | SIGNOFF PASS at every level | not reached; see below | whole partition run on commit 739eb38 |
 
 N_LANES is 1, not the planned 2: a partition with two lanes synthesises to about 137,000 cells, above
-the 110,000 synthesised cells that the specification gives as the sign-off command's reach on this
-machine, which then lets the sizing parameter go below its plan. One lane serves one DMRS symbol per
-slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not finish within one slot.
+the size bar of 114,000 synthesised cells (1.5 x the locked 76,000). One lane serves one DMRS symbol
+per slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not finish within one slot.
 
-Whole sign-off runs (`runs/signoff_whole.rst`): the partition, on commit 0c9cad8 before its ECO
-stage, passed 16 checks (LVS, routing, electrical, power, coverage and equivalence among them) and
-failed slack (-1.7 ps, which the ECO removes), bench (an open-item row left over after the pair run
-passed) and IR (0.94% on VDD against 0.4%). The top, on commit 176a461, had passed 9 checks and
-failed structure and crossings when recorded; both were mended in configuration and in the scan
-stitch afterwards and not run again. No run has written `runs/signoff.csv` yet. Flat timing of the
-routed hierarchy (`runs/flat_timing.rst`) gives -69.8 ps setup at SS, all of it in the top's own
-paths; the worst path across a partition boundary has +25.2 ps.
+Whole sign-off of the partition (`make signoff-part`, commit 739eb38, the RTL before the declaration
+reorder of 64e6728, which gives the same netlist): lock, size, placement, structure, design, grid,
+crossings, LVS, equivalence, macros, parasitics, electrical, slack (54 of 54), corners, bench,
+coverage, rtl and power passed; the run was still in its mutant, gate-level, IR and DRC checks when
+these figures were written, so no `runs/signoff.csv` row is committed yet. Earlier whole runs are in
+`runs/signoff_whole.rst`.
+
+Changes in this round, each with its reason from a run:
+
+- Inverse Cholesky: d normalised before the alignment, a 21-bit working matrix, a 19-bit reciprocal
+  square root from a generated 64-segment table, rounding of L and the unit factor. The own vector
+  cases no_taps, noise_threshold and own_only miss the model's W by 2, 2 and 3 LSB (tolerances 4, 4,
+  280; before 14, 237, 424). The partition grew from 107,991 to 111,020 cells.
+- Partition: M5 straps 0.216 um at 2.7 um pitch (sign-off IR was 0.88% / 0.70%), SLVT clock-tree
+  cells (insertion 428 to 280 ps), output buffers at their pins (partition outputs drove the top's
+  wires with up to 0.58 ns of slew).
+- Top: the clock trunk kept as placed, without the three buffers that the tree builder put on the port
+  net, SLVT trunk and tree cells, trunk on M6-M7; the top's registers moved from 1,041 to 750 ps of
+  insertion, which widens the RE input window; sign-off setup from -108 ps to -40.3 ps.
+- Bench: every partition value-checked in some sign-off run (rotated cases), stray beats, a reset in
+  test mode, a mirror run among the own runs.
 
 The open items stand in `signoff/pending` with their figures; the design review table
 (`doc/design_review.rst`) holds every finding's status. The main open items:
 
-- Top timing: routed setup -70.8 ps and hold -31.2 ps at SS on the RE input paths, whose port
-  budget counts from the mean arrival of about 1.1 ns of clock insertion; placed setup about -86 ps
-  on spine-crossing paths; 840 slew misses at SS on partition outputs (`res_power`, `est_index`,
-  `bist_fail`) and RE lines that cross the partitions at the plain M7 width.
-- Whitening-factor precision: the inverse Cholesky keeps 18-bit intermediates, so three vector
-  cases (no_taps, noise_threshold, own_only) and the full-load run over a whole slot miss the model's
-  W. The fix (about 8 more bits, rounding, a larger square-root table) is not made.
-- Partial-load power of an enabled partition is 63.1% of full load; the block-level figure with the
-  top's cells is not measured.
+- Top timing: setup -40.3 ps on RE inputs and -28.6 ps on est outputs at SS; 68 slew misses on RE
+  port lines (the outside driver over 210 um of M7 with neighbours on adjacent tracks); placed top
+  -86.1 ps.
+- Placed partition -44.5 ps on the inverse Cholesky's Schur update (closed after routing).
+- Mutant bars at both levels; partial-load power of the block to be measured again on the frozen
+  partition.
 - Algorithm quality against the true channel (model figures): DR-1, DR-4, R2-1 and R2-2 hold as the
   review predicted; the design follows the plan there.
-- Mutants have not been drawn in a completed run; flat timing has been run only on placed
-  netlists (`tools/flat.mk`); the RTL is not frozen.
 
 ## Build and test
 
@@ -94,11 +100,11 @@ one make target with its log under `build/ci/`:
 | `part-equiv`, `top-equiv` | equivalence of the routed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
-not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 8153240 (clean clone, empty HOME) took 56 minutes on 15 cores: 37 passed, 2 failed (`part-slack`, since listed, and `part-bist-gate`, which ran before the top's netlist existed and now runs after it).
+not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 739eb38 (clean clone, empty HOME) took about 70 minutes on 15 cores: 38 passed, 1 failed (`xcheck`: the four-state simulator's trailing warning about two late declarations in the inverse Cholesky, removed in commit 64e6728; `xcheck` then passed).
 
 Other targets: `make model` regenerates the test vectors in `tests/cases/` from the reference model;
 `make top-early-ir` runs the early drop analysis of the top grid; `make flat-timing` times the whole
-hierarchy flat; `make power-ratio` gives the power ratios (about an hour). `build/` should be a link
+hierarchy flat; `make power-ratio` gives the partition's power ratios (about an hour) and `make power-ratio-top` the block's with the top's cells; `make signoff-part` and `make signoff-top` run the whole sign-off at each level with `--record`; `make results` rebuilds every result from the committed files (CI steps, flat timing, power ratios, whole sign-off runs). `build/` should be a link
 to a folder outside the checkout, for example under `/var/cache`.
 
 ## Tools
