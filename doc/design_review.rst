@@ -85,8 +85,10 @@ The table lists every finding with its status at the commit named in the README.
      - medium
      - One iteration skips F2, S2 and R2 (est. 0.35); W multiply on the residual unit; per-unit
        clock gates; SLVT under a leakage budget; energy budget by phase in the specification.
-     - Power-ratio run on routed netlists against the energy budget: not built yet.
-     - open
+     - Power-ratio runs on the routed netlists (``make power-ratio``, ``make power-ratio-top``):
+       enabled partition 63.7% of full load in partial load; block 38.8% with four partitions
+       disabled and the top's cells priced, on the partition before commit 18465ee (runs/block_power_ratios.rst).
+     - open (block figure on the frozen partition)
    * - DR-7
      - Reset while partition gates are closed; BIST start over AXI in a downlink slot with the
        sequencer gated; a gate closing while valids or SRAM enables are high.
@@ -104,10 +106,10 @@ The table lists every finding with its status at the commit named in the README.
      - medium
      - Per-PRB exponent with rescaling; diagonal loading from the residual floor; pivot floor relative
        to the PRB with clamp flag and count; threshold at least 1, so a zero peak gives no taps.
-     - Scenarios zero_input, no_taps and saturating: zero_input and saturating pass on the RTL (the
-       descrambler saturates +32768, as the specification now states); no_taps misses the model's W
-       by up to 14 LSB against 4, since the inverse Cholesky keeps 18-bit intermediates.
-     - open
+     - Scenarios zero_input, no_taps and saturating pass on the RTL (the descrambler saturates
+       +32768, as the specification states; no_taps misses the model's W by at most 2 LSB against 4
+       after the inverse-Cholesky precision change of commit 18465ee).
+     - closed
    * - DR-9
      - Abort after 100 of 205 beats: the next request loads the 105 old beats and every RE shifts.
      - medium
@@ -130,7 +132,9 @@ The table lists every finding with its status at the commit named in the README.
      - Split changed to 0.4% partition and 2.0% top; top strap widths from an early drop analysis of
        the planned grid with bump landings and an estimated current map.
      - Early drop analysis of the planned top grid (``runs/top_early_ir.rst``): 1.81% on VDD and
-       1.87% on VSS against 2.0%, with an estimated current map. Sign-off IR at both levels not run.
+       1.87% on VSS against 2.0%, with an estimated current map. Sign-off IR of the partition:
+       0.26% / 0.22% on a trial layout with 0.312 um M5 straps (was 0.88%); the committed grid is in
+       the whole run of commit 739eb38. Sign-off IR of the top not run on the final layout.
      - open
    * - DR-12
      - The cell ceilings with the size check's factor 1.5 allow three times each level's estimate.
@@ -148,18 +152,19 @@ The table lists every finding with its status at the commit named in the README.
      - medium
      - Both clocks on a common trunk to roots at the spine centre, ``aclk`` insertion matched to
        ``clk`` at the crossing registers.
-     - Clock plan for the crossing registers set; flat timing of the crossings at SS and FF is not
-       run yet.
-     - open
+     - Flat timing of the routed hierarchy at SS and FF in every mode (runs/flat_timing.rst, layouts
+       before commit 18465ee); aclk's mean arrival within 4 ps of clk's at the top's registers after
+       the trunk change of commit 8c44032; top hold met at sign-off (+13.4 ps).
+     - open (flat timing not repeated on the frozen layouts)
    * - DR-14
      - Slot-long power windows: about 2.2 million cycles of bench time against 40 s, and IR checked
        at about 65% of the processing current.
      - medium
      - Sign-off power and IR window: one 20,000-cycle window of the full-load workload in R1; ratio
        runs are the same bench runs lengthened by a plusarg.
-     - Bench run workload prints FIGURE r1_start_ns and r1_end_ns (the window in R1). Ratio runs not
-       built yet.
-     - closed (window); open (ratio runs)
+     - Bench run workload prints FIGURE r1_start_ns and r1_end_ns (the window in R1). Ratio runs are
+       the same bench runs held to one slot by a plusarg (``make power-ratio``).
+     - closed
    * - DR-15
      - With F redone in iteration 2 and pairs loading two beats a subcarrier, radix-2 passes give
        ``lane_cycles`` about 75k against 70,000.
