@@ -133,8 +133,8 @@ The table lists every finding with its status at the commit named in the README.
        the planned grid with bump landings and an estimated current map.
      - Early drop analysis of the planned top grid (``runs/top_early_ir.rst``): 1.81% on VDD and
        1.87% on VSS against 2.0%, with an estimated current map. Sign-off IR of the partition:
-       0.26% / 0.22% on a trial layout with 0.312 um M5 straps (was 0.88%); the committed grid is in
-       the whole run of commit 739eb38. Sign-off IR of the top not run on the final layout.
+       0.38% on VDD and 0.32% on VSS against 0.4% on the committed grid (whole run of commit 739eb38;
+       was 0.88%). Sign-off IR of the top not run on the final layout.
      - open
    * - DR-12
      - The cell ceilings with the size check's factor 1.5 allow three times each level's estimate.

@@ -34,7 +34,7 @@ layout figures) unless the table names another run; `runs/README.rst` lists the 
 | SLVT share | at most 28% of cells | partition 10.1% (placed) | `part-vt` |
 | idle power | at most 15% of full load | partition 14.4%; block 12.8% with the top's cells on the earlier partition | `make power-ratio`, `runs/block_power_ratios.rst` |
 | partial-load power | at most 40% of full load | enabled partition 63.7%; block 38.8% (four partitions disabled, top priced) on the earlier partition | as above |
-| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.26% / 0.22% (VDD / VSS) on a trial layout with 0.312 um M5 straps; the committed grid (0.216 um) estimated at 0.31% / 0.28%; sign-off IR of the committed layout is in the running whole run | sign-off `--only power,ir` |
+| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.38% VDD, 0.32% VSS (sign-off ir, committed grid); top sign-off IR not run on the final layout | whole partition run on commit 739eb38 |
 | size | about 330,000 cells and 88 SRAMs | partition 111,020 cells synthesised (N_LANES = 1), 72 SRAMs in the block | `part-synth` |
 | testbench | every run passes | sign-off set 10 of 10; own runs 26 of 26 | CI dry run of commit 739eb38 |
 | coverage | 90% of lines and branches | top 97.4% / 95.8%, partition 97.6% / 96.7% | sign-off `--only coverage` |
@@ -48,7 +48,7 @@ per slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not fin
 Whole sign-off of the partition (`make signoff-part`, commit 739eb38, the RTL before the declaration
 reorder of 64e6728, which gives the same netlist): lock, size, placement, structure, design, grid,
 crossings, LVS, equivalence, macros, parasitics, electrical, slack (54 of 54), corners, bench,
-coverage, rtl and power passed; the run was still in its mutant, gate-level, IR and DRC checks when
+coverage, rtl, power, IR (0.38% / 0.32%) and routing passed; the run was still in its mutant, gate-level and DRC checks when
 these figures were written, so no `runs/signoff.csv` row is committed yet. Earlier whole runs are in
 `runs/signoff_whole.rst`.
 
