@@ -7,7 +7,7 @@
 
 TOP_FINAL ?= $(TOP_BUILD)/final
 
-.PHONY: top-cts top-route top-final top-final-timing
+.PHONY: top-cts top-route top-final top-eco top-final-timing
 
 # Scan chains are stitched at placement; the tree and repair come here.
 top-cts:
@@ -31,6 +31,36 @@ top-final:
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/nefta_che.spef
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/nefta_che.sdc
 
+# Hold padding off the failing port paths, in a flow variant of its own
+# eco.tcl repairs and routes again; the flow's finish stages then write
+# 6_final.* and the GDS of that variant, which replace the hand-off
+# files. A run that stops early writes no database, which test -f catches.
+TOP_ECO_RESULTS := $(CURDIR)/$(TOP_BUILD)/results/asap7/nefta_che/eco
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/nefta_che/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $@
+	ECO_INPUT=$(TOP_RESULTS) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nefta_che/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
+	$(TOP_ECO_FLOW) do-finish
+	$(TOP_ECO_FLOW) do-gds
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_FINAL)/nefta_che.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_FINAL)/nefta_che.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_FINAL)/nefta_che.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_FINAL)/nefta_che.spef
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_FINAL)/nefta_che.sdc
+
+# Results that the timing report and the equivalence check read: the
+# ECO's; TOP_LAST_RESULTS=$(TOP_RESULTS) reads the flow's own.
+TOP_LAST_RESULTS ?= $(TOP_ECO_RESULTS)
+
 # Routed timing at SS and FF in every mode, with the partition's Liberty
 # view of each corner; the slack check reads every report.
 TOP_FINAL_MODES   ?= func mbist shift
@@ -38,7 +68,7 @@ TOP_FINAL_CORNERS ?= SS FF
 top-final-timing:
 	for mode in $(TOP_FINAL_MODES); do \
 	  for corner in $(TOP_FINAL_CORNERS); do \
-	    FINAL_ODB=$(TOP_RESULTS)/6_final.odb FINAL_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    FINAL_ODB=$(TOP_LAST_RESULTS)/6_final.odb FINAL_SPEF=$(TOP_LAST_RESULTS)/6_final.spef \
 	      FINAL_SDC=constraints/nefta_che_$$mode.sdc FINAL_CORNER=$$corner \
 	      FINAL_LIBS=$(CURDIR)/$(TOP_PART_VIEWS)/che_part_$$corner.lib FLOW_HOME=$(FLOW_HOME) \
 	      $(LAYPNR) -threads 4 -exit flow/report_final_timing.tcl \

@@ -18,7 +18,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NEFTA_FLOW_DIR)/scan_stitch.tcl
 # The flow repairs hold only at the corners it loads, so the stages from
 # the tree on load the fast corner too. Each stage runs in a sub-make whose
 # goal is do-<stage>; placement keeps the slow corner alone.
-BACKEND_STAGES = do-4_1_cts do-5_1_grt do-5_2_route do-5_3_fillcell do-6_1_fill do-6_report
+BACKEND_STAGES = do-4_1_cts do-5_1_grt do-5_2_route do-5_3_fillcell do-6_1_fill do-6_report run
 ifneq ($(filter $(BACKEND_STAGES),$(MAKECMDGOALS)),)
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PART_VIEWS_DIR)/che_part_SS.lib

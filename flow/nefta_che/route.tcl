@@ -29,36 +29,55 @@ foreach net [[ord::get_db_block] getNets] {
 set_net_routing -layers $trunk_layers $trunk_nets
 puts "route: [llength $trunk_nets] clock trunk nets on $trunk_layers"
 
-# Wide port lines over the partitions
+# Port lines over the partitions
 # The north and south ports reach the spine over about 210 um of M7 with
-# no cell between (no rows over the partitions). At the M7 width the
-# port's driver gave up to 0.47 ns of slew against the 0.32 ns limit. M7
-# takes only the widths of its table (0.032, 0.16, 0.288 um): a rule of
+# no cell between (no rows over the partitions), driven by the port's
+# outside driver. At the plain width and spacing the router packed the RE
+# lines on neighbouring tracks: a line between two neighbours took 50 fF
+# of coupling over 210 um (59 fF in all, against 25 fF alone) and 455 ps
+# of slew at SS against the 320 ps limit; 59 lines with at least one
+# neighbour missed. Sign-off counts coupling as load. One free track
+# between input lines (0.096 um of space) cuts the coupling from 0.12 to
+# 0.05 fF/um a side. Pins take every third track, so the rule fits them.
+# M7 takes only the widths of its table (0.032, 0.16, 0.288 um): a rule of
 # three times the width (0.096 um) was drawn at the plain width on every
 # line (DRT-9973). NEFTA_PORT_LINE_WIDTH gives the rule's width in um,
-# 0 for none; wires of 0.16 um need 0.072 um of space.
+# 0 for the plain width; wires of 0.16 um need at least 0.072 um of space.
+set plain_line_width  0.032
 set port_line_width   $::env(NEFTA_PORT_LINE_WIDTH)
-set port_line_spacing 0.072
-if {$port_line_width > 0} {
+set port_line_spacing 0.096
+if {$port_line_width == 0} {
+  set port_line_width $plain_line_width
+}
+# The ECO stage reads this file again, with the rule already in the database.
+if {[[ord::get_db_block] findNonDefaultRule port_lines] eq "NULL"} {
   create_ndr -name port_lines -width [list M7 $port_line_width] -spacing [list M7 $port_line_spacing]
-  set widened 0
-  foreach port [[ord::get_db_block] getBTerms] {
-    set net [$port getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set layers {}
-    foreach pin [$port getBPins] {
-      foreach box [$pin getBoxes] {
-        lappend layers [[$box getTechLayer] getName]
-      }
-    }
-    if {"M7" in $layers} {
-      assign_ndr -ndr port_lines -net [$net getName]
-      incr widened
+}
+
+# Input port nets with M7 pins
+# Outputs leave the spine from a port buffer into 5 fF and keep the
+# default rule, which leaves M7 tracks free. Each line's buffer is kept
+# as placed: with the rule, the repair after global routing swapped
+# about 220 of them from SLVT to RVT, which cost the RE inputs 60 ps of
+# setup at SS. Hold is then padded on the net behind the buffer.
+set ruled 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$port getIoType] ne "INPUT"} {
+    continue
+  }
+  set layers {}
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
     }
   }
-  puts "route: $widened port nets on M7 at $port_line_width um"
-} else {
-  puts "route: port nets on M7 at the plain width"
+  if {"M7" in $layers} {
+    assign_ndr -ndr port_lines -net [$net getName]
+    incr ruled
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
 }
+puts "route: $ruled input port nets on M7 at $port_line_width um width, $port_line_spacing um space"

@@ -1,0 +1,329 @@
+# ---------------------------------------------------------------------------
+# eco.tcl
+# Hold padding off the top's failing port paths
+# ---------------------------------------------------------------------------
+# Runs in the flow's environment (make run) of its own variant, from the
+# repository root. ECO_INPUT is the results folder of the routed and
+# finished top; the repaired layout goes to this variant's 5_route.odb,
+# and the flow's finish stages take it from there.
+#
+# The repairs before detailed routing pad the RE inputs and the estimate
+# outputs for hold against the tree and the reference register of their
+# stage. On the routed top these paths kept 50 to 140 ps of hold at FF at
+# sign-off while they missed setup at SS by up to 40 ps. Here each hold
+# cell on a path that misses setup comes out, or goes back to a plain
+# buffer where it is a port's own, as long as the path keeps its hold.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set input $::env(ECO_INPUT)
+set reports $::env(REPORTS_DIR)
+
+# Setup slack below which a path gives up its hold cells, in ps
+set setup_target 15
+
+# Hold slack that every path keeps at the fast corner, in ps
+# As the flow's own repair margin; sign-off's extraction reads the port
+# lines 24 to 34 ps slower at FF than the flow's.
+set hold_keep 20
+
+# Faster cells that a hold cell may become, fastest first
+# A port's own buffer stays, as port_buffers.tcl keeps it; other hold
+# cells come out where the path's hold allows, else take the fastest of
+# these that keeps it.
+set faster_cells {BUFx12f_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routed layout and its parasitics at each corner
+read_db $input/6_final.odb
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $input/6_final.spef
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Flow constraints with the built tree
+set ::clock_tree_built 1
+source $::env(NEFTA_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set slow [lindex $::env(CORNERS) 0]
+set fast [lindex $::env(CORNERS) end]
+
+proc eco_report {label} {
+  puts "eco: $label"
+  foreach corner $::env(CORNERS) {
+    puts "eco: $corner setup [format %.1f [worst_slack -max -corner $corner]] ps"
+    puts "eco: $corner hold [format %.1f [worst_slack -min -corner $corner]] ps"
+  }
+  report_tns
+}
+
+eco_report "routed layout"
+
+# Fillers out, incremental global routing opened
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+set block [ord::get_db_block]
+
+# Masters and placement before the repair
+set masters [dict create]
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+
+# Hold cell test
+# Delay cells, and buffers that the hold repair inserted
+proc is_hold_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match HB* $master]} {
+    return 1
+  }
+  return [expr {[string match hold* [$inst getName]] && [string match BUF* $master]}]
+}
+
+# Port buffer test: a cell on a net that port_buffers.tcl kept
+proc is_port_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Delay of a cell on the worst hold path through its output, in ps
+proc hold_path_delay {out_pin corner} {
+  set paths [find_timing_paths -through $out_pin -path_delay min -corner $corner]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  set before ""
+  set after ""
+  set inst_name [get_full_name [get_cells -of_objects $out_pin]]
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    if {[get_full_name [get_cells -of_objects $pin]] ne $inst_name} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set before [get_property $point arrival]
+    } else {
+      set after [get_property $point arrival]
+    }
+  }
+  if {$before eq "" || $after eq ""} {
+    return ""
+  }
+  return [expr {$after - $before}]
+}
+
+# Hold cells on paths that miss setup at the slow corner
+set candidates [dict create]
+set paths [find_timing_paths -path_delay max -corner $slow -slack_max $setup_target \
+  -group_path_count 5000 -endpoint_path_count 1]
+foreach path $paths {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[is_hold_cell $inst]} {
+      dict set candidates [$inst getName] [get_full_name $pin]
+    }
+  }
+}
+puts "eco: [llength $paths] paths within $setup_target ps of setup, [dict size $candidates] hold cells on them"
+
+# Removal or a faster cell, one cell at a time against the current timing
+set joined_nets {}
+set removed 0
+set swapped 0
+set kept 0
+foreach name [dict keys $candidates] {
+  set out_pin [get_pins [dict get $candidates $name]]
+  set inst [$block findInst $name]
+  set port_buffer [is_port_buffer $inst]
+  set hold_slack [get_property $out_pin slack_min]
+  set delay [hold_path_delay $out_pin $fast]
+  if {$delay eq ""} {
+    incr kept
+    continue
+  }
+
+  # Out, where the path keeps its hold without the cell
+  if {!$port_buffer && $hold_slack - $delay >= $hold_keep} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend joined_nets [$net getName]
+      }
+    }
+    remove_buffers [list $name]
+    incr removed
+    continue
+  }
+
+  # Else the fastest cell ahead of its own that keeps the hold
+  set original [dict get $masters $name]
+  set position [lsearch -exact $faster_cells $original]
+  if {$position <= 0} {
+    incr kept
+    continue
+  }
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set chosen $original
+  foreach cell [lrange $faster_cells 0 [expr {$position - 1}]] {
+    replace_cell $name $cell
+    if {[get_property $out_pin slack_min] >= $hold_keep} {
+      set chosen $cell
+      break
+    }
+  }
+  if {$chosen eq $original} {
+    replace_cell $name $original
+    incr kept
+  } else {
+    incr swapped
+  }
+  $inst setDoNotTouch $touch
+}
+puts "eco: $removed hold cells removed, $swapped made faster, $kept kept"
+eco_report "after the hold cells"
+
+# Setup repair by sizing, and hold where that broke it
+repair_timing -setup -setup_margin $setup_target -sequence "size,vt_swap" -verbose
+if {[worst_slack -min -corner $fast] < 0} {
+  repair_timing -hold -hold_margin 0 -hold_missed_only -verbose
+}
+eco_report "after sizing"
+
+# Weak buffers on long nets
+# test_mode reaches the partitions under case analysis, and the flow's
+# repair left its buffers small: one BUFx2 drove 39 fF to two partitions
+# and read 0.39 ns of slew at sign-off against 0.32 ns. A buffer whose
+# loads see more than the target here takes a stronger cell of its Vt.
+# Under case analysis a constant net reads no slew at its driver, so the
+# case on test_mode is lifted for this step.
+set slew_target 270
+unset_case_analysis [get_ports test_mode]
+set strong_cell BUFx6f_ASAP7_75t
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx[234]_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $slew_target} {
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] ${strong_cell}_$vt
+    $inst setDoNotTouch $touch
+    incr upsized
+  }
+}
+set_case_analysis 0 [get_ports test_mode]
+puts "eco: $upsized buffers over $slew_target ps of slew made stronger"
+eco_report "after the slew repair"
+
+# Changed and new cells
+set changed {}
+set changed_names [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    dict set changed_names $name 1
+  }
+}
+puts "eco: [llength $changed] cells changed or new"
+
+# Legal placement, unchanged cells locked
+foreach inst [$block getInsts] {
+  if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $statuses $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [dict get $statuses $name]
+  }
+}
+check_placement -verbose
+
+# Wires of the nets on changed cells and of the joined nets
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+foreach name $joined_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Incremental global routing, then detailed routing
+global_route -end_incremental
+detailed_route -output_drc $reports/5_eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+if {![design_is_routed]} {
+  error "eco: unrouted nets after detailed routing"
+}
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations routing violations"
+if {$violations > 0} {
+  error "eco: detailed routing left $violations violations"
+}
+
+# Fill and supply connections
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Figures on the extracted layout
+extract_parasitics -ext_model_file $::env(NEFTA_RCX_RULES) -exact
+eco_report "after routing, extracted wires"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
