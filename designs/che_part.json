@@ -66,7 +66,9 @@
       "+test=bist_stuck +stuck_inst=u_part3 +stuck_bit=17 +stuck_value=1",
       "+test=errors +case=partial_load +seed=3 +rotate=1 +stray",
       "+test=modes +case=partial_load +seed=5 +rotate=3",
-      "+test=reset_crossing +reset_cycles=32"
+      "+test=reset_crossing +reset_cycles=32",
+      "+test=pair +case=pair_small",
+      "+test=vectors +case=saturating_small"
     ],
     "timescale": "1ns/1ps"
   },

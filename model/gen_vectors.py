@@ -28,6 +28,17 @@ DITHER_SHARE = 0.05
 DITHER_SEED = 99
 EST_TOLERANCE_MIN = 8
 
+# Root-mean-square limits: twice the root-mean-square change under the same dither.
+# An error that moves many values by a little stays inside the per-value limits
+# but not inside these. W's own error of a few LSB in 2^14 moves an estimate by at
+# most one LSB, and only where it lies near a rounding tie, so the estimate minimum
+# is half an LSB; the W minimum equals W_TOLERANCE_MIN.
+EST_RMS_MIN = 0.5
+W_RMS_MIN = 4.0
+
+# The floor sums abs(r)^2 >> 16 per partition: one LSB a partition for its truncation
+FLOOR_TOLERANCE_MIN = 8
+
 # Diagonal loading as a share of the residual power of one antenna and PRB
 LOADING_SHARE = 0.1
 W_TOLERANCE_MIN = 4
@@ -49,6 +60,7 @@ class Scenario:
     zero: bool = False
     full_size_figures: bool = False
     leakage_threshold: bool = False
+    no_loading: bool = False
 
 
 # ---------------------------------------------------------------------------
@@ -146,29 +158,49 @@ def sample_word(values):
     return text
 
 
-def sensitivity(scenario, y, results):
-    """Largest change of estimates and W mantissas under dithered profile bins."""
+def sensitivity(scenario, y, results, reconstruction=False):
+    """Largest change of estimates and W mantissas under dithered transform outputs."""
     rng = np.random.default_rng(DITHER_SEED)
     exact = cm.form_profile
+    exact_reconstruct = cm.reconstruct
 
-    # The lane's block-floating-point transform may round a bin differently from the model
+    # The lane's block-floating-point transforms may round a value differently from the
+    # model: the profile bins of F and the reconstructed channels of R, F2 and O alike
+    def dither(values, bits):
+        chosen = rng.random(values.shape) < DITHER_SHARE
+        step = cm.cplx(rng.integers(-1, 2, values.shape), rng.integers(-1, 2, values.shape))
+        return cm.saturate(values + chosen * step, bits)
+
     def dithered(samples, window_start):
-        profile = exact(samples, window_start)
-        chosen = rng.random(profile.shape) < DITHER_SHARE
-        step = cm.cplx(rng.integers(-1, 2, profile.shape), rng.integers(-1, 2, profile.shape))
-        return cm.saturate(profile + chosen * step, 15)
+        return dither(exact(samples, window_start), 15)
+
+    # A channel rebuilt from no flagged bin is exactly zero
+    def dithered_reconstruct(profile, flags, bins, n_re):
+        channel = exact_reconstruct(profile, flags, bins, n_re)
+        return dither(channel, 16) if np.any(flags) else channel
 
     cm.form_profile = dithered
+    if reconstruction:
+        cm.reconstruct = dithered_reconstruct
     try:
         other = cm.Model(scenario.config, y).run()
     finally:
         cm.form_profile = exact
+        cm.reconstruct = exact_reconstruct
 
     est_change = 0.0
+    est_square = 0.0
+    est_count = 0
+    enabled = np.repeat([(scenario.config.enable >> p) & 1 for p in range(cm.N_PART)], cm.N_ANT).astype(bool)
     for first, second in zip(results, other):
         difference = first.estimates - second.estimates
         est_change = max(est_change, np.max(np.abs(difference.real)), np.max(np.abs(difference.imag)))
+        compared = difference[..., enabled]
+        est_square += float(np.sum(compared.real ** 2 + compared.imag ** 2))
+        est_count += 2 * compared.size
     w_change = 0
+    w_square = 0.0
+    w_count = 0
     exponent_change = 0
     for key, (mantissas, exponent, _) in results[0].w.items():
         other_mantissas, other_exponent, _ = other[0].w[key]
@@ -176,13 +208,24 @@ def sensitivity(scenario, y, results):
         # Compare at the model's exponent
         scale = 2.0 ** (exponent - other_exponent)
         w_change = max(w_change, max(abs(a - b * scale) for a, b in zip(mantissas, other_mantissas)))
+        w_square += sum((a - b * scale) ** 2 for a, b in zip(mantissas, other_mantissas))
+        w_count += len(mantissas)
     flips = 0
     for first, second in zip(results, other):
         flips += sum(int(np.sum(first.flags[-1][key] != second.flags[-1][key])) for key in first.flags[-1])
-    return int(est_change), int(np.ceil(w_change)), exponent_change, flips
+    floor_change = abs(last_floor(results) - last_floor(other))
+    est_rms = np.sqrt(est_square / max(est_count, 1))
+    w_rms = np.sqrt(w_square / max(w_count, 1))
+    return int(est_change), int(np.ceil(w_change)), exponent_change, flips, floor_change, est_rms, w_rms
 
 
-def write_case(scenario, y, results, folder, est_tolerance, w_tolerance):
+def last_floor(results):
+    """RES_FLOOR after the slot: floor of the last R phase, which unit 1 of a pair skips."""
+    last = results[0] if results[0].covariance and len(results) > 1 and not results[1].covariance else results[-1]
+    return last.floors[-1]
+
+
+def write_case(scenario, y, results, folder, tolerances):
     config = scenario.config
     n_re = config.n_re
     os.makedirs(folder, exist_ok=True)
@@ -225,8 +268,12 @@ def write_case(scenario, y, results, folder, est_tolerance, w_tolerance):
         handle.write("pair %d\n" % config.pair)
         handle.write("iterations %d\n" % config.iterations)
         handle.write("enable 0x%02X\n" % config.enable)
-        handle.write("est_tol %d\n" % est_tolerance)
-        handle.write("w_tol %d\n" % w_tolerance)
+        handle.write("est_tol %d\n" % tolerances["est_tol"])
+        handle.write("w_tol %d\n" % tolerances["w_tol"])
+        handle.write("est_rms_tol %.3f\n" % tolerances["est_rms_tol"])
+        handle.write("w_rms_tol %.3f\n" % tolerances["w_rms_tol"])
+        handle.write("res_floor %d\n" % last_floor(results))
+        handle.write("floor_tol %d\n" % tolerances["floor_tol"])
 
 
 # ---------------------------------------------------------------------------
@@ -385,6 +432,16 @@ def scenarios():
                  base_config(noise_mul=1), seed=9, leakage_threshold=True),
         Scenario("partial_load", "Partial load, enable 0x33, one iteration",
                  base_config(enable=0x33, iterations=1), seed=8, own_amp=3000.0, nbr_amp=3000.0),
+        Scenario("two_iterations", "70 PRBs on partition 0, two iterations, neighbour 100 bins late",
+                 base_config(n_prb=70, enable=0x01), seed=12, own_amp=2500.0, nbr_amp=7900.0, nbr_delay=100.0),
+        Scenario("quiet_prbs", "No taps, PRBs 0 to 2 silent, no loading: zero covariance in the silent PRBs",
+                 base_config(n_prb=6, enable=0x01, iterations=1, thr_abs=0xFFFFFF), seed=13,
+                 quiet_prbs=(0, 1, 2), no_loading=True),
+        Scenario("saturating_small", "Saturating and silent PRBs on partition 0, one iteration",
+                 base_config(enable=0x01, iterations=1), seed=14, own_amp=2000.0, nbr_amp=40000.0,
+                 quiet_prbs=tuple(range(12, 24))),
+        Scenario("pair_small", "TD-OCC pair on partition 0, eight ports, neighbour 60 bins late",
+                 base_config(units=2, pair=1, enable=0x01), seed=11, own_amp=3000.0, nbr_amp=3000.0, nbr_delay=60.0),
     ]
 
 
@@ -409,7 +466,7 @@ def loading_factor(config):
 
 def prepared(scenario, n_prb=None):
     config = scenario.config if n_prb is None else replace(scenario.config, n_prb=n_prb)
-    config = replace(config, load=loading_factor(config))
+    config = replace(config, load=0 if scenario.no_loading else loading_factor(config))
     scenario = replace(scenario, config=config)
     if scenario.leakage_threshold:
         scenario = replace(scenario, config=replace(config, thr_abs=leakage_threshold(scenario)))
@@ -421,14 +478,25 @@ def run(scenario, folder):
     y, truth = build_slot(scenario)
     model = cm.Model(scenario.config, y)
     results = model.run()
-    est_change, w_change, exponent_change, flips = sensitivity(scenario, y, results)
-    est_tolerance = max(EST_TOLERANCE_MIN, 2 * est_change)
-    w_tolerance = max(W_TOLERANCE_MIN, 2 * w_change)
-    write_case(scenario, y, results, folder, est_tolerance, w_tolerance)
+    est_change, w_change, exponent_change, flips, floor_change, est_rms, w_rms = sensitivity(scenario, y, results)
+
+    # The floor sums abs(x - Hhat)^2 over every RE, so its limit also covers R's reconstruction
+    floor_change = max(floor_change, sensitivity(scenario, y, results, reconstruction=True)[4])
+    tolerances = {
+        "est_tol": max(EST_TOLERANCE_MIN, 2 * est_change),
+        "w_tol": max(W_TOLERANCE_MIN, 2 * w_change),
+        "floor_tol": max(FLOOR_TOLERANCE_MIN, 2 * floor_change),
+        "est_rms_tol": max(EST_RMS_MIN, 2.0 * est_rms),
+        "w_rms_tol": max(W_RMS_MIN, 2.0 * w_rms),
+    }
+    write_case(scenario, y, results, folder, tolerances)
     lines = ["# " + GENERATED, scenario.title] + figures(scenario, model, results, truth)
-    lines.append("  one-LSB error in %.0f%% of profile bins: estimates move up to %d LSB, W mantissas %d LSB,"
-                 " W exponents %d, final tap flags flip at %d bins; est_tol %d, w_tol %d"
-                 % (100 * DITHER_SHARE, est_change, w_change, exponent_change, flips, est_tolerance, w_tolerance))
+    lines.append("  one-LSB error in %.0f%% of profile bins: estimates move up to %d LSB (%.3f LSB rms),"
+                 " W mantissas %d LSB (%.3f LSB rms), W exponents %d, final tap flags flip at %d bins,"
+                 " the last residual floor moves %d (with R's channels dithered as well)"
+                 % (100 * DITHER_SHARE, est_change, est_rms, w_change, w_rms, exponent_change, flips, floor_change))
+    lines.append("  tolerances: " + ", ".join("%s %s" % (key, ("%.3f" % value) if isinstance(value, float) else value)
+                                              for key, value in tolerances.items()))
 
     if scenario.full_size_figures:
         full = prepared(scenario, 273)

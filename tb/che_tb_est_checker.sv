@@ -57,6 +57,18 @@ module che_tb_est_checker
   int mirror_mismatches = 0;
   int nonzero_estimates = 0;
   int unit_compared [0:MAX_UNITS-1];
+
+  // Largest and root-mean-square differences from the model
+  int  est_largest = 0;
+  real w_largest = 0.0;
+  real est_square = 0.0;
+  real w_square = 0.0;
+  int  est_components = 0;
+  int  w_components = 0;
+
+  // Limits of the root-mean-square differences, negative where the case gives none
+  real est_rms_tol = -1.0;
+  real w_rms_tol = -1.0;
   int unit_mismatches [0:MAX_UNITS-1];
   longint first_cycle = -1;
   longint last_cycle = -1;
@@ -117,6 +129,12 @@ module che_tb_est_checker
     pair_unit1_factors = 0;
     mirror_mismatches = 0;
     nonzero_estimates = 0;
+    est_largest = 0;
+    w_largest = 0.0;
+    est_square = 0.0;
+    w_square = 0.0;
+    est_components = 0;
+    w_components = 0;
     first_cycle = -1;
     last_cycle = -1;
     for (int u = 0; u < MAX_UNITS; u++) begin
@@ -143,6 +161,14 @@ module che_tb_est_checker
     end
     for (int c = 0; c < 4; c++) begin
       difference = int'($signed(got[16 * c +: 16])) - int'($signed(expected[16 * c +: 16]));
+      if (difference > est_largest) begin
+        est_largest = difference;
+      end
+      if (-difference > est_largest) begin
+        est_largest = -difference;
+      end
+      est_square += real'(difference) * real'(difference);
+      est_components++;
       if (difference > est_tol || difference < -est_tol) begin
         return 1'b0;
       end
@@ -171,6 +197,14 @@ module che_tb_est_checker
       for (int i = 0; i < 8; i++) begin
         difference = real'($signed(got[128 * half + 15 * i +: 15])) * scale -
                      real'($signed(expected[128 * half + 15 * i +: 15]));
+        if (difference > w_largest) begin
+          w_largest = difference;
+        end
+        if (-difference > w_largest) begin
+          w_largest = -difference;
+        end
+        w_square += difference * difference;
+        w_components++;
         if (difference > real'(w_tol) || difference < -real'(w_tol)) begin
           return 1'b0;
         end
@@ -409,6 +443,26 @@ module che_tb_est_checker
     end
   endfunction
 
+  // Root-mean-square differences over the slot, against the case's limits
+  function automatic void check_rms(string label);
+    real est_rms;
+    real w_rms;
+    est_rms = (est_components > 0) ? $sqrt(est_square / real'(est_components)) : 0.0;
+    w_rms = (w_components > 0) ? $sqrt(w_square / real'(w_components)) : 0.0;
+    note($sformatf("%s: root-mean-square difference from the model: estimates %0.3f LSB over %0d components, whitening factors %0.3f LSB over %0d mantissas",
+                   label, est_rms, est_components, w_rms, w_components));
+    if (est_rms_tol < 0.0 || w_rms_tol < 0.0) begin
+      return;
+    end
+    if (est_rms <= est_rms_tol && w_rms <= w_rms_tol) begin
+      pass($sformatf("%s: root-mean-square differences %0.3f and %0.3f LSB within %0.3f and %0.3f",
+                     label, est_rms, w_rms, est_rms_tol, w_rms_tol));
+    end else begin
+      fail($sformatf("%s: root-mean-square differences %0.3f and %0.3f LSB, limits %0.3f and %0.3f",
+                     label, est_rms, w_rms, est_rms_tol, w_rms_tol));
+    end
+  endfunction
+
   // Completeness and factor values, at the end of a slot
   function automatic void final_check(string label);
     int missing;
@@ -498,6 +552,9 @@ module che_tb_est_checker
     end
 
     if (check_values) begin
+      note($sformatf("%s: largest difference from the model: estimates %0d LSB, whitening factors %0.2f LSB",
+                     label, est_largest, w_largest));
+      check_rms(label);
       if (est_mismatches == 0 && factor_mismatches == 0) begin
         pass($sformatf("%s: estimates within %0d LSB and whitening factors within %0d LSB of the model",
                        label, est_tol, w_tol));

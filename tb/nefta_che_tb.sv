@@ -47,6 +47,8 @@ module nefta_che_tb;
   logic [7:0]  case_enable = 8'hFF;
   int          case_est_tol = 0;
   int          case_w_tol = 0;
+  longint      case_res_floor = -1;
+  longint      case_floor_tol = 0;
   logic [15:0] register_address [$];
   logic [31:0] register_value [$];
 
@@ -403,6 +405,10 @@ module nefta_che_tb;
           "enable":     case_enable = 8'(parse_number(value));
           "est_tol":    case_est_tol = parse_number(value);
           "w_tol":      case_w_tol = parse_number(value);
+          "res_floor":  case_res_floor = value.atoi();
+          "est_rms_tol": u_est_checker.est_rms_tol = value.atoreal();
+          "w_rms_tol":  u_est_checker.w_rms_tol = value.atoreal();
+          "floor_tol":  case_floor_tol = parse_number(value);
           "scenario":   ;
           default:      note($sformatf("meta.txt: key %s ignored", key));
         endcase
@@ -522,6 +528,7 @@ module nefta_che_tb;
       end
       note($sformatf("case %s run with %0d units, values compared for the first %0d",
                      case_name, units_override, case_units));
+      case_res_floor = -1;
       case_units = units_override;
       u_est_checker.units = case_units;
     end
@@ -585,11 +592,30 @@ module nefta_che_tb;
     end
   endtask
 
-  // Trailing beats, then the slot's records and requests
+  // RES_FLOOR against the model's floor of the slot's last R phase
+  task automatic check_floor(string label);
+    logic [31:0] value;
+    longint difference;
+    if (!u_est_checker.check_values || case_res_floor < 0) begin
+      return;
+    end
+    u_axi.read(REG_RES_FLOOR, value);
+    difference = longint'(value) - case_res_floor;
+    if (difference <= case_floor_tol && difference >= -case_floor_tol) begin
+      pass($sformatf("%s: RES_FLOOR %0d, model %0d, difference %0d within %0d", label, value, case_res_floor,
+                     difference, case_floor_tol));
+    end else begin
+      fail($sformatf("%s: RES_FLOOR %0d, model %0d, difference %0d outside %0d", label, value, case_res_floor,
+                     difference, case_floor_tol));
+    end
+  endtask
+
+  // Trailing beats, then the slot's records, requests and floor
   task automatic check_slot(string label);
     clock_cycles(64);
     u_est_checker.final_check(label);
     u_request_checker.final_check(label);
+    check_floor(label);
     expect_idle = 1'b1;
   endtask
 
@@ -761,47 +787,30 @@ module nefta_che_tb;
     end
   endtask
 
-  // One full-size unit with random REs: lane cycles from the ports.
+  // One full-size unit: lane cycles from the ports. Random REs, or with
+  // +case a 273-PRB case whose values are compared with the model.
   // Partitions run in lockstep, so +enable=MASK changes the simulation time
   // and the partitions whose records are checked, not the cycle count.
   // With +pair the slot is a TD-OCC pair and the figure is unit 0's.
   task automatic test_lane_cycles();
-    bit ok;
     longint unit_cycles;
     longint lane_cycles;
     logic [31:0] cycles_register;
-    logic [31:0] units_value;
-    string enable_text;
     string label;
-    case_name = "random";
-    case_n_prb = 273;
-    case_units = lane_pair ? 2 : 1;
-    case_pair = lane_pair;
-    case_iterations = 2;
-    case_enable = 8'hFF;
-    if ($value$plusargs("enable=%s", enable_text)) begin
-      case_enable = 8'(parse_number(enable_text));
-    end
-    symbol0 = 4'd2;
-    symbol1 = 4'd11;
-    units_value = 32'h1 | (32'h1 << 8);
 
-    // A pair reads two consecutive symbols
-    if (lane_pair) begin
-      symbol1 = symbol0 + 4'd1;
-      units_value = 32'h2 | (32'h1 << 4) | (32'h1 << 8);
+    // With +case the vectors of a full-size case replace the random REs
+    if (case_name != test_name) begin
+      load_case();
+      if (case_n_prb != 273 || case_pair != lane_pair) begin
+        fail($sformatf("lane_cycles: case %s has %0d PRBs and pair %0d, expected 273 and %0d",
+                       case_name, case_n_prb, case_pair, lane_pair));
+        return;
+      end
+      apply_registers();
+    end else begin
+      random_case();
     end
-
     label = lane_pair ? "lane_cycles pair" : "lane_cycles";
-    n_re = 11'(6 * case_n_prb);
-    random_data = 1'b1;
-    register_address = '{REG_N_PRB, REG_UNITS, REG_PART_ENABLE, REG_WINDOW, REG_THRESHOLD,
-                         REG_THRESHOLD_ABS, REG_LOADING, REG_OWN_CELL, REG_NBR_CELL, REG_SLOT_PATTERN};
-    register_value = '{32'd273, units_value | (32'(symbol0) << 9) | (32'(symbol1) << 13), 32'(case_enable),
-                       32'h00CD_0000, 32'h0400_0CCC, 32'h0000_0100, 32'h0010_0100, 32'h0000_0011,
-                       32'h0000_0022, 32'h0000_0001};
-    u_est_checker.configure(case_n_prb, case_units, case_pair, case_enable, 1'b0, 0, 0);
-    apply_registers();
     if (lane_pair) begin
       run_pair_unit0(label, cycles_register);
     end else begin
@@ -826,6 +835,40 @@ module nefta_che_tb;
     end else begin
       fail($sformatf("%s: CYCLES register %0d, ports measured %0d", label, cycles_register, unit_cycles));
     end
+  endtask
+
+  // Random REs on a full-size unit, +enable=MASK partitions
+  task automatic random_case();
+    logic [31:0] units_value;
+    string enable_text;
+    case_name = "random";
+    case_n_prb = 273;
+    case_units = lane_pair ? 2 : 1;
+    case_pair = lane_pair;
+    case_iterations = 2;
+    case_enable = 8'hFF;
+    if ($value$plusargs("enable=%s", enable_text)) begin
+      case_enable = 8'(parse_number(enable_text));
+    end
+    symbol0 = 4'd2;
+    symbol1 = 4'd11;
+    units_value = 32'h1 | (32'h1 << 8);
+
+    // A pair reads two consecutive symbols
+    if (lane_pair) begin
+      symbol1 = symbol0 + 4'd1;
+      units_value = 32'h2 | (32'h1 << 4) | (32'h1 << 8);
+    end
+
+    n_re = 11'(6 * case_n_prb);
+    random_data = 1'b1;
+    register_address = '{REG_N_PRB, REG_UNITS, REG_PART_ENABLE, REG_WINDOW, REG_THRESHOLD,
+                         REG_THRESHOLD_ABS, REG_LOADING, REG_OWN_CELL, REG_NBR_CELL, REG_SLOT_PATTERN};
+    register_value = '{32'd273, units_value | (32'(symbol0) << 9) | (32'(symbol1) << 13), 32'(case_enable),
+                       32'h00CD_0000, 32'h0400_0CCC, 32'h0000_0100, 32'h0010_0100, 32'h0000_0011,
+                       32'h0000_0022, 32'h0000_0001};
+    u_est_checker.configure(case_n_prb, case_units, case_pair, case_enable, 1'b0, 0, 0);
+    apply_registers();
   endtask
 
   // Partition 0's vectors of a case on all eight partitions: the partitions

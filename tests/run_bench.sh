@@ -49,7 +49,7 @@ case "${1:-}" in
   --signoff) ;;
   --all)
     RUNS+=("${OWN_RUNS[@]}")
-    for scenario in own_only late_neighbour zero_input no_taps saturating noise_threshold; do
+    for scenario in own_only late_neighbour zero_input no_taps saturating noise_threshold quiet_prbs two_iterations; do
       RUNS+=("+test=vectors +case=$scenario")
     done
     ;;
