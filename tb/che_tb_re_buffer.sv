@@ -6,6 +6,7 @@ module che_tb_re_buffer
   import che_tb_pkg::*;
 (
   input  logic           clk,
+  input  logic           rst_n,
 
   // Bench control
   input  logic           hold,
@@ -209,7 +210,9 @@ module che_tb_re_buffer
       accept_request(request);
     end
     random_state = xorshift32(random_state);
-    re_req_ready <= (queue.size() < QUEUE_DEPTH) && ((random_state % 100) >= request_stall_percent);
+    // No request is taken while the block is held in reset: its request
+    // register holds no defined value until the reset has reached it.
+    re_req_ready <= rst_n && (queue.size() < QUEUE_DEPTH) && ((random_state % 100) >= request_stall_percent);
   end
 
   // Beat port: valid holds until accepted, stalls only start between beats

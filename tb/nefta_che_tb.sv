@@ -158,6 +158,7 @@ module nefta_che_tb;
   // RE buffer
   che_tb_re_buffer u_re_buffer (
     .clk                   (clk),
+    .rst_n                 (rst_n),
     .hold                  (hold),
     .stall_percent         (stall_percent),
     .request_stall_percent (request_stall_percent),
