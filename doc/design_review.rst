@@ -152,10 +152,11 @@ The table lists every finding with its status at the commit named in the README.
      - medium
      - Both clocks on a common trunk to roots at the spine centre, ``aclk`` insertion matched to
        ``clk`` at the crossing registers.
-     - Flat timing of the routed hierarchy at SS and FF in every mode (runs/flat_timing.rst, layouts
-       before commit 18465ee); aclk's mean arrival within 4 ps of clk's at the top's registers after
-       the trunk change of commit 8c44032; top hold met at sign-off (+13.4 ps).
-     - open (flat timing not repeated on the frozen layouts)
+     - Flat timing of the final layouts (flow of commit 7449f62, runs/flat_timing.rst): every mode
+       meets setup and hold at SS and FF, hold across the boundaries +43.5 ps at FF; aclk's mean
+       arrival within 4 ps of clk's at the top's registers after the trunk change of commit 8c44032;
+       the top's sign-off slack check passes (hold +5.7 ps).
+     - closed
    * - DR-14
      - Slot-long power windows: about 2.2 million cycles of bench time against 40 s, and IR checked
        at about 65% of the processing current.

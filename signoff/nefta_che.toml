@@ -93,6 +93,17 @@ to     = ["u_sync_aclk.stage1", "u_sync_aclk.stage2", "u_sync_clk.stage1", "u_sy
 modes  = ["func", "mbist"]
 reason = "the asynchronous reset pin reaches only the two synchronisers, one per clock"
 
+# The clk synchroniser asserts its output as soon as rst_n falls, and the
+# register beside it samples that output on the next clk edges. The reset
+# is held for at least 32 clk cycles, so a first sample caught between
+# levels is replaced on the next edge; release is synchronous.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["rst_clk_q"]
+modes  = ["func", "mbist"]
+reason = "asynchronous assertion of the synchronised reset into the register beside the clk synchroniser; rst_n is held for at least 32 clk cycles, and release is synchronous"
+
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
