@@ -86,9 +86,10 @@ The table lists every finding with its status at the commit named in the README.
      - One iteration skips F2, S2 and R2 (est. 0.35); W multiply on the residual unit; per-unit
        clock gates; SLVT under a leakage budget; energy budget by phase in the specification.
      - Power-ratio runs on the routed netlists (``make power-ratio``, ``make power-ratio-top``):
-       enabled partition 63.7% of full load in partial load; block 38.8% with four partitions
-       disabled and the top's cells priced, on the partition before commit 18465ee (runs/block_power_ratios.rst).
-     - open (block figure on the frozen partition)
+       enabled partition 63.7% of full load in partial load; block 40.4% (idle 15.5%) with four
+       partitions disabled and the top's cells priced, on the final layouts of the flow of commit
+       7449f62 (runs/block_power_ratios.rst, section 6); 38.8% and 12.8% before the SLVT clock trees.
+     - open (both block ratios miss by half a point)
    * - DR-7
      - Reset while partition gates are closed; BIST start over AXI in a downlink slot with the
        sequencer gated; a gate closing while valids or SRAM enables are high.

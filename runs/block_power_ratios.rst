@@ -158,3 +158,31 @@ partitions give 37.4%, as in the partition record.
   (``constraints/che_part_ports.sdc``) in their place.
 - SRAM power is excluded, as the specification's targets ask. One slot of
   each test was run.
+
+6. Run on the final layouts
+===========================
+
+``make power-ratio-top`` ran again on the final top netlist and SPEF made by the flow of commit
+7449f62 (after the top's ECO stage), with the partition tables of ``make power-ratio`` on the
+partition's final netlist (frozen RTL, commit 64e6728; SLVT clock-tree cells). The summary, as
+printed (``build/flat/power_top/summary.txt``), in mW:
+
+======  ======  =========  ======================
+Run     Top     u_part0    Block (eight + top)
+======  ======  =========  ======================
+Full    17.830  18.718     167.576
+Partial 9.343   11.916     67.755
+Idle    4.541   2.688      26.042
+======  ======  =========  ======================
+
+::
+
+   POWER FAIL block idle/full = 15.5% (limit 15%)
+   POWER FAIL block partial/full = 40.4% (limit 40%)
+
+Both ratios miss by half a point. Idle power rose from 20.8 to 26.0 mW since section 3: the
+partition's idle window from 2.116 to 2.688 mW and the top's from 3.900 to 4.541 mW. Both levels'
+clock trees moved to SLVT cells in between (insertion 428 to 280 ps in the partition, 1,041 to
+750 ps at the top), and their leakage runs in every window. The full-load run again fails 6 checks
+on whitening factors of the strong-neighbour case (the W precision miss in the README); partial load
+and idle pass.
