@@ -61,3 +61,42 @@ The structure and crossing faults were mended after this run: the lockup latches
 protection inputs are listed with reasons, clk and aclk are related, the reset has its crossing
 entries, and the scan stitch renames the partition's old scan_out nets, which the written netlist had
 joined to the ports (commits 8f7ae39 to e08cd98). None of these has been run again.
+
+4. Whole runs on the frozen RTL
+===============================
+
+Partition che_part
+------------------
+
+``signoff run signoff/che_part.toml --record -j 3`` ran on commit 9506da8 (frozen RTL of commit
+64e6728), on the partition built by the flow of commit 739eb38, whose netlist the frozen RTL gives
+again (the equiv and rtl checks compare them). It took 12,260 s beside other runs and wrote the
+``che_part`` rows of ``runs/signoff.csv``. Verdict: ``SIGNOFF FAIL che_part (not signed off): 25
+passed; failed: gatesim; open: mutants``. The lines below are the run's own, shortened::
+
+   PASS  lock         2 of 2          PASS  parasitics   3 of 3
+   PASS  size         2 of 2          PASS  slack        54 of 54
+   PASS  structure    6 of 6          PASS  corners      14 of 14
+   PASS  design       14 of 14        PASS  macros       7 of 7
+   PASS  grid         7 of 7          PASS  ir           2 of 2
+   PASS  placement    4 of 4          PASS  routing      6 of 6
+   PASS  lvs          7 of 7          PASS  bench        13 of 13
+   PASS  equiv        6 of 6          PASS  coverage     3 of 3
+   PASS  crossings    4 of 4          PASS  rtl          7 of 7
+   PASS  power        3 of 3          PASS  exceptions   3 of 3
+   PASS  electrical   19 of 19        PASS  constrained  26 of 26
+   PASS  clocks       15 of 15        PASS  sdc          29 of 29
+   PASS  drc          3 of 3          N/A   antenna, rebuilt, frozen, levels, goals, faults, record
+   FAIL  gatesim      0 of 20         every run from random start seed 3, synth and final netlist:
+                                      "RE request first 1053 stride 15 count 1060 runs past N_RE 144
+                                      (at 1000)"
+   OPEN  mutants      1 of 2          all: 16 of 30 caught (bar 26); control passes
+
+   figures: setup_slack_ns=0.030207 hold_slack_ns=0.009258 power_mw=97.843 synth_cells=1.1101e+05
+            die_area_um2=49908 bench_lane_cycles=68560
+
+The gate-level failure is the bench's: its RE buffer model took a request at the first clock edge,
+while the block was still held in reset and its request register held the random start value. The
+model now takes no request while ``rst_n`` is low (commit 102dc10); the sign-off set then passed on
+the RTL from seeds 1, 2, 3 and all ones. The mutant figure is that of the bench before commit
+2939729.
