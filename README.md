@@ -96,7 +96,7 @@ one make target with its log under `build/ci/`:
 | `part-cts` ... `part-clocks` | clock tree, routing, GDS, ECO, views at SS/TT/FF, routed timing in every mode at SS and FF, floorplan check of the routed DEF, clock insertion and skew |
 | `part-flush` | scan-chain flush of the routed partition netlist |
 | `top-synth` ... `top-picture` | top synthesis, floorplan, placement, placed slack, floorplan check, early sign-off, SLVT share, picture |
-| `top-cts` ... `part-bist-gate` | clock tree, routing, GDS, routed timing, scan flush through all eight partitions, memory BIST with both levels' routed netlists |
+| `top-cts` ... `part-bist-gate` | clock tree, routing, GDS, ECO stage (hold cells off failing port paths, weak buffers on long nets), routed timing, scan flush through all eight partitions, memory BIST with both levels' routed netlists |
 | `part-equiv`, `top-equiv` | equivalence of the routed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
