@@ -203,6 +203,36 @@ router's count.
      - 9 tracks, DRC 0
      - 961.6 x 474.1 um
      - 55.08 um spine, commit de311d0 flow (``top_spine_route.rst``), sign-off slack, electrical
+   * - top-eco-1
+     - nefta_che
+     - GDS, ECO
+     - -41.0 (SS)
+     - -0.156
+     - +13.5 (FF)
+     - DRC 0
+     - 961.6 x 474.1 um
+     - flow of commit 64e6728 with the first ECO stage (hold cells off failing paths); sign-off slack,
+       electrical: 9 endpoints miss (RE port buffer kept as a hold cell), 68 slew misses
+   * - top-eco-2
+     - nefta_che
+     - GDS, ECO
+     - +35.7 (SS)
+     - 0
+     - +5.7
+     - DRC 0
+     - 961.6 x 474.1 um
+     - RE input lines one free M7 track apart, ECO with faster cells for port buffers; sign-off slack
+       passes, 4 slew misses on the ``test_mode`` net (0.39 ns)
+   * - top-eco-4
+     - nefta_che
+     - GDS, ECO
+     - +35.7 (SS)
+     - 0
+     - +5.7
+     - DRC 0
+     - 961.6 x 474.1 um
+     - flow of commit 7449f62: ECO also strengthens weak buffers with case analysis on ``test_mode``
+       lifted (a run without the lift, top-eco-3, changed none); sign-off slack and electrical pass
 
 The partition routed clean on its first run once the global router's track reserve was lowered to 8%
 on M2 to M5 (the platform's 25% overflowed at the SRAM pin columns and the logic band). The SRAM
