@@ -135,7 +135,8 @@ The table lists every finding with its status at the commit named in the README.
      - Early drop analysis of the planned top grid (``runs/top_early_ir.rst``): 1.81% on VDD and
        1.87% on VSS against 2.0%, with an estimated current map. Sign-off IR of the partition:
        0.38% on VDD and 0.32% on VSS against 0.4% on the committed grid (whole run of commit 739eb38;
-       was 0.88%). Sign-off IR of the top not run on the final layout.
+       was 0.88%). Sign-off IR of the final top (``--only power,ir``, flow of commit 7449f62): 7.03%
+       on VDD and 6.07% on VSS against 2.0%, worst over u_part2 and u_part4; not yet analysed.
      - open
    * - DR-12
      - The cell ceilings with the size check's factor 1.5 allow three times each level's estimate.

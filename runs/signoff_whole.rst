@@ -100,3 +100,33 @@ while the block was still held in reset and its request register held the random
 model now takes no request while ``rst_n`` is low (commit 102dc10); the sign-off set then passed on
 the RTL from seeds 1, 2, 3 and all ones. The mutant figure is that of the bench before commit
 2939729.
+
+Function checks with the mended bench
+-------------------------------------
+
+``signoff run CONFIG --only bench,coverage,mutants,gatesim`` at both levels (the top also with
+crossings), with the bench of commit 102dc10, on the same layouts (top after its ECO stage, flow of
+commit 7449f62)::
+
+   che_part   PASS  coverage  3 of 3    lines 97.749 %, branches 96.965 %
+              PASS  bench     15 of 15
+              PASS  gatesim   24 of 24  synth and final netlist, seeds 1, 2, 3 and all ones
+              OPEN  mutants   1 of 2    all 23 of 30 (bar 26); control 17 of 20
+   nefta_che  PASS  crossings 7 of 7
+              PASS  bench     16 of 16
+              PASS  coverage  3 of 3    lines 97.848 %, branches 96.611 %
+              PASS  gatesim   24 of 24
+              OPEN  mutants   1 of 2    all 23 of 30 (bar 26); control 16 of 20
+
+Top nefta_che
+-------------
+
+``signoff run signoff/nefta_che.toml --record -j 3`` started on the final top (flow of commit
+7449f62, after the ECO stage). It passed lock, size, structure (7 of 7), placement and design, and
+failed crossings on one unlisted crossing (``rst_n`` to ``rst_clk_q``, the register beside the clk
+synchroniser, which samples the reset's asynchronous assertion). The machine's out-of-memory killer
+then stopped it: its main process held 19.5 GB while the CI dry run synthesised beside it. It gave no
+verdict and wrote no record. The crossing is now listed with its reason; the run above passes
+crossings. Separate runs on the same layout: ``--only slack,electrical`` passes (setup +35.7 ps, hold
++5.7 ps, every mode, no slew miss) and ``--only power,ir`` gave power 4 of 4 and IR 0 of 2: ``drop/VDD: 7.029 % (at most 2), 44.3 mV at u_part2 (610.2,
+364.683)``, ``drop/VSS: 6.0697 % (at most 2), 38.2 mV at u_part4 (123.768, 104.733)``.
