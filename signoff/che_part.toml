@@ -57,3 +57,23 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Extra bench runs for coverage and mutants
+# ---------------------------------------------------------------------------
+# The same bench with value-checked cases that the twelve sign-off runs
+# leave out: two detection iterations (the second-iteration subtract and
+# the tap flags), the full-size saturating case (the lane's clamps) and
+# PRBs whose covariance is zero. They count for coverage and mutants only.
+[[extra_bench]]
+top       = "nefta_che_tb"
+files     = ["rtl/che_sync.sv", "rtl/che_gold.sv", "rtl/che_combiner.sv",
+             "rtl/che_tap_select.sv", "rtl/che_sequencer.sv", "rtl/che_axi_regs.sv",
+             "rtl/nefta_che.sv",
+             "tb/che_tb_pkg.sv", "tb/che_tb_axi_master.sv", "tb/che_tb_re_buffer.sv",
+             "tb/che_tb_est_checker.sv", "tb/che_tb_request_checker.sv",
+             "tb/che_tb_port_rules.sv", "tb/nefta_che_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=vectors +case=two_iterations",
+             "+test=vectors +case=saturating",
+             "+test=vectors +case=quiet_prbs"]

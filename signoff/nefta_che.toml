@@ -2,7 +2,10 @@
 # nefta_che.toml
 # Sign-off configuration of the top level
 # ---------------------------------------------------------------------------
-include = "signoff/nefta_che.limits.toml"
+# The bump table is generated from the final layout (make top-bumps-update)
+# and checked against it in CI (make top-bumps): the supplies are fed at
+# the bump landings on M9, not at the grid's pins on the die edge.
+include = ["signoff/nefta_che.limits.toml", "signoff/nefta_che.bumps.toml"]
 design  = "design.json"
 patience = 4
 
@@ -109,3 +112,20 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the synchronisers, so rst_n reaches the registers directly; the tester holds it steady while the chains shift"
+
+# ---------------------------------------------------------------------------
+# Extra bench runs for coverage and mutants
+# ---------------------------------------------------------------------------
+# The same bench with value-checked cases that the twelve sign-off runs
+# leave out: two detection iterations (the second-iteration subtract and
+# the tap flags), the full-size saturating case (the lane's clamps) and
+# PRBs whose covariance is zero. They count for coverage and mutants only.
+[[extra_bench]]
+top       = "nefta_che_tb"
+files     = ["tb/che_tb_pkg.sv", "tb/che_tb_axi_master.sv", "tb/che_tb_re_buffer.sv",
+             "tb/che_tb_est_checker.sv", "tb/che_tb_request_checker.sv",
+             "tb/che_tb_port_rules.sv", "tb/nefta_che_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=vectors +case=two_iterations",
+             "+test=vectors +case=saturating",
+             "+test=vectors +case=quiet_prbs"]

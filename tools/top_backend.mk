@@ -76,3 +76,33 @@ top-final-timing:
 	  done; \
 	done
 	$(PYTHON) flow/check_slack.py $(foreach mode,$(TOP_FINAL_MODES),$(foreach corner,$(TOP_FINAL_CORNERS),$(TOP_BUILD)/final_timing_$(mode)_$(corner).log))
+
+# ---------------------------------------------------------------------------
+# Supply sources for sign-off
+# ---------------------------------------------------------------------------
+# The bump landings on the final layout's M9 straps, as the [power] table
+# that signoff/nefta_che.toml includes. top-bumps fails when the committed
+# table is not what the layout gives; top-bumps-update rewrites it.
+TOP_BUMPS       ?= signoff/nefta_che.bumps.toml
+TOP_BUMPS_BUILD ?= $(TOP_BUILD)/bumps/nefta_che.bumps.toml
+
+.PHONY: top-bumps top-bumps-update
+$(TOP_BUMPS_BUILD): $(TOP_FINAL)/nefta_che.def flow/nefta_che/write_bumps.tcl flow/nefta_che/bumps.tcl flow/nefta_che/geometry.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS_DIR=$(CURDIR)/$(TOP_PART_VIEWS) \
+	  TOP_DEF=$(CURDIR)/$(TOP_FINAL)/nefta_che.def TOP_BUMPS_TOML=$(CURDIR)/$@.new \
+	  NEFTA_FLOW_DIR=$(CURDIR)/flow/nefta_che \
+	  $(OPENROAD) -threads 4 -exit flow/nefta_che/write_bumps.tcl > $(dir $@)/write_bumps.log 2>&1
+	tail -n 2 $(dir $@)/write_bumps.log
+	mv $@.new $@
+
+top-bumps: $(TOP_BUMPS_BUILD)
+	@if cmp -s $(TOP_BUMPS_BUILD) $(TOP_BUMPS); then \
+	  echo "top-bumps: $(TOP_BUMPS) matches the final layout"; \
+	else \
+	  echo "top-bumps: $(TOP_BUMPS) differs from the final layout's bump landings; run make top-bumps-update"; \
+	  exit 1; \
+	fi
+
+top-bumps-update: $(TOP_BUMPS_BUILD)
+	cp $(TOP_BUMPS_BUILD) $(TOP_BUMPS)

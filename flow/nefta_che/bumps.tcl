@@ -65,7 +65,9 @@ proc bump_feed_points {} {
 # Sources for sign-off, as its [power] table
 proc write_bump_sources {file_name points} {
   set channel [open $file_name w]
-  puts $channel "# Bump landings of nefta_che: M9 feed points (um), written by bumps.tcl"
+  puts $channel "# Generated file: bump landings of nefta_che as M9 feed points (um)."
+  puts $channel "# Written by flow/nefta_che/write_bumps.tcl (make top-bumps-update);"
+  puts $channel "# make top-bumps fails when the layout's grid no longer gives this file."
   puts $channel "\[power\]"
   foreach net {VDD VSS} {
     set entries {}
