@@ -20,6 +20,13 @@ set reports $::env(REPORTS_DIR)
 # after sizing and -4.2 ps once routed and extracted.
 set setup_margin 20
 
+# Setup slack that a leakage swap leaves on every pin of its cell, in ps
+# Flat timing of the whole hierarchy reads the partition's paths about
+# 16 ps worse than the partition alone (the top's clock tree on the
+# partition's pins), so a swapped path keeps 40 ps here, and the paths
+# nearest the worst stay as the repair left them.
+set leakage_keep 40
+
 # Hold slack below which the fast corner gets hold repair, in ps
 # The routed layout holds 7.5 ps; repair only what the sizing breaks.
 set hold_floor 2
@@ -89,17 +96,44 @@ foreach mode $modes {
   }
 }
 
+# Leakage recovery with the functional constraints, then setup repair
+# again in each mode for what the swaps took (leakage.tcl)
+source $::env(CHE_FLOW_DIR)/leakage.tcl
+read_sdc constraints/che_part_[lindex $modes 0].sdc
+set_propagated_clock [all_clocks]
+recover_leakage $block $leakage_keep $::env(DONT_USE_CELLS)
+foreach mode $modes {
+  read_sdc constraints/che_part_$mode.sdc
+  set_propagated_clock [all_clocks]
+  eco_report "$mode, after leakage recovery"
+  repair_timing -setup -setup_margin $setup_margin -sequence "size,vt_swap" -verbose
+  eco_report "$mode, after repair of the recovery"
+}
+
 # Changed and new cells
+# A threshold swap keeps the cell's geometry: its wires stay, so it is
+# not counted here.
+proc eco_base_cell {master_name} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
+  return $base
+}
 set changed {}
 set changed_names [dict create]
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    dict set changed_names $name 1
+  set master_name [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq $master_name} {
+    continue
   }
+  if {[dict exists $masters $name] && [eco_base_cell [dict get $masters $name]] eq [eco_base_cell $master_name]} {
+    incr vt_swaps
+    continue
+  }
+  lappend changed $inst
+  dict set changed_names $name 1
 }
-puts "eco: [llength $changed] cells changed or new"
+puts "eco: [llength $changed] cells changed or new, $vt_swaps threshold swaps in place"
 
 # Legal placement, unchanged cells locked
 foreach inst [$block getInsts] {
