@@ -98,7 +98,11 @@ foreach mode $modes {
 
 # Leakage recovery with the functional constraints, then setup repair
 # again in each mode for what the swaps took (leakage.tcl)
+# read_sdc adds to what is loaded: the mbist SDC's case analysis on the
+# BIST select register is lifted first, or the swaps would not see the
+# functional paths from that register.
 source $::env(CHE_FLOW_DIR)/leakage.tcl
+unset_case_analysis [get_pins -hierarchical *u_bist*bist_sel*/QN]
 read_sdc constraints/che_part_[lindex $modes 0].sdc
 set_propagated_clock [all_clocks]
 recover_leakage $block $leakage_keep $::env(DONT_USE_CELLS)
