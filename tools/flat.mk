@@ -84,7 +84,8 @@ flat-timing-placed: flat-inputs
 
 POWER_BUILD        ?= $(FLAT_BUILD)/power
 POWER_PART_NETLIST ?= $(FLAT_PART_NETLIST)
-POWER_PART_SPEF    ?= $(BUILD)/che_part/results/asap7/che_part/base/6_final.spef
+# The final netlist with its own SPEF (the ECO stage writes both)
+POWER_PART_SPEF    ?= $(FLAT_PART_SPEF)
 POWER_INSTANCE     ?= u_part0
 POWER_LIBRARIES    ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 POWER_BENCH        := $(POWER_BUILD)/obj/power_bench
