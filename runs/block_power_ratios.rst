@@ -186,3 +186,42 @@ clock trees moved to SLVT cells in between (insertion 428 to 280 ps in the parti
 750 ps at the top), and their leakage runs in every window. The full-load run again fails 6 checks
 on whitening factors of the strong-neighbour case (the W precision miss in the README); partial load
 and idle pass.
+
+7. Run after the leakage recovery
+=================================
+
+The partition's ECO stage now recovers leakage (``flow/che_part/leakage.tcl``): after its setup
+and hold repair, each cell off the clock tree goes one threshold up (SLVT to LVT, then LVT to RVT)
+where every pin keeps 40 ps of setup slack at SS. The twins have the same LEF geometry, so no cell
+moves and no wire is routed again. On the routed partition of the flow of commit 00cdb29:
+
+- SLVT cells 21,092 to 11,038, LVT 29,146 to 19,299, RVT 83,441 to 103,342 (the stage's log)
+- ECO setup at SS 24.4 to 24.0 ps, hold at FF 11.2 to 11.3 ps (``part-final-timing``, every mode)
+- standard-cell leakage of the partition at SS, without activity: 1.58 to 1.00 mW
+
+A first version ran the swaps with the mbist SDC's case analysis on the BIST select register still
+loaded; the functional paths from that register then read -233 ps at SS in ``part-final-timing``.
+The case analysis is now lifted before the swaps.
+
+``make power-ratio`` and ``make power-ratio-top`` then ran on the final layouts of the flow of
+commit 00cdb29 (partition netlist and SPEF of the ECO stage; top netlist and SPEF after the top's
+ECO stage, with the partition views of that flow). The summary, as printed
+(``build/flat/power_top/summary.txt``), in mW:
+
+======  ======  =========  ======================
+Run     Top     u_part0    Block (eight + top)
+======  ======  =========  ======================
+Full    17.102  17.633     158.169
+Partial 8.727   10.874     59.122
+Idle    3.956   1.725      17.756
+======  ======  =========  ======================
+
+::
+
+   POWER PASS block idle/full = 11.2% (limit 15%)
+   POWER PASS block partial/full = 37.4% (limit 40%)
+
+The partition's idle window fell from 2.688 to 1.725 mW and its full-load mean from 18.718 to
+17.633 mW. The enabled partition alone gives 61.7% in partial load and 9.8% in idle. The full-load
+run again fails 6 checks on whitening factors of the strong-neighbour case (the W precision miss in
+the README); partial load and idle pass.
