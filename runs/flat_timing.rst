@@ -7,6 +7,9 @@
 Flat timing of the whole hierarchy
 ==================================
 
+Sections 1 to 3 are the run on the layouts of the flow of commit 7449f62; section 4 is the run on
+the current layouts (flow of commit 00cdb29, after the partition's leakage recovery).
+
 1. What was run
 ===============
 
@@ -62,3 +65,49 @@ for the partition class (the partition alone: +9,283.7 ps).
   see. The partition's ECO margin (20 ps) covers it.
 - The top's hold reads 17 to 22 ps better flat than with the partition's view; the view is
   pessimistic there, as the own check's margins assume.
+
+4. Run on the layouts of the flow of commit 00cdb29
+===================================================
+
+The same ``make flat-timing`` on the final layouts after the partition's leakage recovery (the
+partition's ECO stage swaps cells one threshold up where 40 ps of setup stays) and the top flow run
+again on the new partition views. Worst slack in ps, as printed (``build/flat/timing/summary.txt``):
+
+=====  ======  =======  ======  ============  ===========
+Mode   Corner  Setup    Hold    Setup across  Hold across
+=====  ======  =======  ======  ============  ===========
+func   SS      +6.1     -10.8   +53.4         +71.1
+func   FF      +173.8   +5.2    +345.0        +32.3
+mbist  SS      +6.1     -10.8   +53.4         +71.1
+mbist  FF      +173.8   +5.2    +345.0        +32.3
+shift  SS      +686.6   -10.8   +7,424.9      +71.1
+shift  FF      +712.1   +5.2    +7,709.4      +32.3
+=====  ======  =======  ======  ============  ===========
+
+Flat against the per-level runs (flat less level, ps), func mode:
+
+=======  ======  =====  ======  ======  ======
+Check    Corner  Class  Flat    Level   Diff
+=======  ======  =====  ======  ======  ======
+setup    SS      cross  +53.4   +52.0   +1.4
+setup    SS      top    +18.3   +18.3   0.0
+setup    SS      part   +6.1    +24.0   -17.9
+hold     SS      top    -10.8   +0.6    -11.4
+hold     FF      top    +5.2    +3.4    +1.8
+hold     FF      part   +11.3   +11.3   0.0
+=======  ======  =====  ======  ======  ======
+
+Reading:
+
+- Setup is met flat in every mode; inside the partitions it reads 17.9 ps worse than alone (+6.1
+  against +24.0 ps), as in section 3. The leakage swaps keep 40 ps on every swapped cell, so the
+  worst partition paths are those the repair left.
+- Hold misses flat at SS by 10.8 ps, at the top, on RE input ports (worst ``re_data[741]`` to
+  ``u_spine5.spine_re_word[101]``). The port budget is set at the mean clock arrival of the
+  registers (``at_mean_arrival clk``). A report of that path with the clocks expanded reads the
+  reference clock at 586.6 ps flat, where the mean takes in the partitions' registers, against
+  598.0 ps at the top with the partition's view, where it takes the top's own registers only. The
+  data path and the capture clock are the same in both. The budget thus moves 11.4 ps earlier
+  flat, and the port path's hold at the top is +0.6 ps at SS in the own check (+3.5 ps at
+  sign-off). This miss is open: the RE input paths keep too little hold at SS for the reference
+  that the flat netlist gives.
