@@ -251,17 +251,94 @@ set_case_analysis 0 [get_ports test_mode]
 puts "eco: $upsized buffers over $slew_target ps of slew made stronger"
 eco_report "after the slew repair"
 
-# Changed and new cells
-set changed {}
-set changed_names [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    dict set changed_names $name 1
+# Hold on the RE input lines at the slow corner
+# The input budget is set at the mean clock arrival of the registers. Flat,
+# that mean takes in the partitions' registers and fell 11.4 ps earlier
+# than over the top's own, so an RE input path with 0.6 ps of hold here
+# read -10.8 ps flat (flat timing of the flow of commit 00cdb29). Each
+# port's first buffer goes up the threshold ladder until the path keeps
+# this hold at the slow corner, in ps; a twin has the same geometry, so
+# no wire changes. This stage's figures use the flow's constraints and
+# read these paths about 9 ps better than the routed check with the
+# functional ones (16.2 against 6.9 ps with a target of 15).
+set port_hold_target 25
+# Setup slack that each step up leaves on the path at the slow corner, in ps
+set port_setup_keep 15
+set port_ladder {SL L R}
+
+proc corner_slack {pin check corner} {
+  set paths [find_timing_paths -through $pin -path_delay $check -corner $corner]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set port_steps 0
+set port_short 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match re_* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set output [get_pins -quiet $name/Y]
+    if {[llength $output] != 1} {
+      continue
+    }
+    while {[corner_slack $output min $slow] < $port_hold_target} {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} {
+        break
+      }
+      set step [lsearch -exact $port_ladder $vt]
+      if {$step == [llength $port_ladder] - 1} {
+        incr port_short
+        break
+      }
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $name $base[lindex $port_ladder [expr {$step + 1}]]
+      if {[corner_slack $output max $slow] < $port_setup_keep} {
+        replace_cell $name $master
+        $inst setDoNotTouch $touch
+        incr port_short
+        break
+      }
+      $inst setDoNotTouch $touch
+      incr port_steps
+    }
   }
 }
-puts "eco: [llength $changed] cells changed or new"
+puts "eco: $port_steps threshold steps on RE input buffers, $port_short lines short of $port_hold_target ps of hold"
+eco_report "after the RE input hold"
+
+# Changed and new cells
+# A threshold swap keeps the cell's geometry: its wires stay, so it is
+# not counted here.
+proc eco_base_cell {master_name} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
+  return $base
+}
+set changed {}
+set changed_names [dict create]
+set vt_swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq $master_name} {
+    continue
+  }
+  if {[dict exists $masters $name] && [eco_base_cell [dict get $masters $name]] eq [eco_base_cell $master_name]} {
+    incr vt_swaps
+    continue
+  }
+  lappend changed $inst
+  dict set changed_names $name 1
+}
+puts "eco: [llength $changed] cells changed or new, $vt_swaps threshold swaps in place"
 
 # Legal placement, unchanged cells locked
 foreach inst [$block getInsts] {
