@@ -111,3 +111,26 @@ Reading:
   flat, and the port path's hold at the top is +0.6 ps at SS in the own check (+3.5 ps at
   sign-off). This miss is open: the RE input paths keep too little hold at SS for the reference
   that the flat netlist gives.
+
+5. Run after the top's RE input hold step
+=========================================
+
+The top's ECO stage now steps each RE input's first buffer up the threshold ladder until its path
+keeps 35 ps of hold at SS in the stage's own timing (182 steps; 2 lines reached RVT short of the
+target). A target of 25 ps (48 steps) gave -3.6 ps flat. The same ``make flat-timing`` on the
+final layouts of the flow of commit f612648 with that change, as printed:
+
+=====  ======  =======  ======  ============  ===========
+Mode   Corner  Setup    Hold    Setup across  Hold across
+=====  ======  =======  ======  ============  ===========
+func   SS      +6.1     +4.0    +50.4         +71.3
+func   FF      +161.3   +7.1    +343.8        +32.4
+mbist  SS      +6.1     +4.0    +50.4         +71.3
+mbist  FF      +161.3   +7.1    +343.8        +32.4
+shift  SS      +686.6   +4.0    +7,424.4      +71.3
+shift  FF      +712.1   +7.1    +7,705.7      +32.4
+=====  ======  =======  ======  ============  ===========
+
+Every mode meets setup and hold flat at SS and FF. The top's hold at SS reads 9.6 ps worse flat
+than at the level (+4.0 against +13.7 ps), for the reason of section 4. Sign-off (``--only
+slack,electrical``) on the same layout: setup +33.0 ps, hold +14.0 ps in every mode.

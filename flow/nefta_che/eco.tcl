@@ -259,9 +259,10 @@ eco_report "after the slew repair"
 # port's first buffer goes up the threshold ladder until the path keeps
 # this hold at the slow corner, in ps; a twin has the same geometry, so
 # no wire changes. This stage's figures use the flow's constraints and
-# read these paths about 9 ps better than the routed check with the
-# functional ones (16.2 against 6.9 ps with a target of 15).
-set port_hold_target 25
+# read these paths better than the routed check with the functional ones
+# (16.2 against 6.9 ps with a target of 15; with 25, the routed check read
+# 6.0 ps and flat timing -3.6 ps).
+set port_hold_target 35
 # Setup slack that each step up leaves on the path at the slow corner, in ps
 set port_setup_keep 15
 set port_ladder {SL L R}
