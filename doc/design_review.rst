@@ -86,10 +86,11 @@ The table lists every finding with its status at the commit named in the README.
      - One iteration skips F2, S2 and R2 (est. 0.35); W multiply on the residual unit; per-unit
        clock gates; SLVT under a leakage budget; energy budget by phase in the specification.
      - Power-ratio runs on the routed netlists (``make power-ratio``, ``make power-ratio-top``):
-       enabled partition 63.7% of full load in partial load; block 40.4% (idle 15.5%) with four
-       partitions disabled and the top's cells priced, on the final layouts of the flow of commit
-       7449f62 (runs/block_power_ratios.rst, section 6); 38.8% and 12.8% before the SLVT clock trees.
-     - open (both block ratios miss by half a point)
+       block 37.4% in partial load and 11.2% in idle with four partitions disabled and the top's
+       cells priced (enabled partition alone 61.7%), on the final layouts of the flow of commit
+       00cdb29 after the partition's leakage recovery (runs/block_power_ratios.rst, section 7);
+       40.4% and 15.5% before it.
+     - closed
    * - DR-7
      - Reset while partition gates are closed; BIST start over AXI in a downlink slot with the
        sequencer gated; a gate closing while valids or SRAM enables are high.
@@ -154,10 +155,10 @@ The table lists every finding with its status at the commit named in the README.
      - medium
      - Both clocks on a common trunk to roots at the spine centre, ``aclk`` insertion matched to
        ``clk`` at the crossing registers.
-     - Flat timing of the final layouts (flow of commit 7449f62, runs/flat_timing.rst): every mode
-       meets setup and hold at SS and FF, hold across the boundaries +43.5 ps at FF; aclk's mean
-       arrival within 4 ps of clk's at the top's registers after the trunk change of commit 8c44032;
-       the top's sign-off slack check passes (hold +5.7 ps).
+     - Flat timing of the final layouts (flow of commit 5f86765, runs/flat_timing.rst section 5):
+       every mode meets setup and hold at SS and FF, hold across the boundaries +32.4 ps at FF;
+       aclk's mean arrival within 4 ps of clk's at the top's registers after the trunk change of
+       commit 8c44032; the top's sign-off slack check passes (hold +14.0 ps).
      - closed
    * - DR-14
      - Slot-long power windows: about 2.2 million cycles of bench time against 40 s, and IR checked

@@ -118,7 +118,7 @@ Reading:
 The top's ECO stage now steps each RE input's first buffer up the threshold ladder until its path
 keeps 35 ps of hold at SS in the stage's own timing (182 steps; 2 lines reached RVT short of the
 target). A target of 25 ps (48 steps) gave -3.6 ps flat. The same ``make flat-timing`` on the
-final layouts of the flow of commit f612648 with that change, as printed:
+final layouts of the flow of commit 5f86765, as printed:
 
 =====  ======  =======  ======  ============  ===========
 Mode   Corner  Setup    Hold    Setup across  Hold across
