@@ -203,17 +203,17 @@ A first version ran the swaps with the mbist SDC's case analysis on the BIST sel
 loaded; the functional paths from that register then read -233 ps at SS in ``part-final-timing``.
 The case analysis is now lifted before the swaps.
 
-``make power-ratio`` and ``make power-ratio-top`` then ran on the final layouts of the flow of
-commit 00cdb29 (partition netlist and SPEF of the ECO stage; top netlist and SPEF after the top's
-ECO stage, with the partition views of that flow). The summary, as printed
+``make power-ratio`` then ran on the partition's final netlist and SPEF (flow of commit 00cdb29),
+and ``make power-ratio-top`` on the final top netlist and SPEF of the flow of commit 5f86765 (after
+the top's ECO stage with its RE input hold step). The summary, as printed
 (``build/flat/power_top/summary.txt``), in mW:
 
 ======  ======  =========  ======================
 Run     Top     u_part0    Block (eight + top)
 ======  ======  =========  ======================
-Full    17.102  17.633     158.169
-Partial 8.727   10.874     59.122
-Idle    3.956   1.725      17.756
+Full    17.087  17.633     158.154
+Partial 8.712   10.874     59.107 
+Idle    3.939   1.725      17.738
 ======  ======  =========  ======================
 
 ::
