@@ -61,6 +61,8 @@ class Scenario:
     full_size_figures: bool = False
     leakage_threshold: bool = False
     no_loading: bool = False
+    tones: tuple = ()
+    threshold_offset: int = 0
 
 
 # ---------------------------------------------------------------------------
@@ -142,6 +144,22 @@ def build_slot(scenario):
         for table in (truth["own"], truth["nbr"]):
             for value in table.values():
                 value[12 * prb:12 * (prb + 1)] = 0.0
+
+    # Tone input: CDM group 0 of symbol 0 carries, on each listed antenna a of
+    # partition 0, descrambled samples round(amplitude e^{-j (2 pi n k / 2048 - phase)}),
+    # one path at grid bin n; every other RE is zero and there is no noise
+    if scenario.tones:
+        quantised[:] = 0.0
+        response = np.zeros((n_subcarriers, cm.N_ANT_ALL), dtype=np.complex128)
+        subcarriers = np.arange(n_subcarriers)
+        for antenna, grid_bin, amplitude, phase_deg in scenario.tones:
+            phase = np.radians(phase_deg)
+            tone = amplitude * np.exp(-1j * (2.0 * np.pi * grid_bin * k / cm.FFT_POINTS - phase))
+            tone = np.floor(tone.real + 0.5) + 1j * np.floor(tone.imag + 0.5)
+            quantised[0, 0, :, antenna] = tone * model.references["own"][0]
+            response[:, antenna] = amplitude * np.exp(-1j * (2.0 * np.pi * grid_bin * subcarriers
+                                                             / (2 * cm.FFT_POINTS) - phase))
+        truth = {"own": {(0, 0, 0): response}, "nbr": {}, "noise_sigma": 0.0, "clipped": 0}
     return quantised, truth
 
 
@@ -368,8 +386,12 @@ def figures(scenario, model, results, truth):
     lines.append("  thresholds: relative %d/65536 of the peak, absolute %d, noise multiplier %d/256;"
                  " loading %d/65536 of the floor, pivot minimum %d"
                  % (config.thr_rel, config.thr_abs, config.noise_mul, config.load, config.pivot_min))
-    lines.append("  own port amplitude %.0f, SNR %.1f dB per RE, neighbour amplitude %.0f at delay %.0f bins, clipped components %d"
-                 % (scenario.own_amp, scenario.snr_db, scenario.nbr_amp, scenario.nbr_delay, truth["clipped"]))
+    if scenario.tones:
+        lines.append("  CDM group 0 only, no noise; paths (antenna, grid bin, amplitude, phase in degrees): %s"
+                     % ", ".join("(%d, %d, %d, %d)" % tone for tone in scenario.tones))
+    else:
+        lines.append("  own port amplitude %.0f, SNR %.1f dB per RE, neighbour amplitude %.0f at delay %.0f bins, clipped components %d"
+                     % (scenario.own_amp, scenario.snr_db, scenario.nbr_amp, scenario.nbr_delay, truth["clipped"]))
     for unit, result in enumerate(results):
         for iteration, (profiles, flags) in enumerate(zip(result.profiles, result.flags)):
             taps_own = sum(int(flags[("own", cdm)].sum()) for cdm in range(2))
@@ -442,6 +464,14 @@ def scenarios():
                  quiet_prbs=tuple(range(12, 24))),
         Scenario("pair_small", "TD-OCC pair on partition 0, eight ports, neighbour 60 bins late",
                  base_config(units=2, pair=1, enable=0x01), seed=11, own_amp=3000.0, nbr_amp=3000.0, nbr_delay=60.0),
+        Scenario("dc_threshold", "Constant REs on one antenna at 273 PRBs, one iteration: one own bin flagged at P = T",
+                 base_config(n_prb=273, enable=0x01, iterations=1, thr_rel=0), seed=16, tones=((0, 0, 7154, 0),)),
+        Scenario("below_threshold", "170 PRBs on partition 0, one iteration: strongest bin one below T, no taps",
+                 base_config(n_prb=170, enable=0x01, iterations=1, thr_rel=0), seed=17,
+                 tones=((0, 0, 22771, -44), (2, 0, 23097, -45)), threshold_offset=1),
+        Scenario("odd_prbs", "25 PRBs on partition 0, one iteration: N_RE = 150 is no multiple of four",
+                 base_config(n_prb=25, enable=0x01, iterations=1), seed=15, own_amp=2500.0, nbr_amp=2500.0,
+                 nbr_delay=40.0),
     ]
 
 
@@ -464,12 +494,22 @@ def loading_factor(config):
     return max(1, int(round(LOADING_SHARE * 65536.0 / (antennas * config.n_prb))))
 
 
+def peak_threshold(scenario):
+    """THRESHOLD_ABS at the combined power of the strongest own bin plus threshold_offset."""
+    y, _ = build_slot(scenario)
+    profiles = cm.Model(scenario.config, y).form_profiles(0)
+    peak = int(cm.combined_power(profiles[("own", 0)], scenario.config.enable).max())
+    return peak + scenario.threshold_offset
+
+
 def prepared(scenario, n_prb=None):
     config = scenario.config if n_prb is None else replace(scenario.config, n_prb=n_prb)
     config = replace(config, load=0 if scenario.no_loading else loading_factor(config))
     scenario = replace(scenario, config=config)
     if scenario.leakage_threshold:
         scenario = replace(scenario, config=replace(config, thr_abs=leakage_threshold(scenario)))
+    if scenario.tones:
+        scenario = replace(scenario, config=replace(config, thr_abs=peak_threshold(scenario)))
     return scenario
 
 

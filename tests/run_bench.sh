@@ -49,7 +49,8 @@ case "${1:-}" in
   --signoff) ;;
   --all)
     RUNS+=("${OWN_RUNS[@]}")
-    for scenario in own_only late_neighbour zero_input no_taps saturating noise_threshold quiet_prbs two_iterations; do
+    for scenario in own_only late_neighbour zero_input no_taps saturating noise_threshold quiet_prbs two_iterations \
+        dc_threshold below_threshold odd_prbs; do
       RUNS+=("+test=vectors +case=$scenario")
     done
     ;;
