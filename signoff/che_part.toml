@@ -63,8 +63,11 @@ reason = "scan chains are stitched after global placement"
 # ---------------------------------------------------------------------------
 # The same bench with value-checked cases that the twelve sign-off runs
 # leave out: two detection iterations (the second-iteration subtract and
-# the tap flags), the full-size saturating case (the lane's clamps) and
-# PRBs whose covariance is zero. They count for coverage and mutants only.
+# the tap flags), the full-size saturating case (the lane's clamps), PRBs
+# whose covariance is zero, one bin at the tap threshold at 273 PRBs (the
+# exact profile of constant REs, and the third covariance SRAM) and one bin
+# one below it at 170 PRBs (the zero fill of the points above N_RE). They
+# count for coverage and mutants only.
 [[extra_bench]]
 top       = "nefta_che_tb"
 files     = ["rtl/che_sync.sv", "rtl/che_gold.sv", "rtl/che_combiner.sv",
@@ -76,4 +79,6 @@ files     = ["rtl/che_sync.sv", "rtl/che_gold.sv", "rtl/che_combiner.sv",
 timescale = "1ns/1ps"
 plusargs  = ["+test=vectors +case=two_iterations",
              "+test=vectors +case=saturating",
-             "+test=vectors +case=quiet_prbs"]
+             "+test=vectors +case=quiet_prbs",
+             "+test=vectors +case=dc_threshold",
+             "+test=vectors +case=below_threshold"]
