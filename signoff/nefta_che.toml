@@ -119,7 +119,10 @@ reason = "test_mode bypasses the synchronisers, so rst_n reaches the registers d
 # The same bench with value-checked cases that the twelve sign-off runs
 # leave out: two detection iterations (the second-iteration subtract and
 # the tap flags), the full-size saturating case (the lane's clamps) and
-# PRBs whose covariance is zero. They count for coverage and mutants only.
+# PRBs whose covariance is zero. The mirror run gives partition 0's REs
+# to all eight partitions, whose records must then be equal bit for bit,
+# so every partition is checked, not only those that a case enables.
+# They count for coverage and mutants only.
 [[extra_bench]]
 top       = "nefta_che_tb"
 files     = ["tb/che_tb_pkg.sv", "tb/che_tb_axi_master.sv", "tb/che_tb_re_buffer.sv",
@@ -128,4 +131,5 @@ files     = ["tb/che_tb_pkg.sv", "tb/che_tb_axi_master.sv", "tb/che_tb_re_buffer
 timescale = "1ns/1ps"
 plusargs  = ["+test=vectors +case=two_iterations",
              "+test=vectors +case=saturating",
-             "+test=vectors +case=quiet_prbs"]
+             "+test=vectors +case=quiet_prbs",
+             "+test=mirror +case=partial_load"]
