@@ -1497,6 +1497,17 @@ module nefta_che_tb;
   localparam logic [31:0] RESET_N_PRB     = 32'h0000_0111;
   localparam logic [31:0] RESET_THRESHOLD = 32'h0000_028F;
 
+  // Every register of the register map with its reset value; CONTROL reads as 0
+  localparam int N_MAPPED = 18;
+  localparam logic [15:0] MAPPED_ADDRESS [N_MAPPED] = '{
+    REG_ID, REG_CONTROL, REG_STATUS, REG_SLOT_PATTERN, REG_PART_ENABLE, REG_UNITS, REG_N_PRB,
+    REG_WINDOW, REG_THRESHOLD, REG_THRESHOLD_ABS, REG_NBR_AMP, REG_LOADING, REG_OWN_CELL,
+    REG_NBR_CELL, REG_SLOT_NUMBER, REG_BIST_RESULT, REG_CYCLES, REG_RES_FLOOR};
+  localparam logic [31:0] MAPPED_RESET [N_MAPPED] = '{
+    ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h0000_00FF, RESET_UNITS, RESET_N_PRB,
+    32'h0, RESET_THRESHOLD, 32'h0, 32'h0000_4000, 32'h0001_0000, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+
   // Clock cycles swept around a command crossing from aclk to clk
   localparam int CROSSING_SWEEP = 16;
 
@@ -1511,19 +1522,24 @@ module nefta_che_tb;
     rst_n = 1'b1;
   endtask
 
-  // Registers hold their reset values and STATUS is clear
+  // Every register reads its reset value, STATUS among them, and axi_irq is
+  // low; called after a reset and before any write
   task automatic check_reset_state(string label);
-    logic [31:0] status;
-    u_axi.read(REG_STATUS, status);
-    check_register(REG_PART_ENABLE, 32'h0000_00FF, label);
-    check_register(REG_UNITS, RESET_UNITS, label);
-    check_register(REG_N_PRB, RESET_N_PRB, label);
-    check_register(REG_WINDOW, 32'h0, label);
-    check_register(REG_BIST_RESULT, 32'h0, label);
-    if (status === 32'h0 && axi_irq === 1'b0) begin
-      pass($sformatf("%s: STATUS 0 and registers at their reset values", label));
+    logic [31:0] value;
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < N_MAPPED; i++) begin
+      u_axi.read(MAPPED_ADDRESS[i], value);
+      if (value !== MAPPED_RESET[i]) begin
+        wrong++;
+        fail($sformatf("%s: register 0x%04h reads 0x%08h after reset, reset value 0x%08h", label,
+                       MAPPED_ADDRESS[i], value, MAPPED_RESET[i]));
+      end
+    end
+    if (wrong == 0 && axi_irq === 1'b0) begin
+      pass($sformatf("%s: all %0d registers at their reset values, STATUS 0, irq low", label, N_MAPPED));
     end else begin
-      fail($sformatf("%s: STATUS 0x%08h, irq %b after reset", label, status, axi_irq));
+      fail($sformatf("%s: %0d registers off their reset values, irq %b after reset", label, wrong, axi_irq));
     end
   endtask
 
