@@ -61,6 +61,7 @@ class Scenario:
     full_size_figures: bool = False
     leakage_threshold: bool = False
     no_loading: bool = False
+    negate: bool = False
     tones: tuple = ()
     threshold_offset: int = 0
 
@@ -132,6 +133,8 @@ def build_slot(scenario):
         y[:, :, cm.RE_PER_PRB * prb:cm.RE_PER_PRB * (prb + 1), :] = 0.0
     if scenario.zero:
         y[:] = 0.0
+    if scenario.negate:
+        y = -y
 
     quantised = np.floor(y.real + 0.5) + 1j * np.floor(y.imag + 0.5)
     clipped = int(np.sum(np.abs(quantised.real) > 32767) + np.sum(np.abs(quantised.imag) > 32767))
@@ -464,6 +467,9 @@ def scenarios():
                  quiet_prbs=tuple(range(12, 24))),
         Scenario("pair_small", "TD-OCC pair on partition 0, eight ports, neighbour 60 bins late",
                  base_config(units=2, pair=1, enable=0x01), seed=11, own_amp=3000.0, nbr_amp=3000.0, nbr_delay=60.0),
+        Scenario("saturating_negated", "As saturating with every RE negated",
+                 base_config(), seed=7, own_amp=2000.0, nbr_amp=40000.0,
+                 quiet_prbs=tuple(range(12, 24)), negate=True),
         Scenario("dc_threshold", "Constant REs on one antenna at 273 PRBs, one iteration: one own bin flagged at P = T",
                  base_config(n_prb=273, enable=0x01, iterations=1, thr_rel=0), seed=16, tones=((0, 0, 7154, 0),)),
         Scenario("below_threshold", "170 PRBs on partition 0, one iteration: strongest bin one below T, no taps",
