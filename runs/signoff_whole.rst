@@ -130,3 +130,37 @@ verdict and wrote no record. The crossing is now listed with its reason; the run
 crossings. Separate runs on the same layout: ``--only slack,electrical`` passes (setup +35.7 ps, hold
 +5.7 ps, every mode, no slew miss) and ``--only power,ir`` gave power 4 of 4 and IR 0 of 2: ``drop/VDD: 7.029 % (at most 2), 44.3 mV at u_part2 (610.2,
 364.683)``, ``drop/VSS: 6.0697 % (at most 2), 38.2 mV at u_part4 (123.768, 104.733)``.
+
+5. Whole runs on the current layouts
+====================================
+
+Partition che_part
+------------------
+
+``make signoff-part SIGNOFF_JOBS=3`` (``signoff run signoff/che_part.toml --record -j 3``) ran on
+commit 837098c: the partition built by the flow of that commit (the ECO stage with the leakage
+recovery), with the bench and extra bench runs of that commit. It took about 7,800 s beside the top
+flow, flat timing, power runs and a CI dry run, and wrote the ``che_part`` rows of
+``runs/signoff.csv``. Verdict: ``SIGNOFF OPEN che_part (not signed off): 26 passed; open:
+mutants``. The lines below are the run's own, shortened::
+
+   PASS  lock         2 of 2          PASS  electrical   19 of 19
+   PASS  placement    4 of 4          PASS  slack        54 of 54
+   PASS  size         2 of 2          PASS  corners      14 of 14
+   PASS  structure    6 of 6          PASS  coverage     3 of 3   lines 98.2 %, branches 97.4 %
+   PASS  design       14 of 14        PASS  routing      6 of 6
+   PASS  grid         7 of 7          PASS  ir           2 of 2   0.376 % VDD, 0.323 % VSS
+   PASS  lvs          7 of 7          PASS  rtl          7 of 7
+   PASS  macros       7 of 7          PASS  exceptions   3 of 3
+   PASS  crossings    4 of 4          PASS  constrained  26 of 26
+   PASS  equiv        6 of 6          PASS  clocks       15 of 15
+   PASS  power        3 of 3          PASS  sdc          29 of 29
+   PASS  bench        15 of 15        PASS  gatesim      24 of 24
+   PASS  parasitics   3 of 3          PASS  drc          3 of 3
+   OPEN  mutants      1 of 2          all: 24 of 30 caught (bar 26); control passes
+   N/A   frozen, rebuilt, antenna, levels, goals, faults, record
+
+   figures: setup_slack_ns=0.030162 hold_slack_ns=0.009551 power_mw=96.621 synth_cells=1.1101e+05
+            die_area_um2=49908 utilisation_pct=63.7 clock_latency_ns=0.260 clock_skew_ns=0.027
+
+The run's own bench alone catches 23 of 30 (76.7%); the extra bench runs add one.
