@@ -233,6 +233,65 @@ router's count.
      - 961.6 x 474.1 um
      - flow of commit 7449f62: ECO also strengthens weak buffers with case analysis on ``test_mode``
        lifted (a run without the lift, top-eco-3, changed none); sign-off slack and electrical pass
+   * - part-leak-1
+     - che_part
+     - GDS, ECO
+     - +12.3 (SS, ECO's own)
+     - 0
+     - +11.2 (FF)
+     - DRC 0
+     - 243.2 x 205.2 um
+     - leakage recovery keeping 20 ps: SLVT 21,092 to 8,571, leakage 1.58 to 0.88 mW; setup fell
+       to +12.3 ps, so the kept slack went to 40 ps (flat timing reads the partition 16 ps worse)
+   * - part-leak-2
+     - che_part
+     - GDS, ECO
+     - -233.1 (SS, func)
+     - n/a
+     - +11.3 (FF)
+     - DRC 0
+     - 243.2 x 205.2 um
+     - kept 40 ps, but with the mbist case analysis still loaded: the BIST select paths were swapped
+       unseen and missed in func (``part-final-timing``)
+   * - part-leak-3
+     - che_part
+     - GDS, ECO
+     - +24.0 (SS)
+     - 0
+     - +11.3 (FF)
+     - DRC 0
+     - 243.2 x 205.2 um
+     - flow of commit 837098c: case analysis lifted; SLVT 11,038; sign-off +30.2 / +9.6 ps in the
+       whole run
+   * - top-eco-5
+     - nefta_che
+     - GDS, ECO
+     - +18.3 (SS)
+     - 0
+     - -0.1 (SS)
+     - DRC 0
+     - 977.2 x 469.8 um
+     - the 39 RE input lines with a detour over 30% routed again: 33 kept their detours and the SS
+       hold fell; not kept
+   * - top-eco-6
+     - nefta_che
+     - GDS, ECO
+     - +18.1 (SS)
+     - 0
+     - +6.0 (SS)
+     - DRC 0
+     - 977.2 x 469.8 um
+     - RE input buffers up the threshold ladder to 25 ps of hold (48 steps); flat hold -3.6 ps
+   * - top-eco-7
+     - nefta_che
+     - GDS, ECO
+     - +18.0 (SS)
+     - 0
+     - +13.7 (SS)
+     - DRC 0
+     - 977.2 x 469.8 um
+     - flow of commit 5f86765: target 35 ps (182 steps); flat hold +4.0 ps; sign-off +33.0 / +14.0 ps,
+       one slew miss (``re_data[552]``, 0.331 ns)
 
 The partition routed clean on its first run once the global router's track reserve was lowered to 8%
 on M2 to M5 (the platform's 25% overflowed at the SRAM pin columns and the logic band). The SRAM
