@@ -98,3 +98,39 @@ tracks per 178 um column, of the 1,500 left. M8 and M9 carry no signals.
 - All figures are estimates: the SRAM power is the specification's figure, not
   a characterised one, and sign-off uses its own layer resistances.
 - The partition's own drop (0.4% budget) is not in these figures.
+
+5. Sign-off drop on the final layout
+====================================
+
+The first sign-off runs of the final top fed the grid at its pins, which pdngen draws where the
+straps meet the die edge: 7.03% on VDD and 6.07% on VSS (``--only power,ir``, flow of commit
+7449f62). The top's configuration now includes the bump landings as the supply sources
+(``signoff/nefta_che.bumps.toml``, 1,800 feed points a net, written by
+``flow/nefta_che/write_bumps.tcl`` from the final DEF and checked in CI by ``make top-bumps``).
+
+The whole top run on the layout of the flow of commit 5f86765, with each partition at the 96.6 mW
+of its own whole run (layout of commit 837098c), gives::
+
+   OPEN  ir    0 of 2 items passed, 2433 s
+         fail drop/VDD: 2.2414 % (at most 2), 14.1 mV at u_part7 (853.416, 105.117)
+         fail drop/VSS: 2.1165 % (at most 2), 13.3 mV at u_part4 (123.768, 104.733)
+         note: static, with ideal supplies: VDD at the 1800 points of power.sources; VSS at the
+         1800 points of power.sources
+
+The worst points lie at the middle of the south partitions, the farthest from the bumps along the
+M7 straps. The grid was sized for 77 mW a partition at a die of 728 um; the routed partition draws
+96.6 mW (68.5 mW of it in the SRAMs, by their Liberty) and the die is now 977 um wide.
+
+The early analysis of section 1, run again on floorplans of the current netlist and partition
+abstract (``make top-early-ir`` with its estimated map, 84.9 mW a partition), reads:
+
+======================  ========  ========
+M7 pitch                VDD       VSS
+======================  ========  ========
+2.7 um (committed)      1.86%     1.74%
+2.2 um                  1.47%     1.56%
+======================  ========  ========
+
+Scaled by the same ratio, the sign-off drop at a 2.2 um pitch would be about 1.8% on VDD. That grid
+puts 49% of M7 under straps (40% now), where the RE input lines and the top's other M7 signals run;
+it was not routed. The item stays open.
