@@ -136,8 +136,11 @@ The table lists every finding with its status at the commit named in the README.
      - Early drop analysis of the planned top grid (``runs/top_early_ir.rst``): 1.81% on VDD and
        1.87% on VSS against 2.0%, with an estimated current map. Sign-off IR of the partition:
        0.38% on VDD and 0.32% on VSS against 0.4% on the committed grid (whole run of commit 739eb38;
-       was 0.88%). Sign-off IR of the final top (``--only power,ir``, flow of commit 7449f62): 7.03%
-       on VDD and 6.07% on VSS against 2.0%, worst over u_part2 and u_part4; not yet analysed.
+       was 0.88%). Sign-off IR of the final top, fed at the bump landings (whole run on the layout of
+       the flow of commit 5f86765): 2.24% on VDD and 2.12% on VSS against 2.0%, with the partition
+       at 96.6 mW against the 77 mW of the grid's sizing; the early analysis gives 1.47% with a
+       2.2 um M7 pitch, not yet routed (``runs/top_early_ir.rst`` section 5). Fed at the die edge,
+       the first runs read 7.03% and 6.07%.
      - open
    * - DR-12
      - The cell ceilings with the size check's factor 1.5 allow three times each level's estimate.
