@@ -164,3 +164,33 @@ mutants``. The lines below are the run's own, shortened::
             die_area_um2=49908 utilisation_pct=63.7 clock_latency_ns=0.260 clock_skew_ns=0.027
 
 The run's own bench alone catches 23 of 30 (76.7%); the extra bench runs add one.
+
+Top nefta_che
+-------------
+
+``make signoff-top SIGNOFF_JOBS=2`` (``signoff run signoff/nefta_che.toml --record -j 2``) started at
+01:17 UTC on commit 59935f3 (top layout of the flow of commit 5f86765, partition of commit 837098c,
+bench with the merged extra runs), after the partition's whole run. It was stopped at 03:16 UTC,
+before the session's end, while ``drc`` and ``mutants`` ran (7 of 50 mutants done); it wrote no
+record. The checks it finished, as printed::
+
+   PASS  lock         2 of 2          PASS  rtl          6 of 6
+   PASS  size         2 of 2          PASS  coverage     3 of 3
+   PASS  structure    7 of 7          PASS  clocks       24 of 24
+   PASS  placement    4 of 4          PASS  exceptions   3 of 3
+   PASS  design       14 of 14        PASS  constrained  26 of 26
+   PASS  grid         7 of 7          PASS  sdc          30 of 30
+   PASS  crossings    7 of 7          PASS  bench        16 of 16
+   PASS  power        4 of 4          PASS  routing      5 of 5
+   PASS  lvs          7 of 7          PASS  gatesim      24 of 24
+   PASS  parasitics   3 of 3          OPEN  electrical   16 of 19  slew: rebuffer2364/A 0.3313 ns
+   PASS  slack        63 of 63        OPEN  ir           0 of 2    2.2414 % VDD, 2.1165 % VSS
+   PASS  corners      14 of 14        N/A   frozen, rebuilt, antenna
+   PASS  equiv        6 of 6
+   PASS  macros       7 of 7
+
+   not finished: drc, mutants, levels, goals, faults, record
+
+Coverage in that run: lines 97.9% and branches 96.7% by the design's own bench alone. The top's
+mutant figure is that of ``signoff run signoff/nefta_che.toml --only mutants`` with the same bench:
+24 of 30 (bar 26) and 16 of 20 in control logic.

@@ -12,89 +12,94 @@ behaviour `doc/interface.rst`, and the review findings `doc/design_review.rst`.
 ![Routed partition che_part](doc/pictures/che_part_routed.png)
 
 The picture shows the routed partition `che_part` (one lane, nine SRAMs in two tiers, pins on the
-north edge) after its ECO stage, from the flow of commit 64e6728 (RTL frozen at that commit);
+north edge) after its ECO stage with the leakage recovery, from the flow of commit 837098c (RTL
+frozen at commit 64e6728);
 `doc/pictures/` also holds the routed top and both placed levels.
 
 ## Status
 
 **The design is not signed off.** The RTL is frozen at commit 64e6728: later RTL changes need a
 reason from a report, a review or a failing test. Both levels are routed to GDS with 0 router DRC
-violations. Both levels meet routed timing at sign-off in every mode at SS and FF, and flat timing of
-the whole hierarchy meets setup and hold. The layout figures below come from the flow of commit
-7449f62 (the partition's layout is the flow of commit 739eb38 on the same netlist; the top is that
-flow plus the top's ECO stage) unless the table names another run; `runs/README.rst` lists the
-layout runs.
+violations. The partition's layout is the flow of commit 837098c (its ECO stage with the leakage
+recovery); the top's is the flow of commit 5f86765 (its ECO stage with the RE input hold step), on
+the partition views of that partition layout. The figures below come from those layouts unless the
+table names another run; `runs/README.rst` lists the layout runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +30.2 ps, hold +9.3 ps, every mode. Top after its ECO stage: sign-off setup +35.7 ps, hold +5.7 ps, every mode; no slew miss. Flat: setup +8.5 ps inside the partitions, +21.0 ps at the top, +80.7 ps across; hold +3.9 ps at worst | whole partition run; top `--only slack,electrical`; `make flat-timing` (`runs/flat_timing.rst`) |
-| clock insertion | (clock plan) | partition 280 ps mean at SS, skew 31 ps; top registers 750 ps mean at SS | `part-clocks`; top sign-off timing reports |
-| placed timing | within 5% (-37 ps) at SS | partition -44.5 ps (inverse Cholesky Schur update); top -86.1 ps (job copies across the spine); both met after the tree and repair | `part-slack`, `top-slack` |
+| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +30.2 ps, hold +9.6 ps, every mode. Top: sign-off setup +33.0 ps, hold +14.0 ps, every mode; one slew miss (below). Flat: setup +6.1 ps inside the partitions, +18.0 ps at the top, +50.4 ps across; hold +4.0 ps at worst | whole partition run; top `--only slack,electrical`; `make flat-timing` (`runs/flat_timing.rst` section 5) |
+| clock insertion | (clock plan) | partition 260 ps at SS, skew 27 ps | whole partition run; `part-clocks` |
+| placed timing | within 5% (-37 ps) at SS | partition -44.5 ps (inverse Cholesky Schur update); top -63.5 ps (job copies across the spine); both met after the tree and repair | `part-slack`, `top-slack` |
 | throughput | at most 70,000 lane cycles | single unit 61,988; unit 0 of a TD-OCC pair 68,560 (N_LANES = 1, 273 PRBs) | bench runs `lane_cycles` |
-| partition utilisation | 63% | 64% (placed) | `part-check` |
-| SLVT share | at most 28% of cells | partition 10.1% (placed) | `part-vt` |
-| idle power | at most 15% of full load | block 15.5% (top priced, four partitions' tables); partition alone 14.4% | `make power-ratio-top`, `runs/block_power_ratios.rst` section 6 |
-| partial-load power | at most 40% of full load | block 40.4%; enabled partition alone 63.7% | as above |
-| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.38% VDD, 0.32% VSS; top 7.03% VDD, 6.07% VSS (fails), worst over u_part2 and u_part4 | whole runs |
-| size | about 330,000 cells and 88 SRAMs | partition 111,011 cells synthesised (N_LANES = 1), 72 SRAMs in the block; die: partition 243.2 x 205.2 um (49,908 um2), top 977.2 x 469.8 um (459,081 um2), from the final DEFs | whole partition run; final DEFs |
-| testbench | every run passes | sign-off set 12 of 12 (39.4 s, also from random starts 1, 2, 3 and all ones); own runs 30 of 30 | `tests/run_bench.sh` |
-| coverage | 90% of lines and branches | top 97.8% / 96.6%, partition 97.7% / 97.0% | sign-off `--only bench,coverage,mutants,gatesim` with the bench of commit 102dc10 |
-| mutants | 26 of 30, 14 of 20 in control | top 23 of 30 and 16 of 20; partition 23 of 30 and 17 of 20 (was 16 of 30) | as above |
-| sign-off | SIGNOFF PASS at every level | not reached; see below | whole runs |
+| partition utilisation | 63% | 63.7% (routed) | whole partition run |
+| SLVT share | at most 28% of cells | partition 10.1% placed; 8.3% routed after the leakage recovery (11,038 of 133,679 threshold cells) | `part-vt`; ECO stage log |
+| idle power | at most 15% of full load | block 11.2% (top priced, four partitions' tables); partition alone 9.8% | `make power-ratio-top`, `runs/block_power_ratios.rst` section 7 |
+| partial-load power | at most 40% of full load | block 37.4%; enabled partition alone 61.7% | as above |
+| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.38% VDD, 0.32% VSS; top 2.24% VDD, 2.12% VSS (fails; fed at the bump landings, partitions at 96.6 mW); 7.03% / 6.07% when fed at the die edge | whole runs |
+| size | about 330,000 cells and 88 SRAMs | partition 111,011 cells synthesised (N_LANES = 1), 72 SRAMs in the block; die: partition 243.2 x 205.2 um (49,908 um2), top 977.2 x 469.8 um (459,081 um2) | whole partition run; final DEFs |
+| testbench | every run passes | sign-off set 12 of 12 (21.8 s in one measurement); own runs 33 of 33 | `tests/run_bench.sh` |
+| coverage | 90% of lines and branches | partition 98.2% / 97.4%, top 98.2% / 97.0% (bench of commit 59935f3) | whole runs |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20 (`--only mutants`, bench of commit 59935f3; the whole run with the earlier bench: 24 of 30); top 24 of 30 and 16 of 20 (`--only mutants`, the same bench) | whole runs, `--only mutants` |
+| sign-off | SIGNOFF PASS at every level | partition OPEN (mutants, whole run on the earlier bench); top not passed (IR, slew, mutants, levels) | whole runs |
 
 N_LANES is 1, not the planned 2: a partition with two lanes synthesises to about 137,000 cells, above
 the size bar of 114,000 synthesised cells (1.5 x the locked 76,000). One lane serves one DMRS symbol
 per slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not finish within one slot.
 
-Whole sign-off runs (`runs/signoff_whole.rst` section 4, rows in `runs/signoff.csv`):
+Whole sign-off runs (`runs/signoff_whole.rst` section 5, rows in `runs/signoff.csv`):
 
-- Partition, commit 9506da8: 25 checks pass, DRC, LVS, equivalence, slack, IR and power among them.
-  The gate-level runs failed on the bench's RE buffer model (a request taken while the block was still
-  in reset, from a random start); the model was mended in commit 102dc10, and a run of bench, coverage, mutants and gatesim with the
-  mended bench then passed gatesim 24 of 24.
-  Mutants 16 of 30 on the earlier bench.
-- Top, final layout: the whole run was stopped by the machine's out-of-memory killer after its
-  crossings check (its main process held 19.5 GB beside the CI dry run). Checks run on the final top
-  with `--only`: slack and electrical pass in every mode; crossings 7 of 7 after the new entry (the
-  whole run had found the register beside the clk synchroniser unlisted); bench 16 of 16, coverage,
-  gatesim 24 of 24 and power 4 of 4 pass; mutants 23 of 30 and 16 of 20 (open); IR fails (7.03% VDD, 6.07% VSS against 2%).
-  The whole run had passed lock, size, structure, placement and design before it stopped. Not run on
-  the final top: DRC, LVS, equivalence and rtl (the flow's own `top-equiv` passes), grid, routing,
-  parasitics, corners and the constraint audits.
+- Partition, layout of the flow of commit 837098c, bench of that commit: SIGNOFF OPEN, 26 checks
+  pass (DRC, LVS, equivalence, gatesim from four starts, coverage, slack, IR, power 96.6 mW among
+  them); open: mutants, 24 of 30 caught against 26.
+- Top, layout of the flow of commit 5f86765, bench of commit 59935f3: the whole run was stopped
+  after 2 hours, before the session's end, while DRC and mutants ran; it wrote no record. It had
+  passed 24 checks (LVS, equivalence, rtl, gatesim 24 of 24, coverage, slack, clocks, crossings,
+  routing, power and the constraint audits among them); open: electrical (one slew miss) and IR
+  (2.24% / 2.12%). DRC and the top's levels check have no result on this layout; the flow's router
+  reports 0 violations.
 
 Changes in this round, each with its reason from a run:
 
-- Top ECO stage (`make top-eco`, `flow/nefta_che/eco.tcl`): the repairs before detailed routing had
-  padded the RE inputs and the estimate outputs for hold against the tree of their stage; on the routed
-  top those paths kept 50 to 140 ps of hold at FF at sign-off while they missed setup by up to 40 ps.
-  The stage takes hold cells off paths within 15 ps of setup where the path keeps 20 ps of hold,
-  makes port buffers faster where hold allows, and gives weak buffers on long nets a stronger cell
-  (the `test_mode` net to two partitions read 0.39 ns of slew). Sign-off setup -40.3 to +35.7 ps,
-  slew misses 68 to 0.
-- RE input lines over the partitions keep one free M7 track between them (coupling cut, 59 slew misses
-  at the plain spacing).
-- Bench: value-checked pair and saturating cases in the sign-off set, a two-iteration and a
-  zero-covariance case among the own runs, a RES_FLOOR check and root-mean-square limits on estimates
-  and W; the RE buffer model's reset fix.
-- A crossing entry for the register beside the clk synchroniser, which samples the reset's
-  asynchronous assertion.
+- Partition leakage recovery in the ECO stage (`flow/che_part/leakage.tcl`): cells off the clock
+  tree go one threshold up where 40 ps of setup stays, in place. SLVT cells 21,092 to 11,038;
+  partition idle power 2.688 to 1.725 mW; block ratios 40.4% to 37.4% (partial) and 15.5% to 11.2%
+  (idle). A first version ran with the mbist case analysis still loaded and took the BIST select
+  paths to -233 ps; the case analysis is now lifted first.
+- Top supply sources: sign-off fed the top grid at its pins on the die edge, which gave 7.03%; the
+  bump landings on M9 are now the sources (`signoff/nefta_che.bumps.toml`, generated by
+  `flow/nefta_che/write_bumps.tcl` and checked against the final layout in CI by `make top-bumps`).
+- Top RE input hold: flat timing read -10.8 ps of hold at SS on RE input ports (the port budget's
+  mean clock arrival falls earlier with the partitions' registers counted). The top's ECO stage now
+  steps each RE input buffer up the threshold ladder until its path keeps 35 ps of hold in the
+  stage's timing: flat hold +4.0 ps, sign-off hold +14.0 ps.
+- Bench: extra bench runs for coverage and mutants at both levels (two iterations, saturating,
+  zero covariance, two threshold-boundary cases at the partition, a mirror run at the top); a reset
+  check of all 18 registers of the register map; new generated cases `odd_prbs`, `dc_threshold`,
+  `below_threshold` and `saturating_negated` (the last a listed miss, below).
 
 The open items stand in `signoff/pending` with their figures; the design review table
 (`doc/design_review.rst`) holds every finding's status. The main open items:
 
-- Mutant bars at both levels: 23 of 30 at each against 26 (control logic passes at both); the
-  survivors are listed in `signoff/pending`.
-- Top static IR drop 7.03% (VDD) and 6.07% (VSS) against 2%, worst over the partitions; not analysed
-  further.
-- Block power ratios: partial 40.4% against 40%, idle 15.5% against 15%; the SLVT clock trees' leakage
-  runs in every window.
+- Mutant bars: the top catches 24 of 30 against 26 (the partition passes with the current bench, but its only whole run used the earlier one). The top's survivors change clock gating, SRAM
+  reads that no output uses, a register that every start overwrites, a BIST flag that all
+  partitions raise together, a 2^30-cycle counter bit, and the negative clamp of one lane output in
+  one partition, which no case drives.
+- One slew miss at the top's sign-off: the RE input line `re_data[552]` runs 288 um to its first
+  buffer, 79 um more than the straight run, and reads 0.331 ns against 0.32 ns. Routing such lines
+  again in the ECO stage gave the same paths.
 - Placed slack beyond 5% at both levels (closed after routing).
-- Two differences between the RTL and the specification, found by the bench and left in the frozen
-  RTL: the lane's transform rounds profile components near a tie one LSB high (54 of 8,192 on
-  partition 0 of `partial_load`, 460 of 8,192 at 273 PRBs, so a 273-PRB two-iteration case misses
-  its vectors and is in no run list); and the inverse Cholesky's W on the ill-conditioned PRBs of
-  `strong_neighbour` differs from the model by up to 14 LSB against a tolerance of 4 (that case is in
-  no value-checked run; the full-load power run shows it as 6 failed checks).
+- Differences between the RTL and the specification, found by the bench and left in the frozen RTL:
+  - the lane's transform rounds profile components near a tie one LSB high (54 of 8,192 on
+    partition 0 of `partial_load`, 460 of 8,192 at 273 PRBs, so a 273-PRB two-iteration case misses
+    its vectors and is in no run list); a tone at grid bin 1 also gave a profile 0.9 LSB off the
+    exact value away from a tie, so the threshold-boundary cases use bin 0;
+  - the inverse Cholesky's W on the ill-conditioned PRBs of `strong_neighbour` differs from the
+    model by up to 14 LSB against a tolerance of 4 (that case is in no value-checked run; the
+    full-load power run shows it as 6 failed checks);
+  - `saturating_negated` (every RE of `saturating` negated) misses RES_FLOOR by 1,703 against a
+    tolerance of 1,344; estimates and W pass; it is in no run list;
+  - STATUS.busy stays low while the memory BIST runs (0 of 2,572 BIST cycles), where the register
+    rules of the interface description set it; no check stands for it.
 - N_LANES = 1: 72 SRAMs instead of 88, and a TD-OCC pair does not fit one slot.
 - Algorithm quality against the true channel (model figures): DR-1, DR-4, R2-1 and R2-2 hold as the
   review predicted; the design follows the plan there.
@@ -113,14 +118,14 @@ one make target with its log under `build/ci/`:
 | `signoff-function-part`, `signoff-function-top` | `signoff run --only lock,design,bench` at each level |
 | `xcheck` | four-state runs: no unknown control output after reset |
 | `part-synth` ... `part-picture` | partition synthesis, floorplan, placement, placed slack, floorplan and scan check, SLVT share, early sign-off, picture |
-| `part-cts` ... `part-clocks` | clock tree, routing, GDS, ECO, views at SS/TT/FF, routed timing in every mode at SS and FF, floorplan check of the routed DEF, clock insertion and skew |
+| `part-cts` ... `part-clocks` | clock tree, routing, GDS, ECO (setup repair, leakage recovery), views at SS/TT/FF, routed timing in every mode at SS and FF, floorplan check of the routed DEF, clock insertion and skew |
 | `part-flush` | scan-chain flush of the routed partition netlist |
 | `top-synth` ... `top-picture` | top synthesis, floorplan, placement, placed slack, floorplan check, early sign-off, SLVT share, picture |
-| `top-cts` ... `part-bist-gate` | clock tree, routing, GDS, ECO stage (hold cells off failing port paths, weak buffers on long nets), routed timing, scan flush through all eight partitions, memory BIST with both levels' routed netlists |
+| `top-cts` ... `part-bist-gate` | clock tree, routing, GDS, ECO stage (hold cells off failing port paths, weak buffers on long nets, RE input hold), sign-off supply sources against the final layout (`top-bumps`), routed timing, scan flush through all eight partitions, memory BIST with both levels' routed netlists |
 | `part-equiv`, `top-equiv` | equivalence of the routed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
-not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 54ee20d (clean clone, empty HOME) took about 62 minutes on 15 cores beside other runs: 41 passed, 0 failed, with `part-slack` and `top-slack` pending (placed slack).
+not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 157f153 (clean clone, empty HOME) took about 50 minutes on 15 cores beside two sign-off runs: 42 passed, 0 failed, with `part-slack` and `top-slack` pending (placed slack); it reproduced the routed timing of both levels exactly.
 
 Other targets: `make model` regenerates the test vectors in `tests/cases/` from the reference model;
 `make top-early-ir` runs the early drop analysis of the top grid; `make flat-timing` times the whole
