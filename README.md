@@ -38,7 +38,7 @@ table names another run; `runs/README.rst` lists the layout runs.
 | static IR drop | partition 0.4%, top 2.0% at full load | partition 0.38% VDD, 0.32% VSS; top 2.24% VDD, 2.12% VSS (fails; fed at the bump landings, partitions at 96.6 mW); 7.03% / 6.07% when fed at the die edge | whole runs |
 | size | about 330,000 cells and 88 SRAMs | partition 111,011 cells synthesised (N_LANES = 1), 72 SRAMs in the block; die: partition 243.2 x 205.2 um (49,908 um2), top 977.2 x 469.8 um (459,081 um2) | whole partition run; final DEFs |
 | testbench | every run passes | sign-off set 12 of 12 (21.8 s in one measurement); own runs 33 of 33 | `tests/run_bench.sh` |
-| coverage | 90% of lines and branches | partition 98.2% / 97.4%, top 98.2% / 97.0% (bench of commit 59935f3) | whole runs |
+| coverage | 90% of lines and branches | partition 98.2% / 97.4% (whole run); top 98.2% / 97.0% (`--only coverage`, bench of commit 59935f3) | whole runs |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20 (`--only mutants`, bench of commit 59935f3; the whole run with the earlier bench: 24 of 30); top 24 of 30 and 16 of 20 (`--only mutants`, the same bench) | whole runs, `--only mutants` |
 | sign-off | SIGNOFF PASS at every level | partition OPEN (mutants, whole run on the earlier bench); top not passed (IR, slew, mutants, levels) | whole runs |
 
