@@ -25,7 +25,7 @@ CI_STEPS ?= lock test-model test-unit bench-own signoff-function-part signoff-fu
             part-cts part-route part-final part-eco part-views part-final-timing part-check-final part-clocks \
             part-flush \
             top-synth top-floorplan top-place top-slack top-check top-def top-early top-vt top-picture \
-            top-cts top-route top-final top-eco top-bumps top-final-timing top-flush part-bist-gate \
+            top-cts top-route top-final top-eco top-bumps top-ir top-final-timing top-flush part-bist-gate \
             part-equiv top-equiv
 
 ci:

@@ -138,10 +138,13 @@ The table lists every finding with its status at the commit named in the README.
        0.38% on VDD and 0.32% on VSS against 0.4% on the committed grid (whole run of commit 739eb38;
        was 0.88%). Sign-off IR of the final top, fed at the bump landings (whole run on the layout of
        the flow of commit 5f86765): 2.24% on VDD and 2.12% on VSS against 2.0%, with the partition
-       at 96.6 mW against the 77 mW of the grid's sizing; the early analysis gives 1.47% with a
-       2.2 um M7 pitch, not yet routed (``runs/top_early_ir.rst`` section 5). Fed at the die edge,
-       the first runs read 7.03% and 6.07%.
-     - open
+       at 96.6 mW; its solver draws each partition's current at the midpoints of the partition's M6
+       pin shapes (62% of it through the two straps either side of the centre line). The project's
+       own check of the final top (``make top-ir``, the current spread over the pin nodes) gives
+       0.47% and 0.42%, and 1.18% and 1.08% with each partition's current in the middle third of
+       its width (``runs/top_early_ir.rst`` section 6). Fed at the die edge, the first runs read
+       7.03% and 6.07%.
+     - open (sign-off's top item as a tool row; own check within)
    * - DR-12
      - The cell ceilings with the size check's factor 1.5 allow three times each level's estimate.
      - low

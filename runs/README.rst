@@ -292,6 +292,28 @@ router's count.
      - 977.2 x 469.8 um
      - flow of commit 5f86765: target 35 ps (182 steps); flat hold +4.0 ps; sign-off +33.0 / +14.0 ps,
        one slew miss (``re_data[552]``, 0.331 ns)
+   * - top-eco-8
+     - nefta_che
+     - GDS, ECO
+     - +18.0 (SS)
+     - 0
+     - -11.1 (SS)
+     - DRC 0
+     - 977.2 x 469.8 um
+     - first buffers of the eight RE lines over 270 ps of slew moved under their lines' M7 runs
+       (26.5 to 39.4 um); the threshold steps ran on the old wires: hold -11.1 ps at SS, -0.6 ps at
+       FF (routed check); not kept
+   * - top-eco-9
+     - nefta_che
+     - GDS, ECO
+     - +18.0 (SS)
+     - 0
+     - +16.1 (SS)
+     - DRC 0
+     - 977.2 x 469.8 um
+     - as top-eco-8, with the threshold steps in a stage of their own on the extracted ECO layout
+       (``eco_hold.tcl``, 193 steps); FF hold +10.1 ps; sign-off ``--only slack,electrical``: setup
+       +32.9 ps, hold +14.1 ps, worst slew 0.2905 ns (``input565/A``), 0 pins over
 
 The partition routed clean on its first run once the global router's track reserve was lowered to 8%
 on M2 to M5 (the platform's 25% overflowed at the SRAM pin columns and the logic band). The SRAM

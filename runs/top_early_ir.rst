@@ -134,3 +134,57 @@ M7 pitch                VDD       VSS
 Scaled by the same ratio, the sign-off drop at a 2.2 um pitch would be about 1.8% on VDD. That grid
 puts 49% of M7 under straps (40% now), where the RE input lines and the top's other M7 signals run;
 it was not routed. The item stays open.
+
+6. How sign-off draws a partition's current
+===========================================
+
+The whole top run's drop analysis (``build/signoff/nefta_che/ir``: OpenROAD's
+``analyze_power_grid``, one rail at a time) writes the current of every grid segment
+(``VDD.current.csv``). Read on the layout of the flow of commit 5f86765, the M6-M7 vias over
+``u_part7`` carry its current so:
+
+- 62% of it through the two M7 straps either side of the partition's vertical centre line
+  (x = 853.8 um), and 80% within 12.5 um of that line, which holds 10% of the partition's 3,344
+  vias;
+- the rest falls off with the distance from that line.
+
+The partition's M6 pins are straps across its whole width, so the solver draws each pin's share at
+the midpoint of each pin shape. The partition draws its current over its whole area through its own
+grid, whose drop its own run judges (0.38%). The worst points of the sign-off run follow this: the
+outer partitions, whose centre lines lie 10.2 um from the nearest bump column against 3.4 um for
+the inner four, read the most (``u_part7`` 14.1 mV and ``u_part3`` 13.9 mV on VDD, ``u_part0`` and
+``u_part4`` 13.3 mV on VSS, against at most 10.9 mV for the inner partitions).
+
+The same grid, loads and sources in two solvers, on the floorplan of section 5 with each partition
+at 96.6 mW and the spine at 17.1 mW over its tap cells (``early_ir.tcl``, loads changed for this
+comparison only):
+
+======================================================  ========  ========
+Solver                                                  VDD       VSS
+======================================================  ========  ========
+openroad (sign-off's): current at the pin midpoints     2.11%     1.98%
+laypnr: current spread over every node of the pins      0.47%     0.42%
+laypnr, sign-off's layer resistances set on the layers  0.53%     0.47%
+======================================================  ========  ========
+
+The project's own check of the final top, ``make top-ir`` (``flow/nefta_che/top_ir.tcl``, laypnr
+on the ECO's final database; the bump landings of ``bumps.tcl`` as 16 um sources; each partition at
+96.6 mW spread over its pin nodes; the top's 51,413 cells at 17.1 mW, shared by their power at the
+default activity), on the layout of the flow of commit 5f86765::
+
+   Loads: 8 partitions at 96.6 mW, 51413 top cells at 17.1 mW (79.1 mW at the default activity)
+   VDD worst drop at partition pins 2.99 mV (0.47%), anywhere 2.99 mV (0.47%) at u_part2, budget 2.0%: within
+   VSS worst drop at partition pins 2.66 mV (0.42%), anywhere 2.66 mV (0.42%) at u_part3, budget 2.0%: within
+   TOP IR PASS
+
+With ``TOP_IR_LOAD_SCALE=5`` (every load five times) the check fails, as it must: 2.37% and 2.11%,
+``TOP IR FAIL: drop over the budget of 2.0%``.
+
+A partition's current is not even over its area: its SRAMs draw 68.5 of its 96.6 mW. As a bound, the
+same analysis with each partition's supply pins cut to the middle third of its width (x = 81 to
+162 um of the partition; a scratch copy of the abstract, not committed) reads 1.18% on VDD and
+1.08% on VSS.
+
+Sign-off's ``ir`` item at the top therefore stays open as a ``tool:`` row in ``signoff/pending``,
+and ``make top-ir`` stands in for it in CI. The grid is unchanged; the 2.2 um M7 pitch of section 5
+is not needed.

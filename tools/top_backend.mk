@@ -32,17 +32,21 @@ top-final:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/nefta_che.sdc
 
 # Hold padding off the failing port paths, in a flow variant of its own
-# eco.tcl repairs and routes again; the flow's finish stages then write
+# eco.tcl repairs and routes again, eco_hold.tcl then steps the RE input
+# buffers' thresholds on its extracted wires; the flow's finish stages write
 # 6_final.* and the GDS of that variant, which replace the hand-off
 # files. A run that stops early writes no database, which test -f catches.
 TOP_ECO_RESULTS := $(CURDIR)/$(TOP_BUILD)/results/asap7/nefta_che/eco
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/nefta_che/eco.tcl
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/nefta_che/eco.tcl \
+                                  flow/nefta_che/eco_hold.tcl flow/nefta_che/geometry.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $@
 	ECO_INPUT=$(TOP_RESULTS) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nefta_che/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nefta_che/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
+	  || { rm -f $@; exit 1; }
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
@@ -106,3 +110,19 @@ top-bumps: $(TOP_BUMPS_BUILD)
 
 top-bumps-update: $(TOP_BUMPS_BUILD)
 	cp $(TOP_BUMPS_BUILD) $(TOP_BUMPS)
+
+# ---------------------------------------------------------------------------
+# Drop of the final grid
+# ---------------------------------------------------------------------------
+# The project's own drop check of the routed top, with each partition's
+# current spread over its supply pins (flow/nefta_che/top_ir.tcl says why).
+# TOP_IR_LOAD_SCALE=5 is the bad-input run that must fail.
+TOP_IR_DIR ?= $(TOP_BUILD)/top_ir
+.PHONY: top-ir
+top-ir:
+	mkdir -p $(TOP_IR_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS_DIR=$(CURDIR)/$(TOP_PART_VIEWS) \
+	  TOP_ODB=$(TOP_LAST_RESULTS)/6_final.odb TOP_SPEF=$(TOP_LAST_RESULTS)/6_final.spef \
+	  TOP_IR_DIR=$(CURDIR)/$(TOP_IR_DIR) NEFTA_FLOW_DIR=$(CURDIR)/flow/nefta_che \
+	  $(LAYPNR) -threads 4 -exit flow/nefta_che/top_ir.tcl > $(TOP_IR_DIR)/top_ir.log 2>&1; \
+	  status=$$?; grep -E "^(Loads|VDD|VSS|TOP IR)" $(TOP_IR_DIR)/top_ir.log; exit $$status

@@ -251,72 +251,92 @@ set_case_analysis 0 [get_ports test_mode]
 puts "eco: $upsized buffers over $slew_target ps of slew made stronger"
 eco_report "after the slew repair"
 
-# Hold on the RE input lines at the slow corner
-# The input budget is set at the mean clock arrival of the registers. Flat,
-# that mean takes in the partitions' registers and fell 11.4 ps earlier
-# than over the top's own, so an RE input path with 0.6 ps of hold here
-# read -10.8 ps flat (flat timing of the flow of commit 00cdb29). Each
-# port's first buffer goes up the threshold ladder until the path keeps
-# this hold at the slow corner, in ps; a twin has the same geometry, so
-# no wire changes. This stage's figures use the flow's constraints and
-# read these paths better than the routed check with the functional ones
-# (16.2 against 6.9 ps with a target of 15; with 25, the routed check read
-# 6.0 ps and flat timing -3.6 ps).
-set port_hold_target 35
-# Setup slack that each step up leaves on the path at the slow corner, in ps
-set port_setup_keep 15
-set port_ladder {SL L R}
+# Detoured RE input lines
+# Where an RE line found no free M7 track above its first buffer, the
+# router took one further along and came back through the spine: re_data[552]
+# ran 288 um, 79 um more than the straight run, and read 0.331 ns of slew
+# at the buffer at sign-off against 0.32 ns (0.302 ns here). Such a buffer
+# moves under the point where the line's longest M7 run meets the spine, so
+# that the spine leg moves behind the buffer. Settings: the slew above
+# which a line is looked at (this stage reads about 10% below sign-off),
+# in ps, and the least offset of the run from the buffer worth a move, in um.
+source $::env(NEFTA_FLOW_DIR)/geometry.tcl
+set line_slew_target 270
+set line_offset_min  10.0
 
-proc corner_slack {pin check corner} {
-  set paths [find_timing_paths -through $pin -path_delay $check -corner $corner]
-  if {[llength $paths] == 0} {
-    return 1e9
+# Longest M7 shape of a net's wire, as {x y_low y_high} in um
+proc longest_m7_run {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
   }
-  return [get_property [lindex $paths 0] slack]
+  set best ""
+  set best_length 0
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} {
+      continue
+    }
+    set length [expr {[$shape yMax] - [$shape yMin]}]
+    if {$length > $best_length} {
+      set best_length $length
+      set best [list \
+        [ord::dbu_to_microns [expr {([$shape xMin] + [$shape xMax]) / 2}]] \
+        [ord::dbu_to_microns [$shape yMin]] [ord::dbu_to_microns [$shape yMax]]]
+    }
+  }
+  return $best
 }
 
-set port_steps 0
-set port_short 0
+set moved_names [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {![string match re_* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
     continue
   }
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    set output [get_pins -quiet $name/Y]
-    if {[llength $output] != 1} {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    while {[corner_slack $output min $slow] < $port_hold_target} {
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} {
-        break
-      }
-      set step [lsearch -exact $port_ladder $vt]
-      if {$step == [llength $port_ladder] - 1} {
-        incr port_short
-        break
-      }
-      set touch [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      replace_cell $name $base[lindex $port_ladder [expr {$step + 1}]]
-      if {[corner_slack $output max $slow] < $port_setup_keep} {
-        replace_cell $name $master
-        $inst setDoNotTouch $touch
-        incr port_short
-        break
-      }
-      $inst setDoNotTouch $touch
-      incr port_steps
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] <= $line_slew_target} {
+      continue
     }
+    set run [longest_m7_run $net]
+    if {$run eq ""} {
+      continue
+    }
+    lassign $run run_x run_low run_high
+    lassign [$inst getLocation] inst_x inst_y
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set inst_centre [expr {[ord::dbu_to_microns $inst_x] + $width / 2.0}]
+    set in_spine [expr {$run_low >= $::spine_bottom && $run_low <= $::spine_top}]
+    if {!$in_spine || abs($run_x - $inst_centre) < $line_offset_min} {
+      continue
+    }
+    # Just below the run's end, in the spine; the legaliser finds the site.
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst setLocation [ord::microns_to_dbu [expr {$run_x - $width / 2.0}]] \
+      [ord::microns_to_dbu [expr {$run_low - $height}]]
+    $inst setDoNotTouch $touch
+    dict set moved_names $name 1
+    puts [format "eco: %s of %s moved %.1f um to the line's M7 run at x %.2f um" \
+      $name [$bterm getName] [expr {$run_x - $inst_centre}] $run_x]
   }
 }
-puts "eco: $port_steps threshold steps on RE input buffers, $port_short lines short of $port_hold_target ps of hold"
-eco_report "after the RE input hold"
+puts "eco: [dict size $moved_names] first buffers of detoured RE lines moved"
 
-# Changed and new cells
+# Hold on the RE input lines: eco_hold.tcl, on this stage's routed and
+# extracted result, since the moved buffers change their lines' wires.
+
+
+# Changed, moved and new cells
 # A threshold swap keeps the cell's geometry: its wires stay, so it is
 # not counted here.
 proc eco_base_cell {master_name} {
@@ -329,6 +349,11 @@ set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
+  if {[dict exists $moved_names $name]} {
+    lappend changed $inst
+    dict set changed_names $name 1
+    continue
+  }
   if {[dict exists $masters $name] && [dict get $masters $name] eq $master_name} {
     continue
   }

@@ -35,7 +35,7 @@ table names another run; `runs/README.rst` lists the layout runs.
 | SLVT share | at most 28% of cells | partition 10.1% placed; 8.3% routed after the leakage recovery (11,038 of 133,679 threshold cells) | `part-vt`; ECO stage log |
 | idle power | at most 15% of full load | block 11.2% (top priced, four partitions' tables); partition alone 9.8% | `make power-ratio-top`, `runs/block_power_ratios.rst` section 7 |
 | partial-load power | at most 40% of full load | block 37.4%; enabled partition alone 61.7% | as above |
-| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.38% VDD, 0.32% VSS; top 2.24% VDD, 2.12% VSS (fails; fed at the bump landings, partitions at 96.6 mW); 7.03% / 6.07% when fed at the die edge | whole runs |
+| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.38% VDD, 0.32% VSS (sign-off). Top: sign-off 2.24% VDD, 2.12% VSS (open as a `tool:` row: its solver draws each partition's current at its pin midpoints); the project's own check 0.47% / 0.42%, 1.18% / 1.08% with each partition's current in the middle third of its width; bump landings as sources, partitions at 96.6 mW | whole runs; `make top-ir` (`runs/top_early_ir.rst` section 6) |
 | size | about 330,000 cells and 88 SRAMs | partition 111,011 cells synthesised (N_LANES = 1), 72 SRAMs in the block; die: partition 243.2 x 205.2 um (49,908 um2), top 977.2 x 469.8 um (459,081 um2) | whole partition run; final DEFs |
 | testbench | every run passes | sign-off set 12 of 12 (21.8 s in one measurement); own runs 33 of 33 | `tests/run_bench.sh` |
 | coverage | 90% of lines and branches | partition 98.2% / 97.4% (whole run); top 98.2% / 97.0% (`--only coverage`, bench of commit 59935f3) | whole runs |
@@ -121,7 +121,7 @@ one make target with its log under `build/ci/`:
 | `part-cts` ... `part-clocks` | clock tree, routing, GDS, ECO (setup repair, leakage recovery), views at SS/TT/FF, routed timing in every mode at SS and FF, floorplan check of the routed DEF, clock insertion and skew |
 | `part-flush` | scan-chain flush of the routed partition netlist |
 | `top-synth` ... `top-picture` | top synthesis, floorplan, placement, placed slack, floorplan check, early sign-off, SLVT share, picture |
-| `top-cts` ... `part-bist-gate` | clock tree, routing, GDS, ECO stage (hold cells off failing port paths, weak buffers on long nets, RE input hold), sign-off supply sources against the final layout (`top-bumps`), routed timing, scan flush through all eight partitions, memory BIST with both levels' routed netlists |
+| `top-cts` ... `part-bist-gate` | clock tree, routing, GDS, ECO stage (hold cells off failing port paths, weak buffers on long nets, first buffers of detoured RE lines moved, RE input hold), sign-off supply sources against the final layout (`top-bumps`), the project's own drop check of the final top (`top-ir`, standing in for sign-off's), routed timing, scan flush through all eight partitions, memory BIST with both levels' routed netlists |
 | `part-equiv`, `top-equiv` | equivalence of the routed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
