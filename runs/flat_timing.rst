@@ -134,3 +134,27 @@ shift  FF      +712.1   +7.1    +7,705.7      +32.4
 Every mode meets setup and hold flat at SS and FF. The top's hold at SS reads 9.6 ps worse flat
 than at the level (+4.0 against +13.7 ps), for the reason of section 4. Sign-off (``--only
 slack,electrical``) on the same layout: setup +33.0 ps, hold +14.0 ps in every mode.
+
+6. Run after the moved RE line buffers
+======================================
+
+The top's ECO stage now moves the first buffers of eight detoured RE lines under their lines' M7
+runs, and the threshold steps run afterwards on the extracted ECO layout (``eco_hold.tcl``, 193
+steps). The same ``make flat-timing`` on the final layouts of the flow of commit 046de32, as
+printed (6 minutes):
+
+=====  ======  =======  ======  ============  ===========
+Mode   Corner  Setup    Hold    Setup across  Hold across
+=====  ======  =======  ======  ============  ===========
+func   SS      +6.1     +5.1    +52.6         +71.3
+func   FF      +162.1   +9.2    +344.9        +32.4
+mbist  SS      +6.1     +5.1    +52.6         +71.3
+mbist  FF      +162.1   +9.2    +344.9        +32.4
+shift  SS      +686.6   +5.1    +7,425.6      +71.3
+shift  FF      +712.1   +9.2    +7,706.6      +32.4
+=====  ======  =======  ======  ============  ===========
+
+Every mode meets setup and hold flat. The top's hold at SS reads 11.1 ps worse flat than at the
+level (+5.1 against +16.2 ps), for the reason of section 4; inside the partitions setup reads 17.9
+ps worse flat (+6.1 against +24.0 ps). Sign-off (``--only slack,electrical``) on the same top
+layout: setup +32.9 ps, hold +14.1 ps in every mode, no slew or capacitance over its limit.
