@@ -225,3 +225,25 @@ The partition's idle window fell from 2.688 to 1.725 mW and its full-load mean f
 17.633 mW. The enabled partition alone gives 61.7% in partial load and 9.8% in idle. The full-load
 run again fails 6 checks on whitening factors of the strong-neighbour case (the W precision miss in
 the README); partial load and idle pass.
+
+8. Run on the top layout of the flow of commit 046de32
+======================================================
+
+``make power-ratio-top`` again after the top's ECO stage moved eight RE line buffers and took its
+threshold steps on the extracted layout (the partition's layout is unchanged, and its tables were
+priced again, with the same figures). 49 minutes. As printed, in mW:
+
+======  ======  =========  ======================
+Run     Top     u_part0    Block (eight + top)
+======  ======  =========  ======================
+Full    17.086  17.633     158.154
+Partial 8.711   10.874     59.106
+Idle    3.938   1.725      17.737
+======  ======  =========  ======================
+
+::
+
+   POWER PASS block idle/full = 11.2% (limit 15%)
+   POWER PASS block partial/full = 37.4% (limit 40%)
+
+The full-load run fails the same 6 whitening-factor checks of the strong-neighbour case.
