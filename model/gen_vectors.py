@@ -39,6 +39,10 @@ W_RMS_MIN = 4.0
 # The floor sums abs(r)^2 >> 16 per partition: one LSB a partition for its truncation
 FLOOR_TOLERANCE_MIN = 8
 
+# Descrambled component of the overshoot case: x = 32767 j^m gives y = x c with
+# components of +-32767, so the RE samples fit 16 bits
+OVERSHOOT_AMPLITUDE = 32767
+
 # Diagonal loading as a share of the residual power of one antenna and PRB
 LOADING_SHARE = 0.1
 W_TOLERANCE_MIN = 4
@@ -64,6 +68,7 @@ class Scenario:
     negate: bool = False
     tones: tuple = ()
     threshold_offset: int = 0
+    overshoot: tuple = ()
 
 
 # ---------------------------------------------------------------------------
@@ -163,6 +168,30 @@ def build_slot(scenario):
             response[:, antenna] = amplitude * np.exp(-1j * (2.0 * np.pi * grid_bin * subcarriers
                                                              / (2 * cm.FFT_POINTS) - phase))
         truth = {"own": {(0, 0, 0): response}, "nbr": {}, "noise_sigma": 0.0, "clipped": 0}
+
+    # Overshoot input: symbol 0 of each listed (antenna, CDM group, RE k0) of partition 0
+    # carries descrambled samples OVERSHOOT_AMPLITUDE j^q(k), with q(k) the quarter turn
+    # nearest to the phase of -j conj(D(k - k0)), where D(m) = sum over the 128 grid bins n
+    # of window 0 of e^{+j 2 pi n m / 2048}. With the bins of window 0 flagged (T = 1), the
+    # port channel of window 0 then sums to about -j 2.3 times full scale at k0 (-77,000 at
+    # 273 PRBs), and h = sat16(...) clips there. Every other RE is zero; there is no noise.
+    if scenario.overshoot:
+        quantised[:] = 0.0
+        response = {}
+        grid = cm.window_bins(config.win_own)[:cm.WINDOW_BINS]
+        for antenna, cdm, k0 in scenario.overshoot:
+            kernel = np.exp(2j * np.pi * np.outer(k - k0, grid) / cm.FFT_POINTS).sum(axis=1)
+            quarter = np.round(np.angle(-1j * np.conj(kernel)) / (np.pi / 2.0)).astype(int) % 4
+            samples = OVERSHOOT_AMPLITUDE * (1j ** quarter)
+            samples = np.floor(samples.real + 0.5) + 1j * np.floor(samples.imag + 0.5)
+            quantised[0, cdm, :, antenna] = samples * model.references["own"][0]
+            port = response.setdefault((0, cdm, 0), np.zeros((n_subcarriers, cm.N_ANT_ALL), dtype=np.complex128))
+            port[2 * k + cdm, antenna] = samples
+        truth = {"own": response, "nbr": {}, "noise_sigma": 0.0, "clipped": 0}
+
+    # The RE port carries 16-bit components: tone samples clip there as well
+    if scenario.tones or scenario.overshoot:
+        quantised = cm.saturate(quantised, 16)
     return quantised, truth
 
 
@@ -392,6 +421,9 @@ def figures(scenario, model, results, truth):
     if scenario.tones:
         lines.append("  CDM group 0 only, no noise; paths (antenna, grid bin, amplitude, phase in degrees): %s"
                      % ", ".join("(%d, %d, %d, %d)" % tone for tone in scenario.tones))
+    elif scenario.overshoot:
+        lines.append("  no noise; overshoot patterns of amplitude %d (antenna, CDM group, RE k0): %s"
+                     % (OVERSHOOT_AMPLITUDE, ", ".join("(%d, %d, %d)" % entry for entry in scenario.overshoot)))
     else:
         lines.append("  own port amplitude %.0f, SNR %.1f dB per RE, neighbour amplitude %.0f at delay %.0f bins, clipped components %d"
                      % (scenario.own_amp, scenario.snr_db, scenario.nbr_amp, scenario.nbr_delay, truth["clipped"]))
@@ -475,6 +507,9 @@ def scenarios():
         Scenario("below_threshold", "170 PRBs on partition 0, one iteration: strongest bin one below T, no taps",
                  base_config(n_prb=170, enable=0x01, iterations=1, thr_rel=0), seed=17,
                  tones=((0, 0, 22771, -44), (2, 0, 23097, -45)), threshold_offset=1),
+        Scenario("overshoot", "273 PRBs on partition 0, one iteration: port channels of about 2.3 times full scale",
+                 base_config(n_prb=273, enable=0x01, iterations=1, thr_rel=0, thr_abs=0), seed=18,
+                 overshoot=((0, 0, 1536), (1, 0, 1552), (2, 1, 1537), (3, 1, 1553))),
         Scenario("odd_prbs", "25 PRBs on partition 0, one iteration: N_RE = 150 is no multiple of four",
                  base_config(n_prb=25, enable=0x01, iterations=1), seed=15, own_amp=2500.0, nbr_amp=2500.0,
                  nbr_delay=40.0),
