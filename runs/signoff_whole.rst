@@ -218,7 +218,7 @@ The lines below are the run's own, shortened::
    PASS  macros       7 of 7          PASS  exceptions   3 of 3
    PASS  crossings    4 of 4          PASS  constrained  26 of 26
    PASS  equiv        6 of 6          PASS  clocks       15 of 15
-   PASS  power        3 of 3          PASS  sdc          29 of 29   96.62 mW
+   PASS  power        3 of 3          PASS  sdc          29 of 29
    PASS  bench        15 of 15        PASS  gatesim      24 of 24
    PASS  parasitics   3 of 3          PASS  drc          3 of 3
    PASS  mutants      2 of 2          all: 26 of 30 (bar 26); control: 18 of 20 (bar 14)
