@@ -18,75 +18,78 @@ frozen at commit 64e6728);
 
 ## Status
 
-**The design is not signed off.** The RTL is frozen at commit 64e6728: later RTL changes need a
-reason from a report, a review or a failing test. Both levels are routed to GDS with 0 router DRC
-violations. The partition's layout is the flow of commit 837098c (its ECO stage with the leakage
-recovery); the top's is the flow of commit 5f86765 (its ECO stage with the RE input hold step), on
+**The partition `che_part` is signed off (SIGNOFF PASS); the top `nefta_che` is not.** The RTL is
+frozen at commit 64e6728: later RTL changes need a reason from a report, a review or a failing test.
+Both levels are routed to GDS with 0 router DRC violations. The partition's layout is the flow of
+commit 837098c (its ECO stage with the leakage recovery); the top's is the flow of commit 046de32
+(its ECO stages: hold cells off failing port paths, moved RE line buffers, RE input hold steps), on
 the partition views of that partition layout. The figures below come from those layouts unless the
 table names another run; `runs/README.rst` lists the layout runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +30.2 ps, hold +9.6 ps, every mode. Top: sign-off setup +33.0 ps, hold +14.0 ps, every mode; one slew miss (below). Flat: setup +6.1 ps inside the partitions, +18.0 ps at the top, +50.4 ps across; hold +4.0 ps at worst | whole partition run; top `--only slack,electrical`; `make flat-timing` (`runs/flat_timing.rst` section 5) |
+| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +30.2 ps, hold +9.6 ps, every mode. Top: sign-off setup +32.9 ps, hold +14.1 ps, every mode; worst slew 0.2905 ns (limit 0.32). Flat: setup +6.1 ps inside the partitions, +18.0 ps at the top, +52.6 ps across; hold +5.1 ps at worst | whole partition run; top `--only slack,electrical`; `make flat-timing` (`runs/flat_timing.rst` section 6) |
 | clock insertion | (clock plan) | partition 260 ps at SS, skew 27 ps | whole partition run; `part-clocks` |
 | placed timing | within 5% (-37 ps) at SS | partition -44.5 ps (inverse Cholesky Schur update); top -63.5 ps (job copies across the spine); both met after the tree and repair | `part-slack`, `top-slack` |
 | throughput | at most 70,000 lane cycles | single unit 61,988; unit 0 of a TD-OCC pair 68,560 (N_LANES = 1, 273 PRBs) | bench runs `lane_cycles` |
 | partition utilisation | 63% | 63.7% (routed) | whole partition run |
 | SLVT share | at most 28% of cells | partition 10.1% placed; 8.3% routed after the leakage recovery (11,038 of 133,679 threshold cells) | `part-vt`; ECO stage log |
-| idle power | at most 15% of full load | block 11.2% (top priced, four partitions' tables); partition alone 9.8% | `make power-ratio-top`, `runs/block_power_ratios.rst` section 7 |
+| idle power | at most 15% of full load | block 11.2% (top priced, four partitions' tables); partition alone 9.8% | `make power-ratio-top`, `runs/block_power_ratios.rst` section 8 |
 | partial-load power | at most 40% of full load | block 37.4%; enabled partition alone 61.7% | as above |
-| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.38% VDD, 0.32% VSS (sign-off). Top: sign-off 2.24% VDD, 2.12% VSS (open as a `tool:` row: its solver draws each partition's current at its pin midpoints); the project's own check 0.47% / 0.42%, 1.18% / 1.08% with each partition's current in the middle third of its width; bump landings as sources, partitions at 96.6 mW | whole runs; `make top-ir` (`runs/top_early_ir.rst` section 6) |
+| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.38% VDD, 0.32% VSS (sign-off). Top: sign-off 2.24% VDD, 2.12% VSS (open as a `tool:` row: its solver draws each partition's current at its pin midpoints); the project's own check 0.47% / 0.42%, and 1.18% / 1.08% with each partition's current in the middle third of its width; bump landings as sources, partitions at 96.6 mW | whole runs; `make top-ir` (`runs/top_early_ir.rst` section 6) |
 | size | about 330,000 cells and 88 SRAMs | partition 111,011 cells synthesised (N_LANES = 1), 72 SRAMs in the block; die: partition 243.2 x 205.2 um (49,908 um2), top 977.2 x 469.8 um (459,081 um2) | whole partition run; final DEFs |
 | testbench | every run passes | sign-off set 12 of 12 (21.8 s in one measurement); own runs 33 of 33 | `tests/run_bench.sh` |
-| coverage | 90% of lines and branches | partition 98.2% / 97.4% (whole run); top 98.2% / 97.0% (`--only coverage`, bench of commit 59935f3) | whole runs |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20 (`--only mutants`, bench of commit 59935f3; the whole run with the earlier bench: 24 of 30); top 24 of 30 and 16 of 20 (`--only mutants`, the same bench) | whole runs, `--only mutants` |
-| sign-off | SIGNOFF PASS at every level | partition OPEN (mutants, whole run on the earlier bench); top not passed (IR, slew, mutants, levels) | whole runs |
+| coverage | 90% of lines and branches | partition 98.3% / 97.6% (whole run); top 98.2% / 97.0% (`--only coverage`) | whole runs |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20 (whole run); top 24 of 30 and 16 of 20 (`--only mutants`) | whole runs, `--only mutants` |
+| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top not passed (mutants; IR as a tool row); its DRC was never finished | whole runs |
 
 N_LANES is 1, not the planned 2: a partition with two lanes synthesises to about 137,000 cells, above
 the size bar of 114,000 synthesised cells (1.5 x the locked 76,000). One lane serves one DMRS symbol
 per slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not finish within one slot.
 
-Whole sign-off runs (`runs/signoff_whole.rst` section 5, rows in `runs/signoff.csv`):
+Whole sign-off runs (`runs/signoff_whole.rst` sections 5 and 6, rows in `runs/signoff.csv`):
 
-- Partition, layout of the flow of commit 837098c, bench of that commit: SIGNOFF OPEN, 26 checks
-  pass (DRC, LVS, equivalence, gatesim from four starts, coverage, slack, IR, power 96.6 mW among
-  them); open: mutants, 24 of 30 caught against 26.
-- Top, layout of the flow of commit 5f86765, bench of commit 59935f3: the whole run was stopped
-  after 2 hours, before the session's end, while DRC and mutants ran; it wrote no record. It had
-  passed 24 checks (LVS, equivalence, rtl, gatesim 24 of 24, coverage, slack, clocks, crossings,
-  routing, power and the constraint audits among them); open: electrical (one slew miss) and IR
-  (2.24% / 2.12%). DRC and the top's levels check have no result on this layout; the flow's router
-  reports 0 violations.
+- Partition, layout of the flow of commit 837098c, bench of commit 59935f3 (run on commit 722a9fb):
+  SIGNOFF PASS, 27 checks (DRC, LVS, equivalence, gatesim from four starts, coverage, mutants 26 of
+  30, slack, IR, power 96.6 mW among them). The top's `levels` check passes on it.
+- Top: no whole run has finished. The last one (layout of the flow of commit 5f86765) was stopped
+  after 2 hours while DRC and mutants ran; it had passed 24 checks. On the current layout,
+  `--only slack,electrical` passes, and `--only levels` passes. Sign-off's DRC at the top checks 922
+  windows, about 2.8 minutes each on one core.
 
 Changes in this round, each with its reason from a run:
 
-- Partition leakage recovery in the ECO stage (`flow/che_part/leakage.tcl`): cells off the clock
-  tree go one threshold up where 40 ps of setup stays, in place. SLVT cells 21,092 to 11,038;
-  partition idle power 2.688 to 1.725 mW; block ratios 40.4% to 37.4% (partial) and 15.5% to 11.2%
-  (idle). A first version ran with the mbist case analysis still loaded and took the BIST select
-  paths to -233 ps; the case analysis is now lifted first.
-- Top supply sources: sign-off fed the top grid at its pins on the die edge, which gave 7.03%; the
-  bump landings on M9 are now the sources (`signoff/nefta_che.bumps.toml`, generated by
-  `flow/nefta_che/write_bumps.tcl` and checked against the final layout in CI by `make top-bumps`).
-- Top RE input hold: flat timing read -10.8 ps of hold at SS on RE input ports (the port budget's
-  mean clock arrival falls earlier with the partitions' registers counted). The top's ECO stage now
-  steps each RE input buffer up the threshold ladder until its path keeps 35 ps of hold in the
-  stage's timing: flat hold +4.0 ps, sign-off hold +14.0 ps.
-- Bench: extra bench runs for coverage and mutants at both levels (two iterations, saturating,
-  zero covariance, two threshold-boundary cases at the partition, a mirror run at the top); a reset
-  check of all 18 registers of the register map; new generated cases `odd_prbs`, `dc_threshold`,
-  `below_threshold` and `saturating_negated` (the last a listed miss, below).
+- Top IR: sign-off's drop solver draws each partition's current at the midpoints of its M6 pin
+  shapes: 62% of `u_part7`'s current enters through the two M7 straps either side of its centre
+  line, and the outer partitions, whose centre lines lie farthest from a bump column, read worst
+  (2.24%). On the same grid, loads and sources, laypnr's solver spreads the current over the pin
+  nodes and reads 0.47%. The top's `ir` item is a `tool:` row, and the project's own check
+  `make top-ir` (`flow/nefta_che/top_ir.tcl`, in CI) stands in; it fails with five times the loads.
+  The grid is unchanged.
+- Top slew: the RE line `re_data[552]` ran 288 um (79 um detour) to its first buffer and read
+  0.331 ns. The ECO stage now moves the first buffer of each RE line over 270 ps of slew (its own
+  timing) under the line's longest M7 run (eight buffers, 26 to 39 um). The threshold steps for RE
+  input hold then run in a stage of their own on the extracted ECO layout (`eco_hold.tcl`), since
+  a first run with them ahead of the move missed hold by 11.1 ps. Worst slew 0.2905 ns; sign-off
+  hold +14.1 ps.
+- Bench: a generated case `overshoot` (port channels of 2.3 times full scale clip in h; a listed
+  miss, below), and the generator clips tone RE samples at 16 bits as the port carries them (they
+  wrapped before; existing cases are unchanged).
 
 The open items stand in `signoff/pending` with their figures; the design review table
 (`doc/design_review.rst`) holds every finding's status. The main open items:
 
-- Mutant bars: the top catches 24 of 30 against 26 (the partition passes with the current bench, but its only whole run used the earlier one). The top's survivors change clock gating, SRAM
-  reads that no output uses, a register that every start overwrites, a BIST flag that all
-  partitions raise together, a 2^30-cycle counter bit, and the negative clamp of one lane output in
-  one partition, which no case drives.
-- One slew miss at the top's sign-off: the RE input line `re_data[552]` runs 288 um to its first
-  buffer, 79 um more than the straight run, and reads 0.331 ns against 0.32 ns. Routing such lines
-  again in the ECO stage gave the same paths.
+- Top mutants: 24 of 30 against 26. No test that the specification supports reaches the six
+  survivors: a 2^30-cycle counter bit; partition 7's BIST done flag, which rises on the same cycle
+  as the other seven in every sequence; a reset value that every slot start overwrites before use;
+  a lane gate term whose change is a power difference only; profile reads in cycles that the lane
+  does not sample; the negative clamp of one butterfly component in one partition, which needs a
+  value below -2^20 that full-scale inputs do not reach (mirror runs of the saturating cases and
+  330 generated inputs tried). The reasons rest on reading the RTL and on runs with the mutants,
+  not on proofs.
+- Top IR as a `tool:` row (above).
+- The top has no DRC result from sign-off on any final layout; the flow's router reports 0
+  violations.
 - Placed slack beyond 5% at both levels (closed after routing).
 - Differences between the RTL and the specification, found by the bench and left in the frozen RTL:
   - the lane's transform rounds profile components near a tie one LSB high (54 of 8,192 on
@@ -96,8 +99,9 @@ The open items stand in `signoff/pending` with their figures; the design review 
   - the inverse Cholesky's W on the ill-conditioned PRBs of `strong_neighbour` differs from the
     model by up to 14 LSB against a tolerance of 4 (that case is in no value-checked run; the
     full-load power run shows it as 6 failed checks);
-  - `saturating_negated` (every RE of `saturating` negated) misses RES_FLOOR by 1,703 against a
-    tolerance of 1,344; estimates and W pass; it is in no run list;
+  - RES_FLOOR misses the model where the reconstructed channel clips, while estimates and W pass:
+    `saturating_negated` by 1,703 against a tolerance of 1,344, `overshoot` by 1,876 against 1,032;
+    both are in no run list, and whether the RTL or the model is off is not settled;
   - STATUS.busy stays low while the memory BIST runs (0 of 2,572 BIST cycles), where the register
     rules of the interface description set it; no check stands for it.
 - N_LANES = 1: 72 SRAMs instead of 88, and a TD-OCC pair does not fit one slot.
@@ -125,7 +129,7 @@ one make target with its log under `build/ci/`:
 | `part-equiv`, `top-equiv` | equivalence of the routed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
-not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 157f153 (clean clone, empty HOME) took about 50 minutes on 15 cores beside two sign-off runs: 42 passed, 0 failed, with `part-slack` and `top-slack` pending (placed slack); it reproduced the routed timing of both levels exactly.
+not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 0961c48 (clean clone, empty HOME) took 55 minutes on 15 cores beside a sign-off run and the power runs: 43 passed, 0 failed, with `part-slack` and `top-slack` pending (placed slack); it reproduced the routed timing and the own drop check of the top exactly.
 
 Other targets: `make model` regenerates the test vectors in `tests/cases/` from the reference model;
 `make top-early-ir` runs the early drop analysis of the top grid; `make flat-timing` times the whole
