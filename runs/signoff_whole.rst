@@ -234,3 +234,29 @@ the second-iteration subtract word); in control 94 and 96. The bench alone catch
 
 The top's ``levels`` check then reads this run (``signoff run signoff/nefta_che.toml --only
 levels``): ``che_part pass build/signoff/che_part/report.json says PASS``; its open row was removed.
+
+7. Top checks on the current layout
+===================================
+
+No whole top run fits the time left in this round. The checks ran with ``--only`` on the top
+layout of the flow of commit 046de32, each group in its own ``--out`` folder.
+
+DRC
+---
+
+``signoff run signoff/nefta_che.toml --only drc -j 12 --out build/signoff/top_drc``: 922 windows of
+10 um (a fifth of the die), 4,362 s. As printed::
+
+   FAIL  drc          3 of 4 items passed, 4362 s
+           fail rule/M4.W.3: 25332 of 'M4 vertical width may not be an even integer multiple of its
+           minimum width' at (72.01, 462.36) in nefta_che, (72.23, 462.36) in nefta_che, (74.71,
+           462.36) in nefta_che and 25329 more; stock blocks have none
+
+Every other rule passes. The places in ``drc/violations.txt``, mapped into each partition's frame
+(the north row is placed FS) and against the SRAM placements of the partition's DEF, all lie inside
+the footprints of the nine ``fakeram_256x128`` of each partition: 2,092 to 3,923 markers an SRAM,
+every marker 0 um wide and 0.096 um tall (an edge of an M4 shape four times the minimum width).
+They are the kit's SRAM layout. At the partition the kit's SRAMs are black boxes, and the whole
+partition run passes ``drc`` on the same GDS; at the top the deck reads them inside the partitions'
+GDS. The item is a ``tool:`` row in ``signoff/pending``; the mapping was a one-off reading of the
+report and is not committed.
