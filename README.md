@@ -41,7 +41,7 @@ table names another run; `runs/README.rst` lists the layout runs.
 | testbench | every run passes | sign-off set 12 of 12 (21.8 s in one measurement); own runs 33 of 33 | `tests/run_bench.sh` |
 | coverage | 90% of lines and branches | partition 98.3% / 97.6% (whole run); top 98.2% / 97.0% (`--only coverage`) | whole runs |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20 (whole run); top 24 of 30 and 16 of 20 (`--only mutants`) | whole runs, `--only mutants` |
-| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top not passed (mutants; IR as a tool row); its DRC was never finished | whole runs |
+| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top not passed: mutants 24 of 30; IR and DRC as `tool:` rows | partition whole run; top `--only` runs (`runs/signoff_whole.rst` section 7) |
 
 N_LANES is 1, not the planned 2: a partition with two lanes synthesises to about 137,000 cells, above
 the size bar of 114,000 synthesised cells (1.5 x the locked 76,000). One lane serves one DMRS symbol
@@ -54,8 +54,9 @@ Whole sign-off runs (`runs/signoff_whole.rst` sections 5 and 6, rows in `runs/si
   30, slack, IR, power 96.6 mW among them). The top's `levels` check passes on it.
 - Top: no whole run has finished. The last one (layout of the flow of commit 5f86765) was stopped
   after 2 hours while DRC and mutants ran; it had passed 24 checks. On the current layout,
-  `--only slack,electrical` passes, and `--only levels` passes. Sign-off's DRC at the top checks 922
-  windows, about 2.8 minutes each on one core.
+  `--only slack,electrical` and `--only levels` pass, and `--only drc` (922 windows, 73 minutes at
+  12 jobs) fails one rule, M4.W.3, whose 25,332 markers all lie inside the kit's SRAMs nested in the
+  partitions, which the partition's own run leaves out as black boxes (a `tool:` row).
 
 Changes in this round, each with its reason from a run:
 
@@ -88,8 +89,9 @@ The open items stand in `signoff/pending` with their figures; the design review 
   330 generated inputs tried). The reasons rest on reading the RTL and on runs with the mutants,
   not on proofs.
 - Top IR as a `tool:` row (above).
-- The top has no DRC result from sign-off on any final layout; the flow's router reports 0
-  violations.
+- Top DRC as a `tool:` row: sign-off's deck reads the kit's SRAM layout inside the partitions at
+  the top (25,332 markers of M4.W.3, all inside SRAM footprints); every other rule passes, and the
+  partition's run passes drc on the same GDS.
 - Placed slack beyond 5% at both levels (closed after routing).
 - Differences between the RTL and the specification, found by the bench and left in the frozen RTL:
   - the lane's transform rounds profile components near a tie one LSB high (54 of 8,192 on
