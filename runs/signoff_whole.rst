@@ -260,3 +260,31 @@ They are the kit's SRAM layout. At the partition the kit's SRAMs are black boxes
 partition run passes ``drc`` on the same GDS; at the top the deck reads them inside the partitions'
 GDS. The item is a ``tool:`` row in ``signoff/pending``; the mapping was a one-off reading of the
 report and is not committed.
+
+The other checks
+----------------
+
+``signoff run signoff/nefta_che.toml --only lock,design,size,structure,placement,grid,crossings,equiv,rtl,macros,routing,power,ir,lvs,corners,parasitics,clocks,sdc,constrained,exceptions,gatesim,bench
+-j 8 --out build/signoff/top_rest`` on commit 9310dfa (top layout of the flow of commit 046de32), 1,676 s. As printed, shortened::
+
+   PASS  lock         2 of 2          PASS  power        4 of 4
+   PASS  size         2 of 2          PASS  rtl          6 of 6
+   PASS  structure    7 of 7          PASS  gatesim      24 of 24
+   PASS  placement    4 of 4          PASS  lvs          7 of 7
+   PASS  crossings    7 of 7          PASS  clocks       24 of 24
+   PASS  design       14 of 14        PASS  exceptions   3 of 3
+   PASS  equiv        6 of 6          PASS  constrained  26 of 26
+   PASS  grid         7 of 7          PASS  sdc          30 of 30
+   PASS  parasitics   3 of 3          PASS  routing      5 of 5
+   PASS  bench        16 of 16        OPEN  ir           0 of 2   2.2414 % VDD, 2.1165 % VSS (tool row)
+   PASS  corners      14 of 14
+   PASS  macros       7 of 7
+
+   figures: synth_cells=31411 die_area_um2=4.5908e+05 power_mw=797.6 wire_length_um=1.2375e+06
+   SIGNOFF PARTIAL nefta_che (not signed off): 21 passed; open: ir
+
+With ``--only slack,electrical`` (setup +32.9 ps, hold +14.1 ps, 0 slew or capacitance misses),
+``--only levels`` (pass), ``--only drc`` (above) and ``--only mutants`` (24 of 30, bench of commit
+59935f3; coverage 98.2% / 97.0% in the same round), every check of the top has a result on this
+layout except coverage and mutants, which read the RTL and bench only. Open: mutants (bar 26), and
+the ``tool:`` rows of ir and drc.

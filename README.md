@@ -47,15 +47,16 @@ N_LANES is 1, not the planned 2: a partition with two lanes synthesises to about
 the size bar of 114,000 synthesised cells (1.5 x the locked 76,000). One lane serves one DMRS symbol
 per slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not finish within one slot.
 
-Whole sign-off runs (`runs/signoff_whole.rst` sections 5 and 6, rows in `runs/signoff.csv`):
+Whole sign-off runs (`runs/signoff_whole.rst` sections 5 to 7, rows in `runs/signoff.csv`):
 
 - Partition, layout of the flow of commit 837098c, bench of commit 59935f3 (run on commit 722a9fb):
   SIGNOFF PASS, 27 checks (DRC, LVS, equivalence, gatesim from four starts, coverage, mutants 26 of
   30, slack, IR, power 96.6 mW among them). The top's `levels` check passes on it.
 - Top: no whole run has finished. The last one (layout of the flow of commit 5f86765) was stopped
   after 2 hours while DRC and mutants ran; it had passed 24 checks. On the current layout,
-  `--only slack,electrical` and `--only levels` pass, and `--only drc` (922 windows, 73 minutes at
-  12 jobs) fails one rule, M4.W.3, whose 25,332 markers all lie inside the kit's SRAMs nested in the
+  `--only slack,electrical`, `--only levels` and 21 further checks in one `--only` run pass (LVS,
+  equivalence, gatesim, routing, clocks, power 797.6 mW among them; IR open as a tool row), and
+  `--only drc` (922 windows, 73 minutes at 12 jobs) fails one rule, M4.W.3, whose 25,332 markers all lie inside the kit's SRAMs nested in the
   partitions, which the partition's own run leaves out as black boxes (a `tool:` row).
 
 Changes in this round, each with its reason from a run:
