@@ -15,3 +15,20 @@ che_part,setup_slack_ns,0.030162
 che_part,synth_cells,111011
 che_part,timed_endpoints,112966
 che_part,wire_length_um,1.04975e+06
+nefta_che,bench_lane_cycles,68560
+nefta_che,bench_r1_end_ns,63481
+nefta_che,bench_r1_start_ns,48667
+nefta_che,bench_unit_cycles,548482
+nefta_che,cell_area_um2,7541.69
+nefta_che,core_area_um2,52534.7
+nefta_che,die_area_um2,459081
+nefta_che,excepted_endpoints,1046
+nefta_che,exceptions,14
+nefta_che,hold_slack_ns,0.014089
+nefta_che,max_delays_ns,10.7407
+nefta_che,period_ns,0.7407
+nefta_che,power_mw,797.598
+nefta_che,setup_slack_ns,0.032889
+nefta_che,synth_cells,31411
+nefta_che,timed_endpoints,74868
+nefta_che,wire_length_um,1.23749e+06

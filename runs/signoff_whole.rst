@@ -288,3 +288,36 @@ With ``--only slack,electrical`` (setup +32.9 ps, hold +14.1 ps, 0 slew or capac
 59935f3; coverage 98.2% / 97.0% in the same round), every check of the top has a result on this
 layout except coverage and mutants, which read the RTL and bench only. Open: mutants (bar 26), and
 the ``tool:`` rows of ir and drc.
+
+8. First whole top run
+======================
+
+``signoff run signoff/nefta_che.toml --record -j 12`` ran on commit 5aaf72a, on the top layout of
+the flow of commit 046de32 and the partition views of the flow of commit 837098c (the layouts of
+sections 6 and 7), 5,068 s. Its figures are the ``nefta_che`` rows of ``runs/signoff.csv``. As
+printed, shortened::
+
+   PASS  lock         2 of 2          PASS  power        4 of 4     797.6 mW
+   PASS  size         2 of 2          PASS  rtl          6 of 6
+   PASS  structure    7 of 7          OPEN  mutants      1 of 2     24 of 30 (80%), control 16 of 20
+   PASS  placement    4 of 4          PASS  clocks       24 of 24
+   PASS  design       14 of 14        PASS  exceptions   3 of 3
+   PASS  crossings    7 of 7          PASS  lvs          7 of 7
+   PASS  grid         7 of 7          PASS  constrained  26 of 26
+   PASS  bench        16 of 16        PASS  sdc          30 of 30
+   PASS  parasitics   3 of 3          OPEN  ir           0 of 2     2.2414 % VDD, 2.1165 % VSS
+   PASS  electrical   19 of 19        PASS  routing      5 of 5     0 router violations
+   PASS  slack        63 of 63        OPEN  drc          3 of 4     rule/M4.W.3, 25,332 markers
+   PASS  corners      14 of 14        PASS  levels       1 of 1
+   PASS  macros       7 of 7          PASS  goals        1 of 1
+   PASS  equiv        6 of 6
+   PASS  coverage     3 of 3          lines 98.2%, branches 97.0%
+   PASS  gatesim      24 of 24
+
+   figures: synth_cells=31411 die_area_um2=4.5908e+05 power_mw=797.6 setup_slack_ns=0.032889
+   hold_slack_ns=0.014089 wire_length_um=1.2375e+06 timed_endpoints=74868
+   SIGNOFF OPEN nefta_che (not signed off): 26 passed; open: mutants, ir, drc
+
+Every open item is a row of ``signoff/pending``: mutants (bar 26 of 30), and the ``tool:`` rows of
+ir and drc (sections 6 and 7). The drc result is the same as that of ``--only drc`` on this layout
+(922 windows). Clock latency 0.658 ns and skew 0.222 ns count the top's own registers only.
