@@ -73,10 +73,10 @@ top-vt:
 # Placed slack at the slow corner
 # ---------------------------------------------------------------------------
 part-slack: part-timing
-	$(PYTHON) flow/check_slack.py $(PART_BUILD)/timing_func.log $(PART_BUILD)/timing_mbist.log
+	$(PYTHON) flow/check_slack.py --setup-only $(PART_BUILD)/timing_func.log $(PART_BUILD)/timing_mbist.log
 
 top-slack: top-timing
-	$(PYTHON) flow/check_slack.py $(TOP_BUILD)/timing.log
+	$(PYTHON) flow/check_slack.py --setup-only $(TOP_BUILD)/timing.log
 
 # ---------------------------------------------------------------------------
 # Whole sign-off runs, recorded in runs/signoff.csv

@@ -13,6 +13,10 @@ SLACK_LINE = re.compile(r"^worst slack (max|min) (-?\d+(\.\d+)?)\s*$")
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+")
+    # Placed reports use ideal clocks, and hold is repaired only once the
+    # tree stands; their target is setup alone. Hold is still printed.
+    parser.add_argument("--setup-only", action="store_true",
+                        help="judge setup alone; print hold without a verdict")
     args = parser.parse_args()
 
     failed = False
@@ -30,6 +34,9 @@ def main():
                 failed = True
                 continue
             slack = found[kind]
+            if kind == "min" and args.setup_only:
+                print(f"INFO {report}: worst {name} slack {slack:.1f} ps (not judged)")
+                continue
             verdict = "PASS" if slack >= 0.0 else "FAIL"
             failed = failed or slack < 0.0
             print(f"{verdict} {report}: worst {name} slack {slack:.1f} ps")

@@ -85,6 +85,9 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_R
 # Output buffers at their pins after global placement, held in size
 export POST_GLOBAL_PLACE_TCL = $(CHE_FLOW_DIR)/port_buffers.tcl
 
+# Setup repair at placement, after the flow's repair_design
+export POST_RESIZE_TCL = $(CHE_FLOW_DIR)/place_repair.tcl
+
 # Logic lies in the channels and bands only, about 40% of the free rows
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1

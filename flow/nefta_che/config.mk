@@ -79,4 +79,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx12f_ASAP7_75t_R
 # Ports that buffer_ports leaves bare get the same buffer, and every port
 # keeps its buffer through repair.
 export POST_GLOBAL_PLACE_TCL = $(NEFTA_FLOW_DIR)/port_buffers.tcl
+
+# Setup repair at placement, after the flow's repair_design
+export POST_RESIZE_TCL = $(NEFTA_FLOW_DIR)/place_repair.tcl
 -include $(NEFTA_FLOW_DIR)/backend.mk
