@@ -321,3 +321,73 @@ clock pins leave the tree while it is built and then hang on a copy of the neare
 SRAMs are clocked 0 to 30 ps after the registers' mean. The pair and precision fixes added 2,250
 cells and moved the partition from +16.2 to -12.5 ps, on one lane multiplier path of 22 levels whose
 capture clock arrives 62 ps before its launch clock.
+
+Setup repair at placement
+-------------------------
+
+The placed-slack misses (-44.5 ps at the partition, -63.5 ps at the top, against -37 ps) came
+before any timing repair: the flow repaired timing first after the clock tree. A setup repair after
+the flow's ``repair_design`` (``place_repair.tcl`` at both levels, ``POST_RESIZE_TCL``) closes them.
+The rows below are placed timing at SS (``part-slack``, ``top-slack``) and the routed check of the
+same run (``part-final-timing``, ``top-final-timing``: SS setup, FF hold). Placed hold is printed
+but not judged: clocks are ideal there, and hold is repaired after the tree.
+
+.. list-table:: Placement repair
+   :header-rows: 1
+   :widths: 14 10 12 9 9 8 12 10 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - Area
+     - Source
+   * - place-rep-0
+     - both
+     - placement
+     - +18.3 / +31.2
+     - 0
+     - n/a
+     - not run
+     - unchanged
+     - ``repair_timing -setup`` on the placed databases of the flow of commit 046de32, in a session
+       of its own: 28 s at the partition (area -1.6%), 4 s at the top (sizing only)
+   * - place-rep-1 top
+     - nefta_che
+     - placement
+     - -704.1
+     - -51.5
+     - +28.8
+     - not run
+     - 977.2 x 469.8 um
+     - repair in the flow: it removed 2,020 buffers, and legalisation then moved cells up to 287 um
+       (HPWL +22%); a chain of repair buffers on ``job_copy_iter`` ended with 1,059 ps of slew;
+       joining new cells to the spine regions changed nothing; not kept
+   * - place-rep-2 part
+     - che_part
+     - GDS, ECO
+     - +23.6 placed; +21.1 routed
+     - 0
+     - +10.2 (FF)
+     - DRC 0
+     - 243.2 x 205.2 um
+     - flow of commit 6246fe9; SLVT 14.1% placed (was 10.1%); routed setup +21.1 ps against +24.0
+       before, FF hold +10.2 against +11.3
+   * - place-rep-2 top
+     - nefta_che
+     - GDS, ECO
+     - +45.1 placed; +15.8 routed
+     - 0
+     - +16.4 (FF)
+     - DRC 0
+     - 977.2 x 469.8 um
+     - flow of commit 6246fe9, buffers kept (``-skip_buffer_removal``), new cells joined to their
+       spine region; routed setup +15.8 ps against +18.0 before, FF hold +16.4 against +10.1; own
+       drop check 0.47% / 0.42%
+
+The place-rep-2 rows are CI's layout steps (38 of 38 pass, ``part-slack`` and ``top-slack``
+among them) run in a clean build folder. No sign-off run has read these layouts: the whole runs of
+``runs/signoff_whole.rst`` sections 6 and 8 are of the layouts before this change.

@@ -18,7 +18,7 @@ frozen at commit 64e6728);
 
 ## Status
 
-**The partition `che_part` is signed off (SIGNOFF PASS); the top `nefta_che` is not.** The RTL is
+**The partition `che_part` is signed off (SIGNOFF PASS); the top `nefta_che` is not (SIGNOFF OPEN: mutants, and IR and DRC as `tool:` rows). Both whole runs are of the layouts before the placement repair of commit 6246fe9.** The RTL is
 frozen at commit 64e6728: later RTL changes need a reason from a report, a review or a failing test.
 Both levels are routed to GDS with 0 router DRC violations. The partition's layout is the flow of
 commit 837098c (its ECO stage with the leakage recovery); the top's is the flow of commit 046de32
@@ -26,14 +26,19 @@ commit 837098c (its ECO stage with the leakage recovery); the top's is the flow 
 the partition views of that partition layout. The figures below come from those layouts unless the
 table names another run; `runs/README.rst` lists the layout runs.
 
+The flow of commit 6246fe9 adds a setup repair at placement at both levels. The layouts it gives
+pass CI's 38 layout steps in a clean build folder (placed and routed timing, floorplan checks, own
+drop check, scan flush, BIST, equivalence), but no sign-off run has read them yet: every sign-off
+figure in this file is of the layouts named above.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +30.2 ps, hold +9.6 ps, every mode. Top: sign-off setup +32.9 ps, hold +14.1 ps, every mode; worst slew 0.2905 ns (limit 0.32). Flat: setup +6.1 ps inside the partitions, +18.0 ps at the top, +52.6 ps across; hold +5.1 ps at worst | whole partition run; top `--only slack,electrical`; `make flat-timing` (`runs/flat_timing.rst` section 6) |
 | clock insertion | (clock plan) | partition 260 ps at SS, skew 27 ps | whole partition run; `part-clocks` |
-| placed timing | within 5% (-37 ps) at SS | partition -44.5 ps (inverse Cholesky Schur update); top -63.5 ps (job copies across the spine); both met after the tree and repair | `part-slack`, `top-slack` |
+| placed timing | within 5% (-37 ps) at SS | partition +23.6 ps, top +45.1 ps with the setup repair at placement (flow of commit 6246fe9); the signed-off layouts, placed without it, read -44.5 ps and -63.5 ps | `part-slack`, `top-slack` (`runs/README.rst`, placement repair) |
 | throughput | at most 70,000 lane cycles | single unit 61,988; unit 0 of a TD-OCC pair 68,560 (N_LANES = 1, 273 PRBs) | bench runs `lane_cycles` |
 | partition utilisation | 63% | 63.7% (routed) | whole partition run |
-| SLVT share | at most 28% of cells | partition 10.1% placed; 8.3% routed after the leakage recovery (11,038 of 133,679 threshold cells) | `part-vt`; ECO stage log |
+| SLVT share | at most 28% of cells | partition 14.1% placed with the placement repair (10.1% without), top 6.8%; 8.3% routed after the leakage recovery (11,038 of 133,679 threshold cells) | `part-vt`; ECO stage log |
 | idle power | at most 15% of full load | block 11.2% (top priced, four partitions' tables); partition alone 9.8% | `make power-ratio-top`, `runs/block_power_ratios.rst` section 8 |
 | partial-load power | at most 40% of full load | block 37.4%; enabled partition alone 61.7% | as above |
 | static IR drop | partition 0.4%, top 2.0% at full load | partition 0.38% VDD, 0.32% VSS (sign-off). Top: sign-off 2.24% VDD, 2.12% VSS (open as a `tool:` row: its solver draws each partition's current at its pin midpoints); the project's own check 0.47% / 0.42%, and 1.18% / 1.08% with each partition's current in the middle third of its width; bump landings as sources, partitions at 96.6 mW | whole runs; `make top-ir` (`runs/top_early_ir.rst` section 6) |
@@ -41,42 +46,35 @@ table names another run; `runs/README.rst` lists the layout runs.
 | testbench | every run passes | sign-off set 12 of 12 (21.8 s in one measurement); own runs 33 of 33 | `tests/run_bench.sh` |
 | coverage | 90% of lines and branches | partition 98.3% / 97.6% (whole run); top 98.2% / 97.0% (`--only coverage`) | whole runs |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20 (whole run); top 24 of 30 and 16 of 20 (`--only mutants`) | whole runs, `--only mutants` |
-| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top not passed: mutants 24 of 30; IR and DRC as `tool:` rows | partition whole run; top `--only` runs (`runs/signoff_whole.rst` section 7) |
+| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top SIGNOFF OPEN (26 checks pass; open: mutants 24 of 30, IR and DRC as `tool:` rows) | whole runs (`runs/signoff_whole.rst` sections 6 and 8) |
 
 N_LANES is 1, not the planned 2: a partition with two lanes synthesises to about 137,000 cells, above
 the size bar of 114,000 synthesised cells (1.5 x the locked 76,000). One lane serves one DMRS symbol
 per slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not finish within one slot.
 
-Whole sign-off runs (`runs/signoff_whole.rst` sections 5 to 7, rows in `runs/signoff.csv`):
+Whole sign-off runs (`runs/signoff_whole.rst` sections 5 to 8, rows in `runs/signoff.csv`):
 
 - Partition, layout of the flow of commit 837098c, bench of commit 59935f3 (run on commit 722a9fb):
   SIGNOFF PASS, 27 checks (DRC, LVS, equivalence, gatesim from four starts, coverage, mutants 26 of
   30, slack, IR, power 96.6 mW among them). The top's `levels` check passes on it.
-- Top: no whole run has finished. The last one (layout of the flow of commit 5f86765) was stopped
-  after 2 hours while DRC and mutants ran; it had passed 24 checks. On the current layout,
-  `--only slack,electrical`, `--only levels` and 21 further checks in one `--only` run pass (LVS,
-  equivalence, gatesim, routing, clocks, power 797.6 mW among them; IR open as a tool row), and
-  `--only drc` (922 windows, 73 minutes at 12 jobs) fails one rule, M4.W.3, whose 25,332 markers all lie inside the kit's SRAMs nested in the
-  partitions, which the partition's own run leaves out as black boxes (a `tool:` row).
+- Top, layout of the flow of commit 046de32 on those partition views (run on commit 5aaf72a,
+  5,068 s at 12 jobs): SIGNOFF OPEN, 26 checks pass (slack +32.9 / +14.1 ps, electrical, LVS,
+  equivalence, gatesim 24 of 24, coverage 98.2% / 97.0%, routing, clocks, levels, power 797.6 mW
+  among them). Open: mutants 24 of 30 (bar 26); IR 2.24% (a `tool:` row); DRC, one rule, M4.W.3,
+  whose 25,332 markers all lie inside the kit's SRAMs nested in the partitions, which the
+  partition's own run leaves out as black boxes (a `tool:` row).
 
 Changes in this round, each with its reason from a run:
 
-- Top IR: sign-off's drop solver draws each partition's current at the midpoints of its M6 pin
-  shapes: 62% of `u_part7`'s current enters through the two M7 straps either side of its centre
-  line, and the outer partitions, whose centre lines lie farthest from a bump column, read worst
-  (2.24%). On the same grid, loads and sources, laypnr's solver spreads the current over the pin
-  nodes and reads 0.47%. The top's `ir` item is a `tool:` row, and the project's own check
-  `make top-ir` (`flow/nefta_che/top_ir.tcl`, in CI) stands in; it fails with five times the loads.
-  The grid is unchanged.
-- Top slew: the RE line `re_data[552]` ran 288 um (79 um detour) to its first buffer and read
-  0.331 ns. The ECO stage now moves the first buffer of each RE line over 270 ps of slew (its own
-  timing) under the line's longest M7 run (eight buffers, 26 to 39 um). The threshold steps for RE
-  input hold then run in a stage of their own on the extracted ECO layout (`eco_hold.tcl`), since
-  a first run with them ahead of the move missed hold by 11.1 ps. Worst slew 0.2905 ns; sign-off
-  hold +14.1 ps.
-- Bench: a generated case `overshoot` (port channels of 2.3 times full scale clip in h; a listed
-  miss, below), and the generator clips tone RE samples at 16 bits as the port carries them (they
-  wrapped before; existing cases are unchanged).
+- The first whole top run (above), recorded in `runs/signoff.csv`.
+- Setup repair at placement (`flow/che_part/place_repair.tcl`, `flow/nefta_che/place_repair.tcl`):
+  the placed misses came before any timing repair, which the flow ran first after the clock tree.
+  The repair after `repair_design` gives +23.6 ps and +45.1 ps placed, and +21.1 ps and +15.8 ps
+  routed at SS (FF hold +10.2 ps and +16.4 ps). At the top it keeps the buffers: with buffer
+  removal, legalisation moved cells up to 287 um and placed slack fell to -704 ps. `part-slack`
+  and `top-slack` now judge setup alone (`check_slack.py --setup-only`; it fails on the old placed
+  partition report at -44.5 ps): clocks are ideal there, and hold is repaired after the tree. Their
+  open rows are removed.
 
 The open items stand in `signoff/pending` with their figures; the design review table
 (`doc/design_review.rst`) holds every finding's status. The main open items:
@@ -93,7 +91,8 @@ The open items stand in `signoff/pending` with their figures; the design review 
 - Top DRC as a `tool:` row: sign-off's deck reads the kit's SRAM layout inside the partitions at
   the top (25,332 markers of M4.W.3, all inside SRAM footprints); every other rule passes, and the
   partition's run passes drc on the same GDS.
-- Placed slack beyond 5% at both levels (closed after routing).
+- The layouts of the current flow (placement repair) have no sign-off run; the whole runs are of
+  the layouts before it.
 - Differences between the RTL and the specification, found by the bench and left in the frozen RTL:
   - the lane's transform rounds profile components near a tie one LSB high (54 of 8,192 on
     partition 0 of `partial_load`, 460 of 8,192 at 273 PRBs, so a 273-PRB two-iteration case misses
@@ -132,7 +131,7 @@ one make target with its log under `build/ci/`:
 | `part-equiv`, `top-equiv` | equivalence of the routed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
-not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 0961c48 (clean clone, empty HOME) took 55 minutes on 15 cores beside a sign-off run and the power runs: 43 passed, 0 failed, with `part-slack` and `top-slack` pending (placed slack); it reproduced the routed timing and the own drop check of the top exactly. Later commits change the bench's generated cases, documents and open rows; `lock`, `test-model`, `bench-own` (33 of 33) and both `signoff-function` steps were run again on them and pass.
+not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 0961c48 (clean clone, empty HOME) took 55 minutes on 15 cores beside a sign-off run and the power runs: 43 passed, 0 failed, with `part-slack` and `top-slack` pending (placed slack); it reproduced the routed timing and the own drop check of the top exactly. CI's 38 layout steps ran again on the flow of commit 6246fe9 in a clean build folder and pass, `part-slack` and `top-slack` among them (not a whole `.ci/run`). Later commits change the bench's generated cases, documents and open rows; `lock`, `test-model`, `bench-own` (33 of 33) and both `signoff-function` steps were run again on them and pass.
 
 Other targets: `make model` regenerates the test vectors in `tests/cases/` from the reference model;
 `make top-early-ir` runs the early drop analysis of the top grid; `make flat-timing` times the whole
