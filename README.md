@@ -131,7 +131,7 @@ one make target with its log under `build/ci/`:
 | `part-equiv`, `top-equiv` | equivalence of the routed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
-not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 0961c48 (clean clone, empty HOME) took 55 minutes on 15 cores beside a sign-off run and the power runs: 43 passed, 0 failed, with `part-slack` and `top-slack` pending (placed slack); it reproduced the routed timing and the own drop check of the top exactly. CI's 38 layout steps ran again on the flow of commit 6246fe9 in a clean build folder and pass, `part-slack` and `top-slack` among them (not a whole `.ci/run`). Later commits change the bench's generated cases, documents and open rows; `lock`, `test-model`, `bench-own` (33 of 33) and both `signoff-function` steps were run again on them and pass.
+not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 0961c48 (clean clone, empty HOME) took 55 minutes on 15 cores beside a sign-off run and the power runs: 43 passed, 0 failed, with `part-slack` and `top-slack` pending (placed slack); it reproduced the routed timing and the own drop check of the top exactly. The CI dry run of commit 1838738 (clean clone, empty HOME, `.ci/run`, 54 minutes) passed 45 of 45 steps with no pending step, `part-slack` and `top-slack` among them. Later commits change the bench's generated cases, documents and open rows; `lock`, `test-model`, `bench-own` (33 of 33) and both `signoff-function` steps were run again on them and pass.
 
 Other targets: `make model` regenerates the test vectors in `tests/cases/` from the reference model;
 `make top-early-ir` runs the early drop analysis of the top grid; `make flat-timing` times the whole
