@@ -115,7 +115,7 @@ part-final:
 PART_ECO_RESULTS := $(CURDIR)/$(PART_BUILD)/results/asap7/che_part/eco
 PART_ECO_FLOW = $(PART_LATE_FLOW) FLOW_VARIANT=eco
 
-$(PART_ECO_RESULTS)/5_route.odb: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef flow/che_part/eco.tcl flow/che_part/leakage.tcl
+$(PART_ECO_RESULTS)/5_route.odb: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef flow/che_part/eco.tcl flow/che_part/leakage.tcl flow/che_part/edge_buffers.tcl
 	mkdir -p $(PART_ECO_RESULTS)
 	rm -f $@
 	ECO_INPUT=$(PART_RESULTS) $(PART_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/che_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -114,6 +114,14 @@ foreach mode $modes {
   eco_report "$mode, after repair of the recovery"
 }
 
+# Strong clock buffers away from the SRAMs' row ends (edge_buffers.tcl)
+# They move before legalisation and count as changed cells, so that
+# their nets are routed again.
+source $::env(CHE_FLOW_DIR)/edge_buffers.tcl
+set edge_insts [edge_buffer_moves $block $edge_clearance $edge_halo $edge_masters \
+                  $edge_search_rows $edge_search_x]
+puts "eco: [llength $edge_insts] strong clock buffers moved from SRAM row ends"
+
 # Changed and new cells
 # A threshold swap keeps the cell's geometry: its wires stay, so it is
 # not counted here.
@@ -137,7 +145,13 @@ foreach inst [$block getInsts] {
   lappend changed $inst
   dict set changed_names $name 1
 }
-puts "eco: [llength $changed] cells changed or new, $vt_swaps threshold swaps in place"
+foreach inst $edge_insts {
+  if {![dict exists $changed_names [$inst getName]]} {
+    lappend changed $inst
+    dict set changed_names [$inst getName] 1
+  }
+}
+puts "eco: [llength $changed] cells changed, new or moved, $vt_swaps threshold swaps in place"
 
 # Legal placement, unchanged cells locked
 foreach inst [$block getInsts] {
@@ -153,6 +167,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+edge_buffer_check $block $edge_insts $edge_clearance $edge_halo
 
 # Wires of the nets on changed cells
 set touched [dict create]
