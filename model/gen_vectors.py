@@ -43,6 +43,19 @@ FLOOR_TOLERANCE_MIN = 8
 # components of +-32767, so the RE samples fit 16 bits
 OVERSHOOT_AMPLITUDE = 32767
 
+# Steep overshoot: the lane forms a port channel in four radix-4 passes, and
+# the block exponent of the last pass follows the largest component after the
+# first two. A port value below -2 times full scale reaches the 21-bit stage
+# ahead of the output saturation only when that exponent leaves a remaining
+# shift of 3, which needs the largest component of the two-pass sums below
+# 4,096 (profile units). The construction aims at STEEP_PASS_LIMIT, 10% below
+# that step, and figures.txt prints the value reached.
+STEEP_PASS_LIMIT = 3700
+STEEP_MAX_MOVES = 6000
+# Cost of a squared excess over the limit, per unit of Im h(k0): an excess of
+# 100 costs as much as 500 of the peak, so the search gives up peak for margin
+STEEP_PENALTY = 0.05
+
 # Diagonal loading as a share of the residual power of one antenna and PRB
 LOADING_SHARE = 0.1
 W_TOLERANCE_MIN = 4
@@ -69,6 +82,7 @@ class Scenario:
     tones: tuple = ()
     threshold_offset: int = 0
     overshoot: tuple = ()
+    steep: tuple = ()
 
 
 # ---------------------------------------------------------------------------
@@ -189,10 +203,86 @@ def build_slot(scenario):
             port[2 * k + cdm, antenna] = samples
         truth = {"own": response, "nbr": {}, "noise_sigma": 0.0, "clipped": 0}
 
+    # Steep overshoot input: symbol 0 of each listed (antenna, CDM group, RE k0) of
+    # partition 0 carries the samples of steep_overshoot(); every other RE is zero
+    # and there is no noise
+    if scenario.steep:
+        quantised[:] = 0.0
+        response = {}
+        for antenna, cdm, k0 in scenario.steep:
+            samples, peak, largest = steep_overshoot(n_re, config.win_own, k0)
+            truth.setdefault("steep", []).append((antenna, cdm, k0, peak, largest))
+            quantised[0, cdm, :, antenna] = samples * model.references["own"][0]
+            port = response.setdefault((0, cdm, 0), np.zeros((n_subcarriers, cm.N_ANT_ALL), dtype=np.complex128))
+            port[2 * k + cdm, antenna] = samples
+        truth.update({"own": response, "nbr": {}, "noise_sigma": 0.0, "clipped": 0})
+
     # The RE port carries 16-bit components: tone samples clip there as well
-    if scenario.tones or scenario.overshoot:
+    if scenario.tones or scenario.overshoot or scenario.steep:
         quantised = cm.saturate(quantised, 16)
     return quantised, truth
+
+
+def steep_overshoot(n_re, window_start, k0):
+    """Descrambled samples 32,767 j^q(k) whose window-0 port channel has an
+    imaginary part of about -2.3 times full scale at RE k0, with every
+    component of the lane's two-pass sums of phase r = k0 mod 8 held near
+    STEEP_PASS_LIMIT. Returns the samples, h(k0) before saturation and the
+    largest two-pass component.
+
+    The start is the overshoot pattern. Each move turns one RE to the quarter
+    turn that lowers Im h(k0) most, less a penalty on the two-pass sums above
+    the limit; the search stops when no move lowers the cost."""
+    k = np.arange(n_re)
+    grid = cm.window_bins(window_start)[:cm.WINDOW_BINS]
+    phase = k0 % 8
+
+    # p(n) = sum over k of x(k) e^{+j 2 pi n k / 2048} / 4096, per window-0 bin
+    to_profile = np.exp(2j * np.pi * np.outer(grid, k) / cm.FFT_POINTS) / float(1 << cm.PROFILE_SHIFT)
+
+    # Fold of phase r: bin n lands at n mod 256, turned by e^{-j 2 pi n r / 2048}
+    position = grid % 256
+    fold_turn = np.exp(-2j * np.pi * grid * phase / cm.FFT_POINTS)
+
+    # Two radix-4 passes in decimation in frequency: position n' = n3 + 16 j
+    # gives W256^(n3 m) W16^(j m) for each m = 0 to 15
+    low = position % 16
+    high = position // 16
+    to_sums = np.zeros((256, cm.WINDOW_BINS), dtype=np.complex128)
+    for m in range(16):
+        turn = np.exp(-2j * np.pi * low * m / 256.0) * np.exp(-2j * np.pi * high * m / 16.0)
+        to_sums[low * 16 + m, np.arange(cm.WINDOW_BINS)] = turn * fold_turn
+    sums_of_re = (to_sums @ to_profile).T
+    peak_of_re = 2.0 * np.exp(-2j * np.pi * grid * k0 / cm.FFT_POINTS) @ to_profile
+
+    kernel = np.exp(2j * np.pi * np.outer(k - k0, grid) / cm.FFT_POINTS).sum(axis=1)
+    quarter = np.round(np.angle(-1j * np.conj(kernel)) / (np.pi / 2.0)).astype(int) % 4
+    samples = OVERSHOOT_AMPLITUDE * (1j ** quarter)
+    sums = sums_of_re.T @ samples
+    peak = peak_of_re @ samples
+
+    def cost(sums, peak):
+        largest = np.maximum(np.abs(sums.real), np.abs(sums.imag))
+        excess = np.maximum(largest - STEEP_PASS_LIMIT, 0.0)
+        return peak.imag + STEEP_PENALTY * np.sum(excess ** 2, axis=-1)
+
+    choices = OVERSHOOT_AMPLITUDE * np.array([1, 1j, -1, -1j])
+    for _ in range(STEEP_MAX_MOVES):
+        best = (cost(sums, peak), None, None)
+        for choice in choices:
+            step = choice - samples
+            moved = cost(sums[None, :] + step[:, None] * sums_of_re, peak + step * peak_of_re)
+            index = int(np.argmin(moved))
+            if moved[index] < best[0] - 1e-9:
+                best = (moved[index], index, choice)
+        if best[1] is None:
+            break
+        step = best[2] - samples[best[1]]
+        sums = sums + step * sums_of_re[best[1]]
+        peak = peak + step * peak_of_re[best[1]]
+        samples[best[1]] = best[2]
+    largest = float(np.max(np.maximum(np.abs(sums.real), np.abs(sums.imag))))
+    return samples, peak, largest
 
 
 # ---------------------------------------------------------------------------
@@ -424,6 +514,11 @@ def figures(scenario, model, results, truth):
     elif scenario.overshoot:
         lines.append("  no noise; overshoot patterns of amplitude %d (antenna, CDM group, RE k0): %s"
                      % (OVERSHOOT_AMPLITUDE, ", ".join("(%d, %d, %d)" % entry for entry in scenario.overshoot)))
+    elif scenario.steep:
+        for antenna, cdm, k0, peak, largest in truth["steep"]:
+            lines.append("  no noise; steep overshoot of amplitude %d at (antenna, CDM group, RE k0) (%d, %d, %d):"
+                         " Im h(k0) %.0f before saturation, largest two-pass component %.0f (limit %d)"
+                         % (OVERSHOOT_AMPLITUDE, antenna, cdm, k0, peak.imag, largest, STEEP_PASS_LIMIT))
     else:
         lines.append("  own port amplitude %.0f, SNR %.1f dB per RE, neighbour amplitude %.0f at delay %.0f bins, clipped components %d"
                      % (scenario.own_amp, scenario.snr_db, scenario.nbr_amp, scenario.nbr_delay, truth["clipped"]))
@@ -510,6 +605,10 @@ def scenarios():
         Scenario("overshoot", "273 PRBs on partition 0, one iteration: port channels of about 2.3 times full scale",
                  base_config(n_prb=273, enable=0x01, iterations=1, thr_rel=0, thr_abs=0), seed=18,
                  overshoot=((0, 0, 1536), (1, 0, 1552), (2, 1, 1537), (3, 1, 1553))),
+        Scenario("steep_overshoot", "273 PRBs on partition 0, one iteration: one port channel of about"
+                 " -2.3 times full scale with a small block exponent before the last pass",
+                 base_config(n_prb=273, enable=0x01, iterations=1, thr_rel=0, thr_abs=0), seed=19,
+                 steep=((0, 0, 1536),)),
         Scenario("odd_prbs", "25 PRBs on partition 0, one iteration: N_RE = 150 is no multiple of four",
                  base_config(n_prb=25, enable=0x01, iterations=1), seed=15, own_amp=2500.0, nbr_amp=2500.0,
                  nbr_delay=40.0),

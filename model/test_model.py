@@ -149,6 +149,29 @@ def test_estimate_scaling_q7_8():
     assert np.array_equal(estimate, h * 256.0)
 
 
+# ---------------------------------------------------------------------------
+# Generated inputs
+# ---------------------------------------------------------------------------
+def test_steep_overshoot_reaches_the_clamp_with_a_small_exponent():
+    # Port channel below -2 times full scale at k0, largest two-pass component
+    # below the step of 4,096; the overshoot pattern it starts from lies above it
+    import gen_vectors as gv
+    full_scale_twice = -65536.0
+    step = 4096.0
+    samples, peak, largest = gv.steep_overshoot(1638, 2040, 1536)
+    assert peak.imag < full_scale_twice
+    assert largest < step
+    assert set(np.unique(np.round(np.abs(samples)))) == {float(gv.OVERSHOOT_AMPLITUDE)}
+    moves = gv.STEEP_MAX_MOVES
+    gv.STEEP_MAX_MOVES = 0
+    try:
+        _, start_peak, start_largest = gv.steep_overshoot(1638, 2040, 1536)
+    finally:
+        gv.STEEP_MAX_MOVES = moves
+    assert start_peak.imag < full_scale_twice
+    assert start_largest >= step
+
+
 if __name__ == "__main__":
     failures = 0
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

@@ -122,6 +122,10 @@ reason = "test_mode bypasses the synchronisers, so rst_n reaches the registers d
 # PRBs whose covariance is zero. The mirror run gives partition 0's REs
 # to all eight partitions, whose records must then be equal bit for bit,
 # so every partition is checked, not only those that a case enables.
+# The steep overshoot case drives one port channel of partition 5 to about
+# -2.3 times full scale with a small block exponent before the lane's last
+# pass, so that the value passes below the 21-bit clamp of the output stage;
+# its estimates at RE 1,536 show the clamp.
 # They count for coverage and mutants only.
 [[extra_bench]]
 top       = "nefta_che_tb"
@@ -132,4 +136,5 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=vectors +case=two_iterations",
              "+test=vectors +case=saturating",
              "+test=vectors +case=quiet_prbs",
-             "+test=mirror +case=partial_load"]
+             "+test=mirror +case=partial_load",
+             "+test=vectors +case=steep_overshoot +rotate=5"]

@@ -50,7 +50,7 @@ case "${1:-}" in
   --all)
     RUNS+=("${OWN_RUNS[@]}")
     for scenario in own_only late_neighbour zero_input no_taps saturating noise_threshold quiet_prbs two_iterations \
-        dc_threshold below_threshold odd_prbs; do
+        dc_threshold below_threshold odd_prbs steep_overshoot; do
       RUNS+=("+test=vectors +case=$scenario")
     done
     ;;
