@@ -9,8 +9,8 @@ Runs table
 
 Every layout run that decided something is listed below, failed ones too. Timing is
 the slow corner (SS) on placement parasitics with ideal clocks, mode func, unless the
-row says otherwise. Overflow is the global-route estimate where one was made. No run
-has reached detailed routing, so no DRC count exists yet.
+row says otherwise. Overflow is the global-route estimate where one was made; rows that
+reach detailed routing give the router's DRC count there.
 
 .. list-table::
    :header-rows: 1
@@ -389,5 +389,68 @@ but not judged: clocks are ideal there, and hold is repaired after the tree.
        drop check 0.47% / 0.42%
 
 The place-rep-2 rows are CI's layout steps (38 of 38 pass, ``part-slack`` and ``top-slack``
-among them) run in a clean build folder. No sign-off run has read these layouts: the whole runs of
-``runs/signoff_whole.rst`` sections 6 and 8 are of the layouts before this change.
+among them) run in a clean build folder. The partition's whole sign-off run on these layouts
+failed ir (``runs/signoff_whole.rst`` section 9); the next section holds the fix.
+
+Clock buffers at the SRAMs' row ends
+====================================
+
+The partition's whole sign-off run on the layout of the flow of commit 6246fe9 failed ir: 0.545% on
+VDD and 0.476% on VSS against 0.4%, at BUFx24 clock buffers at row ends beside an SRAM, where no
+M5 strap lies inside the halo (``runs/signoff_whole.rst`` section 9). The ECO stage now places each
+strong clock buffer (BUFx10 and up, on a clock net) that lies within 3.0 um of an SRAM's halo on the
+nearest free sites at least 3.0 um clear of every halo, within 6 rows and 12 um, and routes its nets
+again (``flow/che_part/edge_buffers.tcl``). Its clearance check after legalisation failed on the
+first version, which only shifted the buffers and let the legaliser pull 18 of them back (2.16 to
+2.99 um); the search for free sites replaced that. Routed timing below is ``part-final-timing`` and
+``top-final-timing`` (SS setup, FF hold).
+
+.. list-table:: Clock buffers at the SRAMs' row ends
+   :header-rows: 1
+   :widths: 14 10 12 9 9 8 12 10 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - Area
+     - Source
+   * - edge-buf-1 part
+     - che_part
+     - ECO
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 243.2 x 205.2 um
+     - buffers shifted 3 um without a search for free sites; stopped by the clearance check (18 of
+       32 within 3 um after legalisation); not kept
+   * - edge-buf-2 part
+     - che_part
+     - GDS, ECO
+     - +22.1 routed
+     - 0
+     - +7.2 (FF)
+     - DRC 0
+     - 243.2 x 205.2 um
+     - commit 0d61382: 33 buffers moved, 51 nets routed again, 0 routing violations; before the
+       change +21.1 ps and +10.2 ps
+   * - edge-buf-2 top
+     - nefta_che
+     - GDS, ECO
+     - +28.4 placed; +18.6 routed
+     - 0
+     - +8.7 (FF)
+     - DRC 0
+     - 977.2 x 469.8 um
+     - commit 0d61382, on the new partition views; before +45.1 / +15.8 ps and +16.4 ps; own drop
+       check 0.47% / 0.42%
+
+The edge-buf-2 rows are ``make ci`` on commit 0d61382 in an empty build folder (45 of 45 steps
+pass; ECO log: 33 buffers moved, 33 moved buffers 3.0 um or more from every halo, 51 nets routed
+again, 0 routing violations). The whole sign-off runs of ``runs/signoff_whole.rst``
+sections 10 and 11 read these layouts: partition SIGNOFF PASS; the top's run was stopped in drc for
+time, and its finished checks all pass but the open rows of ``signoff/pending``.

@@ -247,3 +247,30 @@ Idle    3.938   1.725      17.737
    POWER PASS block partial/full = 37.4% (limit 40%)
 
 The full-load run fails the same 6 whitening-factor checks of the strong-neighbour case.
+
+9. Run on the layouts of the flow of commit 0d61382
+===================================================
+
+``make power-ratio`` (the partition's tables), then ``make power-ratio-top``, on commit 2e1f071,
+on the final layouts of the flow of commit 0d61382 (setup repair at placement; the partition's ECO
+stage moves strong clock buffers away from the SRAMs' row ends; the top on the new partition views),
+built by ``make ci`` on commit 0d61382 in an empty build folder. 59 minutes for the partition's
+tables and 27 for the top's, beside the whole sign-off runs. As printed, in mW:
+
+======  ======  =========  ======================
+Run     Top     u_part0    Block (eight + top)
+======  ======  =========  ======================
+Full    17.063  17.200     154.660
+Partial 8.806   10.613     57.889
+Idle    4.149   1.658      17.412
+======  ======  =========  ======================
+
+::
+
+   POWER PASS block idle/full = 11.3% (limit 15%)
+   POWER PASS block partial/full = 37.4% (limit 40%)
+
+The partition alone reads 9.6% idle and 61.7% partial (``make power-ratio``, which fails on the
+partition alone, as in ``runs/partition_power_ratios.rst``: a partition is either enabled or idle,
+and the limit is the block's). The full-load run fails the same 6 whitening-factor checks of the
+strong-neighbour case.

@@ -7,8 +7,9 @@
 Flat timing of the whole hierarchy
 ==================================
 
-Sections 1 to 3 are the run on the layouts of the flow of commit 7449f62; section 4 is the run on
-the current layouts (flow of commit 00cdb29, after the partition's leakage recovery).
+Sections 1 to 3 are the run on the layouts of the flow of commit 7449f62; sections 4 to 6 are runs
+on later layouts (flows of commits 00cdb29, 5f86765 and 046de32). Section 7 is the run on the
+current layouts (flow of commit 6246fe9, setup repair at placement).
 
 1. What was run
 ===============
@@ -158,3 +159,97 @@ Every mode meets setup and hold flat. The top's hold at SS reads 11.1 ps worse f
 level (+5.1 against +16.2 ps), for the reason of section 4; inside the partitions setup reads 17.9
 ps worse flat (+6.1 against +24.0 ps). Sign-off (``--only slack,electrical``) on the same top
 layout: setup +32.9 ps, hold +14.1 ps in every mode, no slew or capacitance over its limit.
+
+7. Run on the layouts of the placement repair
+=============================================
+
+The same ``make flat-timing`` (``FLAT_THREADS=2``, 7 minutes) on the final layouts of the flow of
+commit 6246fe9 (setup repair at placement at both levels), built by CI's layout steps on commit
+1838738. Worst slack in ps, as printed (``build/flat/timing/summary.txt``):
+
+=====  ======  =======  ======  ============  ===========
+Mode   Corner  Setup    Hold    Setup across  Hold across
+=====  ======  =======  ======  ============  ===========
+func   SS      -10.4    +28.5   +72.9         +89.7
+func   FF      +163.7   +10.2   +328.2        +45.8
+mbist  SS      -10.4    +28.5   +72.9         +89.7
+mbist  FF      +163.7   +10.2   +328.2        +45.8
+shift  SS      +683.8   +28.5   +7,444.6      +89.7
+shift  FF      +713.0   +10.2   +7,711.8      +45.8
+=====  ======  =======  ======  ============  ===========
+
+Flat against the per-level runs (flat less level, ps), func mode:
+
+=======  ======  =====  ======  ======  ======
+Check    Corner  Class  Flat    Level   Diff
+=======  ======  =====  ======  ======  ======
+setup    SS      cross  +72.9   +72.0   +1.0
+setup    SS      top    +15.9   +15.9   0.0
+setup    SS      part   -10.4   +21.1   -31.5
+hold     SS      top    +29.8   +26.8   +2.9
+hold     FF      top    +15.4   +16.4   -1.0
+hold     FF      part   +10.2   +10.2   0.0
+=======  ======  =====  ======  ======  ======
+
+Reading:
+
+- Hold is met flat in every mode and corner; the top's hold at SS now reads 2.9 ps better flat than
+  at the level (section 6: 11.1 ps worse).
+- Setup misses flat at SS by 10.4 ps inside ``u_part5``, from
+  ``u_cov.g_bank[0].u_multiplier.low_q[8]`` to ``u_cov.g_bank[0].u_multiplier.p[35]``; two more
+  endpoints of the same kind miss (``u_part5`` ``p[34]`` -6.2 ps, ``u_part6`` ``g_bank[2]`` ``p[35]``
+  -1.9 ps). This is a listed miss of the project's own check.
+- Cause, from ``report_checks`` and ``report_dcalc`` on that path in both scopes (trial scripts,
+  not committed): the clock and the cells' loads and input slews are the same flat and alone; the
+  path's data delay is 595.5 ps flat against 559.0 ps alone. The difference is laypnr's delay for
+  inputs that switch together, which ``report_dcalc`` prints flat on two gates of the path
+  (``_184604_`` MAJx2, +15.1 ps; ``_184605_`` FAx1, +18.9 ps) and on none of them alone. Flat, each
+  input's arrival window carries the early and late derates of the top's 400 ps of clock tree
+  ahead of the partition, so the windows of a gate's inputs overlap where they do not alone.
+- Sign-off times the partition alone and the top with the partition's view, so it does not see
+  this term. The partition's routed setup margin (+21.1 ps in the flow's final report) does not
+  cover it; before the placement repair the same comparison read +6.1 ps flat against +24.0 ps.
+
+8. Run on the layouts of the clock buffer moves
+===============================================
+
+The same ``make flat-timing`` (``FLAT_THREADS=2``, 11 minutes beside the partition's whole sign-off
+run) on commit 2e1f071, on the final layouts of the flow of commit 0d61382 (the partition's ECO stage
+moves strong clock buffers away from the SRAMs' row ends; the top placed and routed again on the new
+views), built by ``make ci`` on commit 0d61382 in an empty build folder. Worst slack in ps, as
+printed (``build/flat/timing/summary.txt``):
+
+=====  ======  =======  ======  ============  ===========
+Mode   Corner  Setup    Hold    Setup across  Hold across
+=====  ======  =======  ======  ============  ===========
+func   SS      -10.5    +22.5   +53.1         +102.4
+func   FF      +151.4   +4.3    +322.8        +45.8
+mbist  SS      -10.5    +22.5   +53.1         +102.4
+mbist  FF      +151.4   +4.3    +322.8        +45.8
+shift  SS      +679.5   +22.5   +7,444.4      +102.4
+shift  FF      +708.8   +0.1    +7,707.5      +39.3
+=====  ======  =======  ======  ============  ===========
+
+Flat against the per-level runs (flat less level, ps):
+
+=====  =======  ======  =====  ======  ======  ======
+Mode   Check    Corner  Class  Flat    Level   Diff
+=====  =======  ======  =====  ======  ======  ======
+func   setup    SS      cross  +53.1   +52.0   +1.1
+func   setup    SS      top    +18.6   +18.6   0.0
+func   setup    SS      part   -10.5   +22.1   -32.5
+func   hold     SS      top    +22.5   +18.1   +4.4
+func   hold     FF      top    +4.3    +8.7    -4.3
+func   hold     FF      part   +7.2    +7.2    0.0
+shift  hold     FF      top    +0.1    +8.7    -8.6
+=====  =======  ======  =====  ======  ======  ======
+
+Reading:
+
+- The setup miss of section 7 stands: -10.5 ps inside ``u_part5`` on the same multiplier path, for
+  the same cause (laypnr's delay for inputs that switch together, seen flat only). It is a listed
+  miss of the project's own check.
+- Hold is met flat everywhere, with little left at the top at FF: +4.3 ps in func and mbist
+  (``u_spine4.spine_out_data[34]`` to ``est_data[290]``) and +0.1 ps in shift (``u_regs.w_data[5]``
+  to ``scan_out[7]``), both output ports. Their budgets are set at the registers' mean clock arrival,
+  which flat takes over the partitions' registers as well (section 4).
