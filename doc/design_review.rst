@@ -86,10 +86,10 @@ The table lists every finding with its status at the commit named in the README.
      - One iteration skips F2, S2 and R2 (est. 0.35); W multiply on the residual unit; per-unit
        clock gates; SLVT under a leakage budget; energy budget by phase in the specification.
      - Power-ratio runs on the routed netlists (``make power-ratio``, ``make power-ratio-top``):
-       block 37.4% in partial load and 11.2% in idle with four partitions disabled and the top's
+       block 37.4% in partial load and 11.3% in idle with four partitions disabled and the top's
        cells priced (enabled partition alone 61.7%), on the final layouts of the flow of commit
-       00cdb29 after the partition's leakage recovery (runs/block_power_ratios.rst, section 7);
-       40.4% and 15.5% before it.
+       0d61382 (runs/block_power_ratios.rst, section 9); 40.4% and 15.5% before the partition's
+       leakage recovery.
      - closed
    * - DR-7
      - Reset while partition gates are closed; BIST start over AXI in a downlink slot with the
@@ -135,10 +135,11 @@ The table lists every finding with its status at the commit named in the README.
        the planned grid with bump landings and an estimated current map.
      - Early drop analysis of the planned top grid (``runs/top_early_ir.rst``): 1.81% on VDD and
        1.87% on VSS against 2.0%, with an estimated current map. Sign-off IR of the partition:
-       0.38% on VDD and 0.32% on VSS against 0.4% on the committed grid (whole run of commit 739eb38;
-       was 0.88%). Sign-off IR of the final top, fed at the bump landings (whole run on the layout of
-       the flow of commit 5f86765): 2.24% on VDD and 2.12% on VSS against 2.0%, with the partition
-       at 96.6 mW; its solver draws each partition's current at the midpoints of the partition's M6
+       0.226% on VDD and 0.238% on VSS against 0.4% on the committed grid (whole run on the layout
+       of the flow of commit 0d61382, whose ECO stage moves strong clock buffers away from the SRAMs'
+       row ends; 0.545% and 0.476% before that step; 0.88% on the first grid). Sign-off IR of the
+       final top, fed at the bump landings (whole run on the same layouts): 2.23% on VDD and 2.10% on
+       VSS against 2.0%, with the partition at 96.0 mW; its solver draws each partition's current at the midpoints of the partition's M6
        pin shapes (62% of it through the two straps either side of the centre line). The project's
        own check of the final top (``make top-ir``, the current spread over the pin nodes) gives
        0.47% and 0.42%, and 1.18% and 1.08% with each partition's current in the middle third of
@@ -161,10 +162,11 @@ The table lists every finding with its status at the commit named in the README.
      - medium
      - Both clocks on a common trunk to roots at the spine centre, ``aclk`` insertion matched to
        ``clk`` at the crossing registers.
-     - Flat timing of the final layouts (flow of commit 5f86765, runs/flat_timing.rst section 5):
-       every mode meets setup and hold at SS and FF, hold across the boundaries +32.4 ps at FF;
+     - Flat timing of the final layouts (flow of commit 0d61382, runs/flat_timing.rst section 8):
+       every mode meets hold at SS and FF, hold across the boundaries +39.3 ps at FF at worst;
        aclk's mean arrival within 4 ps of clk's at the top's registers after the trunk change of
-       commit 8c44032; the top's sign-off slack check passes (hold +14.0 ps).
+       commit 8c44032; the top's sign-off slack check passes (hold +9.5 ps; runs/signoff_whole.rst section 11). Flat setup misses
+       by 10.5 ps inside one partition, not on a crossing (runs/flat_timing.rst sections 7 and 8).
      - closed
    * - DR-14
      - Slot-long power windows: about 2.2 million cycles of bench time against 40 s, and IR checked

@@ -321,3 +321,123 @@ printed, shortened::
 Every open item is a row of ``signoff/pending``: mutants (bar 26 of 30), and the ``tool:`` rows of
 ir and drc (sections 6 and 7). The drc result is the same as that of ``--only drc`` on this layout
 (922 windows). Clock latency 0.658 ns and skew 0.222 ns count the top's own registers only.
+
+9. Partition run on the layout of the placement repair
+======================================================
+
+``signoff run signoff/che_part.toml --record -j 12`` ran on commit e995a96, on the partition layout
+of the flow of commit 6246fe9 (setup repair at placement; built by CI's layout steps), 2,789 s.
+Peak memory beside it: 46 GB of 47 GB with a flat timing run at the same time. As printed,
+shortened::
+
+   PASS  lock         2 of 2          PASS  exceptions   3 of 3
+   PASS  size         2 of 2          PASS  clocks       15 of 15
+   PASS  placement    4 of 4          PASS  constrained  26 of 26
+   PASS  design       14 of 14        PASS  sdc          29 of 29
+   PASS  structure    6 of 6          PASS  routing      6 of 6
+   PASS  grid         7 of 7          PASS  drc          3 of 3
+   PASS  equiv        6 of 6          PASS  gatesim      24 of 24
+   PASS  crossings    4 of 4          PASS  power        3 of 3     96.0 mW
+   PASS  lvs          7 of 7          PASS  mutants      2 of 2     26 of 30, control 18 of 20
+   PASS  macros       7 of 7          FAIL  ir           0 of 2     0.54476 % VDD, 0.47619 % VSS
+   PASS  coverage     3 of 3          PASS  rtl          7 of 7
+   PASS  parasitics   3 of 3
+   PASS  electrical   19 of 19
+   PASS  slack        54 of 54        setup +24.7 ps, hold +10.3 ps
+   PASS  corners      14 of 14
+   PASS  bench        15 of 15
+
+   SIGNOFF FAIL che_part (not signed off): 26 passed; failed: ir
+
+The drop misses the 0.4% limit at four VDD nodes and eleven VSS nodes, all at BUFx24 clock buffers
+at the ends of rows beside an SRAM: 3.43 mV at ``clkbuf_2_0_0__019302_`` (82.1, 170.4 um, beside
+``u_sram_tb``) and 3.00 mV at ``clkbuf_3_1_0__019304_`` (170.8, 179.8 um, beside ``u_sram_d1``).
+The worst cell elsewhere reads 2.26 mV (0.36%), again a strong clock buffer at such a row end. The
+layout before the placement repair read 0.376% and 0.323%: its tree put no buffer of that size
+there. The figures of this run are not kept in ``runs/signoff.csv``; section 10 is the run after
+the fix (``runs/README.rst``, clock buffers at the SRAMs' row ends).
+
+10. Partition run after the clock buffer moves
+==============================================
+
+``signoff run signoff/che_part.toml --record -j 10`` ran on the files of commit 2e1f071, on the
+partition layout of the flow of commit 0d61382 (the ECO stage moves 33 strong clock buffers at least
+3 um clear of the SRAMs' halos), built by CI's layout steps (``make ci``) on commit 0d61382 in an
+empty build folder, 5,555 s beside the top's CI steps, flat timing and the power runs. Its figures are the ``che_part`` rows of
+``runs/signoff.csv``. As printed, shortened::
+
+   PASS  lock         2 of 2          PASS  exceptions   3 of 3
+   PASS  size         2 of 2          PASS  clocks       15 of 15
+   PASS  placement    4 of 4          PASS  constrained  26 of 26
+   PASS  design       14 of 14        PASS  sdc          29 of 29
+   PASS  structure    6 of 6          PASS  routing      6 of 6
+   PASS  grid         7 of 7          PASS  drc          3 of 3
+   PASS  equiv        6 of 6          PASS  gatesim      24 of 24
+   PASS  crossings    4 of 4          PASS  power        3 of 3     96.01 mW
+   PASS  lvs          7 of 7          PASS  mutants      2 of 2     26 of 30, control 18 of 20
+   PASS  macros       7 of 7          PASS  ir           2 of 2     0.22556 % VDD, 0.23762 % VSS
+   PASS  coverage     3 of 3          PASS  rtl          7 of 7
+   PASS  parasitics   3 of 3
+   PASS  electrical   19 of 19
+   PASS  slack        54 of 54        setup +25.8 ps, hold +8.0 ps
+   PASS  corners      14 of 14
+   PASS  bench        15 of 15
+
+   figures: synth_cells=1.1101e+05 die_area_um2=49908 core_area_um2=47989 cell_area_um2=17704
+   wire_length_um=1.054e+06 power_mw=96.01 setup_slack_ns=0.025763 hold_slack_ns=0.007985
+   timed_endpoints=1.1297e+05
+   SIGNOFF PASS che_part: 27 passed
+
+The worst drop is now 1.42 mV on VDD at ``clkbuf_leaf_49__019304_`` and 1.50 mV on VSS at the moved
+``clkbuf_2_0_0__019302_`` (85.0, 170.1 um), against 3.43 mV and 3.00 mV before. Coverage is 98.3%
+of lines and 97.6% of branches. Hold is +8.0 ps at FF in every mode (+10.3 ps before the moves),
+from ``cfg_win_nbr_q[2]`` to the lane's ``win_nbr[4]`` scan input.
+
+11. Top run on the layouts of the clock buffer moves
+====================================================
+
+``signoff run signoff/nefta_che.toml --record -j 12`` ran on the files of commit 2e1f071 (bench
+with the steep overshoot case), on the top layout of the flow of commit 0d61382 and the partition
+views of the layout of section 10, built by ``make ci`` on commit 0d61382 in an empty build folder,
+beside the power runs and a CI dry run. It was stopped after 7,550 s, in its drc check
+(about 470 of 922 windows done), for time; so it gave no verdict and recorded nothing, and the
+``nefta_che`` rows of ``runs/signoff.csv`` stay those of section 8. Every other check had finished,
+as printed, shortened::
+
+   PASS  lock         2 of 2          PASS  exceptions   3 of 3
+   PASS  size         2 of 2          PASS  clocks       24 of 24
+   PASS  structure    7 of 7          PASS  constrained  26 of 26
+   PASS  placement    4 of 4          PASS  sdc          30 of 30
+   PASS  design       14 of 14        PASS  lvs          7 of 7
+   PASS  crossings    7 of 7          PASS  routing      5 of 5
+   PASS  parasitics   3 of 3          PASS  gatesim      24 of 24
+   PASS  electrical   19 of 19        PASS  power        4 of 4
+   PASS  slack        63 of 63        PASS  rtl          6 of 6
+   PASS  corners      14 of 14        OPEN  mutants      1 of 2     25 of 30 (83.3%), control 16 of 20
+   PASS  equiv        6 of 6          OPEN  ir           0 of 2     2.2271 % VDD, 2.1033 % VSS
+   PASS  grid         7 of 7
+   PASS  bench        16 of 16
+   PASS  coverage     3 of 3
+   PASS  macros       7 of 7
+   (drc, levels, goals: not finished)
+
+Open items are rows of ``signoff/pending``: mutants (five survivors; the steep overshoot case now
+catches the sixth, the negative clamp of a butterfly component in partition 5) and the ``tool:``
+row of ir. The drc check on this layout is not finished: its ``tool:`` row rests on the run of
+section 8 (25,332 markers of M4.W.3, all inside the SRAM footprints, on the layout of the flow of
+commit 046de32); in the windows done here, the 4,634 M4.W.3 markers all lie inside the SRAM
+footprints of the final DEFs (a script run once, not committed). The top is not signed off, and
+the partition's report (section 10) says PASS.
+
+``signoff run signoff/nefta_che.toml --only slack,electrical,power -j 12 --out
+build/signoff/nefta_che.slack_power`` then ran on the same files and layouts (590 s)::
+
+   PASS  electrical   19 of 19 items passed, 337 s
+   PASS  slack        63 of 63 items passed, 340 s
+   PASS  power        4 of 4 items passed, 590 s
+   figures: power_mw=792.55 period_ns=0.7407 setup_slack_ns=0.024021 hold_slack_ns=0.009457
+   SIGNOFF PARTIAL nefta_che (not signed off): 3 passed
+
+Setup is +24.0 ps (``u_spine7.spine_pow_own[6]`` to the combiner), hold +9.5 ps at FF
+(``re_data[487]`` to ``u_spine3.spine_re_word[103]``), the worst slew 0.2896 ns at SS (limit
+0.32 ns); the top layout of section 8 read +32.9 ps and +14.1 ps.

@@ -12,87 +12,102 @@ behaviour `doc/interface.rst`, and the review findings `doc/design_review.rst`.
 ![Routed partition che_part](doc/pictures/che_part_routed.png)
 
 The picture shows the routed partition `che_part` (one lane, nine SRAMs in two tiers, pins on the
-north edge) after its ECO stage with the leakage recovery, from the flow of commit 837098c (RTL
-frozen at commit 64e6728);
+north edge) after its ECO stage, from the flow of commit 0d61382 (RTL frozen at commit 64e6728);
 `doc/pictures/` also holds the routed top and both placed levels.
 
 ## Status
 
-**The partition `che_part` is signed off (SIGNOFF PASS); the top `nefta_che` is not (SIGNOFF OPEN: mutants, and IR and DRC as `tool:` rows). Both whole runs are of the layouts before the placement repair of commit 6246fe9.** The RTL is
-frozen at commit 64e6728: later RTL changes need a reason from a report, a review or a failing test.
-Both levels are routed to GDS with 0 router DRC violations. The partition's layout is the flow of
-commit 837098c (its ECO stage with the leakage recovery); the top's is the flow of commit 046de32
-(its ECO stages: hold cells off failing port paths, moved RE line buffers, RE input hold steps), on
-the partition views of that partition layout. The figures below come from those layouts unless the
-table names another run; `runs/README.rst` lists the layout runs.
-
-The flow of commit 6246fe9 adds a setup repair at placement at both levels. The layouts it gives
-pass CI's 38 layout steps in a clean build folder (placed and routed timing, floorplan checks, own
-drop check, scan flush, BIST, equivalence), but no sign-off run has read them yet: every sign-off
-figure in this file is of the layouts named above.
+**The partition `che_part` is signed off (SIGNOFF PASS, 27 checks); the top `nefta_che` is not:
+its whole run on the current layouts was stopped in drc for time, and of the checks it finished
+all pass but mutants (25 of 30) and IR (a `tool:` row); DRC stays a `tool:` row. Both runs are of
+the current layouts, the flow of commit 0d61382.** The RTL is frozen at commit 64e6728: later RTL changes need
+a reason from a report, a review or a failing test. Both levels are routed to GDS with 0 router DRC
+violations. The flow of commit 0d61382 repairs setup at placement at both levels (commit 6246fe9)
+and, in the partition's ECO stage, moves strong clock buffers away from the SRAMs' row ends. The
+figures below come from those layouts unless the table names another run; `runs/README.rst` lists
+the layout runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +30.2 ps, hold +9.6 ps, every mode. Top: sign-off setup +32.9 ps, hold +14.1 ps, every mode; worst slew 0.2905 ns (limit 0.32). Flat: setup +6.1 ps inside the partitions, +18.0 ps at the top, +52.6 ps across; hold +5.1 ps at worst | whole partition run; top `--only slack,electrical`; `make flat-timing` (`runs/flat_timing.rst` section 6) |
-| clock insertion | (clock plan) | partition 260 ps at SS, skew 27 ps | whole partition run; `part-clocks` |
-| placed timing | within 5% (-37 ps) at SS | partition +23.6 ps, top +45.1 ps with the setup repair at placement (flow of commit 6246fe9); the signed-off layouts, placed without it, read -44.5 ps and -63.5 ps | `part-slack`, `top-slack` (`runs/README.rst`, placement repair) |
-| throughput | at most 70,000 lane cycles | single unit 61,988; unit 0 of a TD-OCC pair 68,560 (N_LANES = 1, 273 PRBs) | bench runs `lane_cycles` |
-| partition utilisation | 63% | 63.7% (routed) | whole partition run |
-| SLVT share | at most 28% of cells | partition 14.1% placed with the placement repair (10.1% without), top 6.8%; 8.3% routed after the leakage recovery (11,038 of 133,679 threshold cells) | `part-vt`; ECO stage log |
-| idle power | at most 15% of full load | block 11.2% (top priced, four partitions' tables); partition alone 9.8% | `make power-ratio-top`, `runs/block_power_ratios.rst` section 8 |
+| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +25.8 ps, hold +8.0 ps, every mode. Top: sign-off setup +24.0 ps, hold +9.5 ps, every mode; worst slew 0.2896 ns (limit 0.32) (`--only slack,electrical,power`). Flat: setup -10.5 ps inside the partitions (a listed miss, below), +18.6 ps at the top, +53.1 ps across; hold +0.1 ps at worst | whole runs; `make flat-timing` (`runs/flat_timing.rst` section 8) |
+| clock insertion | (clock plan) | partition 281 ps mean at SS (268 to 296 ps), skew 28.5 ps | `part-clocks` |
+| placed timing | within 5% (-37 ps) at SS | partition +23.6 ps, top +28.4 ps | `part-slack`, `top-slack` |
+| throughput | at most 70,000 lane cycles | single unit 61,988; unit 0 of a TD-OCC pair 68,560 (N_LANES = 1, 273 PRBs) | bench runs `lane_cycles`; top `goals` |
+| partition utilisation | 63% | 63.7% (routed) | `part-check-final` |
+| SLVT share | at most 28% of cells | partition 14.1% placed, 8.1% routed after the leakage recovery (10,767 of 132,578 threshold cells); top 5.8% placed | `part-vt`, `top-vt`; ECO stage log |
+| idle power | at most 15% of full load | block 11.3% (top priced, four partitions' tables); partition alone 9.6% | `make power-ratio-top`, `runs/block_power_ratios.rst` section 9 |
 | partial-load power | at most 40% of full load | block 37.4%; enabled partition alone 61.7% | as above |
-| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.38% VDD, 0.32% VSS (sign-off). Top: sign-off 2.24% VDD, 2.12% VSS (open as a `tool:` row: its solver draws each partition's current at its pin midpoints); the project's own check 0.47% / 0.42%, and 1.18% / 1.08% with each partition's current in the middle third of its width; bump landings as sources, partitions at 96.6 mW | whole runs; `make top-ir` (`runs/top_early_ir.rst` section 6) |
+| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.226% VDD, 0.238% VSS (sign-off). Top: sign-off 2.23% VDD, 2.10% VSS (open as a `tool:` row: its solver draws each partition's current at its pin midpoints); the project's own check 0.47% / 0.42%; bump landings as sources | whole runs; `make top-ir` |
 | size | about 330,000 cells and 88 SRAMs | partition 111,011 cells synthesised (N_LANES = 1), 72 SRAMs in the block; die: partition 243.2 x 205.2 um (49,908 um2), top 977.2 x 469.8 um (459,081 um2) | whole partition run; final DEFs |
-| testbench | every run passes | sign-off set 12 of 12 (21.8 s in one measurement); own runs 33 of 33 | `tests/run_bench.sh` |
-| coverage | 90% of lines and branches | partition 98.3% / 97.6% (whole run); top 98.2% / 97.0% (`--only coverage`) | whole runs |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20 (whole run); top 24 of 30 and 16 of 20 (`--only mutants`) | whole runs, `--only mutants` |
-| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top SIGNOFF OPEN (26 checks pass; open: mutants 24 of 30, IR and DRC as `tool:` rows) | whole runs (`runs/signoff_whole.rst` sections 6 and 8) |
+| testbench | every run passes | sign-off set 12 of 12; own runs 34 of 34 | `tests/run_bench.sh`; whole runs |
+| coverage | 90% of lines and branches | partition 98.3% / 97.6%; top PASS (at least 90% of both), 97.9% / 96.7% by the design's own bench alone | whole runs |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20; top 25 of 30 and 16 of 20 | whole runs |
+| power | (full load) | partition 96.0 mW, top with its partitions 792.6 mW (the bench's full-load window, SS) | partition whole run; top `--only slack,electrical,power` |
+| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top not signed off: whole run stopped in drc for time, 24 finished checks pass, mutants 25 of 30 and IR (a `tool:` row) open, DRC a `tool:` row | whole runs (`runs/signoff_whole.rst` sections 10 and 11) |
 
 N_LANES is 1, not the planned 2: a partition with two lanes synthesises to about 137,000 cells, above
 the size bar of 114,000 synthesised cells (1.5 x the locked 76,000). One lane serves one DMRS symbol
 per slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not finish within one slot.
 
-Whole sign-off runs (`runs/signoff_whole.rst` sections 5 to 8, rows in `runs/signoff.csv`):
+Whole sign-off runs (`runs/signoff_whole.rst` sections 9 to 11, rows in `runs/signoff.csv`):
 
-- Partition, layout of the flow of commit 837098c, bench of commit 59935f3 (run on commit 722a9fb):
-  SIGNOFF PASS, 27 checks (DRC, LVS, equivalence, gatesim from four starts, coverage, mutants 26 of
-  30, slack, IR, power 96.6 mW among them). The top's `levels` check passes on it.
-- Top, layout of the flow of commit 046de32 on those partition views (run on commit 5aaf72a,
-  5,068 s at 12 jobs): SIGNOFF OPEN, 26 checks pass (slack +32.9 / +14.1 ps, electrical, LVS,
-  equivalence, gatesim 24 of 24, coverage 98.2% / 97.0%, routing, clocks, levels, power 797.6 mW
-  among them). Open: mutants 24 of 30 (bar 26); IR 2.24% (a `tool:` row); DRC, one rule, M4.W.3,
-  whose 25,332 markers all lie inside the kit's SRAMs nested in the partitions, which the
-  partition's own run leaves out as black boxes (a `tool:` row).
+- Partition, layout of the flow of commit 6246fe9: SIGNOFF FAIL on ir (0.545% / 0.476% against
+  0.4%) at BUFx24 clock buffers at row ends beside SRAMs, where no M5 strap lies inside the halo;
+  the other 26 checks passed. Not recorded.
+- Partition, layout of the flow of commit 0d61382 (the ECO stage moves 33 strong clock buffers at
+  least 3 um clear of the SRAMs' halos, `flow/che_part/edge_buffers.tcl`), files of commit 2e1f071,
+  5,555 s at 10 jobs: SIGNOFF PASS, 27 checks (DRC, LVS, equivalence, gatesim from four starts,
+  coverage, mutants 26 of 30, slack, IR 0.226% / 0.238%, power 96.0 mW among them).
+- Top, layout of the flow of commit 0d61382 on those partition views, files of commit 2e1f071:
+  the whole run was stopped after 7,550 s in its drc check (about 470 of 922 windows) for time, so
+  it gave no verdict and recorded nothing. Every other check finished: 24 pass (slack, electrical,
+  LVS, equivalence, gatesim 24 of 24, coverage, routing, clocks, power among them); open: mutants 25
+  of 30 (bar 26) and IR 2.23% / 2.10% (a `tool:` row). DRC stays a `tool:` row on the earlier top
+  layout's run: one rule, M4.W.3, whose 25,332 markers all lie inside the kit's SRAMs nested in the
+  partitions, which the partition's own run leaves out as black boxes; the markers of the windows
+  done on this layout lie inside them as well. `--only slack,electrical,power` on the same files:
+  setup +24.0 ps, hold +9.5 ps, power 792.6 mW (`runs/signoff_whole.rst` section 11).
 
 Changes in this round, each with its reason from a run:
 
-- The first whole top run (above), recorded in `runs/signoff.csv`.
-- Setup repair at placement (`flow/che_part/place_repair.tcl`, `flow/nefta_che/place_repair.tcl`):
-  the placed misses came before any timing repair, which the flow ran first after the clock tree.
-  The repair after `repair_design` gives +23.6 ps and +45.1 ps placed, and +21.1 ps and +15.8 ps
-  routed at SS (FF hold +10.2 ps and +16.4 ps). At the top it keeps the buffers: with buffer
-  removal, legalisation moved cells up to 287 um and placed slack fell to -704 ps. `part-slack`
-  and `top-slack` now judge setup alone (`check_slack.py --setup-only`; it fails on the old placed
-  partition report at -44.5 ps): clocks are ideal there, and hold is repaired after the tree. Their
-  open rows are removed.
+- The partition's ECO stage moves strong clock buffers (BUFx10 and up) that lie within 3 um of an
+  SRAM's halo to the nearest free sites clear of it, checks the clearance after legalisation and
+  routes their nets again (`flow/che_part/edge_buffers.tcl`): the partition's whole run failed ir
+  at 0.545% without it and passes at 0.226% with it. The clearance check stopped the first version,
+  whose shifted buffers the legaliser pulled back (18 of 32).
+- A generated vector case, `steep_overshoot` (`model/gen_vectors.py`, `tests/cases/`), drives one
+  port channel to about -2.3 times full scale while the lane's block exponent before its last pass
+  stays small, so that the value passes the lane's 21-bit clamp; as an extra sign-off bench run on
+  partition 5 it catches the top's mutant of that clamp (top mutants 25 of 30, was 24).
+- Whole runs at both levels on these layouts (above), recorded in `runs/signoff.csv`; flat timing
+  of them (`runs/flat_timing.rst` sections 7 and 8); pictures of the routed levels and the placed
+  top.
 
 The open items stand in `signoff/pending` with their figures; the design review table
 (`doc/design_review.rst`) holds every finding's status. The main open items:
 
-- Top mutants: 24 of 30 against 26. No test that the specification supports reaches the six
-  survivors: a 2^30-cycle counter bit; partition 7's BIST done flag, which rises on the same cycle
-  as the other seven in every sequence; a reset value that every slot start overwrites before use;
-  a lane gate term whose change is a power difference only; profile reads in cycles that the lane
-  does not sample; the negative clamp of one butterfly component in one partition, which needs a
-  value below -2^20 that full-scale inputs do not reach (mirror runs of the saturating cases and
-  330 generated inputs tried). The reasons rest on reading the RTL and on runs with the mutants,
-  not on proofs.
+- Top mutants: 25 of 30 against 26. The steep overshoot case (commit 2e1f071) catches the negative
+  clamp of one butterfly component; no test that the specification supports reaches the five
+  survivors: a bit of the CYCLES counter that needs 2^30 cycles (about 3.3 h of simulation);
+  partition 7's BIST done flag, which rises on the same cycle as the other seven in every sequence
+  (the register map has no per-partition done bit); a reset value that every slot start overwrites
+  before use; a lane gate term whose change is a power difference only; profile reads whose holding
+  register every user reloads before use. The reasons rest on reading the RTL and on runs with the
+  mutants, not on proofs.
 - Top IR as a `tool:` row (above).
 - Top DRC as a `tool:` row: sign-off's deck reads the kit's SRAM layout inside the partitions at
-  the top (25,332 markers of M4.W.3, all inside SRAM footprints); every other rule passes, and the
-  partition's run passes drc on the same GDS.
-- The layouts of the current flow (placement repair) have no sign-off run; the whole runs are of
-  the layouts before it.
+  the top (25,332 markers of M4.W.3 on the earlier top layout, all inside SRAM footprints; the
+  whole run on the current layout was stopped in drc, and the markers of its finished windows lie
+  inside them too); every other rule passes, and the partition's run passes drc on the same GDS.
+- The top's whole run on the current layouts did not finish (stopped in drc for time): the top has
+  no whole-run verdict on these layouts.
+- Flat timing misses setup by 10.5 ps inside `u_part5` (a multiplier path of the covariance unit;
+  two more endpoints of the same kind at -6.2 and -1.9 ps): laypnr adds a delay for inputs that
+  switch together on two gates of the path flat, and none alone, since flat the input windows carry
+  the derates of the top's 400 ps of tree. Sign-off times the levels apart and does not see it; the
+  partition's 22 ps routed margin does not cover it (`runs/flat_timing.rst` sections 7 and 8).
+- Hold margins at FF are small: partition +8.0 ps and top +9.5 ps at sign-off, top +4.3 ps in func
+  and +0.1 ps in shift flat (output ports, whose budgets follow the registers' mean arrival).
 - Differences between the RTL and the specification, found by the bench and left in the frozen RTL:
   - the lane's transform rounds profile components near a tie one LSB high (54 of 8,192 on
     partition 0 of `partial_load`, 460 of 8,192 at 273 PRBs, so a 273-PRB two-iteration case misses
@@ -131,7 +146,11 @@ one make target with its log under `build/ci/`:
 | `part-equiv`, `top-equiv` | equivalence of the routed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
-not fail the run. The last line is `N passed, N failed`. The CI dry run of commit 0961c48 (clean clone, empty HOME) took 55 minutes on 15 cores beside a sign-off run and the power runs: 43 passed, 0 failed, with `part-slack` and `top-slack` pending (placed slack); it reproduced the routed timing and the own drop check of the top exactly. The CI dry run of commit 1838738 (clean clone, empty HOME, `.ci/run`, 54 minutes) passed 45 of 45 steps with no pending step, `part-slack` and `top-slack` among them. Later commits change the bench's generated cases, documents and open rows; `lock`, `test-model`, `bench-own` (33 of 33) and both `signoff-function` steps were run again on them and pass.
+not fail the run. The last line is `N passed, N failed`. `make ci` on commit 0d61382 in an empty build folder passed 45 of 45 steps, and its layouts give
+every figure above. The CI dry run of commit 2e1f071 (clean clone, empty HOME, `.ci/run`, beside the
+whole sign-off runs) passed its first 35 steps, `lock` to `top-cts`, the new vector case among them,
+and was stopped there for time; the later steps are the layout steps of commit 0d61382, which that
+commit leaves unchanged. Later commits change documents and open rows only.
 
 Other targets: `make model` regenerates the test vectors in `tests/cases/` from the reference model;
 `make top-early-ir` runs the early drop analysis of the top grid; `make flat-timing` times the whole
