@@ -316,7 +316,8 @@ with est. 100 ps of top-level wire. The ports are given in the table below.
    * - ``job_ref``
      - in
      - 1
-     - Reference of the profile formed by PH_F (0 own, 1 neighbour)
+     - Reference of the profile formed by PH_F (0 own, 1 neighbour). For PH_P, the reference of the
+       PH_F that follows; the lane transforms the other reference's profile.
    * - ``job_first``
      - in
      - 3
@@ -365,7 +366,9 @@ with est. 100 ps of top-level wire. The ports are given in the table below.
    * - ``res_power``
      - out
      - 32
-     - Partition residual floor of the iteration so far
+     - Increase of the partition's residual floor in this PH_Q job: floor(S / 2^16) after the job
+       less floor(S / 2^16) before it, S the iteration's sum of abs(r)^2. The top's sum of all beats
+       is the documented floor.
    * - ``res_floor``
      - in
      - 32
@@ -456,9 +459,9 @@ phase codes are given in the table below.
    * - 4
      - PH_R
      - none
-     - Each lane reconstructs phase r = ``job_first`` + lane of both references and four antennas;
-       with ``job_iter`` it also clears C at the first PH_R of each iteration (not issued for unit 1
-       of a pair)
+     - Each lane reconstructs phase r = ``job_first`` + lane of both references and four antennas.
+       The first PH_R of every iteration (``job_cdm`` = 0, ``job_first`` = 0) clears C and restarts
+       the partition's residual floor; unit 1 of a pair receives no PH_R
    * - 5
      - PH_Q
      - ceil((N_RE - r)/8), stride 8 from r = ``job_first``
@@ -514,7 +517,8 @@ each RE returns two beats, symbol ``re_req_symbol`` first and symbol ``re_req_sy
 For a pair, UNITS[16:13] must therefore equal UNITS[12:9] + 1.
 
 The block issues one request per PH_F job (N_RE REs, stride 1, from 0) and one per PH_Q job
-(ceil((N_RE - r)/8) REs, stride 8, from r), and one flush request after every reset. A job's request is
+(ceil((N_RE - r)/8) REs, stride 8, from r), and one flush request after every reset. A PH_Q job
+whose phase has no RE sends no request and uses no tag. A job's request is
 issued after its ``job_valid``, and the next job starts only after the job has taken every beat of its
 request, so the block has at most one data request outstanding.
 
@@ -707,12 +711,14 @@ named read as 0 and ignore writes.
      - CYCLES
      - RO
      - 0x00000000
-     - ``clk`` cycles of the last unit, from its first job to its last ``job_done``
+     - ``clk`` cycles of the last unit that ran to its end, from its first job to its last
+       ``job_done``; an aborted or overrun unit leaves it as it was
    * - 0x0044
      - RES_FLOOR
      - RO
      - 0x00000000
-     - Combined residual floor of the last R phase
+     - Combined residual floor of the last R phase that ran to its end; an aborted or overrun unit
+       leaves it as it was
 
 Field rules
 -----------
@@ -730,8 +736,11 @@ Field rules
 * STATUS.overrun (bit 4) is set when a slot boundary arrives while a slot is still being processed. It
   is cleared by the next accepted CONTROL.start only.
 * STATUS[15:8] = {2'b0, unit, iteration, phase[3:0]} show the running job, and the last job when idle.
-  STATUS[31:16] counts the pivots clamped in the last C phase over all partitions, saturating at
-  65,535.
+  For PH_C, PH_O, PH_E and PH_W the iteration bit is UNITS[8] of the slot.
+* STATUS[31:16] counts the whitening-factor records whose clamp flag is set, one per PRB whatever the
+  number of raised pivots, over all partitions and every record sent in the running or last slot
+  (both units' for two single-symbol units), saturating at 65,535. A PRB with all four pivots raised
+  counts 1. The count is cleared when a slot starts.
 
 Configuration registers (SLOT_PATTERN to SLOT_NUMBER) are double-buffered. Configuration is applied
 only when the sequencer is idle: a written value applies at CONTROL.start, at the next slot boundary
@@ -744,9 +753,9 @@ followed by a CONTROL.start write is always applied at that start.
 AXI4-Lite behaviour
 -------------------
 
-* The slave serves one transaction at a time. A write needs both its address and its data; they may
-  arrive in either order, and both are accepted in the same cycle. The response follows the
-  acceptance.
+* The slave accepts a write's address and its data each as it arrives, in either order. It carries
+  out the write once it holds both, and takes the next write's address and data after the response
+  has been taken. Reads are accepted and served independently of writes.
 * Byte lanes with ``axi_wstrb`` low are not written. A CONTROL bit acts only if its lane is strobed.
 * An address not in the map gets SLVERR on read and on write, and a write to it has no effect. Writes
   to read-only registers are ignored and get OKAY. Every other access gets OKAY.
@@ -774,9 +783,9 @@ Where the order is free, either outcome is correct and a testbench must accept b
      - Served in order of acceptance; the later value stands. If both precede the same slot boundary,
        only the later value is applied there.
    * - AXI read and write of the same register waiting in the same ``aclk`` cycle
-     - The write is served first, and the read returns the written value.
+     - The read is accepted with the write and returns the value from before the write.
    * - AXI write and read to different registers in the same cycle
-     - The write is served first.
+     - The two are served side by side; the read shows the state before the write.
    * - Configuration write during a slot
      - The running slot keeps the value in use. The new value applies at the next slot boundary, or
        after the drain if that boundary overruns the slot.
@@ -802,6 +811,8 @@ Where the order is free, either outcome is correct and a testbench must accept b
      - The running slot stops at the next job boundary and drains, STATUS.overrun and then STATUS.done
        are set, and the slot timer runs on. The new configuration applies after the drain, and the new
        slot then starts if it is uplink.
+   * - Slot boundary during BIST
+     - The slot starts when BIST ends; this is not an overrun, and the time lost is not recovered.
    * - CONTROL.abort and an overrun at the same boundary
      - One abort and drain; STATUS.overrun is set. The abort stops the slot timer, so the new slot
        does not start.

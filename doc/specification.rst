@@ -70,7 +70,7 @@ Each RE sample y(k) is descrambled against a reference c(k) per component as ::
     x(k) = sat16((y(k) * conj(c(k))) >>> 1)
 
 with a 17-bit intermediate and an arithmetic shift to 16 bits. The one result that does not fit,
-+32768 (for example y = -32768 - j32768 against c = 1 + j), saturates to +32767. The channel of a cell then appears in its
++32768 (for example y = -32768 - j32768 against c = -1 - j), saturates to +32767. The channel of a cell then appears in its
 own descrambled domain at unit gain, since y = H c and abs(c)^2 = 2. For a TD-OCC pair, with x0 and x1
 descrambled against the references of their own symbols, unit 0 uses x = (x0 + x1) >>> 1 and unit 1
 uses x = (x0 - x1) >>> 1.
@@ -166,8 +166,9 @@ channel. The covariance of PRB p is R_p = sum over the PRB's REs of both CDM gro
 the iteration, shifted right by 16 and saturated to 32 bits. The top adds the partitions' floors. The
 floor of R1 sets the S2 threshold and the diagonal loading of C.
 
-C is cleared at the start of R2, so R2 replaces R1. With one iteration, R1's covariance is used.
-Unit 1 of a TD-OCC pair runs no R phase (see Phase C).
+The first PH_R of every iteration (job_cdm = 0, job_first = 0) clears C and restarts the partition's
+residual floor; unit 1 of a pair receives no PH_R. R2 therefore replaces R1; with one iteration, R1's
+covariance is used. Unit 1 of a TD-OCC pair runs no R phase (see Phase C).
 
 Phase F2: joint separation
 --------------------------
@@ -201,13 +202,15 @@ PRBs.
 Every pivot (the diagonal of the Schur complement before its square root) is raised to at least a floor
 that is relative to the PRB's scale. LOADING[31:16] (``cfg_pivot_min``) is therefore compared in each
 PRB's own scale, not in absolute units. Let D be the largest diagonal of R_p + d I and E_a the even
-integer with 2^(E_a + 13) <= D < 2^(E_a + 15). If D = 0, E_a is the PRB's exponent rounded up to even,
-plus 2. The floor is F * 2^(E_a - 2), where F = 4 * LOADING[31:16] for values 1 to 32,767, F = 1 for 0
-and F = 131,071 for 32,768 and above. A pivot minimum of 16 thus keeps every pivot above 2^-11 to 2^-9
-of the largest diagonal. A PRB with a raised pivot gets its clamp flag. Each partition counts its
-clamped pivots (``clamp_count``), and STATUS[31:16] holds the count of the last C phase over all
-partitions, saturating at 65,535. C runs one PRB at a time (112 cycles a PRB) and writes W over
-R_p. The stored value of a W entry is mantissa * 2^-exponent.
+integer with 2^(E_a + 13) <= D < 2^(E_a + 15). If D = 0, E_a is the PRB's exponent (plus 1 in a TD-OCC
+pair) rounded up to even, plus 2. The floor is F * 2^(E_a - 2), where F = 4 * LOADING[31:16] for values
+1 to 32,767, F = 1 for 0 and F = 131,071 for 32,768 and above. A pivot minimum of 16 thus keeps every
+pivot above 2^-11 to 2^-9 of the largest diagonal. A PRB with a raised pivot gets its clamp flag.
+STATUS[31:16] counts the whitening-factor records whose clamp flag is set, one per PRB whatever the
+number of raised pivots, over all partitions and every record sent in the running or last slot (both
+units' for two single-symbol units), saturating at 65,535. It is cleared when a slot starts. C runs one
+PRB at a time (112 cycles a PRB) and writes W over R_p. The stored value of a W entry is mantissa *
+2^-exponent.
 
 The unit works in fixed point on the 18 x 18-bit multipliers of the residual unit, in these internal
 formats:
@@ -369,7 +372,7 @@ r + 8 and so on). The new exponent is the smallest e' >= e for which every ::
 
     s = (m >> (e' - e)) + round(t / 2^e')
 
-fits 15 bits, and the entry becomes (s, e'). The mantissas shift arithmetically, the terms round. If even
+fits 15-bit two's complement, the diagonal's mantissas too, and the entry becomes (s, e'). The mantissas shift arithmetically, the terms round. If even
 e' = 31 does not fit, the mantissas saturate. A cleared entry has e = 0 and zero mantissas.
 
 Whitening-factor quantisation
@@ -576,9 +579,11 @@ The jobs of one unit run in this order at every enabled partition:
 2. S1: PH_S pass 0 (peak), then PH_S pass 1 (select), each followed by 8 cycles of wait.
 3. R1: for CDM group 0 and 1, for r0 = 0, N_LANES, and so on up to 7: PH_R (r0), then PH_Q for
    r = r0 to r0 + N_LANES - 1 (r < 8), each with one request of ceil((N_RE - r)/8) REs at stride 8
-   (skipped in unit 1 of a pair).
-4. F2, S2, R2 (two iterations only): as F1, S1 and R1, with PH_P before every PH_F. C is cleared at the
-   first PH_R of R2 (R2 skipped in unit 1 of a pair).
+   (skipped in unit 1 of a pair). A PH_Q job whose phase has no RE sends no request and uses no tag.
+   The first PH_R of every iteration (job_cdm = 0, job_first = 0) clears C and restarts the
+   partition's residual floor; unit 1 of a pair receives no PH_R.
+4. F2, S2, R2 (two iterations only): as F1, S1 and R1, with PH_P before every PH_F (R2 skipped in
+   unit 1 of a pair).
 5. C: PH_C (skipped in unit 1 of a pair).
 6. O: for CDM group 0 and 1, for r0: PH_O, then PH_E for r0 to r0 + N_LANES - 1.
 7. PH_W, PRB 0 upwards (skipped in unit 1 of a pair).
@@ -589,7 +594,8 @@ Slot timer and overrun
 The slot timer counts 675,000 ``clk`` cycles a slot. CONTROL.start restarts it at 0 and starts an
 uplink slot at once. Later slots follow the timer and SLOT_PATTERN (bit i set: slot i of a 10-slot
 pattern is uplink; the pattern index is the slot number modulo 10). The slot number starts at
-SLOT_NUMBER at CONTROL.start and counts modulo 20.
+SLOT_NUMBER at CONTROL.start and counts modulo 20. After reset the slot timer is stopped until the
+first CONTROL.start.
 
 If a slot boundary arrives while a slot is still being processed, the running slot is overrun:
 
@@ -602,6 +608,9 @@ If a slot boundary arrives while a slot is still being processed, the running sl
 Configuration is applied only when the sequencer is idle: at CONTROL.start, at a slot boundary that
 finds it idle, or at the end of an overrun's drain. STATUS.overrun is cleared by the next
 CONTROL.start. CONTROL.start while the block is busy is ignored.
+
+A slot boundary that comes while BIST runs is not an overrun: the slot starts when BIST ends, and the
+time lost is not recovered.
 
 Abort
 -----
