@@ -25,7 +25,7 @@ CI_STEPS ?= lock test-model test-unit bench-own signoff-function-part signoff-fu
             part-cts part-route part-final part-eco part-views part-final-timing part-check-final part-clocks \
             part-flush \
             top-synth top-floorplan top-place top-slack top-check top-def top-early top-vt top-picture \
-            top-cts top-route top-final top-eco top-bumps top-ir top-final-timing top-flush part-bist-gate \
+            top-cts top-route top-final top-eco top-bumps top-ir top-final-timing flat-timing top-flush part-bist-gate \
             part-equiv top-equiv
 
 ci:
@@ -94,10 +94,10 @@ signoff-top:
 # ---------------------------------------------------------------------------
 # Every result from the committed files
 # ---------------------------------------------------------------------------
-# The CI steps build both levels to their routed views; flat timing, the
-# power ratios and the whole sign-off runs follow. Each step runs even when
+# The CI steps build both levels to their routed views and time them flat;
+# the power ratios and the whole sign-off runs follow. Each step runs even when
 # an earlier one fails, and the run fails at the end if any did.
-RESULT_STEPS ?= flat-timing power-ratio power-ratio-top signoff-part signoff-top
+RESULT_STEPS ?= power-ratio power-ratio-top signoff-part signoff-top
 
 .PHONY: results signoff-part signoff-top
 results:

@@ -76,7 +76,22 @@ def main():
                     difference = None if flat is None or alone is None else flat - alone
                     print(f"{mode:6} {corner:6} {check:6} {path_class:6} {text(flat)} {text(alone)} {text(difference)}")
     print("(cross and top: top with the partition's Liberty view; part: the partition alone)")
-    return 0
+    print()
+
+    # Verdict: every flat path meets setup and hold in every mode and corner
+    misses = []
+    for mode in modes:
+        for corner in corners:
+            for check in CHECKS:
+                slack, start, end = rows[("flat", mode, corner, check, "all")]
+                if slack is None:
+                    misses.append(f"{mode} {corner} {check}: no path reported")
+                elif slack < 0:
+                    misses.append(f"{mode} {corner} {check} {slack:.1f} ps: {start} -> {end}")
+    for miss in misses:
+        print(f"FLAT MISS {miss}")
+    print(f"flat timing: {len(misses)} misses")
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":

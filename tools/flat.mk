@@ -59,8 +59,11 @@ define flat_timing_runs
 	    done; \
 	  done; \
 	done
+	status=0; \
 	$(PYTHON) flow/flat_summary.py $(FLAT_BUILD)/timing "$(FLAT_MODES)" "$(FLAT_CORNERS)" \
-	  | tee $(FLAT_BUILD)/timing/summary.txt
+	  > $(FLAT_BUILD)/timing/summary.txt || status=$$?; \
+	cat $(FLAT_BUILD)/timing/summary.txt; \
+	exit $$status
 endef
 
 flat-timing:
