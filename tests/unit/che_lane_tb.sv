@@ -507,6 +507,342 @@ module che_lane_tb;
     check(name, worst, TOLERANCE_CHANNEL, 256 * 8, cycles);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Accuracy of F1 against the exact profile (1/4096) sum x(k) e^{+j 2 pi n k / 2048}
+  // Six passes: radix 2 (p = 0) and radix 4 (p = 1 to 4) with a twiddle
+  // multiply, then radix 4 without (p = 5); butterflies are exact. Twiddles
+  // are 16-bit cosines and sines scaled by 2^15, rounded to nearest:
+  // |Wq - W| <= 0.683 * 2^-15. A product is rounded half up to 2 fraction bits
+  // (1/8 LSB), shifted by the block exponent s_p and rounded half up (1/2 LSB):
+  // a value leaves pass p within rho_p = 1/2 + 2^-(s_p+3) a component (1/2
+  // where s_p = -2). A bin sums 1024 / 4^p values of pass p, each worth
+  // 2^(E_p-12) LSB with E_p = s_0 + ... + s_p: pass p adds sqrt(2) rho_p
+  // 2^(E_p-2p-2) at most. The twiddle errors add 0.683 * 2^-15 * sqrt(2048)
+  // * |x|_2 / 4096 a pass at most (Cauchy-Schwarz, Parseval; 0.43 LSB at full
+  // scale), and the values' own errors 0.02 LSB to all five. Pass 5 rounds
+  // once (1/2 LSB). An exponent follows the largest value read, a sum of
+  // 2 * 4^(p-1) inputs, so E_0 <= 2 and E_p <= 2p + 3: in all at most
+  // 1/2 + 0.75 + 4 * 1.50 + 5 * 0.43 + 0.02 = 9.44 LSB. The final shift
+  // 12 - E_4 stops at 15: for E_4 < -3 the result is 2^k times the value
+  // (k = -3 - E_4), adding (2^k - 1) |p|; there |p| <= 1.42 and the output is
+  // at most 3, so 4.5 LSB at most. sat15 clips the result and the value alike.
+  // ---------------------------------------------------------------------------
+  localparam real ACCURACY_BOUND = 9.5;
+  // Largest |Wq - W| of the table (0.6822 * 2^-15)
+  localparam real TWIDDLE_ERROR = 0.683 / 32768.0;
+  // Share of the intermediate values' errors in the twiddle term, all passes
+  localparam real ENERGY_ALLOWANCE = 0.02;
+
+  // Input classes of the sweep
+  localparam int N_CLASSES = 7;
+  localparam int CLASS_CONSTANT = 0;
+  localparam int CLASS_TONE = 1;
+  localparam int CLASS_QPSK = 2;
+  localparam int CLASS_GAUSSIAN = 3;
+  localparam int CLASS_PRB = 4;
+  localparam int CLASS_SMALL = 5;
+  localparam int CLASS_SATURATION = 6;
+
+  string class_name [N_CLASSES];
+  int    class_inputs [N_CLASSES];
+  int    class_jobs [N_CLASSES];
+  int    class_misses [N_CLASSES];
+  real   class_worst [N_CLASSES];
+  real   class_worst_limit [N_CLASSES];
+  int    class_worst_bin [N_CLASSES];
+  real   class_limit_max [N_CLASSES];
+
+  // Block exponents s_0 to s_4 and the final shift of the last job
+  int job_shift [6];
+
+  always @(posedge clk) begin
+    if (dut.pass_cycle == 10'd1) begin
+      job_shift[dut.pass_index] <= int'(dut.mode_shift);
+    end
+  end
+
+  // Exact profile of x, every bin
+  real exact_re [2048];
+  real exact_im [2048];
+
+  task automatic exact_profile(input int n_re);
+    real sum_re;
+    real sum_im;
+    int  e;
+    for (int n = 0; n < 2048; n++) begin
+      sum_re = 0.0;
+      sum_im = 0.0;
+      e = 0;
+      for (int k = 0; k < n_re; k++) begin
+        sum_re = sum_re + x_re[k] * cos_table[e] - x_im[k] * sin_table[e];
+        sum_im = sum_im + x_re[k] * sin_table[e] + x_im[k] * cos_table[e];
+        e = (e + n) % 2048;
+      end
+      exact_re[n] = sum_re / 4096.0;
+      exact_im[n] = sum_im / 4096.0;
+    end
+  endtask
+
+  // Error carried into the final rounding, from the job's block exponents
+  function automatic real carried_error(input int n_re);
+    real norm;
+    real total;
+    real rho;
+    int  exponent;
+    norm = 0.0;
+    for (int k = 0; k < n_re; k++) begin
+      norm = norm + real'(x_re[k]) * real'(x_re[k]) + real'(x_im[k]) * real'(x_im[k]);
+    end
+    total = 5.0 * TWIDDLE_ERROR * $sqrt(2048.0) * $sqrt(norm) / 4096.0 + ENERGY_ALLOWANCE;
+    exponent = 0;
+    for (int p = 0; p < 5; p++) begin
+      exponent = exponent + job_shift[p];
+      rho = (job_shift[p] == -2) ? 0.5 : 0.5 + $pow(2.0, -job_shift[p] - 3);
+      total = total + $sqrt(2.0) * rho * $pow(2.0, exponent - 2 * p - 2);
+    end
+    return total;
+  endfunction
+
+  function automatic real clip15(real value);
+    if (value > 16383.0) return 16383.0;
+    if (value < -16384.0) return -16384.0;
+    return value;
+  endfunction
+
+  function automatic real abs_real(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // One PH_F job at window start ws: every component within its limit
+  task automatic accuracy_job(input int class_index, input int ws, input int n_re);
+    int  cycles;
+    int  n;
+    int  exponent;
+    real scale;
+    real carried;
+    real exact;
+    real limit;
+    real distance;
+    int  lane;
+    cmd_win_own = 11'(ws);
+    run_profile(1'b0, 1'b0, n_re, cycles);
+    carried = carried_error(n_re);
+    exponent = 0;
+    for (int p = 0; p < 5; p++) begin
+      exponent = exponent + job_shift[p];
+    end
+    // 2^k, k = (12 - E_4) - final shift: 1 unless the final shift stopped at 15
+    scale = $pow(2.0, 12 - exponent - job_shift[5]);
+    class_jobs[class_index] = class_jobs[class_index] + 1;
+    for (int b = 0; b < 256; b++) begin
+      n = window_bin(ws, b);
+      for (int part = 0; part < 2; part++) begin
+        exact = (part == 0) ? exact_re[n] : exact_im[n];
+        lane = field(unload_mem[b/4], b%4, part, 15);
+        limit = 0.5 + scale * carried + (scale - 1.0) * abs_real(exact);
+        limit = (limit < ACCURACY_BOUND) ? limit : ACCURACY_BOUND;
+        distance = abs_real(real'(lane) - clip15(exact));
+        if (limit > class_limit_max[class_index]) begin
+          class_limit_max[class_index] = limit;
+        end
+        if (distance > class_worst[class_index]) begin
+          class_worst[class_index] = distance;
+          class_worst_limit[class_index] = limit;
+          class_worst_bin[class_index] = n;
+        end
+        if (distance > limit) begin
+          if (class_misses[class_index] < 4) begin
+            $display("ERROR accuracy %s: bin %0d part %0d lane %0d exact %.3f, distance %.3f over %.3f LSB",
+                     class_name[class_index], n, part, lane, exact, distance, limit);
+          end
+          class_misses[class_index] = class_misses[class_index] + 1;
+        end
+      end
+    end
+  endtask
+
+  // The input in x through eight window starts, all 2,048 bins
+  task automatic accuracy_input(input int class_index, input int n_re);
+    exact_profile(n_re);
+    class_inputs[class_index] = class_inputs[class_index] + 1;
+    for (int w = 0; w < 8; w++) begin
+      accuracy_job(class_index, 128 * w, n_re);
+    end
+  endtask
+
+  // Inputs: x holds n_re samples, zeros beyond, no subtraction codes
+  task automatic clear_samples();
+    for (int k = 0; k < 2048; k++) begin
+      x_re[k] = 0;
+      x_im[k] = 0;
+      rot[k] = 0;
+      rot_second[k] = 0;
+    end
+  endtask
+
+  task automatic make_constant(input int n_re, input int value_re, input int value_im);
+    clear_samples();
+    for (int k = 0; k < n_re; k++) begin
+      x_re[k] = value_re;
+      x_im[k] = value_im;
+    end
+  endtask
+
+  // e^{-j 2 pi f k / 2048}: round(a cos, -a sin), or a times their signs
+  task automatic make_tone(input int n_re, input real frequency, input int amplitude, input bit signs);
+    real angle;
+    real c;
+    real s;
+    clear_samples();
+    for (int k = 0; k < n_re; k++) begin
+      angle = 2.0 * 3.14159265358979323846 * frequency * k / 2048.0;
+      c = $cos(angle);
+      s = -$sin(angle);
+      if (signs) begin
+        x_re[k] = saturate(c >= 0.0 ? amplitude : -amplitude, 16);
+        x_im[k] = saturate(s >= 0.0 ? amplitude : -amplitude, 16);
+      end else begin
+        x_re[k] = round_real(amplitude * c);
+        x_im[k] = round_real(amplitude * s);
+      end
+    end
+  endtask
+
+  // Each component +/- amplitude (signs) or uniform in [-amplitude, amplitude]
+  task automatic make_random(input int n_re, input int amplitude, input bit signs);
+    clear_samples();
+    for (int k = 0; k < n_re; k++) begin
+      if (signs) begin
+        x_re[k] = saturate(random_below(2) == 0 ? amplitude : -amplitude, 16);
+        x_im[k] = saturate(random_below(2) == 0 ? amplitude : -amplitude, 16);
+      end else begin
+        x_re[k] = saturate(random_below(2 * amplitude + 1) - amplitude, 16);
+        x_im[k] = saturate(random_below(2 * amplitude + 1) - amplitude, 16);
+      end
+    end
+  endtask
+
+  // Sum of four uniforms in [-spread, spread], saturated to 16 bits
+  task automatic make_gaussian(input int n_re, input int spread);
+    int sum_re;
+    int sum_im;
+    clear_samples();
+    for (int k = 0; k < n_re; k++) begin
+      sum_re = 0;
+      sum_im = 0;
+      for (int i = 0; i < 4; i++) begin
+        sum_re = sum_re + random_below(2 * spread + 1) - spread;
+        sum_im = sum_im + random_below(2 * spread + 1) - spread;
+      end
+      x_re[k] = saturate(sum_re, 16);
+      x_im[k] = saturate(sum_im, 16);
+    end
+  endtask
+
+  // Sweep of inputs, then one check a class
+  task automatic accuracy_sweep();
+    int n_re_of_prbs [3];
+    n_re_of_prbs = '{6, 144, 636};
+    class_name[CLASS_CONSTANT]   = "full-scale constants, 273 PRBs";
+    class_name[CLASS_TONE]       = "full-scale tones, 273 PRBs";
+    class_name[CLASS_QPSK]       = "random full-scale signs (QPSK), 273 PRBs";
+    class_name[CLASS_GAUSSIAN]   = "Gaussian-like, 273 PRBs";
+    class_name[CLASS_PRB]        = "1, 24 and 106 PRBs";
+    class_name[CLASS_SMALL]      = "small inputs";
+    class_name[CLASS_SATURATION] = "sign tones near and past saturation";
+    for (int c = 0; c < N_CLASSES; c++) begin
+      class_inputs[c] = 0;
+      class_jobs[c] = 0;
+      class_misses[c] = 0;
+      class_worst[c] = 0.0;
+      class_worst_limit[c] = 0.0;
+      class_worst_bin[c] = 0;
+      class_limit_max[c] = 0.0;
+    end
+
+    make_constant(1638, 32767, 0);
+    accuracy_input(CLASS_CONSTANT, 1638);
+    make_constant(1638, 32767, 32767);
+    accuracy_input(CLASS_CONSTANT, 1638);
+    make_constant(1638, -32768, -32768);
+    accuracy_input(CLASS_CONSTANT, 1638);
+    make_constant(1638, -32768, 32767);
+    accuracy_input(CLASS_CONSTANT, 1638);
+
+    // On a bin, half and a quarter of a bin off
+    make_tone(1638, 66.0, 32767, 1'b0);
+    accuracy_input(CLASS_TONE, 1638);
+    make_tone(1638, 301.5, 32767, 1'b0);
+    accuracy_input(CLASS_TONE, 1638);
+    make_tone(1638, 1024.25, 32767, 1'b0);
+    accuracy_input(CLASS_TONE, 1638);
+    make_tone(1638, 1777.75, 32767, 1'b0);
+    accuracy_input(CLASS_TONE, 1638);
+
+    for (int i = 0; i < 4; i++) begin
+      make_random(1638, 32767, 1'b1);
+      accuracy_input(CLASS_QPSK, 1638);
+    end
+
+    // Spread 8,192 gives a sigma of 9,459; 16,384 clips the tails at 16 bits
+    for (int i = 0; i < 3; i++) begin
+      make_gaussian(1638, 8192);
+      accuracy_input(CLASS_GAUSSIAN, 1638);
+    end
+    make_gaussian(1638, 16384);
+    accuracy_input(CLASS_GAUSSIAN, 1638);
+
+    foreach (n_re_of_prbs[i]) begin
+      make_random(n_re_of_prbs[i], 32767, 1'b1);
+      accuracy_input(CLASS_PRB, n_re_of_prbs[i]);
+      make_constant(n_re_of_prbs[i], 32767, -32768);
+      accuracy_input(CLASS_PRB, n_re_of_prbs[i]);
+      make_gaussian(n_re_of_prbs[i], 8192);
+      accuracy_input(CLASS_PRB, n_re_of_prbs[i]);
+    end
+
+    // Amplitudes from 1 to 1,000; the smallest stop the final shift at 15
+    make_constant(1638, 1, 1);
+    accuracy_input(CLASS_SMALL, 1638);
+    make_constant(144, 5, 5);
+    accuracy_input(CLASS_SMALL, 144);
+    make_constant(144, 20, -20);
+    accuracy_input(CLASS_SMALL, 144);
+    make_random(1638, 3, 1'b0);
+    accuracy_input(CLASS_SMALL, 1638);
+    make_random(636, 40, 1'b1);
+    accuracy_input(CLASS_SMALL, 636);
+    make_tone(1638, 100.5, 200, 1'b0);
+    accuracy_input(CLASS_SMALL, 1638);
+    make_gaussian(144, 250);
+    accuracy_input(CLASS_SMALL, 144);
+    make_random(6, 1000, 1'b0);
+    accuracy_input(CLASS_SMALL, 6);
+
+    // Signs of a tone at bin f: the real part of p(f) reaches 16,684 at 32,767
+    make_tone(1638, 300.0, 32767, 1'b1);
+    accuracy_input(CLASS_SATURATION, 1638);
+    make_tone(1638, 1234.0, -32768, 1'b1);
+    accuracy_input(CLASS_SATURATION, 1638);
+    make_tone(1638, 777.0, 31000, 1'b1);
+    accuracy_input(CLASS_SATURATION, 1638);
+    make_tone(1638, 1900.5, 32767, 1'b1);
+    accuracy_input(CLASS_SATURATION, 1638);
+
+    for (int c = 0; c < N_CLASSES; c++) begin
+      if (class_misses[c] == 0) begin
+        passes = passes + 1;
+        $write("PASS");
+      end else begin
+        fails = fails + 1;
+        $write("FAIL");
+      end
+      $display(" accuracy %s: %0d inputs, %0d jobs, %0d components over limit; largest distance %.3f LSB at bin %0d (limit %.3f), limits up to %.3f LSB",
+               class_name[c], class_inputs[c], class_jobs[c], class_misses[c], class_worst[c], class_worst_bin[c],
+               class_worst_limit[c], class_limit_max[c]);
+    end
+  endtask
+
   // Bench
   initial begin
     int cycles;
@@ -605,6 +941,9 @@ module che_lane_tb;
     // PH_O, per FD-OCC port
     run_job(PH_O, 1'b0, 1'b0, 3'd3, 2'd0, cycles);
     check_results("O phase 3, ports occ 0 and 1", 3, 1'b1, cycles);
+
+    // F1 accuracy: every component of every bin against the exact profile
+    accuracy_sweep();
 
     $display("%0d passed, %0d failed", passes, fails);
     $finish;
