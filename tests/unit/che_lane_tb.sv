@@ -534,7 +534,7 @@ module che_lane_tb;
   localparam real ENERGY_ALLOWANCE = 0.02;
 
   // Input classes of the sweep
-  localparam int N_CLASSES = 7;
+  localparam int N_CLASSES = 8;
   localparam int CLASS_CONSTANT = 0;
   localparam int CLASS_TONE = 1;
   localparam int CLASS_QPSK = 2;
@@ -542,6 +542,7 @@ module che_lane_tb;
   localparam int CLASS_PRB = 4;
   localparam int CLASS_SMALL = 5;
   localparam int CLASS_SATURATION = 6;
+  localparam int CLASS_ROUNDING = 7;
 
   string class_name [N_CLASSES];
   int    class_inputs [N_CLASSES];
@@ -739,6 +740,106 @@ module che_lane_tb;
     end
   endtask
 
+  // v * 2^-s rounded half up, as a pass rounds its sums
+  function automatic int shift_round(input int value, input int shift);
+    if (shift <= 0) return value <<< -shift;
+    return (value + (1 << (shift - 1))) >>> shift;
+  endfunction
+
+  // Rounding-aligned input. A sign tone drives the block exponents up; then
+  // each sum on the path of bin 0 (pass p keeps 1024 / 4^p of them, with no
+  // twiddle) is set so that its rounding goes up by one half, and bin 0
+  // gathers one half of every pass's weight 2^(E_p-2p-2).
+  task automatic make_rounding_case(input real frequency, input int amplitude);
+    int values [2048];
+    int level [5][1024];
+    int target [5][1024];
+    int nodes [5];
+    int shifts [6];
+    int cycles;
+    int sum;
+    int delta;
+    int remainder;
+    make_tone(1638, frequency, amplitude, 1'b1);
+    cmd_win_own = 11'd0;
+    run_profile(1'b0, 1'b0, 1638, cycles);
+    shifts = job_shift;
+    // Every pass and the final shift must round: s_p >= 1 and f >= 1
+    for (int p = 0; p < 6; p++) begin
+      if (shifts[p] < 1) begin
+        $display("ERROR rounding-aligned input: shift %0d of pass %0d", shifts[p], p);
+        fails = fails + 1;
+        return;
+      end
+    end
+    for (int p = 0; p < 5; p++) begin
+      nodes[p] = 1024 >> (2 * p);
+    end
+    for (int part = 0; part < 2; part++) begin
+      for (int k = 0; k < 2048; k++) begin
+        values[k] = (part == 0) ? x_re[k] : x_im[k];
+      end
+      // The sums as the lane forms them
+      for (int i = 0; i < 1024; i++) begin
+        level[0][i] = shift_round(values[i] + values[i+1024], shifts[0]);
+      end
+      for (int p = 1; p < 5; p++) begin
+        for (int j = 0; j < nodes[p]; j++) begin
+          sum = 0;
+          for (int d = 0; d < 4; d++) begin
+            sum = sum + level[p-1][j + nodes[p] * d];
+          end
+          level[p][j] = shift_round(sum, shifts[p]);
+        end
+      end
+      // Targets from the top: the final sum at 2^(f-1) modulo 2^f
+      for (int j = 0; j < 4; j++) begin
+        target[4][j] = level[4][j];
+      end
+      sum = level[4][0] + level[4][1] + level[4][2] + level[4][3];
+      target[4][0] = target[4][0] + ((((1 << (shifts[5] - 1)) - sum) % (1 << shifts[5])) + (1 << shifts[5]))
+                                    % (1 << shifts[5]);
+      // Each node's children sum to 2^s target - 2^(s-1), spread evenly
+      for (int p = 4; p > 0; p--) begin
+        for (int j = 0; j < nodes[p]; j++) begin
+          sum = 0;
+          for (int d = 0; d < 4; d++) begin
+            sum = sum + level[p-1][j + nodes[p] * d];
+          end
+          delta = (target[p][j] << shifts[p]) - (1 << (shifts[p] - 1)) - sum;
+          remainder = ((delta % 4) + 4) % 4;
+          for (int d = 0; d < 4; d++) begin
+            target[p-1][j + nodes[p] * d] = level[p-1][j + nodes[p] * d] + (delta - remainder) / 4
+                                          + ((d < remainder) ? 1 : 0);
+          end
+        end
+      end
+      // Samples: x(i) + x(i + 1024) = 2^s0 target - 2^(s0-1)
+      for (int i = 0; i < 1024; i++) begin
+        delta = (target[0][i] << shifts[0]) - (1 << (shifts[0] - 1)) - (values[i] + values[i+1024]);
+        if (i + 1024 < 1638) begin
+          values[i] = values[i] + delta - delta / 2;
+          values[i+1024] = values[i+1024] + delta / 2;
+        end else begin
+          values[i] = values[i] + delta;
+        end
+      end
+      for (int k = 0; k < 2048; k++) begin
+        if (values[k] != saturate(values[k], 16)) begin
+          $display("ERROR rounding-aligned input: sample %0d is %0d, past 16 bits", k, values[k]);
+          fails = fails + 1;
+        end
+        if (part == 0) x_re[k] = values[k];
+        else x_im[k] = values[k];
+      end
+    end
+    accuracy_input(CLASS_ROUNDING, 1638);
+    if (job_shift != shifts) begin
+      $display("ERROR rounding-aligned input: block exponents changed");
+      fails = fails + 1;
+    end
+  endtask
+
   // Sweep of inputs, then one check a class
   task automatic accuracy_sweep();
     int n_re_of_prbs [3];
@@ -750,6 +851,7 @@ module che_lane_tb;
     class_name[CLASS_PRB]        = "1, 24 and 106 PRBs";
     class_name[CLASS_SMALL]      = "small inputs";
     class_name[CLASS_SATURATION] = "sign tones near and past saturation";
+    class_name[CLASS_ROUNDING]   = "rounding-aligned bin 0";
     for (int c = 0; c < N_CLASSES; c++) begin
       class_inputs[c] = 0;
       class_jobs[c] = 0;
@@ -828,6 +930,9 @@ module che_lane_tb;
     accuracy_input(CLASS_SATURATION, 1638);
     make_tone(1638, 1900.5, 32767, 1'b1);
     accuracy_input(CLASS_SATURATION, 1638);
+
+    make_rounding_case(63.0, 32700);
+    make_rounding_case(33.0, 32700);
 
     for (int c = 0; c < N_CLASSES; c++) begin
       if (class_misses[c] == 0) begin
