@@ -90,8 +90,12 @@ buffer, fills the remaining points with zeros, and transforms the buffer to the 
 
     p(n) = sat15(round((1/4096) * sum_{k<2048} x(k) e^{+j 2 pi n k / 2048}))
 
-with x(k) = 0 for k >= N_RE. Rounding is to nearest with ties towards plus infinity, and sat15 saturates
-each component to 15 bits. The profile keeps 256 of the 2,048 bins in two windows of 128 bins, one per
+with x(k) = 0 for k >= N_RE; sat15 saturates each component to 15 bits. The lane computes the sum in
+block floating point (six passes, 16-bit twiddles, each pass rounded after its block-exponent shift), so
+p(n) is not always the rounded value: each component lies within 9.5 LSB of the exact value
+(1/4096) sum_{k<2048} x(k) e^{+j 2 pi n k / 2048} saturated to 15 bits. The bound follows from the
+datapath (9.44 LSB); the lane's unit bench checks it on constants, tones, random and small inputs and
+an input built to round up at every pass, which reaches 5.0 LSB. The profile keeps 256 of the 2,048 bins in two windows of 128 bins, one per
 FD-OCC code:
 
 * bins b = 0 to 127 are n = (ws + b) mod 2048 (window 0, ``occ`` 0),
