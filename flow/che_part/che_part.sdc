@@ -16,3 +16,6 @@ source constraints/che_part_ports.sdc
 # Test pins
 set_input_delay {*}$outside -max $input_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+
+# Extra setup margin where flat timing reads worse than the partition alone
+source flow/che_part/flat_margin.sdc

@@ -47,6 +47,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Constraints with the built tree
 set ::clock_tree_built 1
 read_sdc constraints/che_part_[lindex $modes 0].sdc
+source $::env(CHE_FLOW_DIR)/flat_margin.sdc
 set_propagated_clock [all_clocks]
 
 proc eco_report {label} {
@@ -81,6 +82,7 @@ global_route -start_incremental
 set fast [lindex $::env(CORNERS) end]
 foreach mode $modes {
   read_sdc constraints/che_part_$mode.sdc
+  source $::env(CHE_FLOW_DIR)/flat_margin.sdc
   set_propagated_clock [all_clocks]
   eco_report "$mode, before repair"
 
@@ -104,10 +106,12 @@ foreach mode $modes {
 source $::env(CHE_FLOW_DIR)/leakage.tcl
 unset_case_analysis [get_pins -hierarchical *u_bist*bist_sel*/QN]
 read_sdc constraints/che_part_[lindex $modes 0].sdc
+source $::env(CHE_FLOW_DIR)/flat_margin.sdc
 set_propagated_clock [all_clocks]
 recover_leakage $block $leakage_keep $::env(DONT_USE_CELLS)
 foreach mode $modes {
   read_sdc constraints/che_part_$mode.sdc
+  source $::env(CHE_FLOW_DIR)/flat_margin.sdc
   set_propagated_clock [all_clocks]
   eco_report "$mode, after leakage recovery"
   repair_timing -setup -setup_margin $setup_margin -sequence "size,vt_swap" -verbose
