@@ -253,3 +253,67 @@ Reading:
   (``u_spine4.spine_out_data[34]`` to ``est_data[290]``) and +0.1 ps in shift (``u_regs.w_data[5]``
   to ``scan_out[7]``), both output ports. Their budgets are set at the registers' mean clock arrival,
   which flat takes over the partitions' registers as well (section 4).
+
+9. Flat timing as a CI step, and the partition endpoints that read worse flat
+=============================================================================
+
+``make flat-timing`` now fails on any negative flat slack in any mode and corner and prints each
+miss (``flow/flat_summary.py``), and it is a CI step after the top's routed timing. Its first run
+was on the layouts of the flow of commit 0d61382 on the RTL of commit 64e6728, rebuilt by the CI
+layout steps on commit 7f0bb1c in an empty build folder (33 of 33 steps; partition routed setup
++22.1 ps, FF hold +7.2 ps, as in section 8). It printed the same slacks as section 8 and failed:
+
+::
+
+    FLAT MISS func SS setup -10.5 ps: u_part5/u_cov.g_bank[0].u_multiplier.low_q[8]$_DFF_P_/QN -> u_part5/u_cov.g_bank[0].u_multiplier.p[35]$_DFF_P_/D
+    FLAT MISS mbist SS setup -10.5 ps: (same path)
+    flat timing: 2 misses
+
+A trial script (not committed) listed the 3,000 worst setup endpoints of the partition alone (down
+to +47.2 ps) and the 4,000 worst partition endpoints flat (all eight instances, func, SS), and
+compared them by name. 2,848 of 2,886 endpoints found in both read within 5 ps of each other. Those
+that read more than 3 ps worse flat all lie in the covariance unit's products:
+
+=========================================  =========  ========================
+Registers                                  Endpoints  Flat less alone (ps)
+=========================================  =========  ========================
+``u_cov.g_bank[*].u_multiplier.p[*]``      25         -3.5 to -35.9
+``u_cov.u_cholesky.d_value[*]``            15         -9.7 to -19.8
+``u_cov.u_residual.square*``               24         -4.0 to -11.0
+=========================================  =========  ========================
+
+The penalty differs between instances of the same register (``g_bank[0].p[35]``: -35.9 ps in
+``u_part5``, -19.7 ps in ``u_part1``), as the top's clock arrives at each instance differently. A
+source latency of 0 to 40 ps on the partition's clock (early and late) did not bring the penalty
+into the partition's own timing: the worst path stayed at +13.6 ps.
+
+10. Setup margin on the product registers
+=========================================
+
+The partition's flow gives the registers of the table above 25 ps more setup uncertainty than the
+clock's 22 ps (``flow/che_part/flat_margin.sdc``, 544 registers), in the flow's SDC from the
+floorplan on and in the ECO stage; sign-off and the routed checks read the constraints without it.
+The repair then keeps them 25 ps further from the limit, which covers the largest flat penalty of
+section 9 (35.9 ps) with the ECO's own 20 ps margin. Same RTL as section 9, CI's layout steps and
+``make flat-timing`` on the uncommitted change (committed as 439dbcc). Worst slack in ps:
+
+=====  ======  =======  ======  ============  ===========
+Mode   Corner  Setup    Hold    Setup across  Hold across
+=====  ======  =======  ======  ============  ===========
+func   SS      +18.3    -3.9    +63.4         +74.3
+func   FF      +172.0   +8.1    +345.5        +32.8
+mbist  SS      +18.3    -3.9    +63.4         +74.3
+mbist  FF      +172.0   +8.1    +345.5        +32.8
+shift  SS      +666.2   -3.9    +7,386.5      +74.3
+shift  FF      +706.5   +8.1    +7,682.9      +32.8
+=====  ======  =======  ======  ============  ===========
+
+- Setup inside the partitions is met flat: +18.3 ps, the same as the partition alone (routed check
+  +18.3 ps, was +22.1 ps; FF hold +10.1 ps, was +7.2 ps). No product register is among the worst
+  paths flat.
+- Hold at SS misses flat by 3.9 ps on an RE input path at the top (``re_data[218]`` to
+  ``u_spine1.spine_re_word[90]``), which the top alone reads at +6.7 ps. The top's RE input hold
+  step (``flow/nefta_che/eco_hold.tcl``) left 14 lines short of its 35 ps target at the slow corner
+  after the threshold ladder ended (7.2 ps in its own report). The input budget is set at the mean
+  clock arrival of the registers, which flat takes over the partitions' registers as well
+  (section 4). The check failed on it (3 misses, one a mode).
