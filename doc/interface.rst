@@ -720,7 +720,7 @@ Field rules
 * UNITS[1:0] = 0 acts as 1 unit and 3 as 2 units. UNITS[4] = 1 (pair) always runs 2 units.
 * N_PRB = 0 acts as 1, and values above 273 act as 273. The register reads back the written value.
 * STATUS.busy is set from CONTROL.start (or the start of an uplink slot) until the slot's processing
-  or drain ends, and during BIST.
+  or drain ends, and from CONTROL.bist_start until its BIST ends.
 * STATUS.done is set at the end of a slot's processing or of a drain. STATUS.bist_done is set at the end
   of BIST, and STATUS.bist_fail_any is the OR of BIST_RESULT. CONTROL.irq_clear clears ``axi_irq``
   only. CONTROL.start clears done; CONTROL.bist_start clears bist_done.

@@ -160,6 +160,8 @@ module che_sequencer
   logic        slot_pend;
   logic        abort_pend;
   logic        bist_pend;
+  logic        bist_busy;
+  logic        start_take;
   logic        overrun_flag;
   logic        done_flag;
   logic        slot_boundary;
@@ -167,12 +169,14 @@ module che_sequencer
   logic        take_slot;
   logic        take_abort;
   logic        take_bist;
+  logic        bist_end;
   logic        slot_load;
 
   // Gated state
   state_e      state;
   stage_e      stage;
   logic [3:0]  wait_count;
+  logic        slot_busy;
   logic        from_start;
   logic [7:0]  part_run;
   logic [7:0]  enabled;
@@ -273,30 +277,42 @@ module che_sequencer
   // ------------------------------------------------------------------
   // Slot timer and wake logic (never gated)
   // ------------------------------------------------------------------
-  assign take_slot  = top_clock_on && (state == S_IDLE) && !bist_pend && (start_pend || slot_pend);
+  // A held BIST runs once the sequencer is idle: after a slot that a start
+  // began, and before a slot that the timer begins.
+  assign take_slot  = top_clock_on && (state == S_IDLE) && (start_pend || (slot_pend && !bist_pend));
   assign take_abort = top_clock_on && (((state == S_IDLE) && !bist_pend && !start_pend && !slot_pend)
                                        || (state == S_WAIT && all_done && !job_issued));
-  assign take_bist  = top_clock_on && (state == S_IDLE) && bist_pend;
+  assign take_bist  = top_clock_on && (state == S_IDLE) && bist_pend && !start_pend;
+  assign bist_end   = top_clock_on && (state == S_BIST_WAIT) && (wait_count == 4'(BIST_SETTLE)) && (&bist_done);
   assign apply      = take_slot;
   assign slot_load  = top_clock_on && (state == S_SLOT_CHECK) && from_start;
+
+  // STATUS.busy: a slot from its accepted start or uplink boundary to its
+  // end, and a BIST from its command to its end. The slot's own part,
+  // slot_busy, is set in the cycle in which start_pend is taken, so busy has
+  // no gap. A slot boundary overruns only a slot (slot_busy), not a BIST.
+  assign busy       = slot_busy || start_pend || bist_pend || bist_busy;
+  assign start_take = cmd_start && !busy;
 
   assign slot_boundary = timer_run && timer_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      timer_run    <= 1'b0;
-      timer        <= '0;
-      timer_last   <= 1'b0;
-      slot_count   <= '0;
-      start_pend   <= 1'b0;
-      slot_pend    <= 1'b0;
-      abort_pend   <= 1'b0;
-      bist_pend    <= 1'b0;
-      overrun_flag <= 1'b0;
-      done_flag    <= 1'b0;
+      timer_run     <= 1'b0;
+      timer         <= '0;
+      timer_last    <= 1'b0;
+      slot_count    <= '0;
+      start_pend    <= 1'b0;
+      slot_pend     <= 1'b0;
+      abort_pend    <= 1'b0;
+      bist_pend     <= 1'b0;
+      bist_busy     <= 1'b0;
+      overrun_flag  <= 1'b0;
+      done_flag     <= 1'b0;
+      bist_finished <= 1'b0;
     end else begin
-      // Start restarts the timer; it is ignored while a slot runs
-      if (cmd_start && !busy) begin
+      // Start restarts the timer; it is ignored while busy
+      if (start_take) begin
         timer_run  <= 1'b1;
         timer      <= '0;
         start_pend <= 1'b1;
@@ -319,7 +335,7 @@ module che_sequencer
       end
 
       // End of slot flag, one cycle ahead
-      timer_last <= timer_run && !slot_boundary && !(cmd_start && !busy) && (timer == 20'(SLOT_CYCLES - 2));
+      timer_last <= timer_run && !slot_boundary && !start_take && (timer == 20'(SLOT_CYCLES - 2));
 
       // Slot number
       if (slot_load) begin
@@ -329,22 +345,22 @@ module che_sequencer
       end
 
       // A slot boundary during processing ends the old slot at its next job boundary
-      if (cmd_abort || (slot_boundary && busy)) begin
+      if (cmd_abort || (slot_boundary && slot_busy)) begin
         abort_pend <= 1'b1;
       end else if (take_abort) begin
         abort_pend <= 1'b0;
       end
 
-      if (cmd_start && !busy) begin
+      if (start_take) begin
         overrun_flag <= 1'b0;
-      end else if (slot_boundary && busy) begin
+      end else if (slot_boundary && slot_busy) begin
         overrun_flag <= 1'b1;
       end
 
       // Done marks the end of a slot's processing or drain. Only an
       // accepted CONTROL.start clears it: a slot started by the timer
       // leaves it set, so that done stays visible after an overrun's drain.
-      if (cmd_start && !busy) begin
+      if (start_take) begin
         done_flag <= 1'b0;
       end else if (top_clock_on && state == S_END) begin
         done_flag <= 1'b1;
@@ -354,6 +370,19 @@ module che_sequencer
         bist_pend <= 1'b1;
       end else if (take_bist) begin
         bist_pend <= 1'b0;
+      end
+
+      if (take_bist) begin
+        bist_busy <= 1'b1;
+      end else if (bist_end) begin
+        bist_busy <= 1'b0;
+      end
+
+      // CONTROL.bist_start clears bist_done at once, also while it is held
+      if (cmd_bist) begin
+        bist_finished <= 1'b0;
+      end else if (bist_end) begin
+        bist_finished <= 1'b1;
       end
     end
   end
@@ -593,8 +622,7 @@ module che_sequencer
       s_start       <= 1'b0;
       bist_start    <= 1'b0;
       bist_result   <= '0;
-      busy          <= 1'b0;
-      bist_finished <= 1'b0;
+      slot_busy     <= 1'b0;
       irq_set       <= 1'b0;
       slot_begin    <= 1'b0;
       cycle_count   <= '0;
@@ -654,6 +682,9 @@ module che_sequencer
             state    <= S_BIST_WAKE;
           end else if (take_slot) begin
             from_start <= start_pend;
+            if (start_pend) begin
+              slot_busy <= 1'b1;
+            end
             state      <= S_SLOT_CHECK;
           end else if (!abort_pend) begin
             state <= S_DRAIN;
@@ -683,7 +714,7 @@ module che_sequencer
             pair       <= cfg_pair;
             two_iter   <= cfg_two_iter;
             unit       <= 1'b0;
-            busy       <= 1'b1;
+            slot_busy  <= 1'b1;
             slot_begin <= 1'b1;
             state      <= S_WAKE;
           end else begin
@@ -908,7 +939,7 @@ module che_sequencer
           end
         end
         S_END: begin
-          busy       <= 1'b0;
+          slot_busy  <= 1'b0;
           irq_set    <= 1'b1;
           wait_count <= '0;
           state      <= S_FINISH_DRAIN;
@@ -924,7 +955,6 @@ module che_sequencer
         // Memory BIST of all partitions
         S_BIST_WAKE: begin
           enabled       <= 8'hFF;
-          bist_finished <= 1'b0;
           wait_count    <= wait_count + 4'd1;
           if (wait_count == 4'(WAKE_CYCLES - 1)) begin
             state <= S_BIST_START;
@@ -940,7 +970,6 @@ module che_sequencer
             wait_count <= wait_count + 4'd1;
           end else if (&bist_done) begin
             bist_result   <= bist_fail_any;
-            bist_finished <= 1'b1;
             irq_set       <= 1'b1;
             wait_count    <= '0;
             state         <= S_FINISH_DRAIN;

@@ -1091,6 +1091,238 @@ module nefta_che_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // CONTROL commands
+  // ------------------------------------------------------------------------
+
+  // STATUS bits as masks
+  localparam logic [31:0] BUSY      = 32'h1 << STATUS_BUSY;
+  localparam logic [31:0] DONE      = 32'h1 << STATUS_DONE;
+  localparam logic [31:0] BIST_DONE = 32'h1 << STATUS_BIST_DONE;
+  localparam logic [31:0] OVERRUN   = 32'h1 << STATUS_OVERRUN;
+
+  // Slot of two PRBs, one unit, one iteration, partition 0 alone, no taps
+  task automatic write_short_slot();
+    case_n_prb = 2;
+    case_units = 1;
+    case_pair = 1'b0;
+    case_iterations = 1;
+    case_enable = 8'h01;
+    n_re = 11'(6 * case_n_prb);
+    u_axi.write(REG_N_PRB, 32'(case_n_prb));
+    u_axi.write(REG_PART_ENABLE, 32'(case_enable));
+    u_axi.write(REG_UNITS, 32'h1 | (32'(symbol0) << 9) | (32'(symbol1) << 13));
+    u_axi.write(REG_THRESHOLD_ABS, 32'h00FF_FFFF);
+  endtask
+
+  // The request checker expects the short slot's job table
+  function automatic void arm_short_slot();
+    u_request_checker.begin_slot(case_units, case_pair, case_iterations, int'(n_re), n_lanes, symbol0, symbol1);
+  endfunction
+
+  // CONTROL write with its address and data on one aclk edge and its
+  // response taken at once, then a STATUS read issued in the next aclk
+  // cycle. The read must show every bit of set_bits and none of clear_bits;
+  // with irq_low, axi_irq must be low once the response has been taken.
+  task automatic command_status(string label, logic [31:0] command, logic [31:0] set_bits,
+                                logic [31:0] clear_bits, bit irq_low, output logic [31:0] status);
+    logic irq_at_response;
+    @(negedge aclk);
+    u_axi.write(REG_CONTROL, command, RESP_OKAY, 1'b1);
+    irq_at_response = axi_irq;
+    u_axi.read(REG_STATUS, status, RESP_OKAY, 1'b1);
+    if ((status & set_bits) == set_bits && (status & clear_bits) == 32'h0 &&
+        (!irq_low || irq_at_response === 1'b0)) begin
+      pass($sformatf("%s: first STATUS read after the response 0x%08h, irq %b", label, status, irq_at_response));
+    end else begin
+      fail($sformatf("%s: first STATUS read after the response 0x%08h, irq %b; expected bits 0x%02h set, 0x%02h clear%s",
+                     label, status, irq_at_response, set_bits, clear_bits, irq_low ? ", irq low" : ""));
+    end
+  endtask
+
+  // Wait for the interrupt, then STATUS must hold every bit of set_bits and
+  // none of clear_bits; the interrupt is cleared
+  task automatic wait_status(string label, longint limit, logic [31:0] set_bits, logic [31:0] clear_bits);
+    bit seen;
+    logic [31:0] status;
+    wait_irq(limit, seen);
+    if (!seen) begin
+      fail($sformatf("%s: no interrupt within %0d cycles", label, limit));
+      return;
+    end
+    u_axi.read(REG_STATUS, status);
+    if ((status & set_bits) == set_bits && (status & clear_bits) == 32'h0) begin
+      pass($sformatf("%s: interrupt, STATUS 0x%08h", label, status));
+    end else begin
+      fail($sformatf("%s: interrupt, STATUS 0x%08h; expected bits 0x%02h set, 0x%02h clear", label, status,
+                     set_bits, clear_bits));
+    end
+    u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+  endtask
+
+  // BIST commands: busy throughout BIST, a start during BIST ignored, start
+  // and bist_start in one write, a slot boundary during BIST
+  localparam int START_DURING_BIST [2] = '{200, 2200};
+
+  task automatic test_bist_commands();
+    logic [31:0] status;
+    bit seen;
+    int reads;
+    int not_busy;
+    int base;
+    longint write_cycle;
+    longint first_request;
+    longint done_first;
+    longint bist_first;
+    longint slot_start;
+    int requests_at_done;
+    int requests_at_bist;
+    write_short_slot();
+
+    // a) bist_start on an idle block: busy in every STATUS read until
+    // bist_done, and clear with it
+    command_status("bist alone", CONTROL_BIST, BUSY, BIST_DONE, 1'b0, status);
+    reads = 0;
+    not_busy = 0;
+    while (!status[STATUS_BIST_DONE] && reads < 2000) begin
+      u_axi.read(REG_STATUS, status);
+      reads++;
+      if (!status[STATUS_BIST_DONE] && !status[STATUS_BUSY]) begin
+        not_busy++;
+      end
+    end
+    if (status[STATUS_BIST_DONE] && !status[STATUS_BUSY] && not_busy == 0) begin
+      pass($sformatf("bist alone: busy in all %0d STATUS reads during BIST, clear with bist_done (0x%08h)",
+                     reads - 1, status));
+    end else begin
+      fail($sformatf("bist alone: %0d of %0d STATUS reads during BIST not busy, last 0x%08h",
+                     not_busy, reads - 1, status));
+    end
+    u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+
+    // b) CONTROL.start during BIST is ignored: no slot when BIST ends
+    foreach (START_DURING_BIST[i]) begin
+      command_status($sformatf("bist before a start %0d cycles later", START_DURING_BIST[i]), CONTROL_BIST,
+                     BUSY, BIST_DONE, 1'b0, status);
+      clock_cycles(START_DURING_BIST[i]);
+      base = u_re_buffer.requests_accepted;
+      command_status($sformatf("start %0d cycles into BIST", START_DURING_BIST[i]), CONTROL_START,
+                     BUSY, BIST_DONE | DONE, 1'b0, status);
+      wait_irq(10000, seen);
+      clock_cycles(3000);
+      u_axi.read(REG_STATUS, status);
+      if (seen && u_re_buffer.requests_accepted == base && status[STATUS_BIST_DONE] &&
+          !status[STATUS_BUSY] && !status[STATUS_DONE]) begin
+        pass($sformatf("start %0d cycles into BIST: ignored, no request 3,000 cycles after BIST, STATUS 0x%08h",
+                       START_DURING_BIST[i], status));
+      end else begin
+        fail($sformatf("start %0d cycles into BIST: interrupt %0d, %0d requests, STATUS 0x%08h 3,000 cycles after BIST",
+                       START_DURING_BIST[i], seen, u_re_buffer.requests_accepted - base, status));
+      end
+      u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+      // A slot that did start is ended here
+      if (status[STATUS_BUSY]) begin
+        u_axi.write(REG_CONTROL, CONTROL_ABORT);
+        wait_irq(400000, seen);
+        u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+      end
+    end
+
+    // c) start and bist_start in one write: the slot starts at once, BIST
+    // runs when it has ended
+    base = u_re_buffer.requests_accepted;
+    arm_short_slot();
+    expect_idle = 1'b0;
+    write_cycle = cycle;
+    command_status("start and bist_start in one write", CONTROL_START | CONTROL_BIST, BUSY, DONE | BIST_DONE,
+                   1'b0, status);
+    while (u_re_buffer.requests_accepted == base && cycle - write_cycle < 5000) begin
+      @(posedge clk);
+    end
+    first_request = cycle - write_cycle;
+    if (u_re_buffer.requests_accepted > base && first_request < 200) begin
+      pass($sformatf("start and bist_start in one write: first request %0d cycles after the write", first_request));
+    end else begin
+      fail($sformatf("start and bist_start in one write: no request within %0d cycles of the write", first_request));
+    end
+    done_first = -1;
+    bist_first = -1;
+    not_busy = 0;
+    requests_at_done = 0;
+    requests_at_bist = 0;
+    while (bist_first < 0 && cycle - write_cycle < 400000) begin
+      u_axi.read(REG_STATUS, status);
+      if (!status[STATUS_DONE] && !status[STATUS_BUSY]) begin
+        not_busy++;
+      end
+      if (status[STATUS_DONE] && done_first < 0) begin
+        done_first = cycle;
+        requests_at_done = u_re_buffer.requests_accepted;
+      end
+      if (status[STATUS_BIST_DONE] && bist_first < 0) begin
+        bist_first = cycle;
+        requests_at_bist = u_re_buffer.requests_accepted;
+      end
+    end
+    u_request_checker.final_check("start and bist_start in one write");
+    if (done_first >= 0 && bist_first > done_first && not_busy == 0 && requests_at_bist == requests_at_done &&
+        status[STATUS_DONE] && !status[STATUS_BUSY]) begin
+      pass($sformatf("start and bist_start in one write: done at cycle %0d, then bist_done at %0d, STATUS 0x%08h",
+                     done_first, bist_first, status));
+    end else begin
+      fail($sformatf("start and bist_start in one write: done at cycle %0d, bist_done at %0d, %0d reads not busy before done, %0d requests during BIST, STATUS 0x%08h",
+                     done_first, bist_first, not_busy, requests_at_bist - requests_at_done, status));
+    end
+    u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+    expect_idle = 1'b1;
+
+    // d) A slot boundary during BIST: the slot starts when BIST ends and is
+    // no overrun. The timer runs from a start; the slot pattern makes every
+    // slot uplink.
+    u_axi.write(REG_SLOT_PATTERN, 32'h0000_03FF);
+    arm_short_slot();
+    expect_idle = 1'b0;
+    command_status("start before a boundary during BIST", CONTROL_START, BUSY, DONE, 1'b0, status);
+    slot_start = cycle;
+    wait_status("slot before a boundary during BIST", 400000, DONE, BUSY);
+    u_request_checker.final_check("slot before a boundary during BIST");
+    expect_idle = 1'b1;
+    while (cycle < slot_start + SLOT_CYCLES - 1500) begin
+      @(posedge clk);
+    end
+    base = u_re_buffer.requests_accepted;
+    arm_short_slot();
+    command_status("bist 1,500 cycles before a boundary", CONTROL_BIST, BUSY, BIST_DONE, 1'b0, status);
+    expect_idle = 1'b0;
+    wait_irq(10000, seen);
+    write_cycle = cycle;
+    u_axi.read(REG_STATUS, status);
+    if (seen && cycle > slot_start + SLOT_CYCLES && u_re_buffer.requests_accepted == base && status[STATUS_BIST_DONE]) begin
+      pass($sformatf("boundary during BIST: BIST ended %0d cycles after the boundary, no request before",
+                     write_cycle - slot_start - SLOT_CYCLES));
+    end else begin
+      fail($sformatf("boundary during BIST: interrupt %0d at %0d cycles from the boundary, %0d requests, STATUS 0x%08h",
+                     seen, write_cycle - slot_start - SLOT_CYCLES, u_re_buffer.requests_accepted - base, status));
+    end
+    u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+    while (u_re_buffer.requests_accepted == base && cycle - write_cycle < 5000) begin
+      @(posedge clk);
+    end
+    u_axi.read(REG_STATUS, status);
+    if (u_re_buffer.requests_accepted > base && status[STATUS_BUSY] && !status[STATUS_OVERRUN]) begin
+      pass($sformatf("boundary during BIST: the slot started after BIST, STATUS 0x%08h without overrun", status));
+    end else begin
+      fail($sformatf("boundary during BIST: %0d requests after BIST, STATUS 0x%08h", u_re_buffer.requests_accepted - base,
+                     status));
+    end
+    wait_status("slot after a boundary during BIST", 400000, DONE, BUSY | OVERRUN);
+    u_request_checker.final_check("slot after a boundary during BIST");
+
+    // The abort stops the slot timer
+    u_axi.write(REG_CONTROL, CONTROL_ABORT);
+    expect_idle = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------------
   // Slot overrun
   // ------------------------------------------------------------------------
 
@@ -1840,6 +2072,7 @@ module nefta_che_tb;
       "reset_traffic":  return 2000000;
       "reset_crossing": return 1000000;
       "mirror":      return 800000;
+      "bist_commands":    return 1500000;
       default:       return 800000;
     endcase
   endfunction
@@ -1901,6 +2134,7 @@ module nefta_che_tb;
       "reset_crossing": test_reset_crossing();
       "vectors":     test_vectors();
       "mirror":      test_mirror();
+      "bist_commands":    test_bist_commands();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -118,9 +118,7 @@ The open items stand in `signoff/pending` with their figures; the design review 
     full-load power run shows it as 6 failed checks);
   - RES_FLOOR misses the model where the reconstructed channel clips, while estimates and W pass:
     `saturating_negated` by 1,703 against a tolerance of 1,344, `overshoot` by 1,876 against 1,032;
-    both are in no run list, and whether the RTL or the model is off is not settled;
-  - STATUS.busy stays low while the memory BIST runs (0 of 2,572 BIST cycles), where the register
-    rules of the interface description set it; no check stands for it.
+    both are in no run list, and whether the RTL or the model is off is not settled.
 - N_LANES = 1: 72 SRAMs instead of 88, and a TD-OCC pair does not fit one slot.
 - Algorithm quality against the true channel (model figures): DR-1, DR-4, R2-1 and R2-2 hold as the
   review predicted; the design follows the plan there.
