@@ -751,7 +751,8 @@ AXI4-Lite behaviour
 * An address not in the map gets SLVERR on read and on write, and a write to it has no effect. Writes
   to read-only registers are ignored and get OKAY. Every other access gets OKAY.
 * The write response of a CONTROL write is sent after the command has reached the ``clk`` domain, so a
-  STATUS read issued after the response sees its effect.
+  STATUS read issued after the response sees its effect. ``axi_bvalid`` rises 5 ``aclk`` cycles after
+  the edge that takes the write's address and data, against 1 ``aclk`` cycle for every other write.
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low until every partition has left reset.
 
 Commands cross from ``aclk`` to ``clk`` as toggles with an edge detector. A CONTROL bit therefore acts

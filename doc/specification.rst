@@ -932,7 +932,10 @@ edge. The two clocks are timed together as synchronous clocks, so AXI-to-core tr
 single-cycle paths at the common edges. Both clocks run on a common trunk to roots at the spine's
 centre, and ``aclk``'s insertion delay is matched to ``clk``'s at the crossing registers, which sit at
 the centre. Commands cross from ``aclk`` to ``clk`` as toggles with an edge detector, so a one-``aclk``
-pulse acts once. In scan shift both pins carry the 100 MHz test clock. The partition has ``clk`` only.
+pulse acts once. The sequencer acknowledges each CONTROL write with a toggle that returns beside the
+status and crosses from ``clk`` to ``aclk`` into an edge detector of two ``aclk`` registers; the write's
+response follows it. In scan shift both pins carry the 100 MHz test clock. The partition has ``clk``
+only.
 
 The timing targets at SS, 0.63 V and 100 C are setup uncertainty 22 ps and hold uncertainty 8 ps, with
 5% on-chip variation. The SRAM's clock-to-output time is 218 ps (typical-only view, derated by 10%), so

@@ -31,11 +31,13 @@ module che_axi_regs (
   // Partitions out of reset (clk)
   input  logic        parts_ready,
 
-  // Commands (clk pulses)
+  // Commands (clk pulses) and the acknowledge of a CONTROL write (clk toggle)
   output logic        cmd_start,
   output logic        cmd_abort,
   output logic        cmd_bist,
   output logic        cmd_irq_clear,
+  output logic        cmd_write,
+  input  logic        cmd_ack,
 
   // Active configuration (clk)
   input  logic        apply,
@@ -117,6 +119,10 @@ module che_axi_regs (
   logic        aw_have_next;
   logic        w_have_next;
   logic        write_now;
+  logic        control_write;
+  logic        ack_wait;
+  logic        ack_wait_next;
+  logic        ack_pulse;
   logic        bvalid_next;
   logic        ar_take;
   logic [15:0] ar_addr;
@@ -142,8 +148,12 @@ module che_axi_regs (
   logic        abort_toggle;
   logic        bist_toggle;
   logic        irq_clear_toggle;
-  logic [3:0]  toggle_seen;
-  logic [3:0]  toggle_last;
+  logic        write_toggle;
+  logic [4:0]  toggle_seen;
+  logic [4:0]  toggle_last;
+  logic        ack_q;
+  logic        ack_seen;
+  logic        ack_last;
   logic        irq_level;
   logic [8:0]  n_prb_limited;
   logic        cfg_rst;
@@ -183,17 +193,23 @@ module che_axi_regs (
   end
 
   // Write address and data capture
-  assign aw_take      = axi_awvalid && axi_awready;
-  assign w_take       = axi_wvalid && axi_wready;
-  assign aw_have_next = (aw_have || aw_take) && !write_now;
-  assign w_have_next  = (w_have || w_take) && !write_now;
-  assign write_now    = aw_have && w_have && !axi_bvalid;
-  assign bvalid_next  = write_now || (axi_bvalid && !axi_bready);
+  // A CONTROL write gets its response once its acknowledge has come back
+  // from the sequencer (ack_pulse), so that a STATUS read issued after the
+  // response sees the command's effect. Every other write gets it at once.
+  assign aw_take       = axi_awvalid && axi_awready;
+  assign w_take        = axi_wvalid && axi_wready;
+  assign aw_have_next  = (aw_have || aw_take) && !write_now;
+  assign w_have_next   = (w_have || w_take) && !write_now;
+  assign write_now     = aw_have && w_have && !axi_bvalid && !ack_wait;
+  assign control_write = write_now && (aw_addr == ADDR_CONTROL);
+  assign ack_wait_next = control_write || (ack_wait && !ack_pulse);
+  assign bvalid_next   = (write_now && !control_write) || (ack_wait && ack_pulse) || (axi_bvalid && !axi_bready);
 
   always_ff @(posedge aclk) begin
     if (arst) begin
       aw_have     <= 1'b0;
       w_have      <= 1'b0;
+      ack_wait    <= 1'b0;
       axi_awready <= 1'b0;
       axi_wready  <= 1'b0;
       axi_bvalid  <= 1'b0;
@@ -201,8 +217,9 @@ module che_axi_regs (
     end else begin
       aw_have     <= aw_have_next;
       w_have      <= w_have_next;
-      axi_awready <= ready_ok && !aw_have_next && !bvalid_next;
-      axi_wready  <= ready_ok && !w_have_next && !bvalid_next;
+      ack_wait    <= ack_wait_next;
+      axi_awready <= ready_ok && !aw_have_next && !bvalid_next && !ack_wait_next;
+      axi_wready  <= ready_ok && !w_have_next && !bvalid_next && !ack_wait_next;
       axi_bvalid  <= bvalid_next;
       if (write_now) begin
         axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
@@ -276,17 +293,27 @@ module che_axi_regs (
   end
 
   // Command toggles
+  // write_toggle changes with every CONTROL write, whatever its bits and
+  // strobes, and asks for the write's acknowledge.
   always_ff @(posedge aclk) begin
     if (arst) begin
       start_toggle     <= 1'b0;
       abort_toggle     <= 1'b0;
       bist_toggle      <= 1'b0;
       irq_clear_toggle <= 1'b0;
-    end else if (write_now && aw_addr == ADDR_CONTROL && w_strb[0]) begin
+    end else if (control_write && w_strb[0]) begin
       start_toggle     <= start_toggle ^ w_data[0];
       abort_toggle     <= abort_toggle ^ w_data[1];
       bist_toggle      <= bist_toggle ^ w_data[2];
       irq_clear_toggle <= irq_clear_toggle ^ w_data[3];
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (arst) begin
+      write_toggle <= 1'b0;
+    end else if (control_write) begin
+      write_toggle <= !write_toggle;
     end
   end
 
@@ -298,7 +325,7 @@ module che_axi_regs (
       toggle_seen <= '0;
       toggle_last <= '0;
     end else begin
-      toggle_seen <= {irq_clear_toggle, bist_toggle, abort_toggle, start_toggle};
+      toggle_seen <= {write_toggle, irq_clear_toggle, bist_toggle, abort_toggle, start_toggle};
       toggle_last <= toggle_seen;
     end
   end
@@ -307,6 +334,28 @@ module che_axi_regs (
   assign cmd_abort     = toggle_seen[1] ^ toggle_last[1];
   assign cmd_bist      = toggle_seen[2] ^ toggle_last[2];
   assign cmd_irq_clear = toggle_seen[3] ^ toggle_last[3];
+  assign cmd_write     = toggle_seen[4] ^ toggle_last[4];
+
+  // Acknowledge of a CONTROL write
+  // The sequencer changes cmd_ack at the clk edge at which it takes the
+  // write's commands; the acknowledge then passes the same relay and
+  // snapshot registers as the status (ack_q beside status_word), so STATUS
+  // shows the commands' effect when the acknowledge reaches aclk. It crosses
+  // as a toggle into an edge detector of two aclk registers; the response
+  // rises one aclk edge after the pulse, 5 aclk edges after the edge that
+  // takes the write. CONTROL.irq_clear acts in this block and clears
+  // axi_irq 3 aclk edges after that edge, before the response.
+  always_ff @(posedge aclk) begin
+    if (arst) begin
+      ack_seen <= 1'b0;
+      ack_last <= 1'b0;
+    end else begin
+      ack_seen <= ack_q;
+      ack_last <= ack_seen;
+    end
+  end
+
+  assign ack_pulse = ack_seen ^ ack_last;
 
   // PRB count held to 1..273
   assign n_prb_limited = (reg_n_prb[8:0] == 9'd0) ? 9'd1
@@ -427,12 +476,14 @@ module che_axi_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       status_word   <= '0;
+      ack_q         <= 1'b0;
       bist_result_q <= '0;
       cycles_q      <= '0;
       res_floor_q   <= '0;
     end else begin
       status_word   <= {status_clamp_count, status_phase, 3'b000, status_overrun,
                         |bist_result, status_bist_done, status_done, status_busy};
+      ack_q         <= cmd_ack;
       bist_result_q <= bist_result;
       cycles_q      <= cycles;
       res_floor_q   <= res_floor;

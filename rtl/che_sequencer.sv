@@ -12,10 +12,12 @@ module che_sequencer
   input  logic         rst,
   input  logic         part_rst,
 
-  // Commands (clk pulses)
+  // Commands (clk pulses) and the acknowledge of a CONTROL write (toggle)
   input  logic         cmd_start,
   input  logic         cmd_abort,
   input  logic         cmd_bist,
+  input  logic         cmd_write,
+  output logic         cmd_ack,
   output logic         apply,
 
   // Active configuration
@@ -310,6 +312,7 @@ module che_sequencer
       overrun_flag  <= 1'b0;
       done_flag     <= 1'b0;
       bist_finished <= 1'b0;
+      cmd_ack       <= 1'b0;
     end else begin
       // Start restarts the timer; it is ignored while busy
       if (start_take) begin
@@ -383,6 +386,12 @@ module che_sequencer
         bist_finished <= 1'b0;
       end else if (bist_end) begin
         bist_finished <= 1'b1;
+      end
+
+      // Every command of a CONTROL write acts at this edge; the toggle
+      // tells the AXI registers that the write may be answered.
+      if (cmd_write) begin
+        cmd_ack <= !cmd_ack;
       end
     end
   end

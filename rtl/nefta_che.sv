@@ -177,6 +177,8 @@ module nefta_che (
   logic        cmd_abort;
   logic        cmd_bist;
   logic        cmd_irq_clear;
+  logic        cmd_write;
+  logic        cmd_ack;
   logic        apply;
   logic [9:0]  cfg_slot_pattern;
   logic [7:0]  cfg_part_enable;
@@ -224,6 +226,8 @@ module nefta_che (
   logic        relay_bist;
   logic        relay_irq;
   logic        relay_ready;
+  logic        relay_write;
+  logic        relay_ack;
 
   che_axi_regs u_regs (
     .aclk               (aclk),
@@ -253,6 +257,8 @@ module nefta_che (
     .cmd_abort          (cmd_abort),
     .cmd_bist           (cmd_bist),
     .cmd_irq_clear      (cmd_irq_clear),
+    .cmd_write          (cmd_write),
+    .cmd_ack            (relay_ack),
     .apply              (apply),
     .cfg_slot_pattern   (cfg_slot_pattern),
     .cfg_part_enable    (cfg_part_enable),
@@ -367,6 +373,8 @@ module nefta_che (
     .cmd_start        (relay_start),
     .cmd_abort        (relay_abort),
     .cmd_bist         (relay_bist),
+    .cmd_write        (relay_write),
+    .cmd_ack          (cmd_ack),
     .apply            (apply),
     .cfg_slot_pattern (cfg_slot_pattern),
     .cfg_part_enable  (cfg_part_enable),
@@ -441,18 +449,22 @@ module nefta_che (
   // Commands, the interrupt request, the partitions' ready and the status
   // for the AXI reads cross the 400 um between the AXI registers and the
   // sequencer through one register placed part-way. Each arrives one clk
-  // cycle later; the status for a read is two clk cycles old.
+  // cycle later; the status for a read is two clk cycles old. The
+  // acknowledge of a CONTROL write travels with the status, so it reaches
+  // the AXI registers together with the status that shows the commands.
   always_ff @(posedge clk) begin
     if (spine_rst_west) begin
       relay_start <= 1'b0;
       relay_abort <= 1'b0;
       relay_bist  <= 1'b0;
+      relay_write <= 1'b0;
       relay_irq   <= 1'b0;
       relay_ready <= 1'b0;
     end else begin
       relay_start <= cmd_start;
       relay_abort <= cmd_abort;
       relay_bist  <= cmd_bist;
+      relay_write <= cmd_write;
       relay_irq   <= irq_set;
       relay_ready <= parts_ready;
     end
@@ -461,6 +473,7 @@ module nefta_che (
   always_ff @(posedge clk) begin
     if (spine_rst_west) begin
       relay_busy        <= 1'b0;
+      relay_ack         <= 1'b0;
       relay_done        <= 1'b0;
       relay_bist_done   <= 1'b0;
       relay_overrun     <= 1'b0;
@@ -471,6 +484,7 @@ module nefta_che (
       relay_floor       <= '0;
     end else begin
       relay_busy        <= status_busy;
+      relay_ack         <= cmd_ack;
       relay_done        <= status_done;
       relay_bist_done   <= status_bist_done;
       relay_overrun     <= status_overrun;

@@ -1119,6 +1119,25 @@ module nefta_che_tb;
     u_request_checker.begin_slot(case_units, case_pair, case_iterations, int'(n_re), n_lanes, symbol0, symbol1);
   endfunction
 
+  // Response time of CONTROL writes: aclk edges from the edge that takes
+  // the write's address to the edge that raises bvalid, read at the falling
+  // edges, where the AXI signals are stable
+  int control_count = -1;
+  int control_response_aclk = -1;
+
+  always @(negedge aclk) begin
+    if (control_count >= 0) begin
+      control_count++;
+      if (axi_bvalid === 1'b1) begin
+        control_response_aclk = control_count - 1;
+        control_count = -1;
+      end
+    end
+    if (axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_awaddr == REG_CONTROL) begin
+      control_count = 0;
+    end
+  end
+
   // CONTROL write with its address and data on one aclk edge and its
   // response taken at once, then a STATUS read issued in the next aclk
   // cycle. The read must show every bit of set_bits and none of clear_bits;
@@ -1157,6 +1176,73 @@ module nefta_che_tb;
                      set_bits, clear_bits));
     end
     u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+  endtask
+
+  // Every CONTROL command bit, each written into an idle or busy block: the
+  // first STATUS read after the write's response shows its effect
+  task automatic test_control_response();
+    logic [31:0] status;
+    bit seen;
+    int base;
+    write_short_slot();
+
+    // Start on an idle block after the flush: busy, done clear
+    arm_short_slot();
+    expect_idle = 1'b0;
+    command_status("start on an idle block", CONTROL_START, BUSY, DONE, 1'b0, status);
+    $display("FIGURE control_response_aclk %0d", control_response_aclk);
+    note($sformatf("control response: bvalid rises %0d aclk cycles (%0d clk cycles) after the address handshake",
+                   control_response_aclk, 2 * control_response_aclk));
+    wait_irq(400000, seen);
+    if (!seen) begin
+      fail("start on an idle block: no interrupt within 400,000 cycles");
+    end
+    u_request_checker.final_check("start on an idle block");
+    expect_idle = 1'b1;
+
+    // irq_clear: axi_irq low at the response; done stays set
+    command_status("irq_clear after a slot", CONTROL_IRQ_CLEAR, DONE, BUSY, 1'b1, status);
+
+    // Start with done set: busy, done clear; then abort while busy: the
+    // slot stops at its next job boundary and is still busy at the response
+    expect_idle = 1'b0;
+    base = u_re_buffer.requests_accepted;
+    command_status("start with done set", CONTROL_START, BUSY, DONE, 1'b0, status);
+    wait_request(base);
+    command_status("abort while busy", CONTROL_ABORT, BUSY, DONE, 1'b0, status);
+    wait_status("abort while busy", 400000, DONE, BUSY);
+
+    // Start and abort in one write on an idle block: the slot starts, then
+    // stops at its first job boundary
+    command_status("start and abort in one write", CONTROL_START | CONTROL_ABORT, BUSY, DONE, 1'b0, status);
+    wait_status("start and abort in one write", 400000, DONE, BUSY);
+    expect_idle = 1'b1;
+
+    // bist_start on an idle block, first with bist_done clear, then set
+    command_status("bist_start on an idle block", CONTROL_BIST, BUSY, BIST_DONE, 1'b0, status);
+    wait_status("bist_start on an idle block", 100000, BIST_DONE, BUSY);
+    command_status("bist_start with bist_done set", CONTROL_BIST, BUSY, BIST_DONE, 1'b0, status);
+    wait_status("bist_start with bist_done set", 100000, BIST_DONE, BUSY);
+
+    // bist_start while a slot runs: held, and bist_done cleared at once
+    expect_idle = 1'b0;
+    base = u_re_buffer.requests_accepted;
+    command_status("start before a held bist_start", CONTROL_START, BUSY, DONE, 1'b0, status);
+    wait_request(base);
+    command_status("bist_start while a slot runs", CONTROL_BIST, BUSY, BIST_DONE, 1'b0, status);
+    while (!status[STATUS_BIST_DONE] && cycle < timeout_cycles) begin
+      u_axi.read(REG_STATUS, status);
+    end
+    if (status[STATUS_DONE] && !status[STATUS_BUSY]) begin
+      pass($sformatf("bist_start while a slot runs: slot and BIST ended, STATUS 0x%08h", status));
+    end else begin
+      fail($sformatf("bist_start while a slot runs: STATUS 0x%08h at the end of BIST", status));
+    end
+    u_axi.write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+    expect_idle = 1'b1;
+
+    // A CONTROL write without a command bit is answered too
+    command_status("CONTROL write of 0", 32'h0, DONE | BIST_DONE, BUSY, 1'b0, status);
   endtask
 
   // BIST commands: busy throughout BIST, a start during BIST ignored, start
@@ -2072,6 +2158,7 @@ module nefta_che_tb;
       "reset_traffic":  return 2000000;
       "reset_crossing": return 1000000;
       "mirror":      return 800000;
+      "control_response": return 1000000;
       "bist_commands":    return 1500000;
       default:       return 800000;
     endcase
@@ -2134,6 +2221,7 @@ module nefta_che_tb;
       "reset_crossing": test_reset_crossing();
       "vectors":     test_vectors();
       "mirror":      test_mirror();
+      "control_response": test_control_response();
       "bist_commands":    test_bist_commands();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase

@@ -442,6 +442,9 @@ module che_top_units_tb;
   logic        cmd_abort;
   logic        cmd_bist;
   logic        cmd_irq_clear;
+  logic        cmd_write;
+  logic        cmd_ack = 1'b0;
+  logic        ack_hold = 1'b0;
   logic        apply = 1'b0;
   logic        irq_set = 1'b0;
   logic [9:0]  cfg_slot_pattern;
@@ -494,6 +497,8 @@ module che_top_units_tb;
     .cmd_abort          (cmd_abort),
     .cmd_bist           (cmd_bist),
     .cmd_irq_clear      (cmd_irq_clear),
+    .cmd_write          (cmd_write),
+    .cmd_ack            (cmd_ack),
     .apply              (apply),
     .cfg_slot_pattern   (cfg_slot_pattern),
     .cfg_part_enable    (cfg_part_enable),
@@ -532,11 +537,30 @@ module che_top_units_tb;
   int start_pulses = 0;
   int abort_pulses = 0;
   int bist_pulses = 0;
+  int write_pulses = 0;
 
   always @(posedge clk) begin
     if (cmd_start) start_pulses <= start_pulses + 1;
     if (cmd_abort) abort_pulses <= abort_pulses + 1;
     if (cmd_bist)  bist_pulses  <= bist_pulses + 1;
+    if (cmd_write) write_pulses <= write_pulses + 1;
+  end
+
+  // Sequencer model of the acknowledge: one toggle per CONTROL write, two
+  // clk cycles after its pulse (relay and sequencer), unless ack_hold holds
+  // it back
+  int acks_owed = 0;
+  logic [1:0] write_delay = '0;
+
+  always @(posedge clk) begin
+    write_delay <= {write_delay[0], cmd_write};
+    if (write_delay[1]) begin
+      acks_owed = acks_owed + 1;
+    end
+    if (!ack_hold && acks_owed > 0) begin
+      cmd_ack  <= !cmd_ack;
+      acks_owed = acks_owed - 1;
+    end
   end
 
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -677,8 +701,22 @@ module che_top_units_tb;
     repeat (4) @(negedge clk);
     check(axi_irq, "axi irq set");
     axi_write(16'h0004, 32'h8, 4'hF, response);
-    repeat (6) @(negedge clk);
-    check(!axi_irq, "axi irq cleared");
+    check(!axi_irq, "axi irq cleared at the response");
+
+    // A CONTROL write is answered only after its acknowledge, however long
+    // that takes; a write to another register is answered at once
+    ack_hold = 1'b1;
+    fork
+      axi_write(16'h0004, 32'h0, 4'h0, response);
+    join_none
+    repeat (60) @(negedge clk);
+    check(!axi_bvalid && !axi_awready && !axi_wready && write_pulses == 4,
+          "axi CONTROL response and next write wait for the acknowledge");
+    ack_hold = 1'b0;
+    wait fork;
+    check(response == 2'b00, "axi CONTROL response after the acknowledge");
+    axi_write(16'h0038, 32'h3, 4'hF, response);
+    check(response == 2'b00, "axi write after a CONTROL write");
   endtask
 
 
