@@ -402,7 +402,10 @@ module che_sequencer
     endcase
   end
 
-  assign all_done  = &(done_seen | ~enabled);
+  // A job has ended when every enabled partition has reported done and the
+  // job has taken every beat of its request. rx_open is set before S_REQ
+  // ends and stays set until the request's last beat.
+  assign all_done  = &(done_seen | ~enabled) && !rx_open;
   assign r_next    = {1'b0, r} + 4'd1;
   assign r0_next   = {1'b0, r0} + 4'(N_LANES);
   assign next_tag  = (tag == 4'd15) ? 4'd1 : tag + 4'd1;

@@ -44,10 +44,14 @@ module che_tb_re_buffer
     int          stride;
     int          count;
     logic [3:0]  tag;
+    longint      serve_cycle;
   } request_t;
 
   // Requests waiting behind the one being served
   localparam int QUEUE_DEPTH = 2;
+
+  // Cycles from a request's acceptance to its first beat
+  int latency = 0;
 
   logic [127:0] re_mem [0:RE_WORDS-1];
 
@@ -173,6 +177,14 @@ module che_tb_re_buffer
     // Tags still owed in the buffer must differ from the new one; a second
     // flush after a second reset reuses tag 0 as specified
     flush = reset_flush && request.tag == 4'd0;
+
+    // At most one data request outstanding: a data request comes only after
+    // every beat of the requests before it has been taken. The flush after a
+    // reset is sent while beats from before the reset may still be owed.
+    if (!flush && pending_beats() != 0) begin
+      fail($sformatf("RE request with tag %0d while %0d beats of earlier requests are still owed",
+                     request.tag, pending_beats()));
+    end
     if (!flush && current_active && current_beat < current_total && current.tag == request.tag) begin
       fail($sformatf("RE request reuses tag %0d while %0d beats of that tag are still due",
                      request.tag, current_total - current_beat));
@@ -207,6 +219,7 @@ module che_tb_re_buffer
       request.stride = int'(re_req_stride);
       request.count = int'(re_req_count);
       request.tag = re_req_tag;
+      request.serve_cycle = cycle + longint'(latency);
       accept_request(request);
     end
     random_state = xorshift32(random_state);
@@ -228,7 +241,7 @@ module che_tb_re_buffer
     if (!re_valid || re_ready) begin
       if (!current_active || current_beat >= current_total) begin
         current_active = 1'b0;
-        if (queue.size() > 0) begin
+        if (queue.size() > 0 && queue[0].serve_cycle <= cycle) begin
           current = queue.pop_front();
           current_active = 1'b1;
           current_beat = 0;

@@ -893,6 +893,46 @@ module nefta_che_tb;
     run_slot("mirror", 2000000);
   endtask
 
+  // RE buffer latency of the PART_ENABLE = 0 run, in cycles from a request
+  // to its first beat: long beside a job's lead, so that a job that does not
+  // wait for its beats sends its next request while they are still owed
+  localparam int EMPTY_LATENCY = 150;
+
+  // PART_ENABLE = 0: every PH_F and PH_Q job still waits for the last beat of
+  // its request. Two PRBs run on no partition, then the case runs on its own
+  // partitions against the model, with the same RE buffer latency.
+  task automatic test_part_enable_zero();
+    bit ok;
+    int base;
+    load_case();
+    apply_registers();
+    u_re_buffer.latency = EMPTY_LATENCY;
+    note($sformatf("part_enable_zero: RE buffer latency %0d cycles", EMPTY_LATENCY));
+
+    // No partition enabled, two PRBs
+    u_axi.write(REG_PART_ENABLE, 32'h0);
+    u_axi.write(REG_N_PRB, 32'd2);
+    n_re = 11'd12;
+    u_est_checker.configure(2, case_units, case_pair, 8'h00, 1'b0, 0, 0);
+    base = u_re_buffer.requests_accepted;
+    start_slot();
+    wait_done("PART_ENABLE 0", 200000, 32'h1 << STATUS_DONE, ok);
+    if (u_re_buffer.pending_beats() == 0 && u_re_buffer.requests_accepted - base == case_iterations * requests_per_iteration()) begin
+      pass($sformatf("PART_ENABLE 0: %0d requests, every beat taken by the end of the slot",
+                     u_re_buffer.requests_accepted - base));
+    end else begin
+      fail($sformatf("PART_ENABLE 0: %0d requests, %0d beats still owed at the end of the slot",
+                     u_re_buffer.requests_accepted - base, u_re_buffer.pending_beats()));
+    end
+    check_slot("PART_ENABLE 0");
+
+    // The case's own configuration, against the model
+    apply_registers();
+    n_re = 11'(6 * case_n_prb);
+    u_est_checker.configure(case_n_prb, case_units, case_pair, case_enable, 1'b1, case_est_tol, case_w_tol);
+    run_slot("slot after PART_ENABLE 0", 2000000);
+  endtask
+
   // Unit 0 of a full-size pair, then an abort in unit 1. With one lane the
   // pair does not fit the slot, and unit 0 alone gives the figure.
   task automatic run_pair_unit0(string label, output logic [31:0] cycles_register);
@@ -1901,6 +1941,7 @@ module nefta_che_tb;
       "reset_crossing": test_reset_crossing();
       "vectors":     test_vectors();
       "mirror":      test_mirror();
+      "part_enable_zero": test_part_enable_zero();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 

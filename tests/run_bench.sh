@@ -43,6 +43,7 @@ OWN_RUNS=(
   "+test=partial +case=partial_load +reset_cycles=32 +verilator+rand+reset+2 +verilator+seed+1"
   "+test=mirror +case=partial_load"
   "+test=mirror +case=strong_neighbour"
+  "+test=part_enable_zero +case=quiet_prbs"
 )
 
 case "${1:-}" in
