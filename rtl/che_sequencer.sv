@@ -753,8 +753,6 @@ module che_sequencer
             gold_prep     <= 1'b1;
             gold_first    <= (stage == ST_R && r != 3'd7) ? r + 3'd1 : 3'd0;
             gold_stride8  <= (stage == ST_R);
-            tag           <= next_tag;
-            req_tag       <= next_tag;
             req_raise     <= 1'b1;
             req_pair      <= pair;
             req_symbol    <= (unit && !pair) ? cfg_symbol1 : cfg_symbol0;
@@ -766,12 +764,16 @@ module che_sequencer
             rx_pacing     <= (stage == ST_R);
             rx_left       <= (stage == ST_R) ? {1'b0, q_count_q} << pair : {1'b0, n_re} << pair;
             state         <= S_REQ;
-            // A phase past the last RE has no beats and sends no request
+            // A phase past the last RE has no beats, sends no request and
+            // uses no tag
             if (stage == ST_R && q_count_q == 11'd0) begin
               req_raise    <= 1'b0;
               rx_arm       <= 1'b0;
               rx_pacing    <= 1'b0;
               state        <= S_WAIT;
+            end else begin
+              tag          <= next_tag;
+              req_tag      <= next_tag;
             end
           end
         end

@@ -89,6 +89,10 @@ module che_tb_re_buffer
   logic [3:0] last_tag = 4'd0;
   int         stray_beats = 0;
 
+  // Tag the next data request must carry: data requests use the tags 1 to
+  // 15 in turn, and the first after a flush has tag 1
+  logic [3:0] next_data_tag = 4'd1;
+
   // Vector file
   function automatic void load(string path);
     int fd;
@@ -184,6 +188,15 @@ module che_tb_re_buffer
     if (!flush && pending_beats() != 0) begin
       fail($sformatf("RE request with tag %0d while %0d beats of earlier requests are still owed",
                      request.tag, pending_beats()));
+    end
+
+    if (flush) begin
+      next_data_tag = 4'd1;
+    end else begin
+      if (request.tag != next_data_tag) begin
+        fail($sformatf("RE data request with tag %0d, the next tag in turn is %0d", request.tag, next_data_tag));
+      end
+      next_data_tag = (request.tag == 4'd15) ? 4'd1 : request.tag + 4'd1;
     end
     if (!flush && current_active && current_beat < current_total && current.tag == request.tag) begin
       fail($sformatf("RE request reuses tag %0d while %0d beats of that tag are still due",

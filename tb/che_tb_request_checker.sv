@@ -67,8 +67,12 @@ module che_tb_request_checker
           continue;
         end
 
+        // A phase past the last RE (N_RE below 8) sends no request
         for (int cdm = 0; cdm < 2; cdm++) begin
           for (int r = 0; r < 8; r++) begin
+            if (q_count(n_re, r) == 0) begin
+              continue;
+            end
             item.pair = pair;
             item.symbol = (pair || unit == 0) ? symbol0 : symbol1;
             item.cdm = cdm[0];

@@ -933,6 +933,55 @@ module nefta_che_tb;
     run_slot("slot after PART_ENABLE 0", 2000000);
   endtask
 
+  // N_PRB = 1 (N_RE = 6): phases 6 and 7 of each CDM group have no RE and
+  // send no request. Data requests still use the tags 1 to 15 in turn.
+  task automatic test_tags_in_turn();
+    int base;
+    int count;
+    int wrong;
+    logic [3:0] previous;
+    logic [3:0] expected;
+    case_n_prb = 1;
+    case_units = 1;
+    case_pair = 1'b0;
+    case_iterations = 1;
+    case_enable = 8'h01;
+    symbol0 = 4'd0;
+    symbol1 = 4'd0;
+    n_re = 11'd6;
+    random_data = 1'b1;
+    u_axi.write(REG_N_PRB, 32'd1);
+    u_axi.write(REG_UNITS, 32'h0000_0001);
+    u_axi.write(REG_PART_ENABLE, 32'h0000_0001);
+    u_axi.write(REG_THRESHOLD_ABS, 32'h00FF_FFFF);
+    u_est_checker.configure(case_n_prb, case_units, case_pair, case_enable, 1'b0, 0, 0);
+    base = u_re_buffer.requests_accepted;
+    run_slot("tags_in_turn", 400000);
+
+    // 16 PH_F requests, then PH_Q requests for phases 0 to 5 of both CDM groups
+    count = u_re_buffer.requests_accepted - base;
+    // The request before the slot is the flush (tag 0) or a data request
+    previous = u_re_buffer.request_tag[(base - 1) % 1024];
+    expected = (previous == 4'd0 || previous == 4'd15) ? 4'd1 : previous + 4'd1;
+    wrong = 0;
+    for (int i = base; i < base + count; i++) begin
+      if (u_re_buffer.request_tag[i % 1024] != expected) begin
+        wrong++;
+        if (wrong == 1) begin
+          fail($sformatf("tags_in_turn: request %0d of the slot has tag %0d, expected %0d",
+                         i - base, u_re_buffer.request_tag[i % 1024], expected));
+        end
+      end
+      expected = (u_re_buffer.request_tag[i % 1024] == 4'd15) ? 4'd1 : u_re_buffer.request_tag[i % 1024] + 4'd1;
+    end
+    if (count == 28 && wrong == 0) begin
+      pass($sformatf("tags_in_turn: %0d data requests with tags in turn, last tag %0d", count,
+                     u_re_buffer.request_tag[(base + count - 1) % 1024]));
+    end else begin
+      fail($sformatf("tags_in_turn: %0d data requests (expected 28), %0d with a tag out of turn", count, wrong));
+    end
+  endtask
+
   // Unit 0 of a full-size pair, then an abort in unit 1. With one lane the
   // pair does not fit the slot, and unit 0 alone gives the figure.
   task automatic run_pair_unit0(string label, output logic [31:0] cycles_register);
@@ -1942,6 +1991,7 @@ module nefta_che_tb;
       "vectors":     test_vectors();
       "mirror":      test_mirror();
       "part_enable_zero": test_part_enable_zero();
+      "tags_in_turn": test_tags_in_turn();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -44,6 +44,7 @@ OWN_RUNS=(
   "+test=mirror +case=partial_load"
   "+test=mirror +case=strong_neighbour"
   "+test=part_enable_zero +case=quiet_prbs"
+  "+test=tags_in_turn"
 )
 
 case "${1:-}" in
