@@ -93,9 +93,10 @@ module nefta_che (
 
   // Reset register beside the synchroniser
   // The synchroniser's output carries the pin's asynchronous assertion and,
-  // in test mode, the pin itself, timed as one cycle from the pin. Only this
-  // register, placed by the synchroniser, sees that path; the regional copies
-  // take the synchronised reset from it on an ordinary clock cycle.
+  // in test mode, the pin itself, timed as one cycle from the pin. This
+  // register, placed by the synchroniser, and the port registers re_ready,
+  // re_req_valid and est_valid see that path; the regional copies take the
+  // synchronised reset from this register on an ordinary clock cycle.
   logic rst_clk_q;
 
   always_ff @(posedge clk) begin
@@ -364,6 +365,7 @@ module nefta_che (
     .gclk             (gclk_top),
     .rst              (spine_rst_centre),
     .part_rst         (part_rst),
+    .port_rst         (rst_clk),
     .cmd_start        (relay_start),
     .cmd_abort        (relay_abort),
     .cmd_bist         (relay_bist),
@@ -1547,15 +1549,26 @@ module nefta_che (
 
   // Pin registers
   // They drive the pins and nothing else, so placement keeps them by the pins.
+  // est_valid runs on the ungated clock and also takes the synchroniser's
+  // output, so it is low from the first clk edge after rst_n falls, also at
+  // power-up while the top gate is still closed. The gate closes only after
+  // a drain cycle with est_valid_q low, so est_valid stays low while it is
+  // closed, as it would on the gated clock.
+  always_ff @(posedge clk) begin
+    if (rst_clk || spine_rst_centre) begin
+      est_valid <= '0;
+    end else begin
+      est_valid <= est_valid_q;
+    end
+  end
+
   always_ff @(posedge gclk_top) begin
     if (spine_rst_centre) begin
-      est_valid     <= '0;
       est_tag_kind  <= 1'b0;
       est_tag_port  <= '0;
       est_tag_index <= '0;
       est_tag_beat  <= '0;
     end else begin
-      est_valid     <= est_valid_q;
       est_tag_kind  <= tag_east ? east_kind_q : west_kind_q;
       est_tag_port  <= tag_east ? east_port_q : west_port_q;
       est_tag_index <= tag_east ? east_index_q : west_index_q;

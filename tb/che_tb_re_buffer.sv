@@ -53,6 +53,10 @@ module che_tb_re_buffer
   // Cycles from a request's acceptance to its first beat
   int latency = 0;
 
+  // With ready_in_reset set, re_req_ready stays high while rst_n is low, as
+  // in an RE buffer that is not reset with the block
+  bit ready_in_reset = 1'b0;
+
   logic [127:0] re_mem [0:RE_WORDS-1];
 
   request_t queue [$];
@@ -236,9 +240,9 @@ module che_tb_re_buffer
       accept_request(request);
     end
     random_state = xorshift32(random_state);
-    // No request is taken while the block is held in reset: its request
-    // register holds no defined value until the reset has reached it.
-    re_req_ready <= rst_n && (queue.size() < QUEUE_DEPTH) && ((random_state % 100) >= request_stall_percent);
+    // Unless ready_in_reset is set, no request is taken while rst_n is low
+    re_req_ready <= (rst_n || ready_in_reset) && (queue.size() < QUEUE_DEPTH)
+                 && ((random_state % 100) >= request_stall_percent);
   end
 
   // Beat port: valid holds until accepted, stalls only start between beats

@@ -315,6 +315,45 @@ module nefta_che_tb;
     irq_q <= axi_irq;
   end
 
+  // Port registers in reset: from the second clk edge after rst_n falls,
+  // re_req_valid, re_ready and est_valid must be low. The first edge samples
+  // what the registers held before rst_n fell. watch_reset_ports enables the
+  // check; reset_ports_first holds the three values at the first edge.
+  bit     watch_reset_ports = 1'b0;
+  int     reset_edges = 0;
+  int     reset_edges_checked = 0;
+  int     reset_port_faults = 0;
+  int     reset_requests = 0;
+  int     reset_beats = 0;
+  logic [2:0] reset_ports_first = '0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      reset_edges = 0;
+    end else begin
+      reset_edges++;
+    end
+    if (watch_reset_ports && reset_edges == 1) begin
+      reset_ports_first = {re_req_valid !== 1'b0, re_ready !== 1'b0, est_valid !== 8'h00};
+    end
+    if (watch_reset_ports && reset_edges >= 2) begin
+      reset_edges_checked++;
+      if (re_req_valid && re_req_ready) begin
+        reset_requests++;
+      end
+      if (re_valid && re_ready) begin
+        reset_beats++;
+      end
+      if (re_req_valid !== 1'b0 || re_ready !== 1'b0 || est_valid !== 8'h00) begin
+        reset_port_faults++;
+        if (reset_port_faults <= 3) begin
+          fail($sformatf("clk edge %0d of reset: re_req_valid %b (re_req_ready %b), re_ready %b (re_valid %b), est_valid %02h",
+                         reset_edges, re_req_valid, re_req_ready, re_ready, re_valid, est_valid));
+        end
+      end
+    end
+  end
+
   // Failure limit and watchdog, polled: a wait on package variables is not
   // woken reliably in Verilator
   initial begin
@@ -1180,6 +1219,91 @@ module nefta_che_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Port registers during reset
+  // ------------------------------------------------------------------------
+
+  // Verdict of one reset for the reset_ports test. held selects the ports of
+  // which one at least must have been high when rst_n fell, as bits of
+  // reset_ports_first (2 re_req_valid, 1 re_ready, 0 est_valid): without
+  // such a port the check could not fail.
+  task automatic check_reset_ports(string label, logic [2:0] held, string port);
+    if ((reset_ports_first & held) == 3'b000) begin
+      fail($sformatf("%s: %s low when rst_n fell, so the reset check cannot fail", label, port));
+    end else if (reset_edges_checked == 0) begin
+      fail($sformatf("%s: no clk edge of reset checked", label));
+    end else if (reset_port_faults == 0) begin
+      pass($sformatf("%s: %s high when rst_n fell; re_req_valid, re_ready and est_valid low at all %0d clk edges of reset after the first",
+                     label, port, reset_edges_checked));
+    end else begin
+      fail($sformatf("%s: %0d of %0d clk edges of reset with a port high; %0d requests and %0d beats transferred in reset",
+                     label, reset_port_faults, reset_edges_checked, reset_requests, reset_beats));
+    end
+    reset_edges_checked = 0;
+    reset_port_faults = 0;
+    reset_requests = 0;
+    reset_beats = 0;
+  endtask
+
+  // Resets with the RE buffer's re_req_ready high throughout: at power-up
+  // from a random start state (+verilator+rand+reset+2), with a request
+  // held, during a PH_F load and during whitening-factor output. The ports
+  // must be low from the second clk edge after rst_n falls, so the RE buffer
+  // can take no request and no beat from then on. A whole slot follows.
+  task automatic test_reset_ports();
+    int base;
+    check_reset_ports("power-up", 3'b111, "re_req_valid, re_ready or est_valid");
+    load_case();
+
+    // A request held while re_req_ready is low; ready rises as rst_n falls
+    apply_registers();
+    request_stall_percent = 7'd100;
+    base = u_re_buffer.requests_accepted;
+    start_slot();
+    while (!(re_req_valid === 1'b1 && re_req_tag != 4'd0)) begin
+      @(posedge clk);
+    end
+    clock_cycles(4);
+    fork
+      reset_in_traffic("reset with a request held");
+      begin
+        // re_req_ready rises at the first clk edge after rst_n falls
+        #(0.4ns);
+        request_stall_percent = 7'd0;
+      end
+    join
+    check_reset_ports("reset with a request held", 3'b100, "re_req_valid");
+    clock_cycles(200);
+    if (u_re_buffer.requests_accepted == base + 1 && u_re_buffer.request_tag[base % 1024] == 4'd0) begin
+      pass("reset with a request held: the next request taken is the flush");
+    end else begin
+      fail($sformatf("reset with a request held: %0d requests taken, the first with tag %0d; expected the flush alone",
+                     u_re_buffer.requests_accepted - base, u_re_buffer.request_tag[base % 1024]));
+    end
+
+    // Middle of a PH_F load
+    apply_registers();
+    base = u_re_buffer.requests_accepted;
+    start_slot();
+    wait_middle_beat(base);
+    reset_in_traffic("reset during a PH_F load");
+    check_reset_ports("reset during a PH_F load", 3'b010, "re_ready");
+
+    // Whitening-factor output, whose beats follow on every cycle
+    apply_registers();
+    start_slot();
+    while (!(est_valid !== 8'h00 && est_tag_kind === 1'b1)) begin
+      @(posedge clk);
+    end
+    reset_in_traffic("reset during whitening-factor output");
+    check_reset_ports("reset during whitening-factor output", 3'b001, "est_valid");
+
+    // A whole slot after the resets
+    watch_reset_ports = 1'b0;
+    apply_registers();
+    run_slot("slot after the resets", 2000000);
+  endtask
+
+  // ------------------------------------------------------------------------
   // Slot overrun
   // ------------------------------------------------------------------------
 
@@ -1968,6 +2092,16 @@ module nefta_che_tb;
     end
     $display("NOTE: test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
 
+    // reset_ports: the RE buffer holds re_req_ready high through every
+    // reset, and rst_n falls 0.1 ns into the run, before the first clk edge,
+    // so that the synchronisers' asynchronous clear has acted by that edge
+    // as at a power-up with rst_n low
+    if (test_name == "reset_ports") begin
+      u_re_buffer.ready_in_reset = 1'b1;
+      watch_reset_ports = 1'b1;
+      rst_n = 1'b1;
+      #(0.1ns);
+    end
     rst_n = 1'b0;
     clock_cycles(reset_cycles);
     @(negedge aclk);
@@ -1992,6 +2126,7 @@ module nefta_che_tb;
       "mirror":      test_mirror();
       "part_enable_zero": test_part_enable_zero();
       "tags_in_turn": test_tags_in_turn();
+      "reset_ports": test_reset_ports();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -45,6 +45,7 @@ OWN_RUNS=(
   "+test=mirror +case=strong_neighbour"
   "+test=part_enable_zero +case=quiet_prbs"
   "+test=tags_in_turn"
+  "+test=reset_ports +case=quiet_prbs +reset_cycles=32 +verilator+rand+reset+2 +verilator+seed+4"
 )
 
 case "${1:-}" in
