@@ -11,6 +11,7 @@ module che_sequencer
   input  logic         gclk,
   input  logic         rst,
   input  logic         part_rst,
+  input  logic         port_rst,
 
   // Commands (clk pulses) and the acknowledge of a CONTROL write (toggle)
   input  logic         cmd_start,
@@ -440,7 +441,10 @@ module che_sequencer
     endcase
   end
 
-  assign all_done  = &(done_seen | ~enabled);
+  // A job has ended when every enabled partition has reported done and the
+  // job has taken every beat of its request. rx_open is set before S_REQ
+  // ends and stays set until the request's last beat.
+  assign all_done  = &(done_seen | ~enabled) && !rx_open;
   assign r_next    = {1'b0, r} + 4'd1;
   assign r0_next   = {1'b0, r0} + 4'(N_LANES);
   assign next_tag  = (tag == 4'd15) ? 4'd1 : tag + 4'd1;
@@ -515,14 +519,23 @@ module che_sequencer
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      re_ready <= 1'b0;
-      pace     <= '0;
+      pace <= '0;
+    end else if (pace == 3'(Q_BEAT_CYCLES - 1)) begin
+      pace <= '0;
     end else begin
-      if (pace == 3'(Q_BEAT_CYCLES - 1)) begin
-        pace <= '0;
-      end else begin
-        pace <= pace + 3'd1;
-      end
+      pace <= pace + 3'd1;
+    end
+  end
+
+  // re_ready runs on the ungated clock and takes port_rst, the reset
+  // synchroniser's output, beside rst, so it is low from the first clk edge
+  // after rst_n falls, also at power-up while the top gate is still closed.
+  // While the gate is closed the state is S_SLEEP, so re_ready stays low as
+  // it would on the gated clock.
+  always_ff @(posedge clk) begin
+    if (port_rst || rst) begin
+      re_ready <= 1'b0;
+    end else begin
       re_ready <= ready_allowed && (!rx_pacing || pace_open);
     end
   end
@@ -533,9 +546,12 @@ module che_sequencer
   // The valid register sits at the pins. It must drop at the edge that takes
   // the request, so re_req_ready passes one gate into it; the sequencer sees
   // the handshake only through this register. The fields are set with
-  // req_raise, one cycle before the valid rises.
-  always_ff @(posedge gclk) begin
-    if (rst) begin
+  // req_raise, one cycle before the valid rises. Like re_ready, the valid
+  // register runs on the ungated clock with port_rst, so it is low from the
+  // first clk edge after rst_n falls; req_raise is low whenever the top gate
+  // is closed.
+  always_ff @(posedge clk) begin
+    if (port_rst || rst) begin
       re_req_valid <= 1'b0;
     end else if (req_raise) begin
       re_req_valid <= 1'b1;
@@ -790,8 +806,6 @@ module che_sequencer
             gold_prep     <= 1'b1;
             gold_first    <= (stage == ST_R && r != 3'd7) ? r + 3'd1 : 3'd0;
             gold_stride8  <= (stage == ST_R);
-            tag           <= next_tag;
-            req_tag       <= next_tag;
             req_raise     <= 1'b1;
             req_pair      <= pair;
             req_symbol    <= (unit && !pair) ? cfg_symbol1 : cfg_symbol0;
@@ -803,12 +817,16 @@ module che_sequencer
             rx_pacing     <= (stage == ST_R);
             rx_left       <= (stage == ST_R) ? {1'b0, q_count_q} << pair : {1'b0, n_re} << pair;
             state         <= S_REQ;
-            // A phase past the last RE has no beats and sends no request
+            // A phase past the last RE has no beats, sends no request and
+            // uses no tag
             if (stage == ST_R && q_count_q == 11'd0) begin
               req_raise    <= 1'b0;
               rx_arm       <= 1'b0;
               rx_pacing    <= 1'b0;
               state        <= S_WAIT;
+            end else begin
+              tag          <= next_tag;
+              req_tag      <= next_tag;
             end
           end
         end

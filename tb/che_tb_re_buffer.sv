@@ -44,10 +44,18 @@ module che_tb_re_buffer
     int          stride;
     int          count;
     logic [3:0]  tag;
+    longint      serve_cycle;
   } request_t;
 
   // Requests waiting behind the one being served
   localparam int QUEUE_DEPTH = 2;
+
+  // Cycles from a request's acceptance to its first beat
+  int latency = 0;
+
+  // With ready_in_reset set, re_req_ready stays high while rst_n is low, as
+  // in an RE buffer that is not reset with the block
+  bit ready_in_reset = 1'b0;
 
   logic [127:0] re_mem [0:RE_WORDS-1];
 
@@ -84,6 +92,10 @@ module che_tb_re_buffer
   bit         served = 1'b0;
   logic [3:0] last_tag = 4'd0;
   int         stray_beats = 0;
+
+  // Tag the next data request must carry: data requests use the tags 1 to
+  // 15 in turn, and the first after a flush has tag 1
+  logic [3:0] next_data_tag = 4'd1;
 
   // Vector file
   function automatic void load(string path);
@@ -173,6 +185,23 @@ module che_tb_re_buffer
     // Tags still owed in the buffer must differ from the new one; a second
     // flush after a second reset reuses tag 0 as specified
     flush = reset_flush && request.tag == 4'd0;
+
+    // At most one data request outstanding: a data request comes only after
+    // every beat of the requests before it has been taken. The flush after a
+    // reset is sent while beats from before the reset may still be owed.
+    if (!flush && pending_beats() != 0) begin
+      fail($sformatf("RE request with tag %0d while %0d beats of earlier requests are still owed",
+                     request.tag, pending_beats()));
+    end
+
+    if (flush) begin
+      next_data_tag = 4'd1;
+    end else begin
+      if (request.tag != next_data_tag) begin
+        fail($sformatf("RE data request with tag %0d, the next tag in turn is %0d", request.tag, next_data_tag));
+      end
+      next_data_tag = (request.tag == 4'd15) ? 4'd1 : request.tag + 4'd1;
+    end
     if (!flush && current_active && current_beat < current_total && current.tag == request.tag) begin
       fail($sformatf("RE request reuses tag %0d while %0d beats of that tag are still due",
                      request.tag, current_total - current_beat));
@@ -207,12 +236,13 @@ module che_tb_re_buffer
       request.stride = int'(re_req_stride);
       request.count = int'(re_req_count);
       request.tag = re_req_tag;
+      request.serve_cycle = cycle + longint'(latency);
       accept_request(request);
     end
     random_state = xorshift32(random_state);
-    // No request is taken while the block is held in reset: its request
-    // register holds no defined value until the reset has reached it.
-    re_req_ready <= rst_n && (queue.size() < QUEUE_DEPTH) && ((random_state % 100) >= request_stall_percent);
+    // Unless ready_in_reset is set, no request is taken while rst_n is low
+    re_req_ready <= (rst_n || ready_in_reset) && (queue.size() < QUEUE_DEPTH)
+                 && ((random_state % 100) >= request_stall_percent);
   end
 
   // Beat port: valid holds until accepted, stalls only start between beats
@@ -228,7 +258,7 @@ module che_tb_re_buffer
     if (!re_valid || re_ready) begin
       if (!current_active || current_beat >= current_total) begin
         current_active = 1'b0;
-        if (queue.size() > 0) begin
+        if (queue.size() > 0 && queue[0].serve_cycle <= cycle) begin
           current = queue.pop_front();
           current_active = 1'b1;
           current_beat = 0;

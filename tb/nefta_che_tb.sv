@@ -315,6 +315,45 @@ module nefta_che_tb;
     irq_q <= axi_irq;
   end
 
+  // Port registers in reset: from the second clk edge after rst_n falls,
+  // re_req_valid, re_ready and est_valid must be low. The first edge samples
+  // what the registers held before rst_n fell. watch_reset_ports enables the
+  // check; reset_ports_first holds the three values at the first edge.
+  bit     watch_reset_ports = 1'b0;
+  int     reset_edges = 0;
+  int     reset_edges_checked = 0;
+  int     reset_port_faults = 0;
+  int     reset_requests = 0;
+  int     reset_beats = 0;
+  logic [2:0] reset_ports_first = '0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      reset_edges = 0;
+    end else begin
+      reset_edges++;
+    end
+    if (watch_reset_ports && reset_edges == 1) begin
+      reset_ports_first = {re_req_valid !== 1'b0, re_ready !== 1'b0, est_valid !== 8'h00};
+    end
+    if (watch_reset_ports && reset_edges >= 2) begin
+      reset_edges_checked++;
+      if (re_req_valid && re_req_ready) begin
+        reset_requests++;
+      end
+      if (re_valid && re_ready) begin
+        reset_beats++;
+      end
+      if (re_req_valid !== 1'b0 || re_ready !== 1'b0 || est_valid !== 8'h00) begin
+        reset_port_faults++;
+        if (reset_port_faults <= 3) begin
+          fail($sformatf("clk edge %0d of reset: re_req_valid %b (re_req_ready %b), re_ready %b (re_valid %b), est_valid %02h",
+                         reset_edges, re_req_valid, re_req_ready, re_ready, re_valid, est_valid));
+        end
+      end
+    end
+  end
+
   // Failure limit and watchdog, polled: a wait on package variables is not
   // woken reliably in Verilator
   initial begin
@@ -893,6 +932,95 @@ module nefta_che_tb;
     run_slot("mirror", 2000000);
   endtask
 
+  // RE buffer latency of the PART_ENABLE = 0 run, in cycles from a request
+  // to its first beat: long beside a job's lead, so that a job that does not
+  // wait for its beats sends its next request while they are still owed
+  localparam int EMPTY_LATENCY = 150;
+
+  // PART_ENABLE = 0: every PH_F and PH_Q job still waits for the last beat of
+  // its request. Two PRBs run on no partition, then the case runs on its own
+  // partitions against the model, with the same RE buffer latency.
+  task automatic test_part_enable_zero();
+    bit ok;
+    int base;
+    load_case();
+    apply_registers();
+    u_re_buffer.latency = EMPTY_LATENCY;
+    note($sformatf("part_enable_zero: RE buffer latency %0d cycles", EMPTY_LATENCY));
+
+    // No partition enabled, two PRBs
+    u_axi.write(REG_PART_ENABLE, 32'h0);
+    u_axi.write(REG_N_PRB, 32'd2);
+    n_re = 11'd12;
+    u_est_checker.configure(2, case_units, case_pair, 8'h00, 1'b0, 0, 0);
+    base = u_re_buffer.requests_accepted;
+    start_slot();
+    wait_done("PART_ENABLE 0", 200000, 32'h1 << STATUS_DONE, ok);
+    if (u_re_buffer.pending_beats() == 0 && u_re_buffer.requests_accepted - base == case_iterations * requests_per_iteration()) begin
+      pass($sformatf("PART_ENABLE 0: %0d requests, every beat taken by the end of the slot",
+                     u_re_buffer.requests_accepted - base));
+    end else begin
+      fail($sformatf("PART_ENABLE 0: %0d requests, %0d beats still owed at the end of the slot",
+                     u_re_buffer.requests_accepted - base, u_re_buffer.pending_beats()));
+    end
+    check_slot("PART_ENABLE 0");
+
+    // The case's own configuration, against the model
+    apply_registers();
+    n_re = 11'(6 * case_n_prb);
+    u_est_checker.configure(case_n_prb, case_units, case_pair, case_enable, 1'b1, case_est_tol, case_w_tol);
+    run_slot("slot after PART_ENABLE 0", 2000000);
+  endtask
+
+  // N_PRB = 1 (N_RE = 6): phases 6 and 7 of each CDM group have no RE and
+  // send no request. Data requests still use the tags 1 to 15 in turn.
+  task automatic test_tags_in_turn();
+    int base;
+    int count;
+    int wrong;
+    logic [3:0] previous;
+    logic [3:0] expected;
+    case_n_prb = 1;
+    case_units = 1;
+    case_pair = 1'b0;
+    case_iterations = 1;
+    case_enable = 8'h01;
+    symbol0 = 4'd0;
+    symbol1 = 4'd0;
+    n_re = 11'd6;
+    random_data = 1'b1;
+    u_axi.write(REG_N_PRB, 32'd1);
+    u_axi.write(REG_UNITS, 32'h0000_0001);
+    u_axi.write(REG_PART_ENABLE, 32'h0000_0001);
+    u_axi.write(REG_THRESHOLD_ABS, 32'h00FF_FFFF);
+    u_est_checker.configure(case_n_prb, case_units, case_pair, case_enable, 1'b0, 0, 0);
+    base = u_re_buffer.requests_accepted;
+    run_slot("tags_in_turn", 400000);
+
+    // 16 PH_F requests, then PH_Q requests for phases 0 to 5 of both CDM groups
+    count = u_re_buffer.requests_accepted - base;
+    // The request before the slot is the flush (tag 0) or a data request
+    previous = u_re_buffer.request_tag[(base - 1) % 1024];
+    expected = (previous == 4'd0 || previous == 4'd15) ? 4'd1 : previous + 4'd1;
+    wrong = 0;
+    for (int i = base; i < base + count; i++) begin
+      if (u_re_buffer.request_tag[i % 1024] != expected) begin
+        wrong++;
+        if (wrong == 1) begin
+          fail($sformatf("tags_in_turn: request %0d of the slot has tag %0d, expected %0d",
+                         i - base, u_re_buffer.request_tag[i % 1024], expected));
+        end
+      end
+      expected = (u_re_buffer.request_tag[i % 1024] == 4'd15) ? 4'd1 : u_re_buffer.request_tag[i % 1024] + 4'd1;
+    end
+    if (count == 28 && wrong == 0) begin
+      pass($sformatf("tags_in_turn: %0d data requests with tags in turn, last tag %0d", count,
+                     u_re_buffer.request_tag[(base + count - 1) % 1024]));
+    end else begin
+      fail($sformatf("tags_in_turn: %0d data requests (expected 28), %0d with a tag out of turn", count, wrong));
+    end
+  endtask
+
   // Unit 0 of a full-size pair, then an abort in unit 1. With one lane the
   // pair does not fit the slot, and unit 0 alone gives the figure.
   task automatic run_pair_unit0(string label, output logic [31:0] cycles_register);
@@ -1406,6 +1534,91 @@ module nefta_che_tb;
     // The abort stops the slot timer
     u_axi.write(REG_CONTROL, CONTROL_ABORT);
     expect_idle = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Port registers during reset
+  // ------------------------------------------------------------------------
+
+  // Verdict of one reset for the reset_ports test. held selects the ports of
+  // which one at least must have been high when rst_n fell, as bits of
+  // reset_ports_first (2 re_req_valid, 1 re_ready, 0 est_valid): without
+  // such a port the check could not fail.
+  task automatic check_reset_ports(string label, logic [2:0] held, string port);
+    if ((reset_ports_first & held) == 3'b000) begin
+      fail($sformatf("%s: %s low when rst_n fell, so the reset check cannot fail", label, port));
+    end else if (reset_edges_checked == 0) begin
+      fail($sformatf("%s: no clk edge of reset checked", label));
+    end else if (reset_port_faults == 0) begin
+      pass($sformatf("%s: %s high when rst_n fell; re_req_valid, re_ready and est_valid low at all %0d clk edges of reset after the first",
+                     label, port, reset_edges_checked));
+    end else begin
+      fail($sformatf("%s: %0d of %0d clk edges of reset with a port high; %0d requests and %0d beats transferred in reset",
+                     label, reset_port_faults, reset_edges_checked, reset_requests, reset_beats));
+    end
+    reset_edges_checked = 0;
+    reset_port_faults = 0;
+    reset_requests = 0;
+    reset_beats = 0;
+  endtask
+
+  // Resets with the RE buffer's re_req_ready high throughout: at power-up
+  // from a random start state (+verilator+rand+reset+2), with a request
+  // held, during a PH_F load and during whitening-factor output. The ports
+  // must be low from the second clk edge after rst_n falls, so the RE buffer
+  // can take no request and no beat from then on. A whole slot follows.
+  task automatic test_reset_ports();
+    int base;
+    check_reset_ports("power-up", 3'b111, "re_req_valid, re_ready or est_valid");
+    load_case();
+
+    // A request held while re_req_ready is low; ready rises as rst_n falls
+    apply_registers();
+    request_stall_percent = 7'd100;
+    base = u_re_buffer.requests_accepted;
+    start_slot();
+    while (!(re_req_valid === 1'b1 && re_req_tag != 4'd0)) begin
+      @(posedge clk);
+    end
+    clock_cycles(4);
+    fork
+      reset_in_traffic("reset with a request held");
+      begin
+        // re_req_ready rises at the first clk edge after rst_n falls
+        #(0.4ns);
+        request_stall_percent = 7'd0;
+      end
+    join
+    check_reset_ports("reset with a request held", 3'b100, "re_req_valid");
+    clock_cycles(200);
+    if (u_re_buffer.requests_accepted == base + 1 && u_re_buffer.request_tag[base % 1024] == 4'd0) begin
+      pass("reset with a request held: the next request taken is the flush");
+    end else begin
+      fail($sformatf("reset with a request held: %0d requests taken, the first with tag %0d; expected the flush alone",
+                     u_re_buffer.requests_accepted - base, u_re_buffer.request_tag[base % 1024]));
+    end
+
+    // Middle of a PH_F load
+    apply_registers();
+    base = u_re_buffer.requests_accepted;
+    start_slot();
+    wait_middle_beat(base);
+    reset_in_traffic("reset during a PH_F load");
+    check_reset_ports("reset during a PH_F load", 3'b010, "re_ready");
+
+    // Whitening-factor output, whose beats follow on every cycle
+    apply_registers();
+    start_slot();
+    while (!(est_valid !== 8'h00 && est_tag_kind === 1'b1)) begin
+      @(posedge clk);
+    end
+    reset_in_traffic("reset during whitening-factor output");
+    check_reset_ports("reset during whitening-factor output", 3'b001, "est_valid");
+
+    // A whole slot after the resets
+    watch_reset_ports = 1'b0;
+    apply_registers();
+    run_slot("slot after the resets", 2000000);
   endtask
 
   // ------------------------------------------------------------------------
@@ -2199,6 +2412,16 @@ module nefta_che_tb;
     end
     $display("NOTE: test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
 
+    // reset_ports: the RE buffer holds re_req_ready high through every
+    // reset, and rst_n falls 0.1 ns into the run, before the first clk edge,
+    // so that the synchronisers' asynchronous clear has acted by that edge
+    // as at a power-up with rst_n low
+    if (test_name == "reset_ports") begin
+      u_re_buffer.ready_in_reset = 1'b1;
+      watch_reset_ports = 1'b1;
+      rst_n = 1'b1;
+      #(0.1ns);
+    end
     rst_n = 1'b0;
     clock_cycles(reset_cycles);
     @(negedge aclk);
@@ -2223,6 +2446,9 @@ module nefta_che_tb;
       "mirror":      test_mirror();
       "control_response": test_control_response();
       "bist_commands":    test_bist_commands();
+      "part_enable_zero": test_part_enable_zero();
+      "tags_in_turn":     test_tags_in_turn();
+      "reset_ports":      test_reset_ports();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 
