@@ -63,7 +63,9 @@ RE buffer interface
 
 The ports facing the RE buffer are given in the table below. They are on the north edge and belong to
 ``clk``. Inputs arrive 330 ps after the clock edge at the pin (input delay). Outputs must be valid
-300 ps before the next edge at the receiver (output delay). Every output is driven from a register.
+300 ps before the next edge at the receiver (output delay). Every output is driven from a register;
+``re_req_valid`` and ``re_ready`` pass one AND gate with the ``clk`` reset synchroniser's output, so
+that they are low from the first ``clk`` edge after ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +133,9 @@ Estimate interface
 ------------------
 
 The ports facing the MIMO detector are given in the table below. They are on the south edge, belong to
-``clk`` and are driven from registers. Outputs must be valid 370 ps before the next edge at the
-receiver. The detector does not back-pressure.
+``clk`` and are driven from registers; ``est_valid`` passes one AND gate with the ``clk`` reset
+synchroniser's output, so that it is low from the first ``clk`` edge after ``rst_n`` falls. Outputs
+must be valid 370 ps before the next edge at the receiver. The detector does not back-pressure.
 
 .. list-table::
    :header-rows: 1
@@ -834,8 +837,8 @@ Where the order is free, either outcome is correct and a testbench must accept b
    * - CONTROL.start during the flush
      - The slot starts when the flush ends.
    * - ``rst_n`` during estimate output
-     - ``est_valid`` falls within 4 ``clk`` cycles of the assertion; the records of the slot are
-       incomplete.
+     - ``est_valid`` is low from the first ``clk`` edge after the assertion; the records of the slot
+       are incomplete.
    * - ``rst_n`` during BIST
      - BIST stops; BIST_RESULT and STATUS are cleared.
    * - First ``aclk`` cycle after reset

@@ -497,9 +497,8 @@ The power states in functional mode are given in the table below.
    * - Reset
      - Gate enables open, every partition clocked until the reset pipeline has run through it
    * - Idle
-     - AXI4-Lite logic, slot timer, gate-enable registers, reset synchronisers, wake logic and the
-       registers of ``re_ready``, ``re_req_valid`` and ``est_valid`` only; partitions and the top's gated
-       logic stopped; no SRAM enabled
+     - AXI4-Lite logic, slot timer, gate-enable registers, reset synchronisers and wake logic only;
+       partitions and the top's gated logic stopped; no SRAM enabled
    * - Full load
      - Eight partitions, two iterations; each partition's units gated by phase
    * - Partial load
@@ -528,11 +527,11 @@ command crossing.
 
 While any part of the block is in reset, no port accepts a transfer. ``axi_awready``, ``axi_wready``
 and ``axi_arready`` stay low until every partition has left reset. ``re_ready``, ``re_req_valid``,
-``est_valid`` and ``axi_irq`` are low during reset. The registers that drive ``re_ready``,
-``re_req_valid`` and ``est_valid`` run on the ungated ``clk`` and take the ``clk`` synchroniser's output
-as their reset beside the spine's reset, so they are low from the first ``clk`` edge after ``rst_n``
-falls, also at power-up. After reset the registers hold their reset values and the block is idle once
-the RE flush below has ended.
+``est_valid`` and ``axi_irq`` are low during reset. ``re_ready``, ``re_req_valid`` and ``est_valid``
+are their registers' outputs ANDed with the ``clk`` reset synchroniser's output, which falls with
+``rst_n``: they are low from the first ``clk`` edge after ``rst_n`` falls, and from power-up while
+``rst_n`` is low. After reset the registers hold their reset values and the block is idle once the RE
+flush below has ended.
 
 RE flush
 --------
@@ -564,8 +563,7 @@ partition.
 * A gate closes only after a drain cycle in which every valid output and every SRAM enable behind it is
   low.
 * These parts are never gated: the slot timer, the gate-enable registers, the ``clk`` reset synchroniser,
-  the partition reset register, the wake logic, the registers of ``re_ready``, ``re_req_valid`` and
-  ``est_valid``, and the ``aclk`` logic.
+  the partition reset register, the wake logic and the ``aclk`` logic.
 
 Wake
 ----

@@ -11,7 +11,6 @@ module che_sequencer
   input  logic         gclk,
   input  logic         rst,
   input  logic         part_rst,
-  input  logic         port_rst,
 
   // Commands (clk pulses) and the acknowledge of a CONTROL write (toggle)
   input  logic         cmd_start,
@@ -519,23 +518,14 @@ module che_sequencer
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      pace <= '0;
-    end else if (pace == 3'(Q_BEAT_CYCLES - 1)) begin
-      pace <= '0;
-    end else begin
-      pace <= pace + 3'd1;
-    end
-  end
-
-  // re_ready runs on the ungated clock and takes port_rst, the reset
-  // synchroniser's output, beside rst, so it is low from the first clk edge
-  // after rst_n falls, also at power-up while the top gate is still closed.
-  // While the gate is closed the state is S_SLEEP, so re_ready stays low as
-  // it would on the gated clock.
-  always_ff @(posedge clk) begin
-    if (port_rst || rst) begin
       re_ready <= 1'b0;
+      pace     <= '0;
     end else begin
+      if (pace == 3'(Q_BEAT_CYCLES - 1)) begin
+        pace <= '0;
+      end else begin
+        pace <= pace + 3'd1;
+      end
       re_ready <= ready_allowed && (!rx_pacing || pace_open);
     end
   end
@@ -546,12 +536,9 @@ module che_sequencer
   // The valid register sits at the pins. It must drop at the edge that takes
   // the request, so re_req_ready passes one gate into it; the sequencer sees
   // the handshake only through this register. The fields are set with
-  // req_raise, one cycle before the valid rises. Like re_ready, the valid
-  // register runs on the ungated clock with port_rst, so it is low from the
-  // first clk edge after rst_n falls; req_raise is low whenever the top gate
-  // is closed.
-  always_ff @(posedge clk) begin
-    if (port_rst || rst) begin
+  // req_raise, one cycle before the valid rises.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
       re_req_valid <= 1'b0;
     end else if (req_raise) begin
       re_req_valid <= 1'b1;

@@ -74,6 +74,11 @@ module nefta_che (
   logic rst_aclk;
   logic part_rst;
 
+  // Valid and ready pin registers, gated by the synchronised reset
+  logic       re_req_valid_q;
+  logic       re_ready_q;
+  logic [7:0] est_valid_q_pin;
+
   che_sync u_sync_clk (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -93,10 +98,9 @@ module nefta_che (
 
   // Reset register beside the synchroniser
   // The synchroniser's output carries the pin's asynchronous assertion and,
-  // in test mode, the pin itself, timed as one cycle from the pin. This
-  // register, placed by the synchroniser, and the port registers re_ready,
-  // re_req_valid and est_valid see that path; the regional copies take the
-  // synchronised reset from this register on an ordinary clock cycle.
+  // in test mode, the pin itself, timed as one cycle from the pin. Only this
+  // register, placed by the synchroniser, sees that path; the regional copies
+  // take the synchronised reset from it on an ordinary clock cycle.
   logic rst_clk_q;
 
   always_ff @(posedge clk) begin
@@ -371,7 +375,6 @@ module nefta_che (
     .gclk             (gclk_top),
     .rst              (spine_rst_centre),
     .part_rst         (part_rst),
-    .port_rst         (rst_clk),
     .cmd_start        (relay_start),
     .cmd_abort        (relay_abort),
     .cmd_bist         (relay_bist),
@@ -398,7 +401,7 @@ module nefta_che (
     .job_ref          (job_ref),
     .job_first        (job_first),
     .job_done         (done_relay),
-    .re_req_valid     (re_req_valid),
+    .re_req_valid     (re_req_valid_q),
     .re_req_ready     (re_req_ready),
     .re_req_pair      (re_req_pair),
     .re_req_symbol    (re_req_symbol),
@@ -409,7 +412,7 @@ module nefta_che (
     .re_req_tag       (re_req_tag),
     .re_valid         (re_valid),
     .re_tag           (re_tag),
-    .re_ready         (re_ready),
+    .re_ready         (re_ready_q),
     .beat_accept      (beat_accept),
     .beat_sym         (beat_sym),
     .stage_beat_valid (stage_beat_valid),
@@ -1563,32 +1566,34 @@ module nefta_che (
 
   // Pin registers
   // They drive the pins and nothing else, so placement keeps them by the pins.
-  // est_valid runs on the ungated clock and also takes the synchroniser's
-  // output, so it is low from the first clk edge after rst_n falls, also at
-  // power-up while the top gate is still closed. The gate closes only after
-  // a drain cycle with est_valid_q low, so est_valid stays low while it is
-  // closed, as it would on the gated clock.
-  always_ff @(posedge clk) begin
-    if (rst_clk || spine_rst_centre) begin
-      est_valid <= '0;
-    end else begin
-      est_valid <= est_valid_q;
-    end
-  end
-
   always_ff @(posedge gclk_top) begin
     if (spine_rst_centre) begin
+      est_valid_q_pin <= '0;
       est_tag_kind  <= 1'b0;
       est_tag_port  <= '0;
       est_tag_index <= '0;
       est_tag_beat  <= '0;
     end else begin
+      est_valid_q_pin <= est_valid_q;
       est_tag_kind  <= tag_east ? east_kind_q : west_kind_q;
       est_tag_port  <= tag_east ? east_port_q : west_port_q;
       est_tag_index <= tag_east ? east_index_q : west_index_q;
       est_tag_beat  <= tag_east ? east_beat_q : west_beat_q;
     end
   end
+
+  // ------------------------------------------------------------------
+  // Valid and ready pins in reset
+  // ------------------------------------------------------------------
+  // The pin registers take the spine's synchronous reset, which follows
+  // rst_n by two to four clk edges. The clk synchroniser's output falls with
+  // rst_n, so the valid and ready pins are low from the first clk edge after
+  // rst_n falls, and from power-up while rst_n is low. Release is
+  // synchronous: the synchroniser's output rises two edges after rst_n,
+  // while the spine's reset still holds the registers low.
+  assign re_req_valid = re_req_valid_q & rst_n_clk;
+  assign re_ready     = re_ready_q & rst_n_clk;
+  assign est_valid    = est_valid_q_pin & {8{rst_n_clk}};
 
   // ------------------------------------------------------------------
   // Clamp count from the whitening-factor beats

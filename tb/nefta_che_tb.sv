@@ -315,28 +315,30 @@ module nefta_che_tb;
     irq_q <= axi_irq;
   end
 
-  // Port registers in reset: from the second clk edge after rst_n falls,
-  // re_req_valid, re_ready and est_valid must be low. The first edge samples
-  // what the registers held before rst_n fell. watch_reset_ports enables the
-  // check; reset_ports_first holds the three values at the first edge.
+  // Valid and ready pins in reset: from the first clk edge after rst_n
+  // falls, re_req_valid, re_ready and est_valid must be low. watch_reset_ports
+  // enables the check; reset_ports_first holds the three pins as the last
+  // clk edge before rst_n fell saw them.
   bit     watch_reset_ports = 1'b0;
   int     reset_edges = 0;
   int     reset_edges_checked = 0;
   int     reset_port_faults = 0;
   int     reset_requests = 0;
   int     reset_beats = 0;
+  logic [2:0] reset_ports_last = '0;
   logic [2:0] reset_ports_first = '0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b1) begin
       reset_edges = 0;
+      reset_ports_last = {re_req_valid === 1'b1, re_ready === 1'b1, est_valid !== 8'h00};
     end else begin
       reset_edges++;
     end
     if (watch_reset_ports && reset_edges == 1) begin
-      reset_ports_first = {re_req_valid !== 1'b0, re_ready !== 1'b0, est_valid !== 8'h00};
+      reset_ports_first = reset_ports_last;
     end
-    if (watch_reset_ports && reset_edges >= 2) begin
+    if (watch_reset_ports && reset_edges >= 1) begin
       reset_edges_checked++;
       if (re_req_valid && re_req_ready) begin
         reset_requests++;
@@ -1540,17 +1542,18 @@ module nefta_che_tb;
   // Port registers during reset
   // ------------------------------------------------------------------------
 
-  // Verdict of one reset for the reset_ports test. held selects the ports of
-  // which one at least must have been high when rst_n fell, as bits of
-  // reset_ports_first (2 re_req_valid, 1 re_ready, 0 est_valid): without
-  // such a port the check could not fail.
+  // Verdict of one reset for the reset_ports test. held selects the pins of
+  // which one at least must have been high at the last clk edge before rst_n
+  // fell, as bits of reset_ports_first (2 re_req_valid, 1 re_ready,
+  // 0 est_valid), so that the check could fail; at power-up no edge comes
+  // before rst_n falls, and held is 0.
   task automatic check_reset_ports(string label, logic [2:0] held, string port);
-    if ((reset_ports_first & held) == 3'b000) begin
+    if (held != 3'b000 && (reset_ports_first & held) == 3'b000) begin
       fail($sformatf("%s: %s low when rst_n fell, so the reset check cannot fail", label, port));
     end else if (reset_edges_checked == 0) begin
       fail($sformatf("%s: no clk edge of reset checked", label));
     end else if (reset_port_faults == 0) begin
-      pass($sformatf("%s: %s high when rst_n fell; re_req_valid, re_ready and est_valid low at all %0d clk edges of reset after the first",
+      pass($sformatf("%s: %s high when rst_n fell; re_req_valid, re_ready and est_valid low at all %0d clk edges of reset",
                      label, port, reset_edges_checked));
     end else begin
       fail($sformatf("%s: %0d of %0d clk edges of reset with a port high; %0d requests and %0d beats transferred in reset",
@@ -1564,12 +1567,12 @@ module nefta_che_tb;
 
   // Resets with the RE buffer's re_req_ready high throughout: at power-up
   // from a random start state (+verilator+rand+reset+2), with a request
-  // held, during a PH_F load and during whitening-factor output. The ports
-  // must be low from the second clk edge after rst_n falls, so the RE buffer
-  // can take no request and no beat from then on. A whole slot follows.
+  // held, during a PH_F load and during whitening-factor output. The pins
+  // must be low from the first clk edge after rst_n falls, so the RE buffer
+  // can take no request and no beat in reset. A whole slot follows.
   task automatic test_reset_ports();
     int base;
-    check_reset_ports("power-up", 3'b111, "re_req_valid, re_ready or est_valid");
+    check_reset_ports("power-up", 3'b000, "no pin (power-up)");
     load_case();
 
     // A request held while re_req_ready is low; ready rises as rst_n falls
