@@ -81,7 +81,9 @@ module che_cholesky_tb;
   // Case files
   logic [127:0] entries [2 * N_PART * 512];
   logic [127:0] expected [2 * N_PART * 512];
+  logic [15:0]  prb_tolerance [N_PART * 512];
   int           tolerance;
+  logic         per_prb;
   int           failures = 0;
   int           checks = 0;
 
@@ -134,6 +136,13 @@ module che_cholesky_tb;
     $fclose(handle);
     $readmemh({folder, "/entries.hex"}, entries);
     $readmemh({folder, "/expected.hex"}, expected);
+    // Optional tolerance per PRB, one hex line each, in the entries' order
+    handle = $fopen({folder, "/tolerance.hex"}, "r");
+    per_prb = handle != 0;
+    if (per_prb) begin
+      $fclose(handle);
+      $readmemh({folder, "/tolerance.hex"}, prb_tolerance);
+    end
     n_prb       = 9'(settings[0]);
     load        = 16'(settings[1]);
     symbol_pair = settings[2][0];
@@ -174,20 +183,22 @@ module che_cholesky_tb;
         logic [127:0] want_low;
         logic [127:0] want_high;
         real          error;
+        int           limit;
         got_low   = memory[2 * prb];
         got_high  = memory[2 * prb + 1];
         want_low  = expected[2 * (p * int'(n_prb) + prb)];
         want_high = expected[2 * (p * int'(n_prb) + prb) + 1];
         $fdisplay(dump, "%032x\n%032x", got_low, got_high);
         error = word_error(got_low, got_high, want_low, want_high);
+        limit = per_prb ? int'(prb_tolerance[p * int'(n_prb) + prb]) : tolerance;
         checks++;
         if (got_low[125] != want_low[125]) begin
           failures++;
           $display("FAIL partition %0d PRB %0d: clamp flag %0d, expected %0d", p, prb, got_low[125], want_low[125]);
         end
-        if (error > real'(tolerance)) begin
+        if (error > real'(limit)) begin
           failures++;
-          $display("FAIL partition %0d PRB %0d: W off by %0.0f LSB (tolerance %0d)", p, prb, error, tolerance);
+          $display("FAIL partition %0d PRB %0d: W off by %0.0f LSB (tolerance %0d)", p, prb, error, limit);
         end
         if (error > case_worst) case_worst = error;
       end
