@@ -46,15 +46,33 @@ module che_cholesky #(
   // multiplies the upper bits by the upper 17 bits of y_fine; a correction
   // added to the product covers the low operand bits and the lowest 2 bits
   // of y_fine.
-  // lw: L * 2^9 in the columns, W * 2^(23 - jmax) in the triangle, jmax the
-  // largest j of the PRB; lu: L_ij / L_jj * 2^14; in the triangle a_fx holds
-  // T, the inverse of the unit factor, * 2^14, in its upper 18 bits.
+  // lw: L * 2^9 in the columns, W * 2^(23 - jmax - S) in the triangle, jmax
+  // the largest j of the PRB and S the PRB's W scale (below).
+  // Range of the unit factor U and its inverse T: L_ij^2 <= A_ii < 2^17 and
+  // p_j >= 2^(15 - 2j), so |U_ij| = |L_ij / L_jj| < 2^(j_j + 1). T_ik is
+  // minus the weight of x_k when x_i is regressed on x_0..x_(i-1), so
+  // T_ik^2 <= A_ii / (variance of x_k given the others), and with the
+  // leading minors as products of pivots |T_ik| < product of 2^(j_m + 1),
+  // m = k..i-1. At the floor F * 2^(E_a - 2) each factor is at most
+  // sqrt(2^17 / F): |U| < 181 and |T30| < 181^3 (2^22.5) at a pivot minimum
+  // of 1 (F = 4), 362 and 2^25.5 at 0 (F = 1), 2^27 at most by j <= 8.
+  // lu: U_ij * 2^(14 - e_j), e_j the column's exponent from its L and Y
+  // (below), so |lu| < 2^17; e_j is 0 while every component of the column
+  // stays below 4, and at most 7.
+  // T in the triangle: 18-bit mantissas t in the upper bits of a_fx with an
+  // exponent s per entry, T = t * 2^(s - 14). T10, T21 and T32 are -lu with
+  // their column's exponent; T20, T31 and T30 are rounded to 18 bits (below).
   // Products that form L, the unit factor and T are rounded to nearest, ties
   // up; the Schur updates and W truncate, as rounding them gains nothing.
-  // Stored W: mantissa * 2^-exponent, exponent = 23 - jmax + e_a / 2 - output shift,
+  // S = max(0, s - (jmax - j_i)) over the T entries keeps every W entry
+  // within 21 bits; it is held at S_max = 17 - jmax + e_a / 2 or below, which
+  // keeps the output exponent at 0 or above. With S at S_max the entries
+  // beyond 21 bits saturate, as the model's W saturates where exponent 0
+  // does not fit.
+  // Stored W: mantissa * 2^-exponent, exponent = 23 - jmax - S + e_a / 2 - output shift,
   // the output shift (1 to 6) the smallest that fits every rounded mantissa.
-  // j lies in 0..8, so each variable shift is a fixed shift plus 0..8:
-  // Lu by 10 + (8 - j), W by 14 + (jmax - j).
+  // Variable shifts: the unit factor by 10 + (8 - j) + e_j, at most 18, W by
+  // 14 + (jmax - j) + S - s, 14 or more unless S is held at S_max.
 
   localparam int FRACTION = 3;
   localparam int GUARD = FRACTION + 2;
@@ -67,9 +85,6 @@ module che_cholesky #(
     S_COLUMN,
     S_TRIANGLE
   } state_e;
-
-  // Row of each off-diagonal entry
-  localparam int ROW [6] = '{1, 2, 2, 3, 3, 3};
 
   // Setup steps: load * floor, d, last
   localparam int D_PRODUCT = MUL_LATENCY;
@@ -87,12 +102,24 @@ module che_cholesky #(
   localparam int C_PRODUCT = C_UPDATE + MUL_LATENCY;
 
   // Triangle steps
+  // T_PREPARE: the need of S from T10, T21 and T32, and S_max. T_PAIR0:
+  // products of T20 and T31; T_X20: T20's sum; T_NORM20: T20 rounded to 18
+  // bits and T31's sum; T_SPAN31: its span; T_NORM31: T31 rounded. T_ISSUE1:
+  // products of T30, from T_PAIR1; T_X30: the sum; T_NORM30: rounded. W
+  // products issue at T_ISSUE2 to T_ISSUE2 + 2, once S is known, and come
+  // at T_W - 1 to T_W + 1.
+  localparam int T_PREPARE = 2;
   localparam int T_PAIR0  = MUL_LATENCY;
-  localparam int T_ISSUE1 = T_PAIR0 + 2;
+  localparam int T_X20    = T_PAIR0 + 1;
+  localparam int T_NORM20 = T_PAIR0 + 2;
+  localparam int T_SPAN31 = T_PAIR0 + 3;
+  localparam int T_NORM31 = T_PAIR0 + 4;
+  localparam int T_ISSUE1 = T_PAIR0 + 3;
   localparam int T_PAIR1  = T_ISSUE1 + MUL_LATENCY;
-  localparam int T_ISSUE2 = T_PAIR1 + 3;
-  localparam int T_W      = T_ISSUE2 + MUL_LATENCY;
-  localparam int T_W_ROWS = T_ISSUE1 + 1 + MUL_LATENCY;
+  localparam int T_X30    = T_PAIR1 + 1;
+  localparam int T_NORM30 = T_PAIR1 + 2;
+  localparam int T_ISSUE2 = T_PAIR1 + 1;
+  localparam int T_W      = T_ISSUE2 + MUL_LATENCY + 1;
   localparam int T_LAST   = T_W + 7;
 
   state_e      state;
@@ -145,6 +172,7 @@ module che_cholesky #(
   logic [3:0][16:0]   y;
   logic [3:0][3:0]    jj;
   logic [3:0]         col_shift;
+  logic [2:0][2:0]    ue;
   logic [3:0]         j_max;
   logic               prb_clamped;
   logic [16:0]        pivot_floor;
@@ -153,7 +181,29 @@ module che_cholesky #(
   logic signed [17:0] lu [16];
   logic signed [17:0] column_l [6];
   logic [3:0][3:0]    row_shift;
-  logic [3:0][3:0]    w_shift;
+  // T exponents of T20, T31 and T30; T30's operand and U30 alignments
+  logic [4:0]         s20;
+  logic [4:0]         s31;
+  logic [4:0]         s30;
+  logic [3:0]         align10;
+  logic [4:0]         align30;
+  // W scale: need so far, S_max, S; shifts of the two lane pairs
+  logic signed [6:0]  w_need;
+  logic signed [6:0]  w_limit;
+  logic [5:0]         w_scale;
+  logic signed [6:0]  w_amount [2];
+  // T entries: sums, spans and rounding
+  logic signed [17:0] unit_term [2];
+  logic signed [18:0] unit_round [2];
+  logic signed [18:0] unit_q [2];
+  logic signed [23:0] x_next [2];
+  logic signed [23:0] x [2];
+  logic [2:0]         unit_step;
+  logic [2:0]         x_step;
+  logic               span31_step;
+  logic [4:0]         span_now;
+  logic [2:0]         round_k;
+  logic signed [17:0] norm_t [2];
   logic signed [17:0] column_high_q [6];
   logic signed [20+FRACTION:0] pair [8];
 
@@ -201,6 +251,21 @@ module che_cholesky #(
   // Round to nearest, ties up, then shift right
   function automatic logic signed [47:0] round_shift(input logic signed [47:0] value, input int bits);
     return (value + (48'sd1 <<< (bits - 1))) >>> bits;
+  endfunction
+
+  // Round to nearest, ties up, of value / 2^bits: shifted with one bit
+  // more, then that bit added
+  function automatic logic signed [23:0] round_right(input logic signed [23:0] value, input logic [2:0] bits);
+    logic signed [24:0] guarded;
+    guarded = ($signed({value, 1'b0})) >>> bits;
+    return 24'((guarded + 25'sd1) >>> 1);
+  endfunction
+
+  // The same for an 18-bit value and a shift of up to 31
+  function automatic logic signed [18:0] round_right18(input logic signed [17:0] value, input logic [4:0] bits);
+    logic signed [18:0] guarded;
+    guarded = ($signed({value, 1'b0})) >>> bits;
+    return (guarded + 19'sd1) >>> 1;
   endfunction
 
   // Index of the highest set bit, 0 for zero
@@ -730,33 +795,38 @@ module che_cholesky #(
         raw_exp <= mem_rdata[124:120];
       end
     end
-    // W of lanes 0 to 3, only in the triangle
+    // W of lanes 0 to 3, only in the triangle; lanes 0-1 and 2-3 each carry
+    // one entry, shifted by its w_amount
     if (state == S_TRIANGLE) begin
       for (int k = 0; k < 4; k++) begin
-        w_lane[k] = sat21(38'(($signed(mul_p[k]) >>> 14) >>> w_shift[k]));
+        w_lane[k] = w_scaled(mul_p[k], w_amount[k/2]);
       end
     end
-    if (state == S_TRIANGLE && sub == 5'(T_W_ROWS)) begin
+    if (state == S_TRIANGLE && sub == 5'(T_W - 1)) begin
       lw[4] <= w_lane[0];
       lw[5] <= w_lane[1];
       lw[6] <= w_lane[2];
       lw[7] <= w_lane[3];
     end
-    if (state == S_TRIANGLE && sub == 5'(T_W_ROWS + 1)) begin
-      lw[8] <= w_lane[0];
-      lw[9] <= w_lane[1];
-    end
     if (state == S_TRIANGLE && sub == 5'(T_W)) begin
-      for (int k = 0; k < 4; k++) begin
-        lw[10+k] <= w_lane[k];
-      end
+      lw[8]  <= w_lane[0];
+      lw[9]  <= w_lane[1];
+      lw[12] <= w_lane[2];
+      lw[13] <= w_lane[3];
     end
     if (state == S_TRIANGLE && sub == 5'(T_W + 1)) begin
-      lw[14] <= w_lane[0];
-      lw[15] <= w_lane[1];
-      for (int k = 0; k < 4; k++) begin
-        lw[k] <= 21'(y[k] >> row_shift[k]);
-      end
+      lw[10] <= w_lane[0];
+      lw[11] <= w_lane[1];
+      lw[14] <= w_lane[2];
+      lw[15] <= w_lane[3];
+    end
+    // Diagonal W = Y_i >> (row shift + S), one row a step from T_W - 2
+    if (state == S_TRIANGLE && sub >= 5'(T_W - 2) && sub <= 5'(T_W + 1)) begin
+      logic [1:0] row;
+      logic [6:0] shift;
+      row   = 2'(sub - 5'(T_W - 2));
+      shift = 7'(row_shift[row]) + 7'(w_scale);
+      lw[row] <= (shift > 7'd16) ? 21'd0 : 21'(y[row] >> shift[4:0]);
     end
     // Output fields halved to one bit above the mantissa, word 0 then word 1
     if (state == S_TRIANGLE && sub == 5'(T_W + 4)) begin
@@ -771,16 +841,28 @@ module che_cholesky #(
     end
   end
 
-  // W scaling on lanes 0 to 3: rows 1 and 2, then row 2, then row 3
-  always_comb begin
-    if (sub == 5'(T_W_ROWS)) begin
-      w_shift = {row_shift[2], row_shift[2], row_shift[1], row_shift[1]};
-    end else if (sub == 5'(T_W_ROWS + 1)) begin
-      w_shift = {row_shift[2], row_shift[2], row_shift[2], row_shift[2]};
-    end else begin
-      w_shift = {row_shift[3], row_shift[3], row_shift[3], row_shift[3]};
+  // W lane: the product t * Y, shifted right by 14 + row shift + S - s to
+  // lw units and saturated to 21 bits. A shift below 14 comes only with S
+  // held at S_max; below 8 the lane saturates, which is exact for every t
+  // of 13 bits or more (t * Y / 2^7 >= 2^20).
+  function automatic logic signed [20:0] w_scaled(input logic [35:0] product, input logic signed [6:0] shift);
+    logic signed [27:0] coarse;
+    if (shift < 7'sd8) begin
+      if ($signed(product) > 36'sd0) begin
+        return 21'sd1048575;
+      end
+      if ($signed(product) < 36'sd0) begin
+        return -21'sd1048576;
+      end
+      return 21'sd0;
     end
-  end
+    coarse = 28'($signed(product) >>> 8);
+    // Past 27 bits only the sign is left
+    if (shift > 7'sd35) begin
+      return coarse[27] ? -21'sd1 : 21'sd0;
+    end
+    return sat21(38'(coarse >>> 5'(shift - 7'sd8)));
+  endfunction
 
   // Halving shifters, shared by both words
   always_comb begin
@@ -887,7 +969,6 @@ module che_cholesky #(
         5'(C_Y): begin
           y_fine <= 19'(($signed({1'b0, table_a_q}) - ($signed(mul_p[0]) >>> SLOPE_SHIFT) + ($signed(mul_p[1]) >>> CURVE_SHIFT) + (36'sd1 <<< (TABLE_FRACTION - 1))) >>> TABLE_FRACTION);
           jj[col] <= pivot_j;
-          col_shift <= 4'd8 - pivot_j;
         end
         5'(C_COLUMN): begin
           y[col] <= 17'((20'(y_fine) + 20'd2) >> 2);
@@ -917,6 +998,37 @@ module che_cholesky #(
         fine = 48'($signed(mul_p[k])) + (48'(correction) <<< 4);
         column_l[k] <= sat18(38'(round_shift(fine, 16)));
       end
+    end
+  end
+
+  // Column exponent of the unit factor, from the column of L: with
+  // |L * 2^8| < 2^b in every component and Y < 2^(16 + Y[16]), a component
+  // of L * Y * 2^(j - 18) lies below 2^(b + Y[16] + j - 2), so
+  // e_j = max(0, b + Y[16] + j - 19) keeps lu within 18 bits. As some
+  // component reaches 2^(b - 1), e_j > 0 only where a component of the
+  // column's unit factor reaches 4 or more. The unit factor shift is then
+  // 8 - j + e_j, at most 8.
+  always_ff @(posedge clk) begin
+    if (state == S_COLUMN && sub == 5'(C_L + 1) && col != 2'd3) begin
+      logic [16:10] differ;
+      logic [4:0]   bits;
+      logic [4:0]   total;
+      logic [2:0]   exponent;
+      // Only b of 11 or more (bits 10 and up) can give e_j > 0, as j <= 8
+      differ = '0;
+      for (int k = 0; k < 6; k++) begin
+        differ = differ | (column_l[k][16:10] ^ {7{column_l[k][17]}});
+      end
+      bits = 5'd10;
+      for (int b = 10; b < 17; b++) begin
+        if (differ[b]) begin
+          bits = 5'(b + 1);
+        end
+      end
+      total    = bits + 5'(y[col][16]) + 5'(pivot_j);
+      exponent = (total > 5'd19) ? 3'(total - 5'd19) : 3'd0;
+      ue[col]   <= exponent;
+      col_shift <= 4'd8 - pivot_j + 4'(exponent);
     end
   end
 
@@ -1042,7 +1154,7 @@ module che_cholesky #(
     end
   end
 
-  // L_ij * g_j in lu units, rounded at 2^(18 - j)
+  // L_ij * g_j in lu units, rounded at 2^(18 - j + e_j)
   function automatic logic signed [17:0] unit_scale(input logic [35:0] product);
     logic signed [35:0] coarse;
     coarse = ($signed(product) >>> 9) >>> col_shift;
@@ -1099,14 +1211,190 @@ module che_cholesky #(
       a_fx[9]  <= t_word(sat18(-38'(lu[9])));
       a_fx[14] <= t_word(sat18(-38'(lu[14])));
       a_fx[15] <= t_word(sat18(-38'(lu[15])));
-    end else if (state == S_TRIANGLE && sub == 5'(T_PAIR0 + 1)) begin
-      a_fx[6]  <= t_word(sat18(38'(pair[0]) - 38'(lu[6])));
-      a_fx[7]  <= t_word(sat18(38'(pair[1]) - 38'(lu[7])));
-      a_fx[12] <= t_word(sat18(38'(pair[2]) - 38'(lu[12])));
-      a_fx[13] <= t_word(sat18(38'(pair[3]) - 38'(lu[13])));
-    end else if (state == S_TRIANGLE && sub == 5'(T_PAIR1 + 1)) begin
-      a_fx[10] <= t_word(sat18(-38'(lu[10]) - 38'(pair[0]) - 38'(pair[2])));
-      a_fx[11] <= t_word(sat18(-38'(lu[11]) - 38'(pair[1]) - 38'(pair[3])));
+    end else if (state == S_TRIANGLE && sub == 5'(T_NORM20)) begin
+      a_fx[6]  <= t_word(norm_t[0]);
+      a_fx[7]  <= t_word(norm_t[1]);
+    end else if (state == S_TRIANGLE && sub == 5'(T_NORM31)) begin
+      a_fx[12] <= t_word(norm_t[0]);
+      a_fx[13] <= t_word(norm_t[1]);
+    end else if (state == S_TRIANGLE && sub == 5'(T_NORM30)) begin
+      a_fx[10] <= t_word(norm_t[0]);
+      a_fx[11] <= t_word(norm_t[1]);
+    end
+  end
+
+  // T entries: sums and normalisation
+  // The sums of T20 = U21 U10 - U20, T31 = U32 U21 - U31 and
+  // T30 = -U30 - U31 T10 - U32 T20 form in x, one at a time, in the units of
+  // their products, 2^(s_a + s_b - 14); the unit-factor term is rounded to
+  // them (U20 by e_1, U31 by e_2, U30 by align30), and T10 was shifted to
+  // them as an operand of T30. x is rounded to 18 bits, shifted by
+  // k = max(0, b - 17), so the entry's exponent is s = s_a + s_b + k. b
+  // bounds the bits of x (value in [-2^b, 2^b)): for T20 and T30 it comes
+  // from the terms, one bit more for a sum of two and two for three, as
+  // the sum forms; T31's sum gets its own span step. The terms lie below
+  // 2^21, so k <= 6. Where the terms cancel, the bound leaves T below 18
+  // bits, at the precision of the terms themselves.
+  always_comb begin
+    logic [4:0]  bits;
+    logic [22:0] differ;
+    // Unit-factor term, rounded to the sum's units a step ahead of the sum
+    for (int c = 0; c < 2; c++) begin
+      if (unit_step[0]) begin
+        unit_term[c] = lu[6+c];
+      end else if (unit_step[1]) begin
+        unit_term[c] = lu[12+c];
+      end else begin
+        unit_term[c] = lu[10+c];
+      end
+    end
+    if (unit_step[0]) begin
+      bits = 5'(ue[1]);
+    end else if (unit_step[1]) begin
+      bits = 5'(ue[2]);
+    end else begin
+      bits = align30;
+    end
+    for (int c = 0; c < 2; c++) begin
+      unit_round[c] = round_right18(unit_term[c], bits);
+    end
+    // Sums
+    for (int c = 0; c < 2; c++) begin
+      if (x_step[2]) begin
+        x_next[c] = -(pair[c] + pair[2+c] + 24'(unit_q[c]));
+      end else if (x_step[0]) begin
+        x_next[c] = pair[c] - 24'(unit_q[c]);
+      end else begin
+        x_next[c] = pair[2+c] - 24'(unit_q[c]);
+      end
+    end
+    // Span of the terms (T20, T30) or of T31's sum
+    differ = '0;
+    for (int c = 0; c < 2; c++) begin
+      if (span31_step) begin
+        differ = differ | (x[c][22:0] ^ {23{x[c][23]}});
+      end else begin
+        differ = differ | (pair[c][22:0] ^ {23{pair[c][23]}});
+        differ = differ | 23'(unit_q[c][17:0] ^ {18{unit_q[c][18]}});
+        if (x_step[2]) begin
+          differ = differ | (pair[2+c][22:0] ^ {23{pair[2+c][23]}});
+        end
+      end
+    end
+    span_now = 5'd0;
+    for (int b = 0; b < 23; b++) begin
+      if (differ[b]) begin
+        span_now = 5'(b + 1);
+      end
+    end
+    if (x_step[0]) begin
+      span_now = span_now + 5'd1;
+    end
+    if (x_step[2]) begin
+      span_now = span_now + 5'd2;
+    end
+    // Rounding of x
+    for (int c = 0; c < 2; c++) begin
+      norm_t[c] = sat18(38'(round_right(x[c], round_k)));
+    end
+  end
+
+  // Sum x and unit-factor term
+  always_ff @(posedge clk) begin
+    if (unit_step != 3'b000) begin
+      unit_q <= unit_round;
+    end
+    if (x_step != 3'b000) begin
+      x <= x_next;
+    end
+  end
+
+  // Steps of the sums: T20 at T_X20, T31 at T_NORM20, T30 at T_X30, each
+  // with its unit-factor term a step ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_step   <= 3'b000;
+      x_step      <= 3'b000;
+      span31_step <= 1'b0;
+    end else begin
+      unit_step[0] <= state == S_TRIANGLE && sub == 5'(T_X20 - 2);
+      unit_step[1] <= state == S_TRIANGLE && sub == 5'(T_NORM20 - 2);
+      unit_step[2] <= state == S_TRIANGLE && sub == 5'(T_X30 - 2);
+      x_step[0]   <= state == S_TRIANGLE && sub == 5'(T_X20 - 1);
+      x_step[1]   <= state == S_TRIANGLE && sub == 5'(T_NORM20 - 1);
+      x_step[2]   <= state == S_TRIANGLE && sub == 5'(T_X30 - 1);
+      span31_step <= state == S_TRIANGLE && sub == 5'(T_SPAN31 - 1);
+    end
+  end
+
+  // Exponents, and S from them
+  // Entry (i, k) with exponent s lies below 2^(s + 20 - row shift i) in lw
+  // at S = 0, so S = max(0, s - row shift) over the entries keeps every W
+  // entry within 21 bits and every lane shift at 14 or more. The need
+  // gathers as the exponents come; S_max = 17 - jmax + e_a / 2 keeps the
+  // output exponent at 0 or above.
+  always_ff @(posedge clk) begin
+    if (state == S_TRIANGLE) begin
+      // Needs of the entries, s - row shift
+      logic signed [6:0] need_unit [3];
+      logic signed [6:0] need20;
+      logic signed [6:0] need31;
+      logic signed [6:0] need30;
+      for (int c = 0; c < 3; c++) begin
+        need_unit[c] = $signed(7'(ue[c])) - $signed(7'(row_shift[c+1]));
+      end
+      need20 = $signed(7'(s20)) - $signed(7'(row_shift[2]));
+      need31 = $signed(7'(s31)) - $signed(7'(row_shift[3]));
+      need30 = $signed(7'(s30)) - $signed(7'(row_shift[3]));
+      if (sub == 5'(T_X20) || sub == 5'(T_SPAN31) || sub == 5'(T_X30)) begin
+        round_k <= (span_now > 5'd17) ? 3'(span_now - 5'd17) : 3'd0;
+      end
+      if (sub == 5'(T_NORM20)) begin
+        s20     <= 5'(ue[0]) + 5'(ue[1]) + 5'(round_k);
+        align10 <= 4'(5'(ue[2]) + 5'(round_k));
+        align30 <= 5'(ue[1]) + 5'(ue[2]) + 5'(round_k);
+      end
+      if (sub == 5'(T_NORM31)) begin
+        s31 <= 5'(ue[1]) + 5'(ue[2]) + 5'(round_k);
+      end
+      if (sub == 5'(T_NORM30)) begin
+        s30 <= 5'(ue[2]) + s20 + 5'(round_k);
+      end
+      if (sub == 5'(T_PREPARE)) begin
+        logic signed [6:0] need;
+        need = 7'sd0;
+        for (int c = 0; c < 3; c++) begin
+          if (need_unit[c] > need) begin
+            need = need_unit[c];
+          end
+        end
+        w_need  <= need;
+        w_limit <= 7'sd17 - $signed(7'(j_max)) + 7'(e_a >>> 1);
+      end
+      if (sub == 5'(T_NORM20 + 1) && need20 > w_need) begin
+        w_need <= need20;
+      end
+      if (sub == 5'(T_NORM31 + 1) && need31 > w_need) begin
+        w_need <= need31;
+      end
+      if (sub == 5'(T_NORM30 + 1)) begin
+        logic signed [6:0] need;
+        need = (need30 > w_need) ? need30 : w_need;
+        w_scale <= (need > w_limit) ? 6'(w_limit) : 6'(need);
+      end
+      // Lane shifts, 14 + row shift + S - s, a step ahead of the products
+      if (sub == 5'(T_W - 2)) begin
+        w_amount[0] <= 7'sd14 + 7'(row_shift[1]) + 7'(w_scale) - 7'(5'(ue[0]));
+        w_amount[1] <= 7'sd14 + 7'(row_shift[2]) + 7'(w_scale) - 7'(s20);
+      end
+      if (sub == 5'(T_W - 1)) begin
+        w_amount[0] <= 7'sd14 + 7'(row_shift[2]) + 7'(w_scale) - 7'(5'(ue[1]));
+        w_amount[1] <= 7'sd14 + 7'(row_shift[3]) + 7'(w_scale) - 7'(s31);
+      end
+      if (sub == 5'(T_W)) begin
+        w_amount[0] <= 7'sd14 + 7'(row_shift[3]) + 7'(w_scale) - 7'(s30);
+        w_amount[1] <= 7'sd14 + 7'(row_shift[3]) + 7'(w_scale) - 7'(5'(ue[2]));
+      end
     end
   end
 
@@ -1138,7 +1426,7 @@ module che_cholesky #(
             end
           end
           out_shift   <= need;
-          out_exp_raw <= 8'sd23 - 8'(j_max) + 8'(e_a >>> 1);
+          out_exp_raw <= 8'sd23 - 8'(j_max) - 8'(w_scale) + 8'(e_a >>> 1);
         end
         5'(T_W + 3): begin
           logic signed [7:0] final_exp;
@@ -1176,8 +1464,7 @@ module che_cholesky #(
   logic [3:0] issue_update;
   logic issue_triangle;
   logic issue_t30;
-  logic [1:0] issue_rows;
-  logic [1:0] issue_row3;
+  logic [2:0] issue_w;
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_load     <= 1'b0;
@@ -1186,8 +1473,7 @@ module che_cholesky #(
       issue_update   <= 4'd0;
       issue_triangle <= 1'b0;
       issue_t30      <= 1'b0;
-      issue_rows     <= 2'd0;
-      issue_row3     <= 2'd0;
+      issue_w        <= 3'd0;
     end else begin
       issue_load     <= state == S_IDLE && start;
       issue_newton   <= state == S_COLUMN && sub == 5'(C_NEWTON - 1);
@@ -1197,10 +1483,25 @@ module che_cholesky #(
       end
       issue_triangle <= state == S_COLUMN && col == 2'd3 && sub == 5'(C_Y + 1);
       issue_t30      <= state == S_TRIANGLE && sub == 5'(T_ISSUE1 - 1);
-      for (int step = 0; step < 2; step++) begin
-        issue_rows[step] <= state == S_TRIANGLE && sub == 5'(T_ISSUE1 + step);
-        issue_row3[step] <= state == S_TRIANGLE && sub == 5'(T_ISSUE2 - 1 + step);
+      for (int step = 0; step < 3; step++) begin
+        issue_w[step] <= state == S_TRIANGLE && sub == 5'(T_ISSUE2 - 1 + step);
       end
+    end
+  end
+
+  // W steps: a_fx index and row of the two entries
+  localparam int W_FIRST [3]      = '{4, 8, 10};
+  localparam int W_FIRST_ROW [3]  = '{1, 2, 3};
+  localparam int W_SECOND [3]     = '{6, 12, 14};
+  localparam int W_SECOND_ROW [3] = '{2, 3, 3};
+
+  // T10 in the units of U32 T20 for the T30 products, an arithmetic shift:
+  // its error, below one unit of the operand, adds less than 8 units to the
+  // sum of T30 (|lu31| < 2^17, products rounded by 2^14)
+  logic signed [17:0] t10_aligned [2];
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      t10_aligned[c] = $signed(a_fx[4+c][AW-1:FRACTION]) >>> align10;
     end
   end
 
@@ -1305,16 +1606,17 @@ module che_cholesky #(
         mul_a[7] = lu[15];
         mul_b[7] = lu[8];
       end
-      // T30 products: Lu31 T10, Lu32 T20
+      // T30 products: Lu31 T10, Lu32 T20, T10 in the units of the second
+      // product
       if (issue_t30) begin
         mul_a[0] = lu[12];
-        mul_b[0] = a_fx[4][AW-1:FRACTION];
+        mul_b[0] = t10_aligned[0];
         mul_a[1] = lu[13];
-        mul_b[1] = a_fx[5][AW-1:FRACTION];
+        mul_b[1] = t10_aligned[1];
         mul_a[2] = lu[12];
-        mul_b[2] = a_fx[5][AW-1:FRACTION];
+        mul_b[2] = t10_aligned[1];
         mul_a[3] = lu[13];
-        mul_b[3] = a_fx[4][AW-1:FRACTION];
+        mul_b[3] = t10_aligned[0];
         mul_a[4] = lu[14];
         mul_b[4] = a_fx[6][AW-1:FRACTION];
         mul_a[5] = lu[15];
@@ -1324,33 +1626,17 @@ module che_cholesky #(
         mul_a[7] = lu[15];
         mul_b[7] = a_fx[6][AW-1:FRACTION];
       end
-      // Off-diagonal W on lanes 0 to 3: rows 1 and 2 once their T is
-      // final, then row 3
-      if (issue_rows[0]) begin
-        for (int q = 0; q < 2; q++) begin
-          mul_a[2*q]   = a_fx[4+2*q][AW-1:FRACTION];
-          mul_b[2*q]   = {1'b0, y[ROW[q]]};
-          mul_a[2*q+1] = a_fx[5+2*q][AW-1:FRACTION];
-          mul_b[2*q+1] = {1'b0, y[ROW[q]]};
+      // Off-diagonal W on lanes 0 to 3 once S is known, two entries a step:
+      // T10 and T20, T21 and T31, T30 and T32
+      for (int step = 0; step < 3; step++) begin
+        if (issue_w[step]) begin
+          for (int c = 0; c < 2; c++) begin
+            mul_a[c]   = a_fx[W_FIRST[step] + c][AW-1:FRACTION];
+            mul_b[c]   = {1'b0, y[W_FIRST_ROW[step]]};
+            mul_a[2+c] = a_fx[W_SECOND[step] + c][AW-1:FRACTION];
+            mul_b[2+c] = {1'b0, y[W_SECOND_ROW[step]]};
+          end
         end
-      end
-      if (issue_rows[1]) begin
-        mul_a[0] = a_fx[8][AW-1:FRACTION];
-        mul_b[0] = {1'b0, y[2]};
-        mul_a[1] = a_fx[9][AW-1:FRACTION];
-        mul_b[1] = {1'b0, y[2]};
-      end
-      if (issue_row3[0]) begin
-        for (int k = 0; k < 4; k++) begin
-          mul_a[k] = a_fx[10+k][AW-1:FRACTION];
-          mul_b[k] = {1'b0, y[3]};
-        end
-      end
-      if (issue_row3[1]) begin
-        mul_a[0] = a_fx[14][AW-1:FRACTION];
-        mul_b[0] = {1'b0, y[3]};
-        mul_a[1] = a_fx[15][AW-1:FRACTION];
-        mul_b[1] = {1'b0, y[3]};
       end
     end
   end
