@@ -229,9 +229,27 @@ formats:
   bits (error at most 0.71 LSB of 2^-18). The column of L uses all 19 bits; the unit factor and W use
   it rounded to 17 bits.
 * L, the unit factor and its inverse are rounded to nearest, ties up. The Schur updates and W truncate.
+* The unit factor has an exponent per column and its inverse an exponent per entry, so both keep the
+  range that the pivot floor allows: unit-factor components up to 181 and inverse components up to
+  2^22.5 at a pivot minimum of 1 (362 and 2^25.5 at 0).
 
-On the covariance entries of the vector cases own_only, no_taps and noise_threshold, the stored W
-differs from the exactly computed W by at most 2, 2 and 3 LSB of the mantissa.
+The stored W lies within these bounds of the exactly computed W of the stored R_p and d, in LSB of
+the mantissa, by the smallest pivot's ratio to the largest diagonal of R_p + d I:
+
+=======================  =========
+Smallest pivot           Bound
+=======================  =========
+2^-2 and above           3
+2^-4 to 2^-2             10
+2^-6 to 2^-4             200
+2^-10 to 2^-6            2,000
+2^-12 to 2^-10           4,500
+below 2^-12              none
+=======================  =========
+
+The working matrix's 3 fraction bits and the column of L's 8 bound the accuracy below 2^-4. The
+unit's bench checks these bounds on 6,144 PRBs (strong interferers correlated across the antennas
+and chained covariances, pivot minimum 16, 1 and 0).
 
 A slot sends one W per PRB and unit, with these rules:
 
@@ -383,8 +401,8 @@ Whitening-factor quantisation
 -----------------------------
 
 W is quantised with the largest exponent E (0 to 31) for which every mantissa round(W_ij 2^E) fits
-15 bits. The reference model computes L and W in double precision between the stored formats. The
-hardware's iterative unit must match it within the tolerance given with each test case.
+15 bits. The reference model computes L and W in double precision between the stored formats; the
+unit meets it within the bounds given in Phase C.
 
 
 Memories
