@@ -63,7 +63,9 @@ RE buffer interface
 
 The ports facing the RE buffer are given in the table below. They are on the north edge and belong to
 ``clk``. Inputs arrive 330 ps after the clock edge at the pin (input delay). Outputs must be valid
-300 ps before the next edge at the receiver (output delay). Every output is driven from a register.
+300 ps before the next edge at the receiver (output delay). Every output is driven from a register;
+``re_req_valid`` and ``re_ready`` pass one AND gate with the ``clk`` reset synchroniser's output, so
+that they are low from the first ``clk`` edge after ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +133,9 @@ Estimate interface
 ------------------
 
 The ports facing the MIMO detector are given in the table below. They are on the south edge, belong to
-``clk`` and are driven from registers. Outputs must be valid 370 ps before the next edge at the
-receiver. The detector does not back-pressure.
+``clk`` and are driven from registers; ``est_valid`` passes one AND gate with the ``clk`` reset
+synchroniser's output, so that it is low from the first ``clk`` edge after ``rst_n`` falls. Outputs
+must be valid 370 ps before the next edge at the receiver. The detector does not back-pressure.
 
 .. list-table::
    :header-rows: 1
@@ -726,7 +729,7 @@ Field rules
 * UNITS[1:0] = 0 acts as 1 unit and 3 as 2 units. UNITS[4] = 1 (pair) always runs 2 units.
 * N_PRB = 0 acts as 1, and values above 273 act as 273. The register reads back the written value.
 * STATUS.busy is set from CONTROL.start (or the start of an uplink slot) until the slot's processing
-  or drain ends, and during BIST.
+  or drain ends, and from CONTROL.bist_start until its BIST ends.
 * STATUS.done is set at the end of a slot's processing or of a drain. STATUS.bist_done is set at the end
   of BIST, and STATUS.bist_fail_any is the OR of BIST_RESULT. CONTROL.irq_clear clears ``axi_irq``
   only. CONTROL.start clears done; CONTROL.bist_start clears bist_done.
@@ -760,7 +763,8 @@ AXI4-Lite behaviour
 * An address not in the map gets SLVERR on read and on write, and a write to it has no effect. Writes
   to read-only registers are ignored and get OKAY. Every other access gets OKAY.
 * The write response of a CONTROL write is sent after the command has reached the ``clk`` domain, so a
-  STATUS read issued after the response sees its effect.
+  STATUS read issued after the response sees its effect. ``axi_bvalid`` rises 5 ``aclk`` cycles after
+  the edge that takes the write's address and data, against 1 ``aclk`` cycle for every other write.
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low until every partition has left reset.
 
 Commands cross from ``aclk`` to ``clk`` as toggles with an edge detector. A CONTROL bit therefore acts
@@ -833,8 +837,8 @@ Where the order is free, either outcome is correct and a testbench must accept b
    * - CONTROL.start during the flush
      - The slot starts when the flush ends.
    * - ``rst_n`` during estimate output
-     - ``est_valid`` falls within 4 ``clk`` cycles of the assertion; the records of the slot are
-       incomplete.
+     - ``est_valid`` is low from the first ``clk`` edge after the assertion; the records of the slot
+       are incomplete.
    * - ``rst_n`` during BIST
      - BIST stops; BIST_RESULT and STATUS are cleared.
    * - First ``aclk`` cycle after reset

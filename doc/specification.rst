@@ -229,9 +229,27 @@ formats:
   bits (error at most 0.71 LSB of 2^-18). The column of L uses all 19 bits; the unit factor and W use
   it rounded to 17 bits.
 * L, the unit factor and its inverse are rounded to nearest, ties up. The Schur updates and W truncate.
+* The unit factor has an exponent per column and its inverse an exponent per entry, so both keep the
+  range that the pivot floor allows: unit-factor components up to 181 and inverse components up to
+  2^22.5 at a pivot minimum of 1 (362 and 2^25.5 at 0).
 
-On the covariance entries of the vector cases own_only, no_taps and noise_threshold, the stored W
-differs from the exactly computed W by at most 2, 2 and 3 LSB of the mantissa.
+The stored W lies within these bounds of the exactly computed W of the stored R_p and d, in LSB of
+the mantissa, by the smallest pivot's ratio to the largest diagonal of R_p + d I:
+
+=======================  =========
+Smallest pivot           Bound
+=======================  =========
+2^-2 and above           3
+2^-4 to 2^-2             10
+2^-6 to 2^-4             200
+2^-10 to 2^-6            2,000
+2^-12 to 2^-10           4,500
+below 2^-12              none
+=======================  =========
+
+The working matrix's 3 fraction bits and the column of L's 8 bound the accuracy below 2^-4. The
+unit's bench checks these bounds on 6,144 PRBs (strong interferers correlated across the antennas
+and chained covariances, pivot minimum 16, 1 and 0).
 
 A slot sends one W per PRB and unit, with these rules:
 
@@ -383,8 +401,8 @@ Whitening-factor quantisation
 -----------------------------
 
 W is quantised with the largest exponent E (0 to 31) for which every mantissa round(W_ij 2^E) fits
-15 bits. The reference model computes L and W in double precision between the stored formats. The
-hardware's iterative unit must match it within the tolerance given with each test case.
+15 bits. The reference model computes L and W in double precision between the stored formats; the
+unit meets it within the bounds given in Phase C.
 
 
 Memories
@@ -527,8 +545,11 @@ command crossing.
 
 While any part of the block is in reset, no port accepts a transfer. ``axi_awready``, ``axi_wready``
 and ``axi_arready`` stay low until every partition has left reset. ``re_ready``, ``re_req_valid``,
-``est_valid`` and ``axi_irq`` are low during reset. After reset the registers hold their reset values
-and the block is idle once the RE flush below has ended.
+``est_valid`` and ``axi_irq`` are low during reset. ``re_ready``, ``re_req_valid`` and ``est_valid``
+are their registers' outputs ANDed with the ``clk`` reset synchroniser's output, which falls with
+``rst_n``: they are low from the first ``clk`` edge after ``rst_n`` falls, and from power-up while
+``rst_n`` is low. After reset the registers hold their reset values and the block is idle once the RE
+flush below has ended.
 
 RE flush
 --------
@@ -945,7 +966,10 @@ edge. The two clocks are timed together as synchronous clocks, so AXI-to-core tr
 single-cycle paths at the common edges. Both clocks run on a common trunk to roots at the spine's
 centre, and ``aclk``'s insertion delay is matched to ``clk``'s at the crossing registers, which sit at
 the centre. Commands cross from ``aclk`` to ``clk`` as toggles with an edge detector, so a one-``aclk``
-pulse acts once. In scan shift both pins carry the 100 MHz test clock. The partition has ``clk`` only.
+pulse acts once. The sequencer acknowledges each CONTROL write with a toggle that returns beside the
+status and crosses from ``clk`` to ``aclk`` into an edge detector of two ``aclk`` registers; the write's
+response follows it. In scan shift both pins carry the 100 MHz test clock. The partition has ``clk``
+only.
 
 The timing targets at SS, 0.63 V and 100 C are setup uncertainty 22 ps and hold uncertainty 8 ps, with
 5% on-chip variation. The SRAM's clock-to-output time is 218 ps (typical-only view, derated by 10%), so

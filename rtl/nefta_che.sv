@@ -74,6 +74,11 @@ module nefta_che (
   logic rst_aclk;
   logic part_rst;
 
+  // Valid and ready pin registers, gated by the synchronised reset
+  logic       re_req_valid_q;
+  logic       re_ready_q;
+  logic [7:0] est_valid_q_pin;
+
   che_sync u_sync_clk (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -177,6 +182,8 @@ module nefta_che (
   logic        cmd_abort;
   logic        cmd_bist;
   logic        cmd_irq_clear;
+  logic        cmd_write;
+  logic        cmd_ack;
   logic        apply;
   logic [9:0]  cfg_slot_pattern;
   logic [7:0]  cfg_part_enable;
@@ -224,6 +231,8 @@ module nefta_che (
   logic        relay_bist;
   logic        relay_irq;
   logic        relay_ready;
+  logic        relay_write;
+  logic        relay_ack;
 
   che_axi_regs u_regs (
     .aclk               (aclk),
@@ -253,6 +262,8 @@ module nefta_che (
     .cmd_abort          (cmd_abort),
     .cmd_bist           (cmd_bist),
     .cmd_irq_clear      (cmd_irq_clear),
+    .cmd_write          (cmd_write),
+    .cmd_ack            (relay_ack),
     .apply              (apply),
     .cfg_slot_pattern   (cfg_slot_pattern),
     .cfg_part_enable    (cfg_part_enable),
@@ -367,6 +378,8 @@ module nefta_che (
     .cmd_start        (relay_start),
     .cmd_abort        (relay_abort),
     .cmd_bist         (relay_bist),
+    .cmd_write        (relay_write),
+    .cmd_ack          (cmd_ack),
     .apply            (apply),
     .cfg_slot_pattern (cfg_slot_pattern),
     .cfg_part_enable  (cfg_part_enable),
@@ -388,7 +401,7 @@ module nefta_che (
     .job_ref          (job_ref),
     .job_first        (job_first),
     .job_done         (done_relay),
-    .re_req_valid     (re_req_valid),
+    .re_req_valid     (re_req_valid_q),
     .re_req_ready     (re_req_ready),
     .re_req_pair      (re_req_pair),
     .re_req_symbol    (re_req_symbol),
@@ -399,7 +412,7 @@ module nefta_che (
     .re_req_tag       (re_req_tag),
     .re_valid         (re_valid),
     .re_tag           (re_tag),
-    .re_ready         (re_ready),
+    .re_ready         (re_ready_q),
     .beat_accept      (beat_accept),
     .beat_sym         (beat_sym),
     .stage_beat_valid (stage_beat_valid),
@@ -441,18 +454,22 @@ module nefta_che (
   // Commands, the interrupt request, the partitions' ready and the status
   // for the AXI reads cross the 400 um between the AXI registers and the
   // sequencer through one register placed part-way. Each arrives one clk
-  // cycle later; the status for a read is two clk cycles old.
+  // cycle later; the status for a read is two clk cycles old. The
+  // acknowledge of a CONTROL write travels with the status, so it reaches
+  // the AXI registers together with the status that shows the commands.
   always_ff @(posedge clk) begin
     if (spine_rst_west) begin
       relay_start <= 1'b0;
       relay_abort <= 1'b0;
       relay_bist  <= 1'b0;
+      relay_write <= 1'b0;
       relay_irq   <= 1'b0;
       relay_ready <= 1'b0;
     end else begin
       relay_start <= cmd_start;
       relay_abort <= cmd_abort;
       relay_bist  <= cmd_bist;
+      relay_write <= cmd_write;
       relay_irq   <= irq_set;
       relay_ready <= parts_ready;
     end
@@ -461,6 +478,7 @@ module nefta_che (
   always_ff @(posedge clk) begin
     if (spine_rst_west) begin
       relay_busy        <= 1'b0;
+      relay_ack         <= 1'b0;
       relay_done        <= 1'b0;
       relay_bist_done   <= 1'b0;
       relay_overrun     <= 1'b0;
@@ -471,6 +489,7 @@ module nefta_che (
       relay_floor       <= '0;
     end else begin
       relay_busy        <= status_busy;
+      relay_ack         <= cmd_ack;
       relay_done        <= status_done;
       relay_bist_done   <= status_bist_done;
       relay_overrun     <= status_overrun;
@@ -1549,19 +1568,32 @@ module nefta_che (
   // They drive the pins and nothing else, so placement keeps them by the pins.
   always_ff @(posedge gclk_top) begin
     if (spine_rst_centre) begin
-      est_valid     <= '0;
+      est_valid_q_pin <= '0;
       est_tag_kind  <= 1'b0;
       est_tag_port  <= '0;
       est_tag_index <= '0;
       est_tag_beat  <= '0;
     end else begin
-      est_valid     <= est_valid_q;
+      est_valid_q_pin <= est_valid_q;
       est_tag_kind  <= tag_east ? east_kind_q : west_kind_q;
       est_tag_port  <= tag_east ? east_port_q : west_port_q;
       est_tag_index <= tag_east ? east_index_q : west_index_q;
       est_tag_beat  <= tag_east ? east_beat_q : west_beat_q;
     end
   end
+
+  // ------------------------------------------------------------------
+  // Valid and ready pins in reset
+  // ------------------------------------------------------------------
+  // The pin registers take the spine's synchronous reset, which follows
+  // rst_n by two to four clk edges. The clk synchroniser's output falls with
+  // rst_n, so the valid and ready pins are low from the first clk edge after
+  // rst_n falls, and from power-up while rst_n is low. Release is
+  // synchronous: the synchroniser's output rises two edges after rst_n,
+  // while the spine's reset still holds the registers low.
+  assign re_req_valid = re_req_valid_q & rst_n_clk;
+  assign re_ready     = re_ready_q & rst_n_clk;
+  assign est_valid    = est_valid_q_pin & {8{rst_n_clk}};
 
   // ------------------------------------------------------------------
   // Clamp count from the whitening-factor beats
