@@ -910,15 +910,15 @@ Size
 ----
 
 The planned sizes are corrected from synthesis at the slow corner. The partition at N_LANES = 1
-synthesises to 106,482 cells (17,405 registers, 26,822 um^2 with its SRAMs; CI run of commit 47621ce),
-against the plan's 38,000.
-A lane is about 33,400 cells, the covariance unit about 40,300 and the profile logic about 20,700 (unit
-synthesis). A second lane would bring the partition to about 137,000 cells, above the 114,000 that
+synthesises to 113,253 cells (18,310 registers, 27,790 um^2 with its SRAMs; CI layout steps on commit
+c53b5c9), against the plan's 38,000.
+A lane is about 33,400 cells, the covariance unit about 42,000 and the profile logic about 20,700 (unit
+synthesis). A second lane would bring the partition to about 139,000 cells, above the 114,000 that
 the sign-off size check allows a level and above what the sign-off tool handles in one level on this
-machine (about 110,000 cells). The top's own logic is 25,419 cells with its partition stages. The
-block is therefore about 877,000 cells and 72 SRAMs, against about 330,000 cells and 88 SRAMs in the
-plan. The placed partition is 236.7 x 205.2 um at 62.5% utilisation (cells, taps and macros over the
-core), and the die 951.3 x 439.8 um.
+machine (about 110,000 cells). The top's own logic is about 26,000 cells with its partition stages.
+The block is therefore about 932,000 cells and 72 SRAMs, against about 330,000 cells and 88 SRAMs in
+the plan. The routed partition is 245.8 x 205.2 um at 63.7% utilisation (cells, taps and macros over
+the core), and the die 987.6 x 469.8 um.
 
 .. list-table::
    :header-rows: 1
@@ -928,14 +928,14 @@ core), and the die 951.3 x 439.8 um.
      - Size (est.)
      - Notes
    * - Partition
-     - 236.7 x 205.2 um (placed)
-     - 9 SRAMs (12,640 um^2) and 15,707 um^2 of cells, 62.5% utilisation
+     - 245.8 x 205.2 um (routed)
+     - 9 SRAMs (12,640 um^2) and 113,253 cells, 63.7% utilisation
    * - Spine
      - 25 um high
      - Top logic, about 26,000 cells
    * - Die
-     - 720 x 435 um
-     - About 330,000 cells and 88 SRAMs
+     - 987.6 x 469.8 um (routed)
+     - About 932,000 cells and 72 SRAMs (plan: 720 x 435 um, 330,000 cells, 88 SRAMs)
    * - SRAM ``fakeram_256x128``
      - 16.72 x 84 um
      - Pins on M4 along one long side

@@ -454,3 +454,73 @@ pass; ECO log: 33 buffers moved, 33 moved buffers 3.0 um or more from every halo
 again, 0 routing violations). The whole sign-off runs of ``runs/signoff_whole.rst``
 sections 10 and 11 read these layouts: partition SIGNOFF PASS; the top's run was stopped in drc for
 time, and its finished checks all pass but the open rows of ``signoff/pending``.
+
+Rows of the flat-timing mend and the RTL repairs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 9 9 8 12 10 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - Area
+     - Source
+   * - flat-margin-1 part
+     - che_part
+     - GDS, ECO
+     - +18.3 routed
+     - 0
+     - +10.1 (FF)
+     - DRC 0
+     - 243.2 x 205.2 um
+     - RTL of commit 64e6728, flow with the product-register margin (commit 439dbcc); flat setup
+       inside the partitions +18.3 ps, was -10.5 ps (``runs/flat_timing.rst`` section 10)
+   * - flat-margin-1 top
+     - nefta_che
+     - GDS, ECO
+     - +35.8 routed
+     - 0
+     - +6.7 (SS)
+     - DRC 0
+     - 977.2 x 469.8 um
+     - on the flat-margin-1 partition views; RE input hold step: 14 lines short of 35 ps; flat hold
+       -3.9 ps at SS on an RE input path
+   * - re-hold-1 top
+     - nefta_che
+     - GDS, ECO
+     - +32.6 routed
+     - 0
+     - +2.8 (FF)
+     - DRC 0
+     - 977.2 x 469.8 um
+     - flow SDC with the RE inputs' minimum delay 12 ps earlier: 43 lines short of 35 ps, FF hold
+       +2.8 ps (was +8.6 ps); not kept
+   * - repairs-1 part
+     - che_part
+     - GDS, ECO
+     - +18.2 placed; +21.0 routed
+     - 0
+     - +8.0 (FF)
+     - DRC 0
+     - 245.8 x 205.2 um
+     - RTL repairs, commit c53b5c9 (113,253 cells synthesised); 35 clock buffers moved from SRAM row
+       ends; SLVT 9.1% after the leakage recovery
+   * - repairs-1 top
+     - nefta_che
+     - GDS, ECO
+     - +23.6 placed; +1.2 routed
+     - 0
+     - +3.7 (SS), +6.2 (FF)
+     - DRC 0
+     - 987.6 x 469.8 um
+     - commit c53b5c9 on the repairs-1 partition views; RE input hold step: 19 lines short of 35 ps;
+       own drop check 0.50% / 0.47%; flat: -2.9 ps setup and hold at SS on two port paths
+
+The repairs-1 rows are the CI layout steps on commit c53b5c9 in an empty build folder (37 of 39 steps
+passed: ``top-bumps`` failed on the old supply table, committed anew in the next commit, and
+``flat-timing`` failed with 5 misses, now a pending row).
