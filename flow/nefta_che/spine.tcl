@@ -76,11 +76,17 @@ for {set column 0} {$column < 4} {incr column} {
 # takes the gap between the inner columns; the pin registers take 40 um
 # around their pins (pins.tcl: north from 20 um west of the centre to the
 # centre, south 20 um either side of it).
+# The pin regions start clear of the inner west column's stages: sign-off's
+# placement check fails a cell that stands in a region of which it is no
+# member, also where two regions overlap (62 cells of column 1 did with the
+# 245.8 um partition, whose stage columns reach 6.5 um past the centre
+# less 30 um).
 set gap 4.0
 set relay_width 70.0
+set pins_west [expr {max($::spine_centre - 30.0, $stage_right(1) + $gap)}]
 set boxes [list \
-  spine_north_pins  [expr {$::spine_centre - 30.0}] [expr {$::spine_centre + 10.0}] {*}$north_strip \
-  spine_south_pins  [expr {$::spine_centre - 30.0}] [expr {$::spine_centre + 30.0}] {*}$south_strip]
+  spine_north_pins  $pins_west [expr {$::spine_centre + 10.0}] {*}$north_strip \
+  spine_south_pins  $pins_west [expr {$::spine_centre + 30.0}] {*}$south_strip]
 for {set column 0} {$column < 4} {incr column} {
   lappend boxes spine_column${column}_north $stage_left($column) $stage_right($column) {*}$north_band
   lappend boxes spine_column${column}_south $stage_left($column) $stage_right($column) {*}$south_band
@@ -98,7 +104,7 @@ lappend boxes \
 # estimate outputs of both leave at the south pins.
 set rules {
   u_sequencer.re_*           spine_north_pins
-  {est_valid\[*}             spine_south_pins
+  {est_valid_q_pin\[*}       spine_south_pins
   est_tag_*                  spine_south_pins
 }
 # The outer columns' beat registers sit at the relay of their half, about
