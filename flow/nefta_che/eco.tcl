@@ -335,6 +335,122 @@ puts "eco: [dict size $moved_names] first buffers of detoured RE lines moved"
 # Hold on the RE input lines: eco_hold.tcl, on this stage's routed and
 # extracted result, since the moved buffers change their lines' wires.
 
+# Slack of the worst path through or to a pin at one corner, in ps
+proc eco_pin_slack {pin check corner} {
+  set paths [find_timing_paths -through $pin -path_delay $check -corner $corner]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Slack of the worst path to an output port at one corner, in ps
+proc eco_port_slack {port corner} {
+  set paths [find_timing_paths -to $port -path_delay max -corner $corner]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Output port drivers on paths that miss setup
+# With the 245.8 um partition the estimate pins lie further from the
+# spine registers of column 1: an INVx1 drove est_data[88] with 256 ps of
+# slew and read -5.2 ps at SS in the routed check. A cell that drives an
+# output port on a path below the setup target steps up its kind's sizes,
+# at its threshold, while the step gains.
+set port_driver_sizes {
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6}
+  BUF {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f}
+}
+set port_steps 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set port [get_ports [$bterm getName]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set output [get_pins $name/[[$iterm getMTerm] getName]]
+    while {[eco_port_slack $port $slow] < $setup_target} {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(INV|BUF)(x[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size vt]} {
+        break
+      }
+      set sizes [dict get $port_driver_sizes $kind]
+      set step [lsearch -exact $sizes $kind$size]
+      if {$step < 0 || $step == [llength $sizes] - 1} {
+        break
+      }
+      set before [eco_port_slack $port $slow]
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $name [lindex $sizes [expr {$step + 1}]]_ASAP7_75t_$vt
+      if {[eco_port_slack $port $slow] <= $before} {
+        replace_cell $name $master
+        $inst setDoNotTouch $touch
+        break
+      }
+      $inst setDoNotTouch $touch
+      incr port_steps
+    }
+  }
+}
+puts "eco: $port_steps size steps on output port drivers"
+
+# Hold at the fast corner on the RE input lines
+# eco_hold.tcl steps the RE input buffers up the threshold ladder for hold
+# at the slow corner; a line whose buffer is already at the top of the
+# ladder kept -6.6 ps at FF in the routed check (re_data[185], whose buffer
+# stands beside its register). Such a buffer becomes a hold buffer of
+# growing delay while the line keeps its setup at the slow corner.
+set re_hold_target 10
+set re_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set re_hold_swaps 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match re_* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set output [get_pins -quiet $name/Y]
+    if {[llength $output] != 1 || [eco_pin_slack $output min $fast] >= $re_hold_target} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      continue
+    }
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set kept $master
+    foreach cell $re_hold_cells {
+      replace_cell $name $cell
+      if {[eco_pin_slack $output max $slow] < $setup_target} {
+        break
+      }
+      set kept $cell
+      if {[eco_pin_slack $output min $fast] >= $re_hold_target} {
+        break
+      }
+    }
+    replace_cell $name $kept
+    $inst setDoNotTouch $touch
+    if {$kept ne $master} {
+      incr re_hold_swaps
+    }
+  }
+}
+puts "eco: $re_hold_swaps RE input buffers made hold buffers"
+eco_report "after the port drivers and RE input hold"
+
 
 # Changed, moved and new cells
 # A threshold swap keeps the cell's geometry: its wires stay, so it is
