@@ -1,20 +1,20 @@
 name,figure,value
-che_part,bench_lane_cycles,68560
+che_part,bench_lane_cycles,68559
 che_part,bench_r1_end_ns,63481
 che_part,bench_r1_start_ns,48667
-che_part,bench_unit_cycles,548482
-che_part,cell_area_um2,17704.5
-che_part,core_area_um2,47989.4
-che_part,die_area_um2,49907.9
+che_part,bench_unit_cycles,548474
+che_part,cell_area_um2,18035.3
+che_part,core_area_um2,48510.1
+che_part,die_area_um2,50439.8
 che_part,excepted_endpoints,0
 che_part,exceptions,7
-che_part,hold_slack_ns,0.007985
+che_part,hold_slack_ns,0.008359
 che_part,period_ns,0.7407
-che_part,power_mw,96.0104
-che_part,setup_slack_ns,0.025763
-che_part,synth_cells,111011
-che_part,timed_endpoints,112966
-che_part,wire_length_um,1.05401e+06
+che_part,power_mw,97.4583
+che_part,setup_slack_ns,0.025632
+che_part,synth_cells,113244
+che_part,timed_endpoints,113938
+che_part,wire_length_um,1.04273e+06
 nefta_che,bench_lane_cycles,68560
 nefta_che,bench_r1_end_ns,63481
 nefta_che,bench_r1_start_ns,48667
