@@ -521,6 +521,28 @@ Rows of the flat-timing mend and the RTL repairs:
      - commit c53b5c9 on the repairs-1 partition views; RE input hold step: 19 lines short of 35 ps;
        own drop check 0.50% / 0.47%; flat: -2.9 ps setup and hold at SS on two port paths
 
+   * - repairs-2 top
+     - nefta_che
+     - GDS, ECO
+     - -5.2 routed
+     - n/a
+     - -6.6 (FF)
+     - DRC 0
+     - 987.6 x 469.8 um
+     - commit 102c84c: new supply table, pin regions clear of the stage column; an INVx1 drove
+       ``est_data[88]``; not kept
+   * - repairs-3 top
+     - nefta_che
+     - GDS, ECO
+     - +15.0 routed
+     - 0
+     - +4.3 (SS), -8.2 (FF)
+     - DRC 0
+     - 987.6 x 469.8 um
+     - commit f88a5e5: 5 size steps on output port drivers; the final top. Flat timing met (+4.9 ps
+       setup, +3.0 ps hold); the FF hold miss is the row ``top-final-timing`` of ``signoff/pending``
+
 The repairs-1 rows are the CI layout steps on commit c53b5c9 in an empty build folder (37 of 39 steps
 passed: ``top-bumps`` failed on the old supply table, committed anew in the next commit, and
-``flat-timing`` failed with 5 misses, now a pending row).
+``flat-timing`` failed with 5 misses). repairs-2 and repairs-3 are the top's layout steps again on the
+same partition views; repairs-3's ``top-flush``, ``part-bist-gate`` and ``top-equiv`` pass.

@@ -317,3 +317,37 @@ shift  FF      +706.5   +8.1    +7,682.9      +32.8
   after the threshold ladder ended (7.2 ps in its own report). The input budget is set at the mean
   clock arrival of the registers, which flat takes over the partitions' registers as well
   (section 4). The check failed on it (3 misses, one a mode).
+
+11. Run on the layouts of the RTL repairs
+=========================================
+
+``make flat-timing`` as a CI step, on the partition layout of the CI layout steps on commit c53b5c9
+(product-register margin; the inverse Cholesky widened, 245.8 um wide) and the top placed and routed
+on its views. Three top layouts were made in turn:
+
+- With the flow of commit c53b5c9 and the supply table of the earlier, narrower top (the
+  ``top-bumps`` step failed on it; the table was written anew in the next commit): flat misses of
+  -2.9 ps at SS, setup to ``est_data[90]`` and hold from ``re_data[231]``. The top's own routed check
+  read +1.2 ps setup and +3.7 ps hold at SS there. Sign-off's placement check then failed 62 cells
+  of column 1 that stood where the pin regions overlapped the stage column (commit 102c84c).
+- With the new supply table and the pin regions clear of the column (commit 102c84c): the top's
+  routed check read -5.2 ps setup at SS (an INVx1 driving ``est_data[88]``) and -6.6 ps hold at FF.
+- With the ECO stage sizing up output port drivers on failing paths (commit f88a5e5): the top's
+  routed check reads +15.0 ps setup and +4.3 ps hold at SS, and -8.2 ps hold at FF on
+  ``re_data[185]``. This is the final layout. Flat, worst slack in ps, as printed:
+
+=====  ======  =======  ======  ============  ===========
+Mode   Corner  Setup    Hold    Setup across  Hold across
+=====  ======  =======  ======  ============  ===========
+func   SS      +4.9     +5.5    +67.6         +80.1
+func   FF      +148.7   +3.0    +339.8        +40.0
+mbist  SS      +4.9     +5.5    +67.6         +80.1
+mbist  FF      +148.7   +3.0    +339.8        +40.0
+shift  SS      +282.6   +5.5    +7,425.1      +80.1
+shift  FF      +459.1   +3.0    +7,692.0      +40.0
+=====  ======  =======  ======  ============  ===========
+
+``flat timing: 0 misses``. Inside the partitions setup is +21.0 ps flat, as alone. The top's port
+paths read differently flat, as the budgets count from the mean clock arrival over the partitions'
+registers as well: setup 10.1 ps worse, hold at FF 11.2 ps better, so the RE input path that misses
+hold at FF by 8.2 ps in the top's own check reads +3.0 ps here.

@@ -441,3 +441,40 @@ build/signoff/nefta_che.slack_power`` then ran on the same files and layouts (59
 Setup is +24.0 ps (``u_spine7.spine_pow_own[6]`` to the combiner), hold +9.5 ps at FF
 (``re_data[487]`` to ``u_spine3.spine_re_word[103]``), the worst slew 0.2896 ns at SS (limit
 0.32 ns); the top layout of section 8 read +32.9 ps and +14.1 ps.
+
+12. Partition run on the layout of the RTL repairs
+==================================================
+
+``signoff run signoff/che_part.toml --record -j 8`` ran on the partition layout of the CI layout
+steps on commit c53b5c9 (RTL repairs: the inverse Cholesky keeps the range of its unit factor and
+its inverse; flow with the product-register margin), built in an empty build folder, 5,729 s beside
+the top's layout runs and the partition's power runs. The partition's files did not change after
+that commit. Its figures are the ``che_part`` rows of ``runs/signoff.csv``. As printed, shortened::
+
+   PASS  lock         2 of 2          PASS  routing      6 of 6
+   PASS  size         2 of 2          PASS  exceptions   3 of 3
+   PASS  placement    4 of 4          PASS  constrained  26 of 26
+   PASS  design       14 of 14        PASS  clocks       15 of 15
+   PASS  structure    6 of 6          PASS  sdc          29 of 29
+   PASS  grid         7 of 7          PASS  drc          3 of 3
+   PASS  crossings    4 of 4          PASS  gatesim      24 of 24
+   PASS  lvs          7 of 7          PASS  mutants      2 of 2     26 of 30, control 18 of 20
+   PASS  equiv        6 of 6          PASS  rtl          7 of 7
+   PASS  macros       7 of 7          PASS  power        3 of 3     97.46 mW
+   PASS  bench        15 of 15        PASS  ir           2 of 2     0.20873 % VDD, 0.21159 % VSS
+   PASS  parasitics   3 of 3
+   PASS  electrical   19 of 19
+   PASS  slack        54 of 54        setup +25.6 ps, hold +8.4 ps
+   PASS  corners      14 of 14
+   PASS  coverage     3 of 3          lines 98.1%, branches 97.1%
+
+   figures: synth_cells=1.1324e+05 die_area_um2=50440 core_area_um2=48510 cell_area_um2=18035
+   wire_length_um=1.0427e+06 power_mw=97.458 setup_slack_ns=0.025632 hold_slack_ns=0.008359
+   timed_endpoints=1.1394e+05
+   SIGNOFF PASS che_part: 27 passed
+
+Coverage by the design's own bench alone is 97.6% of lines and 96.5% of branches; mutants by it
+alone 76.7% (control 85.0%). The mutants that survive: an inverted bit of the covariance memory
+address, a clock gate's test enable stuck at 1, a profile stream condition stuck at 0, a tap flag
+clear condition and a lane state match (the last two in control). The worst drop is 1.31 mV on VDD
+at ``clkbuf_leaf_77__019466_`` and 1.33 mV on VSS at ``clkbuf_leaf_5__019464_``.
