@@ -274,3 +274,29 @@ The partition alone reads 9.6% idle and 61.7% partial (``make power-ratio``, whi
 partition alone, as in ``runs/partition_power_ratios.rst``: a partition is either enabled or idle,
 and the limit is the block's). The full-load run fails the same 6 whitening-factor checks of the
 strong-neighbour case.
+
+10. Run on the layouts of the RTL repairs
+=========================================
+
+``make power-ratio`` (the partition's tables), then ``make power-ratio-top``, on commit f88a5e5, on
+the final layouts: the partition of the CI layout steps on commit c53b5c9 and the top of the flow of
+commit f88a5e5 on its views. Beside the whole sign-off runs; about 35 minutes for the partition's
+tables and 25 for the top's. As printed, in mW:
+
+======  ======  =========  ======================
+Run     Top     u_part0    Block (eight + top)
+======  ======  =========  ======================
+Full    17.744  18.075     162.341
+Partial 9.187   11.278     61.832
+Idle    4.278   1.884      19.348
+======  ======  =========  ======================
+
+::
+
+   POWER PASS block idle/full = 11.9% (limit 15%)
+   POWER PASS block partial/full = 38.1% (limit 40%)
+
+The partition alone reads 10.4% idle and 62.4% partial (``make power-ratio`` fails on the partition
+alone, as before: the limit is the block's). The full-load run fails the same 6 whitening-factor
+checks of the strong-neighbour case. The figures rest on the SRAM model's fixed power and are
+estimates.
