@@ -478,3 +478,44 @@ alone 76.7% (control 85.0%). The mutants that survive: an inverted bit of the co
 address, a clock gate's test enable stuck at 1, a profile stream condition stuck at 0, a tap flag
 clear condition and a lane state match (the last two in control). The worst drop is 1.31 mV on VDD
 at ``clkbuf_leaf_77__019466_`` and 1.33 mV on VSS at ``clkbuf_leaf_5__019464_``.
+
+13. Top run on the layouts of the RTL repairs
+=============================================
+
+``signoff run signoff/nefta_che.toml --record -j 7`` ran on the top layout of the flow of commit
+f88a5e5 (the ECO stage sizes up output port drivers on failing paths) and the partition views of
+section 12, beside the partition's whole run at first, the power runs and a CI dry run. It was
+stopped after 6,150 s to land in time, in its mutants check (49 mutant runs done) and
+its drc check (222 of 931 windows), so it gave no verdict and recorded nothing; the
+``nefta_che`` rows of ``runs/signoff.csv`` stay those of section 8. The checks that finished, as
+printed, shortened::
+
+   PASS  lock         2 of 2          PASS  corners      14 of 14
+   PASS  size         2 of 2          PASS  power        4 of 4
+   PASS  structure    7 of 7          PASS  gatesim      24 of 24
+   PASS  placement    4 of 4          PASS  rtl          6 of 6
+   PASS  design       14 of 14        PASS  exceptions   3 of 3
+   PASS  crossings    7 of 7          PASS  clocks       24 of 24
+   PASS  grid         7 of 7          PASS  constrained  26 of 26
+   PASS  equiv        6 of 6          PASS  sdc          30 of 30
+   PASS  coverage     3 of 3          PASS  ir           2 of 2     1.79 % VDD, 1.66 % VSS
+   PASS  lvs          7 of 7          PASS  routing      5 of 5
+   PASS  bench        16 of 16
+   PASS  macros       7 of 7
+   PASS  parasitics   3 of 3
+   PASS  electrical   19 of 19
+   PASS  slack        63 of 63        setup +45.9 ps, hold +0.8 ps (FF)
+   (mutants, drc, levels, goals: not finished)
+
+- Slack, from the run's ``timing/MODE/CORNER/sta.tsv``: setup +45.9 ps at SS (``u_spine7.spine_pow_own[0]``
+  to ``u_combiner.column_own[3][23]``), hold +12.7 ps at SS and +0.8 ps at FF, both on ``re_data[185]``
+  to ``u_spine1.spine_re_word[57]``, the path that the top's own routed check reads at -8.2 ps (row
+  ``top-final-timing`` of ``signoff/pending``).
+- IR passes for the first time at the top: 1.79% on VDD and 1.66% on VSS against 2.0%, with the
+  supply table written from this layout's bump landings (it read 2.23% and 2.10% on the layout of
+  section 11). The ``tool:`` row of ir is removed, since nothing fails under it.
+- Placement passes with the pin regions clear of the stage columns; the run on the layout of the
+  flow of commit c53b5c9 had failed it on 62 cells (section 11 of ``runs/flat_timing.rst``).
+- Crossings pass with the valid and ready pins gated by the clk synchroniser's output.
+- The top is not signed off: mutants and drc have no result on this layout. Their rows in
+  ``signoff/pending`` rest on the earlier runs (sections 8 and 11).

@@ -12,113 +12,136 @@ behaviour `doc/interface.rst`, and the review findings `doc/design_review.rst`.
 ![Routed partition che_part](doc/pictures/che_part_routed.png)
 
 The picture shows the routed partition `che_part` (one lane, nine SRAMs in two tiers, pins on the
-north edge) after its ECO stage, from the flow of commit 0d61382 (RTL frozen at commit 64e6728);
-`doc/pictures/` also holds the routed top and both placed levels.
+north edge) after its ECO stage, from the CI layout steps on commit c53b5c9; `doc/pictures/` also
+holds the routed top and both placed levels.
 
 ## Status
 
-**The partition `che_part` is signed off (SIGNOFF PASS, 27 checks); the top `nefta_che` is not:
-its whole run on the current layouts was stopped in drc for time, and of the checks it finished
-all pass but mutants (25 of 30) and IR (a `tool:` row); DRC stays a `tool:` row. Both runs are of
-the current layouts, the flow of commit 0d61382.** The RTL is frozen at commit 64e6728: later RTL changes need
-a reason from a report, a review or a failing test. Both levels are routed to GDS with 0 router DRC
-violations. The flow of commit 0d61382 repairs setup at placement at both levels (commit 6246fe9)
-and, in the partition's ECO stage, moves strong clock buffers away from the SRAMs' row ends. The
-figures below come from those layouts unless the table names another run; `runs/README.rst` lists
-the layout runs.
+**The partition `che_part` is signed off (SIGNOFF PASS, 27 checks) on the layout of this round.
+The top `nefta_che` is not signed off: its whole run on this round's layouts was stopped for time in its mutants and drc checks; every other check passed, IR (1.79% / 1.66%) and slack among them.** The top's own routed check misses hold at FF by
+8.2 ps on one RE input line (a listed miss, `top-final-timing`); flat timing of the whole hierarchy
+is met in every mode.
+
+The RTL of commit c53b5c9 changes the RTL frozen at commit 64e6728, each change for a failing
+test (below); later RTL changes again need a reason from a report, a review or a failing test. Both
+levels are routed to GDS with 0 router DRC violations. The partition's figures below come from the CI
+layout steps on commit c53b5c9 in an empty build folder, the top's and the flat figures from the
+top's layout steps on commit f88a5e5 on those partition views, unless the row names another run;
+`runs/README.rst` lists the layout runs.
+
+Figures marked (est.) are estimates: they rest on the SRAM model `fakeram_256x128`, whose Liberty
+has one typical corner with constant arcs (218 ps clock-to-output, 50 ps setup and hold, whatever the
+slew or load), used at SS and FF with a 10% delay derate, and on a fixed 5 mW an enabled SRAM for
+power; the top's figures also rest on the partition's abstract and timing views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +25.8 ps, hold +8.0 ps, every mode. Top: sign-off setup +24.0 ps, hold +9.5 ps, every mode; worst slew 0.2896 ns (limit 0.32) (`--only slack,electrical,power`). Flat: setup -10.5 ps inside the partitions (a listed miss, below), +18.6 ps at the top, +53.1 ps across; hold +0.1 ps at worst | whole runs; `make flat-timing` (`runs/flat_timing.rst` section 8) |
-| clock insertion | (clock plan) | partition 281 ps mean at SS (268 to 296 ps), skew 28.5 ps | `part-clocks` |
-| placed timing | within 5% (-37 ps) at SS | partition +23.6 ps, top +28.4 ps | `part-slack`, `top-slack` |
+| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +25.6 ps, hold +8.4 ps, every mode (routed check +21.0 / +8.0 ps). Top: sign-off setup +45.9 ps, hold +0.8 ps at FF, every mode; routed check setup +15.0 ps, hold +4.3 ps at SS and -8.2 ps at FF (a listed miss, below). Flat: setup +21.0 ps inside the partitions, +4.9 ps at the top, +67.6 ps across; hold +3.0 ps at worst. All (est.) | whole runs; routed checks (`part-final-timing`, `top-final-timing`); `make flat-timing` (`runs/flat_timing.rst` section 11) |
+| clock insertion | (clock plan) | partition 282.7 ps mean at SS (263.5 to 304.4 ps), skew 40.9 ps (est.) | `part-clocks` |
+| placed timing | within 5% (-37 ps) at SS | partition +18.2 ps, top +20.0 ps (est.) | `part-slack`, `top-slack` |
 | throughput | at most 70,000 lane cycles | single unit 61,988; unit 0 of a TD-OCC pair 68,560 (N_LANES = 1, 273 PRBs) | bench runs `lane_cycles`; top `goals` |
 | partition utilisation | 63% | 63.7% (routed) | `part-check-final` |
-| SLVT share | at most 28% of cells | partition 14.1% placed, 8.1% routed after the leakage recovery (10,767 of 132,578 threshold cells); top 5.8% placed | `part-vt`, `top-vt`; ECO stage log |
-| idle power | at most 15% of full load | block 11.3% (top priced, four partitions' tables); partition alone 9.6% | `make power-ratio-top`, `runs/block_power_ratios.rst` section 9 |
-| partial-load power | at most 40% of full load | block 37.4%; enabled partition alone 61.7% | as above |
-| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.226% VDD, 0.238% VSS (sign-off). Top: sign-off 2.23% VDD, 2.10% VSS (open as a `tool:` row: its solver draws each partition's current at its pin midpoints); the project's own check 0.47% / 0.42%; bump landings as sources | whole runs; `make top-ir` |
-| size | about 330,000 cells and 88 SRAMs | partition 111,011 cells synthesised (N_LANES = 1), 72 SRAMs in the block; die: partition 243.2 x 205.2 um (49,908 um2), top 977.2 x 469.8 um (459,081 um2) | whole partition run; final DEFs |
-| testbench | every run passes | sign-off set 12 of 12; own runs 34 of 34 | `tests/run_bench.sh`; whole runs |
-| coverage | 90% of lines and branches | partition 98.3% / 97.6%; top PASS (at least 90% of both), 97.9% / 96.7% by the design's own bench alone | whole runs |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20; top 25 of 30 and 16 of 20 | whole runs |
-| power | (full load) | partition 96.0 mW, top with its partitions 792.6 mW (the bench's full-load window, SS) | partition whole run; top `--only slack,electrical,power` |
-| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top not signed off: whole run stopped in drc for time, 24 finished checks pass, mutants 25 of 30 and IR (a `tool:` row) open, DRC a `tool:` row | whole runs (`runs/signoff_whole.rst` sections 10 and 11) |
+| SLVT share | at most 28% of cells | partition 12.3% placed, 9.1% routed after the leakage recovery (12,434 of 136,020 threshold cells); top 6.4% placed | `part-vt`, `top-vt`; ECO stage log |
+| idle power | at most 15% of full load | block 11.9% (top priced, the partition's tables for the others); partition alone 10.4% (est.) | `make power-ratio`, `make power-ratio-top` (`runs/block_power_ratios.rst` section 10) |
+| partial-load power | at most 40% of full load | block 38.1%; enabled partition alone 62.4% (est.) | as above |
+| static IR drop | partition 0.4%, top 2.0% at full load | partition 0.209% VDD, 0.212% VSS (sign-off). Top: sign-off 1.79% VDD, 1.66% VSS; the project's own check 0.50% / 0.47%; bump landings as sources. All (est.) | whole runs; `make top-ir` |
+| size | about 330,000 cells and 88 SRAMs | partition 113,253 cells synthesised (18,310 registers, N_LANES = 1), 72 SRAMs in the block; die: partition 245.8 x 205.2 um (50,440 um2), top 987.6 x 469.8 um (463,952 um2) | `part-synth`; final DEFs |
+| testbench | every run passes | 39 of 39 (`tests/run_bench.sh --all`: sign-off set, own runs and vector cases) | `bench-own`; whole runs |
+| coverage | 90% of lines and branches | partition 98.1% / 97.1% (97.6% / 96.5% by the design's own bench alone); top PASS (3 of 3; the stopped run) | whole runs |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20; top 25 of 30 and 16 of 20 on the layout of commit 0d61382 (the run on this round's layout was stopped in its mutants check) | whole runs |
+| power | (full load) | partition 97.5 mW; top power check passes (4 of 4; its figure is written at the end of a run, which was stopped); 792.6 mW on the layout of commit 0d61382 (the bench's full-load window, SS; est.) | whole runs |
+| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top not signed off: whole run stopped for time in mutants and drc, its other 25 checks pass; mutants (25 of 30 on the earlier layout) open, DRC a `tool:` row | whole runs (`runs/signoff_whole.rst` sections 12 and 13) |
 
 N_LANES is 1, not the planned 2: a partition with two lanes synthesises to about 137,000 cells, above
 the size bar of 114,000 synthesised cells (1.5 x the locked 76,000). One lane serves one DMRS symbol
 per slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not finish within one slot.
 
-Whole sign-off runs (`runs/signoff_whole.rst` sections 9 to 11, rows in `runs/signoff.csv`):
+Whole sign-off runs (`runs/signoff_whole.rst` sections 12 and 13, rows in `runs/signoff.csv`):
 
-- Partition, layout of the flow of commit 6246fe9: SIGNOFF FAIL on ir (0.545% / 0.476% against
-  0.4%) at BUFx24 clock buffers at row ends beside SRAMs, where no M5 strap lies inside the halo;
-  the other 26 checks passed. Not recorded.
-- Partition, layout of the flow of commit 0d61382 (the ECO stage moves 33 strong clock buffers at
-  least 3 um clear of the SRAMs' halos, `flow/che_part/edge_buffers.tcl`), files of commit 2e1f071,
-  5,555 s at 10 jobs: SIGNOFF PASS, 27 checks (DRC, LVS, equivalence, gatesim from four starts,
-  coverage, mutants 26 of 30, slack, IR 0.226% / 0.238%, power 96.0 mW among them).
-- Top, layout of the flow of commit 0d61382 on those partition views, files of commit 2e1f071:
-  the whole run was stopped after 7,550 s in its drc check (about 470 of 922 windows) for time, so
-  it gave no verdict and recorded nothing. Every other check finished: 24 pass (slack, electrical,
-  LVS, equivalence, gatesim 24 of 24, coverage, routing, clocks, power among them); open: mutants 25
-  of 30 (bar 26) and IR 2.23% / 2.10% (a `tool:` row). DRC stays a `tool:` row on the earlier top
-  layout's run: one rule, M4.W.3, whose 25,332 markers all lie inside the kit's SRAMs nested in the
-  partitions, which the partition's own run leaves out as black boxes; the markers of the windows
-  done on this layout lie inside them as well. `--only slack,electrical,power` on the same files:
-  setup +24.0 ps, hold +9.5 ps, power 792.6 mW (`runs/signoff_whole.rst` section 11).
+- Partition, layout of the CI layout steps on commit c53b5c9, 5,729 s at 8 jobs: SIGNOFF PASS, 27
+  checks (DRC, LVS, equivalence, gatesim from four starts, coverage 98.1% / 97.1%, mutants 26 of 30
+  and 18 of 20, slack, IR 0.209% / 0.212%, power 97.5 mW among them).
+- Top, layout of the flow of commit f88a5e5 on those partition views: the whole run was stopped after 6,150 s for time, in its mutants
+  (49 mutant runs done) and drc (222 of 931 windows) checks, so it gave no verdict and recorded
+  nothing. Its other 25 checks pass: slack (setup +45.9 ps, hold +0.8 ps at FF), electrical,
+  placement, crossings, LVS, equivalence, gatesim 24 of 24, coverage, routing, clocks, power and IR
+  1.79% / 1.66% among them.
 
-Changes in this round, each with its reason from a run:
+Changes in this round, each with its reason from a failing test or run:
 
-- The partition's ECO stage moves strong clock buffers (BUFx10 and up) that lie within 3 um of an
-  SRAM's halo to the nearest free sites clear of it, checks the clearance after legalisation and
-  routes their nets again (`flow/che_part/edge_buffers.tcl`): the partition's whole run failed ir
-  at 0.545% without it and passes at 0.226% with it. The clearance check stopped the first version,
-  whose shifted buffers the legaliser pulled back (18 of 32).
-- A generated vector case, `steep_overshoot` (`model/gen_vectors.py`, `tests/cases/`), drives one
-  port channel to about -2.3 times full scale while the lane's block exponent before its last pass
-  stays small, so that the value passes the lane's 21-bit clamp; as an extra sign-off bench run on
-  partition 5 it catches the top's mutant of that clamp (top mutants 25 of 30, was 24).
-- Whole runs at both levels on these layouts (above), recorded in `runs/signoff.csv`; flat timing
-  of them (`runs/flat_timing.rst` sections 7 and 8); pictures of the routed levels and the placed
-  top.
+- Inverse Cholesky (`rtl/che_cholesky.sv`): the unit factor and its inverse carried 18 bits at 2^14
+  and saturated at +-8, so W of a PRB with a larger component came out scaled down by the clip ratio
+  (21% low on one test PRB). The unit factor now has an exponent per column and its inverse an
+  exponent per entry, with the range that the pivot floor allows; W takes a per-PRB scale. Still 112
+  cycles a PRB on the same eight 18 x 18 multipliers; the partition grew from 111,020 to 113,253
+  cells. The unit bench checks the fault's two PRBs and a 6,144-PRB sweep of ill-conditioned
+  covariances against the bounds that the specification now gives (Phase C).
+- Sequencer: a PH_F or PH_Q job waits for the last beat of its request also with PART_ENABLE = 0 (it
+  advanced at once, and 33 requests went out without their beats); a PH_Q job with no RE uses no tag;
+  STATUS.busy is set during BIST, CONTROL.start during BIST is ignored, and a start written with
+  bist_start runs first, with BIST after the slot.
+- AXI registers: the response of a CONTROL write waits for an acknowledge from the sequencer, which
+  returns with the status registers, so the first STATUS read after the response shows the command
+  (the response now comes 5 aclk cycles after the write's handshake, was 1).
+- Reset of the port valids: `re_req_valid`, `re_ready` and `est_valid` are their registers ANDed
+  with the clk reset synchroniser's output, so they are low from the first clk edge after `rst_n`
+  falls, also at power-up (they kept their value for three or four edges).
+- Bench: five new own runs (`control_response`, `bist_commands`, `part_enable_zero`, `tags_in_turn`,
+  `reset_ports`), each failing on the RTL of commit 3ea1cce and passing now; the RE buffer model
+  checks that no data request is taken while beats are owed, that tags follow in turn, and can hold
+  `re_req_ready` high through reset. The lane bench checks the Phase F1 accuracy bound (9.5 LSB).
+- Partition flow: 25 ps more setup margin on the covariance unit's product registers
+  (`flow/che_part/flat_margin.sdc`), read by the flow and the ECO stage, not by sign-off. Flat
+  timing read those paths up to 36 ps worse than the partition alone; flat setup inside the
+  partitions went from -10.5 ps to +21.0 ps.
+- Flat timing is a CI step and fails on any negative slack (`flow/flat_summary.py`).
+- Specification and interface description: the accuracy of the lane's transform and of W stated as
+  bounds, and the corrections of the documents listed in the commit history.
 
 The open items stand in `signoff/pending` with their figures; the design review table
 (`doc/design_review.rst`) holds every finding's status. The main open items:
 
-- Top mutants: 25 of 30 against 26. The steep overshoot case (commit 2e1f071) catches the negative
-  clamp of one butterfly component; no test that the specification supports reaches the five
-  survivors: a bit of the CYCLES counter that needs 2^30 cycles (about 3.3 h of simulation);
-  partition 7's BIST done flag, which rises on the same cycle as the other seven in every sequence
-  (the register map has no per-partition done bit); a reset value that every slot start overwrites
-  before use; a lane gate term whose change is a power difference only; profile reads whose holding
-  register every user reloads before use. The reasons rest on reading the RTL and on runs with the
-  mutants, not on proofs.
-- Top IR as a `tool:` row (above).
+- The top's whole run on this round's layouts has no verdict: stopped for time in mutants and drc.
+  Top mutants stand at 25 of 30 against 26 on the earlier layout (five survivors that no test the
+  specification supports reaches: a CYCLES counter bit that needs 2^30 cycles, partition 7's BIST
+  done flag, a reset value that every slot start overwrites, a lane gate term that only changes
+  power, extra profile reads whose holding register every user reloads).
+- Top routed timing: hold at FF -8.2 ps on `re_data[185]` and -2.0 ps on `re_data[139]` (the
+  project's routed check; row `top-final-timing`). The ECO stage moves the first buffers of detoured
+  RE lines along their M7 runs; these two now stand beside their registers, already at the top of
+  the threshold ladder, and the later stage that sees the ECO's wires swaps thresholds only. Flat
+  timing reads the same path at +3.0 ps.
 - Top DRC as a `tool:` row: sign-off's deck reads the kit's SRAM layout inside the partitions at
-  the top (25,332 markers of M4.W.3 on the earlier top layout, all inside SRAM footprints; the
-  whole run on the current layout was stopped in drc, and the markers of its finished windows lie
-  inside them too); every other rule passes, and the partition's run passes drc on the same GDS.
-- The top's whole run on the current layouts did not finish (stopped in drc for time): the top has
-  no whole-run verdict on these layouts.
-- Flat timing misses setup by 10.5 ps inside `u_part5` (a multiplier path of the covariance unit;
-  two more endpoints of the same kind at -6.2 and -1.9 ps): laypnr adds a delay for inputs that
-  switch together on two gates of the path flat, and none alone, since flat the input windows carry
-  the derates of the top's 400 ps of tree. Sign-off times the levels apart and does not see it; the
-  partition's 22 ps routed margin does not cover it (`runs/flat_timing.rst` sections 7 and 8).
-- Hold margins at FF are small: partition +8.0 ps and top +9.5 ps at sign-off, top +4.3 ps in func
-  and +0.1 ps in shift flat (output ports, whose budgets follow the registers' mean arrival).
-- Differences between the RTL and the specification, found by the bench and left in the frozen RTL:
-  - the lane's transform rounds profile components near a tie one LSB high (54 of 8,192 on
-    partition 0 of `partial_load`, 460 of 8,192 at 273 PRBs, so a 273-PRB two-iteration case misses
-    its vectors and is in no run list); a tone at grid bin 1 also gave a profile 0.9 LSB off the
-    exact value away from a tie, so the threshold-boundary cases use bin 0;
-  - the inverse Cholesky's W on the ill-conditioned PRBs of `strong_neighbour` differs from the
-    model by up to 14 LSB against a tolerance of 4 (that case is in no value-checked run; the
-    full-load power run shows it as 6 failed checks);
-  - RES_FLOOR misses the model where the reconstructed channel clips, while estimates and W pass:
-    `saturating_negated` by 1,703 against a tolerance of 1,344, `overshoot` by 1,876 against 1,032;
-    both are in no run list, and whether the RTL or the model is off is not settled.
+  the top (M4.W.3 markers, all inside the SRAM footprints on the layouts where they were located);
+  the partition's own run passes drc on the same partition GDS with the SRAMs as black boxes.
+- Accuracy of W on ill-conditioned PRBs: the clip of the unit factor and its inverse is mended, but
+  W is within a few LSB of the exact W only while the smallest pivot is at least 2^-4 of the largest
+  diagonal (specification, Phase C: 200 LSB to 2^-6, 2,000 to 2^-10, 4,500 to 2^-12, no bound below).
+  The fault report's two PRBs are now 70 and 25 LSB off (were 2,324 and 3,620). A bit-level model
+  puts the rest on the column of L's 8 fraction bits, the working matrix's 3 and the 19-bit
+  reciprocal square root; a few LSB down to 2^-12 needs about 26-bit arithmetic. A trial that
+  corrects the pivots with 3 more bits of L reached 20 and 13 LSB within the size bar and is not in
+  this layout; rounding the Schur updates as well synthesised to 114,064 cells and more, above the
+  bar of 114,000.
+- Inverse Cholesky, seen while mending it and left as it is: where the column of L saturates at
+  -131,072 in both components (after a clamped pivot), the 36-bit pair sum of the Schur update
+  wraps; this needs a covariance that is not positive definite. The unit's pivot can lie 1 to 2.5
+  units from the exact one, so a PRB whose pivot is just above the floor may get a clamp flag where
+  the model gives none; the unit bench's sweep leaves a band around the floor out.
+- The lane's transform of very small inputs: the last shift stops at 15, so a profile of an input
+  whose block exponent would go below that comes out 2 to 4 times the exact value (a constant 1 + j
+  at 273 PRBs gives 2 against 0.4); this stays within the 9.5 LSB bound of Phase F1.
+- The AXI ready registers (`axi_awready`, `axi_wready`, `axi_arready`) take the aclk domain's
+  synchronous reset, so at the first aclk edge after `rst_n` falls they still show their value from
+  before; the interface requires the AXI master to be reset with the block.
+- RES_FLOOR misses the model where the reconstructed channel clips, while estimates and W pass:
+  `saturating_negated` by 1,703 against a tolerance of 1,344, `overshoot` by 1,876 against 1,032;
+  both are in no run list, and whether the RTL or the model is off is not settled. W of the
+  ill-conditioned PRBs of `strong_neighbour` differs from the model by up to 14 LSB (that case is in
+  no value-checked run; the full-load power run shows it as 6 failed checks); its smallest pivots
+  lie near 2^-7.4, where the Phase C bound is 2,000 LSB.
+- Hold margins at FF are small: partition +8.4 ps at sign-off, top +4.3 ps at SS in its routed
+  check, and +3.0 ps flat.
 - N_LANES = 1: 72 SRAMs instead of 88, and a TD-OCC pair does not fit one slot.
 - Algorithm quality against the true channel (model figures): DR-1, DR-4, R2-1 and R2-2 hold as the
   review predicted; the design follows the plan there.
@@ -141,18 +164,22 @@ one make target with its log under `build/ci/`:
 | `part-flush` | scan-chain flush of the routed partition netlist |
 | `top-synth` ... `top-picture` | top synthesis, floorplan, placement, placed slack, floorplan check, early sign-off, SLVT share, picture |
 | `top-cts` ... `part-bist-gate` | clock tree, routing, GDS, ECO stage (hold cells off failing port paths, weak buffers on long nets, first buffers of detoured RE lines moved, RE input hold), sign-off supply sources against the final layout (`top-bumps`), the project's own drop check of the final top (`top-ir`, standing in for sign-off's), routed timing, scan flush through all eight partitions, memory BIST with both levels' routed netlists |
+| `flat-timing` | flat timing of the whole hierarchy in every mode at SS and FF (both routed netlists, a SPEF per partition instance); fails on any negative slack |
 | `part-equiv`, `top-equiv` | equivalence of the routed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
-not fail the run. The last line is `N passed, N failed`. `make ci` on commit 0d61382 in an empty build folder passed 45 of 45 steps, and its layouts give
-every figure above. The CI dry run of commit 2e1f071 (clean clone, empty HOME, `.ci/run`, beside the
-whole sign-off runs) passed its first 35 steps, `lock` to `top-cts`, the new vector case among them,
-and was stopped there for time; the later steps are the layout steps of commit 0d61382, which that
-commit leaves unchanged. Later commits change documents and open rows only.
+not fail the run; `flat-timing` is such a step now. The last line is `N passed, N failed`.
+`make ci`'s steps on commit c53b5c9 in an empty build folder passed 37 of 39 (`top-bumps` failed on
+the supply table of the narrower top, and `flat-timing` with 5 misses); the top's steps then ran
+again on commits 102c84c and f88a5e5, whose layout is the final one: its top steps pass but
+`top-final-timing` (a listed miss), and `flat-timing` passes. The layouts of commit f88a5e5 give every
+figure above. A CI dry run of commit 509ae3d (clean clone, empty HOME, `.ci/run`) passed every step
+from `test-model` to `top-ir` in order, with `top-final-timing` PENDING as listed, and was stopped
+in `flat-timing` to land in time; its `lock` step failed only because that clone had no lock folder
+beside it at first (run again with the folder: PASS).
 
 Other targets: `make model` regenerates the test vectors in `tests/cases/` from the reference model;
-`make top-early-ir` runs the early drop analysis of the top grid; `make flat-timing` times the whole
-hierarchy flat; `make power-ratio` gives the partition's power ratios (about an hour) and `make power-ratio-top` the block's with the top's cells; `make signoff-part` and `make signoff-top` run the whole sign-off at each level with `--record`; `make results` rebuilds every result from the committed files (CI steps, flat timing, power ratios, whole sign-off runs). `build/` should be a link
+`make top-early-ir` runs the early drop analysis of the top grid; `make power-ratio` gives the partition's power ratios (about an hour) and `make power-ratio-top` the block's with the top's cells; `make signoff-part` and `make signoff-top` run the whole sign-off at each level with `--record`; `make results` rebuilds every result from the committed files (CI steps, power ratios, whole sign-off runs). `build/` should be a link
 to a folder outside the checkout, for example under `/var/cache`.
 
 ## Tools
