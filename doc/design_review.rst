@@ -162,11 +162,10 @@ The table lists every finding with its status at the commit named in the README.
      - medium
      - Both clocks on a common trunk to roots at the spine centre, ``aclk`` insertion matched to
        ``clk`` at the crossing registers.
-     - Flat timing of the final layouts (flow of commit f88a5e5, runs/flat_timing.rst section 11):
+     - Flat timing of the final layouts (flow of commit 9bd5684, runs/flat_timing.rst section 12):
        every mode meets setup and hold at SS and FF, hold across the boundaries +40.0 ps at FF at
        worst; aclk's mean arrival within 4 ps of clk's at the top's registers after the trunk change
-       of commit 8c44032. The top's own routed check misses hold at FF by 8.2 ps on an RE input
-       line, not on a crossing (signoff/pending, row top-final-timing).
+       of commit 8c44032. The top's own routed check meets hold at FF (+8.4 ps).
      - closed
    * - DR-14
      - Slot-long power windows: about 2.2 million cycles of bench time against 40 s, and IR checked

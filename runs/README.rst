@@ -539,10 +539,22 @@ Rows of the flat-timing mend and the RTL repairs:
      - +4.3 (SS), -8.2 (FF)
      - DRC 0
      - 987.6 x 469.8 um
-     - commit f88a5e5: 5 size steps on output port drivers; the final top. Flat timing met (+4.9 ps
-       setup, +3.0 ps hold); the FF hold miss is the row ``top-final-timing`` of ``signoff/pending``
+     - commit f88a5e5: 5 size steps on output port drivers. Flat timing met (+4.9 ps setup, +3.0 ps
+       hold); missed hold at FF in the routed check
+   * - repairs-4 top
+     - nefta_che
+     - GDS, ECO
+     - +15.0 routed
+     - 0
+     - +26.5 (SS), +8.4 (FF)
+     - DRC 0
+     - 987.6 x 469.8 um
+     - commit 9bd5684: three RE input buffers made hold buffers at FF and routed again; the final
+       top. Flat timing met (+4.9 ps setup, +8.0 ps hold; ``runs/flat_timing.rst`` section 12)
 
 The repairs-1 rows are the CI layout steps on commit c53b5c9 in an empty build folder (37 of 39 steps
 passed: ``top-bumps`` failed on the old supply table, committed anew in the next commit, and
 ``flat-timing`` failed with 5 misses). repairs-2 and repairs-3 are the top's layout steps again on the
 same partition views; repairs-3's ``top-flush``, ``part-bist-gate`` and ``top-equiv`` pass.
+repairs-4 is the top's ECO stage again on repairs-3 (``top-eco``, 156 s), with ``top-bumps``,
+``top-ir`` (0.50% / 0.47%), ``top-final-timing`` and ``flat-timing`` passing on it.

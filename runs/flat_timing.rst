@@ -351,3 +351,28 @@ shift  FF      +459.1   +3.0    +7,692.0      +40.0
 paths read differently flat, as the budgets count from the mean clock arrival over the partitions'
 registers as well: setup 10.1 ps worse, hold at FF 11.2 ps better, so the RE input path that misses
 hold at FF by 8.2 ps in the top's own check reads +3.0 ps here.
+
+12. Run on the top layout with hold buffers at FF
+================================================
+
+``make flat-timing`` on the same partition layout as section 11 and the top layout of the flow of
+commit 9bd5684: the ECO's hold stage (``flow/nefta_che/eco_hold.tcl``) now makes an RE input buffer
+that is still short of 10 ps of hold at FF a hold buffer, and routes its nets again. Three buffers
+changed (``input141``, ``input192``, ``input223``: HB2, HB2 and HB1 at RVT), six nets were routed
+again with 0 violations. The top's own routed check reads +15.0 ps setup at SS, and +26.5 ps hold at
+SS and +8.4 ps at FF (was -8.2 ps). Flat, worst slack in ps, as printed:
+
+=====  ======  =======  ======  ============  ===========
+Mode   Corner  Setup    Hold    Setup across  Hold across
+=====  ======  =======  ======  ============  ===========
+func   SS      +4.9     +23.8   +67.6         +80.1
+func   FF      +148.7   +8.0    +339.8        +40.0
+mbist  SS      +4.9     +23.8   +67.6         +80.1
+mbist  FF      +148.7   +8.0    +339.8        +40.0
+shift  SS      +282.6   +23.8   +7,425.1      +80.1
+shift  FF      +459.1   +8.0    +7,692.0      +40.0
+=====  ======  =======  ======  ============  ===========
+
+``flat timing: 0 misses`` (459 s). The worst hold is now inside the partitions (+8.0 ps at FF, as
+alone); the top's paths read +19.6 ps at FF flat (was +3.0 ps) and +27.7 ps at SS.
+

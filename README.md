@@ -18,15 +18,14 @@ holds the routed top and both placed levels.
 ## Status
 
 **The partition `che_part` is signed off (SIGNOFF PASS, 27 checks) on the layout of this round.
-The top `nefta_che` is not signed off: its whole run on this round's layouts was stopped for time in its mutants and drc checks; every other check passed, IR (1.79% / 1.66%) and slack among them.** The top's own routed check misses hold at FF by
-8.2 ps on one RE input line (a listed miss, `top-final-timing`); flat timing of the whole hierarchy
-is met in every mode.
+The top `nefta_che` is not signed off: its whole run on this round's layouts was stopped for time in its mutants and drc checks; every other check passed, IR (1.79% / 1.66%) and slack among them.** The top's own routed check and flat timing of the whole hierarchy are
+met in every mode.
 
 The RTL of commit c53b5c9 changes the RTL frozen at commit 64e6728, each change for a failing
 test (below); later RTL changes again need a reason from a report, a review or a failing test. Both
 levels are routed to GDS with 0 router DRC violations. The partition's figures below come from the CI
 layout steps on commit c53b5c9 in an empty build folder, the top's and the flat figures from the
-top's layout steps on commit f88a5e5 on those partition views, unless the row names another run;
+top's layout steps on commit 9bd5684 on those partition views, unless the row names another run;
 `runs/README.rst` lists the layout runs.
 
 Figures marked (est.) are estimates: they rest on the SRAM model `fakeram_256x128`, whose Liberty
@@ -36,7 +35,7 @@ power; the top's figures also rest on the partition's abstract and timing views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +25.6 ps, hold +8.4 ps, every mode (routed check +21.0 / +8.0 ps). Top: sign-off setup +45.9 ps, hold +0.8 ps at FF, every mode; routed check setup +15.0 ps, hold +4.3 ps at SS and -8.2 ps at FF (a listed miss, below). Flat: setup +21.0 ps inside the partitions, +4.9 ps at the top, +67.6 ps across; hold +3.0 ps at worst. All (est.) | whole runs; routed checks (`part-final-timing`, `top-final-timing`); `make flat-timing` (`runs/flat_timing.rst` section 11) |
+| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +25.6 ps, hold +8.4 ps, every mode (routed check +21.0 / +8.0 ps). Top: sign-off setup +45.9 ps, hold +0.8 ps at FF, every mode; routed check setup +15.0 ps, hold +26.5 ps at SS and +8.4 ps at FF. Flat: setup +21.0 ps inside the partitions, +4.9 ps at the top, +67.6 ps across; hold +8.0 ps at worst (inside the partitions). All (est.) | whole runs; routed checks (`part-final-timing`, `top-final-timing`); `make flat-timing` (`runs/flat_timing.rst` section 12) |
 | clock insertion | (clock plan) | partition 282.7 ps mean at SS (263.5 to 304.4 ps), skew 40.9 ps (est.) | `part-clocks` |
 | placed timing | within 5% (-37 ps) at SS | partition +18.2 ps, top +20.0 ps (est.) | `part-slack`, `top-slack` |
 | throughput | at most 70,000 lane cycles | single unit 61,988; unit 0 of a TD-OCC pair 68,560 (N_LANES = 1, 273 PRBs) | bench runs `lane_cycles`; top `goals` |
@@ -106,11 +105,6 @@ The open items stand in `signoff/pending` with their figures; the design review 
   specification supports reaches: a CYCLES counter bit that needs 2^30 cycles, partition 7's BIST
   done flag, a reset value that every slot start overwrites, a lane gate term that only changes
   power, extra profile reads whose holding register every user reloads).
-- Top routed timing: hold at FF -8.2 ps on `re_data[185]` and -2.0 ps on `re_data[139]` (the
-  project's routed check; row `top-final-timing`). The ECO stage moves the first buffers of detoured
-  RE lines along their M7 runs; these two now stand beside their registers, already at the top of
-  the threshold ladder, and the later stage that sees the ECO's wires swaps thresholds only. Flat
-  timing reads the same path at +3.0 ps.
 - Top DRC as a `tool:` row: sign-off's deck reads the kit's SRAM layout inside the partitions at
   the top (M4.W.3 markers, all inside the SRAM footprints on the layouts where they were located);
   the partition's own run passes drc on the same partition GDS with the SRAMs as black boxes.
@@ -140,8 +134,8 @@ The open items stand in `signoff/pending` with their figures; the design review 
   ill-conditioned PRBs of `strong_neighbour` differs from the model by up to 14 LSB (that case is in
   no value-checked run; the full-load power run shows it as 6 failed checks); its smallest pivots
   lie near 2^-7.4, where the Phase C bound is 2,000 LSB.
-- Hold margins at FF are small: partition +8.4 ps at sign-off, top +4.3 ps at SS in its routed
-  check, and +3.0 ps flat.
+- Hold margins at FF are small: partition +8.4 ps at sign-off, top +8.4 ps in its routed check,
+  and +8.0 ps flat (inside the partitions).
 - N_LANES = 1: 72 SRAMs instead of 88, and a TD-OCC pair does not fit one slot.
 - Algorithm quality against the true channel (model figures): DR-1, DR-4, R2-1 and R2-2 hold as the
   review predicted; the design follows the plan there.
@@ -168,11 +162,12 @@ one make target with its log under `build/ci/`:
 | `part-equiv`, `top-equiv` | equivalence of the routed netlists with the RTL |
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
-not fail the run; `flat-timing` is such a step now. The last line is `N passed, N failed`.
+not fail the run; no step is listed now. The last line is `N passed, N failed`.
 `make ci`'s steps on commit c53b5c9 in an empty build folder passed 37 of 39 (`top-bumps` failed on
 the supply table of the narrower top, and `flat-timing` with 5 misses); the top's steps then ran
-again on commits 102c84c and f88a5e5, whose layout is the final one: its top steps pass but
-`top-final-timing` (a listed miss), and `flat-timing` passes. The layouts of commit f88a5e5 give every
+again on commits 102c84c and f88a5e5, and the top's ECO stage on commit 9bd5684, whose layout is the
+final one: `top-eco`, `top-bumps`, `top-ir`, `top-final-timing` and `flat-timing` pass on it. The
+layouts of commit 9bd5684 give every
 figure above. A CI dry run of commit 509ae3d (clean clone, empty HOME, `.ci/run`) passed every step
 from `test-model` to `top-ir` in order, with `top-final-timing` PENDING as listed, and was stopped
 in `flat-timing` to land in time; its `lock` step failed only because that clone had no lock folder
