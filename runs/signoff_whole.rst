@@ -519,3 +519,54 @@ printed, shortened::
 - Crossings pass with the valid and ready pins gated by the clk synchroniser's output.
 - The top is not signed off: mutants and drc have no result on this layout. Their rows in
   ``signoff/pending`` rest on the earlier runs (sections 8 and 11).
+
+14. Top run on the layout with hold buffers at FF
+================================================
+
+``make signoff-top SIGNOFF_JOBS=12`` (``signoff run signoff/nefta_che.toml --record -j 12``) ran on
+the top layout of the flow of commit 9bd5684 (the ECO's hold stage makes RE input buffers that are
+short at FF hold buffers; ``runs/flat_timing.rst`` section 12) and the partition views of section 12,
+with the pending file of commit 00bd427, alone but for helper runs of 4 threads. It took 5,687 s to
+its drc check. A first run on the same files, with the pending file of commit ffb5bc6, was stopped
+after 3,878 s: its mutants check passed but failed the row ``nefta_che:mutants`` as one that nothing
+fails under, so that row was removed first. The lines below are the run's own, shortened::
+
+   PASS  lock         2 of 2          PASS  gatesim      24 of 24
+   PASS  placement    4 of 4          PASS  rtl          6 of 6
+   PASS  size         2 of 2          PASS  power        4 of 4
+   PASS  structure    7 of 7          PASS  lvs          7 of 7
+   PASS  design       14 of 14        PASS  clocks       24 of 24
+   PASS  crossings    7 of 7          PASS  exceptions   3 of 3
+   PASS  grid         7 of 7          PASS  constrained  26 of 26
+   PASS  equiv        6 of 6          PASS  sdc          30 of 30
+   PASS  parasitics   3 of 3          PASS  ir           2 of 2     1.791 % VDD, 1.664 % VSS
+   PASS  bench        16 of 16        PASS  routing      5 of 5
+   PASS  electrical   19 of 19        PASS  mutants      2 of 2     26 of 30, control 15 of 20
+   PASS  slack        63 of 63        OPEN  drc          3 of 5     rule/M4.S.2 (186), rule/M4.W.3 (25,281)
+   PASS  corners      14 of 14        PASS  levels       1 of 1
+   PASS  coverage     3 of 3          PASS  goals        1 of 1
+   PASS  macros       7 of 7
+   figures: synth_cells=31552 die_area_um2=4.6395e+05 core_area_um2=53095 cell_area_um2=7569.1
+   wire_length_um=1.2489e+06 power_mw=805.16 setup_slack_ns=0.04585 hold_slack_ns=0.007692
+   bench_lane_cycles=68559 bench_unit_cycles=5.4847e+05 timed_endpoints=74934
+   SIGNOFF OPEN nefta_che (not signed off): 28 passed; open: drc; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+- Slack, from the run's ``timing/MODE/CORNER/sta.tsv``: setup +45.9 ps at SS
+  (``u_spine7.spine_pow_own[0]`` to ``u_combiner.column_own[3][23]``); hold +27.2 ps at SS
+  (``re_data[87]``) and +7.7 ps at FF (``re_data[90]`` to ``u_spine0.spine_re_word[90]``), the same in
+  every mode. The path that read +0.8 ps in section 13 (``re_data[185]``) now has a hold buffer.
+- Mutants pass: 26 of 30 (bar 26) and 15 of 20 in control (bar 14). Survivors: 2, 11, 18 and 25 (a
+  lane-need term in partition 4's control, the reset value of the active N_PRB copy, partition 7's
+  BIST done flag in the spine, an extra profile read); in control 92, 93, 95, 98 and 108. By the
+  design's own bench alone 76.7% and 75.0%, which binds at a release.
+- Coverage 98.2% of lines and 96.8% of branches (97.8% and 96.3% by the design's own bench alone).
+- IR 1.79% on VDD and 1.66% on VSS against 2.0%; power 805.2 mW.
+- DRC ran on 931 of the die's 4,653 windows. Its two failing rules, M4.W.3 (25,281 markers) and
+  M4.S.2 (186), lie wholly inside the SRAM footprints: every marker of both rules in
+  ``drc/violations.txt`` falls within one of the 72 ``fakeram_256x128`` outlines of the final DEFs
+  (the partition's SRAM places mapped through each partition's place and orientation; a script run
+  once, not committed, which places none of the 33,126 markers of the stock rule M1.S.2 there).
+  The partition's whole run (section 12) passes drc on the same partition GDS with the SRAMs as
+  black boxes. The row ``nefta_che:drc`` stays as a ``tool:`` row.
+- The top is not signed off: its verdict is OPEN, with drc the only open check.

@@ -18,7 +18,7 @@ holds the routed top and both placed levels.
 ## Status
 
 **The partition `che_part` is signed off (SIGNOFF PASS, 27 checks) on the layout of this round.
-The top `nefta_che` is not signed off: its whole run on this round's layouts was stopped for time in its mutants and drc checks; every other check passed, IR (1.79% / 1.66%) and slack among them.** The top's own routed check and flat timing of the whole hierarchy are
+The top `nefta_che` is not signed off: its whole run on the final layouts gives SIGNOFF OPEN, 28 checks passed and drc open as a `tool:` row (markers of two M4 rules, all inside the kit's SRAM footprints).** The top's own routed check and flat timing of the whole hierarchy are
 met in every mode.
 
 The RTL of commit c53b5c9 changes the RTL frozen at commit 64e6728, each change for a failing
@@ -35,7 +35,7 @@ power; the top's figures also rest on the partition's abstract and timing views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +25.6 ps, hold +8.4 ps, every mode (routed check +21.0 / +8.0 ps). Top: sign-off setup +45.9 ps, hold +0.8 ps at FF, every mode; routed check setup +15.0 ps, hold +26.5 ps at SS and +8.4 ps at FF. Flat: setup +21.0 ps inside the partitions, +4.9 ps at the top, +67.6 ps across; hold +8.0 ps at worst (inside the partitions). All (est.) | whole runs; routed checks (`part-final-timing`, `top-final-timing`); `make flat-timing` (`runs/flat_timing.rst` section 12) |
+| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +25.6 ps, hold +8.4 ps, every mode (routed check +21.0 / +8.0 ps). Top: sign-off setup +45.9 ps, hold +7.7 ps at FF, every mode; routed check setup +15.0 ps, hold +26.5 ps at SS and +8.4 ps at FF. Flat: setup +21.0 ps inside the partitions, +4.9 ps at the top, +67.6 ps across; hold +8.0 ps at worst (inside the partitions). All (est.) | whole runs; routed checks (`part-final-timing`, `top-final-timing`); `make flat-timing` (`runs/flat_timing.rst` section 12) |
 | clock insertion | (clock plan) | partition 282.7 ps mean at SS (263.5 to 304.4 ps), skew 40.9 ps (est.) | `part-clocks` |
 | placed timing | within 5% (-37 ps) at SS | partition +18.2 ps, top +20.0 ps (est.) | `part-slack`, `top-slack` |
 | throughput | at most 70,000 lane cycles | single unit 61,988; unit 0 of a TD-OCC pair 68,560 (N_LANES = 1, 273 PRBs) | bench runs `lane_cycles`; top `goals` |
@@ -46,25 +46,24 @@ power; the top's figures also rest on the partition's abstract and timing views.
 | static IR drop | partition 0.4%, top 2.0% at full load | partition 0.209% VDD, 0.212% VSS (sign-off). Top: sign-off 1.79% VDD, 1.66% VSS; the project's own check 0.50% / 0.47%; bump landings as sources. All (est.) | whole runs; `make top-ir` |
 | size | about 330,000 cells and 88 SRAMs | partition 113,253 cells synthesised (18,310 registers, N_LANES = 1), 72 SRAMs in the block; die: partition 245.8 x 205.2 um (50,440 um2), top 987.6 x 469.8 um (463,952 um2) | `part-synth`; final DEFs |
 | testbench | every run passes | 39 of 39 (`tests/run_bench.sh --all`: sign-off set, own runs and vector cases) | `bench-own`; whole runs |
-| coverage | 90% of lines and branches | partition 98.1% / 97.1% (97.6% / 96.5% by the design's own bench alone); top PASS (3 of 3; the stopped run) | whole runs |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20; top 25 of 30 and 16 of 20 on the layout of commit 0d61382 (the run on this round's layout was stopped in its mutants check) | whole runs |
-| power | (full load) | partition 97.5 mW; top power check passes (4 of 4; its figure is written at the end of a run, which was stopped); 792.6 mW on the layout of commit 0d61382 (the bench's full-load window, SS; est.) | whole runs |
-| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top not signed off: whole run stopped for time in mutants and drc, its other 25 checks pass; mutants (25 of 30 on the earlier layout) open, DRC a `tool:` row | whole runs (`runs/signoff_whole.rst` sections 12 and 13) |
+| coverage | 90% of lines and branches | partition 98.1% / 97.1% (97.6% / 96.5% by the design's own bench alone); top 98.2% / 96.8% (97.8% / 96.3% by the design's own bench alone) | whole runs |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20; top 26 of 30 and 15 of 20 | whole runs |
+| power | (full load) | partition 97.5 mW; top 805.2 mW (the bench's full-load window, SS; est.) | whole runs |
+| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top SIGNOFF OPEN (28 checks pass; drc open as a `tool:` row) | whole runs (`runs/signoff_whole.rst` sections 12 and 14) |
 
 N_LANES is 1, not the planned 2: a partition with two lanes synthesises to about 137,000 cells, above
 the size bar of 114,000 synthesised cells (1.5 x the locked 76,000). One lane serves one DMRS symbol
 per slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not finish within one slot.
 
-Whole sign-off runs (`runs/signoff_whole.rst` sections 12 and 13, rows in `runs/signoff.csv`):
+Whole sign-off runs (`runs/signoff_whole.rst` sections 12 and 14, rows in `runs/signoff.csv`):
 
 - Partition, layout of the CI layout steps on commit c53b5c9, 5,729 s at 8 jobs: SIGNOFF PASS, 27
   checks (DRC, LVS, equivalence, gatesim from four starts, coverage 98.1% / 97.1%, mutants 26 of 30
   and 18 of 20, slack, IR 0.209% / 0.212%, power 97.5 mW among them).
-- Top, layout of the flow of commit f88a5e5 on those partition views: the whole run was stopped after 6,150 s for time, in its mutants
-  (49 mutant runs done) and drc (222 of 931 windows) checks, so it gave no verdict and recorded
-  nothing. Its other 25 checks pass: slack (setup +45.9 ps, hold +0.8 ps at FF), electrical,
-  placement, crossings, LVS, equivalence, gatesim 24 of 24, coverage, routing, clocks, power and IR
-  1.79% / 1.66% among them.
+- Top, layout of the flow of commit 9bd5684 on those partition views, 5,687 s at 12 jobs: SIGNOFF
+  OPEN, 28 checks pass (slack setup +45.9 ps and hold +7.7 ps at FF, electrical, placement,
+  crossings, LVS, equivalence, gatesim 24 of 24, coverage 98.2% / 96.8%, mutants 26 of 30 and 15 of
+  20, routing, clocks, power 805.2 mW and IR 1.79% / 1.66% among them); drc is open, a `tool:` row.
 
 Changes in this round, each with its reason from a failing test or run:
 
@@ -94,20 +93,24 @@ Changes in this round, each with its reason from a failing test or run:
   timing read those paths up to 36 ps worse than the partition alone; flat setup inside the
   partitions went from -10.5 ps to +21.0 ps.
 - Flat timing is a CI step and fails on any negative slack (`flow/flat_summary.py`).
+- Top ECO: an RE input buffer still short of 10 ps of hold at FF after the threshold steps becomes a
+  hold buffer, and its nets are routed again (`flow/nefta_che/eco_hold.tcl`). Three lines changed;
+  the top's routed check went from -8.2 ps to +8.4 ps of hold at FF, sign-off's from +0.8 ps to
+  +7.7 ps.
 - Specification and interface description: the accuracy of the lane's transform and of W stated as
   bounds, and the corrections of the documents listed in the commit history.
 
 The open items stand in `signoff/pending` with their figures; the design review table
 (`doc/design_review.rst`) holds every finding's status. The main open items:
 
-- The top's whole run on this round's layouts has no verdict: stopped for time in mutants and drc.
-  Top mutants stand at 25 of 30 against 26 on the earlier layout (five survivors that no test the
-  specification supports reaches: a CYCLES counter bit that needs 2^30 cycles, partition 7's BIST
-  done flag, a reset value that every slot start overwrites, a lane gate term that only changes
-  power, extra profile reads whose holding register every user reloads).
 - Top DRC as a `tool:` row: sign-off's deck reads the kit's SRAM layout inside the partitions at
-  the top (M4.W.3 markers, all inside the SRAM footprints on the layouts where they were located);
-  the partition's own run passes drc on the same partition GDS with the SRAMs as black boxes.
+  the top. On the final layout its two failing rules, M4.W.3 (25,281 markers) and M4.S.2 (186), lie
+  wholly inside the SRAM footprints; the partition's own run passes drc on the same partition GDS
+  with the SRAMs as black boxes.
+- Top mutants pass at the bar (26 of 30); the four survivors are ones that no test the
+  specification supports reaches (a reset value that every slot start overwrites, partition 7's
+  BIST done flag, a lane-need term and an extra profile read whose holding register every user
+  reloads). By the design's own bench alone 76.7%, below the 85% that binds at a release.
 - Accuracy of W on ill-conditioned PRBs: the clip of the unit factor and its inverse is mended, but
   W is within a few LSB of the exact W only while the smallest pivot is at least 2^-4 of the largest
   diagonal (specification, Phase C: 200 LSB to 2^-6, 2,000 to 2^-10, 4,500 to 2^-12, no bound below).
