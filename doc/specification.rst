@@ -974,3 +974,8 @@ only.
 The timing targets at SS, 0.63 V and 100 C are setup uncertainty 22 ps and hold uncertainty 8 ps, with
 5% on-chip variation. The SRAM's clock-to-output time is 218 ps (typical-only view, derated by 10%), so
 SRAM read data goes straight into a register.
+
+The partition's flow and its ECO stage give the covariance unit's product registers (the bank
+multipliers' products, the residual unit's squares and the inverse Cholesky's loading product) 25 ps
+more setup uncertainty than these targets, since flat timing of the block reads the paths into them
+up to 36 ps slower than the partition alone. Sign-off reads the targets alone.

@@ -17,15 +17,15 @@ holds the routed top and both placed levels.
 
 ## Status
 
-**The partition `che_part` is signed off (SIGNOFF PASS, 27 checks) on the layout of this round.
-The top `nefta_che` is not signed off: its whole run on the final layouts gives SIGNOFF OPEN, 28 checks passed and drc open as a `tool:` row (markers of two M4 rules, all inside the kit's SRAM footprints).** The top's own routed check and flat timing of the whole hierarchy are
-met in every mode.
+**The partition `che_part` is signed off (SIGNOFF PASS, 27 checks) on the layout of the CI layout
+steps on commit c53b5c9. The top `nefta_che` is not signed off: its whole run on the layout of the
+flow of commit 9bd5684 gives SIGNOFF OPEN, 28 checks passed and drc open as a `tool:` row (markers of
+two M4 rules, all inside the kit's SRAM footprints).** The top's own routed check and flat timing of
+the whole hierarchy are met in every mode.
 
-The RTL of commit c53b5c9 changes the RTL frozen at commit 64e6728, each change for a failing
-test (below); later RTL changes again need a reason from a report, a review or a failing test. Both
-levels are routed to GDS with 0 router DRC violations. The partition's figures below come from the CI
-layout steps on commit c53b5c9 in an empty build folder, the top's and the flat figures from the
-top's layout steps on commit 9bd5684 on those partition views, unless the row names another run;
+The RTL is that of commit c53b5c9. Both levels are routed to GDS with 0 router DRC violations. The
+partition's figures below come from the layout of commit c53b5c9, the top's and the flat figures
+from the layout of commit 9bd5684 on those partition views, unless the row names another run;
 `runs/README.rst` lists the layout runs.
 
 Figures marked (est.) are estimates: they rest on the SRAM model `fakeram_256x128`, whose Liberty
@@ -44,7 +44,7 @@ power; the top's figures also rest on the partition's abstract and timing views.
 | idle power | at most 15% of full load | block 11.9% (top priced, the partition's tables for the others); partition alone 10.4% (est.) | `make power-ratio`, `make power-ratio-top` (`runs/block_power_ratios.rst` section 10) |
 | partial-load power | at most 40% of full load | block 38.1%; enabled partition alone 62.4% (est.) | as above |
 | static IR drop | partition 0.4%, top 2.0% at full load | partition 0.209% VDD, 0.212% VSS (sign-off). Top: sign-off 1.79% VDD, 1.66% VSS; the project's own check 0.50% / 0.47%; bump landings as sources. All (est.) | whole runs; `make top-ir` |
-| size | about 330,000 cells and 88 SRAMs | partition 113,253 cells synthesised (18,310 registers, N_LANES = 1), 72 SRAMs in the block; die: partition 245.8 x 205.2 um (50,440 um2), top 987.6 x 469.8 um (463,952 um2) | `part-synth`; final DEFs |
+| size | about 330,000 cells and 88 SRAMs | partition 113,253 cells synthesised (18,310 registers, N_LANES = 1), 72 SRAMs in the block; die: partition 245.8 x 205.2 um (50,440 um2), top 987.6 x 469.8 um (463,952 um2) | `part-synth`; routed DEFs |
 | testbench | every run passes | 39 of 39 (`tests/run_bench.sh --all`: sign-off set, own runs and vector cases) | `bench-own`; whole runs |
 | coverage | 90% of lines and branches | partition 98.1% / 97.1% (97.6% / 96.5% by the design's own bench alone); top 98.2% / 96.8% (97.8% / 96.3% by the design's own bench alone) | whole runs |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20; top 26 of 30 and 15 of 20 | whole runs |
@@ -58,71 +58,27 @@ per slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not fin
 Whole sign-off runs (`runs/signoff_whole.rst` sections 12 and 14, rows in `runs/signoff.csv`):
 
 - Partition, layout of the CI layout steps on commit c53b5c9, 5,729 s at 8 jobs: SIGNOFF PASS, 27
-  checks (DRC, LVS, equivalence, gatesim from four starts, coverage 98.1% / 97.1%, mutants 26 of 30
-  and 18 of 20, slack, IR 0.209% / 0.212%, power 97.5 mW among them).
+  checks.
 - Top, layout of the flow of commit 9bd5684 on those partition views, 5,687 s at 12 jobs: SIGNOFF
-  OPEN, 28 checks pass (slack setup +45.9 ps and hold +7.7 ps at FF, electrical, placement,
-  crossings, LVS, equivalence, gatesim 24 of 24, coverage 98.2% / 96.8%, mutants 26 of 30 and 15 of
-  20, routing, clocks, power 805.2 mW and IR 1.79% / 1.66% among them); drc is open, a `tool:` row.
-
-Changes in this round, each with its reason from a failing test or run:
-
-- Inverse Cholesky (`rtl/che_cholesky.sv`): the unit factor and its inverse carried 18 bits at 2^14
-  and saturated at +-8, so W of a PRB with a larger component came out scaled down by the clip ratio
-  (21% low on one test PRB). The unit factor now has an exponent per column and its inverse an
-  exponent per entry, with the range that the pivot floor allows; W takes a per-PRB scale. Still 112
-  cycles a PRB on the same eight 18 x 18 multipliers; the partition grew from 111,020 to 113,253
-  cells. The unit bench checks the fault's two PRBs and a 6,144-PRB sweep of ill-conditioned
-  covariances against the bounds that the specification now gives (Phase C).
-- Sequencer: a PH_F or PH_Q job waits for the last beat of its request also with PART_ENABLE = 0 (it
-  advanced at once, and 33 requests went out without their beats); a PH_Q job with no RE uses no tag;
-  STATUS.busy is set during BIST, CONTROL.start during BIST is ignored, and a start written with
-  bist_start runs first, with BIST after the slot.
-- AXI registers: the response of a CONTROL write waits for an acknowledge from the sequencer, which
-  returns with the status registers, so the first STATUS read after the response shows the command
-  (the response now comes 5 aclk cycles after the write's handshake, was 1).
-- Reset of the port valids: `re_req_valid`, `re_ready` and `est_valid` are their registers ANDed
-  with the clk reset synchroniser's output, so they are low from the first clk edge after `rst_n`
-  falls, also at power-up (they kept their value for three or four edges).
-- Bench: five new own runs (`control_response`, `bist_commands`, `part_enable_zero`, `tags_in_turn`,
-  `reset_ports`), each failing on the RTL of commit 3ea1cce and passing now; the RE buffer model
-  checks that no data request is taken while beats are owed, that tags follow in turn, and can hold
-  `re_req_ready` high through reset. The lane bench checks the Phase F1 accuracy bound (9.5 LSB).
-- Partition flow: 25 ps more setup margin on the covariance unit's product registers
-  (`flow/che_part/flat_margin.sdc`), read by the flow and the ECO stage, not by sign-off. Flat
-  timing read those paths up to 36 ps worse than the partition alone; flat setup inside the
-  partitions went from -10.5 ps to +21.0 ps.
-- Flat timing is a CI step and fails on any negative slack (`flow/flat_summary.py`).
-- Top ECO: an RE input buffer still short of 10 ps of hold at FF after the threshold steps becomes a
-  hold buffer, and its nets are routed again (`flow/nefta_che/eco_hold.tcl`). Three lines changed;
-  the top's routed check went from -8.2 ps to +8.4 ps of hold at FF, sign-off's from +0.8 ps to
-  +7.7 ps.
-- Specification and interface description: the accuracy of the lane's transform and of W stated as
-  bounds, and the corrections of the documents listed in the commit history.
+  OPEN, 28 checks pass; drc is open, a `tool:` row.
 
 The open items stand in `signoff/pending` with their figures; the design review table
 (`doc/design_review.rst`) holds every finding's status. The main open items:
 
 - Top DRC as a `tool:` row: sign-off's deck reads the kit's SRAM layout inside the partitions at
-  the top. On the final layout its two failing rules, M4.W.3 (25,281 markers) and M4.S.2 (186), lie
-  wholly inside the SRAM footprints; the partition's own run passes drc on the same partition GDS
+  the top. On the layout of commit 9bd5684 its two failing rules, M4.W.3 (25,281 markers) and
+  M4.S.2 (186), lie wholly inside the SRAM footprints; the partition's own run passes drc on the same partition GDS
   with the SRAMs as black boxes.
 - Top mutants pass at the bar (26 of 30); the four survivors are ones that no test the
   specification supports reaches (a reset value that every slot start overwrites, partition 7's
   BIST done flag, a lane-need term and an extra profile read whose holding register every user
   reloads). By the design's own bench alone 76.7%, below the 85% that binds at a release.
-- Accuracy of W on ill-conditioned PRBs: the clip of the unit factor and its inverse is mended, but
-  W is within a few LSB of the exact W only while the smallest pivot is at least 2^-4 of the largest
-  diagonal (specification, Phase C: 200 LSB to 2^-6, 2,000 to 2^-10, 4,500 to 2^-12, no bound below).
-  The fault report's two PRBs are now 70 and 25 LSB off (were 2,324 and 3,620). A bit-level model
-  puts the rest on the column of L's 8 fraction bits, the working matrix's 3 and the 19-bit
-  reciprocal square root; a few LSB down to 2^-12 needs about 26-bit arithmetic. A trial that
-  corrects the pivots with 3 more bits of L reached 20 and 13 LSB within the size bar and is not in
-  this layout; rounding the Schur updates as well synthesised to 114,064 cells and more, above the
-  bar of 114,000.
-- Inverse Cholesky, seen while mending it and left as it is: where the column of L saturates at
-  -131,072 in both components (after a clamped pivot), the 36-bit pair sum of the Schur update
-  wraps; this needs a covariance that is not positive definite. The unit's pivot can lie 1 to 2.5
+- Accuracy of W on ill-conditioned PRBs: W is within a few LSB of the exact W while the smallest
+  pivot is at least 2^-4 of the largest diagonal. Below that the distance grows with the pivot ratio,
+  within the bound table of the specification, Phase C, which follows from the unit's internal
+  formats.
+- Inverse Cholesky: where the column of L saturates at -131,072 in both components (after a
+  clamped pivot), the 36-bit pair sum of the Schur update wraps; this needs a covariance that is not positive definite. The unit's pivot can lie 1 to 2.5
   units from the exact one, so a PRB whose pivot is just above the floor may get a clamp flag where
   the model gives none; the unit bench's sweep leaves a band around the floor out.
 - The lane's transform of very small inputs: the last shift stops at 15, so a profile of an input
@@ -136,10 +92,9 @@ The open items stand in `signoff/pending` with their figures; the design review 
   both are in no run list, and whether the RTL or the model is off is not settled. W of the
   ill-conditioned PRBs of `strong_neighbour` differs from the model by up to 14 LSB (that case is in
   no value-checked run; the full-load power run shows it as 6 failed checks); its smallest pivots
-  lie near 2^-7.4, where the Phase C bound is 2,000 LSB.
-- Hold margins at FF are small: partition +8.4 ps at sign-off, top +8.4 ps in its routed check,
-  and +8.0 ps flat (inside the partitions).
-- N_LANES = 1: 72 SRAMs instead of 88, and a TD-OCC pair does not fit one slot.
+  lie near 2^-7.4, within the Phase C bound.
+- Hold margins at FF are small, 7.7 to 8.4 ps (core clock row).
+- N_LANES = 1 (above): 72 SRAMs instead of 88, and a TD-OCC pair does not fit one slot.
 - Algorithm quality against the true channel (model figures): DR-1, DR-4, R2-1 and R2-2 hold as the
   review predicted; the design follows the plan there.
 
@@ -176,9 +131,17 @@ from `test-model` to `top-ir` in order, with `top-final-timing` PENDING as liste
 in `flat-timing` to land in time; its `lock` step failed only because that clone had no lock folder
 beside it at first (run again with the folder: PASS).
 
-Other targets: `make model` regenerates the test vectors in `tests/cases/` from the reference model;
-`make top-early-ir` runs the early drop analysis of the top grid; `make power-ratio` gives the partition's power ratios (about an hour) and `make power-ratio-top` the block's with the top's cells; `make signoff-part` and `make signoff-top` run the whole sign-off at each level with `--record`; `make results` rebuilds every result from the committed files (CI steps, power ratios, whole sign-off runs). `build/` should be a link
-to a folder outside the checkout, for example under `/var/cache`.
+Other targets:
+
+- `make model` regenerates the test vectors in `tests/cases/` from the reference model.
+- `make top-early-ir` runs the early drop analysis of the top grid.
+- `make power-ratio` gives the partition's power ratios (about an hour), `make power-ratio-top` the
+  block's with the top's cells.
+- `make signoff-part` and `make signoff-top` run the whole sign-off at each level with `--record`.
+- `make results` rebuilds every result from the committed files (CI steps, power ratios, whole
+  sign-off runs).
+
+`build/` should be a link to a folder outside the checkout, for example under `/var/cache`.
 
 ## Tools
 
