@@ -558,3 +558,22 @@ passed: ``top-bumps`` failed on the old supply table, committed anew in the next
 same partition views; repairs-3's ``top-flush``, ``part-bist-gate`` and ``top-equiv`` pass.
 repairs-4 is the top's ECO stage again on repairs-3 (``top-eco``, 156 s), with ``top-bumps``,
 ``top-ir`` (0.50% / 0.47%), ``top-final-timing`` and ``flat-timing`` passing on it.
+
+CI runs on the delivered files
+==============================
+
+``.ci/run`` in a clean clone with an empty HOME and an empty build folder, as CI runs it:
+
+- Commit 509ae3d: every step from ``test-model`` to ``top-ir`` passed in order, with
+  ``top-final-timing`` PENDING under the row that stood then (top hold -8.2 ps at FF). The run was
+  stopped in ``flat-timing`` for time. Its ``lock`` step failed because the clone had no locked
+  limits beside it to compare with (the sign-off tool printed N/A, which the step counts as a
+  failure); run again with them in place, PASS.
+- Commit ca54fe3: CI's own run passed, 4,362 s.
+- Commit ca54fe3, run again on this machine: 46 of 46 steps passed, 3,958 s of steps. Its final
+  DEFs, netlists and SPEFs of both levels are identical to those of the layout runs repairs-1
+  (partition) and repairs-4 (top), and its GDS files differ from theirs only in the structures'
+  date stamps (same sizes, 2,416 and 2,704 bytes differ in 8-byte groups). Figures read from its
+  logs: partition routed check +21.0 ps setup, +8.0 ps hold at FF; top routed check +15.0 ps setup,
+  +26.5 ps hold at SS, +8.4 ps at FF; top drop check 0.50% / 0.47%; flat timing +4.9 ps setup at
+  the top, +67.6 ps across, +8.0 ps hold at worst.

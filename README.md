@@ -6,8 +6,9 @@ own-UE and neighbour-cell channels jointly in the delay domain, whitens the inte
 returns whitened estimates of up to eight ports with each PRB's whitening factor. It is built in
 ASAP7 for a 1.35 GHz core clock as eight identical partitions (`che_part`, four antennas each) and a
 top level (`nefta_che`) with the references, the combiner and tap selector, the sequencer and the
-AXI4-Lite registers. The specification is `doc/specification.rst`, the port and register
-behaviour `doc/interface.rst`, and the review findings `doc/design_review.rst`.
+AXI4-Lite registers. `doc/` holds the Nefta-CHE specification, the Nefta-CHE interface
+specification (port and register behaviour) and the Nefta-CHE design review table; `runs/` holds
+the run records.
 
 ![Routed partition che_part](doc/pictures/che_part_routed.png)
 
@@ -26,7 +27,7 @@ the whole hierarchy are met in every mode.
 The RTL is that of commit c53b5c9. Both levels are routed to GDS with 0 router DRC violations. The
 partition's figures below come from the layout of commit c53b5c9, the top's and the flat figures
 from the layout of commit 9bd5684 on those partition views, unless the row names another run;
-`runs/README.rst` lists the layout runs.
+the Runs table lists the layout runs.
 
 Figures marked (est.) are estimates: they rest on the SRAM model `fakeram_256x128`, whose Liberty
 has one typical corner with constant arcs (218 ps clock-to-output, 50 ps setup and hold, whatever the
@@ -35,13 +36,13 @@ power; the top's figures also rest on the partition's abstract and timing views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +25.6 ps, hold +8.4 ps, every mode (routed check +21.0 / +8.0 ps). Top: sign-off setup +45.9 ps, hold +7.7 ps at FF, every mode; routed check setup +15.0 ps, hold +26.5 ps at SS and +8.4 ps at FF. Flat: setup +21.0 ps inside the partitions, +4.9 ps at the top, +67.6 ps across; hold +8.0 ps at worst (inside the partitions). All (est.) | whole runs; routed checks (`part-final-timing`, `top-final-timing`); `make flat-timing` (`runs/flat_timing.rst` section 12) |
+| core clock | 1.35 GHz (740.7 ps) at SS | partition: sign-off setup +25.6 ps, hold +8.4 ps, every mode (routed check +21.0 / +8.0 ps). Top: sign-off setup +45.9 ps, hold +7.7 ps at FF, every mode; routed check setup +15.0 ps, hold +26.5 ps at SS and +8.4 ps at FF. Flat: setup +21.0 ps inside the partitions, +4.9 ps at the top, +67.6 ps across; hold +8.0 ps at worst (inside the partitions). All (est.) | whole runs; routed checks (`part-final-timing`, `top-final-timing`); `make flat-timing` (Flat timing of the whole hierarchy, section 12) |
 | clock insertion | (clock plan) | partition 282.7 ps mean at SS (263.5 to 304.4 ps), skew 40.9 ps (est.) | `part-clocks` |
 | placed timing | within 5% (-37 ps) at SS | partition +18.2 ps, top +20.0 ps (est.) | `part-slack`, `top-slack` |
 | throughput | at most 70,000 lane cycles | single unit 61,988; unit 0 of a TD-OCC pair 68,560 (N_LANES = 1, 273 PRBs) | bench runs `lane_cycles`; top `goals` |
 | partition utilisation | 63% | 63.7% (routed) | `part-check-final` |
 | SLVT share | at most 28% of cells | partition 12.3% placed, 9.1% routed after the leakage recovery (12,434 of 136,020 threshold cells); top 6.4% placed | `part-vt`, `top-vt`; ECO stage log |
-| idle power | at most 15% of full load | block 11.9% (top priced, the partition's tables for the others); partition alone 10.4% (est.) | `make power-ratio`, `make power-ratio-top` (`runs/block_power_ratios.rst` section 10) |
+| idle power | at most 15% of full load | block 11.9% (top priced, the partition's tables for the others); partition alone 10.4% (est.) | `make power-ratio`, `make power-ratio-top` (Power ratios of the block, section 10) |
 | partial-load power | at most 40% of full load | block 38.1%; enabled partition alone 62.4% (est.) | as above |
 | static IR drop | partition 0.4%, top 2.0% at full load | partition 0.209% VDD, 0.212% VSS (sign-off). Top: sign-off 1.79% VDD, 1.66% VSS; the project's own check 0.50% / 0.47%; bump landings as sources. All (est.) | whole runs; `make top-ir` |
 | size | about 330,000 cells and 88 SRAMs | partition 113,253 cells synthesised (18,310 registers, N_LANES = 1), 72 SRAMs in the block; die: partition 245.8 x 205.2 um (50,440 um2), top 987.6 x 469.8 um (463,952 um2) | `part-synth`; routed DEFs |
@@ -49,21 +50,21 @@ power; the top's figures also rest on the partition's abstract and timing views.
 | coverage | 90% of lines and branches | partition 98.1% / 97.1% (97.6% / 96.5% by the design's own bench alone); top 98.2% / 96.8% (97.8% / 96.3% by the design's own bench alone) | whole runs |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20; top 26 of 30 and 15 of 20 | whole runs |
 | power | (full load) | partition 97.5 mW; top 805.2 mW (the bench's full-load window, SS; est.) | whole runs |
-| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top SIGNOFF OPEN (28 checks pass; drc open as a `tool:` row) | whole runs (`runs/signoff_whole.rst` sections 12 and 14) |
+| sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top SIGNOFF OPEN (28 checks pass; drc open as a `tool:` row) | whole runs (First whole sign-off runs, sections 12 and 14) |
 
 N_LANES is 1, not the planned 2: a partition with two lanes synthesises to about 137,000 cells, above
 the size bar of 114,000 synthesised cells (1.5 x the locked 76,000). One lane serves one DMRS symbol
 per slot, so the block has 72 SRAMs and a TD-OCC pair (eight ports) does not finish within one slot.
 
-Whole sign-off runs (`runs/signoff_whole.rst` sections 12 and 14, rows in `runs/signoff.csv`):
+Whole sign-off runs (First whole sign-off runs, sections 12 and 14; rows in `runs/signoff.csv`):
 
 - Partition, layout of the CI layout steps on commit c53b5c9, 5,729 s at 8 jobs: SIGNOFF PASS, 27
   checks.
 - Top, layout of the flow of commit 9bd5684 on those partition views, 5,687 s at 12 jobs: SIGNOFF
   OPEN, 28 checks pass; drc is open, a `tool:` row.
 
-The open items stand in `signoff/pending` with their figures; the design review table
-(`doc/design_review.rst`) holds every finding's status. The main open items:
+The open items stand in `signoff/pending` with their figures; the Nefta-CHE design review table
+holds every finding's status. The main open items:
 
 - Top DRC as a `tool:` row: sign-off's deck reads the kit's SRAM layout inside the partitions at
   the top. On the layout of commit 9bd5684 its two failing rules, M4.W.3 (25,281 markers) and
@@ -121,15 +122,9 @@ one make target with its log under `build/ci/`:
 
 A step that fails and is listed under its own key in `signoff/pending` prints `PENDING` and does
 not fail the run; no step is listed now. The last line is `N passed, N failed`.
-`make ci`'s steps on commit c53b5c9 in an empty build folder passed 37 of 39 (`top-bumps` failed on
-the supply table of the narrower top, and `flat-timing` with 5 misses); the top's steps then ran
-again on commits 102c84c and f88a5e5, and the top's ECO stage on commit 9bd5684, whose layout is the
-final one: `top-eco`, `top-bumps`, `top-ir`, `top-final-timing` and `flat-timing` pass on it. The
-layouts of commit 9bd5684 give every
-figure above. A CI dry run of commit 509ae3d (clean clone, empty HOME, `.ci/run`) passed every step
-from `test-model` to `top-ir` in order, with `top-final-timing` PENDING as listed, and was stopped
-in `flat-timing` to land in time; its `lock` step failed only because that clone had no lock folder
-beside it at first (run again with the folder: PASS).
+`.ci/run` on commit ca54fe3 in a clean clone with an empty HOME and build folder passed 46 of 46
+steps, and its final layouts of both levels are those that give the figures above (Runs table,
+CI runs on the delivered files).
 
 Other targets:
 
@@ -147,7 +142,7 @@ Other targets:
 
 The project needs the installed `signoff` command (the project's sign-off, configured in
 `signoff/`), the synthesis, layout, four-state simulation and equivalence tools listed with their
-versions and steps in `tools/README.rst`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
+versions and steps in `tools/` (Tools), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
 Verilator, and Python 3 with numpy and pytest. Everything that names the synthesis, layout,
 four-state simulation or equivalence tool stands in `tools/`.
 
