@@ -68,8 +68,8 @@ holds every finding's status. The main open items:
 
 - Top DRC as a `tool:` row: sign-off's deck reads the kit's SRAM layout inside the partitions at
   the top. On the layout of commit 9bd5684 its two failing rules, M4.W.3 (25,281 markers) and
-  M4.S.2 (186), lie wholly inside the SRAM footprints; the partition's own run passes drc on the same partition GDS
-  with the SRAMs as black boxes.
+  M4.S.2 (186), lie wholly inside the SRAM footprints; the partition's own run passes drc on the
+  same partition GDS with the SRAMs as black boxes.
 - Top mutants pass at the bar (26 of 30); the four survivors are ones that no test the
   specification supports reaches (a reset value that every slot start overwrites, partition 7's
   BIST done flag, a lane-need term and an extra profile read whose holding register every user
@@ -79,9 +79,9 @@ holds every finding's status. The main open items:
   within the bound table of the specification, Phase C, which follows from the unit's internal
   formats.
 - Inverse Cholesky: where the column of L saturates at -131,072 in both components (after a
-  clamped pivot), the 36-bit pair sum of the Schur update wraps; this needs a covariance that is not positive definite. The unit's pivot can lie 1 to 2.5
-  units from the exact one, so a PRB whose pivot is just above the floor may get a clamp flag where
-  the model gives none; the unit bench's sweep leaves a band around the floor out.
+  clamped pivot), the 36-bit pair sum of the Schur update wraps; this needs a covariance that is not
+  positive definite. The unit's pivot can lie 1 to 2.5 units from the exact one, so a PRB whose
+  pivot is just above the floor may get a clamp flag where the model gives none; the unit bench's sweep leaves a band around the floor out.
 - The lane's transform of very small inputs: the last shift stops at 15, so a profile of an input
   whose block exponent would go below that comes out 2 to 4 times the exact value (a constant 1 + j
   at 273 PRBs gives 2 against 0.4); this stays within the 9.5 LSB bound of Phase F1.
