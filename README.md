@@ -81,7 +81,8 @@ holds every finding's status. The main open items:
 - Inverse Cholesky: where the column of L saturates at -131,072 in both components (after a
   clamped pivot), the 36-bit pair sum of the Schur update wraps; this needs a covariance that is not
   positive definite. The unit's pivot can lie 1 to 2.5 units from the exact one, so a PRB whose
-  pivot is just above the floor may get a clamp flag where the model gives none; the unit bench's sweep leaves a band around the floor out.
+  pivot is just above the floor may get a clamp flag where the model gives none; the unit bench's
+  sweep leaves a band around the floor out.
 - The lane's transform of very small inputs: the last shift stops at 15, so a profile of an input
   whose block exponent would go below that comes out 2 to 4 times the exact value (a constant 1 + j
   at 273 PRBs gives 2 against 0.4); this stays within the 9.5 LSB bound of Phase F1.
